@@ -129,9 +129,11 @@ l2_rsp_ready            out   1
 l2_rsp_write            in    1
 l2_rsp_entry            in    2
 l2_rsp_data             in    128
-need_cycle              out   1             Internal work has waited too long;
-                                            the crossbar stops granting new
-                                            client requests until it drops.
+need_cycle              out   1             Internal work has waited too long.
+                                            The crossbar lowers every client's
+                                            ready until it drops; requests
+                                            already accepted are still granted,
+                                            oldest first.
 inject                  in    1             Flip the shadow's client_valid for
                                             one cycle.
 lockstep_mismatch       out   1             Comparator differs this cycle.

@@ -111,7 +111,7 @@ status    Name     Meaning
 1         MISS     The line was not cached. LOOKUP and UPDATE are answered
                    once the fill has arrived, with the metadata as for HIT.
                    FLUSH and INVALIDATE of a line that is not cached do
-                   nothing and are answered like a hit.
+                   nothing and are answered MISS at the same time as a hit.
 2         BUSY     Not executed. The miss queue was full, the line's miss
                    entry had no room, or the set is held by a miss to another
                    line. The client sends the request again.
@@ -127,9 +127,11 @@ A request is accepted on a rising edge where ``req_valid`` and ``req_ready``
 are both high. ``req_ready`` is a register. It is low in the cycle after a
 request of this client lost arbitration, so a client has at most one request
 that is accepted but not yet granted. It is also low while the core is in
-reset or initializing, and for single cycles when the unit makes room for its
-own work (throttling). A client may change or drop a request while ready is
-low.
+reset or initializing, and while the unit makes room for its own work
+(throttling). A throttle lowers the ready of every client until the bank
+that asked for a cycle has had one, which takes at most four cycles because
+requests already accepted are still granted, oldest first. A client may
+change or drop a request while ready is low.
 
 Each request is answered exactly once, on ``rsp_valid``. For a response with
 status HIT, BUSY or ERROR, the response is valid four to seven cycles after
@@ -159,6 +161,7 @@ Requests of all clients to one bank execute in grant order, so:
   dirty victim, the write-back acknowledged).
 * An UPDATE granted before a miss that evicts its line is part of the
   victim's write-back. One granted after it is answered BUSY.
+* FLUSH or INVALIDATE of a line under miss is answered BUSY.
 * FLUSH or INVALIDATE of a dirty line needs a free miss entry for the
   write-back, and is answered BUSY when none is free. Until that write-back
   is acknowledged, other requests to the set are answered BUSY.
@@ -217,8 +220,9 @@ Port                              Dir   Width Description
 
 Sectors leave in the order they arrive, with data, last, tile and raw
 unchanged. ``tile`` must stay the same for all sectors of a tile. The stream
-holds sectors only while its output is not ready, or while its record or
-verify queue is full at a last sector.
+holds sectors only while its output is not ready, or at a last sector whose
+record or verify cannot be posted (the queue is full, or a read stream
+already has eight verifies outstanding).
 
 The CRC of a tile is the CRC-32 of IEEE 802.3 (reflected, polynomial
 ``0x04C11DB7``, initial value and final XOR all ones, as in zlib's crc32) over
@@ -251,7 +255,9 @@ the tiles arrived on that stream. Up to eight verifies a stream may be
 outstanding; at the ninth last sector the stream holds.
 
 A verify passes when the stored CRC and sector count equal the computed ones
-and the metadata row was readable. The retry controller has a four-entry
+and the metadata row was readable. An unreadable row (tag parity error or
+uncorrectable data) fails the verify. For a raw read it is handled as a
+stored-RAW tile that fails, since its stored mode is unknown. The retry controller has a four-entry
 table of tiles under retry, shared by both read streams.
 
 =========================================== ===== ==============================
@@ -354,7 +360,10 @@ Transfers follow APB (AMBA 3). A core register takes a few ``clk`` and about
 three ``pclk`` cycles, because each access crosses into the core domain by a
 request and acknowledge handshake with held data. An access to an unmapped
 address, or to a core register while the core is in reset, ends at once with
-``apb_pslverr``. Reads of write-only bits give zero.
+``apb_pslverr``. While the APB side itself is in reset, including the three
+``pclk`` cycles of its synchronizer after ``presetn`` rises, ``apb_pready``
+is held low, so an access started then is extended and not lost. Reads of
+write-only bits give zero.
 
 ====== ============== ====== ==================================================
 Offset Name           Access Description

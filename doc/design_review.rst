@@ -1,0 +1,180 @@
+Design review
+=============
+
+Each row is a fault shown by a worked case, with its severity, what was done
+about it and the run that must show it stays fixed. Rows 1 to 10 come from the
+review of the plan and rows 11 to 15 from a second review. Every fix is now
+part of :doc:`specification` or :doc:`interface`. The runs are those of the
+testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
+and the layout flow. None of them has run yet, and a run marked open does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Clients 0 and 1 look up lines 0 and 9 in one cycle. Both fall in bank
+       0, the loser is granted a cycle later and the old seven-stage pipeline
+       answers it in eight. A second miss or the second cycle of an update
+       also held the bank input.
+     - High
+     - Fixed. Arbitration in front of the port register, four cycles from
+       grant to answer, one ungranted request per client and oldest first, so
+       a request waits at most three cycles. Internal work uses only free bank
+       cycles, and throttling acts before acceptance.
+     - Every run checks each HIT against seven cycles. ``one_bank`` has all
+       four clients on one bank every cycle. The netlist testbench repeats
+       the check.
+   * - 2
+     - A request that lost arbitration stays in the port register while the
+       registered ready is still high, and the next request overwrites it.
+       Holding ready low after every acceptance halves the rate.
+     - Medium
+     - Fixed. The grant is decided before the port register and the next
+       ready is registered from it.
+     - ``workload`` measures 4.0 lookups per cycle on distinct banks.
+       ``one_bank`` checks that every id is answered exactly once.
+   * - 3
+     - A miss to bank 3 is outstanding and a second miss to bank 3 holds its
+       input. Soon every client holds a bank 3 request with ready low, and
+       lookups stop everywhere for the L2 round trip.
+     - High
+     - Fixed. Four-line miss queue per bank, same-line requests join their
+       entry, and a miss with the queue full or its set held is answered BUSY.
+     - ``misses``, a miss storm with slow L2 responses. ``messages.m`` checks
+       deadlock and data with two banks and two clients.
+   * - 4
+     - Client 0's miss completes in the cycle in which its hit from another
+       bank reaches H3. Responses have no ready, and a client that issues
+       every cycle can starve the miss answer.
+     - Medium
+     - Fixed. One grant per client per cycle, a return queue per client for
+       MISS answers, and throttling when one waits too long.
+     - ``fills_under_hits``, hits every cycle while fills complete, with the
+       id and hit-bound checks.
+   * - 5
+     - One-sector tiles at full rate. Two records at two bank cycles each,
+       two verifies and four lookups need ten bank cycles a cycle, and eight
+       banks have eight.
+     - High
+     - Fixed. An update takes one bank cycle and its row write goes through
+       the write buffer to the data macro that the lookup does not read.
+       Records of one line merge. The shortest tile for full stream rate is
+       stated (four sectors).
+     - ``workload`` prints the stream rate on four- to eight-sector tiles.
+       ``short_tiles`` records the rate of one-sector tiles (open, added with
+       the workload).
+   * - 6
+     - Four tiles fail and fill the retry table, the stream's ready falls,
+       and the re-reads that would free the entries sit in the fabric behind
+       the next tiles.
+     - High
+     - Fixed. The table never holds a stream. A first failure that finds it
+       full gets FALLBACK at once and is counted. Mark-raw follows the ``raw``
+       flag and needs no entry.
+     - ``retry``, a burst of CRC failures larger than the table.
+       ``messages.m`` includes the table.
+   * - 7
+     - Gate simulation starts the tag SRAMs all ones (every row valid and
+       dirty with bad parity) or at random, and the first miss writes back a
+       victim that never existed.
+     - High
+     - Fixed. After every core reset each bank writes all 256 tag rows as
+       invalid with good parity, with ready low.
+     - ``core_reset`` makes an access in the first cycle after ready rises.
+       ``sram_start`` runs RTL and netlist from all-ones and random SRAMs
+       (open, added with the netlist testbench).
+   * - 8
+     - With ``scan_en`` held at 1 the timer passes no edge through an ICG, so
+       the registers behind the gates get no shift timing in the flow and
+       shift hold first shows at sign-off.
+     - Medium
+     - Fixed. The flow's constraints leave ``scan_en`` free as a 4 ns input,
+       and only sign-off's ``shift`` mode holds it by case analysis.
+     - Sign-off timing in ``shift`` at the fast corner and the scan shift
+       simulation through every chain (both open, added with scan
+       stitching).
+   * - 9
+     - An UPDATE already past the bank input hits a line that an earlier miss
+       has chosen as victim and read. The fill then writes over the updated
+       row.
+     - Medium
+     - Fixed. The order of requests that meet on one set is specified, and an
+       UPDATE granted before the evicting miss goes out with the write-back.
+     - ``pipeline.m`` with the write buffer and miss queue, and its
+       counterexample as a directed case in ``misses`` (open until the model
+       has run).
+   * - 10
+     - Four 35 um tiles with 10 um gaps take 170 of 172 um. Beside the
+       keep-out the middle band has about 900 horizontal tracks for about
+       1,170 stream bits, and over the macros only M6 runs east to west.
+     - Medium
+     - Fixed. Mirrored tile pairs drop the gaps and leave 15 um columns at
+       the long edges. The streams cross in the middle band and over the tile
+       rows on M6, with sparse M6 straps there.
+     - Floorplan check script and the congestion map of the first global
+       route (open, added with the first placement).
+   * - 11
+     - A tile falls back and is marked RAW. A later raw read of it arrives
+       corrupt, is treated as another mark-raw, replaces the good CRC and is
+       answered OK, so the tile is never verified again.
+     - High
+     - Fixed in the interface. A raw read of a tile whose stored mode is RAW
+       is checked against the stored CRC, with one RETRY and then ERROR.
+       Mark-raw happens only when the stored mode is not RAW. The first raw
+       read still has nothing to be checked against, which the specification
+       lists as a known limit.
+     - ``retry``, with good, once corrupt and twice corrupt raw reads of a RAW
+       tile.
+   * - 12
+     - A bit flips in the tag of a dirty row. A miss to the set evicts it and
+       writes its rows back to the line that the flipped tag names, over that
+       line's metadata in L2.
+     - High
+     - Fixed in the interface. On a tag parity error no write-back or fill is
+       sent, the answer is ERROR, ``fault_uncorrectable`` is set and the row is
+       rewritten invalid.
+     - ``errors``, tag bit flips on dirty rows, then reads of both lines.
+   * - 13
+     - A line read is in flight in the L2 when ``rst_n`` falls. After the
+       reset a new miss uses the same id and takes the old response as its
+       fill, so the bank caches the wrong line.
+     - High
+     - Fixed in the interface. Input ``l2_idle``. After a core reset the unit
+       takes and drops every L2 response until ``l2_idle`` has been high, and
+       only then comes up.
+     - ``core_reset``, with L2 responses outstanding at the reset and
+       ``l2_idle`` held low for a while after it.
+   * - 14
+     - ``rst_n`` falls just before a ``clk`` edge. The assertion reaches the
+       synchronously reset registers through untimed paths, some take it one
+       cycle before others, and a pipeline or handshake is left half reset.
+     - Medium
+     - Fixed in the interface. Both edges of each reset pass through
+       three-flop synchronizers, so the logic sees only a timed synchronous
+       reset. The minimum reset lengths include the synchronizer stages.
+     - ``core_reset``, ``apb_reset`` and ``resets_together`` at the minimum
+       lengths, from random start states and in each cycle of a crossing.
+       Sign-off's crossing and timing checks (open, added with the sign-off
+       configuration).
+   * - 15
+     - The compressor writes a tile and a client looks it up just after the
+       last sector. The record is still in its queue, the lookup returns the
+       old metadata, and nothing tells the reader.
+     - Medium
+     - Fixed in the interface. ``compressor{w}_done_valid`` and
+       ``compressor{w}_done_tile`` report each record once it has taken
+       effect, and readers of the tile wait for it.
+     - ``workload`` checks one done per record and that a lookup after the
+       done sees the record.
+
+The review also worked the H2 cycle through and found about 150 ps of margin
+at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
+and noted that the early SRAM clock shrinks at FF. Nothing was changed for it.
+Placed setup at SS and hold at FF at sign-off will show both.
