@@ -4,10 +4,11 @@ Bank micro-architecture
 A bank is a direct-mapped, write-back cache of 256 metadata lines. It holds
 one tag array (``sram_256x32``) and two data arrays (``sram_256x64``, even and
 odd tile), a row datapath and two copies of ``bank_control``. The control
-decides every operation and drives the SRAM commands and the datapath loads.
-The datapath keeps the wide values: the H2 request data, the write buffer
-rows, the requests waiting in the miss queue, the victim and fill lines, and
-the answer registers.
+decides every operation: request decode, tag compare, hit and miss, valid and
+dirty transitions, the miss queue, the write buffer, the tag write queue and
+the SRAM commands. It drives the datapath through load enables, indices and
+selects. Everything that is only carried stays in the datapath, so that the
+shadow copy and its delay registers stay small.
 
 Pipeline
 --------
@@ -20,13 +21,14 @@ H1        Select the client request, or in a cycle without one an internal
           In parallel, compare the set (and tile) with the write buffer,
           the tag write queue, the miss queue and the request in H2, and
           register the results.
-H2        Tag row from the array, or the queued tag row when one is
-          pending for the set. Parity, tag compare, and SEC-DED check and
-          correction of the row that the request read, or the write
-          buffer row when one is pending. Decision, and the answer
-          register (HIT, BUSY, ERROR) or the late answer and work result
-          register. Update rows are encoded here from the registered
-          request data and enter the write buffer at the end of H2.
+H2        Tag row from the array, with the valid and dirty bits of a queued
+          tag row when one is pending for the set. Parity, tag compare, and
+          SEC-DED check and correction of the row that the request read, or
+          the write buffer row when one is pending. Decision, and the answer
+          register (HIT, MISS for an uncached FLUSH or INVALIDATE, BUSY,
+          ERROR) or the late answer and work result register. An UPDATE
+          puts its metadata, not yet encoded, into the write buffer at the
+          end of H2.
 ========= ==============================================================
 
 The answer leaves the bank two cycles after ``client_valid``. LOOKUP and
@@ -36,8 +38,11 @@ INVALIDATE read only the tag array, because an UPDATE replaces the whole row.
 Internal operations use H1 cycles that no client request takes, in this
 order of priority: a tag write from the queue, a fill, a victim read, a replay
 of a request waiting in the miss queue, a work request held for retry, a new
-work request. A write buffer row drains to its array in any cycle in which
-H1 does not use that array, so drains also run beside client requests.
+work request. The oldest write buffer row drains to its array in any cycle in
+which H1 does not use that array, so drains also run beside client requests.
+The row is picked from the buffer state alone and encoded on its way to the
+array, so the encoder starts at the clock edge and no longer sits between the
+H2 request register and the buffer.
 
 Decisions in H2
 ---------------
@@ -62,23 +67,52 @@ FLUSH hit, dirty            Miss entry for the write-back, tag row queued
 INVALIDATE hit, dirty       Miss entry for the write-back, tag row queued
                             zero. HIT.
 INVALIDATE hit, clean       Tag row queued zero. HIT.
+FLUSH hit, clean            Nothing to do. HIT.
 LOOKUP or UPDATE miss       Miss entry, the victim is written back if dirty.
                             The answer comes later as MISS.
-FLUSH, INVALIDATE miss or   Nothing to do. HIT.
-FLUSH of a clean line
+FLUSH or INVALIDATE miss    Nothing to do. MISS, in the normal answer slot.
 =========================== ==================================================
 
-A request is BUSY when it needs a resource that is full: a miss entry, a tag
-queue slot or a write buffer slot. A work request that meets BUSY is kept in
-the retry register and issued again after an entry finishes or a queue slot
-drains, so every work request gets exactly one result.
+The answer data is the metadata for LOOKUP and UPDATE, and zero for FLUSH,
+INVALIDATE, BUSY and ERROR. An uncorrectable row is zeroed in the datapath
+before the answer register, and the control selects the data from the hit
+decision alone.
+
+A work request that meets BUSY is kept in the retry register and issued again
+after an entry finishes or a queue slot drains, so every work request gets
+exactly one result and only clients see BUSY.
+
+BUSY cases beyond the interface
+-------------------------------
+
+The interface names a full miss queue, a full miss entry and a set held by
+another line. The bank has these further cases, all caused by a full internal
+queue or a pending refetch:
+
+* An UPDATE hit whose tile has no row in the write buffer while all four rows
+  hold other tiles.
+* An UPDATE hit on a clean line while the tag write queue has no slot for the
+  set (all four slots hold other sets).
+* A FLUSH or INVALIDATE hit on a dirty line while the tag write queue has no
+  slot for the set, even with a free miss entry.
+* An INVALIDATE hit on a clean line while the tag write queue has no slot for
+  the set.
+* A LOOKUP or UPDATE to the line of a miss entry that is waiting to fetch its
+  line again after a replay error (see Miss queue). The entry takes no joins
+  until it has been refilled.
+
+The queue cases are rare because ``need_cycle`` drains the buffer from three
+rows and the queue from two slots.
 
 Miss queue
 ----------
 
-Each of the four entries holds the set, the new tag, the victim tag and up to
-two requests (the allocating one included). An entry moves through these
-steps, each one flag:
+Each of the four entries holds the set, the new tag and up to two requests
+(the allocating one included). The control keeps the set, the tag and a few
+flags of each request (UPDATE, odd tile, work, error). The datapath keeps each
+request's source and id and its metadata, and slot 0 of each entry also keeps
+the victim tag, taken from the tag row when the entry is made. An entry moves
+through these steps, each one flag:
 
 ============== =================================================================
 Step           Condition to go on
@@ -101,6 +135,22 @@ free           Fill written, every request replayed and, with a dirty victim,
                the write acknowledge taken.
 ============== =================================================================
 
+The L2 line of a read is built in the datapath from the entry's set and tag,
+which the control gives, and a write-back takes the victim tag of its entry
+instead.
+
+A replay can find its line gone when the tag row fails its parity check
+between the fill and the replay. Answering ERROR there would lose a work
+update, because the work sources do not send it again. So a replayed work
+update that meets a tag parity error, and any replayed request that misses,
+is marked to run again. When the entry would be freed, it is opened anew instead for the
+marked requests: it sends a new L2 read (both responses of the first use have
+arrived by then), waits for the fill behind the zero row that the rewrite
+queued, and replays the marked requests in their join order. A work update
+therefore always completes, and its result carries the error flag. A replayed
+client request or verify that meets the parity error itself still answers
+ERROR.
+
 Replaying joined requests lets the fill use the normal hit path for joined
 UPDATEs and LOOKUPs, including the row check, so their order is the join
 order. The set stays held until the entry is free, so nothing else reaches the
@@ -114,19 +164,50 @@ before a reset never fills a new miss.
 Write buffer and tag write queue
 --------------------------------
 
-The write buffer has four rows, each with its set and tile. An UPDATE to a
-tile already in the buffer overwrites that row, so a tile has at most one
-row there and no order among rows is needed. The tag write queue has four
-slots and works the same way by set. Both are forwarded: the H1 compare picks
-the slot and H2 reads it, so a LOOKUP sees every UPDATE granted before it. The
-request directly behind another cannot see that one's write in its H1 compare,
-so H2 also checks whether the request ahead wrote the same set or tile, and
-then uses the slot it wrote. Misses and held sets use the same bypass for the
-entry made by the request ahead.
+The write buffer has four rows, each with its set and tile in the control and
+its 48 metadata bits in the datapath. An UPDATE to a tile already in the
+buffer overwrites that row, so a tile has at most one row there and no order
+among rows is needed. The tag write queue has four slots and works the same
+way by set. Both are forwarded: the H1 compare picks the slot and H2 reads it,
+so a LOOKUP sees every UPDATE granted before it. The request directly behind
+another cannot see that one's write in its H1 compare, so H2 also checks
+whether the request ahead wrote the same set or tile, and then uses the slot
+it wrote. Misses and held sets use the same bypass for the entry made by the
+request ahead.
+
+A queue slot keeps only the dirty and valid bits in the control. We can do
+that because a queued row that is valid always carries the tag that the array
+holds for its set: only hits queue valid rows, and a fill waits for an empty
+queue. So H2 compares the array tag in every case, and checks the array
+parity unless the queued row is invalid. The datapath takes the tag bits, and
+their parity, from the tag row when the slot is written and adds them when
+the row drains.
 
 Victim reads wait for an empty write buffer, so a dirty victim's write-back
 always carries every UPDATE granted before the miss. Fills wait for an empty
 tag queue and write buffer, so no older row can land on the new line.
+
+Datapath registers
+------------------
+
+===================== ====== ==================================================
+Register              Bits   Loaded
+===================== ====== ==================================================
+Request (H2)          54     Every H1 request: source and id, metadata.
+Retry                 54     A work request that must run again.
+Miss slots            8 x 54 A request that allocates or joins an entry.
+Victim tags           4 x 20 With slot 0, from the tag row.
+Write buffer          4 x 48 An UPDATE hit, not encoded.
+Queue tags            4 x 21 A tag write queued, from the tag row.
+Victim line           128    A victim read, both rows as stored.
+Fill line             128    An L2 read response for a waiting entry.
+Answer                54     An answer in the normal slot.
+Late answer or result 54     A late answer or a work result.
+===================== ====== ==================================================
+
+Registers that load straight from another register, or drive a port, hold the
+complement in the RTL (``_n``), because the kit's flip-flops have only an
+inverting output and an inverter per bit would follow otherwise.
 
 Sweep and throttle
 ------------------
@@ -144,9 +225,83 @@ registers, reset and SRAM read data included, so it runs exactly two cycles
 behind. Its outputs are compared with the primary's outputs after two
 registers, and a difference sets ``lockstep_mismatch`` in the next cycle.
 ``inject`` flips the shadow's copy of ``client_valid`` for one cycle. The
-comparator is quiet while either copy is in reset. The shadow does not fall
-back into step after an injection, so the comparator keeps reporting until the
-next core reset.
+comparator is quiet while either copy is in reset.
+
+At eight banks the control has 96 inputs and 134 outputs. Moving the victim
+tags, the queued tag bits and the line build into the datapath took the wide
+tags off the outputs, but the new indices and the parity bit put about as
+many back, so the count stayed near the 132 outputs of before.
+
+Each delay line holds the complement in its second stage, so that no
+inverter sits between the stages. The two ``bank_control`` instances carry
+keep attributes, and the delay registers are kept by the register-keeping
+settings of synthesis. A keep attribute on the delay registers themselves
+made synthesis build a true-polarity net for every bit, which cost two
+inverters a bit (about 800 cells a bank), so they carry none. The one-bank
+trial synthesis keeps all 460 delay register bits.
+
+An injection makes the shadow see a request that the primary did not (or miss
+one that it did). If that request changed no state, for example a LOOKUP that
+hits, the shadow is back in step once its answer has passed, and the
+comparator differs for a few cycles (three in the unit testbench). If it
+changed state, for example by making a miss entry or queueing a tag row, the
+shadow stays out of step, and the comparator can differ in every cycle until
+the next core reset. Both are allowed: the sticky lockstep bit and
+``fault_lockstep`` are what count, and the LOCKSTEP counter then goes on
+counting cycles until the reset.
+
+Size and timing
+---------------
+
+The figures come from a one-bank trial synthesis at BANK_BITS 3 with the SS
+LVT libraries and the typical-only SRAM views, a 714 ps clock and 100 ps
+port delays, with registers kept. They are estimates.
+
+============================== ========== =========
+Part                           Before     After
+============================== ========== =========
+Primary ``bank_control``       2,871      2,054
+Shadow ``bank_control``        3,025      2,149
+Bank level (datapath, delay    4,038      3,609
+registers, comparator, gates)
+Total cells                    9,934      7,812
+Registers                      2,745      2,545
+Clock gates                    18         48
+============================== ========== =========
+
+The cells went down through the following changes:
+
+* Victim tags, queued tag bits and the L2 line build moved into the
+  datapath, and the queue slots in the control narrowed to two bits.
+* Write buffer rows hold 48 metadata bits instead of 64 row bits.
+* Clock gates on the wide control registers (entry set and tag, buffer and
+  queue slots, retry register) in place of load multiplexers.
+* Complement storage where a register feeds a register or a port, and no keep
+  attribute on the delay registers.
+* No address masking in the control for disabled arrays or an idle L2
+  request.
+
+The bank is still about 1,800 cells above the 6,000 that was aimed for, and
+eight banks come to about 62,500 cells. What remains is mostly state that the
+interface asks for: 2,545 registers, of which 460 are the delay lines, 512
+the miss slots and victim tags, 256 the victim and fill lines and 824 the two
+control copies.
+
+The worst path before was -94 ps, from the H2 request data register through
+the row encoder into a write buffer row. It is gone, because the buffer takes
+the metadata and the encoder sits on the drain. In the trial the worst
+remaining path is -5.5 ps without wire and buffer estimates, from the shadow's
+bypass flag of the request ahead through the H2 join decision into an entry
+flag. With the layout estimate every path meets the clock by 11 ps, and the
+latest one runs from the buffer state through the drain encoder to the odd
+array's write data.
+
+The SRAM read path to the answer register has 19 ps of slack with the SRAM's
+typical 218 ps clock-to-output. That is about 450 ps of logic, and about
+475 ps with the wire estimate, which is above the 430 ps that the derated
+clock-to-output of 240 ps leaves. The SEC-DED flip is no longer gated by the
+overall parity, and an uncorrectable row is zeroed in the datapath rather
+than through the control, which took about 25 ps off. The remainder is open.
 
 Decisions
 ---------
@@ -155,8 +310,25 @@ Decisions
   the fill rows.
 * The victim read waits for an empty write buffer rather than forwarding
   buffer rows into the write-back.
+* The oldest buffer row is the only drain candidate in a cycle, so that its
+  encode can start at the clock edge.
 * An INVALIDATE of a clean line needs a tag queue slot, and is BUSY when the
-  queue is full. This case and a full write buffer are rare, because
-  ``need_cycle`` drains both early.
-* FLUSH and INVALIDATE answer with zero data.
-* A replay that meets a tag parity error answers ERROR and is not retried.
+  queue is full.
+* A replayed work update that meets a tag parity error, and any replay that
+  finds its line gone, runs again after the entry has fetched the line anew.
+
+Unit testbench
+--------------
+
+The scratch testbench drives one bank with random client and work traffic
+against a reference model and random back-pressure on ``late_ready``,
+``result_ready`` and the L2 request ready, then directed cases: an
+uncached FLUSH and INVALIDATE, single and double row errors, a tag parity
+error on a dirty line, a work update meeting a parity error on its first
+pass and, separately, on its replay after the fill, a stale L2 response, an
+injection and a reset. Late answers and results are checked in the cycle
+after the bank loads them, which is their place in execution order. It
+passes in Verilator and in the four-state simulator. The FLUSH, INVALIDATE
+and replay cases fail on the bank as it was before these changes. The
+testbench runs only at BANK_BITS 3. At BANK_BITS 2 the RTL was linted, not
+simulated.

@@ -211,7 +211,9 @@ module bank_control #(
     reg h2_queue_match;
     reg [1:0] h2_queue_index;
     reg [3:0] h2_entry_set;
+    reg [3:0] h2_entry_tag;
     reg h2_prev_set;
+    reg h2_prev_tag;
     reg h2_prev_odd;
 
     // What the previous H2 request did, for the request behind it
@@ -344,12 +346,14 @@ module bank_control #(
     reg [3:0] buffer_hit;
     reg [3:0] queue_hit;
     reg [3:0] entry_set_hit;
+    reg [3:0] entry_tag_hit;
     integer s;
     always @* begin
         for (s = 0; s < 4; s = s + 1) begin
             buffer_hit[s] = buffer_valid[s] & (buffer_set[s] == request_set) & (buffer_odd[s] == request_odd);
             queue_hit[s] = queue_valid[s] & (queue_set[s] == request_set);
             entry_set_hit[s] = entry_valid[s] & (entry_set[s] == request_set);
+            entry_tag_hit[s] = entry_tag[s] == request_tag;
         end
     end
 
@@ -376,7 +380,9 @@ module bank_control #(
         h2_queue_match <= |queue_hit;
         h2_queue_index <= first(queue_hit[2:0]);
         h2_entry_set <= entry_set_hit;
+        h2_entry_tag <= entry_tag_hit;
         h2_prev_set <= h2_valid & (h2_set == request_set);
+        h2_prev_tag <= h2_tag == request_tag;
         h2_prev_odd <= h2_odd == request_odd;
     end
 
@@ -400,19 +406,12 @@ module bank_control #(
     wire line_hit = line_valid & tag_match;
     wire parity_bad = (~queue_forward | forward_state[0]) & (^tag_read_data);
 
-    // Sets held by the miss queue; the entry made just before is bypassed.
-    // At most one entry holds a set, so one tag compare serves them all.
+    // Sets held by the miss queue; the entry made just before is bypassed
     wire [3:0] own = {4{h2_replay}} & one_hot(h2_entry);
     wire [3:0] new_entry = {4{prev_allocate}} & one_hot(prev_entry);
     wire [3:0] set_held = ((h2_entry_set & entry_valid) | (new_entry & {4{h2_prev_set}})) & ~own;
-    reg [T-1:0] held_tag;
-    always @* begin
-        held_tag = {T{1'b0}};
-        for (e = 0; e < 4; e = e + 1)
-            held_tag = held_tag | (entry_tag[e] & {T{set_held[e]}});
-    end
-    wire tag_same = held_tag == h2_tag;
-    wire [3:0] same_line = set_held & entry_miss & {4{tag_same}};
+    wire [3:0] tag_same = (new_entry & {4{h2_prev_tag}}) | (~new_entry & h2_entry_tag);
+    wire [3:0] same_line = set_held & entry_miss & tag_same;
     reg [3:0] entry_again;
     always @* begin
         for (e = 0; e < 4; e = e + 1)
@@ -467,6 +466,7 @@ module bank_control #(
     wire read_error = hit & row_bad;
     wire error = tag_error | read_error;
     wire queued = allocate_miss | joins;
+    wire not_cached = miss & (flush_op | invalidate_op);
 
     // Datapath loads; a write-back entry also loads slot 0 so that the
     // datapath takes the victim tag with it. An uncorrectable row is zeroed
@@ -553,18 +553,7 @@ module bank_control #(
                 entry_replayed[e] <= 2'd0;
         end else begin
             for (e = 0; e < 4; e = e + 1) begin
-                // A reopened entry is never the one being allocated, so the
-                // late allocation comes last in the choice
-                if (entry_reopen[e]) begin
-                    entry_victim[e] <= 1'b0;
-                    entry_read_sent[e] <= 1'b0;
-                    entry_fill[e] <= 1'b0;
-                    entry_writeback_sent[e] <= 1'b0;
-                    entry_ack[e] <= 1'b0;
-                    entry_two[e] <= slot_again[2 * e + 1];
-                    entry_update[e] <= (slot_again[2 * e] & slot_update[2 * e]) | (slot_again[2 * e + 1] & slot_update[2 * e + 1]);
-                    entry_replayed[e] <= {1'b0, ~slot_again[2 * e]};
-                end else if (allocate_hot[e]) begin
+                if (allocate_hot[e]) begin
                     entry_valid[e] <= 1'b1;
                     entry_miss[e] <= allocate_miss;
                     entry_victim[e] <= ~allocate_miss | line_dirty;
@@ -576,6 +565,15 @@ module bank_control #(
                     entry_two[e] <= 1'b0;
                     entry_update[e] <= update_op;
                     entry_replayed[e] <= 2'd0;
+                end else if (entry_reopen[e]) begin
+                    entry_victim[e] <= 1'b0;
+                    entry_read_sent[e] <= 1'b0;
+                    entry_fill[e] <= 1'b0;
+                    entry_writeback_sent[e] <= 1'b0;
+                    entry_ack[e] <= 1'b0;
+                    entry_two[e] <= slot_again[2 * e + 1];
+                    entry_update[e] <= (slot_again[2 * e] & slot_update[2 * e]) | (slot_again[2 * e + 1] & slot_update[2 * e + 1]);
+                    entry_replayed[e] <= {1'b0, ~slot_again[2 * e]};
                 end else begin
                     if (entry_free_now[e])
                         entry_valid[e] <= 1'b0;
@@ -819,7 +817,7 @@ module bank_control #(
                 side_error <= error | h2_error;
             end
         end
-        answer_status <= busy ? BUSY : error ? ERROR : HIT;
+        answer_status <= busy ? BUSY : error ? ERROR : not_cached ? MISS : HIT;
     end
     assign late_valid = side_valid & ~side_result;
     assign late_status = side_error ? ERROR : MISS;
