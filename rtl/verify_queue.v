@@ -1,0 +1,232 @@
+// Verify queue of one read stream.
+// Posts fill eight slots in arrival order. At most four wait to be sent, and
+// each is sent in order as a metadata read of its tile. The result is checked
+// against the slot a cycle after it arrives, and the verdicts leave to the
+// retry controller from the oldest slot, which keeps the stream's order.
+module verify_queue #(
+  parameter BANKS     = 8,
+  parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
+  parameter TAG_BITS  = 23 - BANK_BITS
+) (
+  input                  clk,
+  input                  reset,
+  input                  scan_en,
+
+  input                  post_valid,
+  output                 post_ready,
+  input  [31:0]          post_tile,
+  input  [31:0]          post_crc,
+  input  [3:0]           post_count,
+  input                  post_raw,
+
+  output                 work_valid,
+  input                  work_ready,
+  output [BANK_BITS-1:0] work_bank,
+  output [2:0]           work_slot,
+  output [7:0]           work_set,
+  output [TAG_BITS-1:0]  work_tag,
+  output                 work_odd,
+
+  input                  result_valid,
+  input  [2:0]           result_slot,
+  // The clear index of the stored row plays no part in a verify
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [47:0]          result_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input                  result_error,
+
+  output                 verify_valid,
+  input                  verify_ready,
+  output [31:0]          verify_tile,
+  output [31:0]          verify_crc,
+  output                 verify_raw,
+  output                 verify_pass,
+  output                 verify_mark
+);
+
+  // Ring pointers, one bit wider than the slot number
+  reg  [3:0] head;
+  reg  [3:0] issue;
+  reg  [3:0] tail;
+  reg        send_valid;
+  reg        room;
+  reg  [7:0] done;
+  wire       accept = post_valid & room;
+  wire       send_free = ~send_valid | work_ready;
+  wire       sending = send_free & (issue != tail);
+  wire       retire = verify_valid & verify_ready;
+
+  // Room for a post: fewer than eight slots in use and fewer than four of
+  // them waiting, counting the send register
+  wire [3:0] head_next = head + {3'd0, retire};
+  wire [3:0] tail_next = tail + {3'd0, accept};
+  wire [3:0] issue_next = issue + {3'd0, sending};
+  wire       send_next = sending | ~send_free;
+  wire [3:0] used_next = tail_next - head_next;
+  wire [3:0] waiting_next = tail_next - issue_next + {3'd0, send_next};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head       <= 4'd0;
+      issue      <= 4'd0;
+      tail       <= 4'd0;
+      send_valid <= 1'b0;
+      room       <= 1'b0;
+    end else begin
+      head       <= head_next;
+      issue      <= issue_next;
+      tail       <= tail_next;
+      send_valid <= send_next;
+      room       <= (used_next < 4'd8) & (waiting_next < 4'd4);
+    end
+  end
+
+  assign post_ready = room;
+
+  // Slot storage
+  wire [255:0] slot_tiles;
+  wire [255:0] slot_crcs;
+  wire [31:0]  slot_counts;
+  wire [7:0]   slot_raws;
+
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_slot
+      reg [31:0] tile;
+      reg [31:0] crc;
+      reg [3:0]  count;
+      reg        raw;
+      wire       slot_clock;
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (accept & (tail[2:0] == s)),
+        .scan_en     (scan_en),
+        .gated_clock (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        tile  <= post_tile;
+        crc   <= post_crc;
+        count <= post_count;
+        raw   <= post_raw;
+      end
+
+      assign slot_tiles[32*s +: 32] = tile;
+      assign slot_crcs[32*s +: 32]  = crc;
+      assign slot_counts[4*s +: 4]  = count;
+      assign slot_raws[s]           = raw;
+    end
+  endgenerate
+
+  // Tile fields of the next verify
+  wire [2:0]           issue_slot = issue[2:0];
+  wire [31:0]          issue_tile = slot_tiles[32*issue_slot +: 32];
+  wire [30:0]          issue_line = issue_tile[31:1];
+  wire [BANK_BITS-1:0] issue_bank;
+  wire [7:0]           issue_set;
+  wire [TAG_BITS-1:0]  issue_tag;
+
+  generate
+    if (BANKS > 4) begin : g_eight
+      assign issue_bank = issue_line[2:0] ^ issue_line[5:3] ^ issue_line[8:6];
+      assign issue_set  = issue_line[10:3];
+      assign issue_tag  = issue_line[30:11];
+    end else begin : g_four
+      assign issue_bank = issue_line[1:0] ^ issue_line[3:2] ^ issue_line[5:4];
+      assign issue_set  = issue_line[9:2];
+      assign issue_tag  = issue_line[30:10];
+    end
+  endgenerate
+
+  // Send register
+  reg [2:0]           send_slot;
+  reg [BANK_BITS-1:0] send_bank;
+  reg [7:0]           send_set;
+  reg [TAG_BITS-1:0]  send_tag;
+  reg                 send_odd;
+  wire                send_clock;
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (sending),
+    .scan_en     (scan_en),
+    .gated_clock (send_clock)
+  );
+
+  always @(posedge send_clock) begin
+    send_slot <= issue_slot;
+    send_bank <= issue_bank;
+    send_set  <= issue_set;
+    send_tag  <= issue_tag;
+    send_odd  <= issue_tile[0];
+  end
+
+  assign work_valid = send_valid;
+  assign work_bank  = send_bank;
+  assign work_slot  = send_slot;
+  assign work_set   = send_set;
+  assign work_tag   = send_tag;
+  assign work_odd   = send_odd;
+
+  // Result register
+  reg        arrived;
+  reg [2:0]  arrived_slot;
+  reg [31:0] arrived_crc;
+  reg [3:0]  arrived_count;
+  reg [3:0]  arrived_mode;
+  reg        arrived_error;
+  wire       arrived_clock;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .scan_en     (scan_en),
+    .gated_clock (arrived_clock)
+  );
+
+  always @(posedge arrived_clock) begin
+    arrived_slot  <= result_slot;
+    arrived_crc   <= result_data[47:16];
+    arrived_count <= result_data[7:4];
+    arrived_mode  <= result_data[3:0];
+    arrived_error <= result_error;
+  end
+
+  // Check against the slot. A raw copy of a tile whose stored mode is not
+  // RAW is not compared but marked raw; an unreadable row never is.
+  wire stored_raw = arrived_mode == 4'hF;
+  wire match = ~arrived_error & (arrived_crc == slot_crcs[32*arrived_slot +: 32]) & (arrived_count == slot_counts[4*arrived_slot +: 4]);
+  wire mark = ~arrived_error & ~stored_raw & slot_raws[arrived_slot];
+
+  reg [7:0] pass;
+  reg [7:0] marked;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      arrived <= 1'b0;
+      done    <= 8'd0;
+    end else begin
+      arrived <= result_valid;
+      done    <= (done & ~(accept ? 8'd1 << tail[2:0] : 8'd0)) | (arrived ? 8'd1 << arrived_slot : 8'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (arrived) begin
+      pass[arrived_slot]   <= match;
+      marked[arrived_slot] <= mark;
+    end
+  end
+
+  // Oldest slot
+  wire [2:0] head_slot = head[2:0];
+
+  assign verify_valid = (head != tail) & done[head_slot];
+  assign verify_tile  = slot_tiles[32*head_slot +: 32];
+  assign verify_crc   = slot_crcs[32*head_slot +: 32];
+  assign verify_raw   = slot_raws[head_slot];
+  assign verify_pass  = pass[head_slot];
+  assign verify_mark  = marked[head_slot];
+
+endmodule

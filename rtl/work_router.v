@@ -1,0 +1,251 @@
+// Router of internal work between the five sources and the banks.
+// Every bank grants one of the sources whose oldest request names it, in
+// round-robin order, and the request passes when the bank's work_ready is
+// high. Results go back by result_source. A source takes at most one result
+// a cycle, so the banks holding results for it are served in round-robin
+// order as well. Mark-raw results carry nothing and are taken at once.
+module work_router #(
+  parameter BANKS     = 8,
+  parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
+  parameter TAG_BITS  = 23 - BANK_BITS
+) (
+  input                       clk,
+  input                       reset,
+
+  input                       record0_valid,
+  output                      record0_ready,
+  input  [BANK_BITS-1:0]      record0_bank,
+  input  [1:0]                record0_slot,
+  input  [7:0]                record0_set,
+  input  [TAG_BITS-1:0]       record0_tag,
+  input                       record0_odd,
+  input  [47:0]               record0_data,
+
+  input                       record1_valid,
+  output                      record1_ready,
+  input  [BANK_BITS-1:0]      record1_bank,
+  input  [1:0]                record1_slot,
+  input  [7:0]                record1_set,
+  input  [TAG_BITS-1:0]       record1_tag,
+  input                       record1_odd,
+  input  [47:0]               record1_data,
+
+  input                       verify0_valid,
+  output                      verify0_ready,
+  input  [BANK_BITS-1:0]      verify0_bank,
+  input  [2:0]                verify0_slot,
+  input  [7:0]                verify0_set,
+  input  [TAG_BITS-1:0]       verify0_tag,
+  input                       verify0_odd,
+
+  input                       verify1_valid,
+  output                      verify1_ready,
+  input  [BANK_BITS-1:0]      verify1_bank,
+  input  [2:0]                verify1_slot,
+  input  [7:0]                verify1_set,
+  input  [TAG_BITS-1:0]       verify1_tag,
+  input                       verify1_odd,
+
+  input                       mark_valid,
+  output                      mark_ready,
+  input  [BANK_BITS-1:0]      mark_bank,
+  input  [7:0]                mark_set,
+  input  [TAG_BITS-1:0]       mark_tag,
+  input                       mark_odd,
+  input  [47:0]               mark_data,
+
+  output [BANKS-1:0]          work_valid,
+  input  [BANKS-1:0]          work_ready,
+  output [BANKS-1:0]          work_kind,
+  output [3*BANKS-1:0]        work_source,
+  output [3*BANKS-1:0]        work_slot,
+  output [8*BANKS-1:0]        work_set,
+  output [TAG_BITS*BANKS-1:0] work_tag,
+  output [BANKS-1:0]          work_odd,
+  output [48*BANKS-1:0]       work_data,
+
+  input  [BANKS-1:0]          result_valid,
+  output [BANKS-1:0]          result_ready,
+  input  [3*BANKS-1:0]        result_source,
+  input  [3*BANKS-1:0]        result_slot,
+  input  [48*BANKS-1:0]       result_data,
+  input  [BANKS-1:0]          result_error,
+
+  output                      record0_result_valid,
+  output [1:0]                record0_result_slot,
+  output                      record1_result_valid,
+  output [1:0]                record1_result_slot,
+  output                      verify0_result_valid,
+  output [2:0]                verify0_result_slot,
+  output [47:0]               verify0_result_data,
+  output                      verify0_result_error,
+  output                      verify1_result_valid,
+  output [2:0]                verify1_result_slot,
+  output [47:0]               verify1_result_data,
+  output                      verify1_result_error
+);
+
+  // Sources in the order of their source number
+  wire [4:0] source_valid = {mark_valid, verify1_valid, verify0_valid, record1_valid, record0_valid};
+  wire [5*BANK_BITS-1:0] source_bank = {mark_bank, verify1_bank, verify0_bank, record1_bank, record0_bank};
+  wire [11:0] source_slot = {verify1_slot, verify0_slot, 1'b0, record1_slot, 1'b0, record0_slot};
+  wire [39:0] source_set = {mark_set, verify1_set, verify0_set, record1_set, record0_set};
+  wire [5*TAG_BITS-1:0] source_tag = {mark_tag, verify1_tag, verify0_tag, record1_tag, record0_tag};
+  wire [4:0] source_odd = {mark_odd, verify1_odd, verify0_odd, record1_odd, record0_odd};
+  wire [5*BANKS-1:0] granted;
+
+  // Requests to each bank
+  genvar b;
+  genvar s;
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : g_bank
+      wire [4:0] request;
+      reg  [4:0] above;
+
+      for (s = 0; s < 5; s = s + 1) begin : g_source
+        assign request[s] = source_valid[s] & (source_bank[BANK_BITS*s +: BANK_BITS] == b);
+      end
+
+      // Round robin: the lowest request above the last grant, else the lowest
+      wire [4:0] upper = request & above;
+      wire [4:0] pool = (|upper) ? upper : request;
+      wire [4:0] grant = pool & (~pool + 5'd1);
+      wire       moved = work_valid[b] & work_ready[b];
+
+      always @(posedge clk) begin
+        if (reset) begin
+          above <= 5'd0;
+        end else if (moved) begin
+          above <= ~((grant << 1) - 5'd1);
+        end
+      end
+
+      assign granted[5*b +: 5] = grant;
+      assign work_valid[b] = |request;
+      assign work_kind[b] = grant[2] | grant[3];
+      assign work_source[3*b +: 3] = {grant[4], grant[2] | grant[3], grant[1] | grant[3]};
+      assign work_slot[3*b +: 3] = ({3{grant[0]}} & source_slot[2:0]) | ({3{grant[1]}} & source_slot[5:3]) | ({3{grant[2]}} & source_slot[8:6]) | ({3{grant[3]}} & source_slot[11:9]);
+      assign work_set[8*b +: 8] = ({8{grant[0]}} & source_set[7:0]) | ({8{grant[1]}} & source_set[15:8]) | ({8{grant[2]}} & source_set[23:16]) | ({8{grant[3]}} & source_set[31:24]) | ({8{grant[4]}} & source_set[39:32]);
+      assign work_tag[TAG_BITS*b +: TAG_BITS] = ({TAG_BITS{grant[0]}} & source_tag[0 +: TAG_BITS]) | ({TAG_BITS{grant[1]}} & source_tag[TAG_BITS +: TAG_BITS]) | ({TAG_BITS{grant[2]}} & source_tag[2*TAG_BITS +: TAG_BITS]) | ({TAG_BITS{grant[3]}} & source_tag[3*TAG_BITS +: TAG_BITS]) | ({TAG_BITS{grant[4]}} & source_tag[4*TAG_BITS +: TAG_BITS]);
+      assign work_odd[b] = |(grant & source_odd);
+      assign work_data[48*b +: 48] = ({48{grant[0]}} & record0_data) | ({48{grant[1]}} & record1_data) | ({48{grant[4]}} & mark_data);
+    end
+  endgenerate
+
+  // A source names one bank, so at most one bank grants it
+  wire [4:0] source_ready;
+
+  generate
+    for (s = 0; s < 5; s = s + 1) begin : g_ready
+      wire [BANKS-1:0] taken;
+
+      for (b = 0; b < BANKS; b = b + 1) begin : g_bank
+        assign taken[b] = granted[5*b + s] & work_ready[b];
+      end
+
+      assign source_ready[s] = |taken;
+    end
+  endgenerate
+
+  assign record0_ready = source_ready[0];
+  assign record1_ready = source_ready[1];
+  assign verify0_ready = source_ready[2];
+  assign verify1_ready = source_ready[3];
+  assign mark_ready    = source_ready[4];
+
+  // Results to the four queues
+  wire [4*BANKS-1:0] chosen;
+  wire [3:0]         delivered;
+  wire [9:0]         delivered_slot;
+  wire [95:0]        delivered_data;
+  wire [1:0]         delivered_error;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_result
+      wire [BANKS-1:0] request;
+      reg  [BANKS-1:0] above;
+
+      for (b = 0; b < BANKS; b = b + 1) begin : g_bank
+        assign request[b] = result_valid[b] & (result_source[3*b +: 3] == s);
+      end
+
+      wire [BANKS-1:0] upper = request & above;
+      wire [BANKS-1:0] pool = (|upper) ? upper : request;
+      wire [BANKS-1:0] grant = pool & (~pool + 1'b1);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          above <= {BANKS{1'b0}};
+        end else if (|request) begin
+          above <= ~((grant << 1) - 1'b1);
+        end
+      end
+
+      assign chosen[BANKS*s +: BANKS] = grant;
+      assign delivered[s] = |request;
+    end
+  endgenerate
+
+  // Payload of the chosen bank
+  genvar k;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slot
+      // Record slots are two bits wide, verify slots three
+      localparam WIDTH = (s < 2) ? 2 : 3;
+      localparam BASE = (s < 2) ? 2 * s : 3 * s - 2;
+
+      for (k = 0; k < WIDTH; k = k + 1) begin : g_bit
+        wire [BANKS-1:0] bits;
+
+        for (b = 0; b < BANKS; b = b + 1) begin : g_bank
+          assign bits[b] = chosen[BANKS*s + b] & result_slot[3*b + k];
+        end
+
+        assign delivered_slot[BASE + k] = |bits;
+      end
+    end
+
+    for (s = 0; s < 2; s = s + 1) begin : g_verify
+      wire [BANKS-1:0] error_bits;
+
+      for (k = 0; k < 48; k = k + 1) begin : g_bit
+        wire [BANKS-1:0] bits;
+
+        for (b = 0; b < BANKS; b = b + 1) begin : g_bank
+          assign bits[b] = chosen[BANKS*(s + 2) + b] & result_data[48*b + k];
+        end
+
+        assign delivered_data[48*s + k] = |bits;
+      end
+
+      for (b = 0; b < BANKS; b = b + 1) begin : g_error
+        assign error_bits[b] = chosen[BANKS*(s + 2) + b] & result_error[b];
+      end
+
+      assign delivered_error[s] = |error_bits;
+    end
+  endgenerate
+
+  // Ready back to the banks
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : g_taken
+      wire mark_result = result_valid[b] & (result_source[3*b +: 3] == 3'd4);
+
+      assign result_ready[b] = mark_result | chosen[b] | chosen[BANKS + b] | chosen[2*BANKS + b] | chosen[3*BANKS + b];
+    end
+  endgenerate
+
+  assign record0_result_valid = delivered[0];
+  assign record0_result_slot  = delivered_slot[1:0];
+  assign record1_result_valid = delivered[1];
+  assign record1_result_slot  = delivered_slot[3:2];
+  assign verify0_result_valid = delivered[2];
+  assign verify0_result_slot  = delivered_slot[6:4];
+  assign verify0_result_data  = delivered_data[47:0];
+  assign verify0_result_error = delivered_error[0];
+  assign verify1_result_valid = delivered[3];
+  assign verify1_result_slot  = delivered_slot[9:7];
+  assign verify1_result_data  = delivered_data[95:48];
+  assign verify1_result_error = delivered_error[1];
+
+endmodule
