@@ -14,6 +14,15 @@ module reset_sync (
     stage <= {stage[1:0], ~reset_n};
   end
 
-  assign reset = test_mode ? ~reset_n : stage[2];
+  // The bypass is a kit AND-OR cell because synthesis builds a plain mux
+  // hazard-free, with a term from the pin that no case analysis on
+  // test_mode removes, and rst_n would then reach every register untimed.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (~reset_n),
+    .B1 (~test_mode),
+    .B2 (stage[2]),
+    .Y  (reset)
+  );
 
 endmodule
