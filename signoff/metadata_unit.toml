@@ -1,0 +1,71 @@
+include = "signoff/metadata_unit.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/metadata_unit.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/metadata_unit.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+stages = 3
+reason = "outside resets, asserted and released at any time; each enters the three-stage reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the resets past their synchronizers, so in scan the tester drives them straight to the registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request$*"]
+reason = "APB request level into the core through the request synchronizer of the core registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.acknowledge$*"]
+reason = "core acknowledge level back to the APB side through the acknowledge synchronizer of the bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage[2]$*"]
+reason = "core reset state seen by the APB side through the bridge's core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address*", "u_apb_bridge.request_write*", "u_apb_bridge.request_data*"]
+reason = "held request fields, read in the core only while the synchronized request is high and not yet acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.read_data*"]
+reason = "held read data, taken into prdata only after the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
