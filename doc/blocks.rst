@@ -31,8 +31,9 @@ crc_stream            One sector stream with skid buffers, the pipelined
 crc32_fold            256-bit data term of the CRC, as a pipelined XOR tree.
 record_queue          Four records of one write stream, sent to the banks,
                       and the done output.
-verify_queue          Verifies of one read stream, sent to the banks.
-retry_controller      Retry table, status order per read stream, mark-raw.
+verify_queue          Verifies of one read stream, sent to the banks, with
+                      the compare and the verdicts in arrival order.
+retry_controller      Retry table, status codes, mark-raw.
 work_router           Internal work from the five sources to the banks, and
                       the results back.
 l2_port               Round-robin L2 requests, response routing by id, and

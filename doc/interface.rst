@@ -220,9 +220,11 @@ Port                              Dir   Width Description
 
 Sectors leave in the order they arrive, with data, last, tile and raw
 unchanged. ``tile`` must stay the same for all sectors of a tile. The stream
-holds sectors only while its output is not ready, or at a last sector whose
-record or verify cannot be posted (the queue is full, or a read stream
-already has eight verifies outstanding).
+holds sectors only while its output is not ready, or after a last sector
+whose record or verify cannot be posted (the queue is full, or a read stream
+already has eight verifies outstanding). In the second case up to two more
+sectors are taken before ``ready`` falls, and the post waits until the queue
+has room, so no record or verify is lost.
 
 The CRC of a tile is the CRC-32 of IEEE 802.3 (reflected, polynomial
 ``0x04C11DB7``, initial value and final XOR all ones, as in zlib's crc32) over
@@ -252,7 +254,7 @@ count, raw flag) to its four-entry verify queue. The verify reads the tile's
 metadata (with a fill on a miss) and the retry controller turns the result
 into one status per tile, given on ``decompressor{r}_status_*`` in the order
 the tiles arrived on that stream. Up to eight verifies a stream may be
-outstanding; at the ninth last sector the stream holds.
+outstanding.
 
 A verify passes when the stored CRC and sector count equal the computed ones
 and the metadata row was readable. An unreadable row (tag parity error or

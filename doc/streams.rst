@@ -1,0 +1,248 @@
+Stream side micro-architecture
+==============================
+
+Each of the four sector streams is one ``crc_stream``, with ``READ`` = 0 for
+the write streams and 1 for the read streams. A stream passes its sectors from
+one long edge to the other and folds every sector into a CRC-32 on the way.
+At the last sector of a tile it posts the tile to its queue: a write stream to
+its ``record_queue``, a read stream to its ``verify_queue``. The queues send
+their work through ``work_router`` to the banks, and the ``retry_controller``
+turns the verify results into statuses. All of these run on ``clk`` and reset
+synchronously.
+
+Sector path
+-----------
+
+A sector crosses three register stages. The entry buffer sits at the input
+edge (west for a write stream, east for a read stream), the middle register
+half-way across, and the exit buffer at the output edge. Data, last, tile and
+(on read streams) raw pass unchanged and in order. The write streams' mode and
+clear index ride in the entry buffer only, because they are needed for the
+post and not at the output.
+
+============== ======= ========== ==========================================
+Stage          Entries Bits       Ready toward the sender
+============== ======= ========== ==========================================
+Entry buffer   2       301 or 290 Register (``in_ready``), low until ``up``
+Middle         1       289 or 290 Passes the exit buffer's ready through
+Exit buffer    2       289 or 290 Register
+============== ======= ========== ==========================================
+
+Both buffers are ``sector_skid``: a main entry that drives the output and a
+skid entry that catches the sector arriving in the cycle the output stalls.
+The ready toward the sender is a register that is high only while the skid
+entry is empty, and ``out_ready`` only steers the loads of the exit buffer
+next to its pin. The one path that
+crosses the die in a cycle is the exit buffer's ready register through the
+middle stage to the entry buffer's loads and ready. It is a single wire a
+stream and is repeated like any other long net.
+
+Each wide register (entry main and skid, middle, exit main and skid) is
+loaded through its own ``clock_gate``, enabled only in the cycles that load
+it, so the data flops need no hold multiplexer and no reset. The valid bits
+and the ready registers are on ``clk`` and are reset.
+
+CRC-32
+------
+
+The CRC is the reflected CRC-32 of zlib (polynomial ``0xEDB88320`` in
+reflected form). Bit ``i`` of a sector is shifted in at step ``i``, so bytes go
+in ``data[7:0]`` first. For a state ``s`` and a sector ``d`` the new state is
+``M·d xor M·s``, where ``M`` is the 32x256 matrix of one sector and the state
+enters like sector bits 31 to 0. Column ``i`` of ``M`` is the polynomial
+advanced over the ``255 - i`` zero bits that follow bit ``i`` (column 255 is
+``0xEDB88320``, column 0 is ``0xF1DA05AA``). ``crc32_term`` builds any slice
+of ``M`` from the polynomial with a constant function at elaboration, so there
+is no table to keep in step, and the feedback matrix is the slice of columns
+31 to 0.
+
+=============== ============================================================
+Stage           Work
+=============== ============================================================
+Tap             A sector that leaves the entry buffer for the middle stage.
+Fold, stage 1   Four 64-bit quarters, each multiplied by its 32x64 slice of
+                ``M`` (128 bits registered, with tile, last and side fields).
+Fold, stage 2   XOR of the four quarter terms, plus ``M`` times all ones for
+                the first sector of a tile (32 bits registered).
+Feedback        ``state = M[31:0]·state xor term``, cleared to zero after a
+                last sector. The state register is gated, so the loop holds
+                the 32x32 product, one XOR and the clear.
+Post            At a last sector, ``~(M[31:0]·state xor term)`` with the tile,
+                the count and the side fields.
+=============== ============================================================
+
+Starting every tile from a zero state and adding the all-ones start value to
+the first term keeps the reset value and the restart out of the loop. The
+sector count counts up to 8 and stays there, so a tile of more than eight
+sectors posts 8. As examples, one sector of zero bytes gives ``0x190A55AD``
+and one sector of bytes 0 to 31 gives ``0x91267E8A``, both as zlib's
+``crc32``.
+
+Post and hold
+-------------
+
+The post register holds one post until the queue takes it. While a post is
+waiting and ``post_ready`` is low, the stream stops the fold, the feedback
+and the entry buffer together, so the order of sectors and CRC terms is kept.
+The middle and exit stages drain on. A last sector reaches the post register
+two cycles after it leaves the entry buffer, so when its queue is full the
+last sector and up to two sectors behind it have already gone on to the
+output, and the stream holds from the third one. The CRC of those sectors
+waits in the fold.
+
+Record queue
+------------
+
+A record queue has four slots. A post takes the lowest free slot, and its
+slot number goes into a four-deep order queue, because records are sent in
+post order while slots are freed in result order. The oldest waiting record
+is loaded into the send register, whose fields drive the router. A post that
+finds no record waiting and the send register free goes straight into the send
+register. The work request carries kind update, the slot (``work_slot``) and
+the tile's bank, set, tag and odd bit, with ``work_data`` = ``{crc,
+clear_index, count, mode}``.
+
+The result of a record frees its slot at once and the tile leaves on
+``done_valid`` and ``done_tile`` one cycle later. The same register is the
+record's notice to the retry controller. ``post_ready`` is a register that is
+high while a slot is free after this cycle's post and result, so a post is
+never refused while a slot is free.
+
+Verify queue
+------------
+
+A verify queue is a ring of eight slots in arrival order, with a pointer for
+the oldest slot, the next to send and the next to fill. A slot holds tile, CRC,
+count and raw flag. At most four verifies wait to be sent, the send register
+included, and ``post_ready`` is a register that is high while fewer than
+eight slots are in use and fewer than four wait. The request carries kind
+verify, the slot number as ``work_slot`` and the tile's bank fields.
+
+A result is registered, and in the next cycle it is checked against its slot.
+The verdict is one of three:
+
+=========== ===============================================================
+Verdict     Condition
+=========== ===============================================================
+mark        Raw copy, the row was readable and its stored mode is not RAW.
+pass        The row was readable and both the stored CRC and the stored
+            sector count equal the computed ones.
+fail        Neither of the above.
+=========== ===============================================================
+
+The slot keeps its verdict until every older slot has given its own, and the
+oldest slot with a verdict is offered to the retry controller. The slot is
+freed when the retry controller takes it.
+
+======================== ===== =============================================
+Signal (to the retry     Width Description
+controller)
+======================== ===== =============================================
+``verify{r}_valid``      1     The oldest slot has its verdict.
+``verify{r}_ready``      1     The retry controller takes it in this cycle.
+``verify{r}_tile``       32    Tile.
+``verify{r}_crc``        32    Computed CRC, for a mark-raw.
+``verify{r}_raw``        1     The tile was read from its raw copy.
+``verify{r}_pass``       1     Verdict pass.
+``verify{r}_mark``       1     Verdict mark.
+======================== ===== =============================================
+
+Retry controller
+----------------
+
+The retry controller takes one verdict a cycle into its verdict register,
+from the two verify queues in turn when both offer one. In the next cycle it
+looks the tile up in the table of four tiles under retry and gives the
+stream's status a cycle later, on ``decompressor{r}_status_*``. Because the
+verdicts of one stream arrive in slot order, the statuses of a stream come in
+the order its tiles arrived. The two streams share one status tile and code
+register, since only one status is given a cycle.
+
+Record notices are applied first. An entry whose tile matches
+``done_tile`` of either record queue in the same cycle counts as free for the
+verdict of that cycle and is cleared.
+
+================================ ====== ======================= =============
+Verdict and table                Code   Table                   Events
+================================ ====== ======================= =============
+pass                             OK     entry freed             none
+mark                             OK     entry freed, mark-raw   none
+fail, not in the table, room     RETRY  entry made              crc_fail,
+                                                                retry
+fail, not in the table, full     see    none                    crc_fail,
+                                 below                          table_full
+fail, in the table               see    entry freed             crc_fail
+                                 below
+================================ ====== ======================= =============
+
+A failure that does not get RETRY gets FALLBACK when the tile was not read
+from its raw copy and ERROR when it was. FALLBACK raises the ``fallback``
+event and ERROR the ``raw_error`` event, so every event pulse is one cycle
+long, in the cycle of its status. A raw copy of a tile whose stored mode is
+RAW is checked like any other read, so the rows above also give the raw cases
+of the table in :doc:`interface` (Read streams and retry).
+
+A mark-raw goes into a two-entry queue as an update from source 4 with
+``work_data`` = ``{crc, 8'h00, 4'd8, 4'hF}``, the computed CRC of the raw copy.
+When that queue is full, the verdict waits in its register and the verify
+queues wait with it. Mark-raw results carry nothing, so the router takes them
+from the banks at once.
+
+Work router
+-----------
+
+The router has no registers apart from its round-robin pointers. For each
+bank it grants one of the sources whose request names that bank, starting
+after the source it granted last, and the request passes when the bank's
+``work_ready`` is high. A source names one bank at a time, so its ready is the
+grant of that bank. ``work_source`` numbers the sources 0 and 1 (record
+queues), 2 and 3 (verify queues) and 4 (mark-raw), and ``work_kind`` is 1 for
+the verify queues. Verify requests carry zero data.
+
+Every record and verify queue takes one result a cycle. When several banks
+hold a result for the same source, the router takes them in round-robin order
+over the banks with ``result_ready``, and the others wait in their banks.
+
+Shortest tile
+-------------
+
+We estimate four sectors as the shortest tile for which all four streams keep
+one sector per cycle while the clients run four lookups per cycle, with every
+record and verify a hit. The reasoning is as follows.
+
+* A stream posts once a tile, so with tiles of ``n`` sectors the four streams
+  post ``4/n`` requests a cycle. With four clients on four distinct banks, four
+  of the eight banks are free in each cycle, so the bank cycles alone would
+  allow short tiles.
+* A source sends only its oldest request, and that request waits for its bank
+  to be free. With half the banks busy at random, the wait is one cycle on
+  average and longer at times, and later requests of the source wait behind
+  it.
+* A record slot lives three cycles from its post to its result, plus that
+  wait. Four slots then carry somewhat less than one record a cycle on
+  average, but the waits come in runs, so with two-sector tiles the queue is
+  often full and its stream holds.
+* The retry controller takes one verdict a cycle for both read streams, so
+  two-sector tiles on both read streams would load it every cycle.
+* With three-sector tiles each queue is about half loaded, and the waits for
+  busy banks still fill it now and then. Four sectors leave room for those
+  bursts.
+
+A miss holds its record slot or verify slot for the L2 round trip, so a
+stream of tiles that miss runs slower. This estimate is not yet measured on
+the unit. The testbench's sustained workload gives the figure.
+
+Decisions
+---------
+
+* The post back-pressure acts two sectors late, as described under Post and
+  hold, so that the CRC pipeline needs no room counter toward the queue.
+* A raw copy whose row is unreadable is a failure, never a mark-raw, so an
+  unchecked copy is never written as RAW.
+* A mark-raw frees the tile's table entry, like every other OK status.
+* A record notice and a verdict of the same tile in one cycle: the notice
+  comes first, so a failing verdict then makes a new entry.
+* The two read streams share one verdict a cycle and alternate when both
+  offer one.
+* Record slots are freed out of order, so a record that misses holds one slot
+  and the other three keep working.
