@@ -285,6 +285,13 @@ Raw, stored mode RAW, fails, in the table   3     Entry freed. The raw copy is
                                             ERROR bad as well.
 =========================================== ===== ==============================
 
+Verify results of one read stream are taken in tile order, so when two
+verifies of one tile on the same stream both fail, the older one gets RETRY
+and the newer one FALLBACK. Records, verifies and mark-raw follow the client
+rules in their bank: they join a miss entry of their line, and one that
+finds its set held or the miss queue full is sent again by the unit itself,
+with no status of its own.
+
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its
 table entry, so the next verify of the new contents starts afresh. When both
