@@ -1,0 +1,76 @@
+# Placement stage
+
+source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+file mkdir $reports
+
+read_libraries
+read_db $results/2_floorplan.odb
+read_timing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Density
+# The target follows from the cells over the free rows, with a margin
+# for repair and the clock tree.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set density [expr {min(0.95, $cell_area / $row_area + $place_density_margin)}]
+puts [format "placement density %.3f (cells %.1f um2 in rows of %.1f um2)" $density $cell_area $row_area]
+
+# First placement
+global_placement -skip_io -density $density
+
+# Scan chains
+source $flow_dir/scan_stitch.tcl
+
+# Pins for the placed cells
+source $flow_dir/pins.tcl
+
+# Timing-driven placement
+global_placement -timing_driven -routability_driven -density $density
+
+# Partial blockages
+# Those of the channels and the keep-out ring only steer global placement.
+# The legalizer counts the fixed taps under them as misplaced, so they go
+# before it.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $repair_buffer
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_figures place
+
+write_stage 3_place

@@ -1,0 +1,70 @@
+# Routing stage
+
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $reports
+
+read_libraries
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Overflow from a congestion report
+proc report_overflow {stage path} {
+    set tracks 0
+    set edges 0
+    set channel [open $path r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {congestion:([0-9]+)} $line -> count]} {
+            incr tracks $count
+            incr edges
+        }
+    }
+    close $channel
+    puts "figures $stage: overflow $tracks tracks on $edges gcell edges"
+}
+
+# Global route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+report_overflow global_route $reports/congestion.rpt
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+allow_fast_cells 1
+repair_timing -setup -setup_margin $setup_margin
+allow_fast_cells 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+report_overflow repaired_global_route $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_figures global_route
+
+# Detailed route
+check_antennas -report_file $reports/antenna_global.rpt
+detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+report_figures detailed_route
+
+# Repair on extracted wires
+# The repairs above time estimated wires. A repair on extracted wires that
+# routes its changes again is a command of the place-and-route tool, so the
+# tool layer supplies it as a script named by LAYOUT_ROUTED_REPAIR.
+set routed_repair [expr {[info exists ::env(LAYOUT_ROUTED_REPAIR)] ? $::env(LAYOUT_ROUTED_REPAIR) : ""}]
+if {$routed_repair ne ""} {
+    allow_fast_cells 1
+    source $routed_repair
+    allow_fast_cells 0
+} else {
+    puts "routed repair: none given, the routes stand as repaired on global routes"
+}
+check_antennas -report_file $reports/antenna.rpt
+
+write_stage 5_route
