@@ -129,9 +129,11 @@ request of this client lost arbitration, so a client has at most one request
 that is accepted but not yet granted. It is also low while the core is in
 reset or initializing, and while the unit makes room for its own work
 (throttling). A throttle lowers the ready of every client until the bank
-that asked for a cycle has had one, which takes at most four cycles because
-requests already accepted are still granted, oldest first. A client may
-change or drop a request while ready is low.
+that asked for a cycle has had one. Requests already accepted are still
+granted, oldest first, so up to four of them can hold that bank first, and
+ready stays low for at most six cycles in a row. A throttle that makes room
+for a late answer lowers only that client's ready, for at most four cycles.
+A client may change or drop a request while ready is low.
 
 Each request is answered exactly once, on ``rsp_valid``. For a response with
 status HIT, BUSY or ERROR, the response is valid four to seven cycles after
