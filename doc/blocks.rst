@@ -102,9 +102,11 @@ late_valid              out   1             MISS answer after a fill.
 late_ready              in    1
 late_source/id/status/  out   2/4/3/48
 data
-work_valid              in    1             Internal request.
-work_ready              out   1             Taken in this cycle. Only high in
-                                            a cycle with no client_valid.
+work_valid              in    1             Internal request, taken into the
+                                            bank's one-entry landing register.
+work_credit             out   1             Registered pulse: the landing
+                                            register is free again. The router
+                                            holds one credit per bank.
 work_kind               in    1             0 update (record or mark-raw,
                                             write allocate), 1 verify (read).
 work_source             in    3             0, 1 record queues; 2, 3 verify
@@ -113,13 +115,15 @@ work_slot               in    3             Returned with the result.
 work_set/tag/odd        in    8/TAG_BITS/1
 work_data               in    48            Metadata for an update.
 result_valid            out   1             Internal request finished.
-result_ready            in    1
+result_ready            in    1             Registered round-robin offer from
+                                            the router.
 result_source           out   3
 result_slot             out   3
 result_data             out   48            Stored metadata (verify) or the
                                             metadata written (update).
 result_error            out   1             Tag parity or uncorrectable row.
-l2_req_valid            out   1
+l2_req_valid            out   1             From a register, so the wires to
+                                            the L2 port start at flip-flops.
 l2_req_ready            in    1
 l2_req_write            out   1
 l2_req_line             out   31

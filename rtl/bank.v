@@ -2,6 +2,8 @@
 // datapath and two copies of bank_control. The primary copy steers the
 // datapath; the shadow copy sees every control input two cycles late and its
 // outputs are compared with the primary's, delayed by the same two cycles.
+// Internal work lands in a register here before it is used, and each request
+// taken from it returns a credit to the router.
 module bank #(
     parameter BANK_BITS = 3,
     parameter BANK_INDEX = 0,
@@ -34,7 +36,7 @@ module bank #(
     output [47:0] late_data,
 
     input work_valid,
-    output work_ready,
+    output reg work_credit,
     input work_kind,
     input [2:0] work_source,
     input [2:0] work_slot,
@@ -75,6 +77,57 @@ module bank #(
     localparam [BANK_BITS-1:0] BANK = BANK_INDEX;
     localparam INPUTS = 3 * T + 36;
     localparam OUTPUTS = 2 * T + 94;
+    localparam GROUPS = (OUTPUTS + 7) / 8;
+
+    // Work landing register. The router sends only with a credit in hand,
+    // so the register is always empty when a request arrives. It holds the
+    // complement, so that the control and the shadow's first delay stage
+    // take it from the flip-flops' inverting outputs.
+    wire work_ready;
+    reg work_held;
+    reg work_kind_n;
+    reg [2:0] work_source_n;
+    reg [2:0] work_slot_n;
+    reg [7:0] work_set_n;
+    reg [T-1:0] work_tag_n;
+    reg work_odd_n;
+    reg [47:0] work_data_n;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            work_held <= 1'b0;
+            work_credit <= 1'b0;
+        end else begin
+            work_held <= work_valid | (work_held & ~work_ready);
+            work_credit <= work_ready;
+        end
+    end
+
+    wire work_clock;
+    clock_gate u_work_gate (
+        .clk(clk),
+        .enable(work_valid),
+        .scan_en(scan_en),
+        .gated_clock(work_clock)
+    );
+
+    always @(posedge work_clock) begin
+        work_kind_n <= ~work_kind;
+        work_source_n <= ~work_source;
+        work_slot_n <= ~work_slot;
+        work_set_n <= ~work_set;
+        work_tag_n <= ~work_tag;
+        work_odd_n <= ~work_odd;
+        work_data_n <= ~work_data;
+    end
+
+    wire held_kind = ~work_kind_n;
+    wire [2:0] held_source = ~work_source_n;
+    wire [2:0] held_slot = ~work_slot_n;
+    wire [7:0] held_set = ~work_set_n;
+    wire [T-1:0] held_tag = ~work_tag_n;
+    wire held_odd = ~work_odd_n;
+    wire [47:0] held_data = ~work_data_n;
 
     // Control outputs
     wire tag_enable;
@@ -138,11 +191,11 @@ module bank #(
         .client_set(client_set),
         .client_tag(client_tag),
         .client_odd(client_odd),
-        .work_valid(work_valid),
-        .work_kind(work_kind),
-        .work_set(work_set),
-        .work_tag(work_tag),
-        .work_odd(work_odd),
+        .work_valid(work_held),
+        .work_kind(held_kind),
+        .work_set(held_set),
+        .work_tag(held_tag),
+        .work_odd(held_odd),
         .work_ready(work_ready),
         .late_ready(late_ready),
         .result_ready(result_ready),
@@ -273,8 +326,8 @@ module bank #(
                 request_data = client_data;
             end
             2'd1: begin
-                request_tag = {work_source, work_slot};
-                request_data = work_data;
+                request_tag = {held_source, held_slot};
+                request_data = held_data;
             end
             2'd2: begin
                 request_tag = ~retry_tag_n;
@@ -482,11 +535,11 @@ module bank #(
         client_set,
         client_tag,
         client_odd,
-        work_valid,
-        work_kind,
-        work_set,
-        work_tag,
-        work_odd,
+        work_held,
+        held_kind,
+        held_set,
+        held_tag,
+        held_odd,
         late_ready,
         result_ready,
         l2_req_ready,
@@ -719,12 +772,29 @@ module bank #(
         shadow_need_cycle, shadow_event_corrected, shadow_event_uncorrectable, shadow_event_tag_parity, shadow_up
     };
 
-    // Comparator, quiet while either copy is in reset
+    // Comparator, quiet while either copy is in reset. The compare is split
+    // over two cycles, eight output bits to a group, because the shadow's
+    // late outputs left no room for the whole tree. An injection still
+    // reaches fault_lockstep six cycles after the inject register is set.
+    wire [8*GROUPS-1:0] difference = {{(8*GROUPS-OUTPUTS){1'b0}}, ~output_delay_2 ^ shadow_outputs};
+    wire [GROUPS-1:0] group_differs;
+    reg [GROUPS-1:0] group_differed;
+    reg compare_quiet;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : compare
+            assign group_differs[group] = |difference[8*group +: 8];
+        end
+    endgenerate
+
     always @(posedge clk) begin
+        compare_quiet <= reset | shadow_reset;
+        group_differed <= group_differs;
         if (reset)
             lockstep_mismatch <= 1'b0;
         else
-            lockstep_mismatch <= ~shadow_reset & (~output_delay_2 != shadow_outputs);
+            lockstep_mismatch <= ~compare_quiet & |group_differed;
     end
 
 endmodule

@@ -235,9 +235,13 @@ module bank_control #(
     wire [1:0] entry_free = first(~entry_valid[2:0]);
     assign queue_drain = first(queue_valid[2:0]);
 
+    // An operation that ends in the side register issues only while that
+    // register is empty. Its pop is not counted, because late_ready and
+    // result_ready come from across the die and would otherwise reach the
+    // SRAM address through the operation select.
     wire h2_side = h2_valid & (h2_work | h2_replay);
     wire side_pop = side_valid & (side_result ? result_ready : late_ready);
-    wire side_credit = ~h2_side & (~side_valid | side_pop);
+    wire side_credit = ~h2_side & ~side_valid;
 
     wire [3:0] victim_wanted = entry_valid & entry_victim & ~entry_victim_read;
     wire [1:0] victim_entry = first(victim_wanted[2:0]);
@@ -263,46 +267,55 @@ module bank_control #(
     // H1: operation select
     // ---------------------------------------------------------------
 
+    // The internal operation is chosen from registers alone, as if no client
+    // request came, and the late client request is muxed in last.
     wire sweeping = ~up & ~reset;
     wire request_client = client_valid & up;
-    wire idle = up & ~client_valid;
-    wire op_tag = idle & queue_any;
-    wire op_fill = idle & ~queue_any & fill_ready;
-    wire op_victim = idle & ~queue_any & ~fill_ready & victim_ready;
-    wire internal_free = idle & ~queue_any & ~fill_ready & ~victim_ready;
-    wire op_replay = internal_free & replay_ready;
-    wire op_retry = internal_free & ~replay_ready & retry_ready;
-    wire op_work = internal_free & ~replay_ready & ~retry_ready & work_go;
+    wire internal_tag = up & queue_any;
+    wire internal_fill = up & ~queue_any & fill_ready;
+    wire internal_victim = up & ~queue_any & ~fill_ready & victim_ready;
+    wire internal_free = up & ~queue_any & ~fill_ready & ~victim_ready;
+    wire internal_replay = internal_free & replay_ready;
+    wire internal_retry = internal_free & ~replay_ready & retry_ready;
+    wire internal_work = internal_free & ~replay_ready & ~retry_ready & work_go;
+    wire internal_request = internal_replay | internal_retry | internal_work;
+
+    wire op_tag = ~client_valid & internal_tag;
+    wire op_fill = ~client_valid & internal_fill;
+    wire op_victim = ~client_valid & internal_victim;
+    wire op_replay = ~client_valid & internal_replay;
+    wire op_retry = ~client_valid & internal_retry;
+    wire op_work = ~client_valid & internal_work;
     assign work_ready = op_work;
 
-    wire request_valid = request_client | op_work | op_retry | op_replay;
-    reg [1:0] request_op;
-    reg [7:0] request_set;
-    reg [T-1:0] request_tag;
-    reg request_odd;
+    reg [1:0] internal_op;
+    reg [7:0] internal_set;
+    reg [T-1:0] internal_tag_bits;
+    reg internal_odd;
     always @* begin
-        if (request_client) begin
-            request_op = client_op;
-            request_set = client_set;
-            request_tag = client_tag;
-            request_odd = client_odd;
-        end else if (op_work) begin
-            request_op = {1'b0, ~work_kind};
-            request_set = work_set;
-            request_tag = work_tag;
-            request_odd = work_odd;
-        end else if (op_retry) begin
-            request_op = {1'b0, retry_update};
-            request_set = retry_set;
-            request_tag = retry_tag;
-            request_odd = retry_odd;
+        if (internal_work) begin
+            internal_op = {1'b0, ~work_kind};
+            internal_set = work_set;
+            internal_tag_bits = work_tag;
+            internal_odd = work_odd;
+        end else if (internal_retry) begin
+            internal_op = {1'b0, retry_update};
+            internal_set = retry_set;
+            internal_tag_bits = retry_tag;
+            internal_odd = retry_odd;
         end else begin
-            request_op = {1'b0, slot_update[replay_index]};
-            request_set = entry_set[replay_entry];
-            request_tag = entry_tag[replay_entry];
-            request_odd = slot_odd[replay_index];
+            internal_op = {1'b0, slot_update[replay_index]};
+            internal_set = entry_set[replay_entry];
+            internal_tag_bits = entry_tag[replay_entry];
+            internal_odd = slot_odd[replay_index];
         end
     end
+
+    wire request_valid = request_client | (~client_valid & internal_request);
+    wire [1:0] request_op = request_client ? client_op : internal_op;
+    wire [7:0] request_set = request_client ? client_set : internal_set;
+    wire [T-1:0] request_tag = request_client ? client_tag : internal_tag_bits;
+    wire request_odd = request_client ? client_odd : internal_odd;
 
     assign pipe_load = request_valid;
     assign pipe_select = request_client ? FROM_CLIENT : op_work ? FROM_WORK : op_retry ? FROM_RETRY : FROM_SLOT;
@@ -310,37 +323,47 @@ module bank_control #(
 
     // Tag array. A drained row gets its tag bits and their parity from the
     // datapath. The parity of each candidate row is formed before the late
-    // operation select, so that no parity tree follows it.
+    // operation select, so that no parity tree follows it. The row depends on
+    // state alone, because it only matters in a cycle that writes.
     wire [1:0] drain_state = queue_state[queue_drain];
     wire [T+1:0] fill_row = {entry_update[fill_owner], 1'b1, entry_tag[fill_owner]};
     wire fill_parity = ^fill_row;
     wire drain_parity = ^drain_state;
-    wire [T+2:0] tag_row = op_tag ? {drain_parity, drain_state, {T{1'b0}}} : {fill_parity, fill_row};
-    assign tag_enable = sweeping | request_valid | op_tag | op_fill;
+    wire [T+2:0] tag_row = queue_any ? {drain_parity, drain_state, {T{1'b0}}} : {fill_parity, fill_row};
+    assign tag_enable = sweeping | request_client | (~client_valid & (internal_tag | internal_fill | internal_request));
     assign tag_write = sweeping | op_tag | op_fill;
-    wire [7:0] tag_set = ~up ? sweep_count[7:0] : op_tag ? queue_set[queue_drain] : op_fill ? entry_set[fill_owner] : request_set;
-    assign tag_address = tag_set;
-    assign tag_write_row = tag_row & {(T+3){up & tag_write}};
+    wire [7:0] internal_tag_set = ~up ? sweep_count[7:0] : queue_any ? queue_set[queue_drain] : fill_ready ? entry_set[fill_owner] : internal_set;
+    assign tag_address = request_client ? client_set : internal_tag_set;
+    assign tag_write_row = tag_row & {(T+3){up}};
 
-    // Data arrays. The oldest buffer row drains when no one reads its array,
-    // and it is picked from state alone so that its encode starts at the edge.
-    wire request_reads = request_valid & (request_op == LOOKUP);
-    wire both_arrays = op_victim | op_fill;
-    wire even_busy = (request_reads & ~request_odd) | both_arrays;
-    wire odd_busy = (request_reads & request_odd) | both_arrays;
-    assign drain_index = first(buffer_valid[2:0]);
+    // Data arrays. A buffer row drains when no one reads its array. The row
+    // is picked one cycle ahead, among the rows that stay in the buffer, so
+    // that its encode starts at the edge; a row written in this cycle waits
+    // for the next pick. The fill and the drain never meet, so the array
+    // write data is selected by fill_ready.
+    reg drain_ready;
+    reg [1:0] drain_pick;
+    wire client_reads = request_client & (client_op == LOOKUP);
+    wire internal_reads = internal_request & (internal_op == LOOKUP);
+    wire internal_both = internal_victim | internal_fill;
+    wire internal_even_busy = (internal_reads & ~internal_odd) | internal_both;
+    wire internal_odd_busy = (internal_reads & internal_odd) | internal_both;
+    wire even_busy = client_valid ? client_reads & ~client_odd : internal_even_busy;
+    wire odd_busy = client_valid ? client_reads & client_odd : internal_odd_busy;
+    assign drain_index = drain_pick;
     wire drain_odd = buffer_odd[drain_index];
-    wire drain_go = up & buffer_any & ~(drain_odd ? odd_busy : even_busy);
-    wire [7:0] entry_address = op_fill ? entry_set[fill_owner] : entry_set[victim_entry];
-    assign write_fill = op_fill;
+    wire [7:0] drain_set = buffer_set[drain_index];
+    wire drain_go = up & drain_ready & ~(drain_odd ? odd_busy : even_busy);
+    wire [7:0] entry_address = internal_fill ? entry_set[fill_owner] : entry_set[victim_entry];
+    assign write_fill = fill_ready;
     assign even_enable = even_busy | (drain_go & ~drain_odd);
     assign even_write = op_fill | (drain_go & ~drain_odd);
-    wire [7:0] even_set = both_arrays ? entry_address : (drain_go & ~drain_odd) ? buffer_set[drain_index] : request_set;
-    assign even_address = even_set;
+    wire [7:0] internal_even_set = internal_both ? entry_address : internal_even_busy ? internal_set : drain_set;
+    assign even_address = client_valid ? (client_reads & ~client_odd ? client_set : drain_set) : internal_even_set;
     assign odd_enable = odd_busy | (drain_go & drain_odd);
     assign odd_write = op_fill | (drain_go & drain_odd);
-    wire [7:0] odd_set = both_arrays ? entry_address : (drain_go & drain_odd) ? buffer_set[drain_index] : request_set;
-    assign odd_address = odd_set;
+    wire [7:0] internal_odd_set = internal_both ? entry_address : internal_odd_busy ? internal_set : drain_set;
+    assign odd_address = client_valid ? (client_reads & client_odd ? client_set : drain_set) : internal_odd_set;
 
     // Forward compares, registered for H2
     reg [3:0] buffer_hit;
@@ -501,13 +524,39 @@ module bank_control #(
     wire [3:0] read_wanted = entry_valid & entry_miss & ~entry_read_sent & entry_victim_read;
     wire read_any = |read_wanted;
     wire [1:0] read_entry = first(read_wanted[2:0]);
-    assign l2_req_valid = read_any | victim_valid;
-    assign l2_req_write = ~read_any;
-    assign l2_req_entry = read_any ? read_entry : victim_owner;
-    assign l2_req_set = entry_set[l2_req_entry];
-    assign l2_read_tag = entry_tag[read_entry];
-    wire l2_read_sent = read_any & l2_req_ready;
-    wire l2_write_sent = ~read_any & victim_valid & l2_req_ready;
+
+    // The request waits in a register until the port takes it, so the long
+    // wires to the port start at flip-flops. The victim register stays owned
+    // until its write-back has been taken, because its rows are the data.
+    reg l2_pending;
+    reg l2_pending_write;
+    reg [1:0] l2_pending_entry;
+    wire l2_taken = l2_pending & l2_req_ready;
+    wire l2_read_sent = ~l2_pending & read_any;
+    wire l2_write_sent = ~l2_pending & ~read_any & victim_valid;
+    wire l2_write_taken = l2_taken & l2_pending_write;
+
+    // The request fields are compared by the lockstep checker, so they are
+    // reset like the valid.
+    always @(posedge clk) begin
+        if (reset) begin
+            l2_pending <= 1'b0;
+            l2_pending_write <= 1'b0;
+            l2_pending_entry <= 2'd0;
+        end else if (l2_read_sent | l2_write_sent) begin
+            l2_pending <= 1'b1;
+            l2_pending_write <= l2_write_sent;
+            l2_pending_entry <= l2_read_sent ? read_entry : victim_owner;
+        end else if (l2_taken) begin
+            l2_pending <= 1'b0;
+        end
+    end
+
+    assign l2_req_valid = l2_pending;
+    assign l2_req_write = l2_pending_write;
+    assign l2_req_entry = l2_pending_entry;
+    assign l2_req_set = entry_set[l2_pending_entry];
+    assign l2_read_tag = entry_tag[l2_pending_entry];
 
     wire [3:0] fill_expected = entry_valid & entry_miss & entry_read_sent & ~entry_fill & ~({4{fill_valid}} & one_hot(fill_owner));
     wire [3:0] ack_expected = entry_valid & entry_writeback_sent & ~entry_ack;
@@ -654,7 +703,19 @@ module bank_control #(
             slot_error[{h2_entry, entry_replayed[h2_entry][0]}] <= h2_error | tag_error;
     end
 
-    // Write buffer
+    // Write buffer and the drain pick for the next cycle
+    wire [3:0] buffer_staying = buffer_valid & ~drain_hot;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            drain_ready <= 1'b0;
+            drain_pick <= 2'd0;
+        end else begin
+            drain_ready <= |buffer_staying;
+            drain_pick <= first(buffer_staying[2:0]);
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             buffer_valid <= 4'd0;
@@ -765,7 +826,7 @@ module bank_control #(
             if (h2_victim) begin
                 victim_valid <= 1'b1;
                 victim_owner <= h2_victim_entry;
-            end else if (l2_write_sent) begin
+            end else if (l2_write_taken) begin
                 victim_valid <= 1'b0;
             end
             if (fill_load) begin

@@ -68,9 +68,11 @@ module crc_stream #(
     .out_data  (entry_data)
   );
 
-  // Middle register
+  // Middle register, stored as the complement. The entry and exit buffers
+  // keep their main entries in the other polarity, so that every stage is
+  // fed straight from the inverting output of the one before.
   reg            middle_valid;
-  reg [PASS-1:0] middle_data;
+  reg [PASS-1:0] middle_data_n;
   wire           exit_ready;
   wire           middle_ready = ~middle_valid | exit_ready;
   wire           tap = entry_valid & entry_ready;
@@ -94,20 +96,20 @@ module crc_stream #(
   );
 
   always @(posedge middle_clock) begin
-    middle_data <= entry_data[PASS-1:0];
+    middle_data_n <= ~entry_data[PASS-1:0];
   end
 
   // Exit buffer at the output edge
   wire [PASS-1:0] exit_data;
 
-  sector_skid #(.WIDTH(PASS)) u_exit (
+  sector_skid #(.WIDTH(PASS), .MAIN_COMPLEMENT(1)) u_exit (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
     .up        (1'b1),
     .in_valid  (middle_valid),
     .in_ready  (exit_ready),
-    .in_data   (middle_data),
+    .in_data   (~middle_data_n),
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  (exit_data)

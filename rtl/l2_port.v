@@ -1,7 +1,7 @@
 // L2 request and response port, with the drain after a core reset.
 // Bank requests are offered a registered one-hot ready in round-robin order
-// and move into the output register, or into a spare register behind it while
-// the L2 holds the output, so the port still takes one request a cycle.
+// and pass a two-entry queue into the output register, so the port still
+// takes one request a cycle while l2_req_ready drives only the output stage.
 // Responses wait in a two-entry queue and go to the bank named by their id.
 // After a core reset every response is taken and dropped until l2_idle has
 // been seen high, and only then does the unit come up.
@@ -75,48 +75,84 @@ module l2_port #(
 
   wire [REQUEST - 1:0] incoming_request = {incoming_write, incoming_line, incoming_data, incoming_bank, incoming_entry};
 
-  // Output and spare registers
-  reg                 spare_valid;
-  reg [REQUEST - 1:0] spare;
+  // Request queue of two entries behind the output register. Every request
+  // taken from a bank is written here, and the output register loads the
+  // oldest one that has not moved on yet, or the incoming one directly.
+  // A request that moved to the output register leaves the queue one cycle
+  // later (moved), so that l2_req_ready only reaches the output register's
+  // clock gate, its valid and the moved register.
+  reg                 write_pointer;
+  reg                 read_pointer;
+  reg [1:0]           count;
+  reg                 moved;
+  wire [2 * REQUEST - 1:0] queue_entries;
 
-  wire l2_take = l2_req_valid & l2_req_ready;
-  wire out_free = ~l2_req_valid | l2_take;
-  wire spare_valid_next = out_free ? (spare_valid & incoming) : (spare_valid | incoming);
-  wire [REQUEST - 1:0] out_next = spare_valid ? spare : incoming_request;
+  wire                 read_next = read_pointer ^ moved;
+  wire [1:0]           count_next = count - {1'b0, moved};
+  wire                 waiting = count_next != 2'd0;
+  wire                 available = waiting | incoming;
+  wire [REQUEST - 1:0] out_next = waiting ? queue_entries[read_next * REQUEST +: REQUEST] : incoming_request;
+  wire                 out_load = ~l2_req_valid | l2_req_ready;
+
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 2; slot = slot + 1) begin : request_storage
+      reg  [REQUEST - 1:0] entry;
+      wire                 entry_clock;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (incoming && write_pointer == slot),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        entry <= incoming_request;
+      end
+
+      assign queue_entries[slot * REQUEST +: REQUEST] = entry;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+      moved <= 1'b0;
       l2_req_valid <= 1'b0;
-      l2_req_write <= 1'b0;
-      l2_req_addr <= 31'd0;
-      l2_req_data <= 128'd0;
-      l2_req_id <= 5'd0;
-      spare_valid <= 1'b0;
     end else begin
-      if (out_free) begin
-        l2_req_valid <= spare_valid | incoming;
-        {l2_req_write, l2_req_addr, l2_req_data, l2_req_id} <= out_next;
-      end
-      spare_valid <= spare_valid_next;
+      write_pointer <= write_pointer ^ incoming;
+      read_pointer <= read_next;
+      count <= count_next + {1'b0, incoming};
+      moved <= out_load & available;
+      l2_req_valid <= (l2_req_valid & ~l2_req_ready) | available;
     end
   end
 
-  wire spare_clock;
+  // Output register, also cleared by reset
+  wire out_clock;
 
-  clock_gate u_spare_gate (
+  clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (incoming & (spare_valid | ~out_free)),
+    .enable      (out_load | reset),
     .scan_en     (scan_en),
-    .gated_clock (spare_clock)
+    .gated_clock (out_clock)
   );
 
-  always @(posedge spare_clock) begin
-    spare <= incoming_request;
+  always @(posedge out_clock) begin
+    {l2_req_write, l2_req_addr, l2_req_data, l2_req_id} <= reset ? {REQUEST{1'b0}} : out_next;
   end
 
-  // Bank ready for the next cycle, only while the spare will be empty
+  // Bank ready for the next cycle. It is offered only while the queue can
+  // take a request in the next cycle even if nothing moves on in this one,
+  // so it depends on registers alone. A bank that holds a ready always has a
+  // request, because the banks keep theirs until it is taken.
   wire [BANKS - 1:0] request_pick;
-  wire               request_offer = ~spare_valid_next;
+  wire               offered = |bank_req_ready;
+  wire               request_offer = count_next == 2'd0 || (count_next == 2'd1 && !offered);
 
   round_robin #(
     .WIDTH (BANKS)
@@ -167,8 +203,6 @@ module l2_port #(
   wire [2:0] head_bank = head_tag[5:3];
   wire       response_pop = |(bank_rsp_valid & bank_rsp_ready);
   wire [1:0] response_count_next = response_count + {1'b0, response_push} - {1'b0, response_pop};
-
-  genvar slot;
 
   generate
     for (slot = 0; slot < 2; slot = slot + 1) begin : response_storage

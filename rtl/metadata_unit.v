@@ -221,7 +221,7 @@ module metadata_unit #(
   wire [BANKS * 48 - 1:0]       late_data;
 
   wire [BANKS - 1:0]            work_valid;
-  wire [BANKS - 1:0]            work_ready;
+  wire [BANKS - 1:0]            work_credit;
   wire [BANKS - 1:0]            work_kind;
   wire [BANKS * 3 - 1:0]        work_source;
   wire [BANKS * 3 - 1:0]        work_slot;
@@ -363,7 +363,7 @@ module metadata_unit #(
         .late_status         (late_status[b * 3 +: 3]),
         .late_data           (late_data[b * 48 +: 48]),
         .work_valid          (work_valid[b]),
-        .work_ready          (work_ready[b]),
+        .work_credit         (work_credit[b]),
         .work_kind           (work_kind[b]),
         .work_source         (work_source[b * 3 +: 3]),
         .work_slot           (work_slot[b * 3 +: 3]),
@@ -816,6 +816,7 @@ module metadata_unit #(
   ) u_work_router (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .record0_valid        (record_valid[0]),
     .record0_ready        (record_ready[0]),
     .record0_bank         (record_bank[0 * BANK_BITS +: BANK_BITS]),
@@ -854,7 +855,7 @@ module metadata_unit #(
     .mark_odd             (mark_odd),
     .mark_data            (mark_data),
     .work_valid           (work_valid),
-    .work_ready           (work_ready),
+    .work_credit          (work_credit),
     .work_kind            (work_kind),
     .work_source          (work_source),
     .work_slot            (work_slot),

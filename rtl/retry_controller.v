@@ -1,9 +1,9 @@
 // Retry controller shared by both read streams.
 // It takes one verdict a cycle from the oldest slot of either verify queue,
 // looks the tile up in a four-entry table of tiles under retry and gives the
-// stream its status. Record dones remove their tile from the table first in
-// the same cycle. A raw copy over a tile not yet stored as RAW is queued as
-// a mark-raw update.
+// stream its status from that stream's own status register. Record dones
+// remove their tile from the table first in the same cycle. A raw copy over a
+// tile not yet stored as RAW is queued as a mark-raw update.
 module retry_controller #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -164,8 +164,10 @@ module retry_controller #(
   // Statuses and events
   reg        status0;
   reg        status1;
-  reg [31:0] status_tile;
-  reg [1:0]  status_code;
+  reg [31:0] status0_tile_register;
+  reg [1:0]  status0_code_register;
+  reg [31:0] status1_tile_register;
+  reg [1:0]  status1_code_register;
   reg        crc_fail;
   reg        retried;
   reg        fell_back;
@@ -192,21 +194,41 @@ module retry_controller #(
     end
   end
 
-  always @(posedge clk) begin
-    if (finish) begin
-      status_tile <= held_tile;
-      status_code <= code;
-    end
+  // Each read stream has its own status register at its own pins, so no
+  // output net is shared between the two decompressor ports.
+  wire status0_clock;
+  wire status1_clock;
+
+  clock_gate u_status0_gate (
+    .clk         (clk),
+    .enable      (finish & ~held_stream),
+    .scan_en     (scan_en),
+    .gated_clock (status0_clock)
+  );
+
+  clock_gate u_status1_gate (
+    .clk         (clk),
+    .enable      (finish & held_stream),
+    .scan_en     (scan_en),
+    .gated_clock (status1_clock)
+  );
+
+  always @(posedge status0_clock) begin
+    status0_tile_register <= held_tile;
+    status0_code_register <= code;
   end
 
-  // Both streams share one status register, because the controller gives
-  // one status a cycle.
+  always @(posedge status1_clock) begin
+    status1_tile_register <= held_tile;
+    status1_code_register <= code;
+  end
+
   assign status0_valid    = status0;
-  assign status0_tile     = status_tile;
-  assign status0_code     = status_code;
+  assign status0_tile     = status0_tile_register;
+  assign status0_code     = status0_code_register;
   assign status1_valid    = status1;
-  assign status1_tile     = status_tile;
-  assign status1_code     = status_code;
+  assign status1_tile     = status1_tile_register;
+  assign status1_code     = status1_code_register;
   assign event_crc_fail   = crc_fail;
   assign event_retry      = retried;
   assign event_fallback   = fell_back;

@@ -1,6 +1,7 @@
 // Two-entry valid/ready buffer, registered in both directions
 module sector_skid #(
-  parameter WIDTH = 289
+  parameter WIDTH = 289,
+  parameter MAIN_COMPLEMENT = 0
 ) (
   input              clk,
   input              reset,
@@ -17,7 +18,6 @@ module sector_skid #(
   reg             main_valid;
   reg             skid_valid;
   reg             ready;
-  reg [WIDTH-1:0] main_data;
   reg [WIDTH-1:0] skid_data;
 
   // Ready is low whenever the skid entry is full, so take never meets it
@@ -56,16 +56,35 @@ module sector_skid #(
     .gated_clock (skid_clock)
   );
 
-  always @(posedge main_clock) begin
-    main_data <= skid_valid ? skid_data : in_data;
-  end
-
   always @(posedge skid_clock) begin
     skid_data <= in_data;
   end
 
+  // The kit's flip-flops have only an inverting output. Behind a register
+  // that holds the true value, the main entry is stored as the complement, so
+  // that it drives a pin without an inverter and only the direct load from
+  // in_data needs one.
+  generate
+    if (MAIN_COMPLEMENT) begin : g_complement
+      reg [WIDTH-1:0] main_data_n;
+
+      always @(posedge main_clock) begin
+        main_data_n <= skid_valid ? ~skid_data : ~in_data;
+      end
+
+      assign out_data = ~main_data_n;
+    end else begin : g_true
+      reg [WIDTH-1:0] main_data;
+
+      always @(posedge main_clock) begin
+        main_data <= skid_valid ? skid_data : in_data;
+      end
+
+      assign out_data = main_data;
+    end
+  endgenerate
+
   assign in_ready  = ready;
   assign out_valid = main_valid;
-  assign out_data  = main_data;
 
 endmodule

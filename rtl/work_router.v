@@ -1,9 +1,11 @@
 // Router of internal work between the five sources and the banks.
 // Every bank grants one of the sources whose oldest request names it, in
-// round-robin order, and the request passes when the bank's work_ready is
-// high. Results go back by result_source. A source takes at most one result
-// a cycle, so the banks holding results for it are served in round-robin
-// order as well. Mark-raw results carry nothing and are taken at once.
+// round-robin order, and the request passes while the router holds the bank's
+// credit. The bank lands it in a register and returns the credit when it has
+// used it. Results go back by result_source through a registered ready,
+// offered for each queue to one bank at a time in round-robin order, and land
+// in a register per queue. Mark-raw results carry nothing and are taken at
+// once.
 module work_router #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -11,6 +13,7 @@ module work_router #(
 ) (
   input                       clk,
   input                       reset,
+  input                       scan_en,
 
   input                       record0_valid,
   output                      record0_ready,
@@ -55,7 +58,7 @@ module work_router #(
   input  [47:0]               mark_data,
 
   output [BANKS-1:0]          work_valid,
-  input  [BANKS-1:0]          work_ready,
+  input  [BANKS-1:0]          work_credit,
   output [BANKS-1:0]          work_kind,
   output [3*BANKS-1:0]        work_source,
   output [3*BANKS-1:0]        work_slot,
@@ -65,7 +68,7 @@ module work_router #(
   output [48*BANKS-1:0]       work_data,
 
   input  [BANKS-1:0]          result_valid,
-  output [BANKS-1:0]          result_ready,
+  output reg [BANKS-1:0]      result_ready,
   input  [3*BANKS-1:0]        result_source,
   input  [3*BANKS-1:0]        result_slot,
   input  [48*BANKS-1:0]       result_data,
@@ -94,6 +97,17 @@ module work_router #(
   wire [4:0] source_odd = {mark_odd, verify1_odd, verify0_odd, record1_odd, record0_odd};
   wire [5*BANKS-1:0] granted;
 
+  // One credit a bank, for its landing register
+  reg [BANKS-1:0] credit;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      credit <= {BANKS{1'b1}};
+    end else begin
+      credit <= (credit & ~work_valid) | work_credit;
+    end
+  end
+
   // Requests to each bank
   genvar b;
   genvar s;
@@ -110,7 +124,7 @@ module work_router #(
       wire [4:0] upper = request & above;
       wire [4:0] pool = (|upper) ? upper : request;
       wire [4:0] grant = pool & (~pool + 5'd1);
-      wire       moved = work_valid[b] & work_ready[b];
+      wire       moved = work_valid[b];
 
       always @(posedge clk) begin
         if (reset) begin
@@ -121,7 +135,7 @@ module work_router #(
       end
 
       assign granted[5*b +: 5] = grant;
-      assign work_valid[b] = |request;
+      assign work_valid[b] = |request & credit[b];
       assign work_kind[b] = grant[2] | grant[3];
       assign work_source[3*b +: 3] = {grant[4], grant[2] | grant[3], grant[1] | grant[3]};
       assign work_slot[3*b +: 3] = ({3{grant[0]}} & source_slot[2:0]) | ({3{grant[1]}} & source_slot[5:3]) | ({3{grant[2]}} & source_slot[8:6]) | ({3{grant[3]}} & source_slot[11:9]);
@@ -140,7 +154,7 @@ module work_router #(
       wire [BANKS-1:0] taken;
 
       for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-        assign taken[b] = granted[5*b + s] & work_ready[b];
+        assign taken[b] = granted[5*b + s] & credit[b];
       end
 
       assign source_ready[s] = |taken;
@@ -153,12 +167,11 @@ module work_router #(
   assign verify1_ready = source_ready[3];
   assign mark_ready    = source_ready[4];
 
-  // Results to the four queues
-  wire [4*BANKS-1:0] chosen;
-  wire [3:0]         delivered;
-  wire [9:0]         delivered_slot;
-  wire [95:0]        delivered_data;
-  wire [1:0]         delivered_error;
+  // Result offers to the four queues. A bank keeps its result until it is
+  // taken, so the bank offered in one cycle still holds it in the next. The
+  // bank being taken now is left out of the next offer.
+  reg [4*BANKS-1:0] offer;
+  wire [4*BANKS-1:0] offer_next;
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_result
@@ -166,7 +179,7 @@ module work_router #(
       reg  [BANKS-1:0] above;
 
       for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-        assign request[b] = result_valid[b] & (result_source[3*b +: 3] == s);
+        assign request[b] = result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == s);
       end
 
       wire [BANKS-1:0] upper = request & above;
@@ -181,12 +194,35 @@ module work_router #(
         end
       end
 
-      assign chosen[BANKS*s +: BANKS] = grant;
-      assign delivered[s] = |request;
+      assign offer_next[BANKS*s +: BANKS] = grant;
     end
   endgenerate
 
-  // Payload of the chosen bank
+  // Mark-raw results are offered to every bank that holds one
+  wire [BANKS-1:0] mark_next;
+
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : g_mark
+      assign mark_next[b] = result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == 3'd4);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      offer <= {4*BANKS{1'b0}};
+      result_ready <= {BANKS{1'b0}};
+    end else begin
+      offer <= offer_next;
+      result_ready <= mark_next | offer_next[0 +: BANKS] | offer_next[BANKS +: BANKS] | offer_next[2*BANKS +: BANKS] | offer_next[3*BANKS +: BANKS];
+    end
+  end
+
+  // Payload of the offered bank
+  wire [3:0]  delivered;
+  wire [9:0]  delivered_slot;
+  wire [95:0] delivered_data;
+  wire [1:0]  delivered_error;
+
   genvar k;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
@@ -194,11 +230,13 @@ module work_router #(
       localparam WIDTH = (s < 2) ? 2 : 3;
       localparam BASE = (s < 2) ? 2 * s : 3 * s - 2;
 
+      assign delivered[s] = |(offer[BANKS*s +: BANKS] & result_valid);
+
       for (k = 0; k < WIDTH; k = k + 1) begin : g_bit
         wire [BANKS-1:0] bits;
 
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-          assign bits[b] = chosen[BANKS*s + b] & result_slot[3*b + k];
+          assign bits[b] = offer[BANKS*s + b] & result_slot[3*b + k];
         end
 
         assign delivered_slot[BASE + k] = |bits;
@@ -212,40 +250,67 @@ module work_router #(
         wire [BANKS-1:0] bits;
 
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-          assign bits[b] = chosen[BANKS*(s + 2) + b] & result_data[48*b + k];
+          assign bits[b] = offer[BANKS*(s + 2) + b] & result_data[48*b + k];
         end
 
         assign delivered_data[48*s + k] = |bits;
       end
 
       for (b = 0; b < BANKS; b = b + 1) begin : g_error
-        assign error_bits[b] = chosen[BANKS*(s + 2) + b] & result_error[b];
+        assign error_bits[b] = offer[BANKS*(s + 2) + b] & result_error[b];
       end
 
       assign delivered_error[s] = |error_bits;
     end
   endgenerate
 
-  // Ready back to the banks
-  generate
-    for (b = 0; b < BANKS; b = b + 1) begin : g_taken
-      wire mark_result = result_valid[b] & (result_source[3*b +: 3] == 3'd4);
+  // Landing registers, one a queue. The record slots load in every cycle
+  // because the valid qualifies them.
+  reg [3:0]  landed;
+  reg [3:0]  record_slots;
+  reg [5:0]  verify_slots;
+  reg [95:0] verify_data;
+  reg [1:0]  verify_errors;
 
-      assign result_ready[b] = mark_result | chosen[b] | chosen[BANKS + b] | chosen[2*BANKS + b] | chosen[3*BANKS + b];
+  always @(posedge clk) begin
+    if (reset) begin
+      landed <= 4'd0;
+    end else begin
+      landed <= delivered;
+    end
+    record_slots <= delivered_slot[3:0];
+  end
+
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : g_landing
+      wire landing_clock;
+
+      clock_gate u_landing_gate (
+        .clk         (clk),
+        .enable      (delivered[s + 2]),
+        .scan_en     (scan_en),
+        .gated_clock (landing_clock)
+      );
+
+      always @(posedge landing_clock) begin
+        verify_slots[3*s +: 3]  <= delivered_slot[4 + 3*s +: 3];
+        verify_data[48*s +: 48] <= delivered_data[48*s +: 48];
+        verify_errors[s]        <= delivered_error[s];
+      end
     end
   endgenerate
 
-  assign record0_result_valid = delivered[0];
-  assign record0_result_slot  = delivered_slot[1:0];
-  assign record1_result_valid = delivered[1];
-  assign record1_result_slot  = delivered_slot[3:2];
-  assign verify0_result_valid = delivered[2];
-  assign verify0_result_slot  = delivered_slot[6:4];
-  assign verify0_result_data  = delivered_data[47:0];
-  assign verify0_result_error = delivered_error[0];
-  assign verify1_result_valid = delivered[3];
-  assign verify1_result_slot  = delivered_slot[9:7];
-  assign verify1_result_data  = delivered_data[95:48];
-  assign verify1_result_error = delivered_error[1];
+  assign record0_result_valid = landed[0];
+  assign record0_result_slot  = record_slots[1:0];
+  assign record1_result_valid = landed[1];
+  assign record1_result_slot  = record_slots[3:2];
+  assign verify0_result_valid = landed[2];
+  assign verify0_result_slot  = verify_slots[2:0];
+  assign verify0_result_data  = verify_data[47:0];
+  assign verify0_result_error = verify_errors[0];
+  assign verify1_result_valid = landed[3];
+  assign verify1_result_slot  = verify_slots[5:3];
+  assign verify1_result_data  = verify_data[95:48];
+  assign verify1_result_error = verify_errors[1];
 
 endmodule
