@@ -58,6 +58,7 @@
     "files": [
       "model/metadata_model.sv",
       "tb/metadata_bench_pkg.sv",
+      "tb/metadata_tests.sv",
       "tb/metadata_unit_tb.sv"
     ],
     "inc": [],
@@ -70,10 +71,10 @@
       "+test=fills_under_hits",
       "+test=retry",
       "+test=lockstep",
-      "+test=errors",
+      "+test=errors +tag_upset=ABCDE",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=resets_together",
+      "+test=resets_together +verilator+rand+reset+2",
       "+test=ordering",
       "+test=streams"
     ]

@@ -113,8 +113,10 @@ status    Name     Meaning
                    FLUSH and INVALIDATE of a line that is not cached do
                    nothing and are answered MISS at the same time as a hit.
 2         BUSY     Not executed. The miss queue was full, the line's miss
-                   entry had no room, or the set is held by a miss to another
-                   line. The client sends the request again.
+                   entry had no room, the set is held by a miss to another
+                   line, or the bank's write buffer or tag write queue had
+                   no free slot for the row or tag change that the request
+                   needs. The client sends the request again.
 3         ERROR    The tag row failed its parity check, or the metadata row
                    had an uncorrectable error. ``fault_uncorrectable`` is set.
 4 to 7    (none)   Never returned.

@@ -32,8 +32,8 @@ package metadata_model_pkg;
   // A request granted at g may still see an entry change up to this many
   // cycles later, and an entry whose responses have all arrived is taken as
   // finished after WINDOW cycles.
-  localparam int MARGIN = 4;
-  localparam int WINDOW = 48;
+  localparam int MARGIN = 3;
+  localparam int WINDOW = 64;
 
   localparam int NOT_YET = 0;
   localparam int MAYBE = 1;
@@ -116,173 +116,202 @@ package metadata_model_pkg;
     return make_meta(MODE_RAW, 4'd8, 8'd0, crc);
   endfunction
 
-  // CRC-32 of IEEE 802.3, reflected; the running value excludes the final XOR
+  // Checksums and codes, kept as class methods so that Verilator does not
+  // unroll their loops into every caller
+  class metadata_math;
+    // CRC-32 of IEEE 802.3, reflected, without the final XOR
+    static function logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] value);
+      logic [31:0] next;
+      next = crc ^ {24'h0, value};
+      for (int i = 0; i < 8; i++)
+        next = next[0] ? ((next >> 1) ^ 32'hEDB88320) : (next >> 1);
+      return next;
+    endfunction
+
+    static function logic [31:0] crc32_sector(logic [31:0] crc, logic [255:0] data);
+      logic [31:0] next;
+      next = crc;
+      for (int i = 0; i < 32; i++)
+        next = crc32_byte(next, data[8*i +: 8]);
+      return next;
+    endfunction
+
+    // (64,57) SEC-DED row: Hamming positions 1 to 63, overall parity in bit 0
+    static function row_t secded_encode(meta_t meta);
+      logic [56:0] payload;
+      row_t row;
+      int data_bit;
+      logic parity;
+      payload = {9'h0, meta};
+      row = '0;
+      data_bit = 0;
+      for (int p = 1; p < 64; p++) begin
+        if ((p & (p - 1)) != 0) begin
+          row[p] = payload[data_bit];
+          data_bit++;
+        end
+      end
+      for (int k = 0; k < 6; k++) begin
+        parity = 1'b0;
+        for (int p = 1; p < 64; p++)
+          if (((p >> k) & 1) == 1 && p != (1 << k))
+            parity ^= row[p];
+        row[1 << k] = parity;
+      end
+      row[0] = ^row[63:1];
+      return row;
+    endfunction
+
+    static function void secded_decode(row_t row, output meta_t meta, output bit corrected,
+                                          output bit uncorrectable);
+      logic [5:0] syndrome;
+      logic overall;
+      logic [56:0] payload;
+      row_t fixed;
+      int data_bit;
+      syndrome = '0;
+      for (int p = 1; p < 64; p++)
+        if (row[p])
+          syndrome ^= p[5:0];
+      overall = ^row;
+      fixed = row;
+      corrected = 1'b0;
+      uncorrectable = 1'b0;
+      if (overall) begin
+        fixed[syndrome] = ~fixed[syndrome];
+        corrected = 1'b1;
+      end else if (syndrome != 0) begin
+        uncorrectable = 1'b1;
+      end
+      payload = '0;
+      data_bit = 0;
+      for (int p = 1; p < 64; p++) begin
+        if ((p & (p - 1)) != 0) begin
+          payload[data_bit] = fixed[p];
+          data_bit++;
+        end
+      end
+      meta = payload[47:0];
+    endfunction
+
+    // Integer hash for default L2 contents and bench data
+    static function logic [31:0] mix32(logic [31:0] value);
+      logic [31:0] h;
+      h = value * 32'h9E3779B1;
+      h = h ^ (h >> 15);
+      h = h * 32'h85EBCA77;
+      h = h ^ (h >> 13);
+      h = h * 32'hC2B2AE3D;
+      h = h ^ (h >> 16);
+      return h;
+    endfunction
+
+    static function void check_row(meta_t meta, row_t expected, inout int faults);
+      if (secded_encode(meta) != expected) begin
+        $display("model self-test: encode(%012h) = %016h, expected %016h", meta, secded_encode(meta), expected);
+        faults++;
+      end
+    endfunction
+
+    // Known answers for the model's own functions, returning the faults found
+    static function int self_test();
+      int faults;
+      logic [31:0] crc;
+      logic [255:0] sector;
+      string text;
+      row_t row;
+      row_t flipped;
+      meta_t meta;
+      meta_t decoded;
+      bit corrected;
+      bit uncorrectable;
+      faults = 0;
+
+      // CRC-32 check value and one zero sector
+      text = "123456789";
+      crc = 32'hFFFFFFFF;
+      for (int i = 0; i < text.len(); i++)
+        crc = crc32_byte(crc, text[i]);
+      if ((crc ^ 32'hFFFFFFFF) != 32'hCBF43926) begin
+        $display("model self-test: crc32(\"123456789\") = %08h", crc ^ 32'hFFFFFFFF);
+        faults++;
+      end
+      sector = '0;
+      crc = crc32_sector(32'hFFFFFFFF, sector) ^ 32'hFFFFFFFF;
+      if (crc != 32'h190A55AD) begin
+        $display("model self-test: crc32 of a zero sector = %08h", crc);
+        faults++;
+      end
+
+      // Byte order inside a sector: data[7:0] first
+      sector = '0;
+      for (int i = 0; i < 9; i++)
+        sector[8*i +: 8] = text[i];
+      crc = 32'hFFFFFFFF;
+      for (int i = 0; i < 32; i++)
+        crc = crc32_byte(crc, sector[8*i +: 8]);
+      if (crc32_sector(32'hFFFFFFFF, sector) != crc) begin
+        $display("model self-test: sector CRC differs from its bytes");
+        faults++;
+      end
+
+      // SEC-DED known rows
+      check_row(48'h0, 64'h0, faults);
+      check_row(48'h1, 64'hF, faults);
+      check_row(48'hFFFF_FFFF_FFFF, 64'h007F_FFFE_FFFE_FFE9, faults);
+      check_row(48'h1234_5678_9ABC, 64'h0009_1A2A_9E26_56D7, faults);
+
+      // Every single flip corrected, every double flip detected
+      for (int n = 0; n < 8; n++) begin
+        meta = {mix32(n), mix32(n + 100)};
+        row = secded_encode(meta);
+        secded_decode(row, decoded, corrected, uncorrectable);
+        if (decoded != meta || corrected || uncorrectable)
+          faults++;
+        for (int p = 0; p < 64; p++) begin
+          flipped = row;
+          flipped[p] = ~flipped[p];
+          secded_decode(flipped, decoded, corrected, uncorrectable);
+          if (decoded != meta || !corrected || uncorrectable)
+            faults++;
+          flipped[(p + 1 + n) % 64] = ~flipped[(p + 1 + n) % 64];
+          secded_decode(flipped, decoded, corrected, uncorrectable);
+          if (corrected || !uncorrectable)
+            faults++;
+        end
+      end
+      if (faults != 0)
+        $display("model self-test: %0d faults", faults);
+      return faults;
+    endfunction
+  endclass
+
   function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] value);
-    logic [31:0] next;
-    next = crc ^ {24'h0, value};
-    for (int i = 0; i < 8; i++)
-      next = next[0] ? ((next >> 1) ^ 32'hEDB88320) : (next >> 1);
-    return next;
+    return metadata_math::crc32_byte(crc, value);
   endfunction
 
   function automatic logic [31:0] crc32_sector(logic [31:0] crc, logic [255:0] data);
-    logic [31:0] next;
-    next = crc;
-    for (int i = 0; i < 32; i++)
-      next = crc32_byte(next, data[8*i +: 8]);
-    return next;
+    return metadata_math::crc32_sector(crc, data);
   endfunction
 
-  // (64,57) SEC-DED row: Hamming positions 1 to 63, overall parity in bit 0
   function automatic row_t secded_encode(meta_t meta);
-    logic [56:0] payload;
-    row_t row;
-    int data_bit;
-    logic parity;
-    payload = {9'h0, meta};
-    row = '0;
-    data_bit = 0;
-    for (int p = 1; p < 64; p++) begin
-      if ((p & (p - 1)) != 0) begin
-        row[p] = payload[data_bit];
-        data_bit++;
-      end
-    end
-    for (int k = 0; k < 6; k++) begin
-      parity = 1'b0;
-      for (int p = 1; p < 64; p++)
-        if (((p >> k) & 1) == 1 && p != (1 << k))
-          parity ^= row[p];
-      row[1 << k] = parity;
-    end
-    row[0] = ^row[63:1];
-    return row;
+    return metadata_math::secded_encode(meta);
   endfunction
 
   function automatic void secded_decode(row_t row, output meta_t meta, output bit corrected,
                                         output bit uncorrectable);
-    logic [5:0] syndrome;
-    logic overall;
-    logic [56:0] payload;
-    row_t fixed;
-    int data_bit;
-    syndrome = '0;
-    for (int p = 1; p < 64; p++)
-      if (row[p])
-        syndrome ^= p[5:0];
-    overall = ^row;
-    fixed = row;
-    corrected = 1'b0;
-    uncorrectable = 1'b0;
-    if (overall) begin
-      fixed[syndrome] = ~fixed[syndrome];
-      corrected = 1'b1;
-    end else if (syndrome != 0) begin
-      uncorrectable = 1'b1;
-    end
-    payload = '0;
-    data_bit = 0;
-    for (int p = 1; p < 64; p++) begin
-      if ((p & (p - 1)) != 0) begin
-        payload[data_bit] = fixed[p];
-        data_bit++;
-      end
-    end
-    meta = payload[47:0];
+    metadata_math::secded_decode(row, meta, corrected, uncorrectable);
   endfunction
 
-  // Integer hash for default L2 contents and bench data
   function automatic logic [31:0] mix32(logic [31:0] value);
-    logic [31:0] h;
-    h = value * 32'h9E3779B1;
-    h = h ^ (h >> 15);
-    h = h * 32'h85EBCA77;
-    h = h ^ (h >> 13);
-    h = h * 32'hC2B2AE3D;
-    h = h ^ (h >> 16);
-    return h;
+    return metadata_math::mix32(value);
   endfunction
 
-  function automatic void check_row(meta_t meta, row_t expected, inout int faults);
-    if (secded_encode(meta) != expected) begin
-      $display("model self-test: encode(%012h) = %016h, expected %016h", meta, secded_encode(meta), expected);
-      faults++;
-    end
-  endfunction
-
-  // Known answers for the model's own functions; returns the number of faults
   function automatic int self_test();
-    int faults;
-    logic [31:0] crc;
-    logic [255:0] sector;
-    string text;
-    row_t row;
-    row_t flipped;
-    meta_t meta;
-    meta_t decoded;
-    bit corrected;
-    bit uncorrectable;
-    faults = 0;
-
-    // CRC-32 check value and one zero sector
-    text = "123456789";
-    crc = 32'hFFFFFFFF;
-    for (int i = 0; i < text.len(); i++)
-      crc = crc32_byte(crc, text[i]);
-    if ((crc ^ 32'hFFFFFFFF) != 32'hCBF43926) begin
-      $display("model self-test: crc32(\"123456789\") = %08h", crc ^ 32'hFFFFFFFF);
-      faults++;
-    end
-    sector = '0;
-    crc = crc32_sector(32'hFFFFFFFF, sector) ^ 32'hFFFFFFFF;
-    if (crc != 32'h190A55AD) begin
-      $display("model self-test: crc32 of a zero sector = %08h", crc);
-      faults++;
-    end
-
-    // Byte order inside a sector: data[7:0] first
-    sector = '0;
-    for (int i = 0; i < 9; i++)
-      sector[8*i +: 8] = text[i];
-    crc = 32'hFFFFFFFF;
-    for (int i = 0; i < 32; i++)
-      crc = crc32_byte(crc, sector[8*i +: 8]);
-    if (crc32_sector(32'hFFFFFFFF, sector) != crc) begin
-      $display("model self-test: sector CRC differs from its bytes");
-      faults++;
-    end
-
-    // SEC-DED known rows
-    check_row(48'h0, 64'h0, faults);
-    check_row(48'h1, 64'hF, faults);
-    check_row(48'hFFFF_FFFF_FFFF, 64'h007F_FFFE_FFFE_FFE9, faults);
-    check_row(48'h1234_5678_9ABC, 64'h0009_1A2A_9E26_56D7, faults);
-
-    // Every single flip corrected, every double flip detected
-    for (int n = 0; n < 8; n++) begin
-      meta = {mix32(n), mix32(n + 100)};
-      row = secded_encode(meta);
-      secded_decode(row, decoded, corrected, uncorrectable);
-      if (decoded != meta || corrected || uncorrectable)
-        faults++;
-      for (int p = 0; p < 64; p++) begin
-        flipped = row;
-        flipped[p] = ~flipped[p];
-        secded_decode(flipped, decoded, corrected, uncorrectable);
-        if (decoded != meta || !corrected || uncorrectable)
-          faults++;
-        flipped[(p + 1 + n) % 64] = ~flipped[(p + 1 + n) % 64];
-        secded_decode(flipped, decoded, corrected, uncorrectable);
-        if (corrected || !uncorrectable)
-          faults++;
-      end
-    end
-    if (faults != 0)
-      $display("model self-test: %0d faults", faults);
-    return faults;
+    return metadata_math::self_test();
   endfunction
 
-  // Counter bounds; an event whose counting the specification leaves open
+  // Counter bounds. An event whose counting the specification leaves open
   // raises only the upper bound
   class counters;
     longint low[COUNTERS];
@@ -387,6 +416,8 @@ package metadata_model_pkg;
     row_t wb_even[$];
     row_t wb_odd[$];
     int waiters;
+    int answered;
+    longint last_answer;
     bit written_even;
     bit written_odd;
     bit bad_even;
@@ -395,6 +426,10 @@ package metadata_model_pkg;
     bit single_odd;
     bit looked_even;
     bit looked_odd;
+    bit verified_even;
+    bit verified_odd;
+    bit counted_even;
+    bit counted_odd;
     bit fill_applied;
     bit freed;
     int l2_id;
@@ -416,6 +451,8 @@ package metadata_model_pkg;
       wb_due = 0;
       wb_time = 0;
       waiters = 0;
+      answered = 0;
+      last_answer = 0;
       written_even = 0;
       written_odd = 0;
       bad_even = 0;
@@ -424,6 +461,10 @@ package metadata_model_pkg;
       single_odd = 0;
       looked_even = 0;
       looked_odd = 0;
+      verified_even = 0;
+      verified_odd = 0;
+      counted_even = 0;
+      counted_odd = 0;
       fill_applied = 0;
       freed = 0;
       l2_id = -1;
@@ -586,7 +627,7 @@ package metadata_model_pkg;
       return CODE_RETRY;
     endfunction
 
-    // Applies one result; returns 1 when the tile must be marked raw
+    // Applies one result and returns 1 when the tile must be marked raw
     function bit apply(tile_t tile, bit raw, bit pass, bit stored_raw, counters count);
       bit in_table;
       in_table = holds(tile);
@@ -644,7 +685,9 @@ package metadata_model_pkg;
     int l2_min_delay;
     int serial;
     int errors;
+    string first_error;
     string last_error;
+    bit trace;
 
     // Fault flags: possible since the last clear, and the cycle by which it
     // must be set
@@ -662,11 +705,14 @@ package metadata_model_pkg;
       l2_min_delay = 1;
       serial = 0;
       errors = 0;
+      trace = 0;
       unc_possible = 0;
       unc_due = -1;
     endfunction
 
     function void error(string text);
+      if (errors == 0)
+        first_error = text;
       errors++;
       last_error = text;
       $display("BENCH ERROR at cycle %0d: %s", now, text);
@@ -841,20 +887,36 @@ package metadata_model_pkg;
       return t;
     endfunction
 
+    // The unit may write a fill well after it arrived, while client traffic
+    // keeps the bank busy, so a client entry counts as finished only once
+    // all its waiters have been answered
+    function longint settled_after(miss_entry e, longint t);
+      if (!e.internal && !e.writeback_only) begin
+        if (e.answered < e.waiters)
+          return -1;
+        if (e.last_answer > t)
+          return e.last_answer;
+      end
+      return t;
+    endfunction
+
     function int free_state(miss_entry e, longint g);
       longint t;
+      longint settled;
       if (e == null || e.freed)
         return DONE;
       t = last_delivery(e);
       if (t > g + MARGIN)
         return NOT_YET;
-      if (e.all_done() && g > t + WINDOW)
+      settled = settled_after(e, t);
+      if (e.all_done() && settled >= 0 && g > settled + WINDOW)
         return DONE;
       return MAYBE;
     endfunction
 
     function int fill_state(miss_entry e, longint g);
       longint t;
+      longint settled;
       if (e == null || e.freed || e.fill_applied || !e.read_needed)
         return DONE;
       if (e.read_done)
@@ -865,7 +927,8 @@ package metadata_model_pkg;
         t = now + 1 + l2_min_delay;
       if (t > g + MARGIN)
         return NOT_YET;
-      if (e.read_done && g > t + WINDOW)
+      settled = settled_after(e, t);
+      if (e.read_done && settled >= 0 && g > settled + WINDOW)
         return DONE;
       return MAYBE;
     endfunction
@@ -1132,6 +1195,7 @@ package metadata_model_pkg;
           s.valid = 0;
           s.dirty = 0;
           count.add(CNT_TAG_PARITY, 1, 0);
+          count.add(CNT_UNCORRECTABLE, 0, 1);
           flag_uncorrectable(r.grant_cycle + 8);
           r.expect_values.push_back('0);
           r.check_data = 1;
@@ -1152,6 +1216,34 @@ package metadata_model_pkg;
         e.looked_odd = 1;
       else
         e.looked_even = 1;
+    endfunction
+
+    function void mark_verified(miss_entry e, bit odd);
+      if (odd)
+        e.verified_odd = 1;
+      else
+        e.verified_even = 1;
+    endfunction
+
+    // A client answered from a fill row with an error: the first answer
+    // counts the row, later ones of the same entry may count it again
+    function void count_answer(miss_entry e, bit odd);
+      bit corrected;
+      bit bad;
+      bit first;
+      corrected = odd ? e.single_odd : e.single_even;
+      bad = odd ? e.bad_odd : e.bad_even;
+      first = !(odd ? e.counted_odd : e.counted_even);
+      if (odd)
+        e.counted_odd = 1;
+      else
+        e.counted_even = 1;
+      if (corrected)
+        count.add(CNT_CORRECTED, first, !first);
+      if (bad) begin
+        count.add(CNT_UNCORRECTABLE, first, !first);
+        flag_uncorrectable(now + 8);
+      end
     endfunction
 
     function void flag_uncorrectable(longint due);
@@ -1200,7 +1292,7 @@ package metadata_model_pkg;
       return 0;
     endfunction
 
-    // Called at the grant at_cycle; applies a single outcome at once
+    // Called at the grant edge, applying a single outcome at once
     function void grant(client_request r, longint g);
       r.grant_cycle = g;
       if (set_has_unresolved(r.bank, r.set)) begin
@@ -1208,6 +1300,13 @@ package metadata_model_pkg;
         return;
       end
       predict(r, g);
+      if (trace) begin
+        string list;
+        list = "";
+        foreach (r.alts[i])
+          list = {list, $sformatf(" %0d/%0d", r.alts[i].status, r.alts[i].action)};
+        $display("%0d: grant %s at %0d, outcomes%s", now, r.describe(), g, list);
+      end
       if (r.alts.size() == 1)
         apply(r, r.alts[0]);
       else
@@ -1225,11 +1324,24 @@ package metadata_model_pkg;
       bank = bank_of(line);
       set = set_of(line);
       s = sets[bank][set];
+
+      // A record that meets a tag parity error drops the line unwritten and
+      // is then taken as a miss
+      if (s.tag_bad) begin
+        s.tag_bad = 0;
+        if (s.valid)
+          drop_line(s.line);
+        s.valid = 0;
+        s.dirty = 0;
+        count.add(CNT_TAG_PARITY, 1, 0);
+        count.add(CNT_UNCORRECTABLE, 0, 1);
+        unc_possible = 1;
+      end
       if (s.valid && s.line == line) begin
         if (is_update)
           s.dirty = 1;
         else if (s.entry != null && !s.entry.freed && !s.entry.writeback_only && s.entry.line == line)
-          mark_looked(s.entry, tile[0]);
+          mark_verified(s.entry, tile[0]);
         return;
       end
       e = new_entry(bank, set, line, 1);
@@ -1249,8 +1361,18 @@ package metadata_model_pkg;
         else
           e.written_even = 1;
       end else begin
-        mark_looked(e, tile[0]);
+        mark_verified(e, tile[0]);
       end
+    endfunction
+
+    // A record whose fill row was upset reads its line a second time
+    function void expect_refetch(line_t line);
+      miss_entry e;
+      e = new_entry(bank_of(line), set_of(line), line, 1);
+      e.read_needed = 1;
+      count.add(CNT_TAG_PARITY, 1, 0);
+      count.add(CNT_UNCORRECTABLE, 0, 1);
+      unc_possible = 1;
     endfunction
 
     function bit line_resident(line_t line);
@@ -1259,7 +1381,7 @@ package metadata_model_pkg;
       return s.valid && s.line == line;
     endfunction
 
-    // L2 requests; the caller has checked the id against the entry table
+    // L2 requests, matched to the entries that need them
     function miss_entry find_need(bit write, line_t line);
       int bank;
       bank = bank_of(line);
@@ -1325,6 +1447,15 @@ package metadata_model_pkg;
         error($sformatf("L2 %s of line %08h has id %02h, its entry used %02h", write ? "write" : "read",
                         line, id, e.l2_id));
       e.l2_id = id;
+
+      // An entry is reused only after both responses of its last use arrived
+      for (int i = 0; i < entries[bank_of(line)].size(); i++) begin
+        miss_entry other;
+        other = entries[bank_of(line)][i];
+        if (other != e && other.l2_id == id && !other.all_done())
+          error($sformatf("L2 id %02h used for line %08h while %s still waits for a response", id, line,
+                          other.describe()));
+      end
       if (!write) begin
         e.read_seen = 1;
         e.read_due = due;
@@ -1384,6 +1515,8 @@ package metadata_model_pkg;
         row = odd ? data[127:64] : data[63:0];
         written = odd ? e.written_odd : e.written_even;
         secded_decode(row, meta, corrected, uncorrectable);
+        if (uncorrectable)
+          unc_possible = 1;
         if (!written) begin
           tile_info t;
           t = info(tile);
@@ -1399,22 +1532,17 @@ package metadata_model_pkg;
           e.single_even = corrected;
         end
 
-        // A row that a waiter reads is decoded and counted; the other row
-        // of the line may or may not be
-        if (odd ? e.looked_odd : e.looked_even) begin
-          if (corrected)
-            count.add(CNT_CORRECTED, 1, 0);
-          if (uncorrectable) begin
-            count.add(CNT_UNCORRECTABLE, 1, 0);
-            flag_uncorrectable(at_cycle + 16);
-          end
-        end else begin
+        // Rows that a client or a verify reads are counted with their answer;
+        // the other row of the line may or may not be decoded at the fill
+        if (!(odd ? e.looked_odd || e.verified_odd : e.looked_even || e.verified_even)) begin
           if (corrected)
             count.add(CNT_CORRECTED, 0, 1);
           if (uncorrectable) begin
             count.add(CNT_UNCORRECTABLE, 0, 1);
             unc_possible = 1;
           end
+        end else if (corrected && (odd ? e.verified_odd : e.verified_even)) begin
+          count.add(CNT_CORRECTED, 0, 1);
         end
       end
     endfunction

@@ -2,10 +2,14 @@ include = "signoff/metadata_unit.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
 synth = "build/synth/metadata_unit.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+layout = "build/layout"
+
+[files]
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,12 +33,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 stages = 3
 reason = "outside resets, asserted and released at any time; each enters the three-stage reset_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes the resets past their synchronizers, so in scan the tester drives them straight to the registers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,3 +67,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "client*_req_addr[0]", "client*_req_addr[1]", "client*_req_addr[2]", "client*_req_addr[3]", "client*_req_addr[4]", "client*_req_addr[5]", "client*_req_addr[6]", "client*_req_addr[7]"]
+reason = "APB addresses are word aligned and a tile address ignores its byte offset, as the interface specification states"

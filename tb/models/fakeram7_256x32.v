@@ -21,10 +21,28 @@ module fakeram7_256x32
 
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
 
+   // Test hook: with +tag_upset=<hex tag>, the first write of a valid and
+   // dirty row (bits 20 and 21) whose bits 19:0 hold that tag stores bit 0
+   // flipped, once in each array, so that a testbench can raise a tag parity
+   // error on a known dirty line
+   reg                      upset_armed;
+   reg    [19:0]            upset_tag;
+
+   initial begin
+      upset_tag = 20'h0;
+      upset_armed = $value$plusargs("tag_upset=%h", upset_tag);
+   end
+
+   wire                     upset = upset_armed && wd_in[21] && wd_in[20] && wd_in[19:0] == upset_tag;
+
+   always @(posedge clk)
+      if (ce_in && we_in && upset)
+         upset_armed <= 1'b0;
+
    always @(posedge clk) begin
       if (ce_in) begin
          if (we_in)
-            mem[addr_in] <= wd_in;
+            mem[addr_in] <= upset ? wd_in ^ 1 : wd_in;
          rd_out <= mem[addr_in];
       end
    end

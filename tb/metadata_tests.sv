@@ -1,0 +1,1389 @@
+`timescale 1ns/1ps
+
+// Test sequences of the metadata unit testbench
+package metadata_tests_pkg;
+  import metadata_model_pkg::*;
+  import metadata_bench_pkg::*;
+
+  class bench_tests;
+    bench_env env;
+    metadata_model model;
+    random_source random;
+    client_agent clients[CLIENTS];
+    write_stream_agent writers[2];
+    read_stream_agent readers[2];
+    l2_agent l2;
+
+    function new(bench_env e);
+      env = e;
+      model = e.model;
+      random = e.random;
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c] = e.clients[c];
+      for (int i = 0; i < 2; i++) begin
+        writers[i] = e.writers[i];
+        readers[i] = e.readers[i];
+      end
+      l2 = e.l2;
+    endfunction
+
+    function void fail(string reason);
+      if (!env.failed) begin
+        env.failed = 1;
+        $display("BENCH FAIL: %s (cycle %0d, %0t)", reason, env.cycle, $realtime);
+      end
+      $finish;
+    endfunction
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit err, output bit aborted);
+      apb_op op;
+      op = new(write, addr, wdata);
+      env.apb_queue.push_back(op);
+      while (!op.done)
+        @(env.ptick);
+      rdata = op.rdata;
+      err = op.err;
+      aborted = op.aborted;
+    endtask
+
+    task apb_read(input logic [11:0] addr, output logic [31:0] data);
+      bit err;
+      bit aborted;
+      apb_access(0, addr, '0, data, err, aborted);
+      if (aborted)
+        fail($sformatf("APB read of %03h aborted", addr));
+      if (err)
+        fail($sformatf("APB read of %03h ended with pslverr", addr));
+    endtask
+
+    task apb_write(input logic [11:0] addr, input logic [31:0] data);
+      bit err;
+      bit aborted;
+      logic [31:0] unused;
+      apb_access(1, addr, data, unused, err, aborted);
+      if (aborted)
+        fail($sformatf("APB write of %03h aborted", addr));
+      if (err)
+        fail($sformatf("APB write of %03h ended with pslverr", addr));
+    endtask
+
+    task expect_register(logic [11:0] addr, logic [31:0] expected, string name);
+      logic [31:0] value;
+      apb_read(addr, value);
+      if (value !== expected)
+        fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+    endtask
+
+    // Counters against the model, at a quiet moment
+    task check_counter(int index);
+      logic [31:0] value;
+      apb_read(REG_COUNTERS + 12'(4 * index), value);
+      if (!model.count.accepts(index, value))
+        fail($sformatf("%s counter reads %0d, expected %0d to %0d", counter_name(index), value,
+                       model.count.low[index], model.count.high[index]));
+      // Settle an open count on what the unit counted
+      model.count.low[index] = value;
+      model.count.high[index] = value;
+    endtask
+
+    task check_counters();
+      for (int i = 0; i < COUNTERS; i++)
+        check_counter(i);
+    endtask
+
+    task clear_counter(int index);
+      apb_write(REG_COUNTERS + 12'(4 * index), $urandom);
+      model.count.clear(index);
+      check_counter(index);
+    endtask
+
+    task check_fault_register();
+      logic [31:0] value;
+      logic [31:0] expected;
+      apb_read(REG_FAULT, value);
+      if (value[31:9] !== '0)
+        fail($sformatf("FAULT reads %08h, bits 31 to 9 must be zero", value));
+      for (int b = 0; b < 8; b++) begin
+        if (value[b] !== env.pin_fault_lockstep[b])
+          fail($sformatf("FAULT bit %0d is %b, fault_lockstep[%0d] is %b", b, value[b], b, env.pin_fault_lockstep[b]));
+      end
+      if (value[8] !== env.pin_fault_uncorrectable)
+        fail($sformatf("FAULT bit 8 is %b, fault_uncorrectable is %b", value[8], env.pin_fault_uncorrectable));
+    endtask
+
+    task clear_faults(logic [8:0] mask);
+      logic [31:0] value;
+      for (int b = 0; b < 8; b++)
+        if (mask[b])
+          env.lockstep_clearing[b] = 1;
+      if (mask[8])
+        env.unc_clearing = 1;
+      apb_write(REG_FAULT, {23'h0, mask} | {$urandom, 9'h0});
+      repeat (4) @(env.tick);
+      for (int b = 0; b < 8; b++)
+        if (mask[b]) begin
+          env.lockstep_possible[b] = 0;
+          env.lockstep_due[b] = -1;
+          env.lockstep_seen[b] = 0;
+          env.lockstep_clearing[b] = 0;
+        end
+      if (mask[8]) begin
+        model.unc_possible = 0;
+        model.unc_due = -1;
+        env.unc_seen = 0;
+        env.unc_clearing = 0;
+      end
+      apb_read(REG_FAULT, value);
+      if ((value[8:0] & mask) != 0)
+        fail($sformatf("FAULT reads %03h after writing %03h to clear it", value[8:0], mask));
+    endtask
+
+    task inject(int bank);
+      env.lockstep_possible[bank] = 1;
+      apb_write(REG_INJECT, 32'h100 | bank | ($urandom & 32'hFFFF_FE00));
+      env.lockstep_due[bank] = env.cycle + 8;
+    endtask
+
+    task check_scratch();
+      logic [31:0] value;
+      apb_read(REG_SCRATCH, value);
+      if (env.scratch_known && value !== env.scratch_value)
+        fail($sformatf("SCRATCH reads %08h, expected %08h", value, env.scratch_value));
+      env.scratch_value = value;
+      env.scratch_known = 1;
+    endtask
+
+    task write_scratch(logic [31:0] value);
+      apb_write(REG_SCRATCH, value);
+      env.scratch_value = value;
+      env.scratch_known = 1;
+    endtask
+
+    // Every register, with the core up and quiet
+    task check_registers();
+      expect_register(REG_ID, ID_VALUE, "ID");
+      expect_register(REG_STATUS, 32'h1, "STATUS");
+      expect_register(REG_INJECT, 32'h0, "INJECT");
+      check_fault_register();
+      check_scratch();
+      check_counters();
+    endtask
+
+    // Sequencer helpers
+    task wait_cycles(int n);
+      repeat (n) @(env.tick);
+    endtask
+
+    task wait_quiet(int limit);
+      int n;
+      n = 0;
+      while (!env.quiet()) begin
+        @(env.tick);
+        n++;
+        if (n > limit)
+          fail({"work still open:", env.open_work()});
+      end
+    endtask
+
+    task wait_up(int limit);
+      int n;
+      n = 0;
+      while (env.core_phase != PHASE_RUN) begin
+        @(env.tick);
+        n++;
+        if (n > limit)
+          fail("the unit did not come up after its reset");
+      end
+    endtask
+
+    task stop_traffic();
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].generate_traffic = 0;
+        clients[c].hold_valid = 0;
+      end
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+    endtask
+
+    // Resets at the pins, both asserted at any time
+    task core_reset_pulse(int cycles);
+      @(env.tick);
+      env.set_rst_n(1'b0);
+      env.core_fall_time = $realtime;
+      repeat (cycles) @(env.tick);
+      env.set_rst_n(1'b1);
+      env.core_rise_time = $realtime;
+    endtask
+
+    // Address plan: clients own sets with set[7] low and set[1:0] = client,
+    // streams own sets with set[7] high and set[1:0] = stream (w0, w1, r0, r1)
+    function line_t client_line(int client, int bank, int k, int variant);
+      logic [7:0] set;
+      set = {1'b0, 5'(k), 2'(client)};
+      return make_line(3'(bank), set, 20'h01000 + 20'(variant));
+    endfunction
+
+    function line_t stream_line(int stream, int bank, int k, int variant);
+      logic [7:0] set;
+      set = {1'b1, 5'(k), 2'(stream)};
+      return make_line(3'(bank), set, 20'h02000 + 20'(variant));
+    endfunction
+
+    task lookup_lines(int client, line_t lines[$]);
+      foreach (lines[i])
+        void'(clients[client].push(OP_LOOKUP, {lines[i], 1'b0}, '0));
+    endtask
+
+    task request(int client, logic [1:0] op, tile_t tile, meta_t data, output client_request r);
+      r = clients[client].push(op, tile, data);
+    endtask
+
+    task wait_answer(client_request r, int limit);
+      int n;
+      n = 0;
+      while (!r.answered) begin
+        @(env.tick);
+        n++;
+        if (n > limit)
+          fail({r.describe(), " was never answered"});
+      end
+    endtask
+
+    task do_request(int client, logic [1:0] op, tile_t tile, meta_t data, output client_request r);
+      request(client, op, tile, data, r);
+      wait_answer(r, 5000);
+    endtask
+
+    task read_tile(int stream, stream_tile t);
+      readers[stream].in.queue.push_back(t);
+    endtask
+
+    task expect_codes(int stream, logic [1:0] codes[$], string what);
+      int n;
+      n = 0;
+      while (readers[stream].history.size() < codes.size()) begin
+        @(env.tick);
+        n++;
+        if (n > 20000)
+          fail($sformatf("%s: %0d statuses of %0d came on decompressor%0d", what, readers[stream].history.size(),
+                         codes.size(), stream));
+      end
+      foreach (codes[i])
+        if (readers[stream].history[i] != codes[i])
+          fail($sformatf("%s: status %0d on decompressor%0d is code %0d, expected %0d", what, i, stream,
+                         readers[stream].history[i], codes[i]));
+      readers[stream].history.delete();
+    endtask
+
+    // Power-on reset at the minimum lengths from whatever state the unit starts in
+    task power_on();
+      env.core_fall_time = 0.0;
+      env.core_rise_time = -1.0;
+      fork
+        begin
+          repeat (RESET_CYCLES) @(env.tick);
+          env.set_rst_n(1'b1);
+          env.core_rise_time = $realtime;
+        end
+        begin
+          repeat (APB_RESET_CYCLES) @(env.ptick);
+          #1;
+          env.set_presetn(1'b1);
+        end
+      join
+      wait_up(4000);
+      repeat (6) @(env.ptick);
+    endtask
+
+    // Working sets
+    task give_lines(int client, int per_bank, int variants);
+      for (int b = 0; b < BANKS; b++) begin
+        clients[client].lines[b].delete();
+        clients[client].miss_lines[b].delete();
+        for (int k = 0; k < per_bank; k++) begin
+          clients[client].lines[b].push_back(client_line(client, b, k, 0));
+          for (int v = 1; v < variants; v++)
+            clients[client].miss_lines[b].push_back(client_line(client, b, k, v));
+        end
+      end
+    endtask
+
+    task warm_lines(int client);
+      for (int b = 0; b < BANKS; b++)
+        lookup_lines(client, clients[client].lines[b]);
+    endtask
+
+    task traffic(int client, int update, int flush, int idle, int miss);
+      clients[client].update_percent = update;
+      clients[client].flush_percent = flush;
+      clients[client].idle_percent = idle;
+      clients[client].miss_percent = miss;
+      clients[client].generate_traffic = 1;
+    endtask
+
+    function string ratio(longint count, longint cycles);
+      longint hundredths;
+      hundredths = cycles > 0 ? (count * 100) / cycles : 0;
+      return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
+    endfunction
+
+    // Stream tiles: write streams own theirs, read tiles are recorded once by
+    // the write stream of the same number so that their verifies pass
+    task plan_stream_tiles(int lines_per_stream);
+      for (int w = 0; w < 2; w++) begin
+        env.write_tiles[w].delete();
+        env.write_next[w] = 0;
+        for (int k = 0; k < lines_per_stream; k++) begin
+          line_t line;
+          line = stream_line(w, k % BANKS, k / BANKS, 0);
+          env.write_tiles[w].push_back({line, 1'b0});
+          env.write_tiles[w].push_back({line, 1'b1});
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        env.read_tiles[r].delete();
+        env.read_next[r] = 0;
+        for (int k = 0; k < lines_per_stream; k++) begin
+          line_t line;
+          line = stream_line(2 + r, k % BANKS, k / BANKS, 0);
+          for (int odd = 0; odd < 2; odd++) begin
+            stream_tile t;
+            t = env.new_tile({line, odd[0]}, (k + odd) % 2 == 0 ? env.short_sectors : env.long_sectors, 0);
+            env.read_tiles[r].push_back(t);
+            writers[r].in.queue.push_back(env.copy_tile(t, 0));
+          end
+        end
+      end
+    endtask
+
+    task prime_streams();
+      for (int w = 0; w < 2; w++)
+        for (int i = 0; i < env.write_tiles[w].size(); i++)
+          writers[w].in.queue.push_back(env.new_tile(env.write_tiles[w][i], env.tile_length(), 0));
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        for (int i = 0; i < env.read_tiles[r].size(); i++)
+          read_tile(r, env.read_tiles[r][i]);
+      wait_quiet(20000);
+    endtask
+
+    task run_workload();
+      int window;
+      l2.min_delay = 6;
+      l2.max_delay = 16;
+      env.short_sectors = 4;
+      env.long_sectors = 8;
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 2);
+        warm_lines(c);
+      end
+      plan_stream_tiles(8);
+      wait_quiet(20000);
+      prime_streams();
+
+      // Measuring window: distinct banks, hits, full-rate streams, all ready
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      wait_cycles(64);
+      window = 2000;
+      void'($value$plusargs("window=%d", window));
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].idle_cycles = 0;
+        clients[c].blocked_cycles = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        writers[i].in.starved = 0;
+        writers[i].in.held = 0;
+        readers[i].in.starved = 0;
+        readers[i].in.held = 0;
+      end
+      env.measuring = 1;
+      wait_cycles(window);
+      env.measuring = 0;
+      begin
+        longint lowest;
+        lowest = env.window_sectors[0];
+        for (int i = 1; i < 4; i++)
+          if (env.window_sectors[i] < lowest)
+            lowest = env.window_sectors[i];
+        $display("FIGURE lookups_per_cycle %s", ratio(env.window_accepted, env.window_cycles));
+        $display("FIGURE stream_sectors_per_cycle %s", ratio(lowest, env.window_cycles));
+        for (int c = 0; c < CLIENTS; c++)
+          $display("client %0d in the window: %0d cycles without a request, %0d with ready low", c,
+                   clients[c].idle_cycles, clients[c].blocked_cycles);
+        for (int i = 0; i < 2; i++)
+          $display("streams %0d in the window: compressor held %0d and idle %0d, fabric_read held %0d and idle %0d cycles",
+                   i, writers[i].in.held, writers[i].in.starved, readers[i].in.held, readers[i].in.starved);
+        $display("window %0d cycles: %0d requests, sectors %0d %0d %0d %0d, longest throttle %0d cycles",
+                 env.window_cycles, env.window_accepted, env.window_sectors[0], env.window_sectors[1],
+                 env.window_sectors[2], env.window_sectors[3], env.max_bank_throttle_run);
+      end
+
+      // Lookups after the dones see the records
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].generate_traffic = 0;
+      wait_quiet(20000);
+      for (int w = 0; w < 2; w++)
+        for (int i = 0; i < env.write_tiles[w].size(); i++)
+          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
+      wait_quiet(20000);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+
+      // Busy phase with back-pressure, misses, write-backs and flushes
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 2, 5, 3);
+      for (int i = 0; i < 2; i++) begin
+        writers[i].out.ready_percent = 85;
+        readers[i].out.ready_percent = 85;
+        writers[i].in.valid_percent = 90;
+        readers[i].in.valid_percent = 90;
+      end
+      l2.req_ready_percent = 70;
+      wait_cycles(2000);
+      stop_traffic();
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
+    task run_one_bank();
+      client_request r[CLIENTS];
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 1);
+        lookup_lines(c, clients[c].lines[0]);
+        lookup_lines(c, clients[c].lines[5]);
+      end
+      wait_quiet(20000);
+
+      // Every client on bank 0 in every cycle
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].fixed_bank = 0;
+        traffic(c, 30, 0, 0, 0);
+      end
+      wait_cycles(800);
+
+      // Two banks with gaps, so that ages and ties vary
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].bank_choices.delete();
+        clients[c].bank_choices.push_back(0);
+        clients[c].bank_choices.push_back(5);
+        traffic(c, 30, 0, 35, 0);
+      end
+      wait_cycles(800);
+      stop_traffic();
+      wait_quiet(5000);
+
+      // Several clients on one tile in one cycle
+      for (int i = 0; i < 24; i++) begin
+        tile_t tile;
+        tile = {clients[i % 4].lines[0][i % 4], i[0]};
+        for (int c = 0; c < CLIENTS; c++) begin
+          logic [1:0] op;
+          op = ((i + c) % 3 == 0) ? OP_UPDATE : OP_LOOKUP;
+          request(c, op, tile, random.meta(), r[c]);
+        end
+        wait_quiet(200);
+      end
+      check_registers();
+    endtask
+
+    task run_misses();
+      l2.min_delay = 40;
+      l2.max_delay = 240;
+      l2.req_ready_percent = 60;
+      for (int c = 0; c < CLIENTS; c++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          clients[c].lines[b].delete();
+          for (int k = 0; k < 2; k++)
+            for (int v = 0; v < 3; v++)
+              clients[c].lines[b].push_back(client_line(c, b, k, v));
+        end
+        traffic(c, 40, 10, 20, 0);
+      end
+      wait_cycles(5000);
+      stop_traffic();
+      wait_quiet(20000);
+
+      // Round-robin order at the L2 port. With the request ready low, a miss
+      // in bank a and then one in bank b fill the port's output registers,
+      // and misses in a bank below b and one above it wait. The one above b
+      // must be taken first.
+      for (int round = 0; round < 4; round++) begin
+        int a;
+        int b;
+        int below;
+        int above;
+        client_request r;
+        l2.req_ready_percent = 0;
+        l2.min_delay = 6;
+        l2.max_delay = 12;
+        b = random.range(2, 5);
+        a = random.range(0, b - 1);
+        below = random.range(0, b - 1);
+        if (below == a)
+          below = (a + 1) % b;
+        above = random.range(b + 1, BANKS - 1);
+        request(0, OP_LOOKUP, {client_line(0, a, 20 + round, 0), 1'b0}, '0, r);
+        wait_cycles(3);
+        request(1, OP_LOOKUP, {client_line(1, b, 20 + round, 0), 1'b0}, '0, r);
+        wait_cycles(12);
+        request(2, OP_LOOKUP, {client_line(2, below, 20 + round, 0), 1'b0}, '0, r);
+        request(3, OP_LOOKUP, {client_line(3, above, 20 + round, 0), 1'b0}, '0, r);
+        l2.round_robin_pending[a] = 1;
+        l2.round_robin_pending[b] = 1;
+        l2.round_robin_pending[below] = 1;
+        l2.round_robin_pending[above] = 1;
+        wait_cycles(60);
+        l2.round_robin_skip = 2;
+        l2.round_robin_check = 1;
+        l2.req_ready_percent = 100;
+        wait_quiet(5000);
+        l2.round_robin_check = 0;
+      end
+
+      // Everything written must come back, through write-backs and fills
+      for (int c = 0; c < CLIENTS; c++)
+        for (int b = 0; b < BANKS; b++)
+          for (int i = 0; i < clients[c].lines[b].size(); i++) begin
+            void'(clients[c].push(OP_LOOKUP, {clients[c].lines[b][i], 1'b0}, '0));
+            void'(clients[c].push(OP_LOOKUP, {clients[c].lines[b][i], 1'b1}, '0));
+          end
+      wait_quiet(40000);
+      check_registers();
+    endtask
+
+    task run_fills_under_hits();
+      l2.min_delay = 8;
+      l2.max_delay = 60;
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 3);
+        warm_lines(c);
+      end
+      wait_quiet(20000);
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 20, 0, 0, 8);
+      wait_cycles(4000);
+      stop_traffic();
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
+    // Codes as a string of digits, oldest first
+    task expect_code_string(int stream, string codes, string what);
+      logic [1:0] list[$];
+      for (int i = 0; i < codes.len(); i++)
+        list.push_back(2'(codes[i] - "0"));
+      expect_codes(stream, list, what);
+    endtask
+
+    function stream_tile bad_copy(stream_tile t);
+      return env.new_tile(t.tile, t.sectors.size(), 0);
+    endfunction
+
+    task wait_meta(tile_t tile, meta_t expected);
+      client_request r;
+      for (int i = 0; i < 100; i++) begin
+        do_request(0, OP_LOOKUP, tile, '0, r);
+        if (r.observed_data == expected)
+          return;
+        wait_cycles(20);
+      end
+      fail($sformatf("tile %08h never showed metadata %012h", tile, expected));
+    endtask
+
+    task run_retry();
+      stream_tile good[12];
+      stream_tile raw_copy;
+      stream_tile fresh;
+      stream_tile both;
+      client_request r;
+      for (int k = 0; k < 12; k++) begin
+        good[k] = env.new_tile({stream_line(2, k % BANKS, k / BANKS, 0), 1'b0}, k % 2 == 1 ? 8 : 4, 0);
+        do_request(0, OP_UPDATE, good[k].tile, good[k].record_meta(), r);
+      end
+
+      // Lines 8 and up go back to L2, so that their verifies fill
+      for (int k = 8; k < 12; k++)
+        do_request(0, OP_INVALIDATE, good[k].tile, '0, r);
+      wait_quiet(5000);
+
+      read_tile(0, good[0]);
+      read_tile(0, bad_copy(good[1]));
+      read_tile(0, good[1]);
+      expect_code_string(0, "010", "pass, and a retry that passes");
+
+      // Second failure falls back, then the raw copy marks the tile raw
+      raw_copy = env.new_tile(good[2].tile, 8, 1);
+      read_tile(0, bad_copy(good[2]));
+      read_tile(0, bad_copy(good[2]));
+      read_tile(0, raw_copy);
+      expect_code_string(0, "120", "fallback and mark-raw");
+      wait_meta(good[2].tile, raw_meta(raw_copy.crc()));
+      read_tile(0, raw_copy);
+      read_tile(0, env.new_tile(good[2].tile, 8, 1));
+      read_tile(0, env.new_tile(good[2].tile, 8, 1));
+      expect_code_string(0, "013", "raw reads checked against the stored CRC");
+
+      // A burst larger than the table
+      for (int k = 3; k < 8; k++)
+        read_tile(0, bad_copy(good[k]));
+      expect_code_string(0, "11112", "burst of failures");
+      for (int k = 3; k < 7; k++)
+        read_tile(0, good[k]);
+      expect_code_string(0, "0000", "re-reads free the table");
+
+      // A failing raw read with the table full
+      for (int k = 3; k < 7; k++)
+        read_tile(0, bad_copy(good[k]));
+      read_tile(0, env.new_tile(good[2].tile, 8, 1));
+      expect_code_string(0, "11113", "raw failure with the table full");
+      for (int k = 3; k < 7; k++)
+        read_tile(0, good[k]);
+      expect_code_string(0, "0000", "table freed again");
+
+      // Mark-raw of two tiles at once, one on each read stream, while clients
+      // keep both banks busy so that the mark-raws wait in their queue
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[5]);
+        lookup_lines(c, clients[c].lines[7]);
+      end
+      wait_quiet(5000);
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].bank_choices.delete();
+        clients[c].bank_choices.push_back(5);
+        clients[c].bank_choices.push_back(7);
+        traffic(c, 20, 0, 0, 0);
+      end
+      raw_copy = env.new_tile(good[5].tile, 8, 1);
+      both = env.new_tile(good[7].tile, 8, 1);
+      read_tile(0, raw_copy);
+      read_tile(1, both);
+      expect_code_string(0, "0", "mark-raw on stream 0");
+      expect_code_string(1, "0", "mark-raw on stream 1");
+      begin
+        stream_tile marks[$];
+        for (int i = 0; i < 6; i++) begin
+          marks.push_back(env.new_tile({stream_line(2 + i % 2, i % 2 == 0 ? 5 : 7, 2 + i / 2, 0), 1'b0}, 1, 1));
+          read_tile(i % 2, marks[i]);
+        end
+        expect_code_string(0, "000", "one-sector raw reads on stream 0");
+        expect_code_string(1, "000", "one-sector raw reads on stream 1");
+        stop_traffic();
+        wait_quiet(5000);
+        foreach (marks[i])
+          wait_meta(marks[i].tile, raw_meta(marks[i].crc()));
+      end
+      wait_meta(good[5].tile, raw_meta(raw_copy.crc()));
+      wait_meta(good[7].tile, raw_meta(both.crc()));
+
+      // A record ends the retry of its tile
+      read_tile(0, bad_copy(good[8]));
+      expect_code_string(0, "1", "retry before a record");
+      fresh = env.new_tile(good[8].tile, 4, 0);
+      writers[0].in.queue.push_back(env.copy_tile(fresh, 0));
+      wait_quiet(5000);
+      read_tile(0, bad_copy(fresh));
+      read_tile(0, fresh);
+      expect_code_string(0, "10", "retry after the record starts afresh");
+
+      // One tile on both read streams at once
+      both = bad_copy(good[9]);
+      read_tile(0, both);
+      read_tile(1, env.copy_tile(both, 0));
+      wait_quiet(5000);
+      if (readers[0].history.size() != 1 || readers[1].history.size() != 1 ||
+          readers[0].history[0] + readers[1].history[0] != 3 || readers[0].history[0] == readers[1].history[0])
+        fail("one failing tile on both read streams must give RETRY on one and FALLBACK on the other");
+      readers[0].history.delete();
+      readers[1].history.delete();
+
+      // Statuses in tile order on each stream
+      read_tile(0, bad_copy(good[10]));
+      read_tile(0, good[0]);
+      read_tile(0, good[10]);
+      read_tile(1, bad_copy(good[11]));
+      read_tile(1, good[1]);
+      read_tile(1, bad_copy(good[11]));
+      read_tile(1, good[9]);
+      expect_code_string(0, "100", "stream 0 in tile order");
+      expect_code_string(1, "1020", "stream 1 in tile order");
+      wait_quiet(5000);
+      check_registers();
+      for (int i = CNT_CRC_FAIL; i < COUNTERS; i++)
+        clear_counter(i);
+    endtask
+
+    task run_lockstep();
+      give_lines(0, 2, 1);
+      warm_lines(0);
+      wait_quiet(5000);
+      for (int b = 0; b < BANKS; b++) begin
+        clients[0].fixed_bank = b;
+        traffic(0, 0, 0, 0, 0);
+        wait_cycles(16);
+        model.count.add(CNT_LOCKSTEP, 1, 1000);
+        inject(b);
+        wait_cycles(16);
+        if (env.pin_fault_lockstep !== 8'(1 << b))
+          fail($sformatf("fault_lockstep is %08b after injecting into bank %0d", env.pin_fault_lockstep, b));
+        check_fault_register();
+        check_counter(CNT_LOCKSTEP);
+        wait_cycles(64);
+        check_counter(CNT_LOCKSTEP);
+        clear_faults(9'(1 << b));
+        clear_counter(CNT_LOCKSTEP);
+      end
+      stop_traffic();
+      wait_quiet(5000);
+      check_registers();
+    endtask
+
+    task run_errors();
+      logic [19:0] upset_tag;
+      line_t line;
+      line_t tag_line;
+      line_t other;
+      stream_tile good;
+      client_request r;
+      int positions[9] = '{0, 1, 2, 3, 17, 32, 62, 63, 64 + 5};
+
+      // Single flipped bits in fills are corrected and counted
+      for (int i = 0; i < 9; i++) begin
+        line = client_line(0, i % BANKS, i / BANKS, 0);
+        l2.inject[line] = 128'h1 << positions[i];
+        do_request(0, OP_LOOKUP, {line, positions[i] >= 64}, '0, r);
+        do_request(0, OP_INVALIDATE, {line, 1'b0}, '0, r);
+      end
+      wait_quiet(5000);
+      check_counters();
+      check_fault_register();
+
+      // Two flipped bits: ERROR, counted, sticky fault
+      line = client_line(0, 3, 1, 0);
+      l2.inject[line] = (128'h1 << 5) | (128'h1 << 40);
+      do_request(0, OP_LOOKUP, {line, 1'b0}, '0, r);
+      do_request(0, OP_LOOKUP, {line, 1'b1}, '0, r);
+      do_request(0, OP_LOOKUP, {line, 1'b0}, '0, r);
+      do_request(0, OP_INVALIDATE, {line, 1'b0}, '0, r);
+      do_request(0, OP_LOOKUP, {line, 1'b0}, '0, r);
+      wait_quiet(5000);
+      if (env.pin_fault_uncorrectable !== 1'b1)
+        fail("fault_uncorrectable not set by an uncorrectable row");
+      check_counters();
+      check_fault_register();
+      clear_faults(9'h100);
+
+      // A verify on an uncorrectable row fails
+      good = env.new_tile({stream_line(2, 4, 0, 0), 1'b0}, 4, 0);
+      do_request(0, OP_UPDATE, good.tile, good.record_meta(), r);
+      do_request(0, OP_INVALIDATE, good.tile, '0, r);
+      wait_quiet(5000);
+      l2.inject[good.tile[31:1]] = (128'h1 << 9) | (128'h1 << 33);
+      read_tile(0, good);
+      read_tile(0, good);
+      expect_code_string(0, "12", "verifies of an uncorrectable row");
+      do_request(0, OP_INVALIDATE, good.tile, '0, r);
+      read_tile(0, good);
+      expect_code_string(0, "0", "verify after the row was refilled");
+      wait_quiet(5000);
+      check_counters();
+      clear_faults(9'h100);
+
+      // Tag parity, through the tag array's test hook
+      if (!$value$plusargs("tag_upset=%h", upset_tag))
+        fail("the errors run needs +tag_upset");
+      tag_line = make_line(3'd2, {1'b0, 5'd2, 2'd0}, upset_tag);
+      other = client_line(0, 2, 2, 0);
+      if (set_of(tag_line) != set_of(other) || bank_of(other) != 3'd2)
+        fail("bench: tag parity lines must share a set");
+      do_request(0, OP_LOOKUP, {tag_line, 1'b0}, '0, r);
+      do_request(0, OP_UPDATE, {tag_line, 1'b0}, random.meta(), r);
+      wait_quiet(5000);
+      wait_cycles(50);
+      model.sets[2][set_of(tag_line)].tag_bad = 1;
+      do_request(0, OP_LOOKUP, {other, 1'b0}, '0, r);
+      wait_cycles(100);
+      do_request(0, OP_LOOKUP, {tag_line, 1'b0}, '0, r);
+      do_request(0, OP_LOOKUP, {other, 1'b1}, '0, r);
+      wait_quiet(5000);
+      // A record that meets a tag parity error takes effect after the row is
+      // rewritten, and the earlier dirty data of the line is lost
+      begin
+        line_t record_line;
+        line_t neighbour;
+        stream_tile t;
+        record_line = make_line(3'd3, {1'b1, 5'd6, 2'd0}, upset_tag);
+        neighbour = stream_line(0, 3, 6, 0);
+        if (set_of(record_line) != set_of(neighbour))
+          fail("bench: tag parity record lines must share a set");
+        do_request(0, OP_LOOKUP, {record_line, 1'b0}, '0, r);
+        writers[0].in.queue.push_back(env.new_tile({record_line, 1'b0}, 4, 0));
+        wait_quiet(5000);
+        wait_cycles(50);
+        model.sets[3][set_of(record_line)].tag_bad = 1;
+        writers[0].in.queue.push_back(env.new_tile({record_line, 1'b1}, 4, 0));
+        wait_quiet(5000);
+        do_request(1, OP_LOOKUP, {neighbour, 1'b0}, '0, r);
+        do_request(1, OP_LOOKUP, {record_line, 1'b1}, '0, r);
+        do_request(1, OP_LOOKUP, {record_line, 1'b0}, '0, r);
+        wait_quiet(5000);
+      end
+      // A record that misses on a line whose fill row is upset: the unit reads
+      // the line again and the record still takes effect
+      begin
+        line_t replay_line;
+        line_t neighbour;
+        replay_line = make_line(3'd4, {1'b1, 5'd7, 2'd0}, upset_tag);
+        neighbour = stream_line(0, 4, 7, 0);
+        if (set_of(replay_line) != set_of(neighbour))
+          fail("bench: tag parity record lines must share a set");
+        writers[0].in.queue.push_back(env.new_tile({replay_line, 1'b0}, 4, 0));
+        model.expect_refetch(replay_line);
+        wait_quiet(5000);
+        do_request(1, OP_LOOKUP, {replay_line, 1'b0}, '0, r);
+        do_request(1, OP_LOOKUP, {neighbour, 1'b1}, '0, r);
+        do_request(1, OP_LOOKUP, {replay_line, 1'b0}, '0, r);
+        wait_quiet(5000);
+      end
+      if (env.pin_fault_uncorrectable !== 1'b1)
+        fail("fault_uncorrectable not set by a tag parity error");
+      check_registers();
+      clear_faults(9'h100);
+      for (int i = 0; i < 3; i++)
+        clear_counter(i);
+    endtask
+
+    // SCRATCH answers with pslverr during a core reset only if it sits in the core
+    task probe_scratch_domain();
+      logic [31:0] unused;
+      bit err;
+      bit aborted;
+      logic [31:0] marker;
+      marker = $urandom;
+      write_scratch(~marker);
+      fork
+        core_reset_pulse(400);
+        begin
+          #150;
+          apb_access(1, REG_SCRATCH, marker, unused, err, aborted);
+          env.scratch_core = err ? 1 : 0;
+          expect_register(REG_ID, ID_VALUE, "ID during a core reset");
+          apb_access(0, REG_COUNTERS, '0, unused, err, aborted);
+          if (!err)
+            fail("counter read during a core reset did not end with pslverr");
+        end
+      join
+      env.scratch_value = env.scratch_core == 1 ? 32'h0 : marker;
+      env.scratch_known = 1;
+      wait_up(5000);
+      repeat (6) @(env.ptick);
+      check_scratch();
+      $display("SCRATCH is in the %s domain", env.scratch_core == 1 ? "core" : "APB");
+    endtask
+
+    // One request per client and one tile per stream, waiting at the ports
+    task queue_first_accesses();
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].hold_valid = 1;
+        void'(clients[c].push(OP_LOOKUP, {client_line(c, c, 0, 0), 1'b0}, '0));
+      end
+      for (int w = 0; w < 2; w++)
+        writers[w].in.queue.push_back(env.new_tile({stream_line(w, 1, 1, 0), 1'b1}, 2, 0));
+      for (int r = 0; r < 2; r++)
+        readers[r].in.queue.push_back(env.new_tile({stream_line(2 + r, 2, 1, 0), 1'b1}, 2, 0));
+    endtask
+
+    task check_first_accesses();
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (clients[c].last_accept != env.core_up_edge)
+          fail($sformatf("client %0d request waiting at the port was taken at %0d, ready rose for edge %0d", c,
+                         clients[c].last_accept, env.core_up_edge));
+        clients[c].hold_valid = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (writers[i].in.first_transfer < env.core_up_edge || writers[i].in.first_transfer > env.core_up_edge + 2)
+          fail($sformatf("compressor%0d sector waiting at the port was taken at %0d, up at %0d", i,
+                         writers[i].in.first_transfer, env.core_up_edge));
+        if (readers[i].in.first_transfer < env.core_up_edge || readers[i].in.first_transfer > env.core_up_edge + 2)
+          fail($sformatf("fabric_read%0d sector waiting at the port was taken at %0d, up at %0d", i,
+                         readers[i].in.first_transfer, env.core_up_edge));
+      end
+    endtask
+
+    task arm_first_transfer();
+      for (int i = 0; i < 2; i++) begin
+        writers[i].in.first_transfer = -1;
+        readers[i].in.first_transfer = -1;
+      end
+    endtask
+
+    task run_core_reset();
+      logic [31:0] unused;
+      bit err;
+      bit aborted;
+      probe_scratch_domain();
+      env.short_sectors = 4;
+      env.long_sectors = 8;
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 2);
+        warm_lines(c);
+      end
+      plan_stream_tiles(4);
+      wait_quiet(20000);
+      prime_streams();
+      for (int it = 0; it < 3; it++) begin
+        l2.min_delay = 60;
+        l2.max_delay = 320;
+        for (int c = 0; c < CLIENTS; c++)
+          traffic(c, 25, 2, 10, 10);
+        env.feed_writers = 1;
+        env.feed_readers = 1;
+        wait_cycles(300 + random.range(0, 200));
+        fork
+          apb_access(0, REG_COUNTERS + 12'(4 * random.range(0, 8)), '0, unused, err, aborted);
+          begin
+            wait_cycles(random.range(4, 40));
+            stop_traffic();
+            core_reset_pulse(RESET_CYCLES);
+          end
+          begin
+            while (!(env.core_phase == PHASE_RESET))
+              @(env.tick);
+            arm_first_transfer();
+            queue_first_accesses();
+          end
+        join
+        wait_up(5000);
+        check_first_accesses();
+        l2.min_delay = 6;
+        l2.max_delay = 20;
+        wait_quiet(20000);
+        repeat (6) @(env.ptick);
+        check_registers();
+        for (int c = 0; c < CLIENTS; c++)
+          warm_lines(c);
+        wait_quiet(20000);
+      end
+
+      // A long reset with accesses in its middle, and STATUS while the tag
+      // sweep runs
+      fork
+        core_reset_pulse(600);
+        begin
+          #150;
+          for (int i = 0; i < COUNTERS; i += 3)
+            apb_access(0, REG_COUNTERS + 12'(4 * i), '0, unused, err, aborted);
+          apb_access(0, REG_STATUS, '0, unused, err, aborted);
+          apb_access(1, REG_FAULT, 32'h1FF, unused, err, aborted);
+          expect_register(REG_ID, ID_VALUE, "ID during a core reset");
+        end
+      join
+      #60;
+      expect_register(REG_STATUS, 32'h0, "STATUS during the tag sweep");
+      if (env.core_phase != PHASE_INIT)
+        fail("bench: STATUS was read after the sweep had ended");
+      wait_up(5000);
+      repeat (6) @(env.ptick);
+      check_registers();
+    endtask
+
+    // APB reset at a chosen point of a transfer: 0 setup, 1 first access
+    // cycle, 2 and up waiting for the core
+    task apb_reset_at(int point);
+      bit started;
+      started = 0;
+      forever begin
+        if (point < 0 || point == 0 && env.apb_stage == 1 || point > 0 && env.apb_stage == 2 &&
+            env.apb_waits >= point - 1)
+          break;
+        if (env.apb_stage != 0)
+          started = 1;
+        else if (started)
+          return;
+        @(env.ptick);
+      end
+      #1;
+      if (model.trace)
+        $display("%0t: presetn falls at point %0d", $realtime, point);
+      env.set_presetn(1'b0);
+      for (int i = 0; i < APB_RESET_CYCLES; i++) begin
+        @(env.ptick);
+        if (i >= 3 && env.pin_apb_pready !== 1'b0)
+          fail("apb_pready high while the APB side is in reset");
+      end
+      #1;
+      env.set_presetn(1'b1);
+      repeat (4) @(env.ptick);
+    endtask
+
+    task run_apb_reset();
+      logic [31:0] value;
+      logic [31:0] old;
+      logic [31:0] unused;
+      bit err;
+      bit aborted;
+      stream_tile t;
+      client_request r;
+      probe_scratch_domain();
+      give_lines(0, 2, 1);
+      warm_lines(0);
+      wait_quiet(5000);
+
+      // Some counts that an APB reset must leave alone
+      t = env.new_tile({stream_line(2, 3, 0, 0), 1'b0}, 4, 0);
+      read_tile(0, t);
+      read_tile(1, env.new_tile({stream_line(3, 4, 0, 0), 1'b1}, 4, 0));
+      wait_quiet(5000);
+      traffic(0, 20, 0, 30, 0);
+      for (int point = 0; point < 5; point++) begin
+        for (int write = 0; write < 2; write++) begin
+          old = env.scratch_value;
+          value = $urandom;
+          fork
+            apb_access(write[0], write ? REG_SCRATCH : REG_COUNTERS + 12'(4 * CNT_CRC_FAIL), value, unused, err,
+                       aborted);
+            apb_reset_at(point);
+          join
+          apb_read(REG_SCRATCH, env.scratch_value);
+          if (env.scratch_value !== old && !(write && env.scratch_value === value) && !(env.scratch_core == 0 && env.scratch_value === 0))
+            fail($sformatf("SCRATCH reads %08h after an APB reset, before it was %08h", env.scratch_value, old));
+          expect_register(REG_ID, ID_VALUE, "ID");
+          expect_register(REG_STATUS, 32'h1, "STATUS");
+          check_fault_register();
+          check_counters();
+        end
+      end
+      stop_traffic();
+      wait_quiet(5000);
+
+      // Ordinary transfers afterwards
+      write_scratch(32'hA5A5_5A5A);
+      apb_write(12'h011, 32'h1234_5678);
+      env.scratch_value = 32'h1234_5678;
+      expect_register(12'h013, 32'h1234_5678, "SCRATCH through address bits 1 and 0");
+      apb_access(0, 12'h014, '0, unused, err, aborted);
+      apb_access(1, 12'h018, 32'hFFFF_FFFF, unused, err, aborted);
+      apb_access(0, 12'h01C, '0, unused, err, aborted);
+      apb_access(0, 12'h044, '0, unused, err, aborted);
+      apb_access(1, 12'h100, 32'h1, unused, err, aborted);
+      apb_access(0, 12'hFFC, '0, unused, err, aborted);
+      check_registers();
+      for (int i = 0; i < COUNTERS; i++)
+        clear_counter(i);
+    endtask
+
+    task run_resets_together();
+      logic [31:0] value;
+      logic [31:0] old;
+      logic [31:0] unused;
+      bit err;
+      bit aborted;
+      bit core_hit;
+      bit apb_hit;
+      int kind;
+      probe_scratch_domain();
+      for (int offset = 0; offset < 72; offset++) begin
+        kind = offset % 3;
+        if (model.trace)
+          $display("%0d: reset kind %0d at offset %0d", env.cycle, kind, offset);
+        core_hit = kind != 2;
+        apb_hit = kind != 1;
+        old = env.scratch_value;
+        value = $urandom;
+        fork
+          apb_access(1, REG_SCRATCH, value, unused, err, aborted);
+          begin
+            while (!(env.apb_stage == 1))
+          @(env.ptick);
+            wait_cycles(offset);
+            fork
+              if (core_hit)
+                core_reset_pulse(RESET_CYCLES);
+              if (apb_hit)
+                apb_reset_at(-1);
+            join
+          end
+          if (core_hit) begin
+            while (!(env.core_phase == PHASE_RESET))
+              @(env.tick);
+            arm_first_transfer();
+            queue_first_accesses();
+          end
+        join
+        if (core_hit) begin
+          wait_up(5000);
+          check_first_accesses();
+        end
+        repeat (6) @(env.ptick);
+        apb_read(REG_SCRATCH, env.scratch_value);
+        if (env.scratch_core == 1 && core_hit) begin
+          if (env.scratch_value !== 0)
+            fail($sformatf("SCRATCH reads %08h after a core reset", env.scratch_value));
+        end else if (!aborted && !err && !(env.scratch_core == 0 && apb_hit)) begin
+          if (env.scratch_value !== value)
+            fail($sformatf("SCRATCH reads %08h after a completed write of %08h", env.scratch_value, value));
+        end else if (env.scratch_value !== old && env.scratch_value !== value && !(env.scratch_core == 0 && apb_hit && env.scratch_value === 0)) begin
+          fail($sformatf("SCRATCH reads %08h, neither %08h before nor %08h written", env.scratch_value, old, value));
+        end
+        wait_quiet(20000);
+        if (offset % 8 == 7)
+          check_registers();
+        else
+          expect_register(REG_STATUS, 32'h1, "STATUS");
+      end
+      check_registers();
+    endtask
+
+    task run_ordering();
+      line_t shared[$];
+      stream_tile d1;
+      stream_tile d2;
+      stream_tile longer;
+      client_request r;
+
+      // One-sector tiles on all four streams at full rate
+      env.short_sectors = 1;
+      env.long_sectors = 1;
+      plan_stream_tiles(8);
+      wait_quiet(20000);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      wait_cycles(32);
+      env.window_cycles = 0;
+      for (int i = 0; i < 4; i++)
+        env.window_sectors[i] = 0;
+      env.window_accepted = 0;
+      env.measuring = 1;
+      wait_cycles(600);
+      env.measuring = 0;
+      begin
+        longint lowest;
+        lowest = env.window_sectors[0];
+        for (int i = 1; i < 4; i++)
+          if (env.window_sectors[i] < lowest)
+            lowest = env.window_sectors[i];
+        $display("FIGURE short_tile_sectors_per_cycle %s", ratio(lowest, env.window_cycles));
+      end
+      stop_traffic();
+      wait_quiet(20000);
+
+      // Several clients on the lines of one set, slow L2: updates before and
+      // after an evicting miss, joins from two clients, flush and invalidate
+      l2.min_delay = 30;
+      l2.max_delay = 150;
+      for (int v = 0; v < 3; v++)
+        shared.push_back(client_line(0, 6, 3, v));
+      for (int c = 0; c < CLIENTS; c++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          clients[c].lines[b].delete();
+          clients[c].miss_lines[b].delete();
+        end
+        clients[c].lines[6] = shared;
+        clients[c].fixed_bank = 6;
+        traffic(c, 40, 15, 40, 0);
+      end
+      wait_cycles(3000);
+      stop_traffic();
+      wait_quiet(20000);
+
+      // Join in the fill cycle: two clients on the two tiles of a missing
+      // line one cycle apart, with the fill after 0 to 4 cycles
+      for (int delay = 0; delay < 5; delay++) begin
+        line_t line;
+        client_request first;
+        client_request second;
+        line = client_line(0, 2, 9, delay);
+        l2.min_delay = delay;
+        l2.max_delay = delay;
+        clients[0].hold_valid = 1;
+        clients[1].hold_valid = 1;
+        request(0, OP_LOOKUP, {line, 1'b1}, '0, first);
+        wait_cycles(1);
+        request(1, OP_LOOKUP, {line, 1'b0}, '0, second);
+        wait_quiet(5000);
+        clients[0].hold_valid = 0;
+        clients[1].hold_valid = 0;
+      end
+      l2.min_delay = 30;
+      l2.max_delay = 150;
+
+      // Forwarding while the write buffer drains: UPDATE, LOOKUP of the same
+      // tile a cycle later and of the other tile a cycle after that
+      for (int i = 0; i < 8; i++) begin
+        tile_t tile;
+        client_request r1;
+        client_request r2;
+        client_request r3;
+        tile = {shared[i % 3], i[0]};
+        if (!model.line_resident(tile[31:1]))
+          do_request(0, OP_LOOKUP, tile, '0, r1);
+        wait_quiet(5000);
+        for (int c = 0; c < 3; c++)
+          clients[c].hold_valid = 1;
+        request(0, OP_UPDATE, tile, random.meta(), r1);
+        wait_cycles(1);
+        request(1, OP_LOOKUP, tile, '0, r2);
+        wait_cycles(1);
+        request(2, OP_LOOKUP, {tile[31:1], ~tile[0]}, '0, r3);
+        wait_quiet(5000);
+        if (r2.observed_data != r1.data)
+          fail("a LOOKUP right after an UPDATE of its tile returned the old data");
+        for (int c = 0; c < 3; c++)
+          clients[c].hold_valid = 0;
+      end
+
+      // A verify that misses on a dirty victim, with the write acknowledge
+      // held back until its status has been given
+      begin
+        line_t victim;
+        line_t missing;
+        stream_tile t;
+        victim = stream_line(2, 6, 4, 0);
+        missing = stream_line(2, 6, 4, 1);
+        do_request(0, OP_UPDATE, {victim, 1'b0}, random.meta(), r);
+        wait_quiet(5000);
+        l2.hold_writes = 1;
+        readers[0].history.delete();
+        t = env.new_tile({missing, 1'b1}, 4, 0);
+        read_tile(0, t);
+        while (readers[0].history.size() == 0)
+          @(env.tick);
+        wait_cycles(200);
+        if (readers[0].history.size() != 1)
+          fail("a verify on a dirty victim gave more than one status");
+        readers[0].history.delete();
+        l2.hold_writes = 0;
+        wait_quiet(5000);
+        do_request(0, OP_LOOKUP, {victim, 1'b0}, '0, r);
+      end
+
+      // Flush and invalidate of lines that are not cached
+      do_request(1, OP_FLUSH, {client_line(1, 2, 7, 5), 1'b0}, '0, r);
+      do_request(1, OP_INVALIDATE, {client_line(1, 2, 7, 6), 1'b1}, '0, r);
+      l2.min_delay = 6;
+      l2.max_delay = 20;
+
+      // Record against verify of one tile: either order
+      d1 = env.new_tile({stream_line(2, 5, 2, 0), 1'b1}, 4, 0);
+      do_request(0, OP_UPDATE, d1.tile, d1.record_meta(), r);
+      wait_quiet(5000);
+      d2 = env.new_tile(d1.tile, 8, 0);
+      writers[0].in.queue.push_back(env.copy_tile(d2, 0));
+      read_tile(0, d1);
+      wait_quiet(5000);
+      read_tile(0, d2);
+      read_tile(1, env.copy_tile(d2, 0));
+      wait_quiet(5000);
+      readers[0].history.delete();
+      readers[1].history.delete();
+
+      // Tiles longer than eight sectors count as eight
+      longer = env.new_tile({stream_line(0, 3, 3, 0), 1'b0}, 11, 0);
+      writers[1].in.queue.push_back(longer);
+      wait_quiet(5000);
+      read_tile(1, env.copy_tile(longer, 0));
+      expect_code_string(1, "0", "eleven-sector tile");
+      do_request(2, OP_LOOKUP, longer.tile, '0, r);
+      if (meta_sectors(r.observed_data) != 4'd8)
+        fail("an eleven-sector tile must be recorded with sector count 8");
+
+      stop_traffic();
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
+    task run_streams();
+      l2.min_delay = 40;
+      l2.max_delay = 200;
+      l2.req_ready_percent = 70;
+      env.short_sectors = 1;
+      env.long_sectors = 10;
+      plan_stream_tiles(8);
+      wait_quiet(40000);
+
+      // Writers also walk conflicting lines of their sets, so records miss
+      // and evict dirty lines
+      for (int w = 0; w < 2; w++)
+        for (int k = 0; k < 8; k++)
+          for (int v = 1; v < 3; v++)
+            env.write_tiles[w].push_back({stream_line(w, k % BANKS, k / BANKS, v), v[0]});
+      for (int i = 0; i < 2; i++) begin
+        writers[i].out.ready_percent = 60;
+        readers[i].out.ready_percent = 60;
+        writers[i].in.valid_percent = 75;
+        readers[i].in.valid_percent = 75;
+      end
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      wait_cycles(2500);
+
+      // Outputs stalled, then released
+      for (int i = 0; i < 2; i++) begin
+        writers[i].out.ready_percent = 0;
+        readers[i].out.ready_percent = 0;
+      end
+      wait_cycles(120);
+      for (int i = 0; i < 2; i++) begin
+        writers[i].out.ready_percent = 100;
+        readers[i].out.ready_percent = 100;
+        writers[i].in.valid_percent = 100;
+        readers[i].in.valid_percent = 100;
+      end
+      wait_cycles(1500);
+      stop_traffic();
+      wait_quiet(40000);
+      $display("most verifies outstanding: %0d and %0d", readers[0].max_outstanding, readers[1].max_outstanding);
+      check_registers();
+    endtask
+
+    task run(string test);
+      env.lost_reset();
+      power_on();
+      case (test)
+        "workload": run_workload();
+        "one_bank": run_one_bank();
+        "misses": run_misses();
+        "fills_under_hits": run_fills_under_hits();
+        "retry": run_retry();
+        "lockstep": run_lockstep();
+        "errors": run_errors();
+        "core_reset": run_core_reset();
+        "apb_reset": run_apb_reset();
+        "resets_together": run_resets_together();
+        "ordering": run_ordering();
+        "streams": run_streams();
+        default: fail({"unknown test ", test});
+      endcase
+      stop_traffic();
+      wait_quiet(40000);
+      begin
+        int latency;
+        latency = 0;
+        for (int c = 0; c < CLIENTS; c++)
+          if (clients[c].max_hit_latency > latency)
+            latency = clients[c].max_hit_latency;
+        $display("FIGURE hit_latency_cycles %0d", latency);
+        $display("FIGURE cycles %0d", env.cycle);
+        $display("requests %0d %0d %0d %0d, L2 reads %0d writes %0d, statuses %0d %0d, dones %0d %0d",
+                 clients[0].accepted, clients[1].accepted, clients[2].accepted, clients[3].accepted, l2.reads,
+                 l2.writes, readers[0].statuses, readers[1].statuses, writers[0].dones, writers[1].dones);
+        $display("most verifies outstanding on a read stream: %0d and %0d", readers[0].max_outstanding,
+                 readers[1].max_outstanding);
+        $display("longest throttle of every client %0d cycles, of one client alone %0d %0d %0d %0d cycles",
+                 env.max_bank_throttle_run, clients[0].max_throttle_run, clients[1].max_throttle_run,
+                 clients[2].max_throttle_run, clients[3].max_throttle_run);
+      end
+      if (model.errors > 0)
+        fail($sformatf("%0d checks failed, the first: %s", model.errors, model.first_error));
+      if (!env.failed)
+        $display("BENCH PASS");
+      $finish;
+    endtask
+  endclass
+
+endpackage
