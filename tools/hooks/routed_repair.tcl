@@ -1,0 +1,14 @@
+# Repair on extracted wires, with rerouting and extraction in each round
+
+allow_fast_cells 1
+unset_dont_use $::hold_cells
+set_hold_only [get_lib_cells $::hold_cells]
+lassign [split $::signal_layers -] bottom top
+repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $::reports/eco_drc.rpt]
+set_dont_use $::hold_cells
+allow_fast_cells 0
+global_connect
+check_antennas -report_file $::reports/antenna_eco.rpt
