@@ -89,12 +89,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # Resets
 # rst_n and presetn are asserted and released at any time and each enters the
-# three-stage synchronizer of its own domain in reset_sync. One core period
-# bounds their paths, outside delay included, and hold does not apply.
-set_input_delay {*}$core -max 286 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max 286 [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
+# three-stage synchronizer of its own domain in reset_sync, so they carry no
+# input delay. A bound from the pin alone keeps their wires short. An input
+# delay counted from the mean-arrival reference pin would add that pin's
+# clock latency to a path that -ignore_clock_latency means to leave without it.
 set reset_pins [get_ports {rst_n presetn}]
 set_max_delay 714 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -51,13 +51,10 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Resets
-# The resets stay asynchronous at the pins. With test_mode high they reach the
-# registers past the synchronizers, and the tester drives them like the other
-# shift inputs, so one shift period bounds their paths and hold does not apply.
-set_input_delay {*}$core -max 4000 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max 4000 [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
+# The resets stay asynchronous at the pins and carry no input delay. With
+# test_mode high they reach the registers past the synchronizers, driven by
+# the tester like the other shift inputs, so one shift period bounds their
+# paths and hold does not apply.
 set reset_pins [get_ports {rst_n presetn}]
 set_max_delay 10000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
