@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
 file mkdir $reports
 
 read_libraries
@@ -30,8 +31,10 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+if {![hook clock_tree]} {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_size $clock_cluster_size
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -171,6 +174,7 @@ foreach {inst net_name} $macro_clocks {
     lappend hung $inst $buffer [$block findNet $net_name]
     incr index
 }
+global_connect
 
 # Three rounds, since every buffer loads the tree that the others measure
 array set offsets {}
@@ -190,19 +194,53 @@ foreach {inst buffer root} $hung {
         [$inst getName] $arrival $mean [expr {$mean - $arrival}]]
 }
 
+# Scan chains by leaf
+# The chains are threaded again now that each flop has its leaf of the
+# tree, so that neighbours on a chain mostly share their last clock buffer
+# and the scan paths need no hold cells.
+source $flow_dir/scan_stitch.tcl
+
 # Constraints behind the tree
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Timing repair at both corners
+# Delay cells at the input ports
+# An input's own path to its port register is one buffer, and the early
+# derate on the reference latency against the late one on the register's
+# clock takes about 10% of the tree's latency from its hold slack. Where the
+# port's registers miss hold and its setup slack has room, the port buffer
+# itself becomes the delay cell, in place of a chain of hold buffers behind it.
+set port_delay_master [[ord::get_db] findMaster $port_hold_cell]
+set port_delays 0
+foreach port [get_ports -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![string match input* [$inst getName]]} {
+            continue
+        }
+        set output [get_pins [$inst getName]/Y]
+        if {[get_property $output slack_min] < $hold_margin
+                && [get_property $output slack_max] > $port_hold_setup_room} {
+            $inst swapMaster $port_delay_master
+            incr port_delays
+        }
+    }
+}
+puts "port delay cells: $port_delays"
+estimate_parasitics -placement
+
+# Setup repair at both corners
+# Behind the tree only cells are sized and swapped to SLVT, and buffers wait
+# for global routes. Hold is left to the repair on global routes too, since
+# the skews move with the clock wires and a repair here was half undone there.
 allow_fast_cells 1
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 allow_fast_cells 0
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Reports
 estimate_parasitics -placement

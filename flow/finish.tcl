@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 file mkdir $reports
 
 read_libraries
-read_db $results/5_route.odb
+read_db $results/5_1_eco.odb
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -28,11 +28,7 @@ write_stage 6_final
 write_verilog -remove_cells $fill_cells $results/6_final.v
 
 # Timing on extracted wires
-# Port budgets count from the mean clock arrival, which moves with the
-# wires, so the constraints are read again after extraction.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
+read_extracted 6_final
 report_clock_skew
 report_tns
 report_wns

@@ -4,17 +4,18 @@ LAYOUT := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(BUILD)/synth/metadata_unit.v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_KIT ?= $(BUILD)/kit
-LAYOUT_ROUTED_REPAIR ?=
+LAYOUT_HOOKS ?= tools/hooks
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: floorplan place cts route finish picture check-floorplan
+.PHONY: floorplan place cts route eco finish picture check-floorplan
 
 floorplan: $(LAYOUT)/2_floorplan.odb
 place: $(LAYOUT)/3_place.odb
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
+eco: $(LAYOUT)/5_1_eco.odb
 finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
 picture: $(LAYOUT)/floorplan.png $(LAYOUT)/layout.png
 
@@ -29,10 +30,11 @@ endef
 
 KIT_FILES = $(LAYOUT_KIT)/lef.list $(LAYOUT_KIT)/lib.list \
 	$(shell cat $(LAYOUT_KIT)/lef.list $(LAYOUT_KIT)/lib.list 2>/dev/null)
-STAGE_COMMON = flow/settings.tcl $(LAYOUT_SDC) $(KIT_FILES)
+HOOK_FILES = $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+STAGE_COMMON = flow/settings.tcl $(LAYOUT_SDC) $(KIT_FILES) $(HOOK_FILES)
 
 layout_env = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
-	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_KIT=$(LAYOUT_KIT) LAYOUT_ROUTED_REPAIR=$(LAYOUT_ROUTED_REPAIR)
+	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_KIT=$(LAYOUT_KIT) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 $(LAYOUT)/2_floorplan.sha256: $(LAYOUT_NETLIST) $(LAYOUT_KIT)/macros.tsv FORCE
 	$(call layout_hash,$(STAGE_COMMON) $(LAYOUT_NETLIST) flow/floorplan.tcl \
@@ -45,9 +47,12 @@ $(LAYOUT)/4_cts.sha256: $(LAYOUT)/3_place.odb FORCE
 	$(call layout_hash,$(STAGE_COMMON) $< flow/cts.tcl)
 
 $(LAYOUT)/5_route.sha256: $(LAYOUT)/4_cts.odb FORCE
-	$(call layout_hash,$(STAGE_COMMON) $< flow/route.tcl $(LAYOUT_ROUTED_REPAIR))
+	$(call layout_hash,$(STAGE_COMMON) $< flow/route.tcl)
 
-$(LAYOUT)/6_final.sha256: $(LAYOUT)/5_route.odb FORCE
+$(LAYOUT)/5_1_eco.sha256: $(LAYOUT)/5_route.odb FORCE
+	$(call layout_hash,$(STAGE_COMMON) $< flow/eco.tcl)
+
+$(LAYOUT)/6_final.sha256: $(LAYOUT)/5_1_eco.odb FORCE
 	$(call layout_hash,$(STAGE_COMMON) $< flow/finish.tcl)
 
 # Stages
@@ -62,6 +67,9 @@ $(LAYOUT)/4_cts.odb: $(LAYOUT)/4_cts.sha256
 
 $(LAYOUT)/5_route.odb: $(LAYOUT)/5_route.sha256
 	$(layout_env) $(call pnr,flow/route.tcl,$(LAYOUT)/5_route.log)
+
+$(LAYOUT)/5_1_eco.odb: $(LAYOUT)/5_1_eco.sha256
+	$(layout_env) $(call pnr,flow/eco.tcl,$(LAYOUT)/5_1_eco.log)
 
 $(LAYOUT)/6_final.odb: $(LAYOUT)/6_final.sha256
 	$(layout_env) $(call pnr,flow/finish.tcl,$(LAYOUT)/6_final.log)
@@ -80,6 +88,21 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/gds.py
 	printf '%s\n' $(CELL_LEFS) $(shell cat $(LAYOUT_KIT)/lef.list) > $(LAYOUT)/gds_lefs.list
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@ $(ASAP7)/KLayout/asap7.lyt \
 		$(ASAP7)/lef/asap7_tech_1x_201209.lef $(LAYOUT)/gds_lefs.list $(CELL_GDS)
+
+# Hand-off views, one corner a session
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS = slow fast
+VIEW_SDC = constraints/metadata_unit.sdc
+
+.PHONY: views
+views: $(VIEWS)/metadata_unit.lef
+
+$(VIEWS)/views.sha256: $(LAYOUT)/6_final.odb FORCE
+	$(call layout_hash,$(STAGE_COMMON) $< $(VIEW_SDC) flow/views.tcl)
+
+$(VIEWS)/metadata_unit.lef: $(VIEWS)/views.sha256
+	$(foreach corner,$(VIEW_CORNERS),$(layout_env) VIEW_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
+		VIEW_CORNERS="$(VIEW_CORNERS)" $(call pnr,flow/views.tcl,$(VIEWS)/views_$(corner).log) &&) true
 
 # Pictures
 picture_env = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800

@@ -40,7 +40,10 @@ source $flow_dir/scan_stitch.tcl
 source $flow_dir/pins.tcl
 
 # Timing-driven placement
-global_placement -timing_driven -routability_driven -density $density
+# The placer's own buffering is left out. It sees ideal clocks and kept some
+# 11,000 buffers that the repair behind the tree then took out or doubled.
+global_placement -timing_driven -routability_driven -density $density \
+    -keep_resize_below_overflow 0
 
 # Partial blockages
 # Those of the channels and the keep-out ring only steer global placement.
@@ -62,6 +65,7 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 improve_placement
 check_placement -verbose
+global_connect
 
 # Reports
 estimate_parasitics -placement

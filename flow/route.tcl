@@ -38,9 +38,10 @@ global_route -start_incremental
 allow_fast_cells 1
 repair_timing -setup -setup_margin $setup_margin
 allow_fast_cells 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 report_overflow repaired_global_route $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -53,18 +54,6 @@ detailed_route -output_drc $reports/route_drc.rpt \
     -top_routing_layer [lindex [split $signal_layers -] 1]
 report_figures detailed_route
 
-# Repair on extracted wires
-# The repairs above time estimated wires. A repair on extracted wires that
-# routes its changes again is a command of the place-and-route tool, so the
-# tool layer supplies it as a script named by LAYOUT_ROUTED_REPAIR.
-set routed_repair [expr {[info exists ::env(LAYOUT_ROUTED_REPAIR)] ? $::env(LAYOUT_ROUTED_REPAIR) : ""}]
-if {$routed_repair ne ""} {
-    allow_fast_cells 1
-    source $routed_repair
-    allow_fast_cells 0
-} else {
-    puts "routed repair: none given, the routes stand as repaired on global routes"
-}
 check_antennas -report_file $reports/antenna.rpt
 
 write_stage 5_route

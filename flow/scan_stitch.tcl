@@ -222,12 +222,39 @@ proc drop_dead_driver {net} {
     }
 }
 
+# Port buffers
+# Once the ports have buffers, as when the chains are stitched again behind
+# the clock tree, a chain starts behind its scan_in buffer and ends at the
+# input of its scan_out buffer.
+proc port_buffer {net direction} {
+    set found ""
+    foreach iterm [$net getITerms] {
+        if {$direction eq "in" && [$iterm isInputSignal] && $found eq ""} {
+            set found $iterm
+        } elseif {$direction eq "in" && [$iterm isInputSignal]} {
+            return ""
+        } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+            set found $iterm
+        }
+    }
+    if {$found eq "" || ![regexp {^(BUF|HB)} [[[$found getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$found getInst]
+}
+
 set scan_enable [port_net scan_en]
 set index 0
 foreach chain $ordered {
     set previous [port_net "scan_in\[$index\]"]
+    set buffer [port_buffer $previous in]
+    if {$buffer ne ""} {
+        set previous [[$buffer findITerm Y] getNet]
+    }
     foreach inst $chain {
-        [$inst findITerm SE] connect $scan_enable
+        if {[[$inst findITerm SE] getNet] eq "NULL"} {
+            [$inst findITerm SE] connect $scan_enable
+        }
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
@@ -237,10 +264,15 @@ foreach chain $ordered {
     }
     set out [$block findBTerm "scan_out\[$index\]"]
     set tied [$out getNet]
-    $out disconnect
-    $out connect $previous
-    if {$tied ne "NULL"} {
-        drop_dead_driver $tied
+    set buffer [expr {$tied eq "NULL" ? "" : [port_buffer $tied out]}]
+    if {$buffer ne ""} {
+        [$buffer findITerm A] connect $previous
+    } else {
+        $out disconnect
+        $out connect $previous
+        if {$tied ne "NULL"} {
+            drop_dead_driver $tied
+        }
     }
     puts [format "scan chain %d: %d flops, last %s" $index [llength $chain] [[lindex $chain end] getName]]
     incr index

@@ -2,13 +2,27 @@
 
 set design metadata_unit
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Paths
 set netlist $::env(LAYOUT_NETLIST)
 set flow_sdc $::env(LAYOUT_SDC)
 set results $::env(LAYOUT_DIR)
 set reports $results/reports
+
+# Tool hooks
+# Where the tool layer has a file named after a step, it is sourced there,
+# at global level. A hook that stands in for a step returns 1.
+set hooks [expr {[info exists ::env(LAYOUT_HOOKS)] ? $::env(LAYOUT_HOOKS) : ""}]
+proc hook {step} {
+    global hooks
+    set path [file join $hooks $step.tcl]
+    if {$hooks eq "" || ![file exists $path]} {
+        return 0
+    }
+    uplevel #0 [list source $path]
+    return 1
+}
 
 # Technology and cells
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -120,12 +134,23 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 30
+# Leaf slew at the slow corner, which leaves the 60 ps limit at the typical
+# corner in hand and lets a leaf drive up to clock_cluster_size pins.
+set clock_leaf_slew 50
+set clock_cluster_size 40
 set macro_clock_lead 50
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set setup_margin 0
-set hold_margin 10
+set hold_margin 3
 set repair_buffer BUFx2_ASAP7_75t_L
 set fast_flavour *_ASAP7_75t_SL
+# The delay cells are barred by the xp pattern above and freed for hold
+# repair alone, since one gives the delay of two or three small buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Input port buffers whose registers miss hold become this delay cell, where
+# the port's setup slack covers the extra delay with room to spare.
+set port_hold_cell HB4xp67_ASAP7_75t_L
+set port_hold_setup_room 60
 
 # Static IR estimate, at the slow corner
 # The technology LEF gives no resistance, so the grid takes ohms a square
@@ -142,8 +167,15 @@ set sheet_resistance {
 set signal_layers M2-M7
 set clock_layers M4-M7
 # Global routing keeps a quarter of M2 and M3 in hand for pin access, and
-# less on the upper layers, where detailed routing fills the tracks.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# less on the upper layers, where detailed routing fills the tracks. The
+# horizontal M4 and M6 carry the streams past the keep-out and keep a tenth.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
+
+# ECO on extracted wires
+set eco_setup_margin 0
+set eco_hold_margin 2
+
+# Finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Session setup
@@ -167,6 +199,7 @@ proc read_timing {} {
     read_sdc $flow_sdc
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
+    hook timing
     set_dont_use [concat $dont_use [list $fast_flavour]]
 }
 
@@ -179,6 +212,29 @@ proc allow_fast_cells {allow} {
     } else {
         set_dont_use $fast_flavour
     }
+}
+
+proc repair_hold {margin} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    hook hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
+}
+
+# Extracted wires for timing
+# The extraction reaches the timer only through a SPEF file, read for each
+# corner. Port budgets count from the mean clock arrival, which moves with
+# the wires, so the constraints are read again after it.
+proc read_extracted {name} {
+    global platform results corners flow_sdc
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/$name.spef
+    foreach corner $corners {
+        read_spef -corner $corner $results/$name.spef
+    }
+    read_sdc $flow_sdc
+    set_propagated_clock [all_clocks]
 }
 
 proc report_figures {stage} {
