@@ -1,0 +1,45 @@
+# Metadata unit: RTL to GDS, sign-off and hand-off views
+
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/metadata_unit.toml
+
+export BUILD THREADS
+
+.PHONY: all ci bench early signoff model views check-macros check-route equiv-route
+
+all: finish views
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Function
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+model:
+	model/murphi/run.sh $(BUILD)/murphi
+
+# Constraints before routing
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early
+
+# Landing gate on the routed database
+check-route: $(BUILD)/layout/5_route.odb
+	$(layout_env) $(call pnr,checks/route_check.tcl,$(BUILD)/layout/route_check.log)
+
+# The flow's last netlist against the RTL, scan held off
+equiv-route: $(BUILD)/layout/6_final.v
+	$(MAKE) equiv NETLIST=$(BUILD)/layout/6_final.v SCAN=1
+
+# Withdrawn macro shape
+check-macros: synth finish
+	scripts/check_no_256x128.sh $(BUILD)/synth/metadata_unit.v $(BUILD)/layout/6_final.v $(BUILD)/layout/6_final.gds
+
+# Whole sign-off and the project's own checks
+signoff: finish check-macros check-floorplan
+	signoff run $(SIGNOFF_CONFIG)
+
+# Landing checks
+ci:
+	.ci/checks.sh

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are in ps at the slow
+corner for setup and the fast corner for hold, from the flow's own timer
+unless the record says otherwise. Records of the runs are in this folder.
+
+=== ========================= ============== ======== ========= ======= ========== ===== ============== ========
+No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow   DRC   Area (um2)     Cells
+=== ========================= ============== ======== ========= ======= ========== ===== ============== ========
+1   First synthesis           synthesis      -6       n/a       n/a     n/a        n/a   33,137         123,676
+2   Synthesis, slimmer bank   synthesis      +1       0         n/a     n/a        n/a   31,293         104,084
+3   First layout              detailed route -117     -58.9     +0.7    89 edges   0     23,347 cells   142,132
+4   Second layout             final          +19.7    0         -42.2   62 edges   0     23,205 cells   138,895
+5   Early sign-off            placement      n/a      n/a       n/a     n/a        n/a   n/a            119,746
+=== ========================= ============== ======== ========= ======= ========== ===== ============== ========
+
+Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
+standard cells alone. Run 4's final slacks are read on extracted parasitics
+in a fresh session that reads the constraints after extraction.
