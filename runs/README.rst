@@ -13,8 +13,11 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 3   First layout              detailed route -117     -58.9     +0.7    89 edges   0     23,347 cells   142,132
 4   Second layout             final          +19.7    0         -42.2   62 edges   0     23,205 cells   138,895
 5   Early sign-off            placement      n/a      n/a       n/a     n/a        n/a   n/a            119,746
+6   Layout, delay-cell hold   final          -87.6    -57.7     +7.5    25 edges   0     n/a            125,023
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
 standard cells alone. Run 4's final slacks are read on extracted parasitics
-in a fresh session that reads the constraints after extraction.
+in a fresh session that reads the constraints after extraction, but run 6
+found that this session had no wire parasitics (see its record). Run 6's
+slacks are on SPEF read back per corner, with the flow's constraints.
