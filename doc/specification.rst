@@ -664,7 +664,43 @@ Repair buffers and the kept shadow registers bring this towards the planned
 80,000. ``BANKS`` stays 8 unless synthesis gives more than about 110,000
 cells, the most that sign-off takes in one level on ASAP7. If the count stays
 far from 80,000, the planned size is corrected here, and nothing is padded or
-cut. The synthesized figure is not yet measured.
+cut.
+
+The synthesized figures correct the estimate (runs 1 and 2 and the
+synthesis of commit 8243149, all at the synthesis tool's estimate at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned
+     - Synthesized
+   * - One bank, shadow and delay registers included
+     - 5,000
+     - 7,812
+   * - One stream with its queue
+     - 4,500
+     - 6,800 to 7,300
+   * - Retry controller and work router
+     - 3,000
+     - 4,200
+   * - Crossbar, response router, L2 port, APB
+     - 6,000
+     - 10,600
+   * - Whole unit
+     - 70,000 to 80,000
+     - 105,252 (34,346 registers)
+
+The banks hold more state than planned (two control copies of 412 registers
+each, 460 delay-register bits, the miss entries and the victim and fill
+lines), and the streams register every sector at both edges and mid-way. The
+planned size of the unit is therefore about 105,000 cells before scan and
+repair. That is under 110,000, so ``BANKS`` stays 8.
+
+The standard-cell area at the floorplan, scan flops included, is
+19,944 um2 (run 4), not 10,000, so 62% utilization gives an outline of
+207.144 x 276.210 um. The tiles keep their size, and the tile channels
+(18.1 um), the edge columns and the middle band take the rest.
 
 Known limits
 ------------
@@ -675,8 +711,7 @@ Known limits
   in ERROR.
 * A tag parity error loses the dirty metadata of its line, up to two tiles,
   as described under Bank operations.
-* How long ``need_cycle`` throttling holds ready low is open (see Hit
-  pipeline).
-* What a raw verify does when the tile's row is unreadable is not yet settled.
-* What a FLUSH or INVALIDATE does to a line that is under miss is not yet
-  settled.
+* A throttle holds ready low for at most six cycles, a raw verify of an
+  unreadable row is handled as a stored-RAW tile that fails, and FLUSH or
+  INVALIDATE of a line under miss is answered BUSY, as :doc:`interface`
+  states.
