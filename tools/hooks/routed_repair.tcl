@@ -4,7 +4,10 @@ allow_fast_cells 1
 unset_dont_use $::hold_cells
 set_hold_only [get_lib_cells $::hold_cells]
 lassign [split $::signal_layers -] bottom top
+# Hold repair keeps slack in hand at ends that already meet unless told
+# otherwise, which took over 3,000 delay cells for a few ends that missed.
 repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc $::reports/eco_drc.rpt]
