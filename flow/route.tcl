@@ -44,6 +44,21 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 report_overflow repaired_global_route $reports/congestion_repaired.rpt
+
+# Full reroute after repair
+# The incremental update left single tracks of overflow on scattered edges
+# at a third of the die's capacity, so a full route with a fixed count of
+# rounds follows it. Its report file may be missing when nothing overflows,
+# so the figure is read from the router's own total.
+set reroute_rounds 100
+with_output_to_variable reroute_log {
+    global_route -congestion_iterations $reroute_rounds -congestion_report_file $reports/congestion_final.rpt -verbose
+}
+puts $reroute_log
+if {![regexp -line {^Total\s.*/\s*([0-9]+)\s*$} $reroute_log -> final_overflow]} {
+    error "no congestion total in the global route's report"
+}
+puts "figures final_global_route: overflow $final_overflow tracks"
 estimate_parasitics -global_routing
 report_figures global_route
 

@@ -113,7 +113,7 @@ set m6_pitch 32.4
 set m8_width 0.8
 set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set mesh_spacing 1.6
 set supply_pin_layers {M9}
 set stack_cut_pitch 0.078
@@ -141,7 +141,10 @@ set clock_cluster_size 40
 set macro_clock_lead 50
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set setup_margin 0
-set hold_margin 3
+# Hold repair on global routes stops just short of zero, so ends that
+# already meet narrowly get no padding. The ECO on extracted wires takes
+# the last picoseconds.
+set hold_margin -1
 set repair_buffer BUFx2_ASAP7_75t_L
 set fast_flavour *_ASAP7_75t_SL
 # The delay cells are barred by the xp pattern above and freed for hold
@@ -168,12 +171,17 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # Global routing keeps a quarter of M2 and M3 in hand for pin access, and
 # less on the upper layers, where detailed routing fills the tracks. The
-# horizontal M4 and M6 carry the streams past the keep-out and keep a tenth.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
+# horizontal M4 and M6 carry the streams past the keep-out and keep only a
+# twentieth, because the router left no marker where global routes overflowed
+# them by single tracks at a tenth.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
 
 # ECO on extracted wires
+# Timed one corner a session with the sign-off constraints, hold read 0.3 ps
+# worse at the fast corner than in the flow's session, so the ECO aims 1 ps
+# past zero.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 1
 
 # Finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
