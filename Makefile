@@ -25,8 +25,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early
 
 # Landing gate on the routed database
-check-route: $(BUILD)/layout/5_route.odb
-	$(layout_env) $(call pnr,checks/route_check.tcl,$(BUILD)/layout/route_check.log)
+check-route: $(BUILD)/layout/5_1_eco.odb
+	$(layout_env) CHECK_DB=5_1_eco $(call pnr,checks/route_check.tcl,$(BUILD)/layout/route_check.log)
 
 # The flow's last netlist against the RTL, scan held off
 equiv-route: $(BUILD)/layout/6_final.v

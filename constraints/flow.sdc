@@ -104,10 +104,14 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # Resets
 # rst_n and presetn are asserted and released at any time and enter the
-# three-stage synchronizers in reset_sync, so they carry no input delay and
-# are bounded from the pin alone. With test_mode free the bypass also carries
+# three-stage synchronizers in reset_sync, so their input delay is zero on
+# the ideal clock and they are bounded from the pin alone. With test_mode free the bypass also carries
 # them to every register, a path that is used only in test mode under the
 # 10 ns shift clock and gets that bound.
+# A zero delay on the ideal clock, with no reference pin, gives the bound a
+# start; the timer leaves a bare set_max_delay from a port unconstrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set reset_pins [get_ports {rst_n presetn}]
 set first_stages [get_pins {u_core_reset.stage[0]*/D u_apb_reset.stage[0]*/D}]
 set_max_delay 10000 -ignore_clock_latency -from $reset_pins

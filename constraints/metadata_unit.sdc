@@ -89,10 +89,14 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # Resets
 # rst_n and presetn are asserted and released at any time and each enters the
-# three-stage synchronizer of its own domain in reset_sync, so they carry no
-# input delay. A bound from the pin alone keeps their wires short. An input
+# three-stage synchronizer of its own domain in reset_sync, so their input delay
+# is zero on the ideal clock. A bound from the pin alone keeps their wires short. An input
 # delay counted from the mean-arrival reference pin would add that pin's
 # clock latency to a path that -ignore_clock_latency means to leave without it.
+# A zero delay on the ideal clock, with no reference pin, gives the bound a
+# start; the timer leaves a bare set_max_delay from a port unconstrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set reset_pins [get_ports {rst_n presetn}]
 set_max_delay 714 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -51,10 +51,14 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Resets
-# The resets stay asynchronous at the pins and carry no input delay. With
+# The resets stay asynchronous at the pins, with a zero input delay. With
 # test_mode high they reach the registers past the synchronizers, driven by
 # the tester like the other shift inputs, so one shift period bounds their
 # paths and hold does not apply.
+# A zero delay on the ideal clock, with no reference pin, gives the bound a
+# start; the timer leaves a bare set_max_delay from a port unconstrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set reset_pins [get_ports {rst_n presetn}]
 set_max_delay 10000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
