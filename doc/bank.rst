@@ -90,7 +90,7 @@ another line. The bank has these further cases, all caused by a full internal
 queue or a pending refetch:
 
 * An UPDATE hit whose tile has no row in the write buffer while all four rows
-  hold other tiles.
+  hold other tiles and none of them drains in that cycle.
 * An UPDATE hit on a clean line while the tag write queue has no slot for the
   set (all four slots hold other sets).
 * A FLUSH or INVALIDATE hit on a dirty line while the tag write queue has no
@@ -101,8 +101,16 @@ queue or a pending refetch:
   line again after a replay error (see Miss queue). The entry takes no joins
   until it has been refilled.
 
-The queue cases are rare because ``need_cycle`` drains the buffer from three
-rows and the queue from two slots.
+The buffer case is rare, because a full buffer still takes an UPDATE in any
+cycle in which a row drains, into the row that leaves. The H1 compare leaves
+that row out, so a request behind it never matches the old tile. The tag
+queue cases are not rare enough. A tag row can only be written in a cycle
+without a client request, and up to seven requests already accepted reach H2
+after ``need_cycle`` rises. In the ``one_bank`` run (every client on bank 0)
+five UPDATEs of clean lines in a row can fill the four slots before the
+throttle acts. The interface allows BUSY there, but the testbench's model does
+not, so whether that run passes depends on its traffic. It passes with seeds
+1 to 5 (see Throttle figures).
 
 Miss queue
 ----------
@@ -213,9 +221,53 @@ Sweep and throttle
 ------------------
 
 After reset the bank writes the 256 tag rows as zero, one a cycle, and then
-raises ``up``. ``need_cycle`` goes high when an internal operation has found
-no free cycle for two cycles in a row, when the write buffer holds three rows
-or more, or when the tag queue holds two slots or more.
+raises ``up``. With four clients on four distinct banks each bank is free in
+half the cycles at random, so internal work often waits a few cycles and
+always gets its cycle soon. ``need_cycle`` therefore goes high only in these
+cases:
+
+* An internal operation has found no free cycle for 15 cycles in a row. With
+  a bank free half the time this happens about once in 30,000 waits.
+* A tag write has waited two cycles. Tag writes have no relief beside client
+  requests (see BUSY cases beyond the interface), so they keep the short wait.
+* The write buffer is full, or the tag queue holds two slots or more.
+
+A throttle still lowers every client's ready only while the bank serves a
+granted request, so ready is low for at most six cycles, as before.
+
+Throttle figures
+~~~~~~~~~~~~~~~~
+
+Measured with the top-level testbench in Verilator, ``+test=workload`` on
+seeds 1 to 5, before and after the throttle, drain and credit changes:
+
+======================================= ============ ============
+Figure                                  Before       After
+======================================= ============ ============
+lookups_per_cycle                       3.56 to 3.60 3.94 to 3.96
+stream_sectors_per_cycle                0.95 to 0.98 0.97 to 0.99
+ready low per client in the window      197 to 216   15 to 26
+need_cycle cycles per bank (seed 1)     50 to 73     2 to 15
+hit_latency_cycles (``one_bank``)       7            7
+======================================= ============ ============
+
+Both rates stay below their targets of 4.00 and 1.00. With seed 1 the
+window opens while client lines that the warm-up lookups left uncached (they
+were answered BUSY for a full miss queue) are fetched. Their late answers,
+fills and replays take the free cycles of those banks. In every seed some
+client finds no request with a fixed outcome in one to five cycles of the
+window, and each such cycle alone keeps the printed lookup rate below 4.00.
+The remaining ready low cycles are the tag-write throttle and the
+return-queue throttle of the late answers. With seed 1 the stream holds come
+from the same banks, whose landing register waits behind the fill and replay
+work.
+
+In trials with the tag-write wait at four cycles instead of two the lookup
+rate rose to 3.98 to 3.99, but ``one_bank`` then failed with seed 1, and with
+eight cycles with seed 4, both on an UPDATE answered BUSY for a full tag
+queue. Two cycles pass every run with seeds 1 to 5 together with the credit
+changes of the streams. Without them ``one_bank`` failed with seed 5, as it
+did before.
 
 Lockstep
 --------
@@ -226,6 +278,45 @@ behind. Its outputs are compared with the primary's outputs after two
 registers, and a difference sets ``lockstep_mismatch`` in the next cycle.
 ``inject`` flips the shadow's copy of ``client_valid`` for one cycle. The
 comparator is quiet while either copy is in reset.
+
+Both copies must agree from any start state, because gate simulation and
+silicon start from random values. Most control outputs come from reset
+registers, but the array addresses, the tag write row and the L2 set and tag
+come from registers without a reset (entry, buffer, queue and retry sets and
+tags), and they carry those values while nothing uses them. Resetting those
+registers would cost a reset gate per bit in both copies, about 200 bits a
+copy, and their clock gates would have to open during reset. The comparator
+instead counts each of these fields only in cycles where
+the primary's qualifier says it is used:
+
+=============================== ===========================
+Field                           Compared while
+=============================== ===========================
+``tag_address``                 ``tag_enable``
+``tag_write_row``               ``tag_write``
+``even_address``                ``even_enable``
+``odd_address``                 ``odd_enable``
+``l2_req_set``, ``l2_read_tag`` ``l2_req_valid``
+=============================== ===========================
+
+The qualifiers are compared in every cycle, so a copy that uses a field when
+the other does not is still caught. Each field starts its own group of eight
+bits in the compare, so one gate a group does the masking. The indices
+``forward_index``, ``buffer_index`` and ``queue_index`` and the flag
+``read_forward`` are instead zeroed in the control when they are unused,
+because the H1 compare registers behind them load from the unset request
+fields of an empty stage.
+
+Each of the twelve runs of the top-level testbench passes in Verilator from
+all ones (``+verilator+rand+reset+1``, seeds 1 and 5) and from random starts
+(``+verilator+rand+reset+2`` with ``+verilator+seed`` 7, 23 and 101). In the
+four-state simulator each run passes once from unknown values, once from all
+ones and once from random start 3 of the unit, and ``resets_together`` also
+from random starts 1, 2, 4 and 9. Before the change ``resets_together``
+failed at cycle 73 with ``fault_lockstep[0]``. With only the comparator
+masked, five runs with ``+verilator+seed+23`` and one with seed 7 still
+failed later, on ``read_forward`` and the buffer indices, which led to their
+zeroing.
 
 At eight banks the control has 96 inputs and 134 outputs. Moving the victim
 tags, the queued tag bits and the line build into the datapath took the wide
@@ -302,6 +393,27 @@ typical 218 ps clock-to-output. That is about 450 ps of logic, and about
 clock-to-output of 240 ps leaves. The SEC-DED flip is no longer gated by the
 overall parity, and an uncorrectable row is zeroed in the datapath rather
 than through the control, which took about 25 ps off. The remainder is open.
+
+Unit synthesis
+~~~~~~~~~~~~~~
+
+Synthesis of the whole unit (``make synth``), before and after the throttle,
+drain, credit and lockstep changes, with the estimate of the layout:
+
+=========================== ========== ==========
+Figure                      Before     After
+=========================== ========== ==========
+Cells                       105,418    105,490
+Registers                   34,346     34,394
+Slack at 714 ps (estimate)  +6 ps      +12 ps
+=========================== ========== ==========
+
+The latest path now runs from a write buffer valid bit through the H1
+compare into ``h2_prev_tag``. Two paths cross the die in one cycle that did
+not before, and they must be checked after placement: ``result_ready`` and
+``late_ready`` reach the operation select and so the SRAM address of every
+bank, and ``work_credit`` of each bank reaches the router's grants and the
+send registers of the queues.
 
 Decisions
 ---------

@@ -90,6 +90,20 @@ last sector and up to two sectors behind it have already gone on to the
 output, and the stream holds from the third one. The CRC of those sectors
 waits in the fold.
 
+A read stream also counts its open tiles, from the edge that takes a last
+sector at the pin to the status of that tile. Its ready is low while one more
+last sector would make more than eleven open tiles, which is the bound of
+:doc:`interface`: eight verifies, the post that waits and two sectors behind
+it. The queue alone cannot keep that bound. Its slots are freed when the retry
+controller takes a verdict, two cycles before the status, and between the pin
+and the post register sit the entry buffer and the fold, which hold up to four
+sectors when the post is stuck. As an example, with one-sector tiles at full
+rate and slow verifies, ready falls in the cycle after the eleventh open tile
+is taken and rises in the cycle after the next status. Before the
+count was added, the ``ordering`` run saw up to thirteen open tiles. With
+tiles of four sectors or more the count never limits the stream, because
+eleven tiles are more than the verify queue and the pipeline can hold.
+
 Record queue
 ------------
 
@@ -191,10 +205,12 @@ from the banks at once.
 Work router
 -----------
 
-The router has no registers apart from its round-robin pointers. For each
-bank it grants one of the sources whose request names that bank, starting
-after the source it granted last, and the request passes when the bank's
-``work_ready`` is high. A source names one bank at a time, so its ready is the
+For each bank the router grants one of the sources whose request names that
+bank, starting after the source it granted last. The request passes while the
+router holds the bank's credit, one for the bank's landing register. The bank
+returns the credit as a registered pulse when it has issued the request, and
+the router uses a returned credit in the same cycle, so the landing register
+is filled again two cycles after it was emptied. A source names one bank at a time, so its ready is the
 grant of that bank. ``work_source`` numbers the sources 0 and 1 (record
 queues), 2 and 3 (verify queues) and 4 (mark-raw), and ``work_kind`` is 1 for
 the verify queues. Verify requests carry zero data.
@@ -229,14 +245,27 @@ record and verify a hit. The reasoning is as follows.
   bursts.
 
 A miss holds its record slot or verify slot for the L2 round trip, so a
-stream of tiles that miss runs slower. This estimate is not yet measured on
-the unit. The testbench's sustained workload gives the figure.
+stream of tiles that miss runs slower.
+
+The testbench's ``workload`` run (tiles of four and eight sectors, every
+record and verify a hit, four clients on distinct banks) gives 0.97 to 0.99
+sectors a cycle for the slowest stream with seeds 1 to 5, short of 1.00. The
+holds are 0 to 53 cycles a stream in the 2,000-cycle window. With seed 1 they
+fall in the first cycles of the window, while a few banks fetch client lines
+and spend their free cycles on fills, replays and late answers. The landing
+register of such a bank then waits, and the record queue, which sends in post
+order, waits behind it. Two changes shortened the wait: a bank may issue work
+in the cycle its side register is taken, and the router reuses a returned
+credit at once. Before these changes the range was 0.95 to 0.98. The
+``ordering`` run gives 0.44 to 0.45 sectors a cycle with one-sector tiles.
 
 Decisions
 ---------
 
 * The post back-pressure acts two sectors late, as described under Post and
-  hold, so that the CRC pipeline needs no room counter toward the queue.
+  hold, so that the CRC pipeline needs no room counter toward the queue. The
+  bound on open tiles is kept by a count at the pin instead, which stays
+  correct whatever the latency between post and status.
 * A raw copy whose row is unreadable is a failure, never a mark-raw, so an
   unchecked copy is never written as RAW.
 * A mark-raw frees the tile's table entry, like every other OK status.

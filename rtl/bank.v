@@ -77,7 +77,9 @@ module bank #(
     localparam [BANK_BITS-1:0] BANK = BANK_INDEX;
     localparam INPUTS = 3 * T + 36;
     localparam OUTPUTS = 2 * T + 94;
-    localparam GROUPS = (OUTPUTS + 7) / 8;
+    localparam QUALIFIED = 8 + (T + 3) + 8 + 8 + 8 + T;
+    localparam REST_GROUPS = (OUTPUTS - QUALIFIED + 7) / 8;
+    localparam GROUPS = 10 + REST_GROUPS;
 
     // Work landing register. The router sends only with a credit in hand,
     // so the register is always empty when a request arrives. It holds the
@@ -553,9 +555,8 @@ module bank #(
 
     wire [OUTPUTS-1:0] primary_outputs = {
         work_ready, l2_rsp_ready,
-        tag_enable, tag_write, tag_address, tag_write_row, queue_drain,
-        even_enable, even_write, even_address,
-        odd_enable, odd_write, odd_address,
+        tag_write, queue_drain,
+        even_write, odd_write,
         write_fill, drain_index,
         pipe_load, pipe_select, pipe_slot,
         read_odd, read_forward, forward_index, data_select,
@@ -564,8 +565,10 @@ module bank #(
         answer_valid, answer_status,
         late_valid, late_status,
         result_valid, result_error,
-        l2_req_valid, l2_req_write, l2_req_set, l2_read_tag, l2_req_entry,
-        need_cycle, event_corrected, event_uncorrectable, event_tag_parity, up
+        l2_req_write, l2_req_entry,
+        need_cycle, event_corrected, event_uncorrectable, event_tag_parity, up,
+        tag_enable, even_enable, odd_enable, l2_req_valid,
+        tag_address, tag_write_row, even_address, odd_address, l2_req_set, l2_read_tag
     };
 
     // The injected fault flips the shadow's request valid. The second stage
@@ -757,9 +760,8 @@ module bank #(
 
     wire [OUTPUTS-1:0] shadow_outputs = {
         shadow_work_ready, shadow_l2_rsp_ready,
-        shadow_tag_enable, shadow_tag_write, shadow_tag_address, shadow_tag_write_row, shadow_queue_drain,
-        shadow_even_enable, shadow_even_write, shadow_even_address,
-        shadow_odd_enable, shadow_odd_write, shadow_odd_address,
+        shadow_tag_write, shadow_queue_drain,
+        shadow_even_write, shadow_odd_write,
         shadow_write_fill, shadow_drain_index,
         shadow_pipe_load, shadow_pipe_select, shadow_pipe_slot,
         shadow_read_odd, shadow_read_forward, shadow_forward_index, shadow_data_select,
@@ -768,15 +770,39 @@ module bank #(
         shadow_answer_valid, shadow_answer_status,
         shadow_late_valid, shadow_late_status,
         shadow_result_valid, shadow_result_error,
-        shadow_l2_req_valid, shadow_l2_req_write, shadow_l2_req_set, shadow_l2_read_tag, shadow_l2_req_entry,
-        shadow_need_cycle, shadow_event_corrected, shadow_event_uncorrectable, shadow_event_tag_parity, shadow_up
+        shadow_l2_req_write, shadow_l2_req_entry,
+        shadow_need_cycle, shadow_event_corrected, shadow_event_uncorrectable, shadow_event_tag_parity, shadow_up,
+        shadow_tag_enable, shadow_even_enable, shadow_odd_enable, shadow_l2_req_valid,
+        shadow_tag_address, shadow_tag_write_row, shadow_even_address, shadow_odd_address, shadow_l2_req_set, shadow_l2_read_tag
     };
 
     // Comparator, quiet while either copy is in reset. The compare is split
     // over two cycles, eight output bits to a group, because the shadow's
     // late outputs left no room for the whole tree. An injection still
     // reaches fault_lockstep six cycles after the inject register is set.
-    wire [8*GROUPS-1:0] difference = {{(8*GROUPS-OUTPUTS){1'b0}}, ~output_delay_2 ^ shadow_outputs};
+    //
+    // Addresses, the tag row and the L2 line fields come from registers
+    // without a reset, so their groups count only in cycles where the
+    // primary's enable, write or request valid says they are used. A
+    // difference in that qualifier is caught by its own bit. Each of these
+    // fields starts a group of its own, so one gate a group does the masking.
+    wire [OUTPUTS-1:0] primary_delayed = ~output_delay_2;
+    wire [OUTPUTS-1:0] raw_difference = primary_delayed ^ shadow_outputs;
+    wire delayed_tag_enable = primary_delayed[QUALIFIED + 3];
+    wire delayed_even_enable = primary_delayed[QUALIFIED + 2];
+    wire delayed_odd_enable = primary_delayed[QUALIFIED + 1];
+    wire delayed_l2_valid = primary_delayed[QUALIFIED];
+    wire delayed_tag_write = primary_delayed[OUTPUTS - 3];
+
+    wire [31:0] line_difference = {{(24 - T){1'b0}}, raw_difference[T+7:0]};
+    wire [7:0] odd_difference = raw_difference[T+15:T+8];
+    wire [7:0] even_difference = raw_difference[T+23:T+16];
+    wire [23:0] row_difference = {{(21 - T){1'b0}}, raw_difference[2*T+26:T+24]};
+    wire [7:0] address_difference = raw_difference[2*T+34:2*T+27];
+    wire [8*REST_GROUPS-1:0] rest_difference = {{(8*REST_GROUPS-OUTPUTS+QUALIFIED){1'b0}}, raw_difference[OUTPUTS-1:QUALIFIED]};
+
+    wire [8*GROUPS-1:0] difference = {rest_difference, address_difference, row_difference, even_difference, odd_difference, line_difference};
+    wire [GROUPS-1:0] group_used = {{REST_GROUPS{1'b1}}, delayed_tag_enable, {3{delayed_tag_write}}, delayed_even_enable, delayed_odd_enable, {4{delayed_l2_valid}}};
     wire [GROUPS-1:0] group_differs;
     reg [GROUPS-1:0] group_differed;
     reg compare_quiet;
@@ -784,7 +810,7 @@ module bank #(
     genvar group;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : compare
-            assign group_differs[group] = |difference[8*group +: 8];
+            assign group_differs[group] = group_used[group] & |difference[8*group +: 8];
         end
     endgenerate
 

@@ -191,7 +191,7 @@ module bank_control #(
     reg side_result;
     reg side_error;
 
-    reg [1:0] starve;
+    reg [3:0] starve;
 
     // H2 pipeline register
     reg h2_valid;
@@ -236,12 +236,13 @@ module bank_control #(
     assign queue_drain = first(queue_valid[2:0]);
 
     // An operation that ends in the side register issues only while that
-    // register is empty. Its pop is not counted, because late_ready and
-    // result_ready come from across the die and would otherwise reach the
-    // SRAM address through the operation select.
+    // register is empty or is being taken in this cycle. Counting the pop
+    // puts late_ready and result_ready, which come from across the die,
+    // in front of the operation select and so of the SRAM address. Both are
+    // registers at their source, so the path is a long wire and a few gates.
     wire h2_side = h2_valid & (h2_work | h2_replay);
     wire side_pop = side_valid & (side_result ? result_ready : late_ready);
-    wire side_credit = ~h2_side & ~side_valid;
+    wire side_credit = ~h2_side & (~side_valid | side_pop);
 
     wire [3:0] victim_wanted = entry_valid & entry_victim & ~entry_victim_read;
     wire [1:0] victim_entry = first(victim_wanted[2:0]);
@@ -373,7 +374,8 @@ module bank_control #(
     integer s;
     always @* begin
         for (s = 0; s < 4; s = s + 1) begin
-            buffer_hit[s] = buffer_valid[s] & (buffer_set[s] == request_set) & (buffer_odd[s] == request_odd);
+            // A row that drains now may be refilled by the UPDATE in H2
+            buffer_hit[s] = buffer_valid[s] & ~(drain_go & drain_index == s[1:0]) & (buffer_set[s] == request_set) & (buffer_odd[s] == request_odd);
             queue_hit[s] = queue_valid[s] & (queue_set[s] == request_set);
             entry_set_hit[s] = entry_valid[s] & (entry_set[s] == request_set);
             entry_tag_hit[s] = entry_tag[s] == request_tag;
@@ -445,8 +447,8 @@ module bank_control #(
 
     // Write buffer row for this tile; the write just before is bypassed
     wire buffer_bypass = h2_prev_set & h2_prev_odd & prev_buffer_write;
-    assign read_forward = buffer_bypass | h2_buffer_match;
-    assign forward_index = buffer_bypass ? prev_buffer_index : h2_buffer_index;
+    wire buffer_forward = buffer_bypass | h2_buffer_match;
+    wire [1:0] forward_row = buffer_bypass ? prev_buffer_index : h2_buffer_index;
     assign read_odd = h2_odd & h2_valid;
 
     wire read_op = h2_op == LOOKUP;
@@ -462,11 +464,14 @@ module bank_control #(
     wire hit = active & ~parity_bad & line_hit;
     wire miss = active & ~parity_bad & ~line_hit;
 
-    wire buffer_room = read_forward | ~&buffer_valid;
+    // A full buffer takes an UPDATE in a cycle where a row drains, into the
+    // row that leaves, so a burst of lookups and updates is not made BUSY.
+    wire buffer_full = &buffer_valid;
+    wire buffer_room = buffer_forward | ~buffer_full | drain_go;
     wire queue_room = queue_forward | ~&queue_valid;
     wire entry_room = ~&entry_valid;
-    wire row_bad = read_op & ~read_forward & row_uncorrectable;
-    wire row_fixed = read_op & ~read_forward & row_corrected & ~row_uncorrectable;
+    wire row_bad = read_op & ~buffer_forward & row_uncorrectable;
+    wire row_fixed = read_op & ~buffer_forward & row_corrected & ~row_uncorrectable;
 
     wire update_hit = hit & update_op;
     wire update_done = update_hit & buffer_room & (line_dirty | queue_room);
@@ -496,7 +501,14 @@ module bank_control #(
     // in the datapath, which keeps the decoder out of the select.
     assign data_select = {hit & read_op, update_done};
     assign buffer_write = update_done;
-    assign buffer_index = read_forward ? forward_index : buffer_free;
+    wire [1:0] buffer_row = buffer_forward ? forward_row : buffer_full ? drain_index : buffer_free;
+
+    // Indices leave at zero when unused. The compare and index registers
+    // behind them load in every cycle, also from the unset request fields
+    // of an empty stage, and the lockstep comparator sees these outputs.
+    assign read_forward = buffer_forward & h2_valid;
+    assign forward_index = forward_row & {2{read_forward}};
+    assign buffer_index = buffer_row & {2{update_done}};
     assign slot_write = queued | writeback_entry;
     assign slot_index = joins ? {join_entry, 1'b1} : {entry_free, 1'b0};
 
@@ -515,7 +527,7 @@ module bank_control #(
     wire [1:0] queue_write_index = queue_forward ? forward_queue : queue_free;
     wire [1:0] queue_write_state = {mark_dirty, mark_dirty | (writeback_entry & flush_op)};
     assign queue_load = queue_write;
-    assign queue_index = queue_write_index;
+    assign queue_index = queue_write_index & {2{queue_write}};
 
     // ---------------------------------------------------------------
     // L2 requests and responses
@@ -577,7 +589,7 @@ module bank_control #(
     wire [3:0] fill_hot = {4{op_fill}} & one_hot(fill_owner);
     wire [3:0] ack_hot = {4{ack_take}} & one_hot(l2_rsp_entry);
     wire [3:0] replay_hot = {4{replay_done}} & one_hot(h2_entry);
-    wire [3:0] buffer_write_hot = {4{update_done}} & one_hot(buffer_index);
+    wire [3:0] buffer_write_hot = {4{update_done}} & one_hot(buffer_row);
     wire [3:0] drain_hot = {4{drain_go}} & one_hot(drain_index);
     wire [3:0] queue_write_hot = {4{queue_write}} & one_hot(queue_write_index);
     wire [3:0] queue_drain_hot = {4{op_tag}} & one_hot(queue_drain);
@@ -849,7 +861,7 @@ module bank_control #(
             prev_queue_write <= queue_write;
             prev_allocate <= allocate;
         end
-        prev_buffer_index <= buffer_index;
+        prev_buffer_index <= buffer_row;
         prev_queue_index <= queue_write_index;
         prev_entry <= entry_free;
     end
@@ -886,19 +898,24 @@ module bank_control #(
     assign result_error = side_error;
 
     // Sweep and throttle
+    // With four clients on four of the eight banks a bank is free half the
+    // time, so internal work often waits a few cycles. A cycle is asked for
+    // only after 15 cycles without one, after two for a tag write (the tag
+    // queue has no same-cycle relief), or when the write buffer is full or
+    // the tag queue holds two slots.
     wire pending = queue_any | fill_ready | victim_ready | replay_ready | retry_ready | work_go | ((fill_valid | |victim_wanted) & buffer_any);
     wire issued = op_tag | op_fill | op_victim | op_replay | op_retry | op_work;
-    wire [1:0] starve_next = issued | ~pending ? 2'd0 : starve == 2'd3 ? 2'd3 : starve + 2'd1;
+    wire [3:0] starve_next = issued | ~pending ? 4'd0 : &starve ? starve : starve + 4'd1;
     always @(posedge clk) begin
         if (reset) begin
             sweep_count <= 9'd0;
-            starve <= 2'd0;
+            starve <= 4'd0;
             need_cycle <= 1'b0;
         end else begin
             if (~up)
                 sweep_count <= sweep_count + 9'd1;
             starve <= starve_next;
-            need_cycle <= up & (starve_next[1] | count(buffer_valid) >= 3'd3 | count(queue_valid) >= 3'd2);
+            need_cycle <= up & (&starve_next | (queue_any & |starve_next[3:1]) | &buffer_valid | count(queue_valid) >= 3'd2);
         end
     end
 

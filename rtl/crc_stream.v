@@ -21,6 +21,7 @@ module crc_stream #(
   input  [3:0]   in_mode,
   input  [7:0]   in_clear_index,
   input          in_raw,
+  input          status_valid,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output         out_valid,
@@ -49,6 +50,7 @@ module crc_stream #(
 
   wire [SIDE-1:0] in_side;
   wire            hold;
+  wire            tiles_room;
 
   // Entry buffer at the input edge
   wire             entry_valid;
@@ -59,7 +61,7 @@ module crc_stream #(
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .up        (up),
+    .up        (up & tiles_room),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   ({in_side, in_tile, in_last, in_data}),
@@ -206,6 +208,32 @@ module crc_stream #(
   assign post_tile  = posted_tile;
   assign post_crc   = posted_crc;
   assign post_count = posted_count;
+
+  // Open tiles of a read stream
+  // A read stream counts its tiles from the last sector taken at the pin to
+  // the status, and lowers ready while one more last sector would make more
+  // than eleven: eight verifies, the post that waits and two sectors behind
+  // it. The queue's room alone would let the fold and the entry buffer take
+  // two more, because the post register sits three stages from the pin.
+  generate
+    if (READ) begin : g_open
+      reg  [3:0] open_tiles;
+      wire       last_taken = in_valid & in_ready & in_last;
+      wire [3:0] open_next = open_tiles + {3'd0, last_taken} - {3'd0, status_valid};
+
+      always @(posedge clk) begin
+        if (reset) begin
+          open_tiles <= 4'd0;
+        end else begin
+          open_tiles <= open_next;
+        end
+      end
+
+      assign tiles_room = open_next < 4'd11;
+    end else begin : g_no_open
+      assign tiles_room = 1'b1;
+    end
+  endgenerate
 
   // Stream kind
   generate

@@ -97,14 +97,16 @@ module work_router #(
   wire [4:0] source_odd = {mark_odd, verify1_odd, verify0_odd, record1_odd, record0_odd};
   wire [5*BANKS-1:0] granted;
 
-  // One credit a bank, for its landing register
+  // One credit a bank, for its landing register. A credit that comes back
+  // is used in the same cycle, which refills the register a cycle sooner.
   reg [BANKS-1:0] credit;
+  wire [BANKS-1:0] credit_now = credit | work_credit;
 
   always @(posedge clk) begin
     if (reset) begin
       credit <= {BANKS{1'b1}};
     end else begin
-      credit <= (credit & ~work_valid) | work_credit;
+      credit <= credit_now & ~work_valid;
     end
   end
 
@@ -135,7 +137,7 @@ module work_router #(
       end
 
       assign granted[5*b +: 5] = grant;
-      assign work_valid[b] = |request & credit[b];
+      assign work_valid[b] = |request & credit_now[b];
       assign work_kind[b] = grant[2] | grant[3];
       assign work_source[3*b +: 3] = {grant[4], grant[2] | grant[3], grant[1] | grant[3]};
       assign work_slot[3*b +: 3] = ({3{grant[0]}} & source_slot[2:0]) | ({3{grant[1]}} & source_slot[5:3]) | ({3{grant[2]}} & source_slot[8:6]) | ({3{grant[3]}} & source_slot[11:9]);
@@ -154,7 +156,7 @@ module work_router #(
       wire [BANKS-1:0] taken;
 
       for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-        assign taken[b] = granted[5*b + s] & credit[b];
+        assign taken[b] = granted[5*b + s] & credit_now[b];
       end
 
       assign source_ready[s] = |taken;
