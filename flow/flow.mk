@@ -95,7 +95,11 @@ VIEW_CORNERS = slow fast
 VIEW_SDC = constraints/metadata_unit.sdc
 
 .PHONY: views
-views: $(VIEWS)/metadata_unit.lef
+views: $(VIEWS)/metadata_unit.lef $(VIEWS)/metadata_unit.gds
+
+$(VIEWS)/metadata_unit.gds: $(LAYOUT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/views.sha256: $(LAYOUT)/6_final.odb FORCE
 	$(call layout_hash,$(STAGE_COMMON) $< $(VIEW_SDC) flow/views.tcl)
