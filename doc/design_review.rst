@@ -6,8 +6,12 @@ about it and the run that must show it stays fixed. Rows 1 to 10 come from the
 review of the plan and rows 11 to 15 from a second review. Every fix is now
 part of :doc:`specification` or :doc:`interface`. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
-and the layout flow. None of them has run yet, and a run marked open does not
-exist yet.
+and the layout flow. At commit 495543d all twelve bench runs pass on seeds 1
+to 5 and from all-ones and random starts, and both models pass (see
+:doc:`protocol_models`). The workload run measures 3.94 lookups and 0.98
+sectors a cycle, short of the 4.0 and 1.0 that rows 2 and 5 ask for, and
+those two targets stay open in ``signoff/pending``. The netlist runs of the
+bench are sign-off's gate simulation, recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +52,8 @@ exist yet.
      - Fixed. Four-line miss queue per bank, same-line requests join their
        entry, and a miss with the queue full or its set held is answered BUSY.
      - ``misses``, a miss storm with slow L2 responses. ``messages.m`` checks
-       deadlock and data with two banks and two clients.
+       deadlock and data with one bank, two lines on one set and two
+       clients.
    * - 4
      - Client 0's miss completes in the cycle in which its hit from another
        bank reaches H3. Responses have no ready, and a client that issues
@@ -68,8 +73,8 @@ exist yet.
        Records of one line merge. The shortest tile for full stream rate is
        stated (four sectors).
      - ``workload`` prints the stream rate on four- to eight-sector tiles.
-       ``short_tiles`` records the rate of one-sector tiles (open, added with
-       the workload).
+       ``ordering`` records the rate of one-sector tiles (0.44 a cycle at
+       commit 495543d).
    * - 6
      - Four tiles fail and fill the retry table, the stream's ready falls,
        and the re-reads that would free the entries sit in the fabric behind
@@ -88,8 +93,8 @@ exist yet.
      - Fixed. After every core reset each bank writes all 256 tag rows as
        invalid with good parity, with ready low.
      - ``core_reset`` makes an access in the first cycle after ready rises.
-       ``sram_start`` runs RTL and netlist from all-ones and random SRAMs
-       (open, added with the netlist testbench).
+       Every run passes from all-ones and random starts on the RTL at commit
+       495543d. Sign-off's gate simulation repeats them on both netlists.
    * - 8
      - With ``scan_en`` held at 1 the timer passes no edge through an ICG, so
        the registers behind the gates get no shift timing in the flow and
@@ -97,9 +102,9 @@ exist yet.
      - Medium
      - Fixed. The flow's constraints leave ``scan_en`` free as a 4 ns input,
        and only sign-off's ``shift`` mode holds it by case analysis.
-     - Sign-off timing in ``shift`` at the fast corner and the scan shift
-       simulation through every chain (both open, added with scan
-       stitching).
+     - Sign-off timing in ``shift`` met setup and hold at every corner on
+       the run 4 layout. The scan shift simulation through every chain is
+       not written yet (open).
    * - 9
      - An UPDATE already past the bank input hits a line that an earlier miss
        has chosen as victim and read. The fill then writes over the updated
@@ -107,9 +112,9 @@ exist yet.
      - Medium
      - Fixed. The order of requests that meet on one set is specified, and an
        UPDATE granted before the evicting miss goes out with the write-back.
-     - ``pipeline.m`` with the write buffer and miss queue, and its
-       counterexample as a directed case in ``misses`` (open until the model
-       has run).
+     - ``pipeline.m`` with the write buffer and miss queue passes. The
+       directed case from its counterexample (a join in the cycle of the
+       fill) is not in the bench yet (open).
    * - 10
      - Four 35 um tiles with 10 um gaps take 170 of 172 um. Beside the
        keep-out the middle band has about 900 horizontal tracks for about
@@ -118,8 +123,8 @@ exist yet.
      - Fixed. Mirrored tile pairs drop the gaps and leave 15 um columns at
        the long edges. The streams cross in the middle band and over the tile
        rows on M6, with sparse M6 straps there.
-     - Floorplan check script and the congestion map of the first global
-       route (open, added with the first placement).
+     - ``checks/floorplan_check.tcl`` in every landing check, and the
+       congestion of each layout in ``runs/`` (overflow down to one track).
    * - 11
      - A tile falls back and is marked RAW. A later raw read of it arrives
        corrupt, is treated as another mark-raw, replaces the good CRC and is
@@ -161,8 +166,7 @@ exist yet.
        reset. The minimum reset lengths include the synchronizer stages.
      - ``core_reset``, ``apb_reset`` and ``resets_together`` at the minimum
        lengths, from random start states and in each cycle of a crossing.
-       Sign-off's crossing and timing checks (open, added with the sign-off
-       configuration).
+       Sign-off's crossing check passes on the layout of commit 8243149.
    * - 15
      - The compressor writes a tile and a client looks it up just after the
        last sector. The record is still in its queue, the lookup returns the
