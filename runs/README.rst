@@ -14,6 +14,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 4   Second layout             final          +19.7    0         -42.2   62 edges   0     23,205 cells   138,895
 5   Early sign-off            placement      n/a      n/a       n/a     n/a        n/a   n/a            119,746
 6   Layout, delay-cell hold   final          -87.6    -57.7     +7.5    25 edges   0     n/a            125,023
+7   Layout of 8243149         final          -44.5    -1.57     +1.1    1 track    0     22,143 cells   121,418
+8   Landing checks, 495543d   ECO            -69.9    -8.34     +1.1    1 track    0     22,191 cells   121,964
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are

@@ -216,17 +216,19 @@ package metadata_tests_pkg;
     endtask
 
     // Address plan: clients own sets with set[7] low and set[1:0] = client,
-    // streams own sets with set[7] high and set[1:0] = stream (w0, w1, r0, r1)
+    // streams own sets with set[7] high and set[1:0] = stream (w0, w1, r0, r1).
+    // The two tag bases differ in every bit from 12 up, so no high tag bit
+    // stays zero on the client or the work path.
     function line_t client_line(int client, int bank, int k, int variant);
       logic [7:0] set;
       set = {1'b0, 5'(k), 2'(client)};
-      return make_line(3'(bank), set, 20'h01000 + 20'(variant));
+      return make_line(3'(bank), set, 20'h61000 + 20'(variant));
     endfunction
 
     function line_t stream_line(int stream, int bank, int k, int variant);
       logic [7:0] set;
       set = {1'b1, 5'(k), 2'(stream)};
-      return make_line(3'(bank), set, 20'h02000 + 20'(variant));
+      return make_line(3'(bank), set, 20'h9E000 + 20'(variant));
     endfunction
 
     task lookup_lines(int client, line_t lines[$]);
