@@ -702,6 +702,35 @@ The standard-cell area at the floorplan, scan flops included, is
 207.144 x 276.210 um. The tiles keep their size, and the tile channels
 (18.1 um), the edge columns and the middle band take the rest.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 495543d. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline is frozen with
+it, from the netlist of that commit (run 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells, scan flops counted
+     - floorplan of run 8
+     - 20,555.8 um2
+   * - Macros
+     - 16 x 702.24 + 8 x 351.12
+     - 14,044.8 um2
+   * - Core at 62%
+     - (cells + macros + taps) / 0.62, 4:3, rows on the track grid
+     - 204.552 x 274.050 um
+   * - Die
+     - core plus a 2.16 um margin on every side
+     - 208.872 x 278.370 um
+
+The die is written into ``flow/settings.tcl`` and no longer follows the
+netlist.
+
 Known limits
 ------------
 

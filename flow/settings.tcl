@@ -64,11 +64,11 @@ foreach corner $corners {
 }
 
 # Floorplan
-# Leave outline empty to size the die from the netlist; at RTL freeze it
-# holds the die's width and height in um.
+# Frozen with the RTL at commit 495543d: the die that 62% utilization gave
+# for that netlist. Leave it empty to size the die from the netlist again.
 set utilization 0.62
 set aspect [expr {4.0 / 3.0}]
-set outline {}
+set outline {208.872 278.370}
 set core_margin 2.16
 set keepout_size 25.0
 set keepout_x 0.40
