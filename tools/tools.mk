@@ -59,3 +59,12 @@ EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(NETLIST)))
 equiv: $(NETLIST) $(KIT_DIR)/macros.tsv
 	@test -n "$(NETLIST)" || { echo "usage: make equiv NETLIST=path [SCAN=1]" >&2; exit 2; }
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(NETLIST) $(EQUIV_DIR) $(RTL_LIST) $(KIT_DIR) $(SYNTH_DIR)/hints $(if $(SCAN),scan)
+
+# Simulator options of the scan and four-state checks
+SIM_THREADS ?= 4
+
+# RTL run with a bounded thread count: $(call sim_check,FILE_LIST,TOP,SEED,PLUSARGS)
+sim_check = $(call sim,$(1),$(2),$(3),--threads $(SIM_THREADS) $(4))
+
+# Routed netlist with the kit's cell models and their timing off: $(call sim_netlist,FILE_LIST,TOP,SEED,PLUSARGS)
+sim_netlist = $(call sim,$(1),$(2),$(3),-nospecify --threads $(SIM_THREADS) $(4))
