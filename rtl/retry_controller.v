@@ -178,6 +178,8 @@ module retry_controller #(
     if (reset) begin
       status0    <= 1'b0;
       status1    <= 1'b0;
+      status0_code_register <= 2'd0;
+      status1_code_register <= 2'd0;
       crc_fail   <= 1'b0;
       retried    <= 1'b0;
       fell_back  <= 1'b0;
@@ -186,6 +188,12 @@ module retry_controller #(
     end else begin
       status0    <= finish & ~held_stream;
       status1    <= finish & held_stream;
+      if (finish & ~held_stream) begin
+        status0_code_register <= code;
+      end
+      if (finish & held_stream) begin
+        status1_code_register <= code;
+      end
       crc_fail   <= finish & failed;
       retried    <= finish & (code == RETRY);
       fell_back  <= finish & (code == FALLBACK);
@@ -213,14 +221,14 @@ module retry_controller #(
     .gated_clock (status1_clock)
   );
 
+  // The codes are control outputs and sit with the reset registers above, so
+  // they are known from reset; the tiles are data, valid with status_valid.
   always @(posedge status0_clock) begin
     status0_tile_register <= held_tile;
-    status0_code_register <= code;
   end
 
   always @(posedge status1_clock) begin
     status1_tile_register <= held_tile;
-    status1_code_register <= code;
   end
 
   assign status0_valid    = status0;
