@@ -12,6 +12,7 @@ all: finish views
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 # Function
 bench:
@@ -37,7 +38,7 @@ check-macros: synth finish
 	scripts/check_no_256x128.sh $(BUILD)/synth/metadata_unit.v $(BUILD)/layout/6_final.v $(BUILD)/layout/6_final.gds
 
 # Whole sign-off and the project's own checks
-signoff: finish check-macros check-floorplan
+signoff: finish check-macros check-floorplan check-scan check-xprop
 	signoff run $(SIGNOFF_CONFIG)
 
 # Landing checks

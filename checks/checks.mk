@@ -1,0 +1,69 @@
+# Scan shift on the routed netlist and the four-state run of the RTL
+
+CHECKS := $(BUILD)/checks
+CHECK_SEED ?= 1
+
+.PHONY: check-scan check-xprop
+
+# Kit cell models
+# The platform has behavioural models of the RVT cells only, and the netlist
+# uses the LVT and SLVT cells of the same functions. We rename the RVT
+# models into build/ at run time, so no kit file enters the project. The
+# UDPs behind the flops are guarded by defines and are compiled once.
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) \
+	$(CELL_MODEL_DIR)/empty.v
+
+$(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_FILES)
+	@test $(words $(CELL_MODEL_FILES)) -eq 6 || \
+		{ echo "cell models missing in $(CELL_MODEL_DIR)" >&2; exit 1; }
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODEL_FILES) > $@.new
+	mv $@.new $@
+
+MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+
+# Scan shift
+# The expected chain lengths are the last 17 lines that the stitching wrote
+# into the layout logs beside the netlist, and every scan flop of the netlist
+# must sit on a chain.
+SCAN_NETLIST ?= $(BUILD)/layout/6_final.v
+SCAN_LOGS ?= $(sort $(wildcard $(dir $(SCAN_NETLIST))[0-9]*.log))
+SCAN_DIR ?= $(CHECKS)/scan
+SCAN_CHAINS := 17
+
+check-scan: $(SCAN_NETLIST) $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+	mkdir -p $(SCAN_DIR)
+	cat $(SCAN_LOGS) /dev/null | sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' \
+		| tail -n $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.txt
+	@test $$(wc -l < $(SCAN_DIR)/lengths.txt) -eq $(SCAN_CHAINS) || \
+		{ echo "no stitching report of $(SCAN_CHAINS) chains in: $(SCAN_LOGS)" >&2; exit 1; }
+	grep -c '^ *SDFH' $(SCAN_NETLIST) > $(SCAN_DIR)/flops.txt
+	printf '%s\n' $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(MACRO_MODELS) \
+		$(SCAN_NETLIST) tests/cases/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call sim_netlist,$(SCAN_DIR)/files.f,scan_shift_tb,$(CHECK_SEED), \
+		+scan_lengths=$(SCAN_DIR)/lengths.txt +scan_flops=$$(cat $(SCAN_DIR)/flops.txt)) > $(SCAN_DIR)/scan.log 2>&1; \
+		status=$$?; \
+		grep -E '^(chain|scan flops|SCAN)' $(SCAN_DIR)/scan.log; \
+		test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log || { \
+			grep -vE '^(chain|scan flops|SCAN)' $(SCAN_DIR)/scan.log | tail -n 20; \
+			echo "check-scan failed, see $(SCAN_DIR)/scan.log" >&2; \
+			exit 1; }
+
+# Four-state run of the RTL
+# Registers and memories start unknown, which is the simulator's default.
+XPROP_RTL_LIST ?= rtl/files.f
+XPROP_DIR ?= $(CHECKS)/xprop
+
+check-xprop:
+	mkdir -p $(XPROP_DIR)
+	{ sed -e 's,//.*,,' -e 's,#.*,,' $(XPROP_RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v \
+		tests/cases/xprop_tb.sv; } > $(XPROP_DIR)/files.f
+	$(call sim_check,$(XPROP_DIR)/files.f,xprop_tb,$(CHECK_SEED),) > $(XPROP_DIR)/xprop.log 2>&1; \
+		status=$$?; \
+		grep -E '^(XPROP|traffic)' $(XPROP_DIR)/xprop.log; \
+		test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log || { \
+			grep -vE '^(XPROP|traffic)' $(XPROP_DIR)/xprop.log | tail -n 20; \
+			echo "check-xprop failed, see $(XPROP_DIR)/xprop.log" >&2; \
+			exit 1; }
