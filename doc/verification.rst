@@ -294,61 +294,76 @@ client cycles in which no request with a fixed outcome was at hand. The
 shortfall is the unit's own: each client sees ready low without a lost
 request in about 200 of the 2,000 cycles, and each stream holds ready low for
 10 to 55 cycles while a record or verify cannot be posted. Over seeds 1 to 5
-the lookup rate was 3.56 to 3.60 and the stream rate 0.95 to 0.98. The
+the lookup rate was 3.56 to 3.60 and the stream rate 0.95 to 0.98 on the RTL
+of commit 8243149, and 3.94 to 3.96 and 0.97 to 0.99 on that of 495543d. The
 one-sector rate was read from the ``ordering`` run with ``+keep_going``,
 because that run now stops at a failed check.
 
 Results against the RTL
 -----------------------
 
-Over ``+seed`` 1 to 5, nine runs pass with every seed and three fail on the RTL
-as it stands. In the simulator the runs give the same results when the unit
-starts from zeros, and every run fails at its first cycle after reset when the
-unit starts from unknown values, because ``fault_lockstep`` is unknown (first
-finding below).
+At commit 6f787a5 all twelve runs pass with ``+seed`` 1 to 5, from zeros,
+from all ones and from random starts in Verilator, and from unknown values
+in the simulator. The workload gives 3.94 to 3.96 lookups and 0.97 to 0.99
+stream sectors a cycle over those seeds (3.94 and 0.98 with the default
+seed, which sign-off reads), so both rates still miss their targets of 4.0
+and 1.0 and stay listed in ``signoff/pending``. The longest HIT latency is 7
+cycles (``one_bank``, ``misses``, ``retry``) and 5 in the workload.
 
-================================ =====================================================
-Run                              Result
-================================ =====================================================
-``workload``                     Passes. Both rates miss their targets (Figures).
-``one_bank``                     Passes with seeds 1 to 4. With seed 5 an UPDATE of
-                                 a cached line is answered BUSY.
-``misses``                       Passes.
-``fills_under_hits``             Passes.
-``retry``                        Passes.
-``lockstep``                     Passes.
-``errors``                       Passes.
-``core_reset``                   Passes.
-``apb_reset``                    Passes.
-``resets_together``              Fails from its random start (false lockstep error).
-``ordering``                     Fails: a read stream holds up to thirteen tiles
-                                 between last sector and status.
-``streams``                      Passes.
-================================ =====================================================
+Earlier findings of this bench and what became of them:
 
-These failures stay in the bench as listed misses until the RTL or
-:doc:`interface` changes.
+* **False lockstep error after a reset from a random start.** The comparator
+  matched address fields that neither copy used. It now compares each field
+  while the primary's own enable says it is used (commit 495543d).
+* **A read stream took too many tiles.** Each read stream now counts its open
+  tiles from the last sector to the status and holds at eleven (495543d).
+* **UPDATE of a cached line answered BUSY** when the write buffer or tag
+  write queue was full. :doc:`interface` now lists that as a reason for BUSY,
+  and a full write buffer takes an update into the row that drains. The
+  model still does not accept BUSY for a full tag write queue, and
+  ``one_bank`` passes only because its traffic does not fill that queue on
+  seeds 1 to 5. This is a weakness of the bench.
+* **Unknown status codes after reset.** ``check-xprop`` found
+  ``decompressor0/1_status_code`` unknown until the first status; the codes
+  now reset (6f787a5).
 
-* **False lockstep error after a reset from a random start.** Eight cycles
-  after the first reset ends, ``fault_lockstep[0]`` rises with no fault
-  injected. The primary and shadow copies of ``bank_control`` differ in
-  ``even_address``, ``odd_address``, ``l2_req_set`` and ``l2_read_tag``,
-  which come from registers without a reset, so the two copies start from
-  different values and the comparator sees them while nothing is valid. From
-  unknown values the same outputs make ``fault_lockstep`` unknown in every
-  run. Gate simulation from random starts will fail the same way.
-* **A read stream takes too many tiles.** With one-sector tiles at full rate,
-  a read stream holds up to thirteen tiles between their last sector and their
-  status. The interface allows eight outstanding verifies, the one that waits
-  to be posted and two more sectors, which is eleven one-sector tiles.
-* **UPDATE of a cached line answered BUSY.** In ``one_bank`` with seed 5, all
-  four clients on bank 0 while two misses of that bank fetch their lines, an
-  UPDATE of the cached line of set 7 gets BUSY at cycle 936. The set is not
-  held and the miss queue has room, which are the only reasons for BUSY that
-  :doc:`interface` gives. By our reading of the RTL, ``bank_control`` answers
-  BUSY when an UPDATE hit cannot enter the write buffer, where the unit would
-  have to make room for the write instead.
-* **Throughput below target.** See Figures.
+Mutants
+~~~~~~~
+
+Sign-off's draw at commit 495543d with the bench of commit caeb418 caught 26
+of 30 mutants over all modules and met the control-logic bar. The stream and
+client tag bases were raised then, which caught a stuck bit of the work
+landing register that had survived. Survivors, each still wanting a better
+test:
+
+* an inverted reset condition in the replay flags of ``bank_control``;
+* the return queue's throttle hold-off stuck, and one bit of the late-answer
+  round-robin pointer stuck, neither of which changes an answer the bench can
+  see within its bounds;
+* the reset value of the APB side's copy of the core reset state, which the
+  extended ``apb_pready`` after ``presetn`` hides;
+* a forwarding state bit in the tag parity check, and the reopen condition of
+  a miss entry in the shadow.
+
+Own checks
+~~~~~~~~~~
+
+Two short simulations sit beside the testbench. ``make check-scan`` shifts a
+random sequence, different for each chain, through all 17 scan chains of the
+routed netlist, with ``scan_en`` and ``test_mode`` high and both clocks at
+10 ns, from unknown state with the kit's cell models and cell timing off. For
+every chain it finds the lag after which ``scan_out`` repeats ``scan_in``,
+inverted when the lag is odd because every SDFH stage inverts. The lag must
+equal the chain length that the stitching reported, and the lengths must add
+up to the scan flops of the netlist. On the layout of run 8 the core chains
+hold 2,144 or 2,145 flops and the APB chain 85, 34,394 in all. ``make
+check-xprop`` runs the RTL from unknown register and memory contents with each
+reset at its minimum length, then about 4,000 cycles of tag sweep, traffic on
+every port and idle, and every valid, ready, status, fault and APB response
+output must be known in every cycle after reset. Both checks were seen to
+fail on bad input: the scan check on a netlist with a cut link, a stuck link,
+a flop taken out of a chain and two swapped scan inputs, the four-state check
+on RTL copies without the reset of ``rsp_valid`` or ``rsp_status``.
 
 Readings of the interface
 -------------------------
