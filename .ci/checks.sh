@@ -8,8 +8,8 @@ THREADS="${THREADS:-8}"
 export BUILD THREADS
 mkdir -p "$BUILD/ci"
 
-# Function: lock, design, bench and mutants, beside the layout
-signoff run signoff/metadata_unit.toml --only lock,design,bench,mutants -j 4 \
+# Function: lock, design, bench, mutants and coverage, beside the layout
+signoff run signoff/metadata_unit.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out "$BUILD/signoff/ci-function" > "$BUILD/ci/function.log" 2>&1 &
 function_job=$!
 
