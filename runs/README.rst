@@ -16,6 +16,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 6   Layout, delay-cell hold   final          -87.6    -57.7     +7.5    25 edges   0     n/a            125,023
 7   Layout of 8243149         final          -44.5    -1.57     +1.1    1 track    0     22,143 cells   121,418
 8   Landing checks, 495543d   ECO            -69.9    -8.34     +1.1    1 track    0     22,191 cells   121,964
+9   Sign-off of run 7         sign-off       -46.4    -1.43     -2.2    n/a        0     n/a            121,418
+10  Landing checks, 61345e6   ECO            -82.1    -12.04    +1.2    23 tracks  0     22,345 cells   123,481
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
