@@ -24,13 +24,23 @@ Lines of the report::
                  to u_write_stream1.u_exit.skid_data[269]; 26 of 70580 endpoints miss
     PASS  power        4 of 4 items passed
     PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+            VDD 6.18 mV worst (0.88 %), VSS 8.71 mV worst (1.24 %)
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=workload: fails from seed1, seed2, seed3: BENCH FAIL:
+                 fault_lockstep[0] set with no fault injected (cycle 73)
 
 Sign-off agrees with the flow's one-corner reading of run 7 on setup (-46.4
 against -44.5 ps) and finds hold 2.2 ps short at FF on 26 ends of the write
 streams' exit buffers, where the flow read +1.1 ps. The slack row of the
 pending list then named the flow's corner (``setup/func/slow``) and failed as
-a row under which nothing fails; it now reads ``setup/func/*``. The checks
-still running when this record was written are named in the README.
+a row under which nothing fails; it now reads ``setup/func/*``. The static drop passes at the workload's activity, with the supplies fed
+over their 22 M9 pin shapes, far under the flow's vectorless estimate. Gate
+simulation failed every run from random starts on the false lockstep error
+of the RTL of 8243149, which 495543d mends; it has not yet run on the
+mended RTL. The drc, clocks, sdc, constrained and exceptions checks of this
+run had not ended when the session's work stopped, and the run was stopped
+unfinished, so it gave no verdict.
 
 Run 10 is the landing checks of commit 61345e6 on a fresh clone with a bare
 environment (17 minutes 42 seconds, exit 0): lock, design, bench (16 of 16),
