@@ -27,7 +27,7 @@ File                              Contents
                                   model, stream inputs and outputs, the L2
                                   behind its port, and the shared bench state.
 ``tb/metadata_tests.sv``          The runs, as tasks of one class, and the
-                                  APB, reset and register helpers they use.
+                                  APB, reset and register tasks they use.
 ``tb/metadata_unit_tb.sv``        Top module: clocks, pins, the instance
                                   ``dut``, the cycle loop, the APB master and
                                   the checks of reset and fault outputs.

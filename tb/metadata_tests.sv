@@ -169,7 +169,7 @@ package metadata_tests_pkg;
       check_counters();
     endtask
 
-    // Sequencer helpers
+    // Sequencer tasks
     task wait_cycles(int n);
       repeat (n) @(env.tick);
     endtask
