@@ -20,13 +20,10 @@ finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
 picture: $(LAYOUT)/floorplan.png $(LAYOUT)/layout.png
 
 # Stage inputs
-# Each stage hashes its inputs, the previous stage's database among them,
-# and the hash file changes only when that content does.
-define layout_hash
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# Each stage hashes its inputs, the previous stage's database and the
+# router's version among them, with the hash rule of the tool layer, so the
+# hash file changes only when that content does.
+layout_hash = $(call input_hash,$(1),$(PNR) --version)
 
 KIT_FILES = $(LAYOUT_KIT)/lef.list $(LAYOUT_KIT)/lib.list \
 	$(shell cat $(LAYOUT_KIT)/lef.list $(LAYOUT_KIT)/lib.list 2>/dev/null)
