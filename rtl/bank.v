@@ -163,6 +163,9 @@ module bank #(
     wire fill_load;
     wire answer_load;
     wire side_load;
+    wire fill_free;
+    wire next_read_odd;
+    wire [7:0] slot_held;
     wire [7:0] l2_req_set;
     wire [T-1:0] l2_read_tag;
 
@@ -240,6 +243,9 @@ module bank #(
         .fill_load(fill_load),
         .answer_load(answer_load),
         .side_load(side_load),
+        .fill_free(fill_free),
+        .next_read_odd(next_read_odd),
+        .slot_held(slot_held),
         .answer_valid(answer_valid),
         .answer_status(answer_status),
         .late_valid(late_valid),
@@ -279,15 +285,12 @@ module bank #(
         .read_data(tag_read)
     );
 
-    // Write buffer rows are encoded on their way to the array
+    // Write buffer rows are encoded on their way into the buffer, so that
+    // the array write data is only a select
     wire [47:0] buffer_data [0:3];
-    wire [63:0] drain_row;
+    wire [63:0] buffer_row [0:3];
+    wire [63:0] drain_row = buffer_row[drain_index];
     reg [127:0] fill_line;
-
-    secded_encode u_encode (
-        .data(buffer_data[drain_index]),
-        .row(drain_row)
-    );
 
     sram_256x64 u_even (
         .clk(clk),
@@ -355,10 +358,28 @@ module bank #(
         pipe_data <= request_data;
     end
 
+    // H2 occupancy
+    // The H2 registers are gated by what stands in H2, a register, and the
+    // late decision of the control either selects their data or is not
+    // needed. The answer register is read only in the cycle after its load,
+    // the side register is empty whenever a work request or replay reaches
+    // H2, and the retry register is free whenever a work request does.
+    reg stage_full;
+    reg stage_side;
+    reg stage_work;
+    reg odd_select;
+
+    always @(posedge clk) begin
+        stage_full <= pipe_load & ~reset;
+        stage_side <= pipe_load & (pipe_select != 2'd0) & ~reset;
+        stage_work <= pipe_load & (pipe_select == 2'd1 | pipe_select == 2'd2) & ~reset;
+        odd_select <= next_read_odd;
+    end
+
     // Row check of the array this request read
     wire [47:0] checked_data;
     secded_decode u_decode (
-        .row(read_odd ? odd_read : even_read),
+        .row(odd_select ? odd_read : even_read),
         .data(checked_data),
         .corrected(row_corrected),
         .uncorrectable(row_uncorrectable)
@@ -379,7 +400,7 @@ module bank #(
     wire answer_clock;
     clock_gate u_answer_gate (
         .clk(clk),
-        .enable(answer_load),
+        .enable(stage_full),
         .scan_en(scan_en),
         .gated_clock(answer_clock)
     );
@@ -392,7 +413,7 @@ module bank #(
     wire side_clock;
     clock_gate u_side_gate (
         .clk(clk),
-        .enable(side_load),
+        .enable(stage_side),
         .scan_en(scan_en),
         .gated_clock(side_clock)
     );
@@ -416,7 +437,7 @@ module bank #(
     wire retry_clock;
     clock_gate u_retry_gate (
         .clk(clk),
-        .enable(retry_write),
+        .enable(stage_work),
         .scan_en(scan_en),
         .gated_clock(retry_clock)
     );
@@ -426,6 +447,13 @@ module bank #(
         retry_data_n <= ~pipe_data;
     end
 
+    // Encoded update for the write buffer
+    wire [63:0] update_row;
+    secded_encode u_encode (
+        .data(pipe_data),
+        .row(update_row)
+    );
+
     // Requests waiting in the miss queue. Slot 0 of an entry is loaded when
     // the entry is made, so it also takes the victim tag from the tag row.
     wire [T-1:0] victim_tag [0:3];
@@ -433,10 +461,11 @@ module bank #(
     genvar index;
     generate
         for (index = 0; index < 8; index = index + 1) begin : slot
+            // A slot loads whenever it holds no waiting request
             wire slot_clock;
             clock_gate u_gate (
                 .clk(clk),
-                .enable(slot_write & (slot_index == index)),
+                .enable(stage_full & ~slot_held[index]),
                 .scan_en(scan_en),
                 .gated_clock(slot_clock)
             );
@@ -460,33 +489,39 @@ module bank #(
         end
 
         for (index = 0; index < 4; index = index + 1) begin : buffer
+            wire buffer_load = buffer_write & (buffer_index == index);
             wire buffer_clock;
             clock_gate u_gate (
                 .clk(clk),
-                .enable(buffer_write & (buffer_index == index)),
+                .enable(stage_full),
                 .scan_en(scan_en),
                 .gated_clock(buffer_clock)
             );
 
-            reg [47:0] data_n;
+            // Bits 63 to 55 of a row are always zero
+            reg [54:0] row_n;
             always @(posedge buffer_clock) begin
-                data_n <= ~pipe_data;
+                row_n <= buffer_load ? ~update_row[54:0] : row_n;
             end
-            assign buffer_data[index] = ~data_n;
+            wire [54:0] row = ~row_n;
+            assign buffer_row[index] = {9'd0, row};
+            assign buffer_data[index] = {row[54:33], row[31:17], row[15:9], row[7:5], row[3]};
         end
 
         for (index = 0; index < 4; index = index + 1) begin : queue
+            wire queue_row_load = queue_load & (queue_index == index);
             wire queue_clock;
             clock_gate u_gate (
                 .clk(clk),
-                .enable(queue_load & (queue_index == index)),
+                .enable(stage_full),
                 .scan_en(scan_en),
                 .gated_clock(queue_clock)
             );
 
             reg [T:0] stored_tag;
             always @(posedge queue_clock) begin
-                stored_tag <= {^tag_read[T+2:T], tag_read[T-1:0]};
+                if (queue_row_load)
+                    stored_tag <= {^tag_read[T+2:T], tag_read[T-1:0]};
             end
             assign queue_tag[index] = stored_tag;
         end
@@ -507,10 +542,12 @@ module bank #(
         victim_line <= {odd_read, even_read};
     end
 
+    // The fill line is read only while the control holds a fill, so it
+    // follows the L2 data whenever the control holds none.
     wire fill_clock;
     clock_gate u_fill_gate (
         .clk(clk),
-        .enable(fill_load),
+        .enable(fill_free),
         .scan_en(scan_en),
         .gated_clock(fill_clock)
     );
@@ -741,6 +778,9 @@ module bank #(
         .fill_load(shadow_fill_load),
         .answer_load(shadow_answer_load),
         .side_load(shadow_side_load),
+        .fill_free(),
+        .next_read_odd(),
+        .slot_held(),
         .answer_valid(shadow_answer_valid),
         .answer_status(shadow_answer_status),
         .late_valid(shadow_late_valid),

@@ -69,6 +69,9 @@ module bank_control #(
     output fill_load,
     output answer_load,
     output side_load,
+    output fill_free,
+    output next_read_odd,
+    output [7:0] slot_held,
 
     output reg answer_valid,
     output reg [2:0] answer_status,
@@ -150,6 +153,7 @@ module bank_control #(
     reg [1:0] entry_replayed [0:3];
     wire [7:0] entry_set [0:3];
     wire [T-1:0] entry_tag [0:3];
+    wire [3:0] entry_tag_parity;
 
     // Requests held in the entries, indexed {entry, slot}
     reg [7:0] slot_update;
@@ -328,7 +332,7 @@ module bank_control #(
     // state alone, because it only matters in a cycle that writes.
     wire [1:0] drain_state = queue_state[queue_drain];
     wire [T+1:0] fill_row = {entry_update[fill_owner], 1'b1, entry_tag[fill_owner]};
-    wire fill_parity = ^fill_row;
+    wire fill_parity = ~(entry_update[fill_owner] ^ entry_tag_parity[fill_owner]);
     wire drain_parity = ^drain_state;
     wire [T+2:0] tag_row = queue_any ? {drain_parity, drain_state, {T{1'b0}}} : {fill_parity, fill_row};
     assign tag_enable = sweeping | request_client | (~client_valid & (internal_tag | internal_fill | internal_request));
@@ -521,6 +525,14 @@ module bank_control #(
     assign side_load = side_take;
     assign answer_load = h2_valid & ~h2_work & ~h2_replay & ~queued;
     assign victim_load = h2_victim;
+    assign fill_free = ~fill_valid;
+    assign slot_held = {
+        entry_valid[3] & entry_two[3], entry_valid[3],
+        entry_valid[2] & entry_two[2], entry_valid[2],
+        entry_valid[1] & entry_two[1], entry_valid[1],
+        entry_valid[0] & entry_two[0], entry_valid[0]
+    };
+    assign next_read_odd = request_odd & request_valid;
 
     // Tag write queue input
     wire queue_write = mark_dirty | writeback_entry | clear_done | rewrite;
@@ -675,12 +687,15 @@ module bank_control #(
 
             reg [7:0] set_n;
             reg [T-1:0] tag_n;
+            reg tag_parity;
             always @(posedge entry_clock) begin
                 set_n <= ~h2_set;
                 tag_n <= ~h2_tag;
+                tag_parity <= ^h2_tag;
             end
             assign entry_set[index] = ~set_n;
             assign entry_tag[index] = ~tag_n;
+            assign entry_tag_parity[index] = tag_parity;
         end
     endgenerate
 
@@ -811,10 +826,13 @@ module bank_control #(
         end
     end
 
+    // The retry fields load with every work request, because the register
+    // is free whenever one reaches H2 and only work_again keeps what it took.
+    // The late decision then stays off the gate's enable.
     wire retry_clock;
     clock_gate u_retry_gate (
         .clk(clk),
-        .enable(work_again),
+        .enable(work_request),
         .scan_en(scan_en),
         .gated_clock(retry_clock)
     );
