@@ -68,7 +68,7 @@ foreach corner $corners {
 # for that netlist. Leave it empty to size the die from the netlist again.
 set utilization 0.62
 set aspect [expr {4.0 / 3.0}]
-set outline {208.872 278.370}
+set outline {}
 set core_margin 2.16
 set keepout_size 25.0
 set keepout_x 0.40
