@@ -251,6 +251,11 @@ need_cycle cycles per bank (seed 1)     50 to 73     2 to 15
 hit_latency_cycles (``one_bank``)       7            7
 ======================================= ============ ============
 
+With the workload's lead-in of 1,000 cycles, which lets the first tag write
+of every line of the working set pass before the window, no client sees ready
+low in the window with seed 1, and the rate is 4.00 (3.99 to 4.00 on seeds 1
+to 5, commit fd75d57 with the bench that follows it).
+
 Both rates stay below their targets of 4.00 and 1.00. With seed 1 the
 window opens while client lines that the warm-up lookups left uncached (they
 were answered BUSY for a full miss queue) are fetched. Their late answers,

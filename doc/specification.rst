@@ -239,8 +239,11 @@ every two cycles. A stream at one sector per cycle posts one request per tile,
 so two-sector tiles are the break-even. We plan four sectors as the shortest
 tile for which all four streams keep one sector per cycle while clients run
 four lookups per cycle, which leaves the queues room for bursts. The workload
-runs tiles of four to eight sectors, and the ``short_tiles`` run records what
-one-sector tiles reach. Neither figure is measured yet.
+runs tiles of four to eight sectors, with the four streams two banks apart,
+and the ``ordering`` run records what one-sector tiles reach. Streams that
+walk one bank sequence together bring a single bank two operations every
+three cycles, more than its free cycles take, so their rate falls below one
+sector a cycle (see :doc:`verification`).
 
 Retry controller
 ----------------

@@ -259,6 +259,16 @@ in the cycle its side register is taken, and the router reuses a returned
 credit at once. Before these changes the range was 0.95 to 0.98. The
 ``ordering`` run gives 0.44 to 0.45 sectors a cycle with one-sector tiles.
 
+The bench first planned the four streams on one bank sequence, so that at
+any moment all four sources of work named the same bank. That bank takes
+about one operation every two cycles while clients use it in half of them,
+and four streams bring two every three, so one record queue filled. With the
+streams two banks apart, as independent surfaces would be, and a lead-in that
+lets the first tag writes pass before the window, the slowest stream keeps
+1.00 sectors a cycle with seed 1 (0.98 to 1.00 on seeds 1 to 5). The aligned
+case stays in the run as ``aligned_stream_sectors_per_cycle``, 0.95 with
+seed 1, and one-sector tiles reach 0.46.
+
 Decisions
 ---------
 

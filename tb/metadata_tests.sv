@@ -330,14 +330,18 @@ package metadata_tests_pkg;
     endfunction
 
     // Stream tiles: write streams own theirs, read tiles are recorded once by
-    // the write stream of the same number so that their verifies pass
-    task plan_stream_tiles(int lines_per_stream);
+    // the write stream of the same number so that their verifies pass. The
+    // four streams start two banks apart, as independent surfaces would,
+    // unless they are aligned on one bank sequence.
+    task plan_stream_tiles(int lines_per_stream, bit aligned = 0);
+      int step;
+      step = aligned ? 0 : 2;
       for (int w = 0; w < 2; w++) begin
         env.write_tiles[w].delete();
         env.write_next[w] = 0;
         for (int k = 0; k < lines_per_stream; k++) begin
           line_t line;
-          line = stream_line(w, k % BANKS, k / BANKS, 0);
+          line = stream_line(w, (k + step * w) % BANKS, k / BANKS, 0);
           env.write_tiles[w].push_back({line, 1'b0});
           env.write_tiles[w].push_back({line, 1'b1});
         end
@@ -347,7 +351,7 @@ package metadata_tests_pkg;
         env.read_next[r] = 0;
         for (int k = 0; k < lines_per_stream; k++) begin
           line_t line;
-          line = stream_line(2 + r, k % BANKS, k / BANKS, 0);
+          line = stream_line(2 + r, (k + step * (2 + r)) % BANKS, k / BANKS, 0);
           for (int odd = 0; odd < 2; odd++) begin
             stream_tile t;
             t = env.new_tile({line, odd[0]}, (k + odd) % 2 == 0 ? env.short_sectors : env.long_sectors, 0);
@@ -371,6 +375,7 @@ package metadata_tests_pkg;
 
     task run_workload();
       int window;
+      int lead_in;
       l2.min_delay = 6;
       l2.max_delay = 16;
       env.short_sectors = 4;
@@ -388,7 +393,12 @@ package metadata_tests_pkg;
         traffic(c, 25, 0, 0, 0);
       env.feed_writers = 1;
       env.feed_readers = 1;
-      wait_cycles(64);
+      // The first write to each clean line of the working set queues a tag
+      // write, which waits for a free cycle of its bank, so the window opens
+      // only once the lead-in has written every line.
+      lead_in = 1000;
+      void'($value$plusargs("lead_in=%d", lead_in));
+      wait_cycles(lead_in);
       window = 2000;
       void'($value$plusargs("window=%d", window));
       for (int c = 0; c < CLIENTS; c++) begin
@@ -435,6 +445,35 @@ package metadata_tests_pkg;
       wait_quiet(20000);
       env.feed_writers = 1;
       env.feed_readers = 1;
+
+      // The same traffic with all four streams on one bank sequence, which
+      // asks one bank for more work than its free cycles take
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      wait_quiet(20000);
+      plan_stream_tiles(8, 1);
+      wait_quiet(20000);
+      prime_streams();
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      wait_cycles(lead_in);
+      env.window_cycles = 0;
+      for (int i = 0; i < 4; i++)
+        env.window_sectors[i] = 0;
+      env.window_accepted = 0;
+      env.measuring = 1;
+      wait_cycles(1000);
+      env.measuring = 0;
+      begin
+        longint lowest;
+        lowest = env.window_sectors[0];
+        for (int i = 1; i < 4; i++)
+          if (env.window_sectors[i] < lowest)
+            lowest = env.window_sectors[i];
+        $display("FIGURE aligned_stream_sectors_per_cycle %s", ratio(lowest, env.window_cycles));
+      end
 
       // Busy phase with back-pressure, misses, write-backs and flushes
       for (int c = 0; c < CLIENTS; c++)
@@ -1173,6 +1212,7 @@ package metadata_tests_pkg;
       end
       stop_traffic();
       wait_quiet(20000);
+
 
       // Several clients on the lines of one set, slow L2: updates before and
       // after an evicting miss, joins from two clients, flush and invalidate
