@@ -27,8 +27,8 @@ H2        Tag row from the array, with the valid and dirty bits of a queued
           the write buffer row when one is pending. Decision, and the answer
           register (HIT, MISS for an uncached FLUSH or INVALIDATE, BUSY,
           ERROR) or the late answer and work result register. An UPDATE
-          puts its metadata, not yet encoded, into the write buffer at the
-          end of H2.
+          puts its metadata, encoded, into the write buffer at the end of
+          H2.
 ========= ==============================================================
 
 The answer leaves the bank two cycles after ``client_valid``. LOOKUP and
@@ -40,9 +40,9 @@ order of priority: a tag write from the queue, a fill, a victim read, a replay
 of a request waiting in the miss queue, a work request held for retry, a new
 work request. The oldest write buffer row drains to its array in any cycle in
 which H1 does not use that array, so drains also run beside client requests.
-The row is picked from the buffer state alone and encoded on its way to the
-array, so the encoder starts at the clock edge and no longer sits between the
-H2 request register and the buffer.
+The row is picked from the buffer state alone. It is encoded on its way
+into the buffer, from the H2 request register, so the array write data is
+only a select among stored rows.
 
 Decisions in H2
 ---------------
@@ -205,7 +205,8 @@ Request (H2)          54     Every H1 request: source and id, metadata.
 Retry                 54     A work request that must run again.
 Miss slots            8 x 54 A request that allocates or joins an entry.
 Victim tags           4 x 20 With slot 0, from the tag row.
-Write buffer          4 x 48 An UPDATE hit, not encoded.
+Write buffer          4 x 55 An UPDATE hit, encoded (the top nine row bits are
+                             always zero and are not stored).
 Queue tags            4 x 21 A tag write queued, from the tag row.
 Victim line           128    A victim read, both rows as stored.
 Fill line             128    An L2 read response for a waiting entry.
@@ -419,6 +420,38 @@ not before, and they must be checked after placement: ``result_ready`` and
 ``late_ready`` reach the operation select and so the SRAM address of every
 bank, and ``work_credit`` of each bank reaches the router's grants and the
 send registers of the queues.
+
+Clock gates after the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pin of a gate is reached about 100 ps before the registers behind
+it, and its enable needs about 50 ps of setup. In the layout of commit
+61345e6 the gates whose enable came from the H2 decision missed setup by up
+to 69 ps, because that decision follows the tag compare on the array data.
+We now gate the H2 registers by what stands in H2, which comes from a
+register, and leave the decision to the data:
+
+====================== ======================================= ==============
+Register               Gate enable                             Late decision
+====================== ======================================= ==============
+Answer                 H2 holds a request                      not needed
+Late answer or result  H2 holds a work request or a replay     not needed
+Retry                  H2 holds a work request                 not needed
+Miss slot              H2 holds a request, slot holds none     not needed
+Write buffer row       H2 holds a request                      select at D
+Queue tags             H2 holds a request                      select at D
+Fill line              the control holds no fill               not needed
+====================== ======================================= ==============
+
+The answer register is read only in the cycle after its load. The side
+register is empty whenever a work request or a replay reaches H2, since such
+an operation issues only when the register is free or being taken. The retry
+register is free whenever a work request reaches H2, because no other work
+issues while it is held. A slot that holds no waiting request may take any
+value. Buffer rows and queue tags are overwritten by a forwarded UPDATE or
+tag write while in use, so they keep a select. The control's own retry
+fields load with every work request for the same reason. On the layout of
+commit fd75d57 the worst bank path is -16 ps, against -69 ps before.
 
 Decisions
 ---------
