@@ -12,6 +12,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SRAM clock lead
+# The clock tree stage clocks each SRAM ahead of its bank's registers, for
+# the macros' input hold. Ahead of the tree their clock pins take that lead
+# as an ideal latency, so that repair sees the SRAM paths as they will be.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_pins [get_pins [$inst getName]/clk]
+    }
+}
+set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
+
 # Density
 # The target follows from the cells over the free rows, with a margin
 # for repair and the clock tree.
@@ -61,6 +73,13 @@ buffer_ports -inputs -outputs -buffer_cell $repair_buffer
 repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# Setup repair on ideal clocks
+# The long paths get their sizes and buffers here, while the rows still have
+# room, and the placed timing is read after it.
+allow_fast_cells 1
+repair_timing -setup -setup_margin $setup_margin
+allow_fast_cells 0
 
 detailed_placement
 improve_placement

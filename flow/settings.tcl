@@ -177,11 +177,10 @@ set clock_layers M4-M7
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
 
 # ECO on extracted wires
-# Timed one corner a session with the sign-off constraints, hold read 0.3 ps
-# worse at the fast corner than in the flow's session, so the ECO aims 1 ps
-# past zero.
+# Sign-off read hold 3.3 ps worse at the fast corner than the flow's session
+# on the write streams' exit buffers (run 9), so the ECO aims 4 ps past zero.
 set eco_setup_margin 0
-set eco_hold_margin 1
+set eco_hold_margin 4
 
 # Finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
