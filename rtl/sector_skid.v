@@ -39,19 +39,24 @@ module sector_skid #(
   end
 
   // Data registers
+  // The skid entry is read only while it is full, so it is clocked in every
+  // cycle that it is empty. The main entry's gate opens in every cycle that
+  // can load it, from registers alone, and the exact load, which waits on the
+  // pins, selects at D between the new sector and the one held.
+  wire main_open = skid_valid | ready;
   wire main_clock;
   wire skid_clock;
 
   clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (main_open),
     .scan_en     (scan_en),
     .gated_clock (main_clock)
   );
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (~skid_valid),
     .scan_en     (scan_en),
     .gated_clock (skid_clock)
   );
@@ -69,7 +74,9 @@ module sector_skid #(
       reg [WIDTH-1:0] main_data_n;
 
       always @(posedge main_clock) begin
-        main_data_n <= skid_valid ? ~skid_data : ~in_data;
+        if (main_load) begin
+          main_data_n <= skid_valid ? ~skid_data : ~in_data;
+        end
       end
 
       assign out_data = ~main_data_n;
@@ -77,7 +84,9 @@ module sector_skid #(
       reg [WIDTH-1:0] main_data;
 
       always @(posedge main_clock) begin
-        main_data <= skid_valid ? skid_data : in_data;
+        if (main_load) begin
+          main_data <= skid_valid ? skid_data : in_data;
+        end
       end
 
       assign out_data = main_data;
