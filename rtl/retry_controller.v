@@ -288,22 +288,29 @@ module retry_controller #(
     end
   end
 
+  // The back entry is read only while it is full, so it is clocked in every
+  // cycle that it is empty. The front entry's gate opens on registers alone,
+  // and mark_ready, which comes late from the work router, selects at D.
+  wire front_open = back_valid | (held & held_mark);
+
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_load),
+    .enable      (front_open),
     .scan_en     (scan_en),
     .gated_clock (front_clock)
   );
 
   clock_gate u_back_gate (
     .clk         (clk),
-    .enable      (back_load),
+    .enable      (~back_valid),
     .scan_en     (scan_en),
     .gated_clock (back_clock)
   );
 
   always @(posedge front_clock) begin
-    front <= back_valid ? back : marking;
+    if (front_load) begin
+      front <= back_valid ? back : marking;
+    end
   end
 
   always @(posedge back_clock) begin
