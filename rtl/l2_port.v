@@ -29,10 +29,10 @@ module l2_port #(
 
   output reg                     l2_req_valid,
   input                          l2_req_ready,
-  output reg                     l2_req_write,
-  output reg [30:0]              l2_req_addr,
-  output reg [127:0]             l2_req_data,
-  output reg [4:0]               l2_req_id,
+  output                         l2_req_write,
+  output     [30:0]              l2_req_addr,
+  output     [127:0]             l2_req_data,
+  output     [4:0]               l2_req_id,
 
   input                          l2_rsp_valid,
   output reg                     l2_rsp_ready,
@@ -133,18 +133,41 @@ module l2_port #(
   end
 
   // Output register, also cleared by reset
-  wire out_clock;
+  // l2_req_ready arrives late and must reach the enable itself, because the
+  // register holds exactly while a request waits at the pins. The register
+  // is loaded through slices of at most 28 flops, each with its own gate, so
+  // that every gate sits near the end of the clock tree.
+  localparam SLICE = 28;
+  localparam SLICES = (REQUEST + SLICE - 1) / SLICE;
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load | reset),
-    .scan_en     (scan_en),
-    .gated_clock (out_clock)
-  );
+  wire [REQUEST - 1:0] out_request;
 
-  always @(posedge out_clock) begin
-    {l2_req_write, l2_req_addr, l2_req_data, l2_req_id} <= reset ? {REQUEST{1'b0}} : out_next;
-  end
+  genvar part;
+
+  generate
+    for (part = 0; part < SLICES; part = part + 1) begin : out_slice
+      localparam LOW = part * SLICE;
+      localparam WIDTH = (REQUEST - LOW < SLICE) ? REQUEST - LOW : SLICE;
+
+      reg  [WIDTH - 1:0] bits;
+      wire               slice_clock;
+
+      clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load | reset),
+        .scan_en     (scan_en),
+        .gated_clock (slice_clock)
+      );
+
+      always @(posedge slice_clock) begin
+        bits <= reset ? {WIDTH{1'b0}} : out_next[LOW +: WIDTH];
+      end
+
+      assign out_request[LOW +: WIDTH] = bits;
+    end
+  endgenerate
+
+  assign {l2_req_write, l2_req_addr, l2_req_data, l2_req_id} = out_request;
 
   // Bank ready for the next cycle. It is offered only while the queue can
   // take a request in the next cycle even if nothing moves on in this one,
@@ -204,6 +227,9 @@ module l2_port #(
   wire       response_pop = |(bank_rsp_valid & bank_rsp_ready);
   wire [1:0] response_count_next = response_count + {1'b0, response_push} - {1'b0, response_pop};
 
+  // While l2_rsp_ready is high the slot at the write pointer is empty, and
+  // the head is read only while the queue holds a response, so that slot is
+  // clocked in every such cycle without waiting for l2_rsp_valid.
   generate
     for (slot = 0; slot < 2; slot = slot + 1) begin : response_storage
       reg  [127:0] data;
@@ -211,7 +237,7 @@ module l2_port #(
 
       clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (response_push && response_write_pointer == slot),
+        .enable      (l2_rsp_ready && response_write_pointer == slot),
         .scan_en     (scan_en),
         .gated_clock (data_clock)
       );
