@@ -63,31 +63,52 @@ module client_crossbar #(
     end
   end
 
-  // Candidates, one a client: the waiting request or the arriving one
-  reg [3:0]             candidate;
-  reg [BANK_BITS - 1:0] candidate_bank [0:3];
+  // Arriving requests and their banks as one-hot vectors
+  reg [3:0]         arriving;
+  reg [BANKS - 1:0] arrive_hot [0:3];
+  reg [BANKS - 1:0] port_hot [0:3];
 
   always @* begin
     for (c = 0; c < 4; c = c + 1) begin
-      candidate[c] = waiting[c] | (req_valid[c] & req_ready[c]);
-      candidate_bank[c] = waiting[c] ? port_bank[c] : arrive_bank[c];
+      arriving[c] = req_valid[c] & req_ready[c];
+      for (b = 0; b < BANKS; b = b + 1) begin
+        arrive_hot[c][b] = arriving[c] && arrive_bank[c] == b[BANK_BITS - 1:0];
+        port_hot[c][b] = port_bank[c] == b[BANK_BITS - 1:0];
+      end
     end
   end
 
-  // Priority between clients. A waiting request is older than an arriving
-  // one, two waiting requests compare their ages, and equal ages go to the
-  // lower client. Only registers feed this, so it settles early in the cycle.
-  reg [3:0] beats [0:3];
+  // Waiting requests against each other. A waiting request loses only to an
+  // older one on its bank, or to a lower client of the same age, and only
+  // registers feed this, so it settles early in the cycle.
+  reg [3:0] lost_waiting;
 
   always @* begin
     for (c = 0; c < 4; c = c + 1) begin
+      lost_waiting[c] = 1'b0;
       for (d = 0; d < 4; d = d + 1) begin
-        if (waiting[d] != waiting[c]) begin
-          beats[d][c] = waiting[d];
-        end else if (waiting[d] && age[d] != age[c]) begin
-          beats[d][c] = age[d] > age[c];
-        end else begin
-          beats[d][c] = d < c;
+        if (d != c && waiting[d] && port_bank[d] == port_bank[c] && (age[d] > age[c] || (age[d] == age[c] && d < c))) begin
+          lost_waiting[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Arriving requests. One loses to every waiting request on its bank and to
+  // an arriving one of a lower client. Each test compares the hash bits
+  // straight from the pins, so no multiplexer stands between the address and
+  // the compare.
+  reg [3:0] lost_arriving;
+
+  always @* begin
+    for (c = 0; c < 4; c = c + 1) begin
+      lost_arriving[c] = 1'b0;
+      for (d = 0; d < 4; d = d + 1) begin
+        if (d != c && waiting[d] && port_bank[d] == arrive_bank[c]) begin
+          lost_arriving[c] = arriving[c];
+        end
+        if (d < c && !waiting[d] && arriving[d] && arrive_bank[d] == arrive_bank[c]) begin
+          lost_arriving[c] = arriving[c];
         end
       end
     end
@@ -95,17 +116,40 @@ module client_crossbar #(
 
   // Arbitration
   reg [3:0] lost;
-  reg [3:0] win;
 
   always @* begin
     for (c = 0; c < 4; c = c + 1) begin
-      lost[c] = 1'b0;
-      for (d = 0; d < 4; d = d + 1) begin
-        if (d != c && candidate[d] && beats[d][c] && candidate_bank[d] == candidate_bank[c]) begin
-          lost[c] = candidate[c];
+      lost[c] = waiting[c] ? lost_waiting[c] : lost_arriving[c];
+    end
+  end
+
+  // Grants, bank by bank. The banks held by waiting requests come from
+  // registers, so an arriving request's grant waits only on its own bank and
+  // on those of the lower clients arriving with it.
+  reg [BANKS - 1:0] waiting_banks;
+  reg [BANKS - 1:0] banks_below [0:3];
+  reg [BANKS - 1:0] grant_next [0:3];
+
+  always @* begin
+    waiting_banks = {BANKS{1'b0}};
+    for (c = 0; c < 4; c = c + 1) begin
+      if (waiting[c]) begin
+        waiting_banks = waiting_banks | port_hot[c];
+      end
+    end
+
+    for (c = 0; c < 4; c = c + 1) begin
+      banks_below[c] = {BANKS{1'b0}};
+      for (d = 0; d < c; d = d + 1) begin
+        if (!waiting[d]) begin
+          banks_below[c] = banks_below[c] | arrive_hot[d];
         end
       end
-      win[c] = candidate[c] & ~lost[c];
+      if (waiting[c]) begin
+        grant_next[c] = lost_waiting[c] ? {BANKS{1'b0}} : port_hot[c];
+      end else begin
+        grant_next[c] = arrive_hot[c] & ~waiting_banks & ~banks_below[c];
+      end
     end
   end
 
@@ -168,9 +212,7 @@ module client_crossbar #(
         end else begin
           age[c] <= 2'd1;
         end
-        for (b = 0; b < BANKS; b = b + 1) begin
-          grant[c][b] <= win[c] && candidate_bank[c] == b[BANK_BITS - 1:0];
-        end
+        grant[c] <= grant_next[c];
       end
     end
   end
