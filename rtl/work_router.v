@@ -175,6 +175,8 @@ module work_router #(
   reg [4*BANKS-1:0] offer;
   wire [4*BANKS-1:0] offer_next;
 
+  integer n;
+
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_result
       wire [BANKS-1:0] request;
@@ -184,9 +186,21 @@ module work_router #(
         assign request[b] = result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == s);
       end
 
+      // Each bit sees the requests below it through its own OR tree, where a
+      // carry chain would grow with the bank count. The pick above the last
+      // grant and the pick from all requests are made side by side.
       wire [BANKS-1:0] upper = request & above;
-      wire [BANKS-1:0] pool = (|upper) ? upper : request;
-      wire [BANKS-1:0] grant = pool & (~pool + 1'b1);
+      reg  [BANKS-1:0] upper_first;
+      reg  [BANKS-1:0] request_first;
+
+      always @* begin
+        for (n = 0; n < BANKS; n = n + 1) begin
+          upper_first[n]   = upper[n] & ~|(upper & ((1 << n) - 1));
+          request_first[n] = request[n] & ~|(request & ((1 << n) - 1));
+        end
+      end
+
+      wire [BANKS-1:0] grant = (|upper) ? upper_first : request_first;
 
       always @(posedge clk) begin
         if (reset) begin
