@@ -16,6 +16,9 @@ Module                Function
 metadata_unit         Top: ports, port registers, wiring.
 client_crossbar       H0: port registers, bank hash, age, arbitration and
                       grants, ready; H1 request crossbar to the banks.
+                      Waiting requests are ranked from registers alone,
+                      and an arriving request compares its hash bits
+                      straight from the pins.
 response_router       H3: answer select per client, per-client return queues
                       for late answers, client response registers, throttle.
 bank                  One bank: three SRAM wrappers, datapath, SEC-DED, the
@@ -28,16 +31,24 @@ secded_encode         (64,57) encoder for a metadata row.
 secded_decode         (64,57) syndrome, correction and error flags.
 crc_stream            One sector stream with skid buffers, the pipelined
                       CRC-32 and the post of a record or verify.
+sector_skid           Two-entry valid/ready buffer of a stream. The skid
+                      entry is clocked while empty, and the main entry
+                      holds through a multiplexer behind a gate that
+                      opens on registers.
 crc32_fold            256-bit data term of the CRC, as a pipelined XOR tree.
 record_queue          Four records of one write stream, sent to the banks,
                       and the done output.
 verify_queue          Verifies of one read stream, sent to the banks, with
                       the compare and the verdicts in arrival order.
-retry_controller      Retry table, status codes, mark-raw.
+retry_controller      Retry table, status codes, mark-raw queue. The
+                      queue's gates open on registers, and ``mark_ready``
+                      selects at the front entry's D pins.
 work_router           Internal work from the five sources to the banks, and
-                      the results back.
+                      the results back. The result offers find the first
+                      bank through parallel OR trees.
 l2_port               Round-robin L2 requests, response routing by id, and
-                      the drain after reset.
+                      the drain after reset. The request output register
+                      is gated in slices of at most 28 flops.
 apb_bridge            APB slave in the ``pclk`` domain and the APB side of
                       the handshake.
 core_registers        Core side of the handshake, registers and counters.

@@ -310,6 +310,17 @@ stitched by location after the first global placement, and no chain ends on
 the first stage of a synchronizer. The scan outputs are tied low in the RTL
 until stitching.
 
+A gate's clock pin arrives ahead of the registers it gates, the more so the
+more registers it gates, and its enable has a setup time of its own. An
+enable that waits on an input pin or on deep logic is therefore kept off the
+gate. A register that can hold nothing still needed (an empty skid entry) is
+clocked in every cycle in which it is empty. Otherwise the gate opens on
+registers through at most two gates, and the exact load selects at the D pins
+between the new value and the one held. Where the load must stay on the gate,
+because the register holds exactly while a ready pin is low (the L2 request
+register), the register is split into slices of at most 28 flops, each with
+its own gate near the end of the tree.
+
 The flow's own constraints leave ``scan_en`` free as a 4 ns input. With it held
 at 1 the timer passes no edge through an ICG, so the registers behind the
 gates would get no shift timing and no hold repair in the flow.

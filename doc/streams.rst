@@ -37,10 +37,17 @@ crosses the die in a cycle is the exit buffer's ready register through the
 middle stage to the entry buffer's loads and ready. It is a single wire a
 stream and is repeated like any other long net.
 
-Each wide register (entry main and skid, middle, exit main and skid) is
-loaded through its own ``clock_gate``, enabled only in the cycles that load
-it, so the data flops need no hold multiplexer and no reset. The valid bits
-and the ready registers are on ``clk`` and are reset.
+Each wide register (entry main and skid, middle, exit main and skid) sits
+behind its own ``clock_gate``, and the data flops have no reset. The gate of
+a buffer's entry gates all 289 or more flops, so its clock pin arrives well
+before theirs, and an enable that depends on a valid or ready pin cannot meet
+its setup time. The buffer's gates therefore open on registers alone. The skid entry is only read while it is full, so its gate is open in
+every cycle in which it is empty, and a sector written there that is never
+used does no harm. The main entry's gate is open while the skid entry is full
+or ``in_ready`` is high, and a hold multiplexer at its D pins takes the exact
+load, which follows ``in_valid`` and ``out_ready``. The middle register loads
+on the tap, which comes from registers. The valid bits and the ready
+registers are on ``clk`` and are reset.
 
 CRC-32
 ------
@@ -199,8 +206,11 @@ of the table in :doc:`interface` (Read streams and retry).
 A mark-raw goes into a two-entry queue as an update from source 4 with
 ``work_data`` = ``{crc, 8'h00, 4'd8, 4'hF}``, the computed CRC of the raw copy.
 When that queue is full, the verdict waits in its register and the verify
-queues wait with it. Mark-raw results carry nothing, so the router takes them
-from the banks at once.
+queues wait with it. The back entry is clocked in every cycle in which it is
+empty. The front entry's gate opens while the back entry is full or a
+mark-raw verdict is held, and ``mark_ready``, which comes late from the
+router, selects at its D pins whether it loads. Mark-raw results carry
+nothing, so the router takes them from the banks at once.
 
 Work router
 -----------
@@ -218,6 +228,9 @@ the verify queues. Verify requests carry zero data.
 Every record and verify queue takes one result a cycle. When several banks
 hold a result for the same source, the router takes them in round-robin order
 over the banks with ``result_ready``, and the others wait in their banks.
+The first bank of the round is found by an OR tree for each bank over the
+requests below it, not by a carry chain, because ``result_valid`` arrives
+late from the banks.
 
 Shortest tile
 -------------
