@@ -175,8 +175,6 @@ module work_router #(
   reg [4*BANKS-1:0] offer;
   wire [4*BANKS-1:0] offer_next;
 
-  integer n;
-
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_result
       wire [BANKS-1:0] request;
@@ -192,6 +190,7 @@ module work_router #(
       wire [BANKS-1:0] upper = request & above;
       reg  [BANKS-1:0] upper_first;
       reg  [BANKS-1:0] request_first;
+      integer          n;
 
       always @* begin
         for (n = 0; n < BANKS; n = n + 1) begin
