@@ -3,9 +3,9 @@
 // the same cycle against the requests that already wait, oldest first and ties
 // to the lower client, so a request waits at most three cycles. The port
 // register holds the request with its grant, and in the next cycle the
-// registered one-hot grant selects the fields that drive each bank. Ready is
-// registered from the arbitration result, so a client that lost holds its
-// request with ready low until it is granted.
+// registered one-hot grant selects the fields that drive each bank. Ready
+// is low in every cycle in which a client's request waits, so a client that
+// lost holds its request until it is granted.
 module client_crossbar #(
   parameter BANKS = 8,
   parameter BANK_BITS = (BANKS == 8) ? 3 : 2,
@@ -16,7 +16,7 @@ module client_crossbar #(
   input                          up,
 
   input      [3:0]               req_valid,
-  output reg [3:0]               req_ready,
+  output     [3:0]               req_ready,
   input      [4 * 32 - 1:0]      req_tile,
   input      [4 * 2 - 1:0]       req_op,
   input      [4 * 4 - 1:0]       req_id,
@@ -40,7 +40,12 @@ module client_crossbar #(
   integer b;
 
   // Port registers
-  reg [3:0]             waiting;
+  // A request waits after losing as it arrived or after losing again. The
+  // two halves load apart, so the late arrival result needs no select.
+  reg [3:0]             waiting_new;
+  reg [3:0]             waiting_again;
+  wire [3:0]            waiting = waiting_new | waiting_again;
+  reg [3:0]             ready_open;
   reg [1:0]             age [0:3];
   reg [BANK_BITS - 1:0] port_bank [0:3];
   reg [BANKS - 1:0]     grant [0:3];
@@ -114,15 +119,6 @@ module client_crossbar #(
     end
   end
 
-  // Arbitration
-  reg [3:0] lost;
-
-  always @* begin
-    for (c = 0; c < 4; c = c + 1) begin
-      lost[c] = waiting[c] ? lost_waiting[c] : lost_arriving[c];
-    end
-  end
-
   // Grants, bank by bank. The banks held by waiting requests come from
   // registers, so an arriving request's grant waits only on its own bank and
   // on those of the lower clients arriving with it.
@@ -193,21 +189,23 @@ module client_crossbar #(
 
   always @(posedge clk) begin
     if (reset) begin
-      waiting <= 4'b0;
-      req_ready <= 4'b0;
+      waiting_new <= 4'b0;
+      waiting_again <= 4'b0;
+      ready_open <= 4'b0;
       starve <= 4'b0;
       for (c = 0; c < 4; c = c + 1) begin
         age[c] <= 2'd0;
         grant[c] <= {BANKS{1'b0}};
       end
     end else begin
-      waiting <= lost;
-      req_ready <= {4{up & ~work_throttle}} & ~lost & ~starve_next;
+      waiting_new <= ~waiting & lost_arriving;
+      waiting_again <= waiting & lost_waiting;
+      ready_open <= {4{up & ~work_throttle}} & ~starve_next;
       starve <= starve_next;
+      // The age is read only while the request waits, so it counts without
+      // the arbitration result
       for (c = 0; c < 4; c = c + 1) begin
-        if (!lost[c]) begin
-          age[c] <= 2'd0;
-        end else if (waiting[c]) begin
+        if (waiting[c]) begin
           age[c] <= age[c] + 2'd1;
         end else begin
           age[c] <= 2'd1;
@@ -216,6 +214,8 @@ module client_crossbar #(
       end
     end
   end
+
+  assign req_ready = ready_open & ~waiting;
 
   // Request crossbar
   reg [BANKS - 1:0]            valid_out;
