@@ -711,6 +711,13 @@ lines), and the streams register every sector at both edges and mid-way. The
 planned size of the unit is therefore about 105,000 cells before scan and
 repair. That is under 110,000, so ``BANKS`` stays 8.
 
+The timing changes after the first layouts (commits fd75d57 and 4b0f205)
+added the select registers of the write buffer and tag queue rows, the
+encoded buffer bits and the stream buffers' hold selects, and synthesis of
+commit 4b0f205 gives 110,591 cells (34,714 registers). The planned size is
+corrected to about 111,000 cells before scan and repair. That is at the
+110,000 that sign-off takes in one level, so ``BANKS`` stays 8.
+
 The standard-cell area at the floorplan, scan flops included, is
 19,944 um2 (run 4), not 10,000, so 62% utilization gives an outline of
 207.144 x 276.210 um. The tiles keep their size, and the tile channels
@@ -719,9 +726,13 @@ The standard-cell area at the floorplan, scan flops included, is
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 495543d. From then on an RTL change needs a
-reason from a report, a review or a failing test. The outline is frozen with
-it, from the netlist of that commit (run 8):
+The RTL was first frozen at commit 495543d. The layouts of that netlist
+missed setup at clock-gate enables fed from the tag compare and from input
+ports, and at the crossbar grant, which the layout cannot shorten (see
+``runs/``). Commits fd75d57 and 4b0f205 changed the RTL for those reports,
+and the RTL is frozen again at commit 4b0f205. From then on an RTL change
+needs a reason from a report, a review or a failing test. The outline is
+frozen with it, from the netlist of that commit (run 12):
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +741,21 @@ it, from the netlist of that commit (run 8):
      - Derivation
      - Value
    * - Standard cells, scan flops counted
-     - floorplan of run 8
-     - 20,555.8 um2
+     - floorplan of run 12
+     - 21,231.2 um2
    * - Macros
      - 16 x 702.24 + 8 x 351.12
      - 14,044.8 um2
    * - Core at 62%
      - (cells + macros + taps) / 0.62, 4:3, rows on the track grid
-     - 204.552 x 274.050 um
+     - 206.496 x 276.750 um
    * - Die
      - core plus a 2.16 um margin on every side
-     - 208.872 x 278.370 um
+     - 210.816 x 281.070 um
 
 The die is written into ``flow/settings.tcl`` and no longer follows the
-netlist.
+netlist. The first freeze gave 208.872 x 278.370 um for 20,555.8 um2 of
+cells.
 
 Known limits
 ------------

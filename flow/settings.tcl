@@ -64,11 +64,11 @@ foreach corner $corners {
 }
 
 # Floorplan
-# Frozen with the RTL at commit 495543d: the die that 62% utilization gave
+# Frozen with the RTL at commit 4b0f205: the die that 62% utilization gave
 # for that netlist. Leave it empty to size the die from the netlist again.
 set utilization 0.62
 set aspect [expr {4.0 / 3.0}]
-set outline {}
+set outline {210.816 281.070}
 set core_margin 2.16
 set keepout_size 25.0
 set keepout_x 0.40
