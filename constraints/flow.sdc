@@ -86,7 +86,8 @@ set_input_delay {*}$apb -min 0 -add_delay $test_pins
 set_false_path -from [get_clocks clk] -through $test_pins -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -through $test_pins -to [get_clocks clk]
 # On clk their setup is checked over 14 core cycles (9996 ps), one shift
-# period, and hold stays at the launch edge.
+# period, and hold stays at the launch edge. The testbench fails a run in
+# which either pin moves sooner than 14 cycles after its last change.
 set_multicycle_path -setup 14 -from $test_pins -to [get_clocks clk]
 set_multicycle_path -hold 13 -from $test_pins -to [get_clocks clk]
 

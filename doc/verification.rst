@@ -132,6 +132,10 @@ Checks in every run
 * At the end every id has been answered, every record and verify has its done
   or status, the L2 holds no response, and ``ID``, ``STATUS``, ``INJECT``,
   ``FAULT``, ``SCRATCH`` and all nine counters read what the model expects.
+* ``scan_en`` and ``test_mode`` hold each level for at least 14 cycles, the
+  shift period over which the flow's constraints time their paths. With
+  ``+test_pin_step=3`` the bench moves ``scan_en`` every three cycles, and the
+  ``misses`` run then fails at cycle 4 with this check's message.
 
 Free orders and open outcomes
 -----------------------------

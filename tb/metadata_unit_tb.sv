@@ -261,6 +261,35 @@ module metadata_unit_tb;
     $finish;
   endtask
 
+  // Test pins
+  // The flow's constraints time paths from scan_en and test_mode over 14
+  // core cycles, one shift period, so each level must hold that long. With
+  // +test_pin_step=N the bench moves scan_en every N cycles, which this
+  // check must catch.
+  int test_pin_step;
+  int test_pins_held = -1;
+  logic [1:0] test_pins_before;
+
+  initial begin
+    test_pin_step = 0;
+    void'($value$plusargs("test_pin_step=%d", test_pin_step));
+  end
+
+  always @(posedge clk) begin
+    if (test_pin_step > 0 && env.cycle > 0 && env.cycle % test_pin_step == 0)
+      scan_en <= ~scan_en;
+    if (!$isunknown({scan_en, test_mode})) begin
+      if (test_pins_held >= 0 && {scan_en, test_mode} != test_pins_before) begin
+        if (test_pins_held < 14)
+          fail($sformatf("scan_en or test_mode moved %0d cycles after its last change, under the 14 of the multicycle path", test_pins_held));
+        test_pins_held = 0;
+      end else if (test_pins_held < 1000000) begin
+        test_pins_held++;
+      end
+      test_pins_before = {scan_en, test_mode};
+    end
+  end
+
   // Inputs at rest
   task automatic drive_idle_inputs();
     for (int c = 0; c < CLIENTS; c++) begin
