@@ -18,6 +18,9 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 8   Landing checks, 495543d   ECO            -69.9    -8.34     +1.1    1 track    0     22,191 cells   121,964
 9   Sign-off of run 7         sign-off       -46.4    -1.43     -2.2    n/a        0     n/a            121,418
 10  Landing checks, 61345e6   ECO            -82.1    -12.04    +1.2    23 tracks  0     22,345 cells   123,481
+11  Layout of fd75d57         ECO            -49.5    -1.02     +1.0    4 tracks   0     22,872 cells   129,320
+12  Layout of 4b0f205         ECO            -8.7     -0.06     +4.0    5 tracks   0     23,153 cells   130,659
+13  Layout of 870cb6b         final          +2.5     0         +4.1    6 tracks   0     23,063 cells   130,458
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
