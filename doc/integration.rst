@@ -19,11 +19,11 @@ GDS of the runs in ``runs/``).
 
 What the change costs the integrator:
 
-* The outline grew to about 208.7 x 278.1 um (die, from the run of commit
-  8243149), against the 170 x 228 um of the first plan, because two half-size
-  macros take more edge and channel than one and because the logic came out
-  larger than planned (about 105,000 cells). Two fifths of the block is still
-  macro area.
+* The outline grew to 210.816 x 281.070 um (die, frozen with the RTL of
+  commit 4b0f205), against the 170 x 228 um of the first plan, because two
+  half-size macros take more edge and channel than one and because the logic
+  came out larger than planned (about 111,000 cells). Nearly a quarter of the
+  die is macro area.
 * Each bank's data macros stand stacked with 2.16 um between them, and every
   macro is placed R0 or MY with its pins facing its bank's logic channel.
 * The data arrays are read separately, so a lookup reads one of them and a

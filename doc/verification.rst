@@ -323,7 +323,10 @@ Results against the RTL
 
 At commit 6f787a5 all twelve runs pass with ``+seed`` 1 to 5, from zeros,
 from all ones and from random starts in Verilator, and from unknown values
-in the simulator. With the lead-in and the stream offsets (the bench of the
+in the simulator. At commit 23d5914 (the RTL of 870cb6b) all twelve pass
+with ``+seed`` 1 to 5 in Verilator, and with seed 1 from all ones and from
+random starts; the simulator's four-state run was not repeated there, and
+sign-off's bench and gate simulation run the twelve again. With the lead-in and the stream offsets (the bench of the
 commit that follows fd75d57), the workload gives 4.00 lookups and 1.00
 stream sectors a cycle with the default seed, which sign-off reads. Over
 ``+seed`` 1 to 5 it gives 3.99 to 4.00 lookups and 0.98 to 1.00 sectors,
