@@ -177,10 +177,11 @@ set clock_layers M4-M7
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
 
 # ECO on extracted wires
-# Sign-off read hold 3.3 ps worse at the fast corner than the flow's session
-# on the write streams' exit buffers (run 9), so the ECO aims 4 ps past zero.
+# Sign-off read hold at the fast corner 3.3 ps (run 9) and 4.4 ps (run 14)
+# worse than the flow's session on the streams' exit buffers, where two gated
+# branches of the tree meet, so the ECO aims 8 ps past zero.
 set eco_setup_margin 0
-set eco_hold_margin 4
+set eco_hold_margin 8
 
 # Finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
