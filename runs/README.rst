@@ -21,6 +21,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 11  Layout of fd75d57         ECO            -49.5    -1.02     +1.0    4 tracks   0     22,872 cells   129,320
 12  Layout of 4b0f205         ECO            -8.7     -0.06     +4.0    5 tracks   0     23,153 cells   130,659
 13  Layout of 870cb6b         final          +2.5     0         +4.1    6 tracks   0     23,063 cells   130,458
+14  Sign-off of run 13        sign-off       +6.1     0         -0.3    n/a        0     n/a            130,458
+15  Layout, ECO hold aim 8    final          +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
