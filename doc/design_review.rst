@@ -116,7 +116,8 @@ bench are sign-off's gate simulation, recorded in ``runs/``.
        UPDATE granted before the evicting miss goes out with the write-back.
      - ``pipeline.m`` with the write buffer and miss queue passes. The
        directed case from its counterexample (a join in the cycle of the
-       fill) is not in the bench yet (open).
+       fill, with the L2 answering after 0 to 4 cycles) runs in
+       ``ordering``.
    * - 10
      - Four 35 um tiles with 10 um gaps take 170 of 172 um. Beside the
        keep-out the middle band has about 900 horizontal tracks for about
