@@ -398,7 +398,8 @@ typical 218 ps clock-to-output. That is about 450 ps of logic, and about
 475 ps with the wire estimate, which is above the 430 ps that the derated
 clock-to-output of 240 ps leaves. The SEC-DED flip is no longer gated by the
 overall parity, and an uncorrectable row is zeroed in the datapath rather
-than through the control, which took about 25 ps off. The remainder is open.
+than through the control, which took about 25 ps off. The layout of run 13
+meets setup on this path at every corner in sign-off (run 14).
 
 Unit synthesis
 ~~~~~~~~~~~~~~
