@@ -74,3 +74,11 @@ scan shift pass on it.
 
 Run 16 is the whole sign-off run on the layout of run 15, with nothing
 pending, started at 18:42. Its result is added here when it ends.
+
+Run 17 is the landing checks of commit 2e125e0 on a fresh clone with a bare
+environment, beside run 16 (27 minutes 53 seconds, no failure): design,
+bench (16 of 16), coverage (3 of 3) and mutants (2 of 2) pass, ``lock`` is
+N/A there because the clone has no locked copy beside it; the layout came
+out as run 15 (setup +2.5 ps, hold +8.1 ps, no router marker), and the gate,
+the floorplan check, the early sign-off (sdc, constrained, exceptions,
+placement) and the equivalence of the final netlist with the RTL pass.
