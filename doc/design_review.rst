@@ -104,9 +104,9 @@ bench are sign-off's gate simulation, recorded in ``runs/``.
      - Medium
      - Fixed. The flow's constraints leave ``scan_en`` free as a 4 ns input,
        and only sign-off's ``shift`` mode holds it by case analysis.
-     - Sign-off timing in ``shift`` met setup at every corner on the run 7
-       layout, with hold 2.2 ps short at FF on 26 stream ends (listed).
-       ``make check-scan`` shifts a pattern through all 17 chains.
+     - Sign-off timing in ``shift`` meets setup and hold at every corner on
+       the layout of run 15 (run 16). ``make check-scan`` shifts a pattern
+       through all 17 chains.
    * - 9
      - An UPDATE already past the bank input hits a line that an earlier miss
        has chosen as victim and read. The fill then writes over the updated
