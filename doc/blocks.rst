@@ -72,15 +72,15 @@ line is rebuilt from bank, set and tag for a write-back:
 Tag row
 -------
 
-==== =============================================================
-Bits Field
-==== =============================================================
-19:0 tag (``TAG_BITS`` wide; unused upper bits zero at 4 banks use 20:0)
-20   valid (bit ``TAG_BITS``)
-21   dirty (bit ``TAG_BITS + 1``)
-22   even parity over bits ``TAG_BITS + 1`` to 0 (bit ``TAG_BITS + 2``)
+===== =============================================================
+Bits  Field
+===== =============================================================
+19:0  tag (``TAG_BITS`` wide; unused upper bits zero at 4 banks use 20:0)
+20    valid (bit ``TAG_BITS``)
+21    dirty (bit ``TAG_BITS + 1``)
+22    even parity over bits ``TAG_BITS + 1`` to 0 (bit ``TAG_BITS + 2``)
 31:23 zero
-==== =============================================================
+===== =============================================================
 
 The parity bit makes the XOR of bits 0 to ``TAG_BITS + 2`` zero, so an all
 zero row is invalid with good parity. The sweep after reset writes zero rows.
