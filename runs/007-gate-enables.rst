@@ -96,3 +96,44 @@ SLVT share                 16.2%
 The gate, the floorplan check (both stages), the withdrawn-shape check and
 the scan shift of the final netlist (17 chains, 2,529 cycles) pass on run
 13. The whole sign-off run on it is record 008.
+
+Placed timing of run 13, as the placement stage reads it after its repair
+(ideal clocks, the SRAM clock pins at -50 ps)::
+
+    tns max -5.16
+    wns max -3.73
+    worst slack min 0.08
+
+A fresh session that reads the saved ``3_place.odb`` with the same
+settings reads the placement worse, -29.7 ps, and the CTS stage starts from
+that reading. Its worst ends::
+
+    banks[1].u_bank.u_primary/entry_ack[3]$_DFFE_PP_/D   -29.71
+    u_l2_port.response_count[1]$_SDFF_PP0_/D             -27.72
+    banks[2].u_bank.answer_word_n[21]$_DFF_P_/D          -26.06
+    banks[2].u_bank.side_word_n[21]$_DFF_P_/D            -26.05
+    u_l2_port.l2_rsp_ready$_SDFF_PP0_/D                  -21.33
+    banks[3].u_bank.fill_line[127]$_DFF_P_/D             -20.09
+
+Both readings are within the -36 ps that the plan allows at placement; the
+cause of the difference was not found.
+
+First global route of run 13 (and of run 15, which repeats it). The
+resources and the overflow as the router's passes took it down::
+
+    Layer  Direction  Resources  Derated  Reduction
+    M2     H          1327682    947632   28.63%
+    M3     V          2020862    1499413  25.80%
+    M4     H          1545729    1410344   8.76%
+    M5     V          1891819    1560338  17.52%
+    M6     H          1541645    1364614  11.48%
+    M7     V          1588424    1231508  22.47%
+    Overflow of the first routes: 39888 tracks on 23812 gcell edges
+    after 13 extra passes:        30 tracks on 30 gcell edges
+    after repair:                 14 tracks on 14 gcell edges
+    at the last global route:     6 tracks, closed by the detailed router
+
+The 13 edges that still overflow after the first global route each lack one
+track, nine of them on horizontal layers in a column at x = 118 to 124 um
+(y = 86 to 193 um), beside the bank channels east of the keep-out, and two
+at x = 88 um (y = 184 and 191 um); ``reports/congestion.rpt`` lists them.
