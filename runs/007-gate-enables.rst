@@ -134,6 +134,6 @@ resources and the overflow as the router's passes took it down::
     at the last global route:     6 tracks, closed by the detailed router
 
 The 13 edges that still overflow after the first global route each lack one
-track, nine of them on horizontal layers in a column at x = 118 to 124 um
-(y = 86 to 193 um), beside the bank channels east of the keep-out, and two
-at x = 88 um (y = 184 and 191 um); ``reports/congestion.rpt`` lists them.
+track, 12 of them horizontal. Eleven stand in a column at x = 118 to 124 um
+(y = 86 to 193 um), beside a bank channel east of the keep-out, and two at
+x = 88 um (y = 184 and 191 um); ``reports/congestion.rpt`` lists them.
