@@ -1,4 +1,4 @@
-Runs 14 to 16: sign-off of run 13, hold aim, sign-off of run 15
+Runs 14 to 17: sign-off of run 13, hold aim, sign-off of run 15
 ===============================================================
 
 Run 14 is the whole ``signoff run`` on the layout of run 13 (commit
@@ -72,8 +72,60 @@ hold buffers (130,904 cells), with setup at +2.5 ps and hold at +8.1 ps in
 the flow. The gate, the floorplan checks, the withdrawn-shape check and the
 scan shift pass on it.
 
-Run 16 is the whole sign-off run on the layout of run 15, with nothing
-pending, started at 18:42. Its result is added here when it ends.
+Run 16 is the whole sign-off run on the layout of run 15 (configuration of
+commit 2e125e0, nothing pending), at eight jobs. Every check that judges the
+design passed; the run failed on ``record`` alone, because the project had
+no ``runs/signoff.csv`` for it to compare the figures with::
+
+    PASS  slack        36 of 36 items passed, 2233 s
+    PASS  drc          3 of 3 items passed, 3439 s
+    PASS  exceptions   3 of 3 items passed, 9816 s
+    PASS  clocks       16 of 16 items passed, 9817 s
+    PASS  constrained  19 of 19 items passed, 9818 s
+    PASS  sdc          21 of 21 items passed, 9822 s
+    PASS  routing      5 of 5 items passed, 10460 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for metadata_unit: run once with --record, and commit it
+    SIGNOFF FAIL metadata_unit (not signed off): 28 passed; failed: record;
+            not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other passing checks are lock, size, design, structure, bench (16 of
+16), placement, coverage (3 of 3), grid, crossings (8 of 8), equiv, lvs,
+macros, electrical, parasitics, corners (11 of 11), gatesim (24 of 24), rtl,
+power, ir and mutants (2 of 2). Its figures::
+
+    synth_cells=110717 die_area_um2=59254 core_area_um2=57148 cell_area_um2=23089
+    wire_length_um=1.5714e+06 power_mw=216.93 period_ns=0.714
+    setup_slack_ns=0.006081 hold_slack_ns=0.00295 timed_endpoints=1.4618e+05
+    exceptions=16 excepted_endpoints=6336 max_delays_ns=10.714
+    bench_lookups_per_cycle=4 bench_stream_sectors_per_cycle=1 bench_hit_latency_cycles=5
+
+====== ====== ====== ======
+Mode   Corner Setup  Hold
+====== ====== ====== ======
+func   SS     +6.1   +15.4
+func   TT     +87.1  +10.4
+func   FF     +125.3 +2.9
+shift  SS     +5416  +15.4
+shift  TT     +5585  +10.4
+shift  FF     +5678  +2.9
+====== ====== ====== ======
+
+The hold aim of 8 ps in the ECO left +2.9 ps at FF in sign-off, so the gap
+on these ends was 5.2 ps this time. The IR drop was 1.14% on VDD and 1.58%
+on VSS, and the drc deck ran on 128 of the die's 638 windows, as it draws
+them. The two audits of the slow corner (func and shift), which the clocks, sdc,
+constrained and exceptions checks wait for, took about two hours of the 2
+hours 54 minutes that the run took.
+
+The figures were then written to ``runs/signoff.csv`` by runs of the same
+configuration with ``--record`` and ``--only`` (size and placement, then
+bench, power, slack and routing), on the same layout. The timing audits were
+not run again for it, so the sdc figures (``timed_endpoints``,
+``exceptions``, ``excepted_endpoints``, ``max_delays_ns``) are not in the
+file, and the next whole run, with ``--record`` where figures move, decides
+the record check.
 
 Run 17 is the landing checks of commit 2e125e0 on a fresh clone with a bare
 environment, beside run 16 (27 minutes 53 seconds, no failure): design,

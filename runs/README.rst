@@ -23,7 +23,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 13  Layout of 870cb6b         final          +2.5     0         +4.1    6 tracks   0     23,063 cells   130,458
 14  Sign-off of run 13        sign-off       +6.1     0         -0.3    n/a        0     n/a            130,458
 15  Layout, ECO hold aim 8    final          +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
-16  Sign-off of run 15        sign-off       see 008  see 008   see 008 n/a        0     n/a            130,904
+16  Sign-off of run 15        sign-off       +6.1     0         +2.9    n/a        0     23,089 cells   130,904
 17  Landing checks, 2e125e0   ECO            +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 

@@ -1,0 +1,16 @@
+name,figure,value
+metadata_unit,bench_aligned_stream_sectors_per_cycle,0.95
+metadata_unit,bench_cycles,10144
+metadata_unit,bench_hit_latency_cycles,5
+metadata_unit,bench_lookups_per_cycle,4
+metadata_unit,bench_short_tile_sectors_per_cycle,0.46
+metadata_unit,bench_stream_sectors_per_cycle,1
+metadata_unit,cell_area_um2,23089.4
+metadata_unit,core_area_um2,57147.8
+metadata_unit,die_area_um2,59254.1
+metadata_unit,hold_slack_ns,0.00295
+metadata_unit,period_ns,0.714
+metadata_unit,power_mw,216.933
+metadata_unit,setup_slack_ns,0.006081
+metadata_unit,synth_cells,110717
+metadata_unit,wire_length_um,1.57142e+06
