@@ -454,6 +454,15 @@ tag write while in use, so they keep a select. The control's own retry
 fields load with every work request for the same reason. On the layout of
 commit fd75d57 the worst bank path is -16 ps, against -69 ps before.
 
+The three occupancy bits and the decoder's array select are registers of
+the bank level, loaded from the control's H1 outputs, and repeat what the
+control holds in ``h2_valid`` and its work and replay flags. The lockstep
+comparator does not see them, so a fault in one of them leaves a datapath
+register unloaded without a lockstep error, as a fault in any datapath
+register does. Taking them from the control's own H2 registers would remove
+the copy; it was left for a later change because it moves the netlist that
+sign-off judged.
+
 Decisions
 ---------
 

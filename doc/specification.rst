@@ -731,8 +731,11 @@ missed setup at clock-gate enables fed from the tag compare and from input
 ports, and at the crossbar grant, which the layout cannot shorten (see
 ``runs/``). Commits fd75d57 and 4b0f205 changed the RTL for those reports,
 and the RTL is frozen again at commit 4b0f205. From then on an RTL change
-needs a reason from a report, a review or a failing test. The outline is
-frozen with it, from the netlist of that commit (run 12):
+needs a reason from a report, a review or a failing test. Commit 870cb6b
+changed the crossbar after the freeze, for the last setup misses of run 12
+at its port registers (run record 007), and left the outline as it was
+(62.19% at the floorplan of run 15). The outline is frozen with the RTL,
+from the netlist of commit 4b0f205 (run 12):
 
 .. list-table::
    :header-rows: 1

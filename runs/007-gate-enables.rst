@@ -66,9 +66,11 @@ registers behind the client ports (``age`` -9.9 ps, ``req_ready`` -9.6 ps,
 are applied, so the next run moves their clock edge later where their own
 paths have room.
 
-A buffer ahead of those registers' clock pins would have taken them more
-than the sign-off's 30 ps from the mean arrival that port registers must
-keep, since the tree already clocks them 19 ps after it on the late side. A
+A step in the tree stage that put a buffer ahead of those registers' clock
+pins (``exp_cts``, not kept) moved none of them: the tree already clocks
+them 19 ps after the mean arrival on the late side, and a buffer of about
+15 ps would have left them under 2 ps inside the 35.7 ps (5% of the period)
+that sign-off allows port registers. A
 try that raised the repairs' price of area (``exp_eco``, not kept) left the
 ECO at -8.7 ps, with the router reporting that the path had no cheaper fix.
 Run 13 (commit 870cb6b) takes the arbitration result off two of the three

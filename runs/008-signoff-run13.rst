@@ -112,6 +112,12 @@ shift  TT     +5585  +10.4
 shift  FF     +5678  +2.9
 ====== ====== ====== ======
 
+The clocks check's worst lines::
+
+    port_skew/func/SS/clk | 0.019069 ns (at most 0.0357), u_read_stream1.u_entry.skid_data[8]$_DFF_P_/CLK
+                            at 0.334, mean 0.3149; 0 of 4775 port registers over
+    slew/func/TT          | 45.018 ps (at most 60); 0 of 34718 pins over
+
 The hold aim of 8 ps in the ECO left +2.9 ps at FF in sign-off, so the gap
 on these ends was 5.2 ps this time. The IR drop was 1.14% on VDD and 1.58%
 on VSS, and the drc deck ran on 128 of the die's 638 windows, as it draws
