@@ -101,6 +101,15 @@ Checks in every run
   edges after the grant, so within seven of acceptance. BUSY and ERROR carry
   zero data. A MISS answer comes after its fill arrived, and joined requests of
   one client are answered in join order.
+* Where a run sets it, a MISS answer comes within a bound after its fill:
+  64 cycles while its client alone has a hit response in almost every cycle
+  (``LATE_WAIT_LIMIT``), and 48 cycles for one bank's answer while seven
+  other banks flood the late channel (``FLOOD_WAIT_LIMIT``). Both are bench
+  bounds, not figures of :doc:`interface`, which leaves MISS answers
+  unbounded. On seeds 1 to 9 the longest waits were 39 and 32 cycles. With
+  the return queue's throttle of client 3 held off, the first bound fails at
+  93 cycles; with bank 3 left out of the late channel's round-robin mask, the
+  second reads 76 to 100 cycles on seeds 1 to 3 and fails.
 * Ready is low in the cycle after a request of that client lost arbitration.
   A throttle that lowers every ready lasts at most six cycles in a row, and one
   that lowers a single client's ready without a lost request at most four.
@@ -160,7 +169,7 @@ Each run is one entry of the bench's plusargs. Run times are those of
 Verilator on this machine with ``+period_ns=0.714``. For the runs that now
 stop at a failed check (see Results), the time is that of the whole run with
 ``+keep_going`` or, for ``resets_together``, from a zero start. All twelve take
-about 16 s together.
+about 24 s together.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +207,13 @@ about 16 s together.
      - 1.6 s
    * - ``+test=fills_under_hits``
      - Hits every cycle on distinct banks while 8% misses fill, so late MISS
-       answers must find free response cycles.
+       answers must find free response cycles. Then each client alone for
+       1,500 cycles, a request every cycle with 1% misses, under the late
+       answer bound of 64 cycles; then three clients each with ten misses
+       on seven banks and hits after them, and client 1's miss on bank 3
+       under the flood bound of 48 cycles.
      - 4
-     - 1.1 s
+     - 2.0 s
    * - ``+test=retry``
      - Pass, RETRY then OK, RETRY then FALLBACK, mark-raw and its metadata,
        raw reads of a RAW tile (OK, RETRY, ERROR), a burst of five failures
@@ -225,9 +238,14 @@ about 16 s together.
        dirty lines through the tag model's test hook: a client request gets
        ERROR with no write-back or fill, the dirty data is lost and the next
        access misses, and records that meet the error, on a cached line and
-       in the fill of a missing one, still take effect.
+       in the fill of a missing one, still take effect. The record in an
+       upset fill row is repeated in every bank and every miss entry (the
+       lower entries held by lookups under a 150-cycle L2), so that each
+       entry reopens once. In every bank, a lookup granted in the cycle after
+       a tag parity error misses (the rewrite as invalid is forwarded from
+       the tag write queue) instead of meeting the error again.
      - 7, 12
-     - 0.7 s
+     - 3.6 s
    * - ``+test=core_reset``
      - Three core resets of 64 cycles in mid-traffic on every port, with an
        APB access in flight and L2 responses outstanding that the L2 keeps
@@ -242,9 +260,11 @@ about 16 s together.
        and each waiting cycle of a write and a read of core registers, with
        clients running. ``SCRATCH``, ``ID``, ``STATUS``, ``FAULT`` and the
        counters afterwards, address bits 1 and 0 ignored, unmapped
-       addresses.
+       addresses. Then ``presetn`` alone five times, with a ``STATUS`` read
+       that starts 0 to 4 ``pclk`` cycles after it rises and must end
+       without ``apb_pslverr``.
      - 14
-     - 1.6 s
+     - 2.4 s
    * - ``+test=resets_together +verilator+rand+reset+2``
      - From a random start state, both resets together, ``rst_n`` alone and
        ``presetn`` alone at their minimum lengths, started at each of 72
@@ -358,17 +378,42 @@ Mutants
 Sign-off's draw at commit 495543d with the bench of commit caeb418 caught 26
 of 30 mutants over all modules and met the control-logic bar. The stream and
 client tag bases were raised then, which caught a stuck bit of the work
-landing register that had survived. Survivors, each still wanting a better
-test:
+landing register that had survived. The draw of run 16 (the RTL of commit
+2e125e0) still left six survivors, each of which now has a test. Each was
+run on all twelve runs of the current bench, built with sign-off's mutated
+netlist of run 16 and its mutant select, and each fails exactly one run:
 
-* an inverted reset condition in the replay flags of ``bank_control``;
-* the return queue's throttle hold-off stuck, and one bit of the late-answer
-  round-robin pointer stuck, neither of which changes an answer the bench can
-  see within its bounds;
-* the reset value of the APB side's copy of the core reset state, which the
-  extended ``apb_pready`` after ``presetn`` hides;
-* a forwarding state bit in the tag parity check, and the reopen condition of
-  a miss entry in the shadow.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Survivor of run 16
+     - Failing run
+     - Check that fails
+   * - ``bank_control.v:623``, the reset condition inverted in the replay
+       count of bank 4's primary, so that entry 1 does not restart its count
+       when it reopens
+     - ``errors``
+     - ``fault_lockstep[4]`` with no fault injected (reopen of every entry)
+   * - ``bank_control.v:617``, entry 2's reopen stuck off in bank 6's shadow
+     - ``errors``
+     - ``fault_lockstep[6]`` with no fault injected (same case)
+   * - ``bank_control.v:436``, the forwarded state bit inverted in the tag
+       parity check of bank 5's primary
+     - ``errors``
+     - ERROR where MISS is expected, for the lookup in the cycle after a tag
+       parity error
+   * - ``return_queue.v:93``, client 3's throttle never raised
+     - ``fills_under_hits``
+     - late answer 93 cycles after its fill, above the bound of 64
+   * - ``round_robin.v:21``, bank 3 left out of the late channel's mask
+     - ``fills_under_hits``
+     - late answer of bank 3 above the flood bound of 48
+   * - ``sync_bit.v:15``, the reset value of the APB side's copy of the core
+       reset state inverted
+     - ``apb_reset``
+     - ``apb_pslverr`` on a ``STATUS`` read that starts right after
+       ``presetn`` rises, with the core up
 
 Own checks
 ~~~~~~~~~~
@@ -448,12 +493,16 @@ Tag test hook
 
 The tag macro model ``tb/models/fakeram7_256x32.v`` has one test hook for the
 ``errors`` run. With ``+tag_upset=<hex tag>``, the first write of a row that is
-valid and dirty (bits 20 and 21) and holds that tag in bits 19 to 0 stores
-bit 0 flipped, once in each of the eight tag arrays. The bench can then make a
-tag parity error on a known dirty line without reaching inside the unit. The
-hook acts once because the unit writes the row again when it retries a record,
+valid and dirty (bits 20 and 21) and holds that tag in bits 19 to 0, or that
+tag with any other value in bits 3 to 0, stores bit 0 flipped. Each of the
+sixteen tags acts once in each of the eight tag arrays. The bench can then make
+a tag parity error on a known dirty line without reaching inside the unit. A
+tag acts once because the unit writes the row again when it retries a record,
 and a lasting upset would never let that record finish. Rows written invalid,
-such as the rewrite after a parity error, are stored as written.
+such as the rewrite after a parity error, are stored as written. The run uses
+the given tag for its first cases in banks 2 to 4, the tags ending in 0 to 3
+for the reopen of each miss entry and the tag ending in 8 for the forwarded
+rewrite, in every bank.
 
 Mutants
 -------

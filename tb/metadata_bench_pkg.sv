@@ -6,6 +6,12 @@ package metadata_bench_pkg;
   localparam int RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 4;
   localparam int UP_CYCLES = 262;
+  // Longest wait of a late answer after its fill while its client has a hit
+  // response in every cycle (see the test plan)
+  localparam int LATE_WAIT_LIMIT = 64;
+  // Longest wait of one bank's late answer after its fill while seven other
+  // banks flood the late channel (see the test plan)
+  localparam int FLOOD_WAIT_LIMIT = 48;
   localparam real PCLK_NS = 10.0;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -131,6 +137,8 @@ package metadata_bench_pkg;
     longint accepted;
     longint answered;
     int max_hit_latency;
+    int max_late_wait;
+    int late_wait_limit;
     longint throttle_cycles;
     int throttle_run;
     int max_throttle_run;
@@ -158,6 +166,8 @@ package metadata_bench_pkg;
       accepted = 0;
       answered = 0;
       max_hit_latency = 0;
+      max_late_wait = 0;
+      late_wait_limit = 0;
       throttle_cycles = 0;
       throttle_run = 0;
       max_throttle_run = 0;
@@ -408,6 +418,13 @@ package metadata_bench_pkg;
         bad = r.op == OP_LOOKUP && (r.odd ? r.entry.bad_odd : r.entry.bad_even);
         if (!r.entry.read_done || r.entry.read_time >= e)
           model.error($sformatf("%s answered MISS before its fill arrived", r.describe()));
+        else begin
+          if (e - r.entry.read_time > max_late_wait)
+            max_late_wait = int'(e - r.entry.read_time);
+          if (late_wait_limit > 0 && e - r.entry.read_time > late_wait_limit)
+            model.error($sformatf("%s answered %0d cycles after its fill, more than %0d", r.describe(),
+                                  e - r.entry.read_time, late_wait_limit));
+        end
         if (bad && status != ST_ERROR)
           model.error($sformatf("%s: fill row uncorrectable, status %0d instead of ERROR", r.describe(), status));
         if (!bad && status != ST_MISS)

@@ -610,6 +610,75 @@ package metadata_tests_pkg;
       wait_cycles(4000);
       stop_traffic();
       wait_quiet(20000);
+
+      // Each client alone, with a request every cycle and few misses, gets a
+      // hit response in almost every cycle, so that its own throttle has to
+      // open the cycle for a late answer
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].late_wait_limit = LATE_WAIT_LIMIT;
+        clients[c].max_late_wait = 0;
+        traffic(c, 20, 0, 0, 1);
+        wait_cycles(1500);
+        stop_traffic();
+        wait_quiet(20000);
+        clients[c].late_wait_limit = 0;
+        $display("client %0d alone: longest wait of a late answer after its fill %0d cycles", c,
+                 clients[c].max_late_wait);
+      end
+
+      // A flood of late answers from seven banks, which drains slowly because
+      // its clients have a hit response in almost every cycle, does not hold
+      // back the late answer of the eighth bank for another client: the late
+      // channel takes the banks in turn. Each flooding client keeps six of its
+      // sixteen ids free for its hits.
+      begin
+        int flooders[3] = '{0, 2, 3};
+        int others[7] = '{0, 1, 2, 4, 5, 6, 7};
+        client_request lone;
+        client_request last[3];
+        client_request r;
+        for (int f = 0; f < 3; f++) begin
+          give_lines(flooders[f], 4, 1);
+          warm_lines(flooders[f]);
+        end
+        wait_quiet(20000);
+        l2.min_delay = 100;
+        l2.max_delay = 100;
+        for (int f = 0; f < 3; f++)
+          clients[flooders[f]].hold_valid = 1;
+        for (int j = 0; j < 5; j++) begin
+          for (int f = 0; f < 3; f++) begin
+            int n;
+            n = 5 * f + j;
+            request(flooders[f], OP_LOOKUP, {client_line(flooders[f], others[n % 7], 8 + n / 7, 7), 1'b0}, '0, r);
+            request(flooders[f], OP_LOOKUP, {client_line(flooders[f], others[n % 7], 8 + n / 7, 7), 1'b1}, '0,
+                    last[f]);
+          end
+        end
+        // Sustained traffic starts once a client's last directed request is
+        // taken, since it would replace a directed request that waits. The
+        // lone miss goes out with the last of the flood, so that its fill
+        // arrives when the flood's answers have backed up.
+        for (int f = 0; f < 3; f++) begin
+          while (last[f].accept_cycle < 0)
+            @(env.tick);
+          traffic(flooders[f], 0, 0, 0, 0);
+        end
+        request(1, OP_LOOKUP, {client_line(1, 3, 8, 7), 1'b0}, '0, lone);
+        for (int f = 0; f < 3; f++)
+          clients[flooders[f]].max_late_wait = 0;
+        clients[1].late_wait_limit = FLOOD_WAIT_LIMIT;
+        clients[1].max_late_wait = 0;
+        for (int i = 0; i < 3000 && !lone.answered; i++)
+          @(env.tick);
+        stop_traffic();
+        wait_quiet(20000);
+        clients[1].late_wait_limit = 0;
+        $display("late answer of bank 3 under a flood from the other banks: %0d cycles after its fill, flood %0d %0d %0d",
+                 clients[1].max_late_wait, clients[0].max_late_wait, clients[2].max_late_wait, clients[3].max_late_wait);
+      end
       check_registers();
     endtask
 
@@ -891,6 +960,61 @@ package metadata_tests_pkg;
         do_request(1, OP_LOOKUP, {replay_line, 1'b0}, '0, r);
         wait_quiet(5000);
       end
+      // The same in every bank and in every miss entry: entries below the
+      // record's are held by lookups that miss while the L2 answers slowly,
+      // so that the record's miss takes entry e and that entry reopens
+      l2.min_delay = 150;
+      l2.max_delay = 150;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int e = 0; e < 4; e++) begin
+          line_t replay_line;
+          client_request held[$];
+          replay_line = make_line(3'(b), {1'b1, 5'(24 + e), 2'd0}, {upset_tag[19:4], 4'(e)});
+          for (int i = 0; i < e; i++) begin
+            request(1, OP_LOOKUP, {make_line(3'(b), {1'b0, 5'(28 + i), 2'd1}, 20'h5A000 + 20'(16 * b + 4 * e + i)),
+                                  1'b0}, '0, r);
+            held.push_back(r);
+          end
+          foreach (held[i])
+            while (held[i].accept_cycle < 0)
+              @(env.tick);
+          wait_cycles(4);
+          writers[0].in.queue.push_back(env.new_tile({replay_line, 1'b0}, 4, 0));
+          model.expect_refetch(replay_line);
+          wait_quiet(5000);
+          do_request(1, OP_LOOKUP, {replay_line, 1'b0}, '0, r);
+          wait_quiet(5000);
+        end
+      end
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      check_counters();
+      clear_faults(9'h100);
+
+      // A lookup granted in the cycle after a tag parity error sees the row
+      // rewritten as invalid by forwarding from the tag write queue, and
+      // misses instead of meeting the parity error again; in every bank
+      for (int b = 0; b < BANKS; b++) begin
+        line_t upset_line;
+        client_request first;
+        client_request second;
+        upset_line = make_line(3'(b), {1'b0, 5'd20, 2'd2}, {upset_tag[19:4], 4'h8});
+        do_request(2, OP_LOOKUP, {upset_line, 1'b0}, '0, r);
+        do_request(2, OP_UPDATE, {upset_line, 1'b0}, random.meta(), r);
+        wait_quiet(5000);
+        wait_cycles(50);
+        model.sets[b][set_of(upset_line)].tag_bad = 1;
+        clients[2].hold_valid = 1;
+        request(2, OP_LOOKUP, {make_line(3'(b), {1'b0, 5'd20, 2'd2}, 20'h5B000 + 20'(b)), 1'b0}, '0, first);
+        request(2, OP_LOOKUP, {make_line(3'(b), {1'b0, 5'd20, 2'd2}, 20'h5C000 + 20'(b)), 1'b1}, '0, second);
+        wait_quiet(5000);
+        clients[2].hold_valid = 0;
+        if (first.observed_status != ST_ERROR || second.observed_status != ST_MISS)
+          fail($sformatf("bank %0d: lookups after a tag parity error answered %0d and %0d, expected ERROR and MISS",
+                         b, first.observed_status, second.observed_status));
+        if (second.accept_cycle != first.accept_cycle + 1)
+          fail("bench: the lookups after the tag parity error were not accepted in consecutive cycles");
+      end
       if (env.pin_fault_uncorrectable !== 1'b1)
         fail("fault_uncorrectable not set by a tag parity error");
       check_registers();
@@ -1113,6 +1237,20 @@ package metadata_tests_pkg;
       apb_access(0, 12'h044, '0, unused, err, aborted);
       apb_access(1, 12'h100, 32'h1, unused, err, aborted);
       apb_access(0, 12'hFFC, '0, unused, err, aborted);
+
+      // A core register access that starts in one of the first pclk cycles
+      // after presetn rises is extended until the APB side has left reset,
+      // and then ends normally, since the core is up
+      for (int k = 0; k < 5; k++) begin
+        @(env.ptick);
+        #1;
+        env.set_presetn(1'b0);
+        repeat (APB_RESET_CYCLES) @(env.ptick);
+        #1;
+        env.set_presetn(1'b1);
+        repeat (k) @(env.ptick);
+        expect_register(REG_STATUS, 32'h1, $sformatf("STATUS read %0d pclk cycles after presetn rose", k));
+      end
       check_registers();
       for (int i = 0; i < COUNTERS; i++)
         clear_counter(i);
@@ -1419,6 +1557,9 @@ package metadata_tests_pkg;
         $display("longest throttle of every client %0d cycles, of one client alone %0d %0d %0d %0d cycles",
                  env.max_bank_throttle_run, clients[0].max_throttle_run, clients[1].max_throttle_run,
                  clients[2].max_throttle_run, clients[3].max_throttle_run);
+        $display("longest wait of a late answer after its fill, by client: %0d %0d %0d %0d cycles",
+                 clients[0].max_late_wait, clients[1].max_late_wait, clients[2].max_late_wait,
+                 clients[3].max_late_wait);
       end
       if (model.errors > 0)
         fail($sformatf("%0d checks failed, the first: %s", model.errors, model.first_error));
