@@ -415,6 +415,10 @@ netlist of run 16 and its mutant select, and each fails exactly one run:
      - ``apb_pslverr`` on a ``STATUS`` read that starts right after
        ``presetn`` rises, with the core up
 
+With this bench, sign-off's mutants check in the whole run 18 (commit
+8147889) caught 30 of 30 mutants over all modules and 20 of 20 in control
+logic, and proved one more equivalent.
+
 Own checks
 ~~~~~~~~~~
 

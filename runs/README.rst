@@ -25,6 +25,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 15  Layout, ECO hold aim 8    final          +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
 16  Sign-off of run 15        sign-off       +6.1     0         +2.9    n/a        0     23,089 cells   130,904
 17  Landing checks, 2e125e0   ECO            +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
+18  Sign-off at 8147889       sign-off       +6.1     0         +2.9    n/a        0     23,089 cells   130,904
+19  Landing checks, 8147889   ECO            +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are

@@ -8,9 +8,13 @@ metadata_unit,bench_stream_sectors_per_cycle,1
 metadata_unit,cell_area_um2,23089.4
 metadata_unit,core_area_um2,57147.8
 metadata_unit,die_area_um2,59254.1
+metadata_unit,excepted_endpoints,6336
+metadata_unit,exceptions,16
 metadata_unit,hold_slack_ns,0.00295
+metadata_unit,max_delays_ns,10.714
 metadata_unit,period_ns,0.714
 metadata_unit,power_mw,216.933
 metadata_unit,setup_slack_ns,0.006081
 metadata_unit,synth_cells,110717
+metadata_unit,timed_endpoints,146178
 metadata_unit,wire_length_um,1.57142e+06
