@@ -613,8 +613,10 @@ order in which the retry controller takes the two read streams (which
 paths in the replay of requests that rejoin a reopened miss entry and in the
 carry of a tag error through a retried work item. The records of ``errors``
 that meet a tag parity error were added for those paths and now reach the
-reopen. Of five such mutants tried again on the current RTL, one is caught and
-four survive: the again flag and the write acknowledge flag of a reopened
-entry (which has no victim), and the error carried by a retried or a replayed
-work item, which only a verify could report. They are a known weakness of the
-bench.
+reopen. Of five such mutants tried again on the RTL of commit 69f7d30, with
+the bench before commit 8147889, one was caught and four survived: the again
+flag and the write acknowledge flag of a reopened entry (which has no
+victim), and the error carried by a retried or a replayed work item, which
+only a verify could report. They were not tried again against the reopen of
+every entry that commit 8147889 added, so they stay listed as a weakness of
+the bench.
