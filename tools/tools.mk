@@ -67,4 +67,4 @@ SIM_THREADS ?= 4
 sim_check = $(call sim,$(1),$(2),$(3),--threads $(SIM_THREADS) $(4))
 
 # Routed netlist with the kit's cell models and their timing off: $(call sim_netlist,FILE_LIST,TOP,SEED,PLUSARGS)
-sim_netlist = $(call sim,$(1),$(2),$(3),-nospecify --threads $(SIM_THREADS) $(4))
+sim_netlist = $(call sim,$(1),$(2),$(3),-nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4))
