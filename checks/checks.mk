@@ -1,9 +1,9 @@
-# Scan shift on the routed netlist and the four-state run of the RTL
+# Scan shift and shadow faults on the routed netlist, the four-state run of the RTL
 
 CHECKS := $(BUILD)/checks
 CHECK_SEED ?= 1
 
-.PHONY: check-scan check-xprop
+.PHONY: check-scan check-shadow check-xprop
 
 # Kit cell models
 # The platform has behavioural models of the RVT cells only, and the netlist
@@ -66,4 +66,24 @@ check-xprop:
 		test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log || { \
 			grep -vE '^(XPROP|traffic)' $(XPROP_DIR)/xprop.log | tail -n 20; \
 			echo "check-xprop failed, see $(XPROP_DIR)/xprop.log" >&2; \
+			exit 1; }
+
+# Faults in the shadow copies
+# The query picks one register of each bank's shadow bank_control by its
+# instance name, and the simulation forces its output after the tag sweep.
+SHADOW_NETLIST ?= $(BUILD)/layout/6_final.v
+SHADOW_DIR ?= $(CHECKS)/shadow
+
+check-shadow: $(SHADOW_NETLIST) $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+	mkdir -p $(SHADOW_DIR)
+	rm -f $(SHADOW_DIR)/sites.txt $(SHADOW_DIR)/sites.sv
+	tclsh checks/shadow_sites.tcl $(SHADOW_NETLIST) $(SHADOW_DIR)
+	printf '%s\n' $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(MACRO_MODELS) \
+		$(SHADOW_NETLIST) $(SHADOW_DIR)/sites.sv tests/cases/shadow_fault_tb.sv > $(SHADOW_DIR)/files.f
+	$(call sim_netlist,$(SHADOW_DIR)/files.f,shadow_fault_tb,$(CHECK_SEED),) > $(SHADOW_DIR)/shadow.log 2>&1; \
+		status=$$?; \
+		grep -E '^(bank|SHADOW)' $(SHADOW_DIR)/shadow.log; \
+		test $$status -eq 0 && grep -q '^SHADOW PASS' $(SHADOW_DIR)/shadow.log || { \
+			grep -vE '^(bank|SHADOW)' $(SHADOW_DIR)/shadow.log | tail -n 20; \
+			echo "check-shadow failed, see $(SHADOW_DIR)/shadow.log" >&2; \
 			exit 1; }
