@@ -422,22 +422,97 @@ logic, and proved one more equivalent.
 Own checks
 ~~~~~~~~~~
 
-Two short simulations sit beside the testbench. ``make check-scan`` shifts a
+Three short simulations sit beside the testbench. ``make check-scan`` shifts a
 random sequence, different for each chain, through all 17 scan chains of the
-routed netlist, with ``scan_en`` and ``test_mode`` high and both clocks at
-10 ns, from unknown state with the kit's cell models and cell timing off. For
+routed netlist, with ``scan_en`` and ``test_mode`` high and both clocks at 10
+ns, from unknown state with the kit's cell models and cell timing off. For
 every chain it finds the lag after which ``scan_out`` repeats ``scan_in``,
 inverted when the lag is odd because every SDFH stage inverts. The lag must
-equal the chain length that the stitching reported, and the lengths must add
-up to the scan flops of the netlist. On the layout of run 8 the core chains
-hold 2,144 or 2,145 flops and the APB chain 85, 34,394 in all. ``make
-check-xprop`` runs the RTL from unknown register and memory contents with each
-reset at its minimum length, then about 4,000 cycles of tag sweep, traffic on
-every port and idle, and every valid, ready, status, fault and APB response
-output must be known in every cycle after reset. Both checks were seen to
-fail on bad input: the scan check on a netlist with a cut link, a stuck link,
-a flop taken out of a chain and two swapped scan inputs, the four-state check
-on RTL copies without the reset of ``rsp_valid`` or ``rsp_status``.
+equal the chain length that the stitching reported, and the lengths must add up
+to the scan flops of the netlist. On the layout of run 8 the core chains hold
+2,144 or 2,145 flops and the APB chain 85, 34,394 in all. ``make check-xprop``
+runs the RTL from unknown register and memory contents with each reset at its
+minimum length, then about 4,000 cycles of tag sweep, traffic on every port and
+idle, and every valid, ready, status, fault and APB response output must be
+known in every cycle after reset. The scan and four-state checks were seen to
+fail on bad input: the scan check on a netlist with a cut link, a stuck link, a
+flop taken out of a chain and two swapped scan inputs, the four-state check on
+RTL copies without the reset of ``rsp_valid`` or ``rsp_status``.
+
+Shadow faults on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``lockstep`` run flips the shadow's request valid through ``INJECT``,
+which is an input of the shadow copy. ``make check-shadow`` puts the fault
+inside the copy instead, in the routed netlist (``SHADOW_NETLIST``, by default
+``build/layout/6_final.v``). First ``checks/shadow_sites.tcl`` reads the
+netlist and, for each bank b, looks for a register of
+``banks[b].u_bank.u_shadow`` by the instance names that synthesis keeps. It
+takes the first of these that it finds:
+
+==================== ==========================================================
+Register             Why a fault must be seen
+==================== ==========================================================
+``sweep_count[8]``   It is the copy's ``up`` output, compared in every cycle
+                     outside reset.
+``need_cycle``       A registered output, compared in every cycle.
+``answer_valid``     A registered output, compared in every cycle.
+``event_tag_parity`` A registered output, compared in every cycle.
+==================== ==========================================================
+
+The list keeps the check working when the register set of ``bank_control``
+changes, and the script prints the register, cell and net that it picked for
+each bank. It fails when the netlist is missing, when a statement of it
+cannot be parsed, when it holds more than one module or no bank, and when a
+bank has none of the four registers.
+
+The testbench (``tests/cases/shadow_fault_tb.sv``) holds every functional input
+idle, with ``l2_idle`` high, and resets the core for 64 cycles. Once
+``client0_req_ready`` has risen after the tag sweep, it takes the banks in
+turn. It forces the output net of the bank's register to the complement of its
+value for two cycles and then releases it. ``fault_lockstep`` must then equal
+exactly that bank's bit, within eight cycles of the force and still 32 cycles
+after it, and must read zero at the end of the next core reset and before the
+next bank's force. The run is four-state from unknown values, with the kit's
+cell models and cell timing off, and takes about 3,400 cycles. The query takes
+about 13 s and the simulation about 3 s. The testbench draws nothing at random,
+so the seed does not change the run.
+
+On the final netlist of run 15 (commit 2e125e0), the layout that run 18
+signed off, the script picks ``sweep_count[8]`` in all eight banks and each
+bank's bit rises four cycles after the force, with no other bit. The check
+was seen to fail on bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Result
+   * - The generated module expects bank 4's bit for the register of bank 3
+     - ``fault_lockstep 00001000, expected 00010000``
+   * - The generated module forces ``answer_word_n[0]`` of bank 3 instead, a
+       datapath register outside the compare
+     - ``fault_lockstep 00000000, expected 00001000``
+   * - Netlist with ``u_shadow`` renamed
+     - ``bank 0 has no shadow register among`` the four
+   * - Netlist with an ``always`` statement added
+     - ``statement 20 not parsed``
+   * - Netlist path that does not exist
+     - make has no rule for the netlist
+
+The first two are edited copies of the generated ``sites.sv``, run with the
+command of the make target, and the others go through ``make check-shadow``
+with ``SHADOW_NETLIST`` set.
+
+With ``sweep_count[8]`` renamed in the netlist, the script picks
+``need_cycle`` in every bank and the check passes, as it should.
+
+The check forces one register a bank, and only registers that are compared
+outputs. It does not show that a fault in deeper state, such as a miss entry
+flag, reaches the compare, and it runs with no traffic. The force acts on
+the flop's output net for two cycles, not on the value held inside the cell,
+so it models a wrong output for those cycles.
 
 Readings of the interface
 -------------------------
