@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Usage: shadow_sites.tcl NETLIST OUT_DIR
+# Picks one register of each bank's shadow copy from a flat netlist by instance name
 
 if {[llength $argv] != 2} {
     puts stderr "usage: shadow_sites.tcl NETLIST OUT_DIR"
