@@ -689,6 +689,9 @@ package metadata_model_pkg;
     string last_error;
     bit trace;
 
+    // L2 reads seen of each line whose fill row is upset
+    int refetch_reads[line_t];
+
     // Fault flags: possible since the last clear, and the cycle by which it
     // must be set
     bit unc_possible;
@@ -730,6 +733,7 @@ package metadata_model_pkg;
       deferred.delete();
       retry.reset();
       count.clear_all();
+      refetch_reads.delete();
       unc_possible = 0;
       unc_due = -1;
     endfunction
@@ -1370,9 +1374,28 @@ package metadata_model_pkg;
       miss_entry e;
       e = new_entry(bank_of(line), set_of(line), line, 1);
       e.read_needed = 1;
+      refetch_reads[line] = 0;
       count.add(CNT_TAG_PARITY, 1, 0);
       count.add(CNT_UNCORRECTABLE, 0, 1);
       unc_possible = 1;
+    endfunction
+
+    // The second read of an upset line comes from the record's entry,
+    // reopened for it, which then takes one more LOOKUP or UPDATE of the
+    // line as a join
+    function void note_refetch(miss_entry e, line_t line);
+      set_state s;
+      if (!refetch_reads.exists(line))
+        return;
+      refetch_reads[line]++;
+      if (refetch_reads[line] < 2)
+        return;
+      refetch_reads.delete(line);
+      s = sets[bank_of(line)][set_of(line)];
+      if (s.valid && s.line == line) begin
+        s.entry = e;
+        e.waiters = 1;
+      end
     endfunction
 
     function bit line_resident(line_t line);
@@ -1459,6 +1482,7 @@ package metadata_model_pkg;
       if (!write) begin
         e.read_seen = 1;
         e.read_due = due;
+        note_refetch(e, line);
         if (data != '0)
           error($sformatf("L2 read of line %08h carries data %032h", line, data));
       end else begin

@@ -986,6 +986,29 @@ package metadata_tests_pkg;
           wait_quiet(5000);
         end
       end
+
+      // A lookup of the line while its entry is reopened, that is after the
+      // second L2 read, joins the record in that entry and is answered MISS
+      // after the second fill; in every bank
+      for (int b = 0; b < BANKS; b++) begin
+        line_t replay_line;
+        longint reads_before;
+        client_request joined;
+        replay_line = make_line(3'(b), {1'b1, 5'd22, 2'd0}, {upset_tag[19:4], 4'h4});
+        reads_before = l2.reads;
+        writers[0].in.queue.push_back(env.new_tile({replay_line, 1'b0}, 4, 0));
+        model.expect_refetch(replay_line);
+        for (int i = 0; i < 5000 && l2.reads < reads_before + 2; i++)
+          @(env.tick);
+        if (l2.reads < reads_before + 2)
+          fail($sformatf("bank %0d: the record's line was not read a second time", b));
+        wait_cycles(2);
+        do_request(1, OP_LOOKUP, {replay_line, 1'b1}, '0, joined);
+        if (joined.observed_status != ST_MISS)
+          fail($sformatf("bank %0d: lookup during the reopen answered %0d, expected MISS", b,
+                         joined.observed_status));
+        wait_quiet(5000);
+      end
       l2.min_delay = 6;
       l2.max_delay = 12;
       check_counters();
