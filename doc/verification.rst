@@ -241,9 +241,11 @@ about 24 s together.
        in the fill of a missing one, still take effect. The record in an
        upset fill row is repeated in every bank and every miss entry (the
        lower entries held by lookups under a 150-cycle L2), so that each
-       entry reopens once. In every bank, a lookup granted in the cycle after
-       a tag parity error misses (the rewrite as invalid is forwarded from
-       the tag write queue) instead of meeting the error again.
+       entry reopens once. A lookup of the line sent after the second L2 read
+       joins the reopened entry in every bank. In every bank, a lookup
+       granted in the cycle after a tag parity error misses (the rewrite as
+       invalid is forwarded from the tag write queue) instead of meeting the
+       error again.
      - 7, 12
      - 3.6 s
    * - ``+test=core_reset``
@@ -505,8 +507,9 @@ tag acts once because the unit writes the row again when it retries a record,
 and a lasting upset would never let that record finish. Rows written invalid,
 such as the rewrite after a parity error, are stored as written. The run uses
 the given tag for its first cases in banks 2 to 4, the tags ending in 0 to 3
-for the reopen of each miss entry and the tag ending in 8 for the forwarded
-rewrite, in every bank.
+for the reopen of each miss entry, the tag ending in 4 for the join into a
+reopened entry and the tag ending in 8 for the forwarded rewrite, in every
+bank.
 
 Mutants
 -------
@@ -613,10 +616,82 @@ order in which the retry controller takes the two read streams (which
 paths in the replay of requests that rejoin a reopened miss entry and in the
 carry of a tag error through a retried work item. The records of ``errors``
 that meet a tag parity error were added for those paths and now reach the
-reopen. Of five such mutants tried again on the RTL of commit 69f7d30, with
-the bench before commit 8147889, one was caught and four survived: the again
-flag and the write acknowledge flag of a reopened entry (which has no
-victim), and the error carried by a retried or a replayed work item, which
-only a verify could report. They were not tried again against the reopen of
-every entry that commit 8147889 added, so they stay listed as a weakness of
-the bench.
+reopen.
+
+Replay mutants
+~~~~~~~~~~~~~~
+
+Five textual mutants of the replay paths had been tried on the RTL of commit
+69f7d30 with the bench before commit 8147889, and four of them survived. Their
+text was not kept, so we wrote the four again from their description as the
+single changes below, each in a copy of ``rtl/bank_control.v`` outside
+``rtl/``, which the primary and the shadow control both take, so the lockstep
+comparator sees no difference. Each copy ran all twelve runs of the unmodified
+bench on the RTL and bench of commit f1d8f52, with the default seed and with
+``+seed`` 2 to 5, and each passed all 60 runs. Line numbers are those of
+commit f1d8f52.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - ``bank_control.v:711``, the again flag of slot 0 cleared on reopen
+     - ``1'b0`` to ``1'b1``
+     - Caught by ``errors`` since commit 0f46646
+   * - ``bank_control.v:646``, the write acknowledge flag cleared on reopen
+     - ``1'b0`` to ``1'b1``
+     - Equivalent
+   * - ``bank_control.v:845``, the error carried by a retried work item
+     - \| to &
+     - Equivalent at the ports of the unit
+   * - ``bank_control.v:730``, the error carried by a replayed work item
+     - \| to &
+     - Equivalent at the ports of the unit
+
+If slot 0's again flag stays set after the reopen, joins into the entry are
+refused until slot 0 has replayed after the second fill. A LOOKUP of the line
+in that window is then answered BUSY, where :doc:`interface` asks for a join,
+since the entry holds one request. The ``errors`` run now sends such a lookup
+in every bank, two cycles after the second L2 read of an upset record's line,
+and expects MISS after the second fill. From that read on, the model takes the
+reopened entry, holding the record, as the set's miss entry. The mutant fails
+``errors`` in bank 0, where the model sees BUSY for the joined lookup
+(``status 2, expected MISS``), and with ``+keep_going`` the test's own check
+then stops the run (``lookup during the reopen answered 2, expected MISS``).
+It passes the other eleven runs. The unmodified RTL passes all twelve runs
+with the default seed and ``+seed`` 2 to 5. The test also fails when the
+second read does not come within 5,000 cycles, which was seen on a scratch
+copy of the test that sends no record. The same change to slot 1's flag (line
+712) was already caught by ``errors`` with an unexpected L2 read, because the
+entry then reopens a second time.
+
+The other three still pass all twelve runs with the bench of commit 0f46646
+and the default seed. No input can tell them apart from the RTL:
+
+* A reopened entry has no victim. ``entry_victim`` is cleared on reopen and
+  set again only by the next allocation, which also clears ``entry_ack``.
+  Without a victim the entry sends no write-back, so
+  ``entry_writeback_sent`` stays low and no acknowledge is expected for it,
+  and the completion term ``~entry_victim | entry_ack`` is true with either
+  value. The write-back of the entry's first use cannot still hold the
+  victim register, because the L2 took it before its acknowledge let the
+  entry finish.
+* The carried error (``h2_error``, ``retry_error`` and ``slot_error``)
+  reaches a port only as the late ERROR of a client request or as the result
+  error of a verify, because the work router drops it for records and
+  mark-raw. For client requests and verifies it is always zero. Every request
+  starts with zero. A verify is sent again only after BUSY, which needs its
+  set held by a miss entry or a miss with the queue full, while a tag parity
+  error needs a set that no entry holds and a failed parity check, which
+  rules out a miss. A replayed client request or verify runs again only
+  after a miss, for the same reason. So the OR with ``tag_error`` sets the
+  carried error only for records and mark-raw, and an AND changes nothing
+  at the ports of the unit.
+
+Note that the second point also means that the carried error has no effect at
+the unit's ports at all, although :doc:`blocks` gives ``result_error`` of an
+update a meaning at the bank. The bench cannot check that flag, and these
+registers are logic that no port of the unit sees. The RTL was left as it is.
