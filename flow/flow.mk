@@ -86,13 +86,14 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@ $(ASAP7)/KLayout/asap7.lyt \
 		$(ASAP7)/lef/asap7_tech_1x_201209.lef $(LAYOUT)/gds_lefs.list $(CELL_GDS)
 
-# Hand-off views, one corner a session
+# Hand-off views, one corner or one mode a session
 VIEWS ?= $(BUILD)/views
-VIEW_CORNERS = slow fast
-VIEW_SDC = constraints/metadata_unit.sdc
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_SDC = constraints/metadata_unit.sdc constraints/shift.sdc
 
 .PHONY: views
-views: $(VIEWS)/metadata_unit.lef $(VIEWS)/metadata_unit.gds
+views: $(VIEWS)/views.done $(VIEWS)/metadata_unit.gds
 
 $(VIEWS)/metadata_unit.gds: $(LAYOUT)/6_final.gds
 	mkdir -p $(@D)
@@ -101,9 +102,13 @@ $(VIEWS)/metadata_unit.gds: $(LAYOUT)/6_final.gds
 $(VIEWS)/views.sha256: $(LAYOUT)/6_final.odb FORCE
 	$(call layout_hash,$(STAGE_COMMON) $< $(VIEW_SDC) flow/views.tcl)
 
-$(VIEWS)/metadata_unit.lef: $(VIEWS)/views.sha256
+$(VIEWS)/views.done: $(VIEWS)/views.sha256
+	rm -f $@
+	$(foreach mode,$(VIEW_MODES),$(layout_env) VIEW_DIR=$(VIEWS) VIEW_MODE=$(mode) \
+		$(call pnr,flow/views.tcl,$(VIEWS)/views_$(mode).log) &&) true
 	$(foreach corner,$(VIEW_CORNERS),$(layout_env) VIEW_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
-		VIEW_CORNERS="$(VIEW_CORNERS)" $(call pnr,flow/views.tcl,$(VIEWS)/views_$(corner).log) &&) true
+		$(call pnr,flow/views.tcl,$(VIEWS)/views_$(corner).log) &&) true
+	touch $@
 
 # Pictures
 picture_env = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800
