@@ -50,6 +50,21 @@ check-scan: $(SCAN_NETLIST) $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 			echo "check-scan failed, see $(SCAN_DIR)/scan.log" >&2; \
 			exit 1; }
 
+# Hand-off views read back
+# Flat timing at the model's ports comes from the router's timer on the final
+# database, one corner a session like the models themselves.
+VIEW_CHECK_DIR ?= $(CHECKS)/views
+
+.PHONY: check-views
+signoff: check-views
+
+check-views: views
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(foreach corner,$(VIEW_CORNERS),$(layout_env) VIEW_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
+		CHECK_OUT=$(VIEW_CHECK_DIR)/flat_$(corner).tsv \
+		$(call pnr,checks/views_timing.tcl,$(VIEW_CHECK_DIR)/timing_$(corner).log) &&) true
+	$(KLAYOUT_PYTHON) checks/views_check.py $(VIEWS) $(VIEW_CHECK_DIR) $(VIEW_CORNERS)
+
 # Four-state run of the RTL
 # Registers and memories start unknown, which is the simulator's default.
 XPROP_RTL_LIST ?= rtl/files.f
