@@ -17,7 +17,7 @@ cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
 eco: $(LAYOUT)/5_1_eco.odb
 finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
-picture: $(LAYOUT)/floorplan.png $(LAYOUT)/layout.png
+picture: $(LAYOUT)/floorplan.png $(LAYOUT)/units.png $(LAYOUT)/routes.png
 
 # Stage inputs
 # Each stage hashes its inputs, the previous stage's database and the
@@ -111,15 +111,20 @@ $(VIEWS)/views.done: $(VIEWS)/views.sha256
 	touch $@
 
 # Pictures
+# doc/layout.png and runs/layout-routes.png are copies of the units and
+# routes pictures of the final layout.
 picture_env = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800
+picture = $(picture_env) PICTURE_VIEW=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(abspath $(3)) \
+	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(basename $(3))_picture.log
 
 $(LAYOUT)/floorplan.png: $(LAYOUT)/2_floorplan.def flow/picture.tcl
-	$(picture_env) PICTURE_VIEW=floorplan PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
-		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/floorplan_picture.log
+	$(call picture,floorplan,$<,$@)
 
-$(LAYOUT)/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
-	$(picture_env) PICTURE_VIEW=layout PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
-		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/layout_picture.log
+$(LAYOUT)/units.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	$(call picture,units,$<,$@)
+
+$(LAYOUT)/routes.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	$(call picture,routes,$<,$@)
 
 # Floorplan and scan check, at the floorplan and on the placed design
 check_floorplan = $(layout_env) CHECK_STAGE=$(1) CHECK_DEF=$(2) \

@@ -34,3 +34,8 @@ standard cells alone. Run 4's final slacks are read on extracted parasitics
 in a fresh session that reads the constraints after extraction, but run 6
 found that this session had no wire parasitics (see its record). Run 6's
 slacks are on SPEF read back per corner, with the flow's constraints.
+
+``layout-routes.png`` shows the signal and clock wires of the final layout of
+run 15 over its cells, with the power grid left out. It is drawn by
+``flow/picture.tcl`` (``make picture``, the routes view) and committed as a
+generated file.
