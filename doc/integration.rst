@@ -53,6 +53,50 @@ The SRAM macros have typical timing views only, so every figure on a path
 through them is an estimate. The block is not signed off; ``signoff/pending``
 and the README list what is open.
 
+Reading the views back
+----------------------
+
+``make check-views`` reads every view once, and ``make signoff`` runs it. The
+abstract's pins must match the netlist's ports by name and direction and lie
+on the edge of their interface, the keep-out must hold no pin or obstruction
+on any layer, and VDD and VSS must be pins on M8 or M9 only. The GDS must hold
+no 256x128 cell. Note that the SRAM macros are empty cells in the GDS, named
+but without shapes, because the kit has no layout for them. The kit's
+extraction rules have one RC corner, so the SPEF files of the three corners
+hold the same parasitics, apart from the last digits of some coupling
+capacitances, and the corners differ in their cell libraries only.
+
+The timing models are compared with flat timing at 23 ports that cover the
+clients, both stream sides, the L2 port, APB and the fault outputs. For each
+input we take the setup and hold arcs and for each output the late and early
+clock-to-output arcs, each for a rising and a falling edge, at SS, TT and FF.
+The flat figures come from the router's timer on the final database with the
+corner's SPEF. Each port is timed from or to the ideal clock edge at ``clk``
+or ``pclk``, with no driver, no load and no clock uncertainty, which are the
+conditions of the first entry of the model's tables, so the model is read
+there. The model leaves uncertainty to the top. Its setup and hold arcs
+include the 5% OCV derate and its clock-to-output arcs do not, because the
+top derates them like the arcs of any other cell, so the outputs are timed
+without the derate.
+
+We allow 2 ps between the model and flat timing. Both come from the same
+timer, libraries and parasitics, so they should agree to the 0.01 ps that the
+Liberty prints, except where the model folds all paths of a port into one
+table for each edge. On the layout of run 15, 66 to 69 of the 92 arcs of each
+corner agree to 0.01 ps. The rest differ by at most 0.91 ps at SS (the setup
+arc of ``fabric_read1_valid``), 0.76 ps at TT and 0.64 ps at FF, and the
+clock-to-output arcs of the model read about 0.1% long. The faults that the
+check is there for are far larger. A model written without the extracted
+parasitics, as the views script did before, had the setup arc of
+``client0_req_valid`` at SS 66 ps too high and its hold arc 105 ps too low.
+2 ps is a quarter of the 8 ps hold uncertainty, so an arc within it cannot
+turn a hold check at the top that the uncertainty covers.
+
+The timer warns that the model leaves out path exceptions given with
+``-through`` or ``-to``. In the functional constraints these are the APB
+crossings, which start and end inside the block, so no port arc depends on
+them.
+
 Supplies
 --------
 

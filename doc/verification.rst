@@ -439,6 +439,17 @@ fail on bad input: the scan check on a netlist with a cut link, a stuck link,
 a flop taken out of a chain and two swapped scan inputs, the four-state check
 on RTL copies without the reset of ``rsp_valid`` or ``rsp_status``.
 
+``make check-views`` reads the hand-off views back, as
+:doc:`integration` describes, and passed on the views of the layout of run
+15, with all 276 timing arcs within 0.91 ps of flat timing. It was seen to
+fail on copies of those views with one fault each: an abstract with the pin
+``client0_req_valid`` renamed, the pin ``compressor0_valid`` moved to the east
+edge, the direction of ``apb_psel`` turned to output, and an M3 obstruction
+inside the keep-out; a GDS whose top cell places a ``fakeram_256x128``; and an
+SS model with the rising setup arc of ``l2_rsp_valid`` 5 ps higher. Each fault
+gave its own failure line and the check exited 1. A missing view or flat
+timing file stops it with an error.
+
 Readings of the interface
 -------------------------
 
