@@ -8,8 +8,8 @@ file mkdir $views
 set corner_libs(typical) [string map {_SS_ _TT_} $corner_libs(slow)]
 
 # Mode session: that mode's constraints, and the corner-free views
-# Each mode is written from a session that has read no other, because the
-# timer adds a second SDC's delays to the first instead of replacing them.
+# Each mode is written from a session that has read no other, because
+# read_sdc adds to the constraints already read and never clears them.
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     set corners slow
