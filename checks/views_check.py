@@ -166,6 +166,30 @@ if withdrawn:
 memories = sorted(name for name in names if name.startswith("fakeram"))
 print(f"gds: {len(names)} cells, macros {memories}, no 256x128 cell: {not withdrawn}")
 
+# Constraints of both modes: clock periods in ps, test pins held, and a
+# delay on every port but the clocks
+modes = {
+    "func": ({"clk": 714.0, "pclk": 10000.0}, "0"),
+    "shift": ({"clk": 10000.0, "pclk": 10000.0}, "1"),
+}
+for mode, (periods, held) in modes.items():
+    with open(f"{view_dir}/{design}_{mode}.sdc") as handle:
+        sdc = handle.read()
+    for clock, period in periods.items():
+        found = re.search(rf"^create_clock -name {clock} -period ([\d.]+)", sdc, re.M)
+        if found is None or float(found.group(1)) != period:
+            fail(f"{mode} SDC: clock {clock} is not {period} ps")
+    for name in ("scan_en", "test_mode"):
+        if not re.search(rf"^set_case_analysis {held} \[get_ports \{{{name}\}}\]", sdc, re.M):
+            fail(f"{mode} SDC: {name} is not held at {held}")
+    delayed = set()
+    for names in re.findall(r"^set_(?:input|output)_delay .*\[get_ports \{([^}]*)\}\]\s*$", sdc, re.M):
+        delayed.update(names.split())
+    undelayed = sorted(set(ports) - delayed - {"clk", "pclk"})
+    if undelayed:
+        fail(f"{mode} SDC: {len(undelayed)} ports have no delay, such as {undelayed[:3]}")
+    print(f"sdc {mode}: clocks {periods}, test pins at {held}, {len(delayed)} ports with a delay")
+
 # Timing models against flat timing
 # Tolerance in ps, reasoned in the integration notes.
 tolerance = 2.0

@@ -60,7 +60,10 @@ Reading the views back
 abstract's pins must match the netlist's ports by name and direction and lie
 on the edge of their interface, the keep-out must hold no pin or obstruction
 on any layer, and VDD and VSS must be pins on M8 or M9 only. The GDS must hold
-no 256x128 cell. Note that the SRAM macros are empty cells in the GDS, named
+no 256x128 cell. The SDC of each mode must set its clock periods (``clk`` at
+714 ps in func, both clocks at 10 ns in shift), hold ``scan_en`` and
+``test_mode`` at 0 in func and 1 in shift, and give every port but the clocks
+a delay. Note that the SRAM macros are empty cells in the GDS, named
 but without shapes, because the kit has no layout for them. The kit's
 extraction rules have one RC corner, so the SPEF files of the three corners
 hold the same parasitics, apart from the last digits of some coupling

@@ -445,8 +445,10 @@ on RTL copies without the reset of ``rsp_valid`` or ``rsp_status``.
 fail on copies of those views with one fault each: an abstract with the pin
 ``client0_req_valid`` renamed, the pin ``compressor0_valid`` moved to the east
 edge, the direction of ``apb_psel`` turned to output, and an M3 obstruction
-inside the keep-out; a GDS whose top cell places a ``fakeram_256x128``; and an
-SS model with the rising setup arc of ``l2_rsp_valid`` 5 ps higher. Each fault
+inside the keep-out; a GDS whose top cell places a ``fakeram_256x128``; an
+SS model with the rising setup arc of ``l2_rsp_valid`` 5 ps higher; and a
+shift SDC with ``scan_en`` held at 0 and the delays of ``l2_rsp_data[3]``
+left out. Each fault
 gave its own failure line and the check exited 1. A missing view or flat
 timing file stops it with an error.
 
