@@ -224,6 +224,12 @@ def model_figures(library, name):
 for corner in corners:
     with open(f"{view_dir}/{design}_{corner}.lib") as handle:
         library = handle.read()
+    model_pins = dict(re.findall(r'\bpin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)', library))
+    for name in sorted(set(ports) ^ set(model_pins)):
+        fail(f"{corner}: {name} is a port of {'the netlist' if name in ports else 'the model'} only")
+    for name in sorted(set(ports) & set(model_pins)):
+        if model_pins[name] != ports[name]:
+            fail(f"{corner}: {name} is {model_pins[name]} in the model and {ports[name]} in the netlist")
     compared = 0
     worst = 0.0
     with open(f"{flat_dir}/flat_{corner}.tsv") as flat:

@@ -69,7 +69,8 @@ extraction rules have one RC corner, so the SPEF files of the three corners
 hold the same parasitics, apart from the last digits of some coupling
 capacitances, and the corners differ in their cell libraries only.
 
-The timing models are compared with flat timing at 23 ports that cover the
+Each timing model must have the netlist's ports as its pins, with the same
+directions, and it is compared with flat timing at 23 ports that cover the
 clients, both stream sides, the L2 port, APB and the fault outputs. For each
 input we take the setup and hold arcs and for each output the late and early
 clock-to-output arcs, each for a rising and a falling edge, at SS, TT and FF.

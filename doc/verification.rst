@@ -448,7 +448,7 @@ edge, the direction of ``apb_psel`` turned to output, and an M3 obstruction
 inside the keep-out; a GDS whose top cell places a ``fakeram_256x128``; an
 SS model with the rising setup arc of ``l2_rsp_valid`` 5 ps higher; and a
 shift SDC with ``scan_en`` held at 0 and the delays of ``l2_rsp_data[3]``
-left out. Each fault
+left out; and a TT model with the pin ``apb_pslverr`` renamed. Each fault
 gave its own failure line and the check exited 1. A missing view or flat
 timing file stops it with an error.
 
