@@ -96,6 +96,13 @@ parasitics, as the views script did before, had the setup arc of
 2 ps is a quarter of the 8 ps hold uncertainty, so an arc within it cannot
 turn a hold check at the top that the uncertainty covers.
 
+The final netlist holds 114 repair cells (105 ``rebuffer`` inverters and 9
+``load_slew`` buffers) whose outputs drive nothing, left behind by timing
+repair. They are wired and powered but serve no function, and their 114
+outputs are among the 2,145 drivers that the SPEF leaves unannotated, the
+rest being unused outputs of cells such as ``CON`` and ``SN``. No check
+of the project finds such cells.
+
 The timer warns that the model leaves out path exceptions given with
 ``-through`` or ``-to``. In the functional constraints these are the APB
 crossings, which start and end inside the block, so no port arc depends on
