@@ -98,10 +98,10 @@ turn a hold check at the top that the uncertainty covers.
 
 The final netlist holds 114 repair cells (105 ``rebuffer`` inverters and 9
 ``load_slew`` buffers) whose outputs drive nothing, left behind by timing
-repair. They are wired and powered but serve no function, and their 114
-outputs are among the 2,145 drivers that the SPEF leaves unannotated, the
-rest being unused outputs of cells such as ``CON`` and ``SN``. No check
-of the project finds such cells.
+repair. They are placed and powered but serve no function. No check of the
+project finds such cells. After the SPEF is read, the timer reports 2,145
+drivers without parasitics: 2,125 ``CON`` and 4 ``SN`` outputs that nothing
+reads, 14 outputs of those repair cells and 2 other cell outputs.
 
 The timer warns that the model leaves out path exceptions given with
 ``-through`` or ``-to``. In the functional constraints these are the APB
