@@ -516,6 +516,19 @@ flag, reaches the compare, and it runs with no traffic. The force acts on
 the flop's output net for two cycles, not on the value held inside the cell,
 so it models a wrong output for those cycles.
 
+``make check-views`` reads the hand-off views back, as
+:doc:`integration` describes, and passed on the views of the layout of run
+15, with all 276 timing arcs within 0.91 ps of flat timing. It was seen to
+fail on copies of those views with one fault each: an abstract with the pin
+``client0_req_valid`` renamed, the pin ``compressor0_valid`` moved to the east
+edge, the direction of ``apb_psel`` turned to output, and an M3 obstruction
+inside the keep-out; a GDS whose top cell places a ``fakeram_256x128``; an
+SS model with the rising setup arc of ``l2_rsp_valid`` 5 ps higher; and a
+shift SDC with ``scan_en`` held at 0 and the delays of ``l2_rsp_data[3]``
+left out; and a TT model with the pin ``apb_pslverr`` renamed. Each fault
+gave its own failure line and the check exited 1. A missing view or flat
+timing file stops it with an error.
+
 Readings of the interface
 -------------------------
 

@@ -17,7 +17,7 @@ cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
 eco: $(LAYOUT)/5_1_eco.odb
 finish: $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.gds
-picture: $(LAYOUT)/floorplan.png $(LAYOUT)/layout.png
+picture: $(LAYOUT)/floorplan.png $(LAYOUT)/units.png $(LAYOUT)/routes.png
 
 # Stage inputs
 # Each stage hashes its inputs, the previous stage's database and the
@@ -86,13 +86,14 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@ $(ASAP7)/KLayout/asap7.lyt \
 		$(ASAP7)/lef/asap7_tech_1x_201209.lef $(LAYOUT)/gds_lefs.list $(CELL_GDS)
 
-# Hand-off views, one corner a session
+# Hand-off views, one corner or one mode a session
 VIEWS ?= $(BUILD)/views
-VIEW_CORNERS = slow fast
-VIEW_SDC = constraints/metadata_unit.sdc
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_SDC = constraints/metadata_unit.sdc constraints/shift.sdc
 
 .PHONY: views
-views: $(VIEWS)/metadata_unit.lef $(VIEWS)/metadata_unit.gds
+views: $(VIEWS)/views.done $(VIEWS)/metadata_unit.gds
 
 $(VIEWS)/metadata_unit.gds: $(LAYOUT)/6_final.gds
 	mkdir -p $(@D)
@@ -101,20 +102,29 @@ $(VIEWS)/metadata_unit.gds: $(LAYOUT)/6_final.gds
 $(VIEWS)/views.sha256: $(LAYOUT)/6_final.odb FORCE
 	$(call layout_hash,$(STAGE_COMMON) $< $(VIEW_SDC) flow/views.tcl)
 
-$(VIEWS)/metadata_unit.lef: $(VIEWS)/views.sha256
+$(VIEWS)/views.done: $(VIEWS)/views.sha256
+	rm -f $@
+	$(foreach mode,$(VIEW_MODES),$(layout_env) VIEW_DIR=$(VIEWS) VIEW_MODE=$(mode) \
+		$(call pnr,flow/views.tcl,$(VIEWS)/views_$(mode).log) &&) true
 	$(foreach corner,$(VIEW_CORNERS),$(layout_env) VIEW_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
-		VIEW_CORNERS="$(VIEW_CORNERS)" $(call pnr,flow/views.tcl,$(VIEWS)/views_$(corner).log) &&) true
+		$(call pnr,flow/views.tcl,$(VIEWS)/views_$(corner).log) &&) true
+	touch $@
 
 # Pictures
+# doc/layout.png and runs/layout-routes.png are copies of the units and
+# routes pictures of the final layout.
 picture_env = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800
+picture = $(picture_env) PICTURE_VIEW=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(abspath $(3)) \
+	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(basename $(3))_picture.log
 
 $(LAYOUT)/floorplan.png: $(LAYOUT)/2_floorplan.def flow/picture.tcl
-	$(picture_env) PICTURE_VIEW=floorplan PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
-		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/floorplan_picture.log
+	$(call picture,floorplan,$<,$@)
 
-$(LAYOUT)/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
-	$(picture_env) PICTURE_VIEW=layout PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
-		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/layout_picture.log
+$(LAYOUT)/units.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	$(call picture,units,$<,$@)
+
+$(LAYOUT)/routes.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	$(call picture,routes,$<,$@)
 
 # Floorplan and scan check, at the floorplan and on the placed design
 check_floorplan = $(layout_env) CHECK_STAGE=$(1) CHECK_DEF=$(2) \
