@@ -38,8 +38,12 @@ check-macros: synth finish
 	scripts/check_no_256x128.sh $(BUILD)/synth/metadata_unit.v $(BUILD)/layout/6_final.v $(BUILD)/layout/6_final.gds
 
 # Whole sign-off and the project's own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a
+# change that moves them.
+SIGNOFF_FLAGS ?=
+
 signoff: finish check-macros check-floorplan check-scan check-shadow check-xprop
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Landing checks
 ci:
