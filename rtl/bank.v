@@ -76,7 +76,7 @@ module bank #(
     localparam T = TAG_BITS;
     localparam [BANK_BITS-1:0] BANK = BANK_INDEX;
     localparam INPUTS = 3 * T + 36;
-    localparam OUTPUTS = 2 * T + 94;
+    localparam OUTPUTS = 2 * T + 98;
     localparam QUALIFIED = 8 + (T + 3) + 8 + 8 + 8 + T;
     localparam REST_GROUPS = (OUTPUTS - QUALIFIED + 7) / 8;
     localparam GROUPS = 10 + REST_GROUPS;
@@ -164,8 +164,11 @@ module bank #(
     wire answer_load;
     wire side_load;
     wire fill_free;
-    wire next_read_odd;
     wire [7:0] slot_held;
+    wire stage_full;
+    wire stage_side;
+    wire stage_work;
+    wire stage_odd;
     wire [7:0] l2_req_set;
     wire [T-1:0] l2_read_tag;
 
@@ -244,8 +247,11 @@ module bank #(
         .answer_load(answer_load),
         .side_load(side_load),
         .fill_free(fill_free),
-        .next_read_odd(next_read_odd),
         .slot_held(slot_held),
+        .stage_full(stage_full),
+        .stage_side(stage_side),
+        .stage_work(stage_work),
+        .stage_odd(stage_odd),
         .answer_valid(answer_valid),
         .answer_status(answer_status),
         .late_valid(late_valid),
@@ -358,28 +364,16 @@ module bank #(
         pipe_data <= request_data;
     end
 
-    // H2 occupancy
-    // The H2 registers are gated by what stands in H2, a register, and the
-    // late decision of the control either selects their data or is not
-    // needed. The answer register is read only in the cycle after its load,
-    // the side register is empty whenever a work request or replay reaches
-    // H2, and the retry register is free whenever a work request does.
-    reg stage_full;
-    reg stage_side;
-    reg stage_work;
-    reg odd_select;
-
-    always @(posedge clk) begin
-        stage_full <= pipe_load & ~reset;
-        stage_side <= pipe_load & (pipe_select != 2'd0) & ~reset;
-        stage_work <= pipe_load & (pipe_select == 2'd1 | pipe_select == 2'd2) & ~reset;
-        odd_select <= next_read_odd;
-    end
+    // The H2 registers are gated by what stands in H2, which the control
+    // gives from registers, and its late decision either selects their data
+    // or is not needed. The answer register is read only in the cycle after
+    // its load, the side register is empty whenever a work request or replay
+    // reaches H2, and the retry register is free whenever a work request does.
 
     // Row check of the array this request read
     wire [47:0] checked_data;
     secded_decode u_decode (
-        .row(odd_select ? odd_read : even_read),
+        .row(stage_odd ? odd_read : even_read),
         .data(checked_data),
         .corrected(row_corrected),
         .uncorrectable(row_uncorrectable)
@@ -599,6 +593,7 @@ module bank #(
         read_odd, read_forward, forward_index, data_select,
         buffer_write, buffer_index, slot_write, slot_index, queue_load, queue_index,
         retry_write, victim_load, fill_load, answer_load, side_load,
+        stage_full, stage_side, stage_work, stage_odd,
         answer_valid, answer_status,
         late_valid, late_status,
         result_valid, result_error,
@@ -702,6 +697,10 @@ module bank #(
     wire shadow_fill_load;
     wire shadow_answer_load;
     wire shadow_side_load;
+    wire shadow_stage_full;
+    wire shadow_stage_side;
+    wire shadow_stage_work;
+    wire shadow_stage_odd;
     wire shadow_answer_valid;
     wire [2:0] shadow_answer_status;
     wire shadow_late_valid;
@@ -779,8 +778,11 @@ module bank #(
         .answer_load(shadow_answer_load),
         .side_load(shadow_side_load),
         .fill_free(),
-        .next_read_odd(),
         .slot_held(),
+        .stage_full(shadow_stage_full),
+        .stage_side(shadow_stage_side),
+        .stage_work(shadow_stage_work),
+        .stage_odd(shadow_stage_odd),
         .answer_valid(shadow_answer_valid),
         .answer_status(shadow_answer_status),
         .late_valid(shadow_late_valid),
@@ -807,6 +809,7 @@ module bank #(
         shadow_read_odd, shadow_read_forward, shadow_forward_index, shadow_data_select,
         shadow_buffer_write, shadow_buffer_index, shadow_slot_write, shadow_slot_index, shadow_queue_load, shadow_queue_index,
         shadow_retry_write, shadow_victim_load, shadow_fill_load, shadow_answer_load, shadow_side_load,
+        shadow_stage_full, shadow_stage_side, shadow_stage_work, shadow_stage_odd,
         shadow_answer_valid, shadow_answer_status,
         shadow_late_valid, shadow_late_status,
         shadow_result_valid, shadow_result_error,

@@ -70,8 +70,11 @@ module bank_control #(
     output answer_load,
     output side_load,
     output fill_free,
-    output next_read_odd,
     output [7:0] slot_held,
+    output reg stage_full,
+    output reg stage_side,
+    output reg stage_work,
+    output reg stage_odd,
 
     output reg answer_valid,
     output reg [2:0] answer_status,
@@ -532,7 +535,23 @@ module bank_control #(
         entry_valid[1] & entry_two[1], entry_valid[1],
         entry_valid[0] & entry_two[0], entry_valid[0]
     };
-    assign next_read_odd = request_odd & request_valid;
+
+    // H2 occupancy for the datapath. These repeat h2_valid and the work and
+    // replay flags in registers of their own, so that the datapath's gate
+    // enables and the decoder select add no load to the H2 decision. They
+    // are outputs, so the lockstep comparator sees them.
+    always @(posedge clk) begin
+        if (reset) begin
+            stage_full <= 1'b0;
+            stage_side <= 1'b0;
+            stage_work <= 1'b0;
+        end else begin
+            stage_full <= request_valid;
+            stage_side <= request_valid & ~request_client;
+            stage_work <= op_work | op_retry;
+        end
+        stage_odd <= request_odd & request_valid;
+    end
 
     // Tag write queue input
     wire queue_write = mark_dirty | writeback_entry | clear_done | rewrite;
