@@ -1119,12 +1119,6 @@ package metadata_bench_pkg;
     bit unc_seen;
     bit unc_clearing;
 
-    // One-cycle upset of an H2 occupancy register in a bank's primary
-    // control (0 full, 1 side, 2 work, 3 odd), made by the top level
-    bit upset_pending;
-    int upset_bank;
-    int upset_register;
-
     // SCRATCH sits in the core domain (1), the APB domain (0) or is not
     // known yet (-1)
     int scratch_core;

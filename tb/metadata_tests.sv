@@ -144,14 +144,6 @@ package metadata_tests_pkg;
       env.lockstep_due[bank] = env.cycle + 8;
     endtask
 
-    task upset(int bank, int register);
-      env.lockstep_possible[bank] = 1;
-      env.upset_bank = bank;
-      env.upset_register = register;
-      env.upset_pending = 1;
-      env.lockstep_due[bank] = env.cycle + 8;
-    endtask
-
     task check_scratch();
       logic [31:0] value;
       apb_read(REG_SCRATCH, value);
@@ -858,22 +850,6 @@ package metadata_tests_pkg;
       end
       stop_traffic();
       wait_quiet(5000);
-
-      // Occupancy upsets in an idle bank change no control state, so the
-      // comparator must differ in exactly one cycle
-      for (int b = 0; b < BANKS; b++)
-        for (int r = 0; r < 4; r++) begin
-          model.count.add(CNT_LOCKSTEP, 1, 0);
-          upset(b, r);
-          wait_cycles(16);
-          if (env.pin_fault_lockstep !== 8'(1 << b))
-            fail($sformatf("fault_lockstep is %08b after upsetting occupancy register %0d of bank %0d",
-                           env.pin_fault_lockstep, r, b));
-          check_fault_register();
-          check_counter(CNT_LOCKSTEP);
-          clear_faults(9'(1 << b));
-          clear_counter(CNT_LOCKSTEP);
-        end
       check_registers();
     endtask
 

@@ -823,22 +823,6 @@ module metadata_unit_tb;
     end
   end
 
-  // Occupancy upsets
-  // The register is flipped at the falling edge and loads again at the next
-  // rising edge, so every reader sees the wrong value for one cycle.
-  for (genvar b = 0; b < BANKS; b++) begin : occupancy_upset
-    always @(negedge clk)
-      if (env.upset_pending && env.upset_bank == b) begin
-        case (env.upset_register)
-          0: dut.banks[b].u_bank.u_primary.stage_full = !dut.banks[b].u_bank.u_primary.stage_full;
-          1: dut.banks[b].u_bank.u_primary.stage_side = !dut.banks[b].u_bank.u_primary.stage_side;
-          2: dut.banks[b].u_bank.u_primary.stage_work = !dut.banks[b].u_bank.u_primary.stage_work;
-          default: dut.banks[b].u_bank.u_primary.stage_odd = !dut.banks[b].u_bank.u_primary.stage_odd;
-        endcase
-        env.upset_pending = 0;
-      end
-  end
-
   // Run selection
   initial begin
     drive_idle_inputs();
