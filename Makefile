@@ -38,7 +38,7 @@ check-macros: synth finish
 	scripts/check_no_256x128.sh $(BUILD)/synth/metadata_unit.v $(BUILD)/layout/6_final.v $(BUILD)/layout/6_final.gds
 
 # Whole sign-off and the project's own checks
-signoff: finish check-macros check-floorplan check-scan check-xprop
+signoff: finish check-macros check-floorplan check-scan check-xprop check-lockstep
 	signoff run $(SIGNOFF_CONFIG)
 
 # Landing checks

@@ -13,6 +13,9 @@ signoff run signoff/metadata_unit.toml --only lock,design,bench,mutants,coverage
     --out "$BUILD/signoff/ci-function" > "$BUILD/ci/function.log" 2>&1 &
 function_job=$!
 
+# Lockstep upsets on the RTL
+make check-lockstep
+
 # Layout at full size through detailed routing
 make route
 make check-route

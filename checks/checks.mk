@@ -1,9 +1,9 @@
-# Scan shift on the routed netlist and the four-state run of the RTL
+# Scan shift on the routed netlist, the four-state run and the lockstep upsets of the RTL
 
 CHECKS := $(BUILD)/checks
 CHECK_SEED ?= 1
 
-.PHONY: check-scan check-xprop
+.PHONY: check-scan check-xprop check-lockstep
 
 # Kit cell models
 # The platform has behavioural models of the RVT cells only, and the netlist
@@ -66,4 +66,22 @@ check-xprop:
 		test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log || { \
 			grep -vE '^(XPROP|traffic)' $(XPROP_DIR)/xprop.log | tail -n 20; \
 			echo "check-xprop failed, see $(XPROP_DIR)/xprop.log" >&2; \
+			exit 1; }
+
+# Lockstep upsets of the RTL
+# The bench reaches into each bank's primary control by name, which
+# sign-off's testbench may not do, so it runs here.
+LOCKSTEP_DIR ?= $(CHECKS)/lockstep
+
+check-lockstep:
+	mkdir -p $(LOCKSTEP_DIR)
+	{ sed -e 's,//.*,,' -e 's,#.*,,' $(XPROP_RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v \
+		tests/cases/lockstep_upset_tb.sv; } > $(LOCKSTEP_DIR)/files.f
+	$(call sim_check,$(LOCKSTEP_DIR)/files.f,lockstep_upset_tb,$(CHECK_SEED),) > $(LOCKSTEP_DIR)/lockstep.log 2>&1; \
+		status=$$?; \
+		grep -E '^(LOCKSTEP|bank)' $(LOCKSTEP_DIR)/lockstep.log; \
+		test $$status -eq 0 && grep -q '^LOCKSTEP PASS' $(LOCKSTEP_DIR)/lockstep.log || { \
+			grep -vE '^(LOCKSTEP|bank)' $(LOCKSTEP_DIR)/lockstep.log | tail -n 20; \
+			echo "check-lockstep failed, see $(LOCKSTEP_DIR)/lockstep.log" >&2; \
 			exit 1; }
