@@ -71,10 +71,10 @@ module bank_control #(
     output side_load,
     output fill_free,
     output [7:0] slot_held,
-    output reg stage_full,
-    output reg stage_side,
-    output reg stage_work,
-    output reg stage_odd,
+    output stage_full,
+    output stage_side,
+    output stage_work,
+    output stage_odd,
 
     output reg answer_valid,
     output reg [2:0] answer_status,
@@ -539,19 +539,30 @@ module bank_control #(
     // H2 occupancy for the datapath. These repeat h2_valid and the work and
     // replay flags in registers of their own, so that the datapath's gate
     // enables and the decoder select add no load to the H2 decision. They
-    // are outputs, so the lockstep comparator sees them.
+    // are outputs, so the lockstep comparator sees them, and hold the
+    // complement so that the flip-flop's inverting output drives the port.
+    reg stage_full_n;
+    reg stage_side_n;
+    reg stage_work_n;
+    reg stage_odd_n;
+
     always @(posedge clk) begin
         if (reset) begin
-            stage_full <= 1'b0;
-            stage_side <= 1'b0;
-            stage_work <= 1'b0;
+            stage_full_n <= 1'b1;
+            stage_side_n <= 1'b1;
+            stage_work_n <= 1'b1;
         end else begin
-            stage_full <= request_valid;
-            stage_side <= request_valid & ~request_client;
-            stage_work <= op_work | op_retry;
+            stage_full_n <= ~request_valid;
+            stage_side_n <= ~(request_valid & ~request_client);
+            stage_work_n <= ~(op_work | op_retry);
         end
-        stage_odd <= request_odd & request_valid;
+        stage_odd_n <= ~(request_odd & request_valid);
     end
+
+    assign stage_full = ~stage_full_n;
+    assign stage_side = ~stage_side_n;
+    assign stage_work = ~stage_work_n;
+    assign stage_odd = ~stage_odd_n;
 
     // Tag write queue input
     wire queue_write = mark_dirty | writeback_entry | clear_done | rewrite;
