@@ -310,6 +310,7 @@ module lockstep_upset_tb;
   // The register is flipped at a falling edge and loads again at the next
   // rising edge, so every reader sees the wrong value for one cycle. The
   // unit is idle, so the flip changes no state that a later cycle reads.
+  // The registers hold the complement of the occupancy.
   int upset_bank = -1;
   int upset_register;
   logic upset_before;
@@ -319,20 +320,20 @@ module lockstep_upset_tb;
       if (upset_bank == b) begin
         case (upset_register)
           0: begin
-            upset_before = dut.banks[b].u_bank.u_primary.stage_full;
-            dut.banks[b].u_bank.u_primary.stage_full = ~upset_before;
+            upset_before = ~dut.banks[b].u_bank.u_primary.stage_full_n;
+            dut.banks[b].u_bank.u_primary.stage_full_n = ~dut.banks[b].u_bank.u_primary.stage_full_n;
           end
           1: begin
-            upset_before = dut.banks[b].u_bank.u_primary.stage_side;
-            dut.banks[b].u_bank.u_primary.stage_side = ~upset_before;
+            upset_before = ~dut.banks[b].u_bank.u_primary.stage_side_n;
+            dut.banks[b].u_bank.u_primary.stage_side_n = ~dut.banks[b].u_bank.u_primary.stage_side_n;
           end
           2: begin
-            upset_before = dut.banks[b].u_bank.u_primary.stage_work;
-            dut.banks[b].u_bank.u_primary.stage_work = ~upset_before;
+            upset_before = ~dut.banks[b].u_bank.u_primary.stage_work_n;
+            dut.banks[b].u_bank.u_primary.stage_work_n = ~dut.banks[b].u_bank.u_primary.stage_work_n;
           end
           default: begin
-            upset_before = dut.banks[b].u_bank.u_primary.stage_odd;
-            dut.banks[b].u_bank.u_primary.stage_odd = ~upset_before;
+            upset_before = ~dut.banks[b].u_bank.u_primary.stage_odd_n;
+            dut.banks[b].u_bank.u_primary.stage_odd_n = ~dut.banks[b].u_bank.u_primary.stage_odd_n;
           end
         endcase
         upset_bank = -1;
