@@ -305,6 +305,11 @@ Field                           Compared while
 ``l2_req_set``, ``l2_read_tag`` ``l2_req_valid``
 =============================== ===========================
 
+The occupancy registers that steer the datapath (see Clock gates after the
+first layout) are control outputs like any other and are compared in every
+cycle. ``stage_odd`` has no reset, but it loads zero in the first cycle of a
+reset because no request is valid then.
+
 The qualifiers are compared in every cycle, so a copy that uses a field when
 the other does not is still caught. Each field starts its own group of eight
 bits in the compare, so one gate a group does the masking. The indices
@@ -324,10 +329,15 @@ masked, five runs with ``+verilator+seed+23`` and one with seed 7 still
 failed later, on ``read_forward`` and the buffer indices, which led to their
 zeroing.
 
-At eight banks the control has 96 inputs and 134 outputs. Moving the victim
-tags, the queued tag bits and the line build into the datapath took the wide
-tags off the outputs, but the new indices and the parity bit put about as
-many back, so the count stayed near the 132 outputs of before.
+At eight banks the control has 96 inputs and 147 outputs, and the
+comparator sees 138 of them. The others are ``fill_free`` and ``slot_held``,
+which gate the fill line and the miss slots. They are decoded from control
+state that the compared outputs also show, but a fault in that decode alone
+is not seen, as in any datapath gate. Moving the victim tags, the
+queued tag bits and the line build into the datapath took the wide tags off
+the outputs, but the new indices and the parity bit put about as many back.
+The occupancy registers then added four compared outputs and took away the
+uncompared ``next_read_odd``.
 
 Each delay line holds the complement in its second stage, so that no
 inverter sits between the stages. The two ``bank_control`` instances carry
@@ -454,14 +464,51 @@ tag write while in use, so they keep a select. The control's own retry
 fields load with every work request for the same reason. On the layout of
 commit fd75d57 the worst bank path is -16 ps, against -69 ps before.
 
-The three occupancy bits and the decoder's array select are registers of
-the bank level, loaded from the control's H1 outputs, and repeat what the
-control holds in ``h2_valid`` and its work and replay flags. The lockstep
-comparator does not see them, so a fault in one of them leaves a datapath
-register unloaded without a lockstep error, as a fault in any datapath
-register does. Taking them from the control's own H2 registers would remove
-the copy; it was left for a later change because it moves the netlist that
-sign-off judged.
+The three occupancy bits (``stage_full``, ``stage_side``, ``stage_work``)
+and the decoder's array select (``stage_odd``) are registers of
+``bank_control`` and leave it as outputs. They hold what the control also
+holds in ``h2_valid`` and its work and replay flags, but in flip-flops of
+their own, so that every gate enable and the decoder select still come
+straight from a register and the wide datapath adds no load to the H2
+decision. The registers hold the complement, so the flip-flop's inverting
+output drives the port with no inverter behind the kept hierarchy. Each
+register drives these loads, besides one delay register of the compare:
+
+=============== ==========================================================
+Register        Loads in the datapath
+=============== ==========================================================
+``stage_full``  Enables of the answer gate, the four buffer row gates and
+                the four queue tag gates, and the eight AND gates of the
+                miss slot enables
+``stage_side``  Enable of the side register's gate
+``stage_work``  Enable of the retry register's gate
+``stage_odd``   Select of the 64-bit array multiplexer in front of the
+                decoder
+=============== ==========================================================
+
+In synthesis (``make synth``) of commit 8f05a7d the flip-flop of
+``stage_full`` drives nine gate enables, two inverters for the slot enables
+and the delay register, and that of ``stage_odd`` drives a tree of five
+buffers and inverters in front of the multiplexer.
+
+Up to commit f1d8f52 these four were registers of the bank level, loaded
+from the control's H1 outputs, and the comparator did not see them. A fault
+in one of them then left a datapath register unloaded, or decoded the wrong
+array, without a lockstep error. Moving them cost 96 registers over the
+eight banks (four more in each control copy and eight more delay register
+bits, less the four bank-level copies):
+
+=========================== =============== ===============
+Synthesis (``make synth``)  Commit f1d8f52  Commit 8f05a7d
+=========================== =============== ===============
+Cells, macros included      110,741         110,814
+Registers                   34,718          34,814
+Area (um2)                  32,441.6        32,492.4
+Slack at 714 ps (estimate)  +2 ps           +7 ps
+=========================== =============== ===============
+
+The slack is the synthesis estimate of the layout. The new RTL has not been
+laid out.
 
 Decisions
 ---------

@@ -355,7 +355,20 @@ distinct banks still now and then keeps one bank busy long enough for its
 queued work to throttle. The aligned window gives 0.95 to 1.00. The longest HIT latency is 7
 cycles (``one_bank``, ``misses``, ``retry``) and 5 in the workload.
 
+At commit 8f05a7d, with the occupancy registers in ``bank_control``, all
+twelve runs pass in Verilator with the default seed and with ``+seed`` 2 to
+5. The output of the workload with each of these seeds is the same, line for
+line, as on the RTL of commit f1d8f52 (3.99 to 4.00 lookups and 0.98 to 1.00
+sectors a cycle), because the change moves registers without changing any
+cycle. The other starts and the four-state runs were not repeated there.
+
 Earlier findings of this bench and what became of them:
+
+* **Occupancy registers outside the lockstep compare.** The bank level kept
+  its own copy of the H2 occupancy and the decoder's array select, so a fault
+  there went unseen. The registers now sit in ``bank_control`` and are
+  compared (see :doc:`bank`), and ``make check-lockstep`` (see Own checks)
+  upsets each of them.
 
 * **False lockstep error after a reset from a random start.** The comparator
   matched address fields that neither copy used. It now compares each field
@@ -422,7 +435,7 @@ logic, and proved one more equivalent.
 Own checks
 ~~~~~~~~~~
 
-Two short simulations sit beside the testbench. ``make check-scan`` shifts a
+Three short simulations sit beside the testbench. ``make check-scan`` shifts a
 random sequence, different for each chain, through all 17 scan chains of the
 routed netlist, with ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns, from unknown state with the kit's cell models and cell timing off. For
@@ -438,6 +451,30 @@ output must be known in every cycle after reset. Both checks were seen to
 fail on bad input: the scan check on a netlist with a cut link, a stuck link,
 a flop taken out of a chain and two swapped scan inputs, the four-state check
 on RTL copies without the reset of ``rsp_valid`` or ``rsp_status``.
+
+``make check-lockstep`` upsets the H2 occupancy registers (``stage_full``,
+``stage_side``, ``stage_work`` and ``stage_odd``) of each bank's primary
+``bank_control``. It runs the RTL in the four-state simulator from unknown
+state, waits until ``STATUS`` shows the unit up, and then flips each of the
+32 registers once, at a falling edge, while the unit is idle. The register
+loads its own value again at the next rising edge, so the fault lasts one
+cycle and changes no other state. After 12 cycles exactly that bank's bit of
+``fault_lockstep`` and ``FAULT`` must be set, ``LOCKSTEP`` must read 1, and a
+write of the bit to ``FAULT`` must clear it. The testbench reaches into the
+bank by hierarchical name, which sign-off's testbench may not do, so this is
+a check of its own and does not run on netlists.
+
+On the RTL of commit f1d8f52, where these registers were copies at the bank
+level outside the compare, the testbench of commit 74bf4e5 (with the
+bank-level names) fails at its first upset, and with the stop taken out it
+finds all 32 upsets unseen::
+
+    LOCKSTEP FAIL: fault_lockstep is 00000000 after upsetting register 0 of bank 0 (451962)
+
+On commit ed2eb15 it passes all 32. The upsets are made only in an
+idle unit, because flipping ``stage_full`` off under a request would corrupt
+that request's answer. A fault that arrives under traffic reaches the
+comparator by the same path, but no run tries it.
 
 Readings of the interface
 -------------------------
