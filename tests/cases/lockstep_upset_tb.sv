@@ -281,6 +281,7 @@ module lockstep_upset_tb;
     presetn = 1'b1;
     apb_released = 1'b1;
   end
+
   // APB access
   logic [31:0] read_data;
 
