@@ -430,7 +430,10 @@ netlist of run 16 and its mutant select, and each fails exactly one run:
 
 With this bench, sign-off's mutants check in the whole run 18 (commit
 8147889) caught 30 of 30 mutants over all modules and 20 of 20 in control
-logic, and proved one more equivalent.
+logic, and proved one more equivalent. On the RTL of commit 8f05a7d, with
+the occupancy registers in ``bank_control``, sign-off's mutants and coverage
+checks alone (``--only mutants,coverage`` at commit ba75797) gave the same
+30 of 30 and 20 of 20, with one proved equivalent, and coverage passed.
 
 Own checks
 ~~~~~~~~~~
