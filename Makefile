@@ -42,7 +42,7 @@ check-macros: synth finish
 # change that moves them.
 SIGNOFF_FLAGS ?=
 
-signoff: finish check-macros check-floorplan check-scan check-shadow check-xprop
+signoff: finish check-macros check-floorplan check-scan check-shadow check-xprop check-lockstep
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Landing checks

@@ -70,8 +70,11 @@ module bank_control #(
     output answer_load,
     output side_load,
     output fill_free,
-    output next_read_odd,
     output [7:0] slot_held,
+    output stage_full,
+    output stage_side,
+    output stage_work,
+    output stage_odd,
 
     output reg answer_valid,
     output reg [2:0] answer_status,
@@ -532,7 +535,34 @@ module bank_control #(
         entry_valid[1] & entry_two[1], entry_valid[1],
         entry_valid[0] & entry_two[0], entry_valid[0]
     };
-    assign next_read_odd = request_odd & request_valid;
+
+    // H2 occupancy for the datapath. These repeat h2_valid and the work and
+    // replay flags in registers of their own, so that the datapath's gate
+    // enables and the decoder select add no load to the H2 decision. They
+    // are outputs, so the lockstep comparator sees them, and hold the
+    // complement so that the flip-flop's inverting output drives the port.
+    reg stage_full_n;
+    reg stage_side_n;
+    reg stage_work_n;
+    reg stage_odd_n;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            stage_full_n <= 1'b1;
+            stage_side_n <= 1'b1;
+            stage_work_n <= 1'b1;
+        end else begin
+            stage_full_n <= ~request_valid;
+            stage_side_n <= ~(request_valid & ~request_client);
+            stage_work_n <= ~(op_work | op_retry);
+        end
+        stage_odd_n <= ~(request_odd & request_valid);
+    end
+
+    assign stage_full = ~stage_full_n;
+    assign stage_side = ~stage_side_n;
+    assign stage_work = ~stage_work_n;
+    assign stage_odd = ~stage_odd_n;
 
     // Tag write queue input
     wire queue_write = mark_dirty | writeback_entry | clear_done | rewrite;
