@@ -219,17 +219,21 @@ module crc_stream #(
     if (READ) begin : g_open
       reg  [3:0] open_tiles;
       wire       last_taken = in_valid & in_ready & in_last;
-      wire [3:0] open_next = open_tiles + {3'd0, last_taken} - {3'd0, status_valid};
+      wire [3:0] open_kept = open_tiles - {3'd0, status_valid};
+      wire [3:0] open_more = open_kept + 4'd1;
 
       always @(posedge clk) begin
         if (reset) begin
           open_tiles <= 4'd0;
         end else begin
-          open_tiles <= open_next;
+          open_tiles <= last_taken ? open_more : open_kept;
         end
       end
 
-      assign tiles_room = open_next < 4'd11;
+      // Both outcomes are compared from registers, so the pins only select
+      // one. An adder behind fabric_read valid missed setup at the entry's
+      // ready register by 9 ps.
+      assign tiles_room = last_taken ? open_more < 4'd11 : open_kept < 4'd11;
     end else begin : g_no_open
       assign tiles_room = 1'b1;
     end
