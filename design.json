@@ -76,7 +76,8 @@
       "+test=apb_reset",
       "+test=resets_together +verilator+rand+reset+2",
       "+test=ordering",
-      "+test=streams"
+      "+test=streams",
+      "+test=tag_queue"
     ]
   },
   "spec": "doc/specification.rst",

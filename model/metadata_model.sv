@@ -28,6 +28,7 @@ package metadata_model_pkg;
   localparam int MISS_ENTRIES = 4;
   localparam int JOIN_LIMIT = 2;
   localparam int RETRY_ENTRIES = 4;
+  localparam int TAG_QUEUE_SLOTS = 4;
 
   // A request granted at g may still see an entry change up to this many
   // cycles later, and an entry whose responses have all arrived is taken as
@@ -38,6 +39,11 @@ package metadata_model_pkg;
   localparam int NOT_YET = 0;
   localparam int MAYBE = 1;
   localparam int DONE = 2;
+
+  // Whether a set holds a slot of the tag write queue
+  localparam int SLOT_NONE = 0;
+  localparam int SLOT_MAYBE = 1;
+  localparam int SLOT_CERTAIN = 2;
 
   // Counters in register order from 0x020
   localparam int CNT_CORRECTED     = 0;
@@ -529,6 +535,50 @@ package metadata_model_pkg;
     endfunction
   endclass
 
+  // Tag change that a granted request may have queued in its bank
+  class tag_change;
+    int set;
+    int state;
+  endclass
+
+  // Bounds on the slots of one bank's tag write queue at an edge. A set is
+  // named in member while it may hold a slot, and any_set stands for the slot
+  // of internal work, whose set the model does not know.
+  class tag_queue_view;
+    int low;
+    int high;
+    int member[int];
+    bit any_set;
+    longint work_edge;
+    int work_high;
+
+    function new();
+      low = 0;
+      high = 0;
+      any_set = 0;
+      work_edge = -1;
+      work_high = 0;
+    endfunction
+
+    function tag_queue_view copy();
+      tag_queue_view q;
+      q = new();
+      q.low = low;
+      q.high = high;
+      q.member = member;
+      q.any_set = any_set;
+      q.work_edge = work_edge;
+      q.work_high = work_high;
+      return q;
+    endfunction
+
+    function int holds(int set);
+      if (member.exists(set))
+        return member[set];
+      return any_set ? SLOT_MAYBE : SLOT_NONE;
+    endfunction
+  endclass
+
   class client_request;
     int client;
     logic [3:0] id;
@@ -554,6 +604,7 @@ package metadata_model_pkg;
     int serial;
     meta_t observed_data;
     logic [2:0] observed_status;
+    tag_change tag_slot;
 
     function new(int client_value, logic [1:0] op_value, logic [39:0] addr_value, meta_t data_value);
       client = client_value;
@@ -576,6 +627,7 @@ package metadata_model_pkg;
       check_data = 0;
       join_index = 0;
       serial = 0;
+      tag_slot = null;
     endfunction
 
     function string describe();
@@ -679,6 +731,14 @@ package metadata_model_pkg;
     miss_entry entries[BANKS][$];
     client_request unresolved[$];
     client_request deferred[$];
+
+    // Tag write queue of each bank: the grant edges, the change each granted
+    // request may queue, and a starting view from which they are replayed
+    bit granted_at[BANKS][longint];
+    tag_change change_at[BANKS][longint];
+    tag_queue_view tag_base[BANKS];
+    longint tag_base_edge[BANKS];
+    bit work_seen[BANKS];
     retry_model retry;
     counters count;
     longint now;
@@ -701,6 +761,8 @@ package metadata_model_pkg;
       for (int b = 0; b < BANKS; b++)
         for (int s = 0; s < SETS; s++)
           sets[b][s] = new();
+      for (int b = 0; b < BANKS; b++)
+        tag_reset(b);
       now = 0;
       l2_min_delay = 1;
       serial = 0;
@@ -725,6 +787,7 @@ package metadata_model_pkg;
         for (int s = 0; s < SETS; s++)
           sets[b][s] = new();
         entries[b].delete();
+        tag_reset(b);
       end
       unresolved.delete();
       deferred.delete();
@@ -1001,6 +1064,123 @@ package metadata_model_pkg;
       return 0;
     endfunction
 
+    // Tag write queue
+    function void tag_reset(int bank);
+      granted_at[bank].delete();
+      change_at[bank].delete();
+      tag_base[bank] = new();
+      tag_base_edge[bank] = now;
+      work_seen[bank] = 0;
+    endfunction
+
+    // One bank cycle c of the tag write queue, for the view of a request
+    // granted at own. A cycle without a client request drains a slot. Internal
+    // work issues only into an empty queue, so its slot lands two edges later
+    // on a queue that holds at most the client slots written in between.
+    // Grants after now are not known yet. They may take the cycle, and their
+    // own changes are left out, so a look ahead of the clients assumes that
+    // no other request queues a change before theirs.
+    function void tag_step(int bank, tag_queue_view q, longint c, longint own);
+      bit unknown;
+      bit free;
+      int state;
+      int set;
+      int held;
+      unknown = c > now && c != own;
+      free = c != own && !unknown && !granted_at[bank].exists(c);
+
+      if (free || unknown) begin
+        if (work_seen[bank] && q.low == 0 && q.work_edge < 0) begin
+          q.work_edge = c + 2;
+          q.work_high = 0;
+        end
+        if (q.high > 0) begin
+          if (q.low > 0)
+            q.low--;
+          if (free)
+            q.high--;
+          foreach (q.member[i])
+            q.member[i] = SLOT_MAYBE;
+        end
+      end
+
+      // Slot written at edge c + 1 by the request granted at c - 1
+      state = SLOT_NONE;
+      set = -1;
+      if (change_at[bank].exists(c - 1)) begin
+        state = change_at[bank][c - 1].state;
+        set = change_at[bank][c - 1].set;
+      end
+      if (state != SLOT_NONE) begin
+        held = q.holds(set);
+        if (held == SLOT_NONE && state == SLOT_CERTAIN) begin
+          q.low++;
+          q.high++;
+          q.member[set] = SLOT_CERTAIN;
+        end else if (held != SLOT_CERTAIN) begin
+          q.high++;
+          if (held == SLOT_NONE)
+            q.member[set] = SLOT_MAYBE;
+        end
+        if (q.work_edge >= 0)
+          q.work_high++;
+      end
+
+      if (q.work_edge == c + 1) begin
+        if (q.work_high + 1 > q.high)
+          q.high = q.work_high + 1;
+        q.any_set = 1;
+        q.work_edge = -1;
+      end
+      if (q.high > TAG_QUEUE_SLOTS)
+        q.high = TAG_QUEUE_SLOTS;
+      if (q.low > q.high)
+        q.low = q.high;
+      if (q.high == 0) begin
+        q.member.delete();
+        q.any_set = 0;
+      end
+    endfunction
+
+    // The queue as the request granted at g finds it in its second bank
+    // cycle. The starting view follows now at a distance, so that a view
+    // replays only a short span.
+    function tag_queue_view tag_view(int bank, longint g);
+      tag_queue_view q;
+      longint start;
+      start = now - 64;
+      if (start > tag_base_edge[bank] + 128) begin
+        for (longint c = tag_base_edge[bank]; c < start; c++)
+          tag_step(bank, tag_base[bank], c, -1);
+        for (longint c = tag_base_edge[bank] - 1; c < start - 1; c++) begin
+          if (granted_at[bank].exists(c))
+            granted_at[bank].delete(c);
+          if (change_at[bank].exists(c))
+            change_at[bank].delete(c);
+        end
+        tag_base_edge[bank] = start;
+      end
+      q = tag_base[bank].copy();
+      for (longint c = tag_base_edge[bank]; c <= g; c++)
+        tag_step(bank, q, c, g);
+      return q;
+    endfunction
+
+    function bit record_pending(line_t line);
+      return in_flux({line, 1'b0}) || in_flux({line, 1'b1});
+    endfunction
+
+    // Whether the request may find a slot for its tag change, and whether it
+    // may find the queue full
+    function void tag_room(client_request r, longint g, output bit room, output bit full);
+      tag_queue_view q;
+      int held;
+      q = tag_view(r.bank, g);
+      held = q.holds(r.set);
+      room = held != SLOT_NONE || q.low < TAG_QUEUE_SLOTS;
+      full = held != SLOT_CERTAIN && q.high >= TAG_QUEUE_SLOTS;
+    endfunction
+
     // Outcomes of a client request granted at g
     function void add_alt(client_request r, logic [2:0] status, int action, bit fill, bit free);
       alternative a;
@@ -1014,6 +1194,8 @@ package metadata_model_pkg;
     function void add_idle(client_request r, set_state s, longint g, bit free, miss_entry leaving);
       bit resident;
       int queue;
+      bit room;
+      bit full;
       resident = s.valid && s.line == r.line;
       if (resident) begin
         case (r.op)
@@ -1023,16 +1205,33 @@ package metadata_model_pkg;
             else
               add_alt(r, ST_HIT, A_HIT_LOOKUP, 0, free);
           end
-          OP_UPDATE:
-            add_alt(r, ST_HIT, A_HIT_UPDATE, 0, free);
+          OP_UPDATE: begin
+            // A record in flight may not have made the line dirty yet
+            if (!s.dirty || record_pending(r.line)) begin
+              tag_room(r, g, room, full);
+              if (room)
+                add_alt(r, ST_HIT, A_HIT_UPDATE, 0, free);
+              if (full)
+                add_alt(r, ST_BUSY, A_BUSY, 0, 0);
+            end else begin
+              add_alt(r, ST_HIT, A_HIT_UPDATE, 0, free);
+            end
+          end
           default: begin
-            if (!s.dirty) begin
-              add_alt(r, ST_HIT, r.op == OP_FLUSH ? A_FLUSH_CLEAN : A_INVAL_CLEAN, 0, free);
+            if (!s.dirty && r.op == OP_FLUSH) begin
+              add_alt(r, ST_HIT, A_FLUSH_CLEAN, 0, free);
+            end else if (!s.dirty) begin
+              tag_room(r, g, room, full);
+              if (room)
+                add_alt(r, ST_HIT, A_INVAL_CLEAN, 0, free);
+              if (full)
+                add_alt(r, ST_BUSY, A_BUSY, 0, 0);
             end else begin
               queue = queue_state(r.bank, g, leaving);
-              if (queue != DONE)
+              tag_room(r, g, room, full);
+              if (queue != DONE && room)
                 add_alt(r, ST_HIT, A_WRITEBACK, 0, free);
-              if (queue != NOT_YET)
+              if (queue != NOT_YET || full)
                 add_alt(r, ST_BUSY, A_BUSY, 0, 0);
             end
           end
@@ -1094,6 +1293,18 @@ package metadata_model_pkg;
       s = sets[r.bank][r.set];
       r.chosen = a;
       r.resolved = 1;
+      if (r.tag_slot != null) begin
+        case (a.action)
+          A_HIT_UPDATE:
+            r.tag_slot.state = !s.dirty ? SLOT_CERTAIN : record_pending(r.line) ? SLOT_MAYBE : SLOT_NONE;
+          A_INVAL_CLEAN, A_WRITEBACK:
+            r.tag_slot.state = SLOT_CERTAIN;
+          A_ERROR_TAG:
+            r.tag_slot.state = SLOT_MAYBE;
+          default:
+            r.tag_slot.state = SLOT_NONE;
+        endcase
+      end
       r.expect_values.delete();
       r.check_data = 0;
       if (a.fill_first && s.entry != null)
@@ -1295,6 +1506,11 @@ package metadata_model_pkg;
     // Called at the grant edge, applying a single outcome at once
     function void grant(client_request r, longint g);
       r.grant_cycle = g;
+      r.tag_slot = new();
+      r.tag_slot.set = r.set;
+      r.tag_slot.state = SLOT_MAYBE;
+      granted_at[r.bank][g] = 1;
+      change_at[r.bank][g] = r.tag_slot;
       if (set_has_unresolved(r.bank, r.set)) begin
         deferred.push_back(r);
         return;
@@ -1324,6 +1540,7 @@ package metadata_model_pkg;
       bank = bank_of(line);
       set = set_of(line);
       s = sets[bank][set];
+      work_seen[bank] = 1;
 
       // A record that meets a tag parity error drops the line unwritten and
       // is then taken as a miss
@@ -1370,6 +1587,7 @@ package metadata_model_pkg;
       miss_entry e;
       e = new_entry(bank_of(line), set_of(line), line, 1);
       e.read_needed = 1;
+      work_seen[bank_of(line)] = 1;
       count.add(CNT_TAG_PARITY, 1, 0);
       count.add(CNT_UNCORRECTABLE, 0, 1);
       unc_possible = 1;

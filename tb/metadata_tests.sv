@@ -1521,6 +1521,71 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Every client on bank 0 sends UPDATEs of clean lines of sixteen sets
+    // back to back. No cycle is left for tag writes until the throttle acts,
+    // so the fifth change finds the four slots of the tag write queue taken
+    // and is answered BUSY without effect.
+    task run_tag_queue();
+      client_request burst[$];
+      client_request r;
+      int busy;
+      int certain_busy;
+
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 1);
+        lookup_lines(c, clients[c].lines[0]);
+      end
+      wait_quiet(20000);
+
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < CLIENTS; c++) begin
+          request(c, OP_UPDATE, {clients[c].lines[0][k], 1'b0}, random.meta(), r);
+          burst.push_back(r);
+        end
+      wait_quiet(5000);
+      stop_traffic();
+
+      busy = 0;
+      certain_busy = 0;
+      foreach (burst[i])
+        if (burst[i].observed_status == ST_BUSY) begin
+          busy++;
+          if (burst[i].alts.size() == 1)
+            certain_busy++;
+        end
+      $display("tag queue burst: %0d UPDATEs of clean lines, %0d answered BUSY, %0d of them the only outcome",
+               burst.size(), busy, certain_busy);
+      if (busy == 0 || certain_busy != busy)
+        fail("the UPDATE burst did not fill the tag write queue as the model predicts");
+
+      // Updates answered BUSY left their tiles as they were
+      foreach (burst[i])
+        do_request(burst[i].client, OP_LOOKUP, burst[i].tile, '0, r);
+
+      // INVALIDATE of every line: clean lines need a tag slot, dirty ones a
+      // miss entry and a tag slot
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      foreach (burst[i])
+        request(burst[i].client, OP_INVALIDATE, burst[i].tile, '0, r);
+      wait_quiet(5000);
+      stop_traffic();
+
+      // Sent again one at a time, every UPDATE takes effect and reaches the L2
+      foreach (burst[i]) begin
+        do_request(burst[i].client, OP_UPDATE, burst[i].tile, random.meta(), r);
+        do_request(burst[i].client, OP_FLUSH, burst[i].tile, '0, r);
+        do_request(burst[i].client, OP_INVALIDATE, burst[i].tile, '0, r);
+      end
+      wait_quiet(5000);
+      foreach (burst[i])
+        do_request(burst[i].client, OP_LOOKUP, burst[i].tile, '0, r);
+      wait_quiet(5000);
+      check_registers();
+    endtask
+
     task run(string test);
       env.lost_reset();
       power_on();
@@ -1537,6 +1602,7 @@ package metadata_tests_pkg;
         "resets_together": run_resets_together();
         "ordering": run_ordering();
         "streams": run_streams();
+        "tag_queue": run_tag_queue();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
