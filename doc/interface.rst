@@ -141,8 +141,8 @@ Each request is answered exactly once, on ``rsp_valid``. For a response with
 status HIT, BUSY or ERROR, the response is valid four to seven cycles after
 the edge that accepted the request (four when the request wins arbitration in
 the cycle it arrives). Every HIT is therefore answered within seven cycles.
-MISS responses come later and are not bounded by the unit, since they wait for
-the L2.
+MISS responses wait for the L2 and then come within 407 cycles of the fill
+(see MISS answer bound below).
 
 Arbitration and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,11 +170,113 @@ Requests of all clients to one bank execute in grant order, so:
   write-back, and is answered BUSY when none is free. Until that write-back
   is acknowledged, other requests to the set are answered BUSY.
 
+Tag changes
+~~~~~~~~~~~
+
+An UPDATE of a clean line, a FLUSH or INVALIDATE of a dirty line and an
+INVALIDATE of a clean line change the line's tag row, and so does a record or
+mark-raw of a clean line. Each bank queues these changes by set in a tag write
+queue of four slots. A change to a set that already has a slot uses that
+slot. The slot is taken in the second cycle after the grant, and a request
+granted one cycle later already sees it. The bank writes one slot to the tag
+array in every cycle in which no client request is granted to it, before any
+other internal work, and internal work issues only while the queue is empty.
+A client request that needs a new slot while all four are taken is answered
+BUSY and has no effect.
+
+For example, with every client on bank 0 and a grant in every cycle, four
+UPDATEs of clean lines of four sets take the four slots, and a fifth UPDATE
+of a clean line of another set, granted right behind them, is answered BUSY.
+An UPDATE of a line that is already dirty, or of one of the four queued sets,
+is still a HIT.
+
 Requests to different banks are independent and their responses can come in
 any order. Internal work (records, verifies, mark-raw, fills) uses bank cycles
 that no client request needs, so its order against client requests on one
 tile is free. A client that must see a record first waits for its
 ``compressor{w}_done_valid``.
+
+MISS answer bound
+~~~~~~~~~~~~~~~~~
+
+A MISS answer is given within 407 cycles (291 ns) of the edge at which the
+L2 port takes the line's read response, for each of the two requests of a
+miss entry, with all banks and all four clients busy. We count to the edge at
+which the client samples the answer. The bound follows from the steps below,
+each taken at its worst, with clients that send a request in every cycle.
+
+============================================== ========= =====================
+Step                                           Cycles    Rule
+============================================== ========= =====================
+Read response into the bank's fill register    38        The port holds two
+                                                         responses and passes
+                                                         its head on when the
+                                                         head's bank has room
+                                                         for a fill. A bank
+                                                         writes its fill
+                                                         within 35 cycles.
+Fill written                                   35        Below.
+First request replayed, late answer ready      22        One internal cycle,
+                                                         then two pipeline
+                                                         cycles.
+First late answer taken by the late channel    120       Eight takes at 15
+                                                         cycles each.
+Second request replayed, late answer ready     22        After the first
+                                                         answer is taken.
+Second late answer taken                       120
+Answer sent to the client                      48 + 2    Four return queue
+                                                         entries at 12 cycles
+                                                         each, then the
+                                                         response register.
+Total                                          407
+============================================== ========= =====================
+
+The first request's answer leaves the return queue after its own take, within
+265 cycles of the fill.
+
+An internal operation of a bank (a fill, a replay) needs a cycle in which no
+client request is granted to the bank. After 15 cycles without one the bank
+throttles every client. The requests already accepted for the bank, at most
+one a client, are granted first, so the operation issues at most 20 cycles
+after it became ready. A queued tag write throttles after two cycles, and a
+throttle leaves two free cycles, so the four slots of the tag write queue
+drain within 15 cycles. The write buffer drains in the same free cycles. The
+fill, which waits for an empty tag write queue and write buffer, is then
+written at most 20 cycles later, 35 in all.
+
+Each bank holds one late answer at a time, so a replay waits until the late
+answer before it has been taken. The late channel offers one bank a cycle in
+round-robin order, so at most seven other banks go before it, and it offers
+only while every client's return queue has room for the answer. A return
+queue without room gives up its head within 12 cycles (below) and the next
+offer comes three cycles later, so one take follows another within 15
+cycles.
+
+A client's return queue holds at most three answers ahead of a new one. Its
+head leaves in a cycle in which the client has no other response. While the
+client gets a response in every cycle, the head asks for a throttle once it
+has waited four cycles, the client's ready is then low for at most four
+cycles, and its free response cycle comes three cycles after that, so each
+entry leaves within 12 cycles of becoming the head.
+
+The bound holds on two conditions, and without them a MISS answer has no
+bound:
+
+* No client request to the bank makes a new tag change while the fill waits.
+  Clients that keep changing the tags of one bank keep its tag write queue
+  from ever being empty, and the fill is not written.
+* No other miss entry of the bank with a lower number is replayed first.
+  Replays go in entry order, so each such request adds up to 142 cycles (one
+  internal cycle, two pipeline cycles and one late channel take), and
+  entries that fill again while the bank is busy can put off the replay
+  further.
+
+A client must be able to track 16 outstanding requests, one for each id. The
+unit can hold 64 MISS requests (four entries of two requests in each bank), so
+it never limits a client below its 16 ids, and a client with misses to
+several lines can have all 16 answered MISS. A request that misses stays
+outstanding for the L2's read latency, the wait for the L2 port, and up to
+407 cycles after its fill.
 
 Streams
 -------

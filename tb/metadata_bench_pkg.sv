@@ -6,11 +6,13 @@ package metadata_bench_pkg;
   localparam int RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 4;
   localparam int UP_CYCLES = 262;
-  // Longest wait of a late answer after its fill while its client has a hit
-  // response in every cycle (see the test plan)
+  // Longest wait of a MISS answer after its fill that the interface gives
+  localparam int MISS_ANSWER_LIMIT = 407;
+  // Tighter bounds of the bench's own for two phases of fills_under_hits, set
+  // from the longest waits seen: a late answer while its client has a hit
+  // response in every cycle, and one bank's answer under a flood from seven
+  // others (see the test plan)
   localparam int LATE_WAIT_LIMIT = 64;
-  // Longest wait of one bank's late answer after its fill while seven other
-  // banks flood the late channel (see the test plan)
   localparam int FLOOD_WAIT_LIMIT = 48;
   localparam real PCLK_NS = 10.0;
 
@@ -421,6 +423,9 @@ package metadata_bench_pkg;
         else begin
           if (e - r.entry.read_time > max_late_wait)
             max_late_wait = int'(e - r.entry.read_time);
+          if (e - r.entry.read_time > MISS_ANSWER_LIMIT)
+            model.error($sformatf("%s answered %0d cycles after its fill, more than the interface's %0d", r.describe(),
+                                  e - r.entry.read_time, MISS_ANSWER_LIMIT));
           if (late_wait_limit > 0 && e - r.entry.read_time > late_wait_limit)
             model.error($sformatf("%s answered %0d cycles after its fill, more than %0d", r.describe(),
                                   e - r.entry.read_time, late_wait_limit));
