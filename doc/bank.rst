@@ -108,9 +108,10 @@ queue cases are not rare enough. A tag row can only be written in a cycle
 without a client request, and up to seven requests already accepted reach H2
 after ``need_cycle`` rises. In the ``one_bank`` run (every client on bank 0)
 five UPDATEs of clean lines in a row can fill the four slots before the
-throttle acts. The interface allows BUSY there, but the testbench's model does
-not, so whether that run passes depends on its traffic. It passes with seeds
-1 to 5 (see Throttle figures).
+throttle acts. The interface allows BUSY there and gives the queue's rules,
+and the testbench's model accepts BUSY where the queue may be full. The
+``tag_queue`` run fills the queue of bank 0 on purpose and gets five BUSY
+answers out of sixteen UPDATEs.
 
 Miss queue
 ----------

@@ -71,6 +71,21 @@ client on equal age. From the grant the model gives the outcomes that are
 allowed, each with the status, the data and the change of state that goes with
 it. A HIT, BUSY or ERROR must then arrive exactly four edges after the grant.
 
+The model also bounds each bank's tag write queue as :doc:`interface` (Tag
+changes) describes it. It keeps the edges at which the bank had a grant and
+the tag change that each granted request may have queued, and replays them
+from a recent starting point to find the fewest and the most slots taken in
+the second cycle of a request. A request that needs a new slot may be
+answered BUSY only when the most is four, and must be when the fewest is
+four. Two things widen the range. Which slot a free cycle writes is not
+given, so after a drain every queued set may or may not still hold its slot.
+Internal work of a bank that has had records, verifies or mark-raws may add
+one slot of unknown set, but only into a queue that may be empty. An UPDATE
+of a line that the model holds dirty still needs a slot while a record of
+that line is in flight, because the record may not have taken effect. For a
+look ahead of the client agents, grants that are not known yet may take the
+cycle but queue nothing.
+
 Some outcomes depend on when the unit finishes internal work, which the
 interface leaves open. A fill can be written some time after its data arrived,
 and a miss entry of a client is taken as finished only 64 cycles after its last
@@ -101,15 +116,22 @@ Checks in every run
   edges after the grant, so within seven of acceptance. BUSY and ERROR carry
   zero data. A MISS answer comes after its fill arrived, and joined requests of
   one client are answered in join order.
-* Where a run sets it, a MISS answer comes within a bound after its fill:
-  64 cycles while its client alone has a hit response in almost every cycle
+* Every MISS answer comes within 407 cycles of its fill, the bound of
+  :doc:`interface` (MISS answer bound). Over all thirteen runs on seeds 1 to 5
+  the longest wait was 158 cycles (``one_bank``, seed 1). With the throttle
+  of all four return queues held off, the flood of ``fills_under_hits``
+  fails this check (see Results).
+* In two phases of ``fills_under_hits`` the bench also holds late answers to
+  tighter bounds of its own, set from the longest waits seen: 64 cycles
+  while its client alone has a hit response in almost every cycle
   (``LATE_WAIT_LIMIT``), and 48 cycles for one bank's answer while seven
-  other banks flood the late channel (``FLOOD_WAIT_LIMIT``). Both are bench
-  bounds, not figures of :doc:`interface`, which leaves MISS answers
-  unbounded. On seeds 1 to 9 the longest waits were 39 and 32 cycles. With
-  the return queue's throttle of client 3 held off, the first bound fails at
-  93 cycles; with bank 3 left out of the late channel's round-robin mask, the
-  second reads 76 to 100 cycles on seeds 1 to 3 and fails.
+  other banks flood the late channel (``FLOOD_WAIT_LIMIT``). They stay
+  because the interface bound is far above what these phases can reach. On
+  seeds 1 to 9 the longest waits were 39 and 32 cycles. With the return
+  queue's throttle of client 3 held off, the first bound fails at 93 cycles;
+  with bank 3 left out of the late channel's round-robin mask, the second
+  reads 76 to 100 cycles on seeds 1 to 3 and fails. Both stay inside the
+  interface bound.
 * Ready is low in the cycle after a request of that client lost arbitration.
   A throttle that lowers every ready lasts at most six cycles in a row, and one
   that lowers a single client's ready without a lost request at most four.
@@ -168,8 +190,8 @@ Runs
 Each run is one entry of the bench's plusargs. Run times are those of
 Verilator on this machine with ``+period_ns=0.714``. For the runs that now
 stop at a failed check (see Results), the time is that of the whole run with
-``+keep_going`` or, for ``resets_together``, from a zero start. All twelve take
-about 24 s together.
+``+keep_going`` or, for ``resets_together``, from a zero start. All thirteen take
+about 25 s together.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +312,16 @@ about 24 s together.
        released.
      - 5, 6
      - 0.7 s
+   * - ``+test=tag_queue``
+     - All four clients send UPDATEs of clean lines of sixteen sets on bank 0
+       back to back, so that no cycle is free for tag writes until the
+       throttle acts. At least one must be answered BUSY, and every BUSY must
+       be the model's only outcome (5 of 16 on seeds 1 to 5). Then lookups of
+       all sixteen tiles (a BUSY UPDATE had no effect), an INVALIDATE burst
+       on the same lines, and each UPDATE again, flushed and read back
+       through the L2.
+     - none
+     - 0.4 s
 
 The random start of ``resets_together`` comes from Verilator's
 ``+verilator+rand+reset+2``. In the simulator the same run takes the random
@@ -355,6 +387,35 @@ distinct banks still now and then keeps one bank busy long enough for its
 queued work to throttle. The aligned window gives 0.95 to 1.00. The longest HIT latency is 7
 cycles (``one_bank``, ``misses``, ``retry``) and 5 in the workload.
 
+With the tag write queue in the model, the ``tag_queue`` run and the MISS
+answer bound of :doc:`interface`, all thirteen runs pass with ``+seed`` 1 to
+5 in Verilator on the RTL of 870cb6b. The workload figures are those above
+for seed 1, and 3.99 to 4.00 lookups and 0.98 to 0.99 sectors on seeds 2 to
+5, the same as without these changes. The longest wait of a MISS answer after its fill in each run, over seeds
+1 to 5:
+
+====================== ============
+Run                    Longest wait
+====================== ============
+``one_bank``           76 to 158
+``ordering``           28 to 61
+``fills_under_hits``   36 to 54
+``retry``              19 to 47
+``workload``           30 to 39
+``misses``             25 to 35
+``core_reset``         27 to 38
+``tag_queue``          14 to 15
+others                 at most 13
+====================== ============
+
+The interface bound was seen to fail on an RTL copy with the throttle of all
+four return queues held off. There the flood of ``fills_under_hits`` left
+the late answers of clients 0, 2 and 3 and of bank 3 about 2,900 cycles
+after their fills, until the flooding traffic stopped, and the run failed
+with ``answered 2908 cycles after its fill, more than the interface's 407``.
+The phases of each client alone then read 138 to 175 cycles, which the
+interface bound lets pass and the bench's bound of 64 does not.
+
 Earlier findings of this bench and what became of them:
 
 * **False lockstep error after a reset from a random start.** The comparator
@@ -365,9 +426,12 @@ Earlier findings of this bench and what became of them:
 * **UPDATE of a cached line answered BUSY** when the write buffer or tag
   write queue was full. :doc:`interface` now lists that as a reason for BUSY,
   and a full write buffer takes an update into the row that drains. The
-  model still does not accept BUSY for a full tag write queue, and
-  ``one_bank`` passes only because its traffic does not fill that queue on
-  seeds 1 to 5. This is a weakness of the bench.
+  model now bounds the tag write queue and accepts BUSY where it may be full
+  (see Reference model), and ``tag_queue`` fills it on purpose. With the
+  model as it was before, ``tag_queue`` fails at cycle 746 with ``status 2,
+  expected 0`` for the fifth UPDATE, and it fails the same way with the
+  model's queue set to five slots. The model still does not accept BUSY for
+  a full write buffer, which no run has met.
 * **Unknown status codes after reset.** ``check-xprop`` found
   ``decompressor0/1_status_code`` unknown until the first status; the codes
   now reset (6f787a5).
