@@ -76,8 +76,7 @@
       "+test=apb_reset",
       "+test=resets_together +verilator+rand+reset+2",
       "+test=ordering",
-      "+test=streams",
-      "+test=tag_queue"
+      "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,8 +110,8 @@ after ``need_cycle`` rises. In the ``one_bank`` run (every client on bank 0)
 five UPDATEs of clean lines in a row can fill the four slots before the
 throttle acts. The interface allows BUSY there and gives the queue's rules,
 and the testbench's model accepts BUSY where the queue may be full. The
-``tag_queue`` run fills the queue of bank 0 on purpose and gets five BUSY
-answers out of sixteen UPDATEs.
+``one_bank`` run ends with a burst that fills the queue of bank 0 on purpose
+and gets five BUSY answers out of sixteen UPDATEs.
 
 Miss queue
 ----------

@@ -262,14 +262,19 @@ entry leaves within 12 cycles of becoming the head.
 The bound holds on two conditions, and without them a MISS answer has no
 bound:
 
-* No client request to the bank makes a new tag change while the fill waits.
-  Clients that keep changing the tags of one bank keep its tag write queue
-  from ever being empty, and the fill is not written.
-* No other miss entry of the bank with a lower number is replayed first.
-  Replays go in entry order, so each such request adds up to 142 cycles (one
-  internal cycle, two pipeline cycles and one late channel take), and
-  entries that fill again while the bank is busy can put off the replay
-  further.
+* No request to the bank makes a new tag change (a client request, record or
+  mark-raw) from the fill's arrival to the last answer. Clients that keep
+  changing the tags of one bank keep its tag write queue from ever being
+  empty, and the fill is not written.
+* No other work of the bank goes first: a fill or victim read of another
+  miss entry, a replay of a lower-numbered entry, or a record, verify or
+  mark-raw whose result holds the register that late answers share. Each
+  adds another internal cycle (up to 20 cycles), and a replay also a late
+  channel take (142 cycles in all). Entries that fill again while the bank is busy can put
+  off the replay for as long as they keep coming.
+
+When a tag parity error makes a miss entry read its line a second time, the
+bound counts from the second read response.
 
 A client must be able to track 16 outstanding requests, one for each id. The
 unit can hold 64 MISS requests (four entries of two requests in each bank), so

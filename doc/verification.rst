@@ -117,7 +117,7 @@ Checks in every run
   zero data. A MISS answer comes after its fill arrived, and joined requests of
   one client are answered in join order.
 * Every MISS answer comes within 407 cycles of its fill, the bound of
-  :doc:`interface` (MISS answer bound). Over all thirteen runs on seeds 1 to 5
+  :doc:`interface` (MISS answer bound). Over all twelve runs on seeds 1 to 5
   the longest wait was 158 cycles (``one_bank``, seed 1). With the throttle
   of all four return queues held off, the flood of ``fills_under_hits``
   fails this check (see Results).
@@ -126,12 +126,12 @@ Checks in every run
   while its client alone has a hit response in almost every cycle
   (``LATE_WAIT_LIMIT``), and 48 cycles for one bank's answer while seven
   other banks flood the late channel (``FLOOD_WAIT_LIMIT``). They stay
-  because the interface bound is far above what these phases can reach. On
+  because they catch the two faults below, which the interface bound lets
+  pass. On
   seeds 1 to 9 the longest waits were 39 and 32 cycles. With the return
   queue's throttle of client 3 held off, the first bound fails at 93 cycles;
   with bank 3 left out of the late channel's round-robin mask, the second
-  reads 76 to 100 cycles on seeds 1 to 3 and fails. Both stay inside the
-  interface bound.
+  reads 76 to 100 cycles on seeds 1 to 3 and fails.
 * Ready is low in the cycle after a request of that client lost arbitration.
   A throttle that lowers every ready lasts at most six cycles in a row, and one
   that lowers a single client's ready without a lost request at most four.
@@ -190,7 +190,7 @@ Runs
 Each run is one entry of the bench's plusargs. Run times are those of
 Verilator on this machine with ``+period_ns=0.714``. For the runs that now
 stop at a failed check (see Results), the time is that of the whole run with
-``+keep_going`` or, for ``resets_together``, from a zero start. All thirteen take
+``+keep_going`` or, for ``resets_together``, from a zero start. All twelve take
 about 25 s together.
 
 .. list-table::
@@ -216,9 +216,17 @@ about 25 s together.
    * - ``+test=one_bank``
      - All four clients on bank 0 in every cycle for 800 cycles, then on
        banks 0 and 5 with gaps, then several clients on one tile in one
-       cycle. Grant order, exact latencies and ready after a loss.
+       cycle. Grant order, exact latencies and ready after a loss. Then a
+       burst that fills the tag write queue: all four clients send UPDATEs of
+       clean lines of sixteen other sets on bank 0 back to back, so that no
+       cycle is free for tag writes until the throttle acts. At least one
+       must be answered BUSY, and every outcome of the burst must have been
+       the model's only one (5 BUSY of 16 on seeds 1 to 5). Then lookups of
+       all sixteen tiles (a BUSY UPDATE had no effect), an INVALIDATE burst
+       on the same lines, and each UPDATE again, flushed and read back
+       through the L2.
      - 1, 2
-     - 0.5 s
+     - 0.8 s
    * - ``+test=misses``
      - Miss storm on three lines per set with UPDATE, FLUSH and INVALIDATE,
        L2 responses 40 to 240 cycles late and out of order, request ready at
@@ -312,17 +320,6 @@ about 25 s together.
        released.
      - 5, 6
      - 0.7 s
-   * - ``+test=tag_queue``
-     - All four clients send UPDATEs of clean lines of sixteen sets on bank 0
-       back to back, so that no cycle is free for tag writes until the
-       throttle acts. At least one must be answered BUSY, and every BUSY must
-       be the model's only outcome (5 of 16 on seeds 1 to 5). Then lookups of
-       all sixteen tiles (a BUSY UPDATE had no effect), an INVALIDATE burst
-       on the same lines, and each UPDATE again, flushed and read back
-       through the L2.
-     - none
-     - 0.4 s
-
 The random start of ``resets_together`` comes from Verilator's
 ``+verilator+rand+reset+2``. In the simulator the same run takes the random
 two-state start of the unit given on its command line (see ``tools/``), and
@@ -387,9 +384,9 @@ distinct banks still now and then keeps one bank busy long enough for its
 queued work to throttle. The aligned window gives 0.95 to 1.00. The longest HIT latency is 7
 cycles (``one_bank``, ``misses``, ``retry``) and 5 in the workload.
 
-With the tag write queue in the model, the ``tag_queue`` run and the MISS
-answer bound of :doc:`interface`, all thirteen runs pass with ``+seed`` 1 to
-5 in Verilator on the RTL of 870cb6b. The workload figures are those above
+With the tag write queue in the model, the burst that fills it in
+``one_bank`` and the MISS answer bound of :doc:`interface`, all twelve runs
+pass with ``+seed`` 1 to 5 in Verilator on the RTL of 870cb6b. The workload figures are those above
 for seed 1, and 3.99 to 4.00 lookups and 0.98 to 0.99 sectors on seeds 2 to
 5, the same as without these changes. The longest wait of a MISS answer after its fill in each run, over seeds
 1 to 5:
@@ -404,7 +401,6 @@ Run                    Longest wait
 ``workload``           30 to 39
 ``misses``             25 to 35
 ``core_reset``         27 to 38
-``tag_queue``          14 to 15
 others                 at most 13
 ====================== ============
 
@@ -427,10 +423,10 @@ Earlier findings of this bench and what became of them:
   write queue was full. :doc:`interface` now lists that as a reason for BUSY,
   and a full write buffer takes an update into the row that drains. The
   model now bounds the tag write queue and accepts BUSY where it may be full
-  (see Reference model), and ``tag_queue`` fills it on purpose. With the
-  model as it was before, ``tag_queue`` fails at cycle 746 with ``status 2,
-  expected 0`` for the fifth UPDATE, and it fails the same way with the
-  model's queue set to five slots. The model still does not accept BUSY for
+  (see Reference model), and ``one_bank`` fills it on purpose. With the
+  model as it was before, ``one_bank`` fails in that burst at cycle 4189
+  with ``status 2, expected 0`` for the fifth UPDATE, and it fails the same
+  way with the model's queue set to five slots. The model still does not accept BUSY for
   a full write buffer, which no run has met.
 * **Unknown status codes after reset.** ``check-xprop`` found
   ``decompressor0/1_status_code`` unknown until the first status; the codes

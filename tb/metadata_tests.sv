@@ -1524,16 +1524,19 @@ package metadata_tests_pkg;
     // Every client on bank 0 sends UPDATEs of clean lines of sixteen sets
     // back to back. No cycle is left for tag writes until the throttle acts,
     // so the fifth change finds the four slots of the tag write queue taken
-    // and is answered BUSY without effect.
+    // and is answered BUSY without effect. The sets are apart from those of
+    // the traffic before.
     task run_tag_queue();
       client_request burst[$];
       client_request r;
+      line_t fresh[CLIENTS][$];
       int busy;
-      int certain_busy;
+      int open;
 
       for (int c = 0; c < CLIENTS; c++) begin
-        give_lines(c, 4, 1);
-        lookup_lines(c, clients[c].lines[0]);
+        for (int k = 0; k < 4; k++)
+          fresh[c].push_back(client_line(c, 0, 24 + k, 0));
+        lookup_lines(c, fresh[c]);
       end
       wait_quiet(20000);
 
@@ -1541,23 +1544,25 @@ package metadata_tests_pkg;
         clients[c].hold_valid = 1;
       for (int k = 0; k < 4; k++)
         for (int c = 0; c < CLIENTS; c++) begin
-          request(c, OP_UPDATE, {clients[c].lines[0][k], 1'b0}, random.meta(), r);
+          request(c, OP_UPDATE, {fresh[c][k], 1'b0}, random.meta(), r);
           burst.push_back(r);
         end
       wait_quiet(5000);
       stop_traffic();
 
+      // With client traffic alone the model knows the queue exactly, so
+      // every outcome of the burst must have been the only one
       busy = 0;
-      certain_busy = 0;
-      foreach (burst[i])
-        if (burst[i].observed_status == ST_BUSY) begin
+      open = 0;
+      foreach (burst[i]) begin
+        if (burst[i].observed_status == ST_BUSY)
           busy++;
-          if (burst[i].alts.size() == 1)
-            certain_busy++;
-        end
-      $display("tag queue burst: %0d UPDATEs of clean lines, %0d answered BUSY, %0d of them the only outcome",
-               burst.size(), busy, certain_busy);
-      if (busy == 0 || certain_busy != busy)
+        if (burst[i].alts.size() != 1)
+          open++;
+      end
+      $display("tag queue burst: %0d UPDATEs of clean lines, %0d answered BUSY, %0d with more than one outcome",
+               burst.size(), busy, open);
+      if (busy == 0 || open != 0)
         fail("the UPDATE burst did not fill the tag write queue as the model predicts");
 
       // Updates answered BUSY left their tiles as they were
@@ -1591,7 +1596,10 @@ package metadata_tests_pkg;
       power_on();
       case (test)
         "workload": run_workload();
-        "one_bank": run_one_bank();
+        "one_bank": begin
+          run_one_bank();
+          run_tag_queue();
+        end
         "misses": run_misses();
         "fills_under_hits": run_fills_under_hits();
         "retry": run_retry();
@@ -1602,7 +1610,6 @@ package metadata_tests_pkg;
         "resets_together": run_resets_together();
         "ordering": run_ordering();
         "streams": run_streams();
-        "tag_queue": run_tag_queue();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
