@@ -127,11 +127,10 @@ Checks in every run
   (``LATE_WAIT_LIMIT``), and 48 cycles for one bank's answer while seven
   other banks flood the late channel (``FLOOD_WAIT_LIMIT``). They stay
   because they catch the two faults below, which the interface bound lets
-  pass. On
-  seeds 1 to 9 the longest waits were 39 and 32 cycles. With the return
-  queue's throttle of client 3 held off, the first bound fails at 93 cycles;
-  with bank 3 left out of the late channel's round-robin mask, the second
-  reads 76 to 100 cycles on seeds 1 to 3 and fails.
+  pass. On seeds 1 to 9 the longest waits were 39 and 32 cycles. With the
+  return queue's throttle of client 3 held off, the first bound fails at 93
+  cycles; with bank 3 left out of the late channel's round-robin mask, the
+  second reads 76 to 100 cycles on seeds 1 to 3 and fails.
 * Ready is low in the cycle after a request of that client lost arbitration.
   A throttle that lowers every ready lasts at most six cycles in a row, and one
   that lowers a single client's ready without a lost request at most four.
@@ -386,10 +385,11 @@ cycles (``one_bank``, ``misses``, ``retry``) and 5 in the workload.
 
 With the tag write queue in the model, the burst that fills it in
 ``one_bank`` and the MISS answer bound of :doc:`interface`, all twelve runs
-pass with ``+seed`` 1 to 5 in Verilator on the RTL of 870cb6b. The workload figures are those above
-for seed 1, and 3.99 to 4.00 lookups and 0.98 to 0.99 sectors on seeds 2 to
-5, the same as without these changes. The longest wait of a MISS answer after its fill in each run, over seeds
-1 to 5:
+pass with ``+seed`` 1 to 5 in Verilator on the RTL of 870cb6b, and
+sign-off's design and bench checks pass on them. The workload figures are
+those above for seed 1, and 3.99 to 4.00 lookups and 0.98 to 0.99 sectors on
+seeds 2 to 5, the same as without these changes. The longest wait of a MISS
+answer after its fill in each run, over seeds 1 to 5:
 
 ====================== ============
 Run                    Longest wait
@@ -426,8 +426,8 @@ Earlier findings of this bench and what became of them:
   (see Reference model), and ``one_bank`` fills it on purpose. With the
   model as it was before, ``one_bank`` fails in that burst at cycle 4189
   with ``status 2, expected 0`` for the fifth UPDATE, and it fails the same
-  way with the model's queue set to five slots. The model still does not accept BUSY for
-  a full write buffer, which no run has met.
+  way with the model's queue set to five slots. The model still does not
+  accept BUSY for a full write buffer, which no run has met.
 * **Unknown status codes after reset.** ``check-xprop`` found
   ``decompressor0/1_status_code`` unknown until the first status; the codes
   now reset (6f787a5).
@@ -478,6 +478,19 @@ netlist of run 16 and its mutant select, and each fails exactly one run:
 With this bench, sign-off's mutants check in the whole run 18 (commit
 8147889) caught 30 of 30 mutants over all modules and 20 of 20 in control
 logic, and proved one more equivalent.
+
+With the tag write queue in the model and the MISS answer bound, sign-off's
+design, bench and mutants checks alone (``--only design,bench,mutants``)
+caught 30 of 30 and 19 of 20, and the check passes. The survivor is
+``retry_controller.v:74``, ``mark_room`` stuck at 1, so that a third
+mark-raw is taken while the two-entry mark-raw queue is full. Run 18's bench
+caught it in ``retry`` with seed 1. With the new model the clients of that
+run send a different sequence (client 0 sends 95 requests instead of 113
+with seed 1), and the mutant passes ``retry`` on seeds 1, 3, 4 and 5 and
+fails it on seed 2. A directed case of three mark-raws, the first on a bank that
+every client keeps busy and two on free banks right after its status, did
+not catch it on any of those seeds either, so it was left out and the
+survivor stays listed as a weakness of the bench.
 
 Own checks
 ~~~~~~~~~~
@@ -551,7 +564,15 @@ Not checked
   interface and is not checked.
 * The exact cycle at which ``fault_lockstep`` rises is not checked, only that
   it has risen eight cycles after the ``INJECT`` write completed.
-
+* No run tries the two cases in which :doc:`interface` gives MISS answers no
+  bound (tag changes that keep a bank's tag write queue busy while a fill
+  waits, and lower miss entries served ahead of a replay). The bound of 407
+  cycles was derived by reasoning from the RTL's throttle, late channel and
+  return queue rules, and the runs reach at most 158.
+* A tag parity error that finds the tag write queue full is answered ERROR
+  without the rewrite as invalid. The model takes the rewrite as queued, so
+  it would expect a miss where the unit meets the parity error again. No run
+  meets that case.
 Tag test hook
 -------------
 
