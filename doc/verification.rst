@@ -71,6 +71,21 @@ client on equal age. From the grant the model gives the outcomes that are
 allowed, each with the status, the data and the change of state that goes with
 it. A HIT, BUSY or ERROR must then arrive exactly four edges after the grant.
 
+The model also bounds each bank's tag write queue as :doc:`interface` (Tag
+changes) describes it. It keeps the edges at which the bank had a grant and
+the tag change that each granted request may have queued, and replays them
+from a recent starting point to find the fewest and the most slots taken in
+the second cycle of a request. A request that needs a new slot may be
+answered BUSY only when the most is four, and must be when the fewest is
+four. Two things widen the range. Which slot a free cycle writes is not
+given, so after a drain every queued set may or may not still hold its slot.
+Internal work of a bank that has had records, verifies or mark-raws may add
+one slot of unknown set, but only into a queue that may be empty. An UPDATE
+of a line that the model holds dirty still needs a slot while a record of
+that line is in flight, because the record may not have taken effect. For a
+look ahead of the client agents, grants that are not known yet may take the
+cycle but queue nothing.
+
 Some outcomes depend on when the unit finishes internal work, which the
 interface leaves open. A fill can be written some time after its data arrived,
 and a miss entry of a client is taken as finished only 64 cycles after its last
@@ -101,14 +116,20 @@ Checks in every run
   edges after the grant, so within seven of acceptance. BUSY and ERROR carry
   zero data. A MISS answer comes after its fill arrived, and joined requests of
   one client are answered in join order.
-* Where a run sets it, a MISS answer comes within a bound after its fill:
-  64 cycles while its client alone has a hit response in almost every cycle
+* Every MISS answer comes within 407 cycles of its fill, the bound of
+  :doc:`interface` (MISS answer bound). Over all twelve runs on seeds 1 to 5
+  the longest wait was 158 cycles (``one_bank``, seed 1). With the throttle
+  of all four return queues held off, the flood of ``fills_under_hits``
+  fails this check (see Results).
+* In two phases of ``fills_under_hits`` the bench also holds late answers to
+  tighter bounds of its own, set from the longest waits seen: 64 cycles
+  while its client alone has a hit response in almost every cycle
   (``LATE_WAIT_LIMIT``), and 48 cycles for one bank's answer while seven
-  other banks flood the late channel (``FLOOD_WAIT_LIMIT``). Both are bench
-  bounds, not figures of :doc:`interface`, which leaves MISS answers
-  unbounded. On seeds 1 to 9 the longest waits were 39 and 32 cycles. With
-  the return queue's throttle of client 3 held off, the first bound fails at
-  93 cycles; with bank 3 left out of the late channel's round-robin mask, the
+  other banks flood the late channel (``FLOOD_WAIT_LIMIT``). They stay
+  because they catch the two faults below, which the interface bound lets
+  pass. On seeds 1 to 9 the longest waits were 39 and 32 cycles. With the
+  return queue's throttle of client 3 held off, the first bound fails at 93
+  cycles; with bank 3 left out of the late channel's round-robin mask, the
   second reads 76 to 100 cycles on seeds 1 to 3 and fails.
 * Ready is low in the cycle after a request of that client lost arbitration.
   A throttle that lowers every ready lasts at most six cycles in a row, and one
@@ -169,7 +190,7 @@ Each run is one entry of the bench's plusargs. Run times are those of
 Verilator on this machine with ``+period_ns=0.714``. For the runs that now
 stop at a failed check (see Results), the time is that of the whole run with
 ``+keep_going`` or, for ``resets_together``, from a zero start. All twelve take
-about 24 s together.
+about 25 s together.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +215,17 @@ about 24 s together.
    * - ``+test=one_bank``
      - All four clients on bank 0 in every cycle for 800 cycles, then on
        banks 0 and 5 with gaps, then several clients on one tile in one
-       cycle. Grant order, exact latencies and ready after a loss.
+       cycle. Grant order, exact latencies and ready after a loss. Then a
+       burst that fills the tag write queue: all four clients send UPDATEs of
+       clean lines of sixteen other sets on bank 0 back to back, so that no
+       cycle is free for tag writes until the throttle acts. At least one
+       must be answered BUSY, and every outcome of the burst must have been
+       the model's only one (5 BUSY of 16 on seeds 1 to 5). Then lookups of
+       all sixteen tiles (a BUSY UPDATE had no effect), an INVALIDATE burst
+       on the same lines, and each UPDATE again, flushed and read back
+       through the L2.
      - 1, 2
-     - 0.5 s
+     - 0.8 s
    * - ``+test=misses``
      - Miss storm on three lines per set with UPDATE, FLUSH and INVALIDATE,
        L2 responses 40 to 240 cycles late and out of order, request ready at
@@ -292,7 +321,6 @@ about 24 s together.
        released.
      - 5, 6
      - 0.7 s
-
 The random start of ``resets_together`` comes from Verilator's
 ``+verilator+rand+reset+2``. In the simulator the same run takes the random
 two-state start of the unit given on its command line (see ``tools/``), and
@@ -364,6 +392,35 @@ line, as on the RTL of commit f1d8f52 (3.99 to 4.00 lookups and 0.98 to 1.00
 sectors a cycle), because the change moves registers without changing any
 cycle. The other starts and the four-state runs were not repeated there.
 
+With the tag write queue in the model, the burst that fills it in
+``one_bank`` and the MISS answer bound of :doc:`interface`, all twelve runs
+pass with ``+seed`` 1 to 5 in Verilator on the RTL of 870cb6b, and
+sign-off's design and bench checks pass on them. The workload figures are
+those above for seed 1, and 3.99 to 4.00 lookups and 0.98 to 0.99 sectors on
+seeds 2 to 5, the same as without these changes. The longest wait of a MISS
+answer after its fill in each run, over seeds 1 to 5:
+
+====================== ============
+Run                    Longest wait
+====================== ============
+``one_bank``           76 to 158
+``ordering``           28 to 61
+``fills_under_hits``   36 to 54
+``retry``              19 to 47
+``workload``           30 to 39
+``misses``             25 to 35
+``core_reset``         27 to 38
+others                 at most 13
+====================== ============
+
+The interface bound was seen to fail on an RTL copy with the throttle of all
+four return queues held off. There the flood of ``fills_under_hits`` left
+the late answers of clients 0, 2 and 3 and of bank 3 about 2,900 cycles
+after their fills, until the flooding traffic stopped, and the run failed
+with ``answered 2908 cycles after its fill, more than the interface's 407``.
+The phases of each client alone then read 138 to 175 cycles, which the
+interface bound lets pass and the bench's bound of 64 does not.
+
 Earlier findings of this bench and what became of them:
 
 * **Occupancy registers outside the lockstep compare.** The bank level kept
@@ -380,9 +437,12 @@ Earlier findings of this bench and what became of them:
 * **UPDATE of a cached line answered BUSY** when the write buffer or tag
   write queue was full. :doc:`interface` now lists that as a reason for BUSY,
   and a full write buffer takes an update into the row that drains. The
-  model still does not accept BUSY for a full tag write queue, and
-  ``one_bank`` passes only because its traffic does not fill that queue on
-  seeds 1 to 5. This is a weakness of the bench.
+  model now bounds the tag write queue and accepts BUSY where it may be full
+  (see Reference model), and ``one_bank`` fills it on purpose. With the
+  model as it was before, ``one_bank`` fails in that burst at cycle 4189
+  with ``status 2, expected 0`` for the fifth UPDATE, and it fails the same
+  way with the model's queue set to five slots. The model still does not
+  accept BUSY for a full write buffer, which no run has met.
 * **Unknown status codes after reset.** ``check-xprop`` found
   ``decompressor0/1_status_code`` unknown until the first status; the codes
   now reset (6f787a5).
@@ -436,6 +496,19 @@ logic, and proved one more equivalent. On the RTL of commit 8f05a7d, with
 the occupancy registers in ``bank_control``, sign-off's mutants and coverage
 checks alone (``--only mutants,coverage`` at commit ba75797) gave the same
 30 of 30 and 20 of 20, with one proved equivalent, and coverage passed.
+
+With the tag write queue in the model and the MISS answer bound, sign-off's
+design, bench and mutants checks alone (``--only design,bench,mutants``)
+caught 30 of 30 and 19 of 20, and the check passes. The survivor is
+``retry_controller.v:74``, ``mark_room`` stuck at 1, so that a third
+mark-raw is taken while the two-entry mark-raw queue is full. Run 18's bench
+caught it in ``retry`` with seed 1. With the new model the clients of that
+run send a different sequence (client 0 sends 95 requests instead of 113
+with seed 1), and the mutant passes ``retry`` on seeds 1, 3, 4 and 5 and
+fails it on seed 2. A directed case of three mark-raws, the first on a bank that
+every client keeps busy and two on free banks right after its status, did
+not catch it on any of those seeds either, so it was left out and the
+survivor stays listed as a weakness of the bench.
 
 Own checks
 ~~~~~~~~~~
@@ -621,7 +694,15 @@ Not checked
   interface and is not checked.
 * The exact cycle at which ``fault_lockstep`` rises is not checked, only that
   it has risen eight cycles after the ``INJECT`` write completed.
-
+* No run tries the two cases in which :doc:`interface` gives MISS answers no
+  bound (tag changes that keep a bank's tag write queue busy while a fill
+  waits, and lower miss entries served ahead of a replay). The bound of 407
+  cycles was derived by reasoning from the RTL's throttle, late channel and
+  return queue rules, and the runs reach at most 158.
+* A tag parity error that finds the tag write queue full is answered ERROR
+  without the rewrite as invalid. The model takes the rewrite as queued, so
+  it would expect a miss where the unit meets the parity error again. No run
+  meets that case.
 Tag test hook
 -------------
 

@@ -1544,12 +1544,85 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Every client on bank 0 sends UPDATEs of clean lines of sixteen sets
+    // back to back. No cycle is left for tag writes until the throttle acts,
+    // so the fifth change finds the four slots of the tag write queue taken
+    // and is answered BUSY without effect. The sets are apart from those of
+    // the traffic before.
+    task run_tag_queue();
+      client_request burst[$];
+      client_request r;
+      line_t fresh[CLIENTS][$];
+      int busy;
+      int open;
+
+      for (int c = 0; c < CLIENTS; c++) begin
+        for (int k = 0; k < 4; k++)
+          fresh[c].push_back(client_line(c, 0, 24 + k, 0));
+        lookup_lines(c, fresh[c]);
+      end
+      wait_quiet(20000);
+
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < CLIENTS; c++) begin
+          request(c, OP_UPDATE, {fresh[c][k], 1'b0}, random.meta(), r);
+          burst.push_back(r);
+        end
+      wait_quiet(5000);
+      stop_traffic();
+
+      // With client traffic alone the model knows the queue exactly, so
+      // every outcome of the burst must have been the only one
+      busy = 0;
+      open = 0;
+      foreach (burst[i]) begin
+        if (burst[i].observed_status == ST_BUSY)
+          busy++;
+        if (burst[i].alts.size() != 1)
+          open++;
+      end
+      $display("tag queue burst: %0d UPDATEs of clean lines, %0d answered BUSY, %0d with more than one outcome",
+               burst.size(), busy, open);
+      if (busy == 0 || open != 0)
+        fail("the UPDATE burst did not fill the tag write queue as the model predicts");
+
+      // Updates answered BUSY left their tiles as they were
+      foreach (burst[i])
+        do_request(burst[i].client, OP_LOOKUP, burst[i].tile, '0, r);
+
+      // INVALIDATE of every line: clean lines need a tag slot, dirty ones a
+      // miss entry and a tag slot
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      foreach (burst[i])
+        request(burst[i].client, OP_INVALIDATE, burst[i].tile, '0, r);
+      wait_quiet(5000);
+      stop_traffic();
+
+      // Sent again one at a time, every UPDATE takes effect and reaches the L2
+      foreach (burst[i]) begin
+        do_request(burst[i].client, OP_UPDATE, burst[i].tile, random.meta(), r);
+        do_request(burst[i].client, OP_FLUSH, burst[i].tile, '0, r);
+        do_request(burst[i].client, OP_INVALIDATE, burst[i].tile, '0, r);
+      end
+      wait_quiet(5000);
+      foreach (burst[i])
+        do_request(burst[i].client, OP_LOOKUP, burst[i].tile, '0, r);
+      wait_quiet(5000);
+      check_registers();
+    endtask
+
     task run(string test);
       env.lost_reset();
       power_on();
       case (test)
         "workload": run_workload();
-        "one_bank": run_one_bank();
+        "one_bank": begin
+          run_one_bank();
+          run_tag_queue();
+        end
         "misses": run_misses();
         "fills_under_hits": run_fills_under_hits();
         "retry": run_retry();
