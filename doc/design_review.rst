@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
-review of the plan and rows 11 to 15 from a second review. Every fix is now
+review of the plan, rows 11 to 15 from a second review and rows 16 to 22
+from a reading of the project at commit f1d8f52. Every fix is now
 part of :doc:`specification` or :doc:`interface`. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
 and the layout flow. At commit 495543d all twelve bench runs pass on seeds 1
@@ -180,6 +181,83 @@ bench are sign-off's gate simulation, recorded in ``runs/``.
        effect, and readers of the tile wait for it.
      - ``workload`` checks one done per record and that a lookup after the
        done sees the record.
+ROW16
+   * - 17
+     - A particle flips ``stage_full`` of bank 2 while a HIT stands in H2. The
+       answer register of that bank is not loaded, the client gets the
+       previous answer, and the lockstep comparator stays quiet, because the
+       occupancy registers were copies at the bank level outside the compare.
+     - Medium
+     - Fixed in the RTL. The H2 occupancy registers and the decoder's array
+       select are registers of ``bank_control``, so both copies hold them and
+       the comparator sees them (138 compared bits a bank). The datapath takes
+       the primary's registers straight to its gate enables and selects.
+     - ``make check-lockstep`` flips each of the 32 registers for one cycle in
+       an idle unit and expects exactly that bank's ``fault_lockstep`` and
+       ``FAULT`` bit. It failed at the first upset on the RTL before the
+       change.
+   * - 18
+     - The ``lockstep`` run flips the shadow's request valid through
+       ``INJECT``, an input of the shadow copy. A netlist in which synthesis
+       had merged the shadow's state into the primary's would still pass it.
+     - Medium
+     - Fixed in the checks. ``make check-shadow`` finds a state register of
+       each bank's shadow ``bank_control`` in the final netlist by the
+       instance names kept through synthesis, forces its output after the
+       tag sweep and expects exactly that bank's ``fault_lockstep`` bit.
+       ``make signoff`` runs it.
+     - ``make check-shadow`` on the final netlist. It failed when the
+       expected bit was the neighbour's and when the forced register was a
+       datapath register outside the compare.
+   * - 19
+     - All four clients send UPDATEs of clean lines of five sets of bank 0
+       back to back. The tag write queue fills and the fifth is answered
+       BUSY, which the interface allows, but the bench's model expected it to
+       be executed. ``one_bank`` passed only because its traffic never filled
+       the queue.
+     - Medium
+     - Fixed in the bench. The model keeps each bank's tag write queue
+       (four slots by set, one written in a cycle with no client grant),
+       accepts BUSY only where the queue may be full and requires it where it
+       is certainly full, and a BUSY request leaves no trace.
+     - ``one_bank`` ends with a burst of 16 UPDATEs of clean lines on bank 0
+       (5 answered BUSY on seeds 1 to 5, each the model's only outcome) and
+       reads every line back. The old model failed it.
+   * - 20
+     - An integrator sizes a client's outstanding-request tracking from the
+       delay of a MISS answer, but :doc:`interface` left MISS answers
+       unbounded and the bench's late-answer limits of 64 and 48 cycles were
+       its own.
+     - Medium
+     - Fixed in the interface. A MISS answer comes at most 407 cycles after
+       the L2 port takes the fill (265 for the first request of an entry),
+       from the fill, replay, late channel and return queue rules, while no
+       request changes the tags of that bank and no other work of the bank
+       goes first. Outside those conditions the interface still gives no
+       bound, and says so.
+     - Every run checks every MISS answer against 407 cycles. The longest
+       wait seen on seeds 1 to 5 was 158 (``one_bank``). An RTL copy without
+       the return queues' throttle failed at 2,908.
+   * - 21
+     - Four textual mutants of the replay paths (the again flag and the write
+       acknowledge of a reopened entry, the error carried by a retried or a
+       replayed work item) survived the bench of commit 69f7d30 and were not
+       tried again.
+     - Low
+     - Run again on the RTL of commit f1d8f52. The again flag of slot 0 is
+       now caught by a lookup that must join the reopened entry in every
+       bank. The other three are equivalent at the ports, as
+       :doc:`verification` shows.
+     - ``errors``, the join into a reopened entry in every bank.
+   * - 22
+     - The README's layout picture showed the power grid and the routes over
+       everything, so the macro tiles, the keep-out and where each unit was
+       placed could not be seen.
+     - Low
+     - Fixed. ``flow/picture.tcl`` draws macros, keep-out and pins with the
+       standard cells coloured by unit, grid and routes off, and a second
+       picture with the routes for ``runs/``.
+     - ``make picture`` on the final layout.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),

@@ -35,23 +35,30 @@ What the change costs the integrator:
 Views
 -----
 
-``make views`` writes these into ``build/views`` from the final database:
+``make views`` writes these into ``build/views`` from the final database,
+one corner or mode a session:
 
-=========================== ===================================================
-File                        Content
-=========================== ===================================================
-``metadata_unit.gds``       Layout, kit cells merged, SRAMs as black boxes
-``metadata_unit.lef``       Abstract: pins on M4 to M7, supplies on M9
-``metadata_unit_slow.lib``  Timing model at SS (written in a session of its own)
-``metadata_unit_fast.lib``  Timing model at FF (written in a session of its own)
-``metadata_unit.v``         Final netlist, scan chains stitched
-``metadata_unit_*.spef``    Parasitics per corner
-``metadata_unit.sdc``       Functional constraints
-=========================== ===================================================
+============================== ================================================
+File                           Content
+============================== ================================================
+``metadata_unit.gds``          Layout, kit cells merged. The SRAMs are black
+                               boxes (named cells without shapes), because the
+                               kit has no layout for them.
+``metadata_unit.lef``          Abstract: signal pins on M4 to M7, VDD and VSS
+                               on the M9 straps, obstructions on M1 to M7
+                               and on the mesh's M8 and M9 vias and straps,
+                               the keep-out left open on every layer
+``metadata_unit_slow.lib``     Timing model at SS
+``metadata_unit_typical.lib``  Timing model at TT
+``metadata_unit_fast.lib``     Timing model at FF
+``metadata_unit.v``            Final netlist, scan chains stitched
+``metadata_unit_*.spef``       Parasitics at each corner
+``metadata_unit_func.sdc``     Functional constraints
+``metadata_unit_shift.sdc``    Scan shift constraints
+============================== ================================================
 
 The SRAM macros have typical timing views only, so every figure on a path
-through them is an estimate. The block is not signed off; ``signoff/pending``
-and the README list what is open.
+through them is an estimate.
 
 Reading the views back
 ----------------------
