@@ -181,7 +181,6 @@ bench are sign-off's gate simulation, recorded in ``runs/``.
        effect, and readers of the tile wait for it.
      - ``workload`` checks one done per record and that a lookup after the
        done sees the record.
-ROW16
    * - 17
      - A particle flips ``stage_full`` of bank 2 while a HIT stands in H2. The
        answer register of that bank is not loaded, the client gets the
