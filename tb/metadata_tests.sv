@@ -826,6 +826,46 @@ package metadata_tests_pkg;
       check_registers();
       for (int i = CNT_CRC_FAIL; i < COUNTERS; i++)
         clear_counter(i);
+      run_mark_queue_full();
+    endtask
+
+    // Every client keeps bank 3 busy, so the mark-raw of the second bank 3
+    // tile on a stream waits for the bank while the tiles behind it, on idle
+    // banks, finish their verifies. Their mark-raws then fill the queue and
+    // the next mark-raw verdict must wait in its register.
+    task run_mark_queue_full();
+      int banks[2][6] = '{'{3, 3, 0, 1, 2, 4}, '{3, 3, 5, 6, 7, 0}};
+      stream_tile marks[$];
+      client_request r;
+      for (int s = 0; s < 2; s++)
+        for (int i = 0; i < 6; i++)
+          marks.push_back(env.new_tile({stream_line(2 + s, banks[s][i], 16 + i, 0), 1'b0}, 1, 1));
+
+      // Lines resident first, so that every verify hits
+      foreach (marks[i])
+        do_request(1, OP_LOOKUP, marks[i].tile, '0, r);
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[3]);
+      end
+      wait_quiet(5000);
+
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].bank_choices.delete();
+        clients[c].bank_choices.push_back(3);
+        traffic(c, 0, 0, 0, 0);
+      end
+      wait_cycles(20);
+      foreach (marks[i])
+        read_tile(i / 6, marks[i]);
+      expect_code_string(0, "000000", "mark-raw queue full on stream 0");
+      expect_code_string(1, "000000", "mark-raw queue full on stream 1");
+      stop_traffic();
+      wait_quiet(5000);
+
+      foreach (marks[i])
+        wait_meta(marks[i].tile, raw_meta(marks[i].crc()));
+      check_registers();
     endtask
 
     task run_lockstep();
