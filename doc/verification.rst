@@ -249,7 +249,9 @@ about 25 s together.
        (FALLBACK at once, TABLE_FULL), a raw failure with the table full,
        eight mark-raws close together while clients keep their banks busy, a
        record clearing an entry, one tile on both streams, statuses in tile
-       order on both, counters read and cleared.
+       order on both, counters read and cleared. Then twelve one-sector raw
+       reads that fill the mark-raw queue behind a busy bank, each tile
+       stored as RAW afterwards.
      - 6, 11
      - 0.4 s
    * - ``+test=lockstep``
@@ -500,15 +502,56 @@ checks alone (``--only mutants,coverage`` at commit ba75797) gave the same
 With the tag write queue in the model and the MISS answer bound, sign-off's
 design, bench and mutants checks alone (``--only design,bench,mutants``)
 caught 30 of 30 and 19 of 20, and the check passes. The survivor is
-``retry_controller.v:74``, ``mark_room`` stuck at 1, so that a third
-mark-raw is taken while the two-entry mark-raw queue is full. Run 18's bench
-caught it in ``retry`` with seed 1. With the new model the clients of that
-run send a different sequence (client 0 sends 95 requests instead of 113
-with seed 1), and the mutant passes ``retry`` on seeds 1, 3, 4 and 5 and
-fails it on seed 2. A directed case of three mark-raws, the first on a bank that
-every client keeps busy and two on free banks right after its status, did
-not catch it on any of those seeds either, so it was left out and the
-survivor stays listed as a weakness of the bench.
+``retry_controller.v:74``, ``mark_room`` stuck at 1. The verdict register
+then finishes a held mark-raw verdict while the two-entry mark-raw queue is
+full. The back entry is not clocked while it is full, so that mark-raw is
+lost (and when the front leaves in the same cycle, the back one is sent
+twice). The tile gets its OK status but is never stored as RAW. Run 18's
+bench caught it in ``retry`` with seed 1. With the new model the clients of
+that run send a different sequence (client 0 sends 95 requests instead of
+113 with seed 1), and a copy of the RTL with ``mark_room`` tied to 1 passes
+``retry`` with the default seed and fails it with seed 2, where the random
+bank 5 and 7 traffic happens to fill the queue. An earlier directed case of
+three mark-raws, the first on a busy bank and two on free banks right after
+its status, did not catch it either. Most likely the first mark-raw went
+straight into the bank's landing register, which the verify before it had
+just left, so the queue never held two.
+
+The ``retry`` run now ends with a case that fills the queue on purpose. All
+four clients send lookups to bank 3 in every cycle, so that the bank's
+internal work issues only when it throttles the clients. Each read stream
+then reads six tiles from their raw copies, one sector each, whose lines
+were made resident before and are not stored as RAW. The first two of each
+stream are on bank 3 and the other four on other banks. The second bank 3
+mark-raw waits in the queue for the bank, while the verifies of the tiles
+behind it have already hit, so their verdicts come one a cycle and fill the
+queue. The case expects OK for all twelve and then looks up every tile and
+expects mode RAW, eight sectors, clear index 0 and the raw copy's CRC. A
+copy of the RTL that prints every cycle with a mark-raw verdict held and the
+back entry full shows 46 such cycles in this case, on three tiles, with
+seeds 1 to 5, and none in the older case with seed 1.
+
+Results in Verilator with the bench of commit 2b43a6b, which adds the
+case:
+
+================================ ================ ============================
+Build                            ``+seed``        Result
+================================ ================ ============================
+RTL, ``retry``                   default, 1 to 5  pass
+RTL, the other eleven runs       default, 2 to 5  pass
+``mark_room`` tied to 1,         default, 1 to 5  fail (seed 2 in the older
+``retry``                                         case, others in the new one)
+Same, new case alone             default, 1 to 5  fail, tile 9e000ca6
+================================ ================ ============================
+
+The mutant's failure with the default seed is::
+
+  BENCH FAIL: tile 9e000ca6 never showed metadata b9f2cdee008f (cycle 7007, 5002998)
+
+"New case alone" is a scratch copy of the tests in which ``retry`` runs
+only the new case. A mark-raw sent twice writes the same metadata again, so
+no check at the ports can see it, and the case checks only that every tile
+is stored as RAW. Sign-off's mutants check was not run again on this bench.
 
 Own checks
 ~~~~~~~~~~
