@@ -551,7 +551,14 @@ The mutant's failure with the default seed is::
 "New case alone" is a scratch copy of the tests in which ``retry`` runs
 only the new case. A mark-raw sent twice writes the same metadata again, so
 no check at the ports can see it, and the case checks only that every tile
-is stored as RAW. Sign-off's mutants check was not run again on this bench.
+is stored as RAW.
+
+Sign-off's lock, design and bench checks (``--only lock,design,bench``) pass
+on commit 8d0ac0a, and ``retry`` takes 5,704 cycles there instead of 3,828.
+The case raises the longest wait of a MISS answer after its fill in
+``retry`` to 56 to 87 cycles over seeds 1 to 5 (54 with seed 1 before it),
+which is still within the 407 cycles of the bound. Sign-off's mutants check
+was not run again on this bench.
 
 Own checks
 ~~~~~~~~~~
