@@ -323,6 +323,7 @@ about 25 s together.
        released.
      - 5, 6
      - 0.7 s
+
 The random start of ``resets_together`` comes from Verilator's
 ``+verilator+rand+reset+2``. In the simulator the same run takes the random
 two-state start of the unit given on its command line (see ``tools/``), and
@@ -753,6 +754,7 @@ Not checked
   without the rewrite as invalid. The model takes the rewrite as queued, so
   it would expect a miss where the unit meets the parity error again. No run
   meets that case.
+
 Tag test hook
 -------------
 
