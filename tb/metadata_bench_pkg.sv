@@ -12,6 +12,8 @@ package metadata_bench_pkg;
   // Longest wait of one bank's late answer after its fill while seven other
   // banks flood the late channel (see the test plan)
   localparam int FLOOD_WAIT_LIMIT = 48;
+  // The workload measures one window for each seed from 1 to this
+  localparam int WINDOW_SEEDS = 9;
   localparam real PCLK_NS = 10.0;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -1131,6 +1133,10 @@ package metadata_bench_pkg;
     longint window_accepted;
     longint window_sectors[4];
 
+    // New seed for the draws of the cycle loop, taken at its next cycle
+    bit reseed_due;
+    int reseed_value;
+
     function new();
       model = new();
       random = new();
@@ -1175,12 +1181,19 @@ package metadata_bench_pkg;
       scratch_value = '0;
       scratch_known = 0;
       measuring = 0;
+      reseed_due = 0;
+      reseed_value = 0;
       window_cycles = 0;
       window_accepted = 0;
       for (int i = 0; i < 4; i++)
         window_sectors[i] = 0;
       lost_reset();
       faults_reset();
+    endfunction
+
+    function void reseed(int seed);
+      reseed_value = seed;
+      reseed_due = 1;
     endfunction
 
     function void lost_reset();

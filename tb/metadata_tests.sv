@@ -373,9 +373,58 @@ package metadata_tests_pkg;
       wait_quiet(20000);
     endtask
 
+    // One measuring window of the workload, drawn from its own seed. Every
+    // client and stream counter starts afresh, and the lowest counts so far
+    // are carried in lowest_lookups and lowest_sectors (-1 before the first).
+    task measure_window(int seed, int window, inout longint lowest_lookups, inout longint lowest_sectors);
+      longint sectors;
+      int first_cycle;
+      env.reseed(seed);
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].idle_cycles = 0;
+        clients[c].blocked_cycles = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        writers[i].in.starved = 0;
+        writers[i].in.held = 0;
+        readers[i].in.starved = 0;
+        readers[i].in.held = 0;
+      end
+      env.window_cycles = 0;
+      env.window_accepted = 0;
+      for (int i = 0; i < 4; i++)
+        env.window_sectors[i] = 0;
+      first_cycle = env.cycle + 1;
+      env.measuring = 1;
+      wait_cycles(window);
+      env.measuring = 0;
+
+      sectors = env.window_sectors[0];
+      for (int i = 1; i < 4; i++)
+        if (env.window_sectors[i] < sectors)
+          sectors = env.window_sectors[i];
+      if (lowest_lookups < 0 || env.window_accepted < lowest_lookups)
+        lowest_lookups = env.window_accepted;
+      if (lowest_sectors < 0 || sectors < lowest_sectors)
+        lowest_sectors = sectors;
+      $display("window of seed %0d from cycle %0d: %s lookups and %s sectors a cycle, sectors %0d %0d %0d %0d",
+               seed, first_cycle, ratio(env.window_accepted, env.window_cycles), ratio(sectors, env.window_cycles),
+               env.window_sectors[0], env.window_sectors[1], env.window_sectors[2], env.window_sectors[3]);
+      $display("  clients without a request %0d %0d %0d %0d, with ready low %0d %0d %0d %0d cycles",
+               clients[0].idle_cycles, clients[1].idle_cycles, clients[2].idle_cycles, clients[3].idle_cycles,
+               clients[0].blocked_cycles, clients[1].blocked_cycles, clients[2].blocked_cycles,
+               clients[3].blocked_cycles);
+      $display("  compressor held %0d %0d, fabric_read held %0d %0d, streams idle %0d %0d %0d %0d cycles",
+               writers[0].in.held, writers[1].in.held, readers[0].in.held, readers[1].in.held,
+               writers[0].in.starved, writers[1].in.starved, readers[0].in.starved, readers[1].in.starved);
+    endtask
+
     task run_workload();
       int window;
       int lead_in;
+      int resume_seed;
+      longint lowest_lookups;
+      longint lowest_sectors;
       l2.min_delay = 6;
       l2.max_delay = 16;
       env.short_sectors = 4;
@@ -399,39 +448,25 @@ package metadata_tests_pkg;
       lead_in = 1000;
       void'($value$plusargs("lead_in=%d", lead_in));
       wait_cycles(lead_in);
-      window = 2000;
+
+      // One window for each of the seeds 1 to 9 in turn. The traffic runs on
+      // between them, and each window reseeds the random draw when it opens.
+      // The rest of the run goes on from a value drawn from +seed here, so
+      // that it still differs from seed to seed.
+      window = 1000;
       void'($value$plusargs("window=%d", window));
-      for (int c = 0; c < CLIENTS; c++) begin
-        clients[c].idle_cycles = 0;
-        clients[c].blocked_cycles = 0;
-      end
-      for (int i = 0; i < 2; i++) begin
-        writers[i].in.starved = 0;
-        writers[i].in.held = 0;
-        readers[i].in.starved = 0;
-        readers[i].in.held = 0;
-      end
-      env.measuring = 1;
-      wait_cycles(window);
-      env.measuring = 0;
-      begin
-        longint lowest;
-        lowest = env.window_sectors[0];
-        for (int i = 1; i < 4; i++)
-          if (env.window_sectors[i] < lowest)
-            lowest = env.window_sectors[i];
-        $display("FIGURE lookups_per_cycle %s", ratio(env.window_accepted, env.window_cycles));
-        $display("FIGURE stream_sectors_per_cycle %s", ratio(lowest, env.window_cycles));
-        for (int c = 0; c < CLIENTS; c++)
-          $display("client %0d in the window: %0d cycles without a request, %0d with ready low", c,
-                   clients[c].idle_cycles, clients[c].blocked_cycles);
-        for (int i = 0; i < 2; i++)
-          $display("streams %0d in the window: compressor held %0d and idle %0d, fabric_read held %0d and idle %0d cycles",
-                   i, writers[i].in.held, writers[i].in.starved, readers[i].in.held, readers[i].in.starved);
-        $display("window %0d cycles: %0d requests, sectors %0d %0d %0d %0d, longest throttle %0d cycles",
-                 env.window_cycles, env.window_accepted, env.window_sectors[0], env.window_sectors[1],
-                 env.window_sectors[2], env.window_sectors[3], env.max_bank_throttle_run);
-      end
+      resume_seed = $urandom;
+      lowest_lookups = -1;
+      lowest_sectors = -1;
+      for (int s = 1; s <= WINDOW_SEEDS; s++)
+        measure_window(s, window, lowest_lookups, lowest_sectors);
+      env.reseed(resume_seed);
+      $display("FIGURE lookups_per_cycle %s", ratio(lowest_lookups, window));
+      $display("FIGURE stream_sectors_per_cycle %s", ratio(lowest_sectors, window));
+      if (lowest_lookups < 4 * window)
+        model.error($sformatf("lookup rate %s a cycle in a window, below 4.00", ratio(lowest_lookups, window)));
+      if (lowest_sectors < window)
+        model.error($sformatf("stream rate %s sectors a cycle in a window, below 1.00", ratio(lowest_sectors, window)));
 
       // Lookups after the dones see the records
       env.feed_writers = 0;

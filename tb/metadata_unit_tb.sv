@@ -494,6 +494,10 @@ module metadata_unit_tb;
 
     env.cycle++;
     model.now = env.cycle;
+    if (env.reseed_due) begin
+      void'($urandom(env.reseed_value));
+      env.reseed_due = 0;
+    end
     model.l2_min_delay = l2.min_delay;
     model.retire();
     track_core_reset();
