@@ -48,6 +48,8 @@ module bank #(
     output result_valid,
     input result_ready,
     output [2:0] result_source,
+    output result_coming,
+    output [2:0] coming_source,
     output [2:0] result_slot,
     output [47:0] result_data,
     output result_error,
@@ -430,6 +432,13 @@ module bank #(
     assign late_id = ~side_tag_n[3:0];
     assign late_data = ~side_word_n;
     assign result_source = ~side_tag_n[5:3];
+
+    // A work request in H2 reaches the side register at the next edge. The
+    // router is told now, so that its registered ready can meet the result
+    // in its first cycle there and the control can issue work again a cycle
+    // sooner.
+    assign result_coming = stage_work;
+    assign coming_source = pipe_tag[5:3];
     assign result_slot = ~side_tag_n[2:0];
     assign result_data = ~side_word_n;
 

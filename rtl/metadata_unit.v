@@ -233,6 +233,8 @@ module metadata_unit #(
   wire [BANKS - 1:0]            result_valid;
   wire [BANKS - 1:0]            result_ready;
   wire [BANKS * 3 - 1:0]        result_source;
+  wire [BANKS - 1:0]            result_coming;
+  wire [BANKS * 3 - 1:0]        coming_source;
   wire [BANKS * 3 - 1:0]        result_slot;
   wire [BANKS * 48 - 1:0]       result_data;
   wire [BANKS - 1:0]            result_error;
@@ -374,6 +376,8 @@ module metadata_unit #(
         .result_valid        (result_valid[b]),
         .result_ready        (result_ready[b]),
         .result_source       (result_source[b * 3 +: 3]),
+        .result_coming       (result_coming[b]),
+        .coming_source       (coming_source[b * 3 +: 3]),
         .result_slot         (result_slot[b * 3 +: 3]),
         .result_data         (result_data[b * 48 +: 48]),
         .result_error        (result_error[b]),
@@ -870,6 +874,8 @@ module metadata_unit #(
     .result_valid         (result_valid),
     .result_ready         (result_ready),
     .result_source        (result_source),
+    .result_coming        (result_coming),
+    .coming_source        (coming_source),
     .result_slot          (result_slot),
     .result_data          (result_data),
     .result_error         (result_error),

@@ -70,6 +70,8 @@ module work_router #(
   input  [BANKS-1:0]          result_valid,
   output reg [BANKS-1:0]      result_ready,
   input  [3*BANKS-1:0]        result_source,
+  input  [BANKS-1:0]          result_coming,
+  input  [3*BANKS-1:0]        coming_source,
   input  [3*BANKS-1:0]        result_slot,
   input  [48*BANKS-1:0]       result_data,
   input  [BANKS-1:0]          result_error,
@@ -171,7 +173,9 @@ module work_router #(
 
   // Result offers to the four queues. A bank keeps its result until it is
   // taken, so the bank offered in one cycle still holds it in the next. The
-  // bank being taken now is left out of the next offer.
+  // bank being taken now is left out of the next offer. A bank whose H2
+  // holds a work request is offered ahead of its result, so the result can
+  // be taken in its first cycle in the side register.
   reg [4*BANKS-1:0] offer;
   wire [4*BANKS-1:0] offer_next;
 
@@ -181,7 +185,7 @@ module work_router #(
       reg  [BANKS-1:0] above;
 
       for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-        assign request[b] = result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == s);
+        assign request[b] = (result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == s)) | (result_coming[b] & (coming_source[3*b +: 3] == s));
       end
 
       // Each bit sees the requests below it through its own OR tree, where a
@@ -218,7 +222,7 @@ module work_router #(
 
   generate
     for (b = 0; b < BANKS; b = b + 1) begin : g_mark
-      assign mark_next[b] = result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == 3'd4);
+      assign mark_next[b] = (result_valid[b] & ~result_ready[b] & (result_source[3*b +: 3] == 3'd4)) | (result_coming[b] & (coming_source[3*b +: 3] == 3'd4));
     end
   endgenerate
 
