@@ -441,13 +441,13 @@ module metadata_unit #(
   wire [1:0]                   record_valid;
   wire [1:0]                   record_ready;
   wire [2 * BANK_BITS - 1:0]   record_bank;
-  wire [2 * 2 - 1:0]           record_slot;
+  wire [2 * 3 - 1:0]           record_slot;
   wire [2 * 8 - 1:0]           record_set;
   wire [2 * TAG_BITS - 1:0]    record_tag;
   wire [1:0]                   record_odd;
   wire [2 * 48 - 1:0]          record_data;
   wire [1:0]                   record_result_valid;
-  wire [2 * 2 - 1:0]           record_result_slot;
+  wire [2 * 3 - 1:0]           record_result_slot;
   wire [1:0]                   done_valid;
   wire [2 * 32 - 1:0]          done_tile;
 
@@ -509,13 +509,13 @@ module metadata_unit #(
     .work_valid       (record_valid[0]),
     .work_ready       (record_ready[0]),
     .work_bank        (record_bank[0 * BANK_BITS +: BANK_BITS]),
-    .work_slot        (record_slot[0 * 2 +: 2]),
+    .work_slot        (record_slot[0 * 3 +: 3]),
     .work_set         (record_set[0 * 8 +: 8]),
     .work_tag         (record_tag[0 * TAG_BITS +: TAG_BITS]),
     .work_odd         (record_odd[0]),
     .work_data        (record_data[0 * 48 +: 48]),
     .result_valid     (record_result_valid[0]),
-    .result_slot      (record_result_slot[0 * 2 +: 2]),
+    .result_slot      (record_result_slot[0 * 3 +: 3]),
     .done_valid       (done_valid[0]),
     .done_tile        (done_tile[0 * 32 +: 32])
   );
@@ -581,13 +581,13 @@ module metadata_unit #(
     .work_valid       (record_valid[1]),
     .work_ready       (record_ready[1]),
     .work_bank        (record_bank[1 * BANK_BITS +: BANK_BITS]),
-    .work_slot        (record_slot[1 * 2 +: 2]),
+    .work_slot        (record_slot[1 * 3 +: 3]),
     .work_set         (record_set[1 * 8 +: 8]),
     .work_tag         (record_tag[1 * TAG_BITS +: TAG_BITS]),
     .work_odd         (record_odd[1]),
     .work_data        (record_data[1 * 48 +: 48]),
     .result_valid     (record_result_valid[1]),
-    .result_slot      (record_result_slot[1 * 2 +: 2]),
+    .result_slot      (record_result_slot[1 * 3 +: 3]),
     .done_valid       (done_valid[1]),
     .done_tile        (done_tile[1 * 32 +: 32])
   );
@@ -828,7 +828,7 @@ module metadata_unit #(
     .record0_valid        (record_valid[0]),
     .record0_ready        (record_ready[0]),
     .record0_bank         (record_bank[0 * BANK_BITS +: BANK_BITS]),
-    .record0_slot         (record_slot[0 * 2 +: 2]),
+    .record0_slot         (record_slot[0 * 3 +: 3]),
     .record0_set          (record_set[0 * 8 +: 8]),
     .record0_tag          (record_tag[0 * TAG_BITS +: TAG_BITS]),
     .record0_odd          (record_odd[0]),
@@ -836,7 +836,7 @@ module metadata_unit #(
     .record1_valid        (record_valid[1]),
     .record1_ready        (record_ready[1]),
     .record1_bank         (record_bank[1 * BANK_BITS +: BANK_BITS]),
-    .record1_slot         (record_slot[1 * 2 +: 2]),
+    .record1_slot         (record_slot[1 * 3 +: 3]),
     .record1_set          (record_set[1 * 8 +: 8]),
     .record1_tag          (record_tag[1 * TAG_BITS +: TAG_BITS]),
     .record1_odd          (record_odd[1]),
@@ -880,9 +880,9 @@ module metadata_unit #(
     .result_data          (result_data),
     .result_error         (result_error),
     .record0_result_valid (record_result_valid[0]),
-    .record0_result_slot  (record_result_slot[0 * 2 +: 2]),
+    .record0_result_slot  (record_result_slot[0 * 3 +: 3]),
     .record1_result_valid (record_result_valid[1]),
-    .record1_result_slot  (record_result_slot[1 * 2 +: 2]),
+    .record1_result_slot  (record_result_slot[1 * 3 +: 3]),
     .verify0_result_valid (verify_result_valid[0]),
     .verify0_result_slot  (verify_result_slot[0 * 3 +: 3]),
     .verify0_result_data  (verify_result_data[0 * 48 +: 48]),

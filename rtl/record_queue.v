@@ -22,31 +22,46 @@ module record_queue #(
   output                 work_valid,
   input                  work_ready,
   output [BANK_BITS-1:0] work_bank,
-  output [1:0]           work_slot,
+  output [2:0]           work_slot,
   output [7:0]           work_set,
   output [TAG_BITS-1:0]  work_tag,
   output                 work_odd,
   output [47:0]          work_data,
 
   input                  result_valid,
-  input  [1:0]           result_slot,
+  input  [2:0]           result_slot,
 
   output                 done_valid,
   output [31:0]          done_tile
 );
 
+  // Eight slots rather than four, because a record holds its slot for
+  // eight or more cycles and two streams can name one bank for a while
+  localparam SLOTS     = 8;
+  localparam SLOT_BITS = 3;
+
   // Slot choice
-  reg  [3:0] busy;
-  reg        room;
-  wire       accept = post_valid & room;
-  wire [1:0] free_slot = ~busy[0] ? 2'd0 : ~busy[1] ? 2'd1 : ~busy[2] ? 2'd2 : 2'd3;
-  wire [3:0] taken = accept ? (4'd1 << free_slot) : 4'd0;
-  wire [3:0] freed = result_valid ? (4'd1 << result_slot) : 4'd0;
-  wire [3:0] busy_next = (busy & ~freed) | taken;
+  reg  [SLOTS-1:0]     busy;
+  reg                  room;
+  reg  [SLOT_BITS-1:0] free_slot;
+  wire                 accept = post_valid & room;
+  wire [SLOTS-1:0]     taken = accept ? ({{(SLOTS-1){1'b0}}, 1'b1} << free_slot) : {SLOTS{1'b0}};
+  wire [SLOTS-1:0]     freed = result_valid ? ({{(SLOTS-1){1'b0}}, 1'b1} << result_slot) : {SLOTS{1'b0}};
+  wire [SLOTS-1:0]     busy_next = (busy & ~freed) | taken;
+  integer              f;
+
+  always @* begin
+    free_slot = {SLOT_BITS{1'b1}};
+    for (f = SLOTS - 2; f >= 0; f = f - 1) begin
+      if (!busy[f]) begin
+        free_slot = f[SLOT_BITS-1:0];
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin
-      busy <= 4'd0;
+      busy <= {SLOTS{1'b0}};
       room <= 1'b0;
     end else begin
       busy <= busy_next;
@@ -57,12 +72,12 @@ module record_queue #(
   assign post_ready = room;
 
   // Slot storage
-  wire [127:0] slot_tiles;
-  wire [191:0] slot_data;
+  wire [32*SLOTS-1:0] slot_tiles;
+  wire [48*SLOTS-1:0] slot_data;
 
   genvar s;
   generate
-    for (s = 0; s < 4; s = s + 1) begin : g_slot
+    for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
       reg [31:0] tile;
       reg [47:0] data;
       wire       slot_clock;
@@ -85,34 +100,34 @@ module record_queue #(
   endgenerate
 
   // Send order
-  reg  [1:0] order [0:3];
-  reg  [2:0] order_head;
-  reg  [2:0] order_tail;
-  reg        send_valid;
-  wire       send_free = ~send_valid | work_ready;
-  wire       waiting = order_head != order_tail;
-  wire       issue = send_free & waiting;
+  reg  [SLOT_BITS-1:0] order [0:SLOTS-1];
+  reg  [SLOT_BITS:0]   order_head;
+  reg  [SLOT_BITS:0]   order_tail;
+  reg                  send_valid;
+  wire                 send_free = ~send_valid | work_ready;
+  wire                 waiting = order_head != order_tail;
+  wire                 issue = send_free & waiting;
 
   // A post that finds nothing waiting and the send register free goes
   // straight into the send register, which saves a cycle of slot life.
-  wire       direct = accept & send_free & ~waiting;
-  wire       queued = accept & ~direct;
-  wire [1:0] issue_slot = direct ? free_slot : order[order_head[1:0]];
+  wire                 direct = accept & send_free & ~waiting;
+  wire                 queued = accept & ~direct;
+  wire [SLOT_BITS-1:0] issue_slot = direct ? free_slot : order[order_head[SLOT_BITS-1:0]];
 
   always @(posedge clk) begin
     if (queued) begin
-      order[order_tail[1:0]] <= free_slot;
+      order[order_tail[SLOT_BITS-1:0]] <= free_slot;
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
-      order_head <= 3'd0;
-      order_tail <= 3'd0;
+      order_head <= {(SLOT_BITS+1){1'b0}};
+      order_tail <= {(SLOT_BITS+1){1'b0}};
       send_valid <= 1'b0;
     end else begin
-      order_head <= order_head + {2'd0, issue};
-      order_tail <= order_tail + {2'd0, queued};
+      order_head <= order_head + {{SLOT_BITS{1'b0}}, issue};
+      order_tail <= order_tail + {{SLOT_BITS{1'b0}}, queued};
       send_valid <= issue | direct | ~send_free;
     end
   end
@@ -138,7 +153,7 @@ module record_queue #(
   endgenerate
 
   // Send register
-  reg [1:0]           send_slot;
+  reg [SLOT_BITS-1:0] send_slot;
   reg [BANK_BITS-1:0] send_bank;
   reg [7:0]           send_set;
   reg [TAG_BITS-1:0]  send_tag;
@@ -174,7 +189,7 @@ module record_queue #(
   // written again at the same edge as the done register reads its tile,
   // which still sees the old value.
   reg        finished;
-  reg [1:0]  finished_slot;
+  reg [SLOT_BITS-1:0] finished_slot;
   reg        done;
   reg [31:0] done_register;
 

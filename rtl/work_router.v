@@ -18,7 +18,7 @@ module work_router #(
   input                       record0_valid,
   output                      record0_ready,
   input  [BANK_BITS-1:0]      record0_bank,
-  input  [1:0]                record0_slot,
+  input  [2:0]                record0_slot,
   input  [7:0]                record0_set,
   input  [TAG_BITS-1:0]       record0_tag,
   input                       record0_odd,
@@ -27,7 +27,7 @@ module work_router #(
   input                       record1_valid,
   output                      record1_ready,
   input  [BANK_BITS-1:0]      record1_bank,
-  input  [1:0]                record1_slot,
+  input  [2:0]                record1_slot,
   input  [7:0]                record1_set,
   input  [TAG_BITS-1:0]       record1_tag,
   input                       record1_odd,
@@ -77,9 +77,9 @@ module work_router #(
   input  [BANKS-1:0]          result_error,
 
   output                      record0_result_valid,
-  output [1:0]                record0_result_slot,
+  output [2:0]                record0_result_slot,
   output                      record1_result_valid,
-  output [1:0]                record1_result_slot,
+  output [2:0]                record1_result_slot,
   output                      verify0_result_valid,
   output [2:0]                verify0_result_slot,
   output [47:0]               verify0_result_data,
@@ -93,7 +93,7 @@ module work_router #(
   // Sources in the order of their source number
   wire [4:0] source_valid = {mark_valid, verify1_valid, verify0_valid, record1_valid, record0_valid};
   wire [5*BANK_BITS-1:0] source_bank = {mark_bank, verify1_bank, verify0_bank, record1_bank, record0_bank};
-  wire [11:0] source_slot = {verify1_slot, verify0_slot, 1'b0, record1_slot, 1'b0, record0_slot};
+  wire [11:0] source_slot = {verify1_slot, verify0_slot, record1_slot, record0_slot};
   wire [39:0] source_set = {mark_set, verify1_set, verify0_set, record1_set, record0_set};
   wire [5*TAG_BITS-1:0] source_tag = {mark_tag, verify1_tag, verify0_tag, record1_tag, record0_tag};
   wire [4:0] source_odd = {mark_odd, verify1_odd, verify0_odd, record1_odd, record0_odd};
@@ -238,27 +238,23 @@ module work_router #(
 
   // Payload of the offered bank
   wire [3:0]  delivered;
-  wire [9:0]  delivered_slot;
+  wire [11:0] delivered_slot;
   wire [95:0] delivered_data;
   wire [1:0]  delivered_error;
 
   genvar k;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
-      // Record slots are two bits wide, verify slots three
-      localparam WIDTH = (s < 2) ? 2 : 3;
-      localparam BASE = (s < 2) ? 2 * s : 3 * s - 2;
-
       assign delivered[s] = |(offer[BANKS*s +: BANKS] & result_valid);
 
-      for (k = 0; k < WIDTH; k = k + 1) begin : g_bit
+      for (k = 0; k < 3; k = k + 1) begin : g_bit
         wire [BANKS-1:0] bits;
 
         for (b = 0; b < BANKS; b = b + 1) begin : g_bank
           assign bits[b] = offer[BANKS*s + b] & result_slot[3*b + k];
         end
 
-        assign delivered_slot[BASE + k] = |bits;
+        assign delivered_slot[3*s + k] = |bits;
       end
     end
 
@@ -286,7 +282,7 @@ module work_router #(
   // Landing registers, one a queue. The record slots load in every cycle
   // because the valid qualifies them.
   reg [3:0]  landed;
-  reg [3:0]  record_slots;
+  reg [5:0]  record_slots;
   reg [5:0]  verify_slots;
   reg [95:0] verify_data;
   reg [1:0]  verify_errors;
@@ -297,7 +293,7 @@ module work_router #(
     end else begin
       landed <= delivered;
     end
-    record_slots <= delivered_slot[3:0];
+    record_slots <= delivered_slot[5:0];
   end
 
   generate
@@ -312,7 +308,7 @@ module work_router #(
       );
 
       always @(posedge landing_clock) begin
-        verify_slots[3*s +: 3]  <= delivered_slot[4 + 3*s +: 3];
+        verify_slots[3*s +: 3]  <= delivered_slot[6 + 3*s +: 3];
         verify_data[48*s +: 48] <= delivered_data[48*s +: 48];
         verify_errors[s]        <= delivered_error[s];
       end
@@ -320,9 +316,9 @@ module work_router #(
   endgenerate
 
   assign record0_result_valid = landed[0];
-  assign record0_result_slot  = record_slots[1:0];
+  assign record0_result_slot  = record_slots[2:0];
   assign record1_result_valid = landed[1];
-  assign record1_result_slot  = record_slots[3:2];
+  assign record1_result_slot  = record_slots[5:3];
   assign verify0_result_valid = landed[2];
   assign verify0_result_slot  = verify_slots[2:0];
   assign verify0_result_data  = verify_data[47:0];
