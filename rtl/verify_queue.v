@@ -1,8 +1,8 @@
 // Verify queue of one read stream.
-// Posts fill eight slots in arrival order. At most four wait to be sent, and
-// each is sent in order as a metadata read of its tile. The result is checked
-// against the slot a cycle after it arrives, and the verdicts leave to the
-// retry controller from the oldest slot, which keeps the stream's order.
+// Posts fill eight slots in arrival order, and each is sent in order as a
+// metadata read of its tile. The result is checked against the slot a cycle
+// after it arrives, and the verdicts leave to the retry controller from the
+// oldest slot, which keeps the stream's order.
 module verify_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -56,14 +56,12 @@ module verify_queue #(
   wire       sending = send_free & (issue != tail);
   wire       retire = verify_valid & verify_ready;
 
-  // Room for a post: fewer than eight slots in use and fewer than four of
-  // them waiting, counting the send register
+  // Room for a post: fewer than eight slots in use
   wire [3:0] head_next = head + {3'd0, retire};
   wire [3:0] tail_next = tail + {3'd0, accept};
   wire [3:0] issue_next = issue + {3'd0, sending};
   wire       send_next = sending | ~send_free;
   wire [3:0] used_next = tail_next - head_next;
-  wire [3:0] waiting_next = tail_next - issue_next + {3'd0, send_next};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -77,7 +75,7 @@ module verify_queue #(
       issue      <= issue_next;
       tail       <= tail_next;
       send_valid <= send_next;
-      room       <= (used_next < 4'd8) & (waiting_next < 4'd4);
+      room       <= used_next < 4'd8;
     end
   end
 
