@@ -195,7 +195,7 @@ module bank_control #(
     reg side_result;
     reg side_error;
 
-    reg [3:0] starve;
+    reg [4:0] starve;
 
     // H2 pipeline register
     reg h2_valid;
@@ -918,22 +918,29 @@ module bank_control #(
     // Sweep and throttle
     // With four clients on four of the eight banks a bank is free half the
     // time, so internal work often waits a few cycles. A cycle is asked for
-    // only after 15 cycles without one, after two for a tag write (the tag
-    // queue has no same-cycle relief), or when the write buffer is full or
-    // the tag queue holds two slots.
-    wire pending = queue_any | fill_ready | victim_ready | replay_ready | retry_ready | work_go | ((fill_valid | |victim_wanted) & buffer_any);
+    // after two cycles without one for a tag write (the tag queue has no
+    // same-cycle relief), after 15 for a fill, victim read or replay, after
+    // 31 for a work request alone, or when the write buffer is full or the
+    // tag queue holds two slots. Work requests get the long wait because
+    // their queues can hold them, while random traffic on distinct banks
+    // keeps one bank busy for 15 cycles in a row about once in 30 runs of
+    // the workload.
+    wire miss_pending = fill_ready | victim_ready | replay_ready | ((fill_valid | |victim_wanted) & buffer_any);
+    wire pending = queue_any | miss_pending | retry_ready | work_go;
     wire issued = op_tag | op_fill | op_victim | op_replay | op_retry | op_work;
-    wire [3:0] starve_next = issued | ~pending ? 4'd0 : &starve ? starve : starve + 4'd1;
+    wire [4:0] starve_next = issued | ~pending ? 5'd0 : &starve ? starve : starve + 5'd1;
+    wire starve_long = &starve_next;
+    wire starve_miss = miss_pending & (starve_next[4] | &starve_next[3:0]);
     always @(posedge clk) begin
         if (reset) begin
             sweep_count <= 9'd0;
-            starve <= 4'd0;
+            starve <= 5'd0;
             need_cycle <= 1'b0;
         end else begin
             if (~up)
                 sweep_count <= sweep_count + 9'd1;
             starve <= starve_next;
-            need_cycle <= up & (&starve_next | (queue_any & |starve_next[3:1]) | &buffer_valid | count(queue_valid) >= 3'd2);
+            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2);
         end
     end
 
