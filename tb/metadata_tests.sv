@@ -508,6 +508,8 @@ package metadata_tests_pkg;
           if (env.window_sectors[i] < lowest)
             lowest = env.window_sectors[i];
         $display("FIGURE aligned_stream_sectors_per_cycle %s", ratio(lowest, env.window_cycles));
+        $display("aligned window of %0d cycles: sectors %0d %0d %0d %0d", env.window_cycles, env.window_sectors[0],
+                 env.window_sectors[1], env.window_sectors[2], env.window_sectors[3]);
       end
 
       // Busy phase with back-pressure, misses, write-backs and flushes
