@@ -109,8 +109,8 @@ without a client request, and up to seven requests already accepted reach H2
 after ``need_cycle`` rises. In the ``one_bank`` run (every client on bank 0)
 five UPDATEs of clean lines in a row can fill the four slots before the
 throttle acts. The interface allows BUSY there, but the testbench's model does
-not, so whether that run passes depends on its traffic. It passes with seeds
-1 to 5 (see Throttle figures).
+not, so whether that run passes depends on its traffic. It passes with the
+default seed and ``+seed`` 2 to 5 (commit 09fbcfe).
 
 Miss queue
 ----------
@@ -224,56 +224,76 @@ Sweep and throttle
 After reset the bank writes the 256 tag rows as zero, one a cycle, and then
 raises ``up``. With four clients on four distinct banks each bank is free in
 half the cycles at random, so internal work often waits a few cycles and
-always gets its cycle soon. ``need_cycle`` therefore goes high only in these
-cases:
+nearly always gets its cycle soon. ``need_cycle`` therefore goes high only in
+these cases:
 
-* An internal operation has found no free cycle for 15 cycles in a row. With
-  a bank free half the time this happens about once in 30,000 waits.
 * A tag write has waited two cycles. Tag writes have no relief beside client
   requests (see BUSY cases beyond the interface), so they keep the short wait.
+* A fill, victim read or replay has found no free cycle for 15 cycles in a
+  row. With a bank free half the time this happens about once in 30,000
+  waits.
+* A work request (record, verify or mark-raw, or one held for retry) has
+  found no free cycle for 31 cycles in a row, with no other internal work
+  waiting.
 * The write buffer is full, or the tag queue holds two slots or more.
 
 A throttle still lowers every client's ready only while the bank serves a
-granted request, so ready is low for at most six cycles, as before.
+granted request, so ready is low for at most six cycles.
+
+Work requests get the long wait because their queues can hold them, and a
+throttle costs every client its requests. The random bank order of the
+workload gives one bank client requests 15 cycles in a row now and then.
+With ``+seed=25`` bank 0 had client requests from cycle 3851 to 3867 while a
+record waited, so every ready was low in cycles 3867 and 3868 and that
+window gave 3.99 lookups a cycle.
+
+A bank issues a work request only in a cycle without a client request. The
+next one reaches the landing register two cycles later, because the credit
+goes back to the router at the next edge, and the side register holds one
+result at a time. The router offers ``result_ready`` to a bank whose H2
+holds a work request, so the result is taken in its first cycle in the side
+register and the bank can issue again two cycles after the last. Before that
+change the ready came a cycle later, and a bank took at most one work request
+every three cycles. Counting one more cycle on average for a free one, a bank
+with work waiting now takes about one request every three cycles under
+random client traffic, against one every four before.
 
 Throttle figures
 ~~~~~~~~~~~~~~~~
 
-Measured with the top-level testbench in Verilator, ``+test=workload`` on
-seeds 1 to 5, before and after the throttle, drain and credit changes:
+Measured with the top-level testbench in Verilator, ``+test=workload`` with
+``+seed`` 1 to 9, each run measuring nine windows of 1,000 cycles (81 in
+all), on the RTL of commit 6100672 and after commit cc13423:
 
-======================================= ============ ============
-Figure                                  Before       After
-======================================= ============ ============
-lookups_per_cycle                       3.56 to 3.60 3.94 to 3.96
-stream_sectors_per_cycle                0.95 to 0.98 0.97 to 0.99
-ready low per client in the window      197 to 216   15 to 26
-need_cycle cycles per bank (seed 1)     50 to 73     2 to 15
-hit_latency_cycles (``one_bank``)       7            7
-======================================= ============ ============
+========================================= ============ ============
+Figure                                    Before       After
+========================================= ============ ============
+Windows below 4.00 lookups a cycle        2            0
+Windows below 1.00 sectors a cycle        29           0
+Lowest lookup and stream rates            3.99, 0.98   4.00, 1.00
+Cycles with every ready low (client 0)    3            0
+Stream input cycles held                  272          0
+``hit_latency_cycles`` (``one_bank``)     7            7
+========================================= ============ ============
 
-With the workload's lead-in of 1,000 cycles, which lets the first tag write
-of every line of the working set pass before the window, no client sees ready
-low in the window with seed 1, and the rate is 4.00 (3.99 to 4.00 on seeds 1
-to 5, commit fd75d57 with the bench that follows it).
+After the change the workload also passes with ``+seed`` 10 to 39, so all 351
+windows of ``+seed`` 1 to 39 give 4.00 and 1.00. The holds were the record
+queues and the verify queue filling while two or three streams named one
+bank (see :doc:`streams`), and the three low-ready cycles were the 15-cycle
+throttle of a waiting record. With ``+seed`` 10 to 39 and the 15-cycle wait
+still in place for work requests, one run of 30 failed on such a throttle.
 
-Both rates stay below their targets of 4.00 and 1.00. With seed 1 the
-window opens while client lines that the warm-up lookups left uncached (they
-were answered BUSY for a full miss queue) are fetched. Their late answers,
-fills and replays take the free cycles of those banks. In every seed some
-client finds no request with a fixed outcome in one to five cycles of the
-window, and each such cycle alone keeps the printed lookup rate below 4.00.
-The remaining ready low cycles are the tag-write throttle and the
-return-queue throttle of the late answers. With seed 1 the stream holds come
-from the same banks, whose landing register waits behind the fill and replay
-work.
+Before, with the window of 2,000 cycles that followed a lead-in of 1,000
+cycles, the rates were 3.99 to 4.00 lookups and 0.98 to 1.00 sectors a cycle
+on seeds 1 to 9. The lead-in is kept, because the first tag write of every
+line of the working set still needs a free cycle of its bank, and a tag
+write asks for one after two cycles. Without it the first window falls below
+4.00 lookups a cycle (see :doc:`verification`).
 
-In trials with the tag-write wait at four cycles instead of two the lookup
-rate rose to 3.98 to 3.99, but ``one_bank`` then failed with seed 1, and with
-eight cycles with seed 4, both on an UPDATE answered BUSY for a full tag
-queue. Two cycles pass every run with seeds 1 to 5 together with the credit
-changes of the streams. Without them ``one_bank`` failed with seed 5, as it
-did before.
+Trials with the tag-write wait at four cycles instead of two raised the
+lookup rate of the earlier bench to 3.98 to 3.99, but ``one_bank`` then
+failed with seed 1, and with eight cycles with seed 4, both on an UPDATE
+answered BUSY for a full tag queue. The tag write keeps its two cycles.
 
 Lockstep
 --------

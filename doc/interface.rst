@@ -241,7 +241,7 @@ Write streams
 ~~~~~~~~~~~~~
 
 At the last sector of a tile, a write stream posts a record (tile, mode,
-clear index, sector count, CRC) to its four-entry record queue. The record
+clear index, sector count, CRC) to its eight-entry record queue. The record
 writes the tile's metadata like a client UPDATE, with write allocate on a
 miss. When it has taken effect, so that every later lookup and verify sees
 it, ``compressor{w}_done_valid`` is high for one cycle with its tile. Each
@@ -254,7 +254,7 @@ Read streams and retry
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At the last sector of a tile, a read stream posts a verify (tile, CRC, sector
-count, raw flag) to its four-entry verify queue. The verify reads the tile's
+count, raw flag) to its eight-entry verify queue. The verify reads the tile's
 metadata (with a fill on a miss) and the retry controller turns the result
 into one status per tile, given on ``decompressor{r}_status_*`` in the order
 the tiles arrived on that stream. Up to eight verifies a stream may be

@@ -225,11 +225,11 @@ term is a pipelined XOR tree (``crc32_fold``) ahead of the feedback, so only a
 is not ready, or at a last sector while its queue is full or (on a read
 stream) eight verifies are outstanding.
 
-At the last sector a write stream posts a record to its four-entry record
-queue, and a read stream posts a verify to its verify queue. Both go through
-``work_router`` to the tile's bank. A record that has taken effect raises
-``compressor{w}_done_valid``, and until then neither the compressor nor a
-client may rely on the new metadata.
+At the last sector a write stream posts a record to its eight-entry record
+queue, and a read stream posts a verify to its eight-entry verify queue.
+Both go through ``work_router`` to the tile's bank. A record that has taken
+effect raises ``compressor{w}_done_valid``, and until then neither the
+compressor nor a client may rely on the new metadata.
 
 The five work sources (two record queues, two verify queues and the mark-raw
 queue) each offer their oldest request, which goes in a cycle when no client
@@ -240,10 +240,31 @@ so two-sector tiles are the break-even. We plan four sectors as the shortest
 tile for which all four streams keep one sector per cycle while clients run
 four lookups per cycle, which leaves the queues room for bursts. The workload
 runs tiles of four to eight sectors, with the four streams two banks apart,
-and the ``ordering`` run records what one-sector tiles reach. Streams that
-walk one bank sequence together bring a single bank two operations every
-three cycles, more than its free cycles take, so their rate falls below one
-sector a cycle (see :doc:`verification`).
+and the ``ordering`` run records what one-sector tiles reach.
+
+One sector a cycle holds for every stream while at most two streams name the
+same bank at a time. The cause is the rate at which a bank takes work. It
+issues a work request only in a cycle without a client request, and the next
+one at the earliest two cycles later, because its landing register is refilled
+a cycle after the credit returns and its side register holds one result at a
+time. With clients on four random distinct banks that is about one request
+every three cycles. A stream on tiles of four and eight sectors posts one
+request every six cycles on average, and all requests of one line name one
+bank, so two streams on one bank sequence bring it about what it can take, and
+the eight-entry queues ride out the spells in which it is busy. Three or four
+streams that stay on one bank sequence bring it 0.5 to 0.67 requests a cycle,
+more than its free cycles hold, so their rate falls below one sector a cycle
+until they drift apart. The workload's write streams draw their tile lengths
+at random, so their alignment changes all the time and three streams share a
+bank only for short spells. Every window of ``+seed`` 1 to 39 keeps 1.00 there
+(commit 09fbcfe). Its aligned window starts all four streams on one bank
+sequence, where the two read streams stay for the whole window while the write
+streams drift off. It gives 0.99 sectors a cycle with the default seed, where
+write stream 1 loses one sector, and 1.00 with ``+seed`` 2 to 9. The figure is
+``aligned_stream_sectors_per_cycle`` of ``+test=workload +period_ns=0.714``
+(the bench built as sign-off builds it), and 0.95 with seed 1 before the
+changes of row 16 in :doc:`design_review`. A lasting alignment of three or
+four streams is not measured, because the bench has no such case.
 
 Retry controller
 ----------------
@@ -734,7 +755,15 @@ and the RTL is frozen again at commit 4b0f205. From then on an RTL change
 needs a reason from a report, a review or a failing test. Commit 870cb6b
 changed the crossbar after the freeze, for the last setup misses of run 12
 at its port registers (run record 007), and left the outline as it was
-(62.19% at the floorplan of run 15). The outline is frozen with the RTL,
+(62.19% at the floorplan of run 15). Commits d930a17, 67c7ac3, 506fc5b and
+cc13423 changed the work router, the record and verify queues and the bank's
+throttle after the freeze, for row 16 of :doc:`design_review` and the
+workload windows that failed on it. Their netlist has not been through
+layout or sign-off. Synthesis of commit 09fbcfe gives 111,969 cells
+(35,424 registers) against 110,717 (34,718) for commit 6100672, and the
+layout estimate meets the clock by 6 ps against 2 ps before. The planned
+size is therefore about 112,000 cells, still near the 110,000 that sign-off
+takes in one level, so ``BANKS`` stays 8. The outline is frozen with the RTL,
 from the netlist of commit 4b0f205 (run 12):
 
 .. list-table::

@@ -114,8 +114,8 @@ eleven tiles are more than the verify queue and the pipeline can hold.
 Record queue
 ------------
 
-A record queue has four slots. A post takes the lowest free slot, and its
-slot number goes into a four-deep order queue, because records are sent in
+A record queue has eight slots. A post takes the lowest free slot, and its
+slot number goes into an eight-deep order queue, because records are sent in
 post order while slots are freed in result order. The oldest waiting record
 is loaded into the send register, whose fields drive the router. A post that
 finds no record waiting and the send register free goes straight into the send
@@ -133,11 +133,11 @@ Verify queue
 ------------
 
 A verify queue is a ring of eight slots in arrival order, with a pointer for
-the oldest slot, the next to send and the next to fill. A slot holds tile, CRC,
-count and raw flag. At most four verifies wait to be sent, the send register
-included, and ``post_ready`` is a register that is high while fewer than
-eight slots are in use and fewer than four wait. The request carries kind
-verify, the slot number as ``work_slot`` and the tile's bank fields.
+the oldest slot, the next to send and the next to fill. A slot holds tile,
+CRC, count and raw flag. ``post_ready`` is a register that is high while fewer
+than eight slots are in use, and any number of them may wait to be sent. The
+request carries kind verify, the slot number as ``work_slot`` and the tile's
+bank fields.
 
 A result is registered, and in the next cycle it is checked against its slot.
 The verdict is one of three:
@@ -230,7 +230,11 @@ hold a result for the same source, the router takes them in round-robin order
 over the banks with ``result_ready``, and the others wait in their banks.
 The first bank of the round is found by an OR tree for each bank over the
 requests below it, not by a carry chain, because ``result_valid`` arrives
-late from the banks.
+late from the banks. A bank whose H2 stage holds a work request
+(``result_coming``, with its source on ``coming_source``) takes part in the
+round one cycle before its result reaches the side register. The registered
+``result_ready`` then meets the result in its first cycle there, and the bank
+can issue its next work request in that cycle.
 
 Shortest tile
 -------------
@@ -247,10 +251,10 @@ record and verify a hit. The reasoning is as follows.
   to be free. With half the banks busy at random, the wait is one cycle on
   average and longer at times, and later requests of the source wait behind
   it.
-* A record slot lives three cycles from its post to its result, plus that
-  wait. Four slots then carry somewhat less than one record a cycle on
-  average, but the waits come in runs, so with two-sector tiles the queue is
-  often full and its stream holds.
+* A record slot lives about eight cycles from its post to its result, plus
+  that wait, so eight slots carry about one record a cycle on average, but
+  the waits come in runs, so with two-sector tiles the queue is often full
+  and its stream holds.
 * The retry controller takes one verdict a cycle for both read streams, so
   two-sector tiles on both read streams would load it every cycle.
 * With three-sector tiles each queue is about half loaded, and the waits for
@@ -261,26 +265,35 @@ A miss holds its record slot or verify slot for the L2 round trip, so a
 stream of tiles that miss runs slower.
 
 The testbench's ``workload`` run (tiles of four and eight sectors, every
-record and verify a hit, four clients on distinct banks) gives 0.97 to 0.99
-sectors a cycle for the slowest stream with seeds 1 to 5, short of 1.00. The
-holds are 0 to 53 cycles a stream in the 2,000-cycle window. With seed 1 they
-fall in the first cycles of the window, while a few banks fetch client lines
-and spend their free cycles on fills, replays and late answers. The landing
-register of such a bank then waits, and the record queue, which sends in post
-order, waits behind it. Two changes shortened the wait: a bank may issue work
-in the cycle its side register is taken, and the router reuses a returned
-credit at once. Before these changes the range was 0.95 to 0.98. The
-``ordering`` run gives 0.44 to 0.45 sectors a cycle with one-sector tiles.
+record and verify a hit, four clients on distinct banks) measures one window
+of 1,000 cycles for each of the seeds 1 to 9. On the RTL of commit 6100672
+the slowest stream fell to 0.98 or 0.99 sectors a cycle in 17 of the 54
+windows of ``+seed`` 1 to 6. The write tiles have random lengths, so the
+write streams drift against each other and against the read streams, and
+now and then two or three streams name one bank for some dozens of cycles.
+That bank took a work request at most every third cycle, a record held its
+slot for about eight cycles, and the four record slots filled, which held
+the compressor. The verify queue, which also wanted fewer than four verifies
+waiting to be sent, held read stream 0 in the same way.
 
-The bench first planned the four streams on one bank sequence, so that at
-any moment all four sources of work named the same bank. That bank takes
-about one operation every two cycles while clients use it in half of them,
-and four streams bring two every three, so one record queue filled. With the
-streams two banks apart, as independent surfaces would be, and a lead-in that
-lets the first tag writes pass before the window, the slowest stream keeps
-1.00 sectors a cycle with seed 1 (0.98 to 1.00 on seeds 1 to 5). The aligned
-case stays in the run as ``aligned_stream_sectors_per_cycle``, 0.95 with
-seed 1, and one-sector tiles reach 0.46.
+Three changes removed the holds. The router offers the result ready one cycle
+early, so a bank takes work every second cycle (see Work router). The record
+queue has eight slots. A verify post needs only a free slot. With them every
+window of ``+seed`` 1 to 39 gives 1.00 (see :doc:`verification`). With the
+other changes in place, six record slots still left 2 of those 351 windows
+at 0.99, and five slots 2 of the 81 windows of ``+seed`` 1 to 9.
+
+The aligned window starts all four streams on one bank sequence. The read
+streams keep their fixed pattern of four- and eight-sector tiles, so they name
+the same bank all the time, and the write streams drift off it as their tile
+lengths are drawn. Two streams on one bank bring it about one work request
+every three cycles, which is about what it can take. The window gives 0.99
+with the default seed (write stream 1, 999 sectors of 1,000) and 1.00 with
+``+seed`` 2 to 9. Three or four streams that stay on one bank sequence bring
+it 0.5 to 0.67 requests a cycle, more than its free cycles hold, so they fall
+below one sector a cycle (see :doc:`specification`). The ``ordering`` run
+gives 0.46 sectors a cycle with one-sector tiles on the default seed and 0.30
+to 0.49 with ``+seed`` 2 to 5.
 
 Decisions
 ---------
@@ -297,4 +310,4 @@ Decisions
 * The two read streams share one verdict a cycle and alternate when both
   offer one.
 * Record slots are freed out of order, so a record that misses holds one slot
-  and the other three keep working.
+  and the other seven keep working.

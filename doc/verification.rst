@@ -182,15 +182,15 @@ about 24 s together.
    * - ``+test=workload``
      - Four clients on four distinct banks every cycle, LOOKUP and UPDATE
        hits after a warm-up, all four streams at one sector per cycle on
-       tiles of four and eight sectors, and every ready high in a 2,000-cycle
-       window that gives the figures. The window opens after a lead-in of
-       1,000 cycles of the same traffic, and the four streams start their
-       tiles two banks apart. Then lookups of every recorded tile after its
-       done, 1,000 cycles with the four streams on one bank sequence, and
-       2,000 cycles with readies at 70 to 85%, misses, write-backs and
-       flushes.
-     - 1, 2, 5, 15
-     - 1.1 s
+       tiles of four and eight sectors, and every ready high in nine windows
+       of 1,000 cycles, drawn from the seeds 1 to 9 in turn, that give the
+       figures. The windows follow a lead-in of 1,000 cycles of the same
+       traffic, and the four streams start their tiles two banks apart. Then
+       lookups of every recorded tile after its done, 1,000 cycles with the
+       four streams starting on one bank sequence, and 2,000 cycles with
+       readies at 70 to 85%, misses, write-backs and flushes.
+     - 1, 2, 5, 15, 16
+     - 1.7 s
    * - ``+test=one_bank``
      - All four clients on bank 0 in every cycle for 800 cycles, then on
        banks 0 and 5 with gaps, then several clients on one tile in one
@@ -300,60 +300,74 @@ Figures
 -------
 
 The figures are printed as ``FIGURE`` lines. Those of the workload are the
-ones sign-off reads. All come from ``+seed=1``.
+ones sign-off reads. All come from the default seed (``+seed=1``), and the
+two workload rates are the lowest of the nine windows.
 
 ================================ ===== ============ ===================
 Figure                           Value Run          Target
 ================================ ===== ============ ===================
 lookups_per_cycle                4.00  ``workload`` at least 4.0
 stream_sectors_per_cycle         1.00  ``workload`` at least 1.0
-aligned_stream_sectors_per_cycle 0.95  ``workload`` recorded, no target
+aligned_stream_sectors_per_cycle 0.99  ``workload`` recorded, no target
 hit_latency_cycles               5     ``workload`` at most 7
 hit_latency_cycles               7     ``one_bank`` at most 7
 short_tile_sectors_per_cycle     0.46  ``ordering`` recorded, no target
 ================================ ===== ============ ===================
 
 Both rates are truncated to two decimals, so a rate just below a target is
-never printed as meeting it. The lookup rate counts accepted requests in the
+never printed as meeting it. The lookup rate counts accepted requests in a
 window. The stream rate is the lowest of the four streams, counted at their
-inputs with every output ready. In the window the bench presents a request on
-every client and a sector on every stream in every cycle, apart from a few
-client cycles in which no request with a fixed outcome was at hand.
+inputs with every output ready. In the windows the bench presents a request
+on every client and a sector on every stream in every cycle, apart from
+client cycles in which no request with a fixed outcome was at hand (none on
+``+seed`` 1 to 39).
 
-The lead-in and the bank offsets of the streams set what the window
-measures. The first UPDATE of each clean line of the working set queues a
-tag write, which needs a cycle in which no client uses that bank, and the
-bank asks the crossbar to throttle every client after two cycles of waiting.
-With a lead-in of 64 cycles these first writes fell into the window, and
-each client saw ready low in about 25 of its cycles (3.94 lookups a cycle).
-With the four streams on one bank sequence, as the bench first planned them,
-every record and verify of a moment names the same bank, which takes about
-one operation every two cycles while four streams bring two every three, so
-one record queue fills (0.98 with the lead-in of 64 cycles, 0.95 in the
-aligned window after the lead-in). Independent surfaces do not share a bank
-sequence, so the window now offsets them by two banks, and the aligned
-window stays in the run as a recorded figure without a target. Over seeds 1 to 5
-the lookup rate was 3.56 to 3.60 and the stream rate 0.95 to 0.98 on the RTL
-of commit 8243149, and 3.94 to 3.96 and 0.97 to 0.99 on that of 495543d. The
-one-sector rate was read from the ``ordering`` run with ``+keep_going``,
-because that run now stops at a failed check.
+Each window reseeds the draws of the cycle loop with its own seed when it
+opens, and the run then goes on from a value drawn from ``+seed`` before the
+first window, so the later phases still differ from seed to seed. A line per
+window gives its seed, first cycle, both rates, the ready-low cycles of each
+client and the held cycles of each stream. The run fails with a check of the
+model when any window gives less than 4.00 lookups or 1.00 sectors a cycle.
+On the RTL of commit 6100672 it failed with ``+seed`` 1 to 9, with 2 of the
+81 windows below 4.00 lookups and 29 below 1.00 sectors.
+
+The lead-in and the bank offsets of the streams set what the windows measure.
+The first UPDATE of each clean line of the working set queues a tag write,
+which needs a cycle in which no client uses that bank, and the bank asks the
+crossbar to throttle every client after two cycles of waiting. With
+``+lead_in=64`` these first writes fall into the first window, which then
+gives 3.90 to 3.96 lookups a cycle on ``+seed`` 1 to 9, while the other eight
+windows give 4.00 and 1.00. The aligned window starts the four streams on one
+bank sequence. The read streams stay on it, because their tile lengths follow
+a fixed pattern, and the write streams drift off it. The window is a recorded
+figure without a target. It gives 0.99 with the default seed and 1.00 with
+``+seed`` 2 to 9 on commit 09fbcfe, against 0.95 with seed 1 before. Over
+seeds 1 to 5 the lookup rate was 3.56 to 3.60 and the stream rate 0.95 to 0.98
+on the RTL of commit 8243149, and 3.94 to 3.96 and 0.97 to 0.99 on that of
+495543d, both with the earlier single window. The one-sector rate was read
+from the ``ordering`` run with ``+keep_going``, because that run now stops at
+a failed check.
 
 Results against the RTL
 -----------------------
 
-At commit 6f787a5 all twelve runs pass with ``+seed`` 1 to 5, from zeros,
-from all ones and from random starts in Verilator, and from unknown values
-in the simulator. At commit 23d5914 (the RTL of 870cb6b) all twelve pass
-with ``+seed`` 1 to 5 in Verilator, and with seed 1 from all ones and from
-random starts; the simulator's four-state run was not repeated there, and
-sign-off's bench and gate simulation run the twelve again. With the lead-in and the stream offsets (the bench of the
-commit that follows fd75d57), the workload gives 4.00 lookups and 1.00
-stream sectors a cycle with the default seed, which sign-off reads. Over
-``+seed`` 1 to 5 it gives 3.99 to 4.00 lookups and 0.98 to 1.00 sectors,
-so seeds 2 to 5 miss one target or both by up to 0.02: a random run of four
-distinct banks still now and then keeps one bank busy long enough for its
-queued work to throttle. The aligned window gives 0.95 to 1.00. The longest HIT latency is 7
-cycles (``one_bank``, ``misses``, ``retry``) and 5 in the workload.
+At commit 6f787a5 all twelve runs pass with ``+seed`` 1 to 5, from zeros, from
+all ones and from random starts in Verilator, and from unknown values in the
+simulator. At commit 23d5914 (the RTL of 870cb6b) all twelve pass with
+``+seed`` 1 to 5 in Verilator, and with seed 1 from all ones and from random
+starts; the simulator's four-state run was not repeated there, and sign-off's
+bench and gate simulation run the twelve again. With the lead-in and the
+stream offsets (the bench of the commit that follows fd75d57), the single
+window of that bench gave 4.00 lookups and 1.00 stream sectors a cycle with
+the default seed, and 3.99 to 4.00 and 0.98 to 1.00 over ``+seed`` 1 to 9. At
+commit 09fbcfe all twelve runs pass with the default seed and ``+seed`` 2 to 5
+in Verilator, and the workload passes with ``+seed`` 1 to 39, so all 351 of
+its windows give 4.00 lookups and 1.00 sectors a cycle. The twelve also pass
+there from all ones (``+verilator+rand+reset+1``) and from random starts 7 and
+23 (``+verilator+rand+reset+2``), each with the default seed, and the workload
+passes in the simulator from unknown values with seed 1. The other runs were
+not repeated in the simulator. The longest HIT latency is 7 cycles
+(``one_bank``, ``misses``, ``retry``) and 5 in the workload.
 
 Earlier findings of this bench and what became of them:
 
