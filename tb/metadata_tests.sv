@@ -828,6 +828,37 @@ package metadata_tests_pkg;
       wait_meta(good[5].tile, raw_meta(raw_copy.crc()));
       wait_meta(good[7].tile, raw_meta(both.crc()));
 
+      // A full mark-raw queue. The first raw read misses behind a slow L2,
+      // so the verdicts of the four behind it come together. The first two
+      // of those mark tiles of bank 5, which only looks up for the clients,
+      // so one mark-raw waits in the bank's landing register, one in the
+      // queue's front and one in its back, and the last verdict must wait.
+      begin
+        stream_tile marks[$];
+        int banks[5] = '{2, 5, 5, 4, 6};
+        for (int i = 1; i < 5; i++)
+          void'(clients[0].push(OP_LOOKUP, {stream_line(2, banks[i], 6 + i, 0), 1'b0}, '0));
+        wait_quiet(5000);
+        l2.min_delay = 300;
+        l2.max_delay = 300;
+        for (int c = 0; c < CLIENTS; c++) begin
+          clients[c].bank_choices.delete();
+          clients[c].bank_choices.push_back(5);
+          traffic(c, 0, 0, 0, 0);
+        end
+        for (int i = 0; i < 5; i++) begin
+          marks.push_back(env.new_tile({stream_line(2, banks[i], 6 + i, 0), 1'b0}, 1, 1));
+          read_tile(0, marks[i]);
+        end
+        expect_code_string(0, "00000", "five raw reads behind a slow miss");
+        stop_traffic();
+        wait_quiet(5000);
+        l2.min_delay = 6;
+        l2.max_delay = 12;
+        foreach (marks[i])
+          wait_meta(marks[i].tile, raw_meta(marks[i].crc()));
+      end
+
       // A record ends the retry of its tile
       read_tile(0, bad_copy(good[8]));
       expect_code_string(0, "1", "retry before a record");
