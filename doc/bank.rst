@@ -243,9 +243,9 @@ granted request, so ready is low for at most six cycles.
 Work requests get the long wait because their queues can hold them, and a
 throttle costs every client its requests. The random bank order of the
 workload gives one bank client requests 15 cycles in a row now and then.
-With ``+seed=25`` bank 0 had client requests from cycle 3851 to 3867 while a
-record waited, so every ready was low in cycles 3867 and 3868 and that
-window gave 3.99 lookups a cycle.
+With ``+seed=25`` on the RTL of commit 506fc5b, bank 0 had client requests
+from cycle 3851 to 3867 while a work request waited, so every ready was low
+in cycles 3867 and 3868 and that window gave 3.99 lookups a cycle.
 
 A bank issues a work request only in a cycle without a client request. The
 next one reaches the landing register two cycles later, because the credit
@@ -280,7 +280,7 @@ After the change the workload also passes with ``+seed`` 10 to 39, so all 351
 windows of ``+seed`` 1 to 39 give 4.00 and 1.00. The holds were the record
 queues and the verify queue filling while two or three streams named one
 bank (see :doc:`streams`), and the three low-ready cycles were the 15-cycle
-throttle of a waiting record. With ``+seed`` 10 to 39 and the 15-cycle wait
+throttle of a waiting work request. With ``+seed`` 10 to 39 and the 15-cycle wait
 still in place for work requests, one run of 30 failed on such a throttle.
 
 Before, with the window of 2,000 cycles that followed a lead-in of 1,000

@@ -218,9 +218,11 @@ about 24 s together.
      - Pass, RETRY then OK, RETRY then FALLBACK, mark-raw and its metadata,
        raw reads of a RAW tile (OK, RETRY, ERROR), a burst of five failures
        (FALLBACK at once, TABLE_FULL), a raw failure with the table full,
-       eight mark-raws close together while clients keep their banks busy, a
-       record clearing an entry, one tile on both streams, statuses in tile
-       order on both, counters read and cleared.
+       eight mark-raws close together while clients keep their banks busy,
+       five raw reads behind one that misses under a 300-cycle L2, which
+       fill the mark-raw queue while bank 5 serves only lookups, a record
+       clearing an entry, one tile on both streams, statuses in tile order
+       on both, counters read and cleared.
      - 6, 11
      - 0.4 s
    * - ``+test=lockstep``
@@ -432,6 +434,18 @@ netlist of run 16 and its mutant select, and each fails exactly one run:
 With this bench, sign-off's mutants check in the whole run 18 (commit
 8147889) caught 30 of 30 mutants over all modules and 20 of 20 in control
 logic, and proved one more equivalent.
+
+On the RTL and bench of commit 09fbcfe, ``signoff run --only
+coverage,mutants`` passed both checks, but mutant 93 of the control draw
+survived: ``retry_controller.v:74``, ``mark_room`` stuck at 1, which lets a
+third mark-raw overwrite the queue's back entry. Banks now take work every
+second cycle, so the mark-raw burst of ``retry`` no longer filled the
+two-entry queue. The raw reads behind a slow miss (commit 3b524c8) fill it
+for about 25 cycles, and the run then fails on the lost mark-raw, built
+with sign-off's mutated netlist and its mutant select. With that bench,
+``signoff run --only lock,design,bench,coverage,mutants`` passes all five
+checks: 30 of 30 mutants over all modules and 20 of 20 in control logic
+caught, one more proved equivalent.
 
 Own checks
 ~~~~~~~~~~
