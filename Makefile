@@ -39,11 +39,13 @@ check-macros: synth finish
 
 # Whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a
-# change that moves them.
+# change that moves them. Six jobs keep the run inside the machine's memory at
+# about 112,000 cells.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 
 signoff: finish check-macros check-floorplan check-scan check-shadow check-xprop check-lockstep
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Landing checks
 ci:
