@@ -11,9 +11,10 @@ and the layout flow. At commit 495543d all twelve bench runs pass on seeds 1
 to 5 and from all-ones and random starts, and both models pass (see
 :doc:`protocol_models`). With the bench that opens its window after a
 lead-in and starts the four streams two banks apart, the workload run
-measures 4.00 lookups and 1.00 sectors a cycle with seed 1 on the RTL of
-commit fd75d57, the 4.0 and 1.0 that rows 2 and 5 ask for. Other seeds give
-3.99 to 4.00 and 0.98 to 1.00 (see :doc:`verification`). The netlist runs of the
+measured 4.00 lookups and 1.00 sectors a cycle with seed 1 on the RTL of
+commit fd75d57, the 4.0 and 1.0 that rows 2 and 5 ask for, and other seeds
+gave 3.99 to 4.00 and 0.98 to 1.00. Since the changes of row 16 every
+window of ``+seed`` 1 to 39 gives 4.00 and 1.00 (see :doc:`verification`). The netlist runs of the
 bench are sign-off's gate simulation, recorded in ``runs/``.
 
 .. list-table::
@@ -181,6 +182,27 @@ bench are sign-off's gate simulation, recorded in ``runs/``.
        effect, and readers of the tile wait for it.
      - ``workload`` checks one done per record and that a lookup after the
        done sees the record.
+   * - 16
+     - With ``+seed`` 1 to 9 the workload's nine windows on the RTL of commit
+       6100672 gave 2 of 81 windows below 4.00 lookups and 29 below 1.00
+       sectors a cycle. With ``+seed`` 5, bank 0 had client requests in
+       cycles 7384 to 7402 while a work request waited, the 15-cycle rule
+       raised ``need_cycle`` and every ready was low for two cycles. With
+       ``+seed`` 1, at cycle 11079, both write streams and read stream 0
+       named bank 5, which took work at most every third cycle, and the four
+       record slots filled.
+     - High
+     - Fixed in the RTL. The work router offers its result ready to a bank
+       whose H2 holds a work request, so a bank takes work every second
+       cycle. Record queues have eight slots, a verify post needs only a free
+       slot, and a work request that waits alone throttles the clients after
+       31 cycles instead of 15. The specification states the stream
+       alignments for which one sector a cycle holds. The change had the
+       plan's review below.
+     - ``workload`` measures one window of 1,000 cycles for each of seeds 1
+       to 9 and fails below 4.00 or 1.00 in any of them. All 351 windows of
+       ``+seed`` 1 to 39 passed. ``retry`` fills the mark-raw queue behind a
+       busy bank.
    * - 17
      - A particle flips ``stage_full`` of bank 2 while a HIT stands in H2. The
        answer register of that bank is not loaded, the client gets the
@@ -262,3 +284,102 @@ The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
 and noted that the early SRAM clock shrinks at FF. Nothing was changed for it.
 Placed setup at SS and hold at FF at sign-off will show both.
+
+Review of the scheduling change
+-------------------------------
+
+The changes of row 16 went to one reviewer with the requirements and the
+changed plan (the throttle and scheduling rules before and after, and why the
+hit bound holds), and nothing else. Each finding is listed with what became
+of it. "Open" means that it stays a weakness of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - No.
+     - Finding
+     - Severity
+     - Outcome
+   * - R1
+     - Three or four streams that stay on one bank sequence bring that bank
+       more work than its free cycles take, so one sector a cycle cannot hold
+       for them. The plan's merge of the records of two tiles of one line,
+       which would halve that load, is not in the RTL.
+     - High
+     - Open. The specification now states the alignments for which the rate
+       holds and lists the missing merge under Known limits. No run keeps
+       three streams aligned.
+   * - R2
+     - A work request can wait while fills keep taking the free cycles that
+       ``need_cycle`` buys, because the starve count restarts on any issue.
+       A fill every 20 cycles on one bank would hold a record for good.
+     - High
+     - Open. The count restarts on every internal issue, as it did before
+       the change. No run keeps one bank filling that steadily, and no
+       assertion bounds the wait of a work request.
+   * - R3
+     - One count with two limits breaks if the compare is an equality.
+     - Medium
+     - Not a fault. The count saturates at 31 and the fill limit is a
+       greater-or-equal compare (``bank_control.v``, sweep and throttle).
+   * - R4
+     - A client that addresses one bank in every cycle leaves that bank one
+       work request every 37 cycles and throttles every client.
+     - Medium
+     - Open. The throughput targets are for four clients on distinct banks,
+       as the specification states, and no run sends one client to one bank
+       for long.
+   * - R5
+     - A window of 1,000 cycles prints 4.00 with up to five lookups lost, the
+       limit of 31 was tuned on the same seeds, and the first window needs a
+       lead-in.
+     - Medium
+     - Partly open. The check compares counts, so one lost lookup or one
+       held sector in any window fails the run, and only the printed figure
+       is truncated. Seeds 10 to 39 pass too, although seed 25 was the one
+       that set the limit of 31. The lead-in of 1,000 cycles stays, and with
+       a lead-in of 64 the first window gives 3.90 to 3.96.
+   * - R6
+     - The early result ready could pop a result twice or under the wrong
+       queue's offer.
+     - Medium
+     - Open as an assertion. The workload checks exactly one done for every
+       record and every verify status in tile order, and sign-off's mutants
+       of the router were caught, but no assertion ties a pop to its source.
+   * - R7
+     - With eight record slots a freed slot taken by a new post could be sent
+       ahead of older records.
+     - Medium
+     - Open as an assertion. The workload checks one done per record and
+       the done order that the interface gives, on every seed run.
+   * - R8
+     - About 112,000 cells is above the 110,000 that sign-off fits on this
+       machine in one level.
+     - Medium
+     - The specification's planned size is corrected to about 112,000 cells,
+       and the whole sign-off runs at six jobs to stay within memory.
+   * - R9
+     - The router's offer logic and the record queue's slot gate enables are
+       the paths that were tight before, and the plan gave no layout figure.
+     - Medium
+     - Closed by the layout and sign-off runs in ``runs/``.
+   * - R10
+     - Hit latency: no break found, and ``one_bank`` sits at exactly 7.
+     - Low
+     - No change. Every run checks every HIT, BUSY and ERROR answer.
+   * - R11
+     - The new offer and wait registers must be in the lockstep compare.
+     - Low
+     - The starve count, ``need_cycle`` and the offer's ``stage_work`` are
+       registers of ``bank_control``, which runs twice and is compared (row
+       17). The source of the offer comes from the H2 tag in the datapath,
+       outside the compare like the rest of the datapath.
+   * - R12
+     - Deeper queues widen the window in which a verify of a tile reaches
+       its bank before the record of that tile.
+     - Low
+     - Open. The interface's order rules for a record and a verify of one
+       tile are unchanged and checked in ``workload``, and no run holds a
+       record at its longest wait on purpose.
+

@@ -170,8 +170,10 @@ buffer. The buffer drains to a data macro in any cycle in which the lookup of
 that cycle reads the other one. The tag row is written only when valid or
 dirty changes. Reads see the write buffer by forwarding, so a LOOKUP granted
 after an UPDATE returns the new metadata even while the row write is still in
-the buffer. Records of the two tiles of one line that arrive together are
-merged into one operation, and each still gets its own done.
+the buffer. The plan merged the records of the two tiles of one line that
+arrive together into one operation. The RTL does not: each record is an
+operation of its own with its own done, so two streams on one line take two
+work cycles of its bank (see Known limits).
 
 On a tag parity error the bank trusts neither the tag nor the dirty bit. It
 sends no write-back or fill, answers ERROR, sets ``fault_uncorrectable`` and
@@ -798,6 +800,10 @@ Known limits
   in ERROR.
 * A tag parity error loses the dirty metadata of its line, up to two tiles,
   as described under Bank operations.
+* Records of the two tiles of one line are not merged into one operation,
+  as the plan had it, so a bank that two or more streams name at once takes
+  one work request for each tile. One sector a cycle then holds only for the
+  stream alignments given under Streams and CRC-32.
 * A throttle holds ready low for at most six cycles, a raw verify of an
   unreadable row is handled as a stored-RAW tile that fails, and FLUSH or
   INVALIDATE of a line under miss is answered BUSY, as :doc:`interface`
