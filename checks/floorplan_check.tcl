@@ -43,8 +43,10 @@ if {abs($height / $width - $aspect) > 0.01 * $aspect} {
 pass [format "outline %.3f x %.3f um" $width $height]
 
 # Utilization
-# At the floorplan it must be the setting within half a point; after
-# placement it is reported.
+# Before the freeze the floorplan must reach the setting within half a
+# point. Once the outline is frozen the die must be that outline instead,
+# because an RTL change after the freeze moves the utilization and not the
+# outline. After placement the figure is reported.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set taken 0.0
@@ -56,10 +58,18 @@ foreach inst [$block getInsts] {
     set taken [expr {$taken + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set used [expr {100 * $taken / $core_area}]
-if {$stage eq "floorplan" && abs($used - 100 * $utilization) > 0.5} {
-    fail [format "utilization %.2f%% against %.0f%%" $used [expr {100 * $utilization}]]
+if {$stage eq "floorplan"} {
+    if {[llength $outline] == 2} {
+        lassign $outline frozen_width frozen_height
+        if {abs($width - $frozen_width) > 0.0005 || abs($height - $frozen_height) > 0.0005} {
+            fail [format "outline %.3f x %.3f um is not the frozen %.3f x %.3f um" \
+                $width $height $frozen_width $frozen_height]
+        }
+    } elseif {abs($used - 100 * $utilization) > 0.5} {
+        fail [format "utilization %.2f%% against %.0f%%" $used [expr {100 * $utilization}]]
+    }
 }
-pass [format "utilization %.2f%% on the %s DEF, %.0f%% at the start" $used $stage [expr {100 * $utilization}]]
+pass [format "utilization %.2f%% on the %s DEF, the outline frozen at %.0f%%" $used $stage [expr {100 * $utilization}]]
 
 # Keep-out
 set half [expr {$keepout_size / 2}]

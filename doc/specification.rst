@@ -760,12 +760,15 @@ at its port registers (run record 007), and left the outline as it was
 (62.19% at the floorplan of run 15). Commits d930a17, 67c7ac3, 506fc5b and
 cc13423 changed the work router, the record and verify queues and the bank's
 throttle after the freeze, for row 16 of :doc:`design_review` and the
-workload windows that failed on it. Their netlist has not been through
-layout or sign-off. Synthesis of commit 09fbcfe gives 111,969 cells
+workload windows that failed on it. Synthesis of commit 09fbcfe gives 111,969 cells
 (35,424 registers) against 110,717 (34,718) for commit 6100672, and the
 layout estimate meets the clock by 6 ps against 2 ps before. The planned
 size is therefore about 112,000 cells, still near the 110,000 that sign-off
-takes in one level, so ``BANKS`` stays 8. The outline is frozen with the RTL,
+takes in one level, so ``BANKS`` stays 8. On the frozen outline that netlist
+fills 62.89% of the core at the floorplan (run 23 in ``runs/``), against
+the 62% that set the outline, because the outline stays as it was frozen.
+The floorplan check therefore holds the die to the frozen outline, and holds
+the utilization to 62% within half a point only while no outline is frozen. The outline is frozen with the RTL,
 from the netlist of commit 4b0f205 (run 12):
 
 .. list-table::
