@@ -179,7 +179,11 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
 # ECO on extracted wires
 # Sign-off read hold at the fast corner 3.3 ps (run 9) and 4.4 ps (run 14)
 # worse than the flow's session on the streams' exit buffers, where two gated
-# branches of the tree meet, so the ECO aims 8 ps past zero.
+# branches of the tree meet, so the ECO aims 8 ps past zero. Setup at SS read
+# 6.2 ps worse in sign-off than here on the SRAM reads of run 23. A setup
+# margin of 8 ps left hold at 2.1 ps (run 25), because hold repair keeps the
+# setup margin, so the repair works the worst paths further once the clock is
+# met instead.
 set eco_setup_margin 0
 set eco_hold_margin 8
 
