@@ -6,8 +6,10 @@ set_hold_only [get_lib_cells $::hold_cells]
 lassign [split $::signal_layers -] bottom top
 # Hold repair keeps slack in hand at ends that already meet unless told
 # otherwise, which took over 3,000 delay cells for a few ends that missed.
+# With the clock met, -level asks the worst paths for 2% of the period more,
+# because sign-off read the SRAM reads 6.2 ps worse than this session.
 repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
-    -hold_args [list -hold_missed_only] \
+    -level -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc $::reports/eco_drc.rpt]
