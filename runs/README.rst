@@ -27,13 +27,22 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 17  Landing checks, 2e125e0   ECO            +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
 18  Sign-off at 8147889       sign-off       +6.1     0         +2.9    n/a        0     23,089 cells   130,904
 19  Landing checks, 8147889   ECO            +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
+20  Rebuild of 98d8cda        final          +2.5     0         +8.1    6 tracks   0     23,089 cells   130,904
+21  Layout of 84c0033         final          -9.3     -0.02     +8.0    14 tracks  0     23,095 cells   129,261
+22  Layout of dd947c1 RTL     final          +0.3     0         +8.0    27 tracks  0     23,060 cells   128,905
+23  Layout of 5f8107e         final          +2.5     0         +8.0    56 tracks  0     23,497 cells   131,452
+24  Sign-off timing of run 23 sign-off       -3.7     n/a       +3.7    n/a        n/a   n/a            131,452
+25  ECO setup margin 8        final          +3.8     0         +2.1    56 tracks  0     23,481 cells   131,159
+26  ECO, worst paths further  final          +5.3     0         +8.0    56 tracks  0     23,512 cells   131,571
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
 standard cells alone. Run 4's final slacks are read on extracted parasitics
 in a fresh session that reads the constraints after extraction, but run 6
 found that this session had no wire parasitics (see its record). Run 6's
-slacks are on SPEF read back per corner, with the flow's constraints.
+slacks are on SPEF read back per corner, with the flow's constraints. Run
+26's sign-off timing alone read +4.3 ps of setup and +3.7 ps of hold (record
+010).
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 15 over its cells, with the power grid left out. It is drawn by
