@@ -528,8 +528,8 @@ Area (um2)                  32,441.6        32,492.4
 Slack at 714 ps (estimate)  +2 ps           +7 ps
 =========================== =============== ===============
 
-The slack is the synthesis estimate of the layout. The new RTL has not been
-laid out.
+The slack is the synthesis estimate of the layout. The layouts of this RTL
+and of the changes that followed are runs 21 to 27 in ``runs/``.
 
 Decisions
 ---------
