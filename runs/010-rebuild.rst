@@ -1,5 +1,5 @@
-Runs 20 to 23: the layout rebuilt from a clean build for the changed RTL
-========================================================================
+Runs 20 to 26: the layout rebuilt for the changed RTL, and the ECO
+==================================================================
 
 Each run is ``make finish`` and the project's own checks (withdrawn shape,
 floorplan at both stages, scan shift, shadow faults, four-state reset,

@@ -45,6 +45,6 @@ slacks are on SPEF read back per corner, with the flow's constraints. Run
 010).
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
-run 15 over its cells, with the power grid left out. It is drawn by
+run 27 (commit 7a1b08b) over its cells, with the power grid left out. It is drawn by
 ``flow/picture.tcl`` (``make picture``, the routes view) and committed as a
 generated file.
