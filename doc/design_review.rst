@@ -4,8 +4,9 @@ Design review
 Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
 review of the plan, rows 11 to 15 from a second review and rows 16 to 22
-from a reading of the project at commit f1d8f52. Every fix is now
-part of :doc:`specification` or :doc:`interface`. The runs are those of the
+from a reading of the project at commit f1d8f52. Every fix to the design
+is now part of :doc:`specification` or :doc:`interface`, and rows 18, 19, 21
+and 22 changed checks, the bench or a picture. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
 and the layout flow. At commit 495543d all twelve bench runs pass on seeds 1
 to 5 and from all-ones and random starts, and both models pass (see
@@ -14,8 +15,9 @@ lead-in and starts the four streams two banks apart, the workload run
 measured 4.00 lookups and 1.00 sectors a cycle with seed 1 on the RTL of
 commit fd75d57, the 4.0 and 1.0 that rows 2 and 5 ask for, and other seeds
 gave 3.99 to 4.00 and 0.98 to 1.00. Since the changes of row 16 every
-window of ``+seed`` 1 to 39 gives 4.00 and 1.00 (see :doc:`verification`). The netlist runs of the
-bench are sign-off's gate simulation, recorded in ``runs/``.
+window of ``+seed`` 1 to 39 gives 4.00 and 1.00 (see :doc:`verification`).
+The netlist runs of the bench are sign-off's gate simulation, recorded in
+``runs/``, which passed all 24 in run 27 (commit 7a1b08b).
 
 .. list-table::
    :header-rows: 1
