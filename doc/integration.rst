@@ -4,7 +4,105 @@ Integration notes
 The metadata unit goes into the GPU as one hard block per render backend.
 This page is for the engineer who places it, feeds its supplies and closes
 timing around it. Ports and registers are in :doc:`interface`, and the
-design in :doc:`specification`.
+design in :doc:`specification`. The figures come from run 27, the sign-off
+of commit 7a1b08b from a clean checkout (record 011 in ``runs/``), unless a
+line says otherwise.
+
+Outline and pins
+----------------
+
+The block is 210.816 um wide and 281.070 um tall (59,254 um2), with the
+long edges east and west. It is placed R0 or MX, so that its stream pins
+face the compressor and decompressor on the west and the memory fabric on
+the east.
+
+========== ====== ==================================== =================
+Edge       Pins   Interfaces                           Layers
+========== ====== ==================================== =================
+West       1,326  ``compressor{w}`` (672),             M4 (767), M6 (559)
+                  ``decompressor{r}`` (654)
+East       1,166  ``fabric_write{w}`` (582),           M4 (687), M6 (479)
+                  ``fabric_read{r}`` (584)
+North      608    ``client{c}`` (152 each)             M5 (354), M7 (254)
+South      434    L2 (304), APB (81), faults (9),      M5 (261), M7 (173)
+                  scan and test (36), ``clk``,
+                  ``pclk``, ``rst_n``, ``presetn``
+========== ====== ==================================== =================
+
+The abstract gives each pin's place. ``clk`` sits at the middle of the
+south edge, where the block's clock trunk starts.
+
+Keep-out and routing over the block
+-----------------------------------
+
+A 25 x 25 um square centred at (84.33, 140.53) um is kept free of cells,
+wires and power on every layer, for the thermal sensor that the parent
+places there. The abstract leaves it open on every layer. The block routes
+signals on M2 to M7 and carries its power mesh on M8 and M9, so the parent
+may route over the block on M8 and M9 between the mesh straps and nowhere
+below. The abstract's obstructions cover M1 to M7 and the mesh.
+
+Clocks and latency
+------------------
+
+``clk`` (714 ps) and ``pclk`` (10 ns) are asynchronous. The port budgets of
+the constraints count from the mean clock arrival at the block's registers,
+so the parent must match its own clock at the block's pins to that mean.
+The mean arrival from the ``clk`` pin, which the parent sees as the block's
+clock latency, is:
+
+========== ============= ============= =============
+Clock      SS            TT            FF
+========== ============= ============= =============
+``clk``    353 ps        264 ps        214 ps
+``pclk``   65 ps         48 ps         38 ps
+========== ============= ============= =============
+
+Port registers lie within 19.6 ps of that mean at SS, against the 35.7
+ps (5% of the period) that sign-off allows. The input and output budgets of
+each interface are those of the limits in ``signoff/``, from 40% of the
+period for the stream ports to 50% for the fabric ports.
+
+Resets and start-up
+-------------------
+
+============== =========================== ===================================
+Input          Minimum assertion           Notes
+============== =========================== ===================================
+``rst_n``      64 ``clk`` cycles (45.7 ns) Both clocks must run. Covers the
+                                           three-stage synchronizers of both
+                                           domains.
+``presetn``    4 ``pclk`` cycles (40 ns)   Clears the APB side only.
+``l2_idle``    high for one cycle          After a core reset the unit drops
+                                           every L2 response until it sees
+                                           ``l2_idle`` high.
+============== =========================== ===================================
+
+With ``l2_idle`` already high, the first client request is accepted 262
+cycles after ``rst_n`` rises, because every bank writes its 256 tag rows
+first.
+
+Scan and test
+-------------
+
+There are 16 core chains and one APB chain (``scan_in[16]``,
+``scan_out[16]``), 2,214 or 2,215 flops in each core chain and 85 in the
+APB chain. The flops are mux-D with inverting outputs, so a chain inverts
+its data once for every stage. In scan shift ``scan_en`` and ``test_mode``
+are held at 1 and both clocks run at 10 ns, which is the ``shift`` mode of
+the constraints. With ``test_mode`` high the resets come straight from their
+pins. In functional operation both are held at 0.
+
+Supplies and IR drop
+--------------------
+
+VDD and VSS are pins on the M9 straps of the block's M8 and M9 mesh, which
+the GPU's grid feeds from above. At the workload's activity the block draws
+226.2 mW at TT (sign-off's power check, SRAMs at the power that the
+specification gives), and the static drop inside the block is 1.07% on VDD
+and 1.67% on VSS, against the 3% limit of each rail. The parent's grid must
+therefore keep its own drop to the block's pins within the rest, about
+1.33% of 0.7 V on the worse rail.
 
 Release change
 --------------
@@ -22,7 +120,7 @@ What the change costs the integrator:
 * The outline grew to 210.816 x 281.070 um (die, frozen with the RTL of
   commit 4b0f205), against the 170 x 228 um of the first plan, because two
   half-size macros take more edge and channel than one and because the logic
-  came out larger than planned (about 111,000 cells). Nearly a quarter of the
+  came out larger than planned (about 112,000 cells). Nearly a quarter of the
   die is macro area.
 * Each bank's data macros stand stacked with 2.16 um between them, and every
   macro is placed R0 or MY with its pins facing its bank's logic channel.
@@ -94,19 +192,21 @@ We allow 2 ps between the model and flat timing. Both come from the same
 timer, libraries and parasitics, so they should agree to the 0.01 ps that the
 Liberty prints, except where the model folds all paths of a port into one
 table for each edge. On the layout of run 15, 66 to 69 of the 92 arcs of each
-corner agree to 0.01 ps. The rest differ by at most 0.91 ps at SS (the setup
-arc of ``fabric_read1_valid``), 0.76 ps at TT and 0.64 ps at FF, and the
-clock-to-output arcs of the model read about 0.1% long. The faults that the
+corner agreed to 0.01 ps, the rest differed by at most 0.91 ps at SS (the
+setup arc of ``fabric_read1_valid``), and the clock-to-output arcs of the
+model read about 0.1% long. On the layout of run 27 the worst differences
+are 0.77 ps at SS, 0.74 ps at TT and 0.64 ps at FF. The faults that the
 check is there for are far larger. A model written without the extracted
 parasitics, as the views script did before, had the setup arc of
 ``client0_req_valid`` at SS 66 ps too high and its hold arc 105 ps too low.
 2 ps is a quarter of the 8 ps hold uncertainty, so an arc within it cannot
 turn a hold check at the top that the uncertainty covers.
 
-The final netlist holds 114 repair cells (105 ``rebuffer`` inverters and 9
+The final netlist of run 15 held 114 repair cells (105 ``rebuffer`` inverters and 9
 ``load_slew`` buffers) whose outputs drive nothing, left behind by timing
 repair. They are placed and powered but serve no function. No check of the
-project finds such cells. After the SPEF is read, the timer reports 2,145
+project finds such cells, and the netlist of run 27 was not counted. After
+the SPEF of run 15 was read, the timer reported 2,145
 drivers without parasitics: 2,125 ``CON`` and 4 ``SN`` outputs that nothing
 reads, 14 outputs of those repair cells and 2 other cell outputs.
 
@@ -114,30 +214,3 @@ The timer warns that the model leaves out path exceptions given with
 ``-through`` or ``-to``. In the functional constraints these are the APB
 crossings, which start and end inside the block, so no port arc depends on
 them.
-
-Supplies
---------
-
-VDD and VSS are pins on the M9 straps of the block's M8 and M9 mesh, which
-the GPU's grid feeds from above. The block uses signal layers up to M7 and
-nothing above M7 but the mesh, so the top may route over it on M8 and M9
-only between the straps.
-
-Clocks, resets and timing
--------------------------
-
-``clk`` enters at the middle of the south edge. Port budgets count from the
-mean clock arrival at the registers, as the constraints state, so the top
-must match its own clock arrival at the block pins to that mean. Each reset
-must be held for its minimum length with both clocks running (64 ``clk``
-cycles for ``rst_n``, 4 ``pclk`` cycles for ``presetn``). After a core reset
-the L2 must keep answering until its ``l2_idle`` is high, and ready rises
-about 262 cycles after ``rst_n`` is released.
-
-Scan
-----
-
-There are 16 core chains and one APB chain (``scan_in[16]``, ``scan_out[16]``)
-with mux-D flops whose outputs invert, so a chain inverts its data. In scan
-shift ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
-10 ns.

@@ -440,6 +440,14 @@ with ``answered 2908 cycles after its fill, more than the interface's 407``.
 The phases of each client alone then read 138 to 175 cycles, which the
 interface bound lets pass and the bench's bound of 64 does not.
 
+Run 27, ``make signoff`` of commit 7a1b08b from a clean checkout, ran the
+twelve runs in sign-off's bench (16 of 16 items) and its gate simulation on
+the final netlist (24 of 24), and its mutant draw caught 100% of all
+modules and 100% in control logic, with line and branch coverage at
+99.8% and 99.8%. The workload gave 4.00 lookups and 1.00
+sectors a cycle in its lowest window, and the hit latency was 5 cycles
+in the workload and at most 7 in every run.
+
 Earlier findings of this bench and what became of them:
 
 * **Occupancy registers outside the lockstep compare.** The bank level kept

@@ -1,20 +1,20 @@
 name,figure,value
-metadata_unit,bench_aligned_stream_sectors_per_cycle,0.95
-metadata_unit,bench_cycles,10144
+metadata_unit,bench_aligned_stream_sectors_per_cycle,0.99
+metadata_unit,bench_cycles,17231
 metadata_unit,bench_hit_latency_cycles,5
 metadata_unit,bench_lookups_per_cycle,4
 metadata_unit,bench_short_tile_sectors_per_cycle,0.46
 metadata_unit,bench_stream_sectors_per_cycle,1
-metadata_unit,cell_area_um2,23089.4
+metadata_unit,cell_area_um2,23511.9
 metadata_unit,core_area_um2,57147.8
 metadata_unit,die_area_um2,59254.1
-metadata_unit,excepted_endpoints,6336
+metadata_unit,excepted_endpoints,6376
 metadata_unit,exceptions,16
-metadata_unit,hold_slack_ns,0.00295
+metadata_unit,hold_slack_ns,0.003655
 metadata_unit,max_delays_ns,10.714
 metadata_unit,period_ns,0.714
-metadata_unit,power_mw,216.933
-metadata_unit,setup_slack_ns,0.006081
-metadata_unit,synth_cells,110717
-metadata_unit,timed_endpoints,146178
-metadata_unit,wire_length_um,1.57142e+06
+metadata_unit,power_mw,226.22
+metadata_unit,setup_slack_ns,0.004275
+metadata_unit,synth_cells,111958
+metadata_unit,timed_endpoints,149402
+metadata_unit,wire_length_um,1.5666e+06
