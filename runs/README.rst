@@ -35,6 +35,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 25  ECO setup margin 8        final          +3.8     0         +2.1    56 tracks  0     23,481 cells   131,159
 26  ECO, worst paths further  final          +5.3     0         +8.0    56 tracks  0     23,512 cells   131,571
 27  make signoff, 7a1b08b     sign-off       +4.3     0         +3.7    n/a        0     23,512 cells   131,571
+28  Landing checks, 7a1b08b   ECO            +5.3     0         +8.0    56 tracks  0     23,512 cells   131,571
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -44,7 +45,9 @@ found that this session had no wire parasitics (see its record). Run 6's
 slacks are on SPEF read back per corner, with the flow's constraints. Run
 26's sign-off timing alone read +4.3 ps of setup and +3.7 ps of hold (record
 010). Run 27 is ``make signoff`` of commit 7a1b08b from a clean checkout,
-which ended ``SIGNOFF PASS`` (record 011); its slacks are sign-off's.
+which ended ``SIGNOFF PASS`` (record 011); its slacks are sign-off's. Run
+28 is ``.ci/run`` on a fresh clone of the same commit with an empty home,
+which passed in about 23 minutes beside run 27.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 27 (commit 7a1b08b) over its cells, with the power grid left out. It is drawn by
