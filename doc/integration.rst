@@ -107,28 +107,11 @@ therefore keep its own drop to the block's pins within the rest, about
 Release change
 --------------
 
-The memory release withdrew the 256x128 SRAM shape that the first plan gave
-each bank for its data. Each bank now holds two ``fakeram_256x64`` data
-macros (even and odd tile of a line) and one ``fakeram7_256x32`` tag macro,
-16 and 8 in the block. A build step takes the macro set from the installed
-kit and leaves the withdrawn shape out, and ``scripts/check_no_256x128.sh``
-fails on any netlist or GDS that names it (it passes on the final netlist and
-GDS of the runs in ``runs/``).
-
-What the change costs the integrator:
-
-* The outline grew to 210.816 x 281.070 um (die, frozen with the RTL of
-  commit 4b0f205), against the 170 x 228 um of the first plan, because two
-  half-size macros take more edge and channel than one and because the logic
-  came out larger than planned (about 112,000 cells). Nearly a quarter of the
-  die is macro area.
-* Each bank's data macros stand stacked with 2.16 um between them, and every
-  macro is placed R0 or MY with its pins facing its bank's logic channel.
-* The data arrays are read separately, so a lookup reads one of them and a
-  buffered row write can use the other in the same cycle. The hit latency is
-  unchanged at seven cycles at most.
-* Macro power for IR analysis is 1.5 mW for each 256x64 and 1.0 mW for each
-  256x32 at full rate, 32 mW in all.
+The withdrawn 256x128 shape, the macro set that replaced it and what that
+changed for the integrator are in :doc:`release_note`. Two placement facts
+matter here as well. Each bank's data macros stand stacked with 2.16 um
+between them, and every macro is placed R0 or MY with its pins facing its
+bank's logic channel.
 
 Views
 -----

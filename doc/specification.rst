@@ -757,25 +757,25 @@ and the RTL is frozen again at commit 4b0f205. From then on an RTL change
 needs a reason from a report, a review or a failing test. Commit 870cb6b
 changed the crossbar after the freeze, for the last setup misses of run 12
 at its port registers (run record 007), and left the outline as it was
-(62.19% at the floorplan of run 15). Commits 65c4fc4 and 8f05a7d moved the bank's occupancy registers into
-``bank_control``, for row 17 of :doc:`design_review`, and commit dd947c1
-took the read stream's count of open tiles off the path from the
-``fabric_read`` valid pins, for the setup miss of run 21 (run record 010).
-Commits d930a17, 67c7ac3, 506fc5b and
+(62.19% at the floorplan of run 15). Commits 65c4fc4 and 8f05a7d moved the
+bank's occupancy registers into ``bank_control``, for row 17 of
+:doc:`design_review`, and commit dd947c1 took the read stream's count of
+open tiles off the path from the ``fabric_read`` valid pins, for the setup
+miss of run 21 (run record 010). Commits d930a17, 67c7ac3, 506fc5b and
 cc13423 changed the work router, the record and verify queues and the bank's
 throttle after the freeze, for row 16 of :doc:`design_review` and the
-workload windows that failed on it. Synthesis of commit 09fbcfe gives 111,969 cells
-(35,424 registers) against 110,717 (34,718) for commit 6100672, and the
-layout estimate meets the clock by 6 ps against 2 ps before. With all of
-these changes, synthesis in run 27 (commit 7a1b08b) gives 111,958 cells. The
-planned size is therefore about 112,000 cells, still near the 110,000 that sign-off
-takes in one level, so ``BANKS`` stays 8. On the frozen outline that netlist
-fills 62.89% of the core at the floorplan (runs 23 and 27 in ``runs/``), against
-the 62% that set the outline, because the outline stays as it was frozen.
-The floorplan check therefore holds the die to the frozen outline, and holds
-the utilization to 62% within half a point only while no outline is frozen.
-The outline is frozen with the RTL, from the netlist of commit 4b0f205 (run
-12):
+workload windows that failed on it. Synthesis of commit 09fbcfe gives
+111,969 cells (35,424 registers) against 110,717 (34,718) for commit
+6100672, and the layout estimate meets the clock by 6 ps against 2 ps
+before. With all of these changes, synthesis in run 27 (commit 7a1b08b)
+gives 111,958 cells. The planned size is therefore about 112,000 cells,
+still near the 110,000 that sign-off takes in one level, so ``BANKS`` stays
+8. On the frozen outline that netlist fills 62.89% of the core at the
+floorplan (runs 23 and 27 in ``runs/``), against the 62% that set the
+outline, because the outline stays as it was frozen. The floorplan check
+therefore holds the die to the frozen outline, and holds the utilization to
+62% within half a point only while no outline is frozen. The outline is
+frozen with the RTL, from the netlist of commit 4b0f205 (run 12):
 
 .. list-table::
    :header-rows: 1

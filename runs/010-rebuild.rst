@@ -108,3 +108,12 @@ commit from a clean checkout is run 27 (record 011).
 
 Not run on runs 20 to 26: the whole sign-off, gate simulation and the
 drc, LVS and IR checks, which run 27 makes.
+
+The ECO change treats the symptom more than the cause. On the worst path of
+run 24 the answer register's gated clock arrived 22 ps before the SRAM's
+clock, because the clock stage hangs each SRAM 50 ps ahead of the mean of
+its whole bank, and the answer and side registers behind their gates sit
+early in that spread. Aiming each SRAM at the registers that its read data
+reaches would give those paths the lead that the specification plans. That
+change to ``flow/cts.tcl`` was not tried, since it moves the whole tree and
+needs another whole sign-off run.

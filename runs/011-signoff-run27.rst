@@ -26,13 +26,13 @@ The project's own checks::
     timing fast: 92 arcs at 23 ports, worst difference 0.64 ps (tolerance 2.0 ps)
     VIEWS PASS
 
-The last lines of ``signoff run``::
+The last lines of ``signoff run``, with the lock line shortened::
 
     signoff run signoff/metadata_unit.toml -j 6 --record
     signoff 1.6d: metadata_unit (block, asap7); logs in build/signoff/metadata_unit
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (nothing compared; see below)
     PASS  design       14 of 14 items passed, 71 s
     PASS  size         2 of 2 items passed, 82 s
     N/A   antenna      the kit has no antenna rules
