@@ -67,6 +67,7 @@ module bank #(
     input [127:0] l2_rsp_data,
 
     output need_cycle,
+    output hold,
     input inject,
     output reg lockstep_mismatch,
     output event_corrected,
@@ -78,7 +79,7 @@ module bank #(
     localparam T = TAG_BITS;
     localparam [BANK_BITS-1:0] BANK = BANK_INDEX;
     localparam INPUTS = 3 * T + 36;
-    localparam OUTPUTS = 2 * T + 98;
+    localparam OUTPUTS = 2 * T + 99;
     localparam QUALIFIED = 8 + (T + 3) + 8 + 8 + 8 + T;
     localparam REST_GROUPS = (OUTPUTS - QUALIFIED + 7) / 8;
     localparam GROUPS = 10 + REST_GROUPS;
@@ -266,6 +267,7 @@ module bank #(
         .l2_read_tag(l2_read_tag),
         .l2_req_entry(l2_req_entry),
         .need_cycle(need_cycle),
+        .hold(hold),
         .event_corrected(event_corrected),
         .event_uncorrectable(event_uncorrectable),
         .event_tag_parity(event_tag_parity),
@@ -607,7 +609,7 @@ module bank #(
         late_valid, late_status,
         result_valid, result_error,
         l2_req_write, l2_req_entry,
-        need_cycle, event_corrected, event_uncorrectable, event_tag_parity, up,
+        need_cycle, hold, event_corrected, event_uncorrectable, event_tag_parity, up,
         tag_enable, even_enable, odd_enable, l2_req_valid,
         tag_address, tag_write_row, even_address, odd_address, l2_req_set, l2_read_tag
     };
@@ -722,6 +724,7 @@ module bank #(
     wire [T-1:0] shadow_l2_read_tag;
     wire [1:0] shadow_l2_req_entry;
     wire shadow_need_cycle;
+    wire shadow_hold;
     wire shadow_event_corrected;
     wire shadow_event_uncorrectable;
     wire shadow_event_tag_parity;
@@ -804,6 +807,7 @@ module bank #(
         .l2_read_tag(shadow_l2_read_tag),
         .l2_req_entry(shadow_l2_req_entry),
         .need_cycle(shadow_need_cycle),
+        .hold(shadow_hold),
         .event_corrected(shadow_event_corrected),
         .event_uncorrectable(shadow_event_uncorrectable),
         .event_tag_parity(shadow_event_tag_parity),
@@ -823,7 +827,7 @@ module bank #(
         shadow_late_valid, shadow_late_status,
         shadow_result_valid, shadow_result_error,
         shadow_l2_req_write, shadow_l2_req_entry,
-        shadow_need_cycle, shadow_event_corrected, shadow_event_uncorrectable, shadow_event_tag_parity, shadow_up,
+        shadow_need_cycle, shadow_hold, shadow_event_corrected, shadow_event_uncorrectable, shadow_event_tag_parity, shadow_up,
         shadow_tag_enable, shadow_even_enable, shadow_odd_enable, shadow_l2_req_valid,
         shadow_tag_address, shadow_tag_write_row, shadow_even_address, shadow_odd_address, shadow_l2_req_set, shadow_l2_read_tag
     };

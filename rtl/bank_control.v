@@ -90,6 +90,7 @@ module bank_control #(
     output [1:0] l2_req_entry,
 
     output reg need_cycle,
+    output reg hold,
     output reg event_corrected,
     output reg event_uncorrectable,
     output reg event_tag_parity,
@@ -138,6 +139,20 @@ module bank_control #(
         end
     endfunction
 
+    // Oldest wanted entry by allocation order. Bit {i, j} of the order
+    // (i < j) is set while entry i was allocated before entry j.
+    function [1:0] oldest;
+        input [3:0] wanted;
+        input [5:0] order;
+        reg pick0, pick1, pick2;
+        begin
+            pick0 = wanted[0] & (~wanted[1] | order[0]) & (~wanted[2] | order[1]) & (~wanted[3] | order[2]);
+            pick1 = wanted[1] & (~wanted[0] | ~order[0]) & (~wanted[2] | order[3]) & (~wanted[3] | order[4]);
+            pick2 = wanted[2] & (~wanted[0] | ~order[1]) & (~wanted[1] | ~order[3]) & (~wanted[3] | order[5]);
+            oldest = pick0 ? 2'd0 : pick1 ? 2'd1 : pick2 ? 2'd2 : 2'd3;
+        end
+    endfunction
+
     // Sweep
     reg [8:0] sweep_count;
     assign up = sweep_count[8];
@@ -157,6 +172,7 @@ module bank_control #(
     wire [7:0] entry_set [0:3];
     wire [T-1:0] entry_tag [0:3];
     wire [3:0] entry_tag_parity;
+    reg [5:0] entry_order;
 
     // Requests held in the entries, indexed {entry, slot}
     reg [7:0] slot_update;
@@ -199,6 +215,14 @@ module bank_control #(
     reg side_error;
 
     reg [4:0] starve;
+
+    // Ages of the waiting internal operations, and the hold they raise
+    reg [4:0] fill_age;
+    reg [4:0] victim_age;
+    reg [4:0] replay_age;
+    reg [4:0] work_age;
+    reg work_late;
+    reg replay_late;
 
     // H2 pipeline register
     reg h2_valid;
@@ -252,7 +276,7 @@ module bank_control #(
     wire side_credit = ~h2_side & (~side_valid | side_pop);
 
     wire [3:0] victim_wanted = entry_valid & entry_victim & ~entry_victim_read;
-    wire [1:0] victim_entry = first(victim_wanted[2:0]);
+    wire [1:0] victim_entry = oldest(victim_wanted, entry_order);
     wire victim_ready = |victim_wanted & ~victim_valid & ~h2_victim & ~buffer_any;
 
     wire fill_ready = fill_valid & ~queue_any & ~buffer_any;
@@ -263,7 +287,7 @@ module bank_control #(
         for (e = 0; e < 4; e = e + 1)
             replay_wanted[e] = entry_valid[e] & entry_miss[e] & entry_fill[e] & (entry_replayed[e] == 2'd0 | (entry_replayed[e] == 2'd1 & entry_two[e]));
     end
-    wire [1:0] replay_entry = first(replay_wanted[2:0]);
+    wire [1:0] replay_entry = oldest(replay_wanted, entry_order);
     wire replay_slot = entry_replayed[replay_entry][0];
     wire [2:0] replay_index = {replay_entry, replay_slot};
     wire replay_ready = |replay_wanted & side_credit;
@@ -279,13 +303,24 @@ module bank_control #(
     // request came, and the late client request is muxed in last.
     wire sweeping = ~up & ~reset;
     wire request_client = client_valid & up;
-    wire internal_tag = up & queue_any;
-    wire internal_fill = up & ~queue_any & fill_ready;
-    wire internal_victim = up & ~queue_any & ~fill_ready & victim_ready;
-    wire internal_free = up & ~queue_any & ~fill_ready & ~victim_ready;
-    wire internal_replay = internal_free & replay_ready;
-    wire internal_retry = internal_free & ~replay_ready & retry_ready;
-    wire internal_work = internal_free & ~replay_ready & ~retry_ready & work_go;
+    // Work or a replay that has waited long goes ahead of every other
+    // internal operation. It needs the side register empty at the edge, so
+    // the far ready signals stay off this select.
+    wire side_free = ~h2_side & ~side_valid;
+    wire late_work = work_late & ~hold & side_free & (retry_valid ? ~retry_blocked : work_valid);
+    wire late_replay = replay_late & ~hold & side_free & |replay_wanted & ~late_work;
+    wire late_go = late_work | late_replay;
+
+    wire internal_tag = up & ~late_go & queue_any;
+    wire internal_fill = up & ~late_go & ~queue_any & fill_ready;
+    wire internal_victim = up & ~late_go & ~queue_any & ~fill_ready & victim_ready;
+    wire internal_free = up & ~late_go & ~queue_any & ~fill_ready & ~victim_ready;
+    wire replay_go = replay_ready & ~hold;
+    wire retry_go = retry_ready & ~hold;
+    wire new_work_go = work_go & ~hold;
+    wire internal_replay = (up & late_replay) | (internal_free & replay_go);
+    wire internal_retry = (up & late_work & retry_valid) | (internal_free & ~replay_go & retry_go);
+    wire internal_work = (up & late_work & ~retry_valid) | (internal_free & ~replay_go & ~retry_go & new_work_go);
     wire internal_request = internal_replay | internal_retry | internal_work;
 
     wire op_tag = ~client_valid & internal_tag;
@@ -340,7 +375,7 @@ module bank_control #(
     wire [T+2:0] tag_row = queue_any ? {drain_parity, drain_state, {T{1'b0}}} : {fill_parity, fill_row};
     assign tag_enable = sweeping | request_client | (~client_valid & (internal_tag | internal_fill | internal_request));
     assign tag_write = sweeping | op_tag | op_fill;
-    wire [7:0] internal_tag_set = ~up ? sweep_count[7:0] : queue_any ? queue_set[queue_drain] : fill_ready ? entry_set[fill_owner] : internal_set;
+    wire [7:0] internal_tag_set = ~up ? sweep_count[7:0] : late_go ? internal_set : queue_any ? queue_set[queue_drain] : fill_ready ? entry_set[fill_owner] : internal_set;
     assign tag_address = request_client ? client_set : internal_tag_set;
     assign tag_write_row = tag_row & {(T+3){up}};
 
@@ -577,7 +612,7 @@ module bank_control #(
 
     wire [3:0] read_wanted = entry_valid & entry_miss & ~entry_read_sent & entry_victim_read;
     wire read_any = |read_wanted;
-    wire [1:0] read_entry = first(read_wanted[2:0]);
+    wire [1:0] read_entry = oldest(read_wanted, entry_order);
 
     // The request waits in a register until the port takes it, so the long
     // wires to the port start at flip-flops. The victim register stays owned
@@ -698,6 +733,20 @@ module bank_control #(
                         entry_replayed[e] <= entry_replayed[e] + 2'd1;
                 end
             end
+        end
+    end
+
+    // Allocation order
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_order <= 6'd0;
+        end else if (allocate) begin
+            case (entry_free)
+                2'd0: entry_order <= {entry_order[5:3], 3'b000};
+                2'd1: entry_order <= {entry_order[5], 2'b00, entry_order[2:1], 1'b1};
+                2'd2: entry_order <= {1'b0, entry_order[4], 1'b1, entry_order[2], 1'b1, entry_order[0]};
+                default: entry_order <= {2'b11, entry_order[3], 1'b1, entry_order[1:0]};
+            endcase
         end
     end
 
@@ -945,6 +994,44 @@ module bank_control #(
     assign result_valid = side_valid & side_result;
     assign result_error = side_error;
 
+    // Ages and hold
+    // The starve count below restarts on any issue, so steady work of one
+    // kind can keep another waiting for good. Each kind therefore also has
+    // an age that only its own issue restarts. Work at 31 and a replay at
+    // 15 go ahead of every other internal operation, and keep need_cycle
+    // up until they issue. A fill or victim read at 31 waits for an empty
+    // tag queue or write buffer, which clients can keep refilling, so it
+    // holds every client's ready low instead, and stops replays and work,
+    // until it issues. A victim read that waits for the victim register,
+    // and a retry that waits for its set, wait for the L2 and don't age.
+    wire [4:0] fill_age_next = ~fill_valid | op_fill ? 5'd0 : &fill_age ? fill_age : fill_age + 5'd1;
+    wire [4:0] victim_age_next = ~|victim_wanted | victim_valid | op_victim ? 5'd0 : &victim_age ? victim_age : victim_age + 5'd1;
+    wire [4:0] replay_age_next = ~|replay_wanted | op_replay ? 5'd0 : &replay_age ? replay_age : replay_age + 5'd1;
+    wire [4:0] work_age_next = ~(retry_valid ? ~retry_blocked : work_valid) | op_work | op_retry ? 5'd0 : &work_age ? work_age : work_age + 5'd1;
+    wire work_late_next = up & &work_age_next;
+    wire replay_late_next = up & (replay_age_next[4] | &replay_age_next[3:0]);
+    wire hold_next = up & (&fill_age_next | &victim_age_next);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fill_age <= 5'd0;
+            victim_age <= 5'd0;
+            replay_age <= 5'd0;
+            work_age <= 5'd0;
+            work_late <= 1'b0;
+            replay_late <= 1'b0;
+            hold <= 1'b0;
+        end else begin
+            fill_age <= fill_age_next;
+            victim_age <= victim_age_next;
+            replay_age <= replay_age_next;
+            work_age <= work_age_next;
+            work_late <= work_late_next;
+            replay_late <= replay_late_next;
+            hold <= hold_next;
+        end
+    end
+
     // Sweep and throttle
     // With four clients on four of the eight banks a bank is free half the
     // time, so internal work often waits a few cycles. A cycle is asked for
@@ -970,7 +1057,7 @@ module bank_control #(
             if (~up)
                 sweep_count <= sweep_count + 9'd1;
             starve <= starve_next;
-            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2);
+            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2 | work_late_next | replay_late_next);
         end
     end
 

@@ -24,6 +24,7 @@ module client_crossbar #(
 
   input      [3:0]               throttle,
   input      [BANKS - 1:0]       need_cycle,
+  input      [BANKS - 1:0]       hold,
 
   output     [BANKS - 1:0]       client_valid,
   output     [BANKS * 2 - 1:0]   client_source,
@@ -167,6 +168,9 @@ module client_crossbar #(
 
   wire work_throttle = |(need_cycle & bank_busy);
 
+  // A bank whose work has waited too long holds every ready low, busy or
+  // not, until that work has issued.
+
   // A throttle from the response router holds ready low until a cycle in
   // which the client has no candidate, which leaves its response slot free
   // three cycles later.
@@ -200,7 +204,7 @@ module client_crossbar #(
     end else begin
       waiting_new <= ~waiting & lost_arriving;
       waiting_again <= waiting & lost_waiting;
-      ready_open <= {4{up & ~work_throttle}} & ~starve_next;
+      ready_open <= {4{up & ~work_throttle & ~|hold}} & ~starve_next;
       starve <= starve_next;
       // The age is read only while the request waits, so it counts without
       // the arbitration result

@@ -252,6 +252,7 @@ module metadata_unit #(
   wire [127:0]                  bank_l2_rsp_data;
 
   wire [BANKS - 1:0]            need_cycle;
+  wire [BANKS - 1:0]            hold;
   wire [BANKS - 1:0]            inject;
   wire [BANKS - 1:0]            lockstep_mismatch;
   wire [BANKS - 1:0]            event_corrected;
@@ -276,6 +277,7 @@ module metadata_unit #(
     .req_data      (request_data),
     .throttle      (throttle),
     .need_cycle    (need_cycle),
+    .hold          (hold),
     .client_valid  (client_valid),
     .client_source (client_source),
     .client_id     (client_id),
@@ -393,6 +395,7 @@ module metadata_unit #(
         .l2_rsp_entry        (bank_l2_rsp_entry),
         .l2_rsp_data         (bank_l2_rsp_data),
         .need_cycle          (need_cycle[b]),
+        .hold                (hold[b]),
         .inject              (inject[b]),
         .lockstep_mismatch   (lockstep_mismatch[b]),
         .event_corrected     (event_corrected[b]),
