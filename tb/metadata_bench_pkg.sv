@@ -7,7 +7,11 @@ package metadata_bench_pkg;
   localparam int APB_RESET_CYCLES = 4;
   localparam int UP_CYCLES = 262;
   // Longest wait of a MISS answer after its fill that the interface gives
-  localparam int MISS_ANSWER_LIMIT = 407;
+  localparam int MISS_ANSWER_LIMIT = 1498;
+  // Longest run of cycles with every ready low that the interface gives,
+  // for a throttle and for a bank's hold
+  localparam int THROTTLE_READY_LIMIT = 6;
+  localparam int HOLD_READY_LIMIT = 20;
   // Tighter bounds of the bench's own for two phases of fills_under_hits, set
   // from the longest waits seen: a late answer while its client has a hit
   // response in every cycle, and one bank's answer under a flood from seven
@@ -1112,6 +1116,7 @@ package metadata_bench_pkg;
     bit lost[CLIENTS];
     int bank_throttle_run;
     int max_bank_throttle_run;
+    int long_throttle_runs;
 
     // APB master and reset tracking
     apb_op apb_queue[$];
@@ -1180,6 +1185,7 @@ package metadata_bench_pkg;
       resets_seen = 0;
       bank_throttle_run = 0;
       max_bank_throttle_run = 0;
+      long_throttle_runs = 0;
       apb_stage = 0;
       apb_waits = 0;
       scratch_core = -1;

@@ -1761,6 +1761,7 @@ package metadata_tests_pkg;
         $display("longest throttle of every client %0d cycles, of one client alone %0d %0d %0d %0d cycles",
                  env.max_bank_throttle_run, clients[0].max_throttle_run, clients[1].max_throttle_run,
                  clients[2].max_throttle_run, clients[3].max_throttle_run);
+        $display("runs of every ready low beyond %0d cycles: %0d", THROTTLE_READY_LIMIT, env.long_throttle_runs);
         $display("longest wait of a late answer after its fill, by client: %0d %0d %0d %0d cycles",
                  clients[0].max_late_wait, clients[1].max_late_wait, clients[2].max_late_wait,
                  clients[3].max_late_wait);

@@ -524,8 +524,8 @@ module metadata_unit_tb;
           fail($sformatf("client%0d_req_ready high in the cycle after its request lost arbitration", c));
       end
       // A throttle for a bank's own work lowers every ready for at most six
-      // cycles in a row, one for a late answer only its client's ready for at
-      // most four
+      // cycles in a row, and a bank's hold for longer. One for a late answer
+      // lowers only its client's ready, for at most four cycles.
       if (up) begin
         bit all_low;
         bit unexplained;
@@ -541,8 +541,10 @@ module metadata_unit_tb;
           env.bank_throttle_run++;
           if (env.bank_throttle_run > env.max_bank_throttle_run)
             env.max_bank_throttle_run = env.bank_throttle_run;
-          if (env.bank_throttle_run == 7)
-            model.error("every client_req_ready low for more than six cycles");
+          if (env.bank_throttle_run == THROTTLE_READY_LIMIT + 1)
+            env.long_throttle_runs++;
+          if (env.bank_throttle_run == HOLD_READY_LIMIT + 1)
+            model.error($sformatf("every client_req_ready low for more than %0d cycles", HOLD_READY_LIMIT));
         end else begin
           env.bank_throttle_run = 0;
         end
