@@ -153,6 +153,20 @@ module bank_control #(
         end
     endfunction
 
+    // The order with one member made the youngest
+    function [5:0] youngest;
+        input [5:0] order;
+        input [1:0] index;
+        begin
+            case (index)
+                2'd0: youngest = {order[5:3], 3'b000};
+                2'd1: youngest = {order[5], 2'b00, order[2:1], 1'b1};
+                2'd2: youngest = {1'b0, order[4], 1'b1, order[2], 1'b1, order[0]};
+                default: youngest = {2'b11, order[3], 1'b1, order[1:0]};
+            endcase
+        end
+    endfunction
+
     // Sweep
     reg [8:0] sweep_count;
     assign up = sweep_count[8];
@@ -188,6 +202,7 @@ module bank_control #(
 
     // Tag write queue, {dirty, valid} by set; the tag bits wait in the datapath
     reg [3:0] queue_valid;
+    reg [5:0] queue_order;
     wire [7:0] queue_set [0:3];
     wire [1:0] queue_state [0:3];
 
@@ -264,7 +279,7 @@ module bank_control #(
     wire [1:0] queue_free = first(~queue_valid[2:0]);
     wire [1:0] buffer_free = first(~buffer_valid[2:0]);
     wire [1:0] entry_free = first(~entry_valid[2:0]);
-    assign queue_drain = first(queue_valid[2:0]);
+    assign queue_drain = oldest(queue_valid, queue_order);
 
     // An operation that ends in the side register issues only while that
     // register is empty or is being taken in this cycle. Counting the pop
@@ -738,16 +753,10 @@ module bank_control #(
 
     // Allocation order
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset)
             entry_order <= 6'd0;
-        end else if (allocate) begin
-            case (entry_free)
-                2'd0: entry_order <= {entry_order[5:3], 3'b000};
-                2'd1: entry_order <= {entry_order[5], 2'b00, entry_order[2:1], 1'b1};
-                2'd2: entry_order <= {1'b0, entry_order[4], 1'b1, entry_order[2], 1'b1, entry_order[0]};
-                default: entry_order <= {2'b11, entry_order[3], 1'b1, entry_order[1:0]};
-            endcase
-        end
+        else if (allocate)
+            entry_order <= youngest(entry_order, entry_free);
     end
 
     // Entry set and tag, loaded at allocation. Registers that load straight
@@ -835,7 +844,14 @@ module bank_control #(
         end
     end
 
-    // Tag write queue
+    // Tag write queue, drained oldest slot first
+    always @(posedge clk) begin
+        if (reset)
+            queue_order <= 6'd0;
+        else if (queue_write & ~queue_forward)
+            queue_order <= youngest(queue_order, queue_write_index);
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             queue_valid <= 4'd0;
