@@ -1015,7 +1015,7 @@ module bank_control #(
     // kind can keep another waiting for good. Each kind therefore also has
     // an age that only its own issue restarts. Work at 31 and a replay at
     // 15 go ahead of every other internal operation, and keep need_cycle
-    // up until they issue. A fill or victim read at 31 waits for an empty
+    // up until they issue while the side register is free. A fill or victim read at 31 waits for an empty
     // tag queue or write buffer, which clients can keep refilling, so it
     // holds every client's ready low instead, and stops replays and work,
     // until it issues. A victim read that waits for the victim register,
@@ -1073,7 +1073,7 @@ module bank_control #(
             if (~up)
                 sweep_count <= sweep_count + 9'd1;
             starve <= starve_next;
-            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2 | work_late_next | replay_late_next);
+            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2 | ((work_late_next | replay_late_next) & side_free));
         end
     end
 
