@@ -238,6 +238,8 @@ module bank_control #(
     reg [4:0] work_age;
     reg work_late;
     reg replay_late;
+    reg [4:0] retry_age;
+    reg reserve;
 
     // H2 pipeline register
     reg h2_valid;
@@ -523,10 +525,15 @@ module bank_control #(
 
     // A full buffer takes an UPDATE in a cycle where a row drains, into the
     // row that leaves, so a burst of lookups and updates is not made BUSY.
+    // A work request that has waited 31 cycles in the retry register keeps
+    // clients from taking a new entry, tag slot or buffer row, which it may
+    // need (see Ages and hold). Joins take none of them.
+    wire reserve_client = reserve & h2_valid & ~h2_work & ~h2_replay;
     wire buffer_full = &buffer_valid;
-    wire buffer_room = buffer_forward | ~buffer_full | drain_go;
-    wire queue_room = queue_forward | ~&queue_valid;
-    wire entry_room = ~&entry_valid;
+    wire buffer_room = buffer_forward | ((~buffer_full | drain_go) & ~reserve_client);
+    wire queue_free_room = queue_forward | ~&queue_valid;
+    wire queue_room = queue_forward | (~&queue_valid & ~reserve_client);
+    wire entry_room = ~&entry_valid & ~reserve_client;
     wire row_bad = read_op & ~buffer_forward & row_uncorrectable;
     wire row_fixed = read_op & ~buffer_forward & row_corrected & ~row_uncorrectable;
 
@@ -539,7 +546,7 @@ module bank_control #(
     wire clear_done = clear_wanted & queue_room;
     wire miss_fetch = miss & (read_op | update_op) & ~h2_replay;
     wire allocate_miss = miss_fetch & entry_room;
-    wire rewrite = tag_error & queue_room;
+    wire rewrite = tag_error & queue_free_room;
     wire allocate = allocate_miss | writeback_entry;
 
     // A replay that finds its line gone, or a replayed work update that
@@ -1028,6 +1035,10 @@ module bank_control #(
     wire replay_late_next = up & (replay_age_next[4] | &replay_age_next[3:0]);
     wire hold_next = up & (&fill_age_next | &victim_age_next);
 
+    // The retry register's own age restarts only when it empties, since a
+    // retry that loses what was freed to a client meets BUSY again
+    wire [4:0] retry_age_next = ~retry_valid ? 5'd0 : &retry_age ? retry_age : retry_age + 5'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             fill_age <= 5'd0;
@@ -1037,6 +1048,8 @@ module bank_control #(
             work_late <= 1'b0;
             replay_late <= 1'b0;
             hold <= 1'b0;
+            retry_age <= 5'd0;
+            reserve <= 1'b0;
         end else begin
             fill_age <= fill_age_next;
             victim_age <= victim_age_next;
@@ -1045,6 +1058,8 @@ module bank_control #(
             work_late <= work_late_next;
             replay_late <= replay_late_next;
             hold <= hold_next;
+            retry_age <= retry_age_next;
+            reserve <= up & &retry_age_next;
         end
     end
 
