@@ -36,6 +36,12 @@ package metadata_model_pkg;
   localparam int MARGIN = 3;
   localparam int WINDOW = 64;
 
+  // A work request that has waited this long in its bank's retry register
+  // keeps clients from taking an entry, tag slot or buffer row there, so
+  // such client requests may be answered BUSY while one may be waiting
+  localparam int RESERVE_AFTER = 31;
+  localparam int MARK_OPEN = 2000;
+
   localparam int NOT_YET = 0;
   localparam int MAYBE = 1;
   localparam int DONE = 2;
@@ -739,6 +745,13 @@ package metadata_model_pkg;
     tag_queue_view tag_base[BANKS];
     longint tag_base_edge[BANKS];
     bit work_seen[BANKS];
+
+    // Records, verifies and mark-raws that may still be waiting in their
+    // bank, with the cycle each was posted. A mark-raw has no done, so its
+    // entry lapses after MARK_OPEN cycles.
+    tile_t open_work_tile[$];
+    longint open_work_posted[$];
+    bit open_work_mark[$];
     retry_model retry;
     counters count;
     longint now;
@@ -785,6 +798,9 @@ package metadata_model_pkg;
 
     // A core reset loses the cache, the queues and the counters
     function void core_reset();
+      open_work_tile.delete();
+      open_work_posted.delete();
+      open_work_mark.delete();
       tiles.delete();
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < SETS; s++)
@@ -1253,6 +1269,46 @@ package metadata_model_pkg;
         add_alt(r, ST_BUSY, A_BUSY, 0, 0);
     endfunction
 
+    function void work_opened(tile_t tile, longint cycle, bit mark);
+      open_work_tile.push_back(tile);
+      open_work_posted.push_back(cycle);
+      open_work_mark.push_back(mark);
+    endfunction
+
+    function void work_closed(tile_t tile);
+      foreach (open_work_tile[i])
+        if (open_work_tile[i] == tile && !open_work_mark[i]) begin
+          open_work_tile.delete(i);
+          open_work_posted.delete(i);
+          open_work_mark.delete(i);
+          return;
+        end
+    endfunction
+
+    function bit reserve_possible(int bank, longint g);
+      for (int i = open_work_tile.size() - 1; i >= 0; i--)
+        if (open_work_mark[i] && open_work_posted[i] + MARK_OPEN < now) begin
+          open_work_tile.delete(i);
+          open_work_posted.delete(i);
+          open_work_mark.delete(i);
+        end
+      foreach (open_work_tile[i])
+        if (bank_of(open_work_tile[i][31:1]) == bank && open_work_posted[i] + RESERVE_AFTER < g)
+          return 1;
+      return 0;
+    endfunction
+
+    // Requests on a free set that take nothing a reservation keeps: lookups
+    // and flushes of a resident clean line, flushes and invalidates of an
+    // absent line
+    function bit takes_nothing(client_request r, set_state s);
+      bit resident;
+      resident = s.valid && s.line == r.line;
+      if (resident)
+        return r.op == OP_LOOKUP || (r.op == OP_FLUSH && !s.dirty);
+      return r.op == OP_FLUSH || r.op == OP_INVALIDATE;
+    endfunction
+
     function void predict(client_request r, longint g);
       set_state s;
       miss_entry e;
@@ -1288,6 +1344,8 @@ package metadata_model_pkg;
       end
       if (free != NOT_YET)
         add_idle(r, s, g, free == MAYBE, e);
+      if (free != NOT_YET && reserve_possible(r.bank, g) && !takes_nothing(r, s))
+        add_alt(r, ST_BUSY, A_BUSY, 0, 0);
     endfunction
 
     // Applies the chosen outcome of a granted request

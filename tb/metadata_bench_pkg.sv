@@ -704,6 +704,7 @@ package metadata_bench_pkg;
       rec.meta = t.record_meta();
       rec.posted = at_cycle;
       records.push_back(rec);
+      model.work_opened(t.tile, at_cycle, 0);
       model.internal_access(t.tile, 1);
       model.write_tile(t.tile, rec.meta, 1);
     endfunction
@@ -715,6 +716,7 @@ package metadata_bench_pkg;
         if (records[i].tile == tile) begin
           model.settle(tile);
           model.retry.remove(tile);
+          model.work_closed(tile);
           records.delete(i);
           dones++;
           return;
@@ -782,6 +784,7 @@ package metadata_bench_pkg;
       if (v.bad)
         model.unc_possible = 1;
       verifies.push_back(v);
+      model.work_opened(t.tile, at_cycle, 0);
       if (verifies.size() > max_outstanding)
         max_outstanding = verifies.size();
       if (verifies.size() > STATUS_DEPTH + 3)
@@ -835,6 +838,7 @@ package metadata_bench_pkg;
         return;
       end
       v = verifies.pop_front();
+      model.work_closed(v.tile);
       if (v.tile != tile)
         model.error($sformatf("decompressor%0d status for tile %08h, expected tile %08h", index, tile, v.tile));
       readable = !v.bad && !(model.tiles.exists(v.tile) && model.tiles[v.tile].bad);
@@ -857,6 +861,7 @@ package metadata_bench_pkg;
           matched = 1;
           if (model.retry.apply(v.tile, v.raw, pass, stored_raw, model.count)) begin
             model.write_tile(v.tile, raw_meta(v.crc), 1);
+            model.work_opened(v.tile, model.now, 1);
             model.internal_access(v.tile, 1);
           end
         end
