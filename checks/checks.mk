@@ -66,6 +66,46 @@ check-views: views
 		$(call pnr,checks/views_timing.tcl,$(VIEW_CHECK_DIR)/timing_$(corner).log) &&) true
 	$(KLAYOUT_PYTHON) checks/views_check.py $(VIEWS) $(VIEW_CHECK_DIR) $(VIEW_CORNERS)
 
+# Parent's view against release 1.0
+# The parent has placed the block of release 1.0, so an ECO must keep its
+# abstract and macro placement exactly. The reference lists are generated
+# files, written by abstract-lists from the build of that release.
+ABSTRACT_LEF ?= $(VIEWS)/metadata_unit.lef
+ABSTRACT_DEF ?= $(LAYOUT)/6_final.def
+ABSTRACT_MACRO_LEFS ?= $(LAYOUT_KIT)/lef.list
+ABSTRACT_REFERENCE ?= checks/abstract_1_0.txt
+PLACEMENT_REFERENCE ?= checks/placement_1_0.txt
+ABSTRACT_DIR ?= $(CHECKS)/abstract
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-abstract abstract-lists
+signoff: check-abstract
+
+check-abstract: views $(ABSTRACT_DEF)
+	mkdir -p $(ABSTRACT_DIR)
+	$(PYTHON) checks/abstract_list.py compare $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(ABSTRACT_MACRO_LEFS) \
+		$(ABSTRACT_REFERENCE) $(PLACEMENT_REFERENCE) $(ABSTRACT_DIR) > $(ABSTRACT_DIR)/abstract.log 2>&1; \
+		status=$$?; \
+		grep -E '^(abstract|ABSTRACT)' $(ABSTRACT_DIR)/abstract.log; \
+		test $$status -eq 0 && grep -q '^ABSTRACT PASS' $(ABSTRACT_DIR)/abstract.log || { \
+			grep -vE '^(abstract|ABSTRACT)' $(ABSTRACT_DIR)/abstract.log | head -n 40; \
+			echo "check-abstract failed, see $(ABSTRACT_DIR)/abstract.log" >&2; \
+			exit 1; }
+
+# New reference lists from a finished build
+# ABSTRACT_RELEASE names the build in the first line of each list, such as
+# "release 1.0, commit 7a1b08b".
+ABSTRACT_RELEASE ?=
+
+abstract-lists: $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(ABSTRACT_MACRO_LEFS)
+	@test -n "$(ABSTRACT_RELEASE)" || { echo "set ABSTRACT_RELEASE to the build's release and commit" >&2; exit 1; }
+	$(PYTHON) checks/abstract_list.py lef $(ABSTRACT_LEF) "$(ABSTRACT_RELEASE) (make views)" \
+		> $(ABSTRACT_REFERENCE).new
+	$(PYTHON) checks/abstract_list.py placement $(ABSTRACT_DEF) $(ABSTRACT_MACRO_LEFS) \
+		"$(ABSTRACT_RELEASE) (make finish)" > $(PLACEMENT_REFERENCE).new
+	mv $(ABSTRACT_REFERENCE).new $(ABSTRACT_REFERENCE)
+	mv $(PLACEMENT_REFERENCE).new $(PLACEMENT_REFERENCE)
+
 # Four-state run of the RTL
 # Registers and memories start unknown, which is the simulator's default.
 XPROP_RTL_LIST ?= rtl/files.f
