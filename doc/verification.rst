@@ -729,6 +729,74 @@ idle unit, because flipping ``stage_full`` off under a request would corrupt
 that request's answer. A fault that arrives under traffic reaches the
 comparator by the same path, but no run tries it.
 
+Abstract against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-abstract`` holds the parent's view of the block to that of
+release 1.0, as :doc:`integration` describes. It runs
+``checks/abstract_list.py`` in its compare mode on the abstract
+(``ABSTRACT_LEF``, by default ``build/views/metadata_unit.lef``) and the final
+DEF (``ABSTRACT_DEF``, by default ``build/layout/6_final.def``). The script
+writes both as sorted lists into ``build/checks/abstract`` and compares them
+with ``checks/abstract_1_0.txt`` and ``checks/placement_1_0.txt``.
+Coordinates are written in microns without trailing zeros and compared
+exactly. A macro is any CLASS BLOCK master of the kit's macro LEFs. Every
+difference gets a line of its own, and the last line is ``ABSTRACT PASS`` or
+``ABSTRACT FAIL``. The script exits 1 on a difference. It exits 2 when a file
+is missing or empty, when the abstract ends early and on any statement that it
+cannot parse, because an attribute it does not know would otherwise go
+uncompared.
+
+Both lists are generated files. ``make abstract-lists`` wrote them from the
+abstract and final DEF of the sign-off build of release 1.0 (run 27, commit
+7a1b08b), and the first line of each says so. The abstract list holds the
+size, origin, class and foreign name, 3,536 pins with 3,578 port shapes and
+82,089 obstruction shapes. The placement list holds the die area, the 21
+blockages of the keep-out and the 24 macros.
+
+We ran the compare with the command of the make target on copies of the 1.0
+files, unchanged and with one fault each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Result
+   * - The 1.0 abstract and DEF, unchanged
+     - ``ABSTRACT PASS``, exit 0
+   * - ``client0_req_valid`` moved east by one M5 track (48 nm)
+     - ``pin client0_req_valid moved: port 1 M5 RECT 138.048 280.986 138.072
+       281.07 -> port 1 M5 RECT 138.096 280.986 138.12 281.07``, then
+       ``ABSTRACT FAIL: 1 difference``, exit 1
+   * - An M8 obstruction 80 nm taller
+     - ``obstruction removed: M8 RECT 4.752 28.76 5.04 29.56`` and
+       ``obstruction added: M8 RECT 4.752 28.76 5.04 29.64``, then
+       ``ABSTRACT FAIL: 2 differences``, exit 1
+   * - The DEF with ``banks[2].u_bank.u_even.u_macro`` moved east by one
+       site (54 nm)
+     - ``macro banks\[2\].u_bank.u_even.u_macro moved: fakeram_256x64 FIXED
+       105.402 225.6 FN -> fakeram_256x64 FIXED 105.456 225.6 FN``, then
+       ``ABSTRACT FAIL: 1 difference``, exit 1
+   * - The height 54 nm larger
+     - ``size changed: SIZE 210.816 281.07 -> SIZE 210.816 281.124``, exit 1
+   * - ``apb_psel`` renamed
+     - ``pin apb_psel removed`` and ``pin apb_sel added``, exit 1
+   * - An M8 polygon added to the obstructions
+     - ``obstruction added: M8 POLYGON 1 1 2 1 2 2 1 2``, exit 1
+   * - An antenna statement added to a pin
+     - ``ERROR ParseError: line 1423: not parsed in pin: ANTENNAGATEAREA 0.05
+       LAYER M5``, then ``ABSTRACT FAIL: input not read``, exit 2
+   * - The abstract cut after 50,000 lines, an empty abstract, a missing
+       abstract, a missing DEF, a missing reference list
+     - ``ERROR`` with the cause, ``ABSTRACT FAIL: input not read``, exit 2
+
+``make check-abstract`` itself ran with these variables set on the
+unchanged files (``ABSTRACT PASS``) and on the moved pin, where it printed the
+difference and failed. Its prerequisite ``views`` was held back with
+``make -o views``, because no layout had been built for it. The check has not
+yet run on a layout of release 1.1.
+
 Readings of the interface
 -------------------------
 
