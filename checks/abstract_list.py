@@ -15,6 +15,13 @@ class ParseError(Exception):
     pass
 
 
+# The parent may route over the block only on M8 and M9 (doc/integration.rst),
+# so obstructions there are compared shape by shape. Below, the block's own
+# wires change with every layout, and they are only held to the outline and
+# kept out of the keep-out.
+PARENT_LAYERS = ("M8", "M9")
+
+
 def number(word, where):
     try:
         value = Decimal(word)
@@ -307,6 +314,39 @@ def read_list(path):
     return [line for line in lines if not line.startswith("#")]
 
 
+def parent_view(lines):
+    return [line for line in lines if not line.startswith("OBS ") or line.split()[1] in PARENT_LAYERS]
+
+
+def box(line):
+    words = line.split()
+    values = [Decimal(word) for word in words[words.index("RECT") + 1:]] if "RECT" in words else \
+        [Decimal(word) for word in words[words.index("POLYGON") + 1:]]
+    xs = values[0::2]
+    ys = values[1::2]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def check_inner(current, placement_reference):
+    """Obstructions below the parent's layers: inside the outline, out of the keep-out."""
+    size = [line for line in current if line.startswith("SIZE ")]
+    width, height = (Decimal(word) for word in size[0].split()[1:3])
+    keep_out = [line for line in placement_reference if line.startswith("BLOCKAGE PLACEMENT ")]
+    if len(keep_out) != 1:
+        raise ParseError(f"the placement list holds {len(keep_out)} placement blockages, expected the keep-out alone")
+    kx0, ky0, kx1, ky1 = box(keep_out[0])
+    differences = []
+    for line in current:
+        if not line.startswith("OBS ") or line.split()[1] in PARENT_LAYERS:
+            continue
+        x0, y0, x1, y1 = box(line)
+        if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
+            differences.append(f"obstruction outside the outline: {line[4:]}")
+        if x0 < kx1 and x1 > kx0 and y0 < ky1 and y1 > ky0:
+            differences.append(f"obstruction in the keep-out: {line[4:]}")
+    return differences
+
+
 # Compare
 def describe(lines):
     return "; ".join(lines)
@@ -407,7 +447,7 @@ def main(arguments):
     script = "checks/abstract_list.py"
     mode = arguments[0] if arguments else None
     if mode == "lef" and len(arguments) == 3:
-        write_list(read_lef(arguments[1]), sys.stdout, arguments[2], script, "the abstract")
+        write_list(parent_view(read_lef(arguments[1])), sys.stdout, arguments[2], script, "the abstract")
         return 0
     if mode == "placement" and len(arguments) == 4:
         masters = macro_masters(arguments[2])
@@ -427,8 +467,13 @@ def main(arguments):
         write_list(placement, handle, final_def, script, "the final DEF")
 
     # Differences from the release
-    differences = compare_abstract(read_list(abstract_reference), abstract)
-    differences += compare_placement(read_list(placement_reference), placement)
+    reference = read_list(abstract_reference)
+    if reference != parent_view(reference):
+        raise ParseError(f"{abstract_reference} holds obstructions below {' and '.join(PARENT_LAYERS)}")
+    placement_lines = read_list(placement_reference)
+    differences = compare_abstract(reference, parent_view(abstract))
+    differences += check_inner(abstract, placement_lines)
+    differences += compare_placement(placement_lines, placement)
     for line in differences:
         print(line)
     layers = Counter(line.split()[2] for line in differences if line.startswith("obstruction "))
@@ -436,9 +481,11 @@ def main(arguments):
         print("obstruction differences by layer: " +
               ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
     pins = sum(line.startswith("PIN ") for line in abstract)
-    obstructions = sum(line.startswith("OBS ") for line in abstract)
+    compared = sum(line.startswith("OBS ") for line in parent_view(abstract))
+    inner = sum(line.startswith("OBS ") for line in abstract) - compared
     macros = sum(line.startswith("MACRO ") for line in placement)
-    print(f"abstract: {pins} pins, {obstructions} obstructions; placement: {macros} macros")
+    print(f"abstract: {pins} pins, {compared} obstructions on {' and '.join(PARENT_LAYERS)} compared, "
+          f"{inner} below held to the outline and out of the keep-out; placement: {macros} macros")
     if differences:
         print(f"ABSTRACT FAIL: {len(differences)} difference{'s' if len(differences) > 1 else ''}")
         return 1

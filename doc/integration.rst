@@ -204,14 +204,16 @@ Parent's view across releases
 Release 1.1 is a functional ECO of release 1.0, which the parent has already
 placed, so the block must look to the parent exactly as before. That covers
 the outline, every pin by name, direction, use, layer and shape, the VDD and
-VSS pins, the obstructions, the keep-out and the place and orientation of
-every SRAM macro. ``make check-abstract`` compares the abstract and the final
-DEF of the build with lists made from the views and final DEF of release 1.0,
-and ``make signoff`` runs it after ``make views``. Any difference fails it.
+VSS pins, the obstructions on M8 and M9, the keep-out and the place and
+orientation of every SRAM macro. ``make check-abstract`` compares the
+abstract and the final DEF of the build with lists made from the views and
+final DEF of release 1.0, and ``make signoff`` runs it after ``make views``.
 :doc:`verification` gives the runs on faulty copies.
 
-Note that the obstructions are the block's own shapes, about two thirds of
-them on the threshold-voltage implant layers and the rest on M1 to M9. An ECO
-that changes a cell or a route inside the block changes them too, and the
-check will fail on it, although the parent routes over the block only on M8
-and M9 between the straps.
+The obstructions below M8 are the block's own cells and wires, shape by
+shape, and change with every layout. Since the parent routes over the block
+only on M8 and M9, the check compares them only to the outline and to the
+keep-out, which they must stay out of. Note that the abstract leaves gaps
+between those shapes on M2 to M7, as it did in release 1.0, so a parent
+router that is not held to M8 and M9 over the block could route through
+them, and could then meet a wire of a later release there.

@@ -740,7 +740,11 @@ DEF (``ABSTRACT_DEF``, by default ``build/layout/6_final.def``). The script
 writes both as sorted lists into ``build/checks/abstract`` and compares them
 with ``checks/abstract_1_0.txt`` and ``checks/placement_1_0.txt``.
 Coordinates are written in microns without trailing zeros and compared
-exactly. A macro is any CLASS BLOCK master of the kit's macro LEFs. Every
+exactly. Obstructions on M8 and M9, where the parent may route, are compared
+shape by shape. Those below are the block's own wires and cells, which change
+with every layout, so each must only lie inside the outline and outside the
+keep-out (the placement blockage of the 1.0 list). A macro is any CLASS BLOCK
+master of the kit's macro LEFs. Every
 difference gets a line of its own, and the last line is ``ABSTRACT PASS`` or
 ``ABSTRACT FAIL``. The script exits 1 on a difference. It exits 2 when a file
 is missing or empty, when the abstract ends early and on any statement that it
@@ -751,8 +755,8 @@ Both lists are generated files. ``make abstract-lists`` wrote them from the
 abstract and final DEF of the sign-off build of release 1.0 (run 27, commit
 7a1b08b), and the first line of each says so. The abstract list holds the
 size, origin, class and foreign name, 3,536 pins with 3,578 port shapes and
-82,089 obstruction shapes. The placement list holds the die area, the 21
-blockages of the keep-out and the 24 macros.
+the 106 obstruction shapes on M8 and M9. The placement list holds the die
+area, the 21 blockages of the keep-out and the 24 macros.
 
 We ran the compare with the command of the make target on copies of the 1.0
 files, unchanged and with one fault each:
@@ -784,6 +788,14 @@ files, unchanged and with one fault each:
      - ``pin apb_psel removed`` and ``pin apb_sel added``, exit 1
    * - An M8 polygon added to the obstructions
      - ``obstruction added: M8 POLYGON 1 1 2 1 2 2 1 2``, exit 1
+   * - An M9 strap of the obstructions 80 nm longer
+     - ``obstruction removed: M9 RECT 93.16 2.151 97.96 127.17`` and
+       ``obstruction added: M9 RECT 93.16 2.151 97.96 127.25``, exit 1
+   * - An M5 obstruction moved by one track
+     - ``ABSTRACT PASS``, exit 0, as intended
+   * - An M4 obstruction moved into the keep-out
+     - ``obstruction in the keep-out: M4 RECT 80 140 80.2 140.2``, then
+       ``ABSTRACT FAIL: 1 difference``, exit 1
    * - An antenna statement added to a pin
      - ``ERROR ParseError: line 1423: not parsed in pin: ANTENNAGATEAREA 0.05
        LAYER M5``, then ``ABSTRACT FAIL: input not read``, exit 2
