@@ -38,7 +38,10 @@ INVALIDATE read only the tag array, because an UPDATE replaces the whole row.
 Internal operations use H1 cycles that no client request takes, in this
 order of priority: a tag write from the queue, a fill, a victim read, a replay
 of a request waiting in the miss queue, a work request held for retry, a new
-work request. The oldest write buffer row drains to its array in any cycle in
+work request. Work and replays that have waited long go ahead of all of them,
+and a long-waiting fill or victim read stops the replays and work (see Ages
+and hold). Tag slots, victim reads, L2 reads and replays take the oldest slot
+or miss entry first. The oldest write buffer row drains to its array in any cycle in
 which H1 does not use that array, so drains also run beside client requests.
 The row is picked from the buffer state alone. It is encoded on its way
 into the buffer, from the H2 request register, so the array write data is
@@ -295,6 +298,84 @@ Trials with the tag-write wait at four cycles instead of two raised the
 lookup rate of the earlier bench to 3.98 to 3.99, but ``one_bank`` then
 failed with seed 1, and with eight cycles with seed 4, both on an UPDATE
 answered BUSY for a full tag queue. The tag write keeps its two cycles.
+
+Ages and hold
+-------------
+
+The throttle above asks for a cycle, but the starve count behind it restarts
+on any issue, so one kind of work that keeps issuing could keep another
+waiting for good. A fill every 20 cycles on a bank whose other cycles the
+clients take held a record in release 1.0, and clients that changed one
+bank's tags in every cycle kept its tag queue from ever being empty, so a
+waiting fill was never written. Each kind of internal operation therefore
+keeps an age of its own, five bits that count every cycle the kind waits and
+restart only when it issues:
+
+=============== ============================================ ==============
+Age             Counts while                                 Limit
+=============== ============================================ ==============
+``fill_age``    the fill register holds a response           31, hold
+``victim_age``  an entry wants its victim read and the       31, hold
+                victim register is free
+``replay_age``  an entry wants a replay                      15, late
+``work_age``    a new work request waits, or the retry       31, late
+                register holds one that is not blocked
+=============== ============================================ ==============
+
+A victim read that waits for the victim register and a retry that waits for
+its set wait for the L2, which the hold could not speed up, so they don't
+age.
+
+A work request that meets BUSY waits in the retry register until an entry
+finishes or a tag slot or buffer row drains, and a client that keeps missing
+on the bank could take each one that frees before the retry gets a cycle.
+The retry register therefore has a fifth age, ``retry_age``, which counts
+while it holds a request and restarts only when it empties. At 31 the bank
+sets ``reserve``, and while it is set a client request in H2 finds no room
+for a new miss entry, tag slot or buffer row, so it is answered BUSY and
+takes nothing. Joins, forwarded rows and slots, hits that need nothing new
+and the rewrite after a tag parity error go on. New work waits behind the
+retry register anyway, so the next entry, slot or row that frees goes to the
+retry.
+
+Late work goes ahead of every other internal operation, tag writes included,
+in the next cycle without a client request in which the side register is
+empty at the edge, and a late replay goes next. The side register is read
+from its flip-flops there, so ``late_ready`` and ``result_ready`` stay off
+this select. While a late one waits, ``need_cycle`` stays high, so the
+throttle keeps giving the bank free cycles. Passing a queued tag write is
+safe, because every request reads the queue by forwarding.
+
+A fill or a victim read waits for an empty tag queue and write buffer, which
+a free cycle alone does not give. At its limit the bank raises ``hold``
+instead, and the crossbar holds every client's ready low while any bank's
+hold is high, busy or not. The bank then issues only tag writes, the fill
+and the victim read, so nothing refills the queue or the buffer, and drops
+the hold in the cycle after the operation has issued. With the hold high in
+cycle h, every ready is low from h+1. At most four requests for the bank were
+accepted by then, one a client, and they reach H1 by h+4. From h+5 every
+cycle is free: the four tag slots are written one a cycle, the four buffer
+rows drain beside them, since a tag write uses only the tag array, the fill
+issues in h+10 and a victim read in h+11. The hold is low in h+12, and ready
+is high again in h+13. A fill is therefore written within 42 cycles of
+entering the fill register, and a victim read issues within 42 cycles of the
+victim register being free. When both a fill and a victim read have reached
+31, the hold ends after the victim read. Other banks' requests stop at h+4 as
+well, so their holds end by h+12 too. The OR of the eight hold registers
+reaches the ready registers of the crossbar in one cycle, a register to
+register path that the constraints time like any other.
+
+Victim reads, L2 reads and replays pick the oldest miss entry by allocation
+order, held as six bits, one for each pair of entries. The tag queue drains
+its oldest slot the same way. In release 1.0 the lowest-numbered entry and
+slot went first, so an entry that kept refilling could put off another for
+good.
+
+The starve count and its ``need_cycle`` rules stay as they were, so four
+clients on distinct banks see the same throttles as before, and holds and
+late work come only where a bank is kept busy for tens of cycles. The bounds
+that follow for a MISS answer, a work request and the ready are in
+:doc:`interface`.
 
 Lockstep
 --------

@@ -385,3 +385,124 @@ of it. "Open" means that it stays a weakness of this release.
        tile are unchanged and checked in ``workload``, and no run holds a
        record at its longest wait on purpose.
 
+
+Review of the bounded-service change
+------------------------------------
+
+The scheduling of release 1.1 (ages, late work and replays, the hold and
+oldest-first picks, see :doc:`bank`) went to one reviewer with the
+requirements and the changed plan, and nothing else. The plan text is that
+of commit 12562e6 and the bounds it derived. Each finding is listed with
+what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - No.
+     - Finding
+     - Severity
+     - Outcome
+   * - S1
+     - A work request in the retry register can still wait for good. Four
+       clients that keep missing on the bank take each miss entry that frees
+       before the retry gets a cycle, so it meets BUSY again every time, and
+       the new work behind it never issues.
+     - High
+     - Fixed (commit 80669c9). The retry register has an age that restarts
+       only when it empties. At 31 the bank reserves new entries, tag slots
+       and buffer rows, so clients that would take one are answered BUSY
+       until the retry has left. The model allows that BUSY on a bank with
+       work open for more than 31 cycles.
+   * - S2
+     - Late work and a late replay could issue in two free cycles in a row
+       and both land in the side register.
+     - High
+     - Not a fault. The side register counts as empty only when H2 holds no
+       replay or work either (``h2_side``), so the second waits. The plan
+       did not say so, and :doc:`interface` now does.
+   * - S3
+     - The MISS figure left out a late answer already in the side register
+       and the two cycles from issue to the side register, and the work
+       figure used 120 for 122.
+     - Medium
+     - Fixed in :doc:`interface`: 1,531 cycles for a MISS answer and 170
+       for a work request to issue.
+   * - S4
+     - The 15 cycles a late channel take, the 50 of the return queue and the
+       9 of the work router are asserted, not derived.
+     - Medium
+     - Not changed. :doc:`interface` derives the first two from the return
+       queue's throttle, which lowers its client's ready until a response
+       cycle is free, and the round robin of the late channel. The work
+       router's round robin over eight banks gives the third.
+   * - S5
+     - A fill could overwrite a dirty victim not yet read, or a hold could
+       wait for the L2 to take a write-back.
+     - Medium
+     - Not a fault. An entry sends its L2 read only after its victim read,
+       the victim age does not count while the victim register is busy, and
+       a fill waits only for the tag queue and the write buffer.
+   * - S6
+     - The time from a miss to its L2 read has no stated bound.
+     - Medium
+     - Fixed in :doc:`interface` (L2 requests), in takes of the L2 port.
+   * - S7
+     - A late operation that waits for a full side register keeps
+       ``need_cycle`` high and throttles every client for nothing. Clients
+       that each change their own bank's tags in every cycle would need a
+       hold for every fill.
+     - Medium
+     - The first is fixed (commit 7d25995): late work and replays ask for a
+       cycle only while the side register is free. The cost of the second
+       traffic is not measured, and stays open.
+   * - S8
+     - Late work ahead of a late replay could put a retried record ahead of
+       an older client write to the same tile.
+     - Medium
+     - Not a fault. A retry that met BUSY on a held set meets BUSY again
+       until the entry frees, which is after all its replays.
+   * - S9
+     - A new request could reach a filled line before its replays finish.
+     - Medium
+     - Not a fault. The set stays held from allocation until the entry is
+       free (:doc:`bank`, Miss queue).
+   * - S10
+     - The tag write has no stated bound.
+     - Low
+     - Open. The queue drains its oldest slot first, and every request reads
+       it by forwarding, so a queued row is never lost or passed by a stale
+       one, and the fills and victim reads that wait for the queue have
+       their bounds. A figure of its own is not derived.
+   * - S11
+     - The hit-bound sentence of the plan gives five cycles, not seven.
+     - Low
+     - Not a fault of the interface, which counts four to seven cycles from
+       the accepting edge through the port register and the grant.
+   * - S12
+     - The plan left open which issue ends a hold when both the fill and
+       the victim read have waited 31 cycles.
+     - Low
+     - Fixed in :doc:`bank`: the later one. The fill writes its tag row and
+       both data rows directly, not through the queue or buffer.
+   * - S13
+     - The hold reaches every ready register in one cycle across the die.
+     - Low
+     - Stated in :doc:`bank`. It is a register-to-register path that the
+       constraints time like any other.
+   * - S14
+     - A bank in a hold stalls the L2 response queue for every bank behind
+       its head.
+     - Low
+     - Open. The 86-cycle step of the MISS bound allows for it, and no run
+       measures the cost.
+   * - S15
+     - The stream rate on a bank whose cycles the clients take is not
+       stated.
+     - Low
+     - Open. Only four clients on distinct banks are measured.
+   * - S16
+     - The Murphi pipeline model does not have the ages, the hold or the
+       reservation.
+     - Low
+     - Open. The model was not changed.

@@ -116,7 +116,9 @@ status    Name     Meaning
                    entry had no room, the set is held by a miss to another
                    line, or the bank's write buffer or tag write queue had
                    no free slot for the row or tag change that the request
-                   needs. The client sends the request again.
+                   needs, or these are reserved for a record, verify or
+                   mark-raw that has waited long (see Work requests). The
+                   client sends the request again.
 3         ERROR    The tag row failed its parity check, or the metadata row
                    had an uncorrectable error. ``fault_uncorrectable`` is set.
 4 to 7    (none)   Never returned.
@@ -133,16 +135,20 @@ reset or initializing, and while the unit makes room for its own work
 (throttling). A throttle lowers the ready of every client until the bank
 that asked for a cycle has had one. Requests already accepted are still
 granted, oldest first, so up to four of them can hold that bank first, and
-ready stays low for at most six cycles in a row. A throttle that makes room
-for a late answer lowers only that client's ready, for at most four cycles.
-A client may change or drop a request while ready is low.
+ready stays low for at most six cycles in a row. A bank whose fill or victim
+read has waited 31 cycles holds every ready low until that operation has
+issued (a hold, see MISS answer bound), which keeps ready low for at most 12
+cycles, or 18 in a row with a throttle just before it. When both wait, the
+hold ends after the later of the two. A throttle that makes
+room for a late answer lowers only that client's ready, for at most four
+cycles. A client may change or drop a request while ready is low.
 
 Each request is answered exactly once, on ``rsp_valid``. For a response with
 status HIT, BUSY or ERROR, the response is valid four to seven cycles after
 the edge that accepted the request (four when the request wins arbitration in
 the cycle it arrives). Every HIT is therefore answered within seven cycles.
-MISS responses wait for the L2 and then come within 407 cycles of the fill
-(see MISS answer bound below).
+MISS responses wait for the L2 and then come within 1,531 cycles of the
+line's read response (see MISS answer bound below).
 
 Arbitration and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,9 +184,11 @@ INVALIDATE of a clean line change the line's tag row, and so does a record or
 mark-raw of a clean line. Each bank queues these changes by set in a tag write
 queue of four slots. A change to a set that already has a slot uses that
 slot. The slot is taken in the second cycle after the grant, and a request
-granted one cycle later already sees it. The bank writes one slot to the tag
-array in every cycle in which no client request is granted to it, before any
-other internal work, and internal work issues only while the queue is empty.
+granted one cycle later already sees it. The bank writes the oldest slot to
+the tag array in every cycle in which no client request is granted to it,
+ahead of every internal operation except work or a replay that has waited
+long (see MISS answer bound), and a fill or victim read issues only while
+the queue is empty.
 A client request that needs a new slot while all four are taken is answered
 BUSY and has no effect.
 
@@ -199,50 +207,63 @@ tile is free. A client that must see a record first waits for its
 MISS answer bound
 ~~~~~~~~~~~~~~~~~
 
-A MISS answer is given within 407 cycles (291 ns) of the edge at which the
-L2 port takes the line's read response, for each of the two requests of a
-miss entry, with all banks and all four clients busy. We count to the edge at
-which the client samples the answer. The bound follows from the steps below,
-each taken at its worst, with clients that send a request in every cycle.
+A MISS answer is given within 1,531 cycles (1.09 us) of the edge at which the
+L2 port takes the line's read response, for either request of a miss entry,
+whatever the other traffic: clients that change the bank's tags in every
+cycle, fills as fast as the L2 allows, all four clients on one bank. We count
+to the edge at which the client samples the answer. When a tag parity error
+makes the entry read its line a second time, the count starts at the second
+read response.
+
+The bound comes from four rules of the bank, which :doc:`bank` gives in full.
+Every kind of internal operation has an age that only its own issue restarts.
+A fill or victim read that has waited 31 cycles holds every client's ready
+low, and the bank then issues nothing but tag writes, the fill and the victim
+read until it has issued. A replay that has waited 15 cycles goes ahead of
+every other internal operation except a record, verify or mark-raw that has
+waited 31. Replays, victim reads and L2 reads take the oldest miss entry
+first. Each step below is taken at its worst.
 
 ============================================== ========= =====================
 Step                                           Cycles    Rule
 ============================================== ========= =====================
-Read response into the bank's fill register    38        The port holds two
-                                                         responses and passes
-                                                         its head on when the
-                                                         head's bank has room
-                                                         for a fill. A bank
-                                                         writes its fill
-                                                         within 35 cycles.
-Fill written                                   35        Below.
-First request replayed, late answer ready      22        One internal cycle,
-                                                         then two pipeline
+Read response into the bank's fill register    86        The port holds two
+                                                         responses in order
+                                                         and passes its head
+                                                         on when the head's
+                                                         bank has room. The
+                                                         head can be for the
+                                                         same bank, and each
+                                                         waits up to 43
                                                          cycles.
-First late answer taken by the late channel    120       Eight takes at 15
-                                                         cycles each.
-Second request replayed, late answer ready     22        After the first
-                                                         answer is taken.
-Second late answer taken                       120
+Fill written                                   42        31 cycles to the
+                                                         hold, then 11.
+A late answer already in the side register     122       Two cycles into it,
+taken                                                    120 to be taken.
+Replays of older entries and of the entry      8 x 152   At most three older
+itself, each with its late answer taken        + 15      entries of two
+                                                         requests, then its
+                                                         own two. Each replay
+                                                         within 28 cycles of
+                                                         an empty side
+                                                         register (15 more
+                                                         for the first), two
+                                                         cycles into it, and
+                                                         120 until the late
+                                                         channel takes it.
 Answer sent to the client                      48 + 2    Four return queue
                                                          entries at 12 cycles
                                                          each, then the
                                                          response register.
-Total                                          407
+Total                                          1,531
 ============================================== ========= =====================
 
-The first request's answer leaves the return queue after its own take, within
-265 cycles of the fill.
-
-An internal operation of a bank (a fill, a replay) needs a cycle in which no
-client request is granted to the bank. After 15 cycles without one the bank
-throttles every client. The requests already accepted for the bank, at most
-one a client, are granted first, so the operation issues at most 20 cycles
-after it became ready. A queued tag write throttles after two cycles, and a
-throttle leaves two free cycles, so the four slots of the tag write queue
-drain within 15 cycles. The write buffer drains in the same free cycles. The
-fill, which waits for an empty tag write queue and write buffer, is then
-written at most 20 cycles later, 35 in all.
+A replay waits for a cycle without a client request, which the throttle
+gives within 5 cycles, for a hold of the bank (at most 12 cycles), and for one
+record, verify or mark-raw that has waited 31 cycles and goes first (its
+result leaves the side register within 11 cycles). The side register counts
+as empty only when H2 holds no replay or work either, so two operations never
+share it.
 
 Each bank holds one late answer at a time, so a replay waits until the late
 answer before it has been taken. The late channel offers one bank a cycle in
@@ -259,29 +280,44 @@ has waited four cycles, the client's ready is then low for at most four
 cycles, and its free response cycle comes three cycles after that, so each
 entry leaves within 12 cycles of becoming the head.
 
-The bound holds on two conditions, and without them a MISS answer has no
-bound:
+Work requests
+~~~~~~~~~~~~~
 
-* No request to the bank makes a new tag change (a client request, record or
-  mark-raw) from the fill's arrival to the last answer. Clients that keep
-  changing the tags of one bank keep its tag write queue from ever being
-  empty, and the fill is not written.
-* No other work of the bank goes first: a fill or victim read of another
-  miss entry, a replay of a lower-numbered entry, or a record, verify or
-  mark-raw whose result holds the register that late answers share. Each
-  adds another internal cycle (up to 20 cycles), and a replay also a late
-  channel take (142 cycles in all). Entries that fill again while the bank is busy can put
-  off the replay for as long as they keep coming.
+A record, verify or mark-raw that has reached its bank issues there within
+170 cycles: 31 until it goes first, up to 122 until a late answer has left
+the side register that late answers and results share, up to 12 of a hold
+and 5 until the throttle gives a cycle without a client request. Its result
+is in the side register two cycles later, and the work router takes it within
+9 cycles. Each source offers its oldest request, and the router gives each
+bank's landing register to the five sources in turn.
 
-When a tag parity error makes a miss entry read its line a second time, the
-bound counts from the second read response.
+A work request that misses allocates a miss entry and gets its result after
+the fill, like a MISS answer. One that meets BUSY waits in the bank's retry
+register until an entry finishes or a tag slot or buffer row drains, and then
+runs again. Once it has waited there for 31 cycles, the bank reserves what
+it may need: a client request that would take a new miss entry, tag slot or
+buffer row is answered BUSY until the work request has left the retry
+register. Joins, hits that need nothing new and tag parity rewrites are not
+held back. Clients can therefore no longer take each entry that frees ahead
+of it, and it completes once the entries and slots ahead of it have finished,
+each within the bounds above, plus 170 cycles.
+
+L2 requests
+~~~~~~~~~~~
+
+A miss entry reads its victim within 42 cycles of the victim register being
+free and then asks for its line. The bank holds one L2 request at a time, a
+read ahead of a write-back, and the port offers the banks its input in turn,
+one a cycle, so a request leaves the unit within eight takes of the port
+while ``l2_req_ready`` is high. A write-back holds the victim register until
+the L2 has taken it.
 
 A client must be able to track 16 outstanding requests, one for each id. The
 unit can hold 64 MISS requests (four entries of two requests in each bank), so
 it never limits a client below its 16 ids, and a client with misses to
 several lines can have all 16 answered MISS. A request that misses stays
 outstanding for the L2's read latency, the wait for the L2 port, and up to
-407 cycles after its fill.
+1,531 cycles after its read response.
 
 Streams
 -------
