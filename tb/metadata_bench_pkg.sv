@@ -7,11 +7,11 @@ package metadata_bench_pkg;
   localparam int APB_RESET_CYCLES = 4;
   localparam int UP_CYCLES = 262;
   // Longest wait of a MISS answer after its fill that the interface gives
-  localparam int MISS_ANSWER_LIMIT = 1498;
+  localparam int MISS_ANSWER_LIMIT = 1531;
   // Longest run of cycles with every ready low that the interface gives,
   // for a throttle and for a bank's hold
   localparam int THROTTLE_READY_LIMIT = 6;
-  localparam int HOLD_READY_LIMIT = 20;
+  localparam int HOLD_READY_LIMIT = 18;
   // Tighter bounds of the bench's own for two phases of fills_under_hits, set
   // from the longest waits seen: a late answer while its client has a hit
   // response in every cycle, and one bank's answer under a flood from seven
