@@ -41,9 +41,9 @@ estimate_parasitics -placement
 # SRAM clocks on the register tree
 # Each macro gets a buffer of its own beside its clock pin, since the pin
 # loads like 25 register clock pins. The buffer's input goes on the net of
-# the tree below the macro's old clock net that clocks the macro closest
-# to macro_clock_lead ahead of the mean arrival at its bank's registers,
-# with 1 ps charged for every 5 um to that net's driver.
+# the tree below the macro's old clock net that gives the macro the best
+# setup, counting its reads into the registers that its outputs reach and
+# the paths into its inputs, while hold at its inputs keeps eco_hold_margin.
 proc odb_pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -99,34 +99,124 @@ proc net_source {net} {
     return ""
 }
 
-proc bank_mean {inst} {
-    global bank_pattern
-    set name [$inst getName]
-    regexp -indices $bank_pattern $name match
-    set prefix [string range $name 0 [lindex $match 1]]
-    set arrivals {}
-    foreach cell [get_cells -quiet "${prefix}*"] {
-        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-        if {$clock_pin ne "" && [get_property $clock_pin is_register_clock]} {
-            lappend arrivals [get_property $clock_pin arrival_max_rise]
+# Data pins of each macro, clock excluded
+array set read_pins {}
+array set input_pins {}
+foreach {inst net_name} $macro_clocks {
+    set read_pins($inst) {}
+    set input_pins($inst) {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend read_pins($inst) [odb_pin_name $iterm]
+        } elseif {[$iterm isInputSignal]} {
+            lappend input_pins($inst) [odb_pin_name $iterm]
         }
     }
-    if {[llength $arrivals] == 0} {
-        error "no registers of bank $prefix"
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# The eight nets with the best estimate are each tried and measured. The
-# estimate adds the delay of buffer and wire seen on the last choice.
-proc hang_macro {inst buffer root offset} {
-    global macro_clock_lead
-    set target [expr {[bank_mean $inst] - $macro_clock_lead}]
+proc worst_path_slack {args} {
+    set paths [find_timing_paths {*}$args -sort_by_slack -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "no timed path for find_timing_paths $args"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Read setup, input setup and input hold of one macro, worst over corners
+proc macro_slacks {inst} {
+    global read_pins input_pins
+    set reads [get_pins $read_pins($inst)]
+    set inputs [get_pins $input_pins($inst)]
+    return [list [worst_path_slack -from $reads -path_delay max] \
+        [worst_path_slack -to $inputs -path_delay max] \
+        [worst_path_slack -to $inputs -path_delay min]]
+}
+
+# Clock pins of the registers that the macro's reads reach, worst path
+# first. Reads into other macros are left out, because their clocks move
+# from round to round.
+proc capture_clock_pins {inst} {
+    global read_pins data_master tag_master
+    set clock_pins {}
+    foreach path [find_timing_paths -from [get_pins $read_pins($inst)] -path_delay max \
+            -corner slow -sort_by_slack -group_path_count 5000 -endpoint_path_count 1] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin eq ""
+                || [get_property [get_cells -of_objects $clock_pin] ref_name] in [list $data_master $tag_master]} {
+            continue
+        }
+        lappend clock_pins $clock_pin
+    }
+    if {[llength $clock_pins] == 0} {
+        error "no register behind [$inst getName]"
+    }
+    return $clock_pins
+}
+
+# Nets of the tree from a register's clock pin up to the root, through
+# buffers and clock gates
+proc clock_path_nets {clock_pin} {
+    set names {}
+    set net [get_nets -quiet -of_objects $clock_pin]
+    while {$net ne ""} {
+        lappend names [get_full_name $net]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set input ""
+        foreach pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {$input eq "" || [get_property $pin lib_pin_name] eq "CLK"} {
+                set input $pin
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [get_nets -quiet -of_objects $input]
+    }
+    return $names
+}
+
+# Each macro is aimed macro_clock_lead ahead of the clock of the register
+# that its worst read reaches. The buffers start on the lowest net above any
+# clock gate on that register's clock path, because 24 of them on the root
+# net delay the whole tree by about 250 ps. Each later round tries the eight
+# nets with the best estimate, which adds the delay of buffer and wire seen
+# on the last choice and 1 ps for every 5 um to the net's driver. The first
+# of them takes the net that comes closest to the aim, since slacks read
+# while other macros still sit on their starting nets mislead. The others
+# take the net with the best setup, the worse of read and input setup, among
+# those that keep input hold. That slack also counts what the macro and its
+# registers lose to OCV below the net where their clocks part, which an aim
+# by arrival alone does not see.
+proc hang_macro {inst buffer root offset mode} {
+    global eco_hold_margin macro_clock_lead
     set clock_pin [get_pins [odb_pin_name [$inst findITerm clk]]]
     set buffer_input [$buffer findITerm A]
     lassign [iterm_xy $buffer_input] buffer_x buffer_y
+    set capture [lindex [capture_clock_pins $inst] 0]
+    set tree [subtree_nets $root]
+
+    if {$mode eq "leaf"} {
+        foreach name [clock_path_nets $capture] {
+            foreach net $tree {
+                if {[$net getName] eq $name} {
+                    $buffer_input connect $net
+                    return $offset
+                }
+            }
+        }
+        error "no net of the tree above the captures of [$inst getName]"
+    }
+
+    set target [expr {[get_property $capture arrival_max_rise] - $macro_clock_lead}]
     set estimates {}
-    foreach net [subtree_nets $root] {
+    foreach net $tree {
         set source [net_source $net]
         if {$source eq "" || [lindex $source 0] eq ""} {
             continue
@@ -136,17 +226,32 @@ proc hang_macro {inst buffer root offset} {
         lappend estimates [list [expr {abs($arrival + $offset - $target) + $distance / 5.0}] \
             $net $distance $arrival]
     }
+
+    # Best setup among the nets that keep hold, else the best hold
     set best ""
-    set best_cost 1e30
+    set best_score -1e30
+    set best_hold -1e30
+    set best_meets 0
     foreach estimate [lrange [lsort -real -index 0 $estimates] 0 7] {
         lassign $estimate guess net distance arrival
         $buffer_input connect $net
         estimate_parasitics -placement
         set reached [get_property $clock_pin arrival_max_rise]
-        set cost [expr {abs($reached - $target) + $distance / 5.0}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
+        if {$mode eq "aim"} {
+            set score [expr {-abs($reached - $target) - $distance / 5.0}]
+            set input_hold 0
+            set meets 1
+        } else {
+            lassign [macro_slacks $inst] read_setup input_setup input_hold
+            set score [expr {min($read_setup, $input_setup) - $distance / 5.0}]
+            set meets [expr {$input_hold >= $eco_hold_margin}]
+        }
+        if {$meets && (!$best_meets || $score > $best_score)
+                || !$best_meets && !$meets && $input_hold > $best_hold} {
             set best $net
+            set best_score $score
+            set best_hold $input_hold
+            set best_meets $meets
             set best_offset [expr {$reached - $arrival}]
         }
     }
@@ -175,23 +280,30 @@ foreach {inst net_name} $macro_clocks {
     incr index
 }
 global_connect
+estimate_parasitics -placement
 
-# Three rounds, since every buffer loads the tree that the others measure
+# Rounds after the start, since every buffer loads the tree that the others
+# measure
 array set offsets {}
-foreach round {1 2 3} {
+foreach mode {leaf aim slack slack} {
     foreach {inst buffer root} $hung {
         if {![info exists offsets($inst)]} {
             set offsets($inst) 20.0
         }
-        set offsets($inst) [hang_macro $inst $buffer $root $offsets($inst)]
+        set offsets($inst) [hang_macro $inst $buffer $root $offsets($inst) $mode]
     }
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 foreach {inst buffer root} $hung {
-    set mean [bank_mean $inst]
     set arrival [get_property [get_pins [odb_pin_name [$inst findITerm clk]]] arrival_max_rise]
-    puts [format "macro clock %s: %.1f ps, bank registers %.1f ps, lead %.1f ps" \
-        [$inst getName] $arrival $mean [expr {$mean - $arrival}]]
+    set captures {}
+    foreach pin [capture_clock_pins $inst] {
+        lappend captures [get_property $pin arrival_max_rise]
+    }
+    lassign [macro_slacks $inst] read_setup input_setup input_hold
+    puts [format "macro clock %s: %.1f ps, %d capture registers at %.1f to %.1f ps, worst read's at %.1f ps, setup %.1f ps read, %.1f ps input, input hold %.1f ps" \
+        [$inst getName] $arrival [llength $captures] [tcl::mathfunc::min {*}$captures] \
+        [tcl::mathfunc::max {*}$captures] [lindex $captures 0] $read_setup $input_setup $input_hold]
 }
 
 # Scan chains by leaf
