@@ -568,12 +568,17 @@ Port registers at all four edges are kept within 30 ps of the mean clock
 arrival, because the port budgets count from it, and the slew at every clock
 pin stays within 60 ps at the typical corner.
 
-The SRAM clock pins are tapped about 50 ps ahead of the bank registers. The
-read in H2 then starts 50 ps early and gets that much more time, and the macro
-inputs get 50 ps of hold margin, which they need because the macros ask 50 ps
-of hold. H1 pays for it with 50 ps less, which it can spare. The offset is made
-of buffer delay and shrinks at FF, so hold at the macro inputs is watched at
-the fast corner. ``pclk`` has its own small tree in the south band.
+The SRAM clock pins are tapped about 50 ps ahead of the registers that their
+read data reaches. The read in H2 then starts 50 ps early and gets that much
+more time, and the macro inputs get 50 ps of hold margin, which they need
+because the macros ask 50 ps of hold. H1 pays for it with 50 ps less, which it
+can spare. The offset is made of buffer delay and shrinks at FF, so hold at
+the macro inputs is watched at the fast corner. The clock stage aims each
+macro at the register of its worst read and then takes the nearby tap that
+gives the macro the best setup, its reads and its inputs together, while hold
+at its inputs keeps 8 ps at FF. The answer and side words behind their gates
+are the usual captures of the data macros. At global route the leads came to 38 to 73 ps (run 30
+in ``runs/``). ``pclk`` has its own small tree in the south band.
 
 Timing budget
 -------------
