@@ -1,14 +1,14 @@
-Runs 29 and 30: the SRAM clocks aimed at their own capture registers
-=====================================================================
+Runs 29 to 32: the SRAM clocks aimed at their own capture registers
+====================================================================
 
-Record 010 traced the thin SRAM read margin of release 1.0 to the clock
-stage. Each SRAM's clock buffer was hung on the net that brought it closest
-to 50 ps (``macro_clock_lead``) ahead of the mean clock arrival of its whole
-bank. The registers that the read data reaches are not that mean. The answer
-and side words sit behind their own clock gates, and the arrival that the old
-aim reached missed its target by up to 20 ps. The lead over the register of
-the worst read ranged from 28 to 70 ps at global route (run 29). The ECO then had to work the worst
-reads.
+Record 010 traced the thin SRAM read margin of release 1.0 to the clock stage.
+Each SRAM's clock buffer was hung on the net that brought it closest to 50 ps
+(``macro_clock_lead``) ahead of the mean clock arrival of its whole bank. The
+registers that the read data reaches are not that mean. The answer and side
+words sit behind their own clock gates, and the arrival that the old aim
+reached missed its target by up to 20 ps. The lead over the register of the
+worst read ranged from 28 to 70 ps at global route (run 29). The ECO then had
+to work the worst reads.
 
 ``flow/cts.tcl`` now finds the capture registers from the timing graph once
 the tree stands. For each macro it enumerates the paths from the data outputs
@@ -24,16 +24,15 @@ its address, data and enable inputs, among the nets that keep hold at those
 inputs at ``eco_hold_margin`` (8 ps) or more. As before, 1 ps is charged for
 every 5 um of wire to the net's driver.
 
-Candidate nets are judged by their slack rather than by the arrival they
-give, because the slack also counts what the read loses to OCV below the net
-where the macro's clock and its register's clock part. A tap far up the tree
-gives more lead but less of it survives the derates. Two early versions of
-the change started their rounds with all buffers on the root net. Their
-figures are not reported, because both ran at once into one folder and their
-logs cannot be told apart. A third took its candidates only from the clock
-path of the capture register and hung several macros on trunk nets, whose
-load delayed the capture registers by up to 90 ps in the next round. It was stopped
-there.
+Candidate nets are judged by their slack rather than by the arrival they give,
+because the slack also counts what the read loses to OCV below the net where
+the macro's clock and its register's clock part. A tap far up the tree gives
+more lead but less of it survives the derates. Two early versions of the
+change started their rounds with all buffers on the root net. Their figures
+are not reported, because both ran at once into one folder and their logs
+cannot be told apart. A third took its candidates only from the clock path of
+the capture register and hung several macros on trunk nets, whose load delayed
+the capture registers by up to 90 ps in the next round. It was stopped there.
 
 Both runs take the placed database of run 27 (commit 7a1b08b, the 1.0 RTL)
 at eight threads and stop after the last global route of ``flow/route.tcl``
@@ -61,25 +60,31 @@ Cells                                      129,753      129,888
 SLVT share                                 14.4%        16.6%
 ========================================== ============ ============
 
-Slacks are in ps from the flow's own timer on global-route parasitics.
-The hold buffers are those of the hold repair (1,605 and 1,545) and of the
-hold pass inside the setup repair (5 and 9). The delay cells include the
-1,019 port delay cells of the clock stage in each run. Run 29 repeats the figures of run 27's route log to the cell.
+Slacks are in ps from the flow's own timer on global-route parasitics. The
+hold buffers are those of the hold repair (1,605 and 1,545) and of the hold
+pass inside the setup repair (5 and 9). The delay cells include the 1,019 port
+delay cells of the clock stage in each run. Run 29 repeats the figures of run
+27's route log to the cell.
 
 The worst read of release 1.0 was bank 4's odd data macro into the side
-word, whose clock arrives through the side gate::
+word, whose clock arrives through the side gate (run 29, SS)::
 
-    banks[4].u_bank.u_odd.u_macro/clk                 346.09 (launch)
-    banks[4].u_bank.u_side_gate.u_cell/GCLK           988.34
-    banks[4].u_bank.side_word_n[24]$_DFF_P_/CLK      1036.20 (capture)
-    slack (VIOLATED)                                   -12.95
+     346.09 ^ banks[4].u_bank.u_odd.u_macro/clk (fakeram_256x64)
+     585.89 v banks[4].u_bank.u_odd.u_macro/rd_out[28] (fakeram_256x64)
+     988.34 ^ banks[4].u_bank.u_side_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+    1036.20 ^ banks[4].u_bank.side_word_n[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -12.95   slack (VIOLATED)
 
-In run 30 the same macro's clock arrives 39 ps earlier, and its worst read
-meets::
+In run 30 the same macro's clock arrives 39 ps earlier, while the side
+gate's clock stays where it was. The worst read meets, but gains 14 ps and
+not 39. Its data path is another bit's, and how much of the move the
+derates took was not broken down::
 
-    banks[4].u_bank.u_odd.u_macro/clk                 306.65 (launch)
-    banks[4].u_bank.side_word_n[40]$_DFF_P_/CLK      1031.91 (capture)
-    slack (MET)                                          1.37
+     306.65 ^ banks[4].u_bank.u_odd.u_macro/clk (fakeram_256x64)
+     546.45 v banks[4].u_bank.u_odd.u_macro/rd_out[45] (fakeram_256x64)
+     988.09 ^ banks[4].u_bank.u_side_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+    1031.91 ^ banks[4].u_bank.side_word_n[40]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       1.37   slack (MET)
 
 The worst end of run 30 is now an input of bank 1's tag macro (-7.4 ps),
 whose clock came 12 ps earlier than before. The repair on global routes had
@@ -134,7 +139,7 @@ figures to the cell, so run 30 stands for that stage. The router left no
 marker, and the ECO closed the layout with more room than release 1.0:
 
 ============================== ============== ==============
-After the ECO                  Run 26 (1.0)   Run 31
+After the ECO                  Run 27 (1.0)   Run 31
 ============================== ============== ==============
 Setup WNS before the ECO (SS)  -14.2          +0.6
 Hold WNS before the ECO (FF)   -6.2           -3.8
@@ -144,10 +149,39 @@ Cells                          131,571        131,307
 SLVT share                     14.3%          16.5%
 ============================== ============== ==============
 
-These are the flow's own figures on extracted wires.
+These are the flow's own figures on extracted wires. Run 27's are those of
+its flow, before sign-off.
 
-Not run: gate simulation, equivalence, DRC, LVS, IR and every other check
-of sign-off on the layout of run 31, and the whole sign-off. The global
-route figures rest on the flow's estimate of wires, and every figure on the
-SRAM views, which are typical only. The ECO margins that record 010 set
-against sign-off's reading were left as they are.
+Run 32 is sign-off's timing alone on the layout of run 31 (``signoff run
+--only slack,corners``). Both checks passed, 36 of 36 and 11 of 11 items::
+
+    PASS  slack        36 of 36 items passed, 1462 s
+    PASS  corners      11 of 11 items passed, 1462 s
+    figures: period_ns=0.714 setup_slack_ns=0.011655 hold_slack_ns=0.005073
+
+=================================== ============== ==============
+Sign-off timing, functional mode    Run 27 (1.0)   Run 32
+=================================== ============== ==============
+Setup WNS (SS)                      +4.3           +11.7
+Hold WNS (FF)                       +3.7           +5.1
+Worst SRAM read (SS)                +4.3           +16.3
+Worst SRAM read in the flow         n/a            +18.8
+=================================== ============== ==============
+
+The worst end in sign-off is now a client port path
+(``client0_req_addr[12]`` into ``u_crossbar.waiting_new[3]``), and the worst
+SRAM read is bank 1's tag macro into ``u_primary/entry_ack[0]``. Sign-off,
+which extracts its own parasitics, reads the worst SRAM read 2.5 ps below
+the flow's session on the final database and its SPEF, where record 010 had
+6.2 ps. Hold at
+FF reads 2.9 ps worse in sign-off than in the flow (+8.0 ps), against 4.3
+ps on run 27. The flow's SRAM figure comes from a session that read the
+final database and its SPEF with the flow's constraints, as the ECO does.
+Run 27 has no such figure.
+
+Not run: gate simulation, equivalence, DRC, LVS, IR and every check of
+sign-off but slack and corners on the layout of run 31, and the whole
+sign-off, so the new clock stage is not signed off. The global route figures
+rest on the flow's estimate of wires, and every figure on the SRAM views,
+which are typical only, so the SRAM paths are estimates. The ECO margins
+that record 010 set against sign-off's reading were left as they are.

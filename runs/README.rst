@@ -39,6 +39,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 29  Global route of run 27    global route   -26.4    -0.51     +1.0    56 tracks  n/a   23,397 cells   129,753
 30  SRAM clock aim, 71d389f   global route   -7.4     -0.02     +1.1    44 tracks  n/a   23,425 cells   129,888
 31  Layout of 71d389f         final          +11.2    0         +8.0    44 tracks  0     23,514 cells   131,307
+32  Sign-off timing of run 31 sign-off       +11.7    0         +5.1    n/a        n/a   n/a            131,307
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -53,7 +54,8 @@ which ended ``SIGNOFF PASS`` (record 011); its slacks are sign-off's. Run
 which passed in about 23 minutes beside run 27. Runs 29 and 30 stop after
 the last global route, on the placed database of run 27, with the clock
 stage of release 1.0 and that of commit 71d389f (record 012). Run 31 is
-``make finish`` of commit 71d389f, the 1.0 RTL with the new clock stage.
+``make finish`` of commit 71d389f, the 1.0 RTL with the new clock stage,
+and run 32 is sign-off's slack and corners checks alone on its layout.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 27 (commit 7a1b08b) over its cells, with the power grid left out. It is drawn by
