@@ -21,8 +21,9 @@ that brings the macro closest to 50 ps ahead of that register. Two more
 rounds take, among the eight nets around the same aim, the net that gives the
 best setup slack of the macro, the worse of its reads and of the paths into
 its address, data and enable inputs, among the nets that keep hold at those
-inputs at ``eco_hold_margin`` (8 ps) or more. As before, 1 ps is charged for
-every 5 um of wire to the net's driver.
+inputs at ``eco_hold_margin`` (8 ps) or more. Where no net does, the one with
+the best hold is taken. As before, 1 ps is charged for every 5 um of wire to
+the net's driver.
 
 Candidate nets are judged by their slack rather than by the arrival they give,
 because the slack also counts what the read loses to OCV below the net where
@@ -178,6 +179,15 @@ FF reads 2.9 ps worse in sign-off than in the flow (+8.0 ps), against 4.3
 ps on run 27. The flow's SRAM figure comes from a session that read the
 final database and its SPEF with the flow's constraints, as the ECO does.
 Run 27 has no such figure.
+
+The hold guard decided little. In the last round of run 30 no net near the
+aim kept 8 ps of input hold for seven of the eight tag macros and for bank
+0's two data macros, because hold is read there before any repair, so those
+nine took the net with the best hold. After the repair of the clock stage
+the same inputs met hold (bank 7's tag macro at +23.0 ps at FF), and the
+repair on global routes left every SRAM input at +5.1 ps or more. The
+guard would be better read after the clock stage's own repair, which was
+not tried.
 
 Not run: gate simulation, equivalence, DRC, LVS, IR and every check of
 sign-off but slack and corners on the layout of run 31, and the whole
