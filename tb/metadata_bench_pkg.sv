@@ -7,7 +7,27 @@ package metadata_bench_pkg;
   localparam int APB_RESET_CYCLES = 4;
   localparam int UP_CYCLES = 262;
   // Longest wait of a MISS answer after its fill that the interface gives
+  // while its two conditions hold. Runs that break them on purpose clear
+  // miss_conditions_held and are held to BOUND_MISS alone.
   localparam int MISS_ANSWER_LIMIT = 407;
+  bit miss_conditions_held = 1;
+
+  // Service bounds of the bank scheduling, as in the interface (MISS answer
+  // bound). These are the preliminary values of release 1.1, which hold until
+  // the bounds are derived there. Tag, fill and work are read inside the
+  // unit by tb/schedule_probes.sv, in builds that bind it.
+  localparam int BOUND_TAG = 40;
+  localparam int BOUND_FILL = 90;
+  localparam int BOUND_WORK = 120;
+  localparam int BOUND_MISS = 1500;
+
+  // Longest waits of the run
+  int bound_tag_max = 0;
+  int bound_fill_max = 0;
+  int bound_work_max = 0;
+  int bound_miss_max = 0;
+  int probe_banks = 0;
+  int probe_errors = 0;
   // Tighter bounds of the bench's own for two phases of fills_under_hits, set
   // from the longest waits seen: a late answer while its client has a hit
   // response in every cycle, and one bank's answer under a flood from seven
@@ -120,6 +140,7 @@ package metadata_bench_pkg;
     client_request queue[$];
     client_request presenting;
     client_request ids[IDS];
+    client_request overdue[IDS];
     int serial;
     bit enabled;
     bit hold_valid;
@@ -379,6 +400,18 @@ package metadata_bench_pkg;
         end
       end
 
+      // Late answers still owed after BOUND_MISS cycles fail at once
+      for (int i = 0; i < IDS; i++) begin
+        r = ids[i];
+        if (r == null || !r.late || r.entry == null || !r.entry.read_done || overdue[i] == r)
+          continue;
+        if (e - r.entry.read_time > BOUND_MISS) begin
+          model.error($sformatf("%s: no MISS answer %0d cycles after its fill, bound %0d", r.describe(),
+                                e - r.entry.read_time, BOUND_MISS));
+          overdue[i] = r;
+        end
+      end
+
       // Requests granted four edges ago that got no answer have missed
       for (int i = 0; i < IDS; i++) begin
         r = ids[i];
@@ -425,7 +458,9 @@ package metadata_bench_pkg;
         else begin
           if (e - r.entry.read_time > max_late_wait)
             max_late_wait = int'(e - r.entry.read_time);
-          if (e - r.entry.read_time > MISS_ANSWER_LIMIT)
+          if (e - r.entry.read_time > bound_miss_max)
+            bound_miss_max = int'(e - r.entry.read_time);
+          if (miss_conditions_held && e - r.entry.read_time > MISS_ANSWER_LIMIT)
             model.error($sformatf("%s answered %0d cycles after its fill, more than the interface's %0d", r.describe(),
                                   e - r.entry.read_time, MISS_ANSWER_LIMIT));
           if (late_wait_limit > 0 && e - r.entry.read_time > late_wait_limit)

@@ -1722,6 +1722,18 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Largest waits against the service bounds, one line each
+    function void print_bounds();
+      if (probe_banks > 0) begin
+        $display("bound tag: max %0d of %0d", bound_tag_max, BOUND_TAG);
+        $display("bound fill: max %0d of %0d", bound_fill_max, BOUND_FILL);
+        $display("bound work: max %0d of %0d", bound_work_max, BOUND_WORK);
+      end else begin
+        $display("bound tag, fill and work: not measured, no probes in this build");
+      end
+      $display("bound miss: max %0d of %0d", bound_miss_max, BOUND_MISS);
+    endfunction
+
     task run(string test);
       env.lost_reset();
       power_on();
@@ -1764,7 +1776,10 @@ package metadata_tests_pkg;
         $display("longest wait of a late answer after its fill, by client: %0d %0d %0d %0d cycles",
                  clients[0].max_late_wait, clients[1].max_late_wait, clients[2].max_late_wait,
                  clients[3].max_late_wait);
+        print_bounds();
       end
+      if (probe_errors > 0)
+        fail($sformatf("%0d probe checks failed", probe_errors));
       if (model.errors > 0)
         fail($sformatf("%0d checks failed, the first: %s", model.errors, model.first_error));
       if (!env.failed)

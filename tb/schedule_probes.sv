@@ -1,0 +1,207 @@
+// Service bound and result path probes, bound into the unit's own modules
+`timescale 1ns/1ps
+
+// Tag write, fill and work waits of one bank's primary control
+module bank_bound_probe (
+  input       clk,
+  input       reset,
+  input       up,
+  input [3:0] queue_valid,
+  input [1:0] queue_drain,
+  input       op_tag,
+  input       fill_valid,
+  input       op_fill,
+  input       work_valid,
+  input       op_work,
+  input       retry_valid,
+  input       retry_blocked
+);
+  import metadata_bench_pkg::*;
+
+  int tag_age[4];
+  int fill_age;
+  int work_age;
+  int work_blocked;
+
+  initial probe_banks++;
+
+  function automatic void over(string what, int age, int bound);
+    probe_errors++;
+    $display("BENCH FAIL: %m: %s waits %0d cycles, bound %0d", what, age, bound);
+    $error("%s bound broken", what);
+  endfunction
+
+  // Each age is the number of edges that have seen the item waiting, so a
+  // tag slot written in the cycle after it was queued has waited one cycle.
+  always @(posedge clk) begin
+    if (reset || !up) begin
+      for (int s = 0; s < 4; s++)
+        tag_age[s] = 0;
+      fill_age = 0;
+      work_age = 0;
+      work_blocked = 0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (queue_valid[s]) begin
+          tag_age[s]++;
+          if (tag_age[s] > bound_tag_max)
+            bound_tag_max = tag_age[s];
+          if (tag_age[s] == BOUND_TAG + 1)
+            over($sformatf("tag slot %0d", s), tag_age[s], BOUND_TAG);
+          if (op_tag && queue_drain == 2'(s))
+            tag_age[s] = 0;
+        end
+      end
+
+      if (fill_valid) begin
+        fill_age++;
+        if (fill_age > bound_fill_max)
+          bound_fill_max = fill_age;
+        if (fill_age == BOUND_FILL + 1)
+          over("fill register", fill_age, BOUND_FILL);
+        if (op_fill)
+          fill_age = 0;
+      end
+
+      // The count of cycles behind a blocked retry only explains a failure
+      if (work_valid) begin
+        work_age++;
+        if (retry_valid && retry_blocked)
+          work_blocked++;
+        if (work_age > bound_work_max)
+          bound_work_max = work_age;
+        if (work_age == BOUND_WORK + 1)
+          over($sformatf("held work request (%0d cycles behind a blocked retry)", work_blocked), work_age,
+               BOUND_WORK);
+        if (op_work) begin
+          work_age = 0;
+          work_blocked = 0;
+        end
+      end
+    end
+  end
+endmodule
+
+// Every result pop at the work router is tied to its own queue's offer, and
+// every delivery to a queue is one pop of a result of that queue
+module result_pop_probe #(
+  parameter BANKS = 8
+) (
+  input                   clk,
+  input                   reset,
+  input [BANKS-1:0]       result_valid,
+  input [BANKS-1:0]       result_ready,
+  input [3*BANKS-1:0]     result_source,
+  input [4*BANKS-1:0]     offer
+);
+  import metadata_bench_pkg::*;
+
+  function automatic void broken(string text);
+    probe_errors++;
+    $display("BENCH FAIL: %m: %s", text);
+    $error("result pop not tied to its source");
+  endfunction
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int s = 0; s < 4; s++) begin
+        if ($countones(offer[BANKS*s +: BANKS]) > 1)
+          broken($sformatf("queue %0d offered to banks %b at once", s, offer[BANKS*s +: BANKS]));
+        for (int b = 0; b < BANKS; b++)
+          if (offer[BANKS*s + b] && result_valid[b] &&
+              (!result_ready[b] || result_source[3*b +: 3] != 3'(s)))
+            broken($sformatf("queue %0d takes bank %0d's result of source %0d (ready %b)", s, b,
+                             result_source[3*b +: 3], result_ready[b]));
+      end
+      for (int b = 0; b < BANKS; b++)
+        if (result_valid[b] && result_ready[b] && result_source[3*b +: 3] < 3'd4 &&
+            !offer[BANKS*result_source[3*b +: 3] + b])
+          broken($sformatf("bank %0d's result of source %0d popped without that queue's offer", b,
+                           result_source[3*b +: 3]));
+    end
+  end
+endmodule
+
+// Records go to the banks in post order, and every result frees a slot that
+// holds a sent record, once
+module record_order_probe (
+  input       clk,
+  input       reset,
+  input       accept,
+  input [2:0] free_slot,
+  input       send,
+  input [2:0] issue_slot,
+  input       result_valid,
+  input [2:0] result_slot
+);
+  import metadata_bench_pkg::*;
+
+  bit [2:0] posted[$];
+  bit sent[8];
+
+  function automatic void broken(string text);
+    probe_errors++;
+    $display("BENCH FAIL: %m: %s", text);
+    $error("record order broken");
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset) begin
+      posted.delete();
+      for (int s = 0; s < 8; s++)
+        sent[s] = 0;
+    end else begin
+      if (result_valid) begin
+        if (!sent[result_slot])
+          broken($sformatf("result for slot %0d, which holds no sent record", result_slot));
+        sent[result_slot] = 0;
+      end
+      if (accept)
+        posted.push_back(free_slot);
+      if (send) begin
+        if (posted.size() == 0)
+          broken($sformatf("slot %0d sent with no record posted", issue_slot));
+        else if (posted[0] != issue_slot)
+          broken($sformatf("slot %0d sent ahead of slot %0d, posted before it", issue_slot, posted[0]));
+        else
+          void'(posted.pop_front());
+        sent[issue_slot] = 1;
+      end
+    end
+  end
+endmodule
+
+bind bank bank_bound_probe bound_probe (
+  .clk         (clk),
+  .reset       (reset),
+  .up          (u_primary.up),
+  .queue_valid (u_primary.queue_valid),
+  .queue_drain (u_primary.queue_drain),
+  .op_tag      (u_primary.op_tag),
+  .fill_valid  (u_primary.fill_valid),
+  .op_fill     (u_primary.op_fill),
+  .work_valid  (u_primary.work_valid),
+  .op_work       (u_primary.op_work),
+  .retry_valid   (u_primary.retry_valid),
+  .retry_blocked (u_primary.retry_blocked)
+);
+
+bind work_router result_pop_probe #(.BANKS(BANKS)) pop_probe (
+  .clk           (clk),
+  .reset         (reset),
+  .result_valid  (result_valid),
+  .result_ready  (result_ready),
+  .result_source (result_source),
+  .offer         (offer)
+);
+
+bind record_queue record_order_probe order_probe (
+  .clk          (clk),
+  .reset        (reset),
+  .accept       (accept),
+  .free_slot    (free_slot),
+  .send         (issue | direct),
+  .issue_slot   (issue_slot),
+  .result_valid (result_valid),
+  .result_slot  (result_slot)
+);
