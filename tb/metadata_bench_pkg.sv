@@ -20,6 +20,10 @@ package metadata_bench_pkg;
   localparam int BOUND_FILL = 90;
   localparam int BOUND_WORK = 120;
   localparam int BOUND_MISS = 1500;
+  // A record's done at the ports: its bank's work bound and the path from
+  // the post through the record queue, the router and the result landing
+  localparam int RECORD_PATH = 20;
+  localparam int RECORD_DONE_LIMIT = BOUND_WORK + RECORD_PATH;
 
   // Longest waits of the run
   int bound_tag_max = 0;
@@ -440,6 +444,7 @@ package metadata_bench_pkg;
       bit found;
       answered++;
       r.answered = 1;
+      r.answer_cycle = e;
       r.observed_data = data;
       r.observed_status = status;
       if (!r.late) begin
@@ -684,6 +689,7 @@ package metadata_bench_pkg;
     stream_output out;
     record_entry records[$];
     longint dones;
+    longint last_done;
 
     function new(int w, metadata_model m, random_source r);
       string name;
@@ -748,6 +754,7 @@ package metadata_bench_pkg;
           model.retry.remove(tile);
           records.delete(i);
           dones++;
+          last_done = model.now;
           return;
         end
       end
@@ -1120,6 +1127,7 @@ package metadata_bench_pkg;
     int read_next[2];
     int short_sectors;
     int long_sectors;
+    bit aligned_writes;
 
     // Time and the pins that the tests read or set
     real period_ns;
@@ -1196,6 +1204,7 @@ package metadata_bench_pkg;
       feed_readers = 0;
       short_sectors = 4;
       long_sectors = 8;
+      aligned_writes = 0;
       period_ns = 0.714;
       cycle = 0;
       failed = 0;
@@ -1305,7 +1314,19 @@ package metadata_bench_pkg;
       for (int w = 0; w < 2; w++) begin
         if (!feed_writers || write_tiles[w].size() == 0)
           continue;
-        while (writers[w].in.queue.size() < 2) begin
+        // In step with the read streams: tiles in plan order, with the
+        // lengths of the read tiles, waiting for a tile's record to end
+        while (aligned_writes && writers[w].in.queue.size() < 2) begin
+          int next;
+          tile_t tile;
+          next = write_next[w];
+          tile = write_tiles[w][next];
+          if (writers[w].tile_open(tile))
+            break;
+          write_next[w] = (next + 1) % write_tiles[w].size();
+          writers[w].in.queue.push_back(new_tile(tile, (next / 2 + next % 2) % 2 == 0 ? short_sectors : long_sectors, 0));
+        end
+        while (!aligned_writes && writers[w].in.queue.size() < 2) begin
           tile_t tile;
           bit found;
           found = 0;

@@ -419,7 +419,28 @@ package metadata_tests_pkg;
                writers[0].in.starved, writers[1].in.starved, readers[0].in.starved, readers[1].in.starved);
     endtask
 
+    // Nine windows with the four streams in step on one bank sequence, the
+    // write streams on the read streams' tile lengths (finding R1)
+    task measure_aligned(int window);
+      for (int seed = 1; seed <= WINDOW_SEEDS; seed++) begin
+        env.reseed(seed);
+        env.window_cycles = 0;
+        env.window_accepted = 0;
+        for (int i = 0; i < 4; i++)
+          env.window_sectors[i] = 0;
+        env.measuring = 1;
+        wait_cycles(window);
+        env.measuring = 0;
+        $display("aligned streams, seed %0d: %s %s %s %s sectors a cycle (w0 w1 r0 r1), sectors %0d %0d %0d %0d of %0d, %0d lookups",
+                 seed, ratio(env.window_sectors[0], env.window_cycles), ratio(env.window_sectors[1], env.window_cycles),
+                 ratio(env.window_sectors[2], env.window_cycles), ratio(env.window_sectors[3], env.window_cycles),
+                 env.window_sectors[0], env.window_sectors[1], env.window_sectors[2], env.window_sectors[3],
+                 env.window_cycles, env.window_accepted);
+      end
+    endtask
+
     task run_workload();
+      bit aligned_writes;
       int window;
       int lead_in;
       int resume_seed;
@@ -447,6 +468,7 @@ package metadata_tests_pkg;
       // only once the lead-in has written every line.
       lead_in = 1000;
       void'($value$plusargs("lead_in=%d", lead_in));
+      aligned_writes = $test$plusargs("aligned_writes");
       wait_cycles(lead_in);
 
       // One window for each of the seeds 1 to 9 in turn. The traffic runs on
@@ -491,9 +513,12 @@ package metadata_tests_pkg;
       prime_streams();
       for (int c = 0; c < CLIENTS; c++)
         traffic(c, 25, 0, 0, 0);
+      env.aligned_writes = aligned_writes;
       env.feed_writers = 1;
       env.feed_readers = 1;
       wait_cycles(lead_in);
+      if (aligned_writes)
+        measure_aligned(window);
       env.window_cycles = 0;
       for (int i = 0; i < 4; i++)
         env.window_sectors[i] = 0;
@@ -511,6 +536,8 @@ package metadata_tests_pkg;
         $display("aligned window of %0d cycles: sectors %0d %0d %0d %0d", env.window_cycles, env.window_sectors[0],
                  env.window_sectors[1], env.window_sectors[2], env.window_sectors[3]);
       end
+
+      env.aligned_writes = 0;
 
       // Busy phase with back-pressure, misses, write-backs and flushes
       for (int c = 0; c < CLIENTS; c++)
@@ -1722,6 +1749,252 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Lookups of every line, sent again after BUSY until each is cached
+    task cache_lines(line_t lines[CLIENTS][$]);
+      for (int round = 0; round < 20; round++) begin
+        client_request sent[CLIENTS][$];
+        bit again;
+        again = 0;
+        for (int c = 0; c < CLIENTS; c++)
+          foreach (lines[c][i]) begin
+            client_request r;
+            request(c, OP_LOOKUP, {lines[c][i], 1'b0}, '0, r);
+            sent[c].push_back(r);
+          end
+        wait_quiet(40000);
+        for (int c = 0; c < CLIENTS; c++) begin
+          lines[c].delete();
+          foreach (sent[c][i])
+            if (sent[c][i].observed_status == ST_BUSY) begin
+              lines[c].push_back(sent[c][i].line);
+              again = 1;
+            end
+        end
+        if (!again)
+          return;
+      end
+      fail("lines still answered BUSY after 20 rounds of lookups");
+    endtask
+
+    // Waits until r is answered and gives its wait after its fill, or -1
+    // when no answer came within limit cycles
+    task late_wait(client_request r, int limit, output int wait_cycles);
+      int n;
+      n = 0;
+      while (!r.answered && n < limit) begin
+        @(env.tick);
+        n++;
+      end
+      wait_cycles = r.answered && r.entry != null && r.entry.read_done ? int'(r.answer_cycle - r.entry.read_time) : -1;
+    endtask
+
+    // A record waits at a bank that fills every 20 cycles while all four
+    // clients take every cycle of the bank. The starve count of release 1.0
+    // restarts on each fill, so the record gets no cycle.
+    task run_starved_record();
+      int bank;
+      int posted;
+      int path;
+      record_entry rec;
+      bank = 5;
+      l2.min_delay = 10;
+      l2.max_delay = 14;
+      begin
+        line_t warm[CLIENTS][$];
+        for (int c = 0; c < CLIENTS; c++) begin
+          give_lines(c, 4, 1);
+          warm[c] = clients[c].lines[bank];
+        end
+        warm[3].push_back(stream_line(0, bank, 0, 0));
+        cache_lines(warm);
+      end
+
+      // Record path on a quiet bank
+      writers[0].in.queue.push_back(env.new_tile({stream_line(0, bank, 0, 0), 1'b0}, 4, 0));
+      while (writers[0].records.size() == 0)
+        @(env.tick);
+      rec = writers[0].records[0];
+      wait_quiet(2000);
+      path = int'(writers[0].last_done - rec.posted);
+      $display("starved record: done %0d cycles after its post on a quiet bank", path);
+
+      miss_conditions_held = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].fixed_bank = bank;
+        traffic(c, 0, 0, 0, 0);
+      end
+      fork
+        begin
+          client_request r;
+          for (int i = 0; i < 60; i++) begin
+            request(3, OP_LOOKUP, {client_line(3, bank, 8 + i % 24, 1 + i / 24), 1'b0}, '0, r);
+            wait_cycles(20);
+          end
+        end
+        begin
+          wait_cycles(100);
+          writers[0].in.queue.push_back(env.new_tile({stream_line(0, bank, 0, 0), 1'b1}, 4, 0));
+          while (writers[0].records.size() == 0)
+            @(env.tick);
+          rec = writers[0].records[0];
+          posted = int'(rec.posted);
+          while (writers[0].records.size() > 0 && env.cycle - posted <= RECORD_DONE_LIMIT)
+            @(env.tick);
+          if (writers[0].records.size() > 0)
+            model.error($sformatf("starved record: no done %0d cycles after its post, bound %0d", env.cycle - posted,
+                                  RECORD_DONE_LIMIT));
+          else
+            $display("starved record: done %0d cycles after its post, bound %0d", writers[0].last_done - posted,
+                     RECORD_DONE_LIMIT);
+        end
+      join
+      stop_traffic();
+      wait_quiet(20000);
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].fixed_bank = -1;
+      miss_conditions_held = 1;
+      check_registers();
+    endtask
+
+    // A miss waits for its fill to be written while every client changes the
+    // tags of its bank: UPDATEs and INVALIDATEs of clean lines of all 256
+    // sets, each sent again after BUSY. Release 1.0 writes a fill only into
+    // an empty tag write queue.
+    task run_tag_churn();
+      int bank;
+      int waited;
+      longint started;
+      client_request miss;
+      client_request pending[CLIENTS][$];
+      line_t pool[CLIENTS][$];
+      bank = 6;
+      l2.min_delay = 20;
+      l2.max_delay = 30;
+      for (int c = 0; c < CLIENTS; c++)
+        for (int k = 0; k < 32; k++) begin
+          if (!(c == 0 && k == 31))
+            pool[c].push_back(client_line(c, bank, k, 0));
+          pool[c].push_back(stream_line(c, bank, k, 0));
+        end
+      begin
+        line_t warm[CLIENTS][$];
+        warm = pool;
+        cache_lines(warm);
+      end
+
+      miss_conditions_held = 0;
+      miss = null;
+      started = env.cycle;
+      while (miss == null || !miss.answered) begin
+        bit left;
+        left = 0;
+        for (int c = 0; c < CLIENTS; c++) begin
+          while (pending[c].size() > 0 && pending[c][0].answered) begin
+            client_request r;
+            r = pending[c].pop_front();
+            if (r.observed_status == ST_BUSY)
+              pool[c].push_back(r.line);
+          end
+          while (pending[c].size() < 12 && pool[c].size() > 0) begin
+            client_request r;
+            line_t line;
+            line = pool[c].pop_front();
+            request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
+            pending[c].push_back(r);
+          end
+          if (pool[c].size() > 0 || pending[c].size() > 0)
+            left = 1;
+        end
+        // The miss goes out once the tag write queue has filled
+        if (miss == null && env.cycle - started == 40)
+          request(1, OP_LOOKUP, {client_line(0, bank, 31, 3), 1'b0}, '0, miss);
+        if (!left)
+          break;
+        @(env.tick);
+      end
+      $display("tag churn: %0d cycles of tag changes from the miss on", env.cycle - started);
+      late_wait(miss, BOUND_MISS + 500, waited);
+      if (waited < 0)
+        model.error($sformatf("tag churn: %s not answered", miss.describe()));
+      else
+        $display("tag churn: MISS answered %0d cycles after its fill, bound %0d", waited, BOUND_MISS);
+      wait_quiet(40000);
+      miss_conditions_held = 1;
+      check_registers();
+    endtask
+
+    // The MISS answer of the last of four entries that miss together on
+    // one bank, while the lower entries keep refilling with joined pairs,
+    // the other clients fill the late channel and their return queues from
+    // all banks and change tags. Release 1.0 replays the lowest entry first.
+    task run_late_worst();
+      int bank;
+      int waited[2];
+      client_request target[2];
+      client_request r;
+      bank = 3;
+      l2.min_delay = 10;
+      l2.max_delay = 20;
+      begin
+        line_t warm[CLIENTS][$];
+        for (int c = 0; c < CLIENTS; c++) begin
+          give_lines(c, 4, 3);
+          for (int b = 0; b < BANKS; b++)
+            foreach (clients[c].lines[b][i])
+              warm[c].push_back(clients[c].lines[b][i]);
+        end
+        cache_lines(warm);
+      end
+
+      miss_conditions_held = 0;
+      clients[1].hold_valid = 1;
+      for (int e = 0; e < 3; e++) begin
+        request(1, OP_LOOKUP, {client_line(1, bank, 8 + e, 1), 1'b0}, '0, r);
+        request(1, OP_UPDATE, {client_line(1, bank, 8 + e, 1), 1'b1}, random.meta(), r);
+      end
+      request(1, OP_LOOKUP, {client_line(1, bank, 11, 1), 1'b0}, '0, target[0]);
+      request(1, OP_LOOKUP, {client_line(1, bank, 11, 1), 1'b1}, '0, target[1]);
+
+      // The other clients have a hit response in almost every cycle, so that
+      // late answers leave their return queues slowly. Their misses go to
+      // the other banks alone, so that the four entries of this bank are
+      // client 1's.
+      for (int c = 0; c < CLIENTS; c++)
+        if (c != 1) begin
+          clients[c].miss_lines[bank].delete();
+          traffic(c, 20, 0, 0, 40);
+        end
+      fork
+        begin
+          for (int i = 0; i < 1000 && !(target[0].answered && target[1].answered); i++) begin
+            request(1, OP_LOOKUP, {client_line(1, bank, 12 + i % 20, 2 + i / 20), 1'b0}, '0, r);
+            request(1, OP_LOOKUP, {client_line(1, bank, 12 + i % 20, 2 + i / 20), 1'b1}, '0, r);
+            wait_cycles(2);
+          end
+        end
+        begin
+          late_wait(target[0], 3 * BOUND_MISS, waited[0]);
+          late_wait(target[1], 3 * BOUND_MISS, waited[1]);
+        end
+      join
+      for (int i = 0; i < 2; i++) begin
+        if (!target[i].answered)
+          model.error($sformatf("worst MISS case: %s not answered %0d cycles after its acceptance, %s", target[i].describe(),
+                                env.cycle - target[i].accept_cycle,
+                                target[i].entry != null && target[i].entry.read_done ? "fill arrived" : "no fill yet"));
+        else if (target[i].observed_status != ST_MISS || waited[i] < 0)
+          model.error($sformatf("worst MISS case: %s answered %0d, not MISS after a fill", target[i].describe(),
+                                target[i].observed_status));
+        else
+          $display("worst MISS case: request %0d of the last entry answered %0d cycles after its fill and %0d after its acceptance, bound %0d",
+                   i, waited[i], target[i].answer_cycle - target[i].accept_cycle, BOUND_MISS);
+      end
+      stop_traffic();
+      wait_quiet(40000);
+      miss_conditions_held = 1;
+      check_registers();
+    endtask
+
     // Largest waits against the service bounds, one line each
     function void print_bounds();
       if (probe_banks > 0) begin
@@ -1753,6 +2026,9 @@ package metadata_tests_pkg;
         "resets_together": run_resets_together();
         "ordering": run_ordering();
         "streams": run_streams();
+        "starved_record": run_starved_record();
+        "tag_churn": run_tag_churn();
+        "late_worst": run_late_worst();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
