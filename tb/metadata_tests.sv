@@ -1818,17 +1818,33 @@ package metadata_tests_pkg;
       path = int'(writers[0].last_done - rec.posted);
       $display("starved record: done %0d cycles after its post on a quiet bank", path);
 
+      // Client 3 sends its own hits between the misses, one request at a
+      // time, because its directed requests would wait behind traffic
       miss_conditions_held = 0;
-      for (int c = 0; c < CLIENTS; c++) begin
+      clients[3].hold_valid = 1;
+      for (int c = 0; c < 3; c++) begin
         clients[c].fixed_bank = bank;
         traffic(c, 0, 0, 0, 0);
       end
       fork
         begin
           client_request r;
-          for (int i = 0; i < 60; i++) begin
-            request(3, OP_LOOKUP, {client_line(3, bank, 8 + i % 24, 1 + i / 24), 1'b0}, '0, r);
-            wait_cycles(20);
+          int misses;
+          longint last_miss;
+          misses = 0;
+          last_miss = env.cycle - 20;
+          while (misses < 60) begin
+            if (clients[3].queue.size() == 0) begin
+              if (env.cycle - last_miss >= 20) begin
+                request(3, OP_LOOKUP, {client_line(3, bank, 8 + misses % 24, 1 + misses / 24), 1'b0}, '0, r);
+                misses++;
+                last_miss = env.cycle;
+              end else begin
+                request(3, OP_LOOKUP, {clients[3].lines[bank][random.range(0, 3)], random.chance(50) ? 1'b1 : 1'b0},
+                        '0, r);
+              end
+            end
+            @(env.tick);
           end
         end
         begin
@@ -1850,7 +1866,7 @@ package metadata_tests_pkg;
       join
       stop_traffic();
       wait_quiet(20000);
-      for (int c = 0; c < CLIENTS; c++)
+      for (int c = 0; c < 3; c++)
         clients[c].fixed_bank = -1;
       miss_conditions_held = 1;
       check_registers();
