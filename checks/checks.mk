@@ -121,3 +121,37 @@ check-lockstep:
 			grep -vE '^(LOCKSTEP|bank)' $(LOCKSTEP_DIR)/lockstep.log | tail -n 20; \
 			echo "check-lockstep failed, see $(LOCKSTEP_DIR)/lockstep.log" >&2; \
 			exit 1; }
+
+# Service bounds inside the unit
+# The bench is built again with tb/schedule_probes.sv, which binds its probes
+# into the banks, the work router and the record queues. Sign-off's bench may
+# not reach inside the unit, so these probes run here, on the RTL alone, for
+# every run of design.json and the directed runs of the scheduling bounds.
+BOUNDS_DIR ?= $(CHECKS)/bounds
+BOUNDS_SEED ?= 1
+BOUNDS_RUNS := +test=starved_record +test=tag_churn +test=late_worst
+BOUNDS_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -Imodel -Itb -Irtl
+
+.PHONY: check-bounds
+
+check-bounds:
+	mkdir -p $(BOUNDS_DIR)
+	{ sed -e 's,//.*,,' -e 's,#.*,,' $(XPROP_RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v; \
+		cat tb/bench.f; echo tb/schedule_probes.sv; } > $(BOUNDS_DIR)/files.f
+	verilator $(BOUNDS_OPTIONS) -j 4 --top-module metadata_unit_tb --Mdir $(BOUNDS_DIR)/obj -o bench \
+		-f $(BOUNDS_DIR)/files.f > $(BOUNDS_DIR)/build.log 2>&1 || { tail -n 20 $(BOUNDS_DIR)/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(BOUNDS_DIR)/runs.txt
+	printf '%s\n' $(BOUNDS_RUNS) >> $(BOUNDS_DIR)/runs.txt
+	status=0; \
+	while read -r run; do \
+		log=$(BOUNDS_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' ',_').log; \
+		$(BOUNDS_DIR)/obj/bench +verilator+seed+1 $$run +seed=$(BOUNDS_SEED) +period_ns=0.714 > $$log 2>&1 < /dev/null; \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
+		else result=FAIL; status=1; fi; \
+		echo "$$run: $$result, $$(grep '^bound' $$log | tr '\n' ' ')"; \
+		grep -m 1 'BENCH FAIL' $$log || true; \
+	done < $(BOUNDS_DIR)/runs.txt; \
+	test $$status -eq 0 || { echo "check-bounds failed, see $(BOUNDS_DIR)" >&2; exit 1; }
