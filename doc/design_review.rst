@@ -317,9 +317,11 @@ of it. "Open" means that it stays a weakness of this release.
        ``need_cycle`` buys, because the starve count restarts on any issue.
        A fill every 20 cycles on one bank would hold a record for good.
      - High
-     - Open. The count restarts on every internal issue, as it did before
-       the change. No run keeps one bank filling that steadily, and no
-       assertion bounds the wait of a work request.
+     - Open in release 1.0. The count restarts on every internal issue, as
+       it did before the change. The directed run ``starved_record`` keeps
+       one bank filling that steadily and fails on release 1.0, and a probe
+       bounds the wait of a held work request (:doc:`verification`, Service
+       bounds).
    * - R3
      - One count with two limits breaks if the compare is an equality.
      - Medium
@@ -346,15 +348,21 @@ of it. "Open" means that it stays a weakness of this release.
      - The early result ready could pop a result twice or under the wrong
        queue's offer.
      - Medium
-     - Open as an assertion. The workload checks exactly one done for every
-       record and every verify status in tile order, and sign-off's mutants
-       of the router were caught, but no assertion ties a pop to its source.
+     - The workload checks exactly one done for every record and every
+       verify status in tile order, and sign-off's mutants of the router
+       were caught. A probe of ``make check-bounds`` now ties every pop to
+       its own queue's offer and failed on a mutant of the offer
+       (:doc:`verification`, Service bounds). Sign-off's bench does not
+       run it.
    * - R7
      - With eight record slots a freed slot taken by a new post could be sent
        ahead of older records.
      - Medium
-     - Open as an assertion. The workload checks one done per record and
-       the done order that the interface gives, on every seed run.
+     - The workload checks one done per record and the done order that the
+       interface gives, on every seed run. A probe of ``make check-bounds``
+       now checks that records are sent in post order and failed on a
+       mutant of the direct send (:doc:`verification`, Service bounds).
+       Sign-off's bench does not run it.
    * - R8
      - About 112,000 cells is above the 110,000 that sign-off fits on this
        machine in one level.

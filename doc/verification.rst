@@ -32,6 +32,10 @@ File                              Contents
                                   ``dut``, the cycle loop, the APB master and
                                   the checks of reset and fault outputs.
 ``tb/bench.f``                    File list of the four files above.
+``tb/schedule_probes.sv``         Probes of the service bounds inside the
+                                  banks, the work router and the record
+                                  queues, bound in only by ``make
+                                  check-bounds`` (see Service bounds).
 ================================= ===========================================
 
 The bench reads ``+period_ns`` for ``clk`` and runs ``pclk`` at 10 ns, with a
@@ -39,8 +43,9 @@ first edge at 3.3 ns, so the phase between the clocks drifts through every
 value during a run. It takes ``+seed`` (default 1). For debugging, ``+trace``
 prints every request, grant, response and L2 transfer, and ``+keep_going``
 reports failed checks and runs on to the end, where the run still fails. The
-bench does not reach inside ``dut``, use DPI or write files. A watchdog ends a
-run after 400,000 ``clk`` cycles (``+watchdog`` changes it).
+bench does not reach inside ``dut``, use DPI or write files, apart from the
+probes that ``make check-bounds`` binds in (see Service bounds). A watchdog
+ends a run after 400,000 ``clk`` cycles (``+watchdog`` changes it).
 
 All pin work happens in one loop at the falling edge of ``clk``. The loop reads
 the outputs that the last rising edge registered, updates the model, and then
@@ -117,10 +122,15 @@ Checks in every run
   zero data. A MISS answer comes after its fill arrived, and joined requests of
   one client are answered in join order.
 * Every MISS answer comes within 407 cycles of its fill, the bound of
-  :doc:`interface` (MISS answer bound). Over all twelve runs on seeds 1 to 5
+  :doc:`interface` (MISS answer bound), in every phase that keeps the two
+  conditions of that bound. Over all twelve runs on seeds 1 to 5
   the longest wait was 158 cycles (``one_bank``, seed 1). With the throttle
   of all four return queues held off, the flood of ``fills_under_hits``
   fails this check (see Results).
+* In every phase, with or without those conditions, a MISS answer still
+  owed ``BOUND_MISS`` cycles after its fill fails the run at once, and each
+  run prints the longest wait as ``bound miss: max N of 1500`` (see Service
+  bounds). A second read after a tag parity error restarts the count.
 * In two phases of ``fills_under_hits`` the bench also holds late answers to
   tighter bounds of its own, set from the longest waits seen: 64 cycles
   while its client alone has a hit response in almost every cycle
@@ -729,6 +739,215 @@ idle unit, because flipping ``stage_full`` off under a request would corrupt
 that request's answer. A fault that arrives under traffic reaches the
 comparator by the same path, but no run tries it.
 
+Service bounds
+--------------
+
+Release 1.1 bounds every wait of a bank's internal work, so that no legal
+traffic holds a request off for good. The bench holds the unit to four
+bounds, kept as ``BOUND_*`` in ``tb/metadata_bench_pkg.sv``. The values below
+are preliminary and will be replaced by the bounds that :doc:`interface`
+derives for the release.
+
+=============== ====== ===================================================
+Bound           Cycles What must happen within it
+=============== ====== ===================================================
+``BOUND_TAG``   40     A queued tag row is written to the tag array.
+``BOUND_FILL``  90     A read response in a bank's fill register is written.
+``BOUND_WORK``  120    A work request held at the bank (``work_held``) is
+                       issued.
+``BOUND_MISS``  1500   A MISS answer reaches its client after the edge at
+                       which the L2 port took the line's read response.
+=============== ====== ===================================================
+
+The MISS bound is checked at the ports in every run of the bench, as above.
+The first three need state inside the unit, which sign-off's bench may not
+reach and which a netlist does not keep. We therefore check them with
+probes of their own in ``tb/schedule_probes.sv``, which ``bind`` puts into
+every ``bank`` (reading its primary ``bank_control``), into ``work_router``
+and into both ``record_queue`` instances. ``make check-bounds`` builds the
+bench again with that file in Verilator and runs every run of
+``design.json`` and the three directed runs below, once each on ``+seed``
+1. A probe that sees a bound broken prints ``BENCH FAIL`` with the bank and
+the wait, and stops the run with ``$error``. Every run prints its largest
+wait of each kind (``bound fill: max 37 of 90``). The check reads the RTL
+only and is not yet part of ``make signoff`` or CI, because it fails on the
+RTL of release 1.0.
+
+Two assertions of the probes answer findings R6 and R7 of
+:doc:`design_review`. At the work router, every result that a bank's
+result register gives up must be popped under the offer of its own source
+queue, each queue is offered at most one bank at a time, and an offered
+bank's valid result must belong to that queue (R6). At each record queue,
+records go to the banks in post order and a result frees only a slot that
+holds a sent record (R7). At the ports the bench still checks that every
+done names a tile with a record open, once per record, which is all the
+order that :doc:`interface` gives for dones.
+
+Directed runs
+~~~~~~~~~~~~~
+
+Three runs build the cases of the scheduling change. They are not in
+sign-off's list, which already holds the twelve runs that sign-off allows,
+so they run in ``make check-bounds`` and by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Run
+     - What it drives
+     - Passes when
+   * - ``+test=starved_record``
+     - A miss to bank 5 every 20 cycles from client 3, with its own hits
+       in between, while clients 0 to 2 send hits to bank 5 in every cycle.
+       A record of a resident line of bank 5 is posted 100 cycles in.
+     - The record's done comes within ``RECORD_DONE_LIMIT`` (140) cycles of
+       its post, which is ``BOUND_WORK`` and 20 cycles for the path around
+       the bank. On a quiet bank the path takes 10.
+   * - ``+test=tag_churn``
+     - Every client sends UPDATEs (even lines) and INVALIDATEs (odd lines)
+       of clean lines in all 256 sets of bank 6, twelve at a time, each sent
+       again after BUSY. Forty cycles in, a LOOKUP of a new line of bank 6
+       misses and waits for its fill.
+     - The MISS answer comes within ``BOUND_MISS``.
+   * - ``+test=late_worst``
+     - All four entries of bank 3 miss together (three joined pairs, then
+       the pair under test in entry 3), and pairs to other sets of bank 3
+       follow every two cycles, so the lower entries keep refilling. The
+       other clients send a request in every cycle to all banks, 20%
+       UPDATEs and 40% misses on the other banks, which loads the late
+       channel and their return queues and changes tags.
+     - Both answers of entry 3 come within ``BOUND_MISS``. The run prints
+       each wait against the bound.
+
+Results on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the bench of this section on the RTL of release 1.0 (commit
+7a1b08b, unchanged at 108db2a), in two builds: the bench as sign-off builds
+it, and the bench with the probes. Each build ran the twelve runs of
+``design.json`` and the three directed runs on ``+seed`` 1 to 5.
+
+Without the probes, the twelve runs pass on all five seeds. Of the
+directed runs, ``starved_record`` fails on all five seeds, ``late_worst``
+on seeds 1, 2, 4 and 5, and ``tag_churn`` passes::
+
+    starved record: done 10 cycles after its post on a quiet bank
+    BENCH FAIL: starved record: no done 141 cycles after its post, bound 140 (cycle 1142, 815388)
+    BENCH FAIL: client 1 id 5 LOOKUP tile 610012d7 (bank 3 set 45): no MISS answer 1501 cycles after its fill, bound 1500 (cycle 2895, 2067030)
+
+With ``+keep_going`` on seed 1, the answers of entry 3 in ``late_worst``
+came 1,284 and 2,598 cycles after the fill. On seed 3 they came after 563
+and 972 cycles, so that seed passes on release 1.0.
+
+In ``tag_churn`` the fill waited 603 cycles and the MISS answer came 610
+cycles after the fill, inside the preliminary ``BOUND_MISS`` but far beyond
+the 407 of release 1.0. The wait cannot grow much further there, because
+every tag change uses up a clean line and, with all internal work held
+behind the tag write queue, no line becomes clean again. The churn ends
+after 759 cycles, once the 256 sets have been changed. The run fails in the
+probe build, on the tag slot first::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[6].u_bank.bound_probe.over: tag slot 2 waits 41 cycles, bound 40
+
+With the stop lifted (``+verilator+error+limit+100000``) the same run shows
+the fill register at 603 cycles and one tag slot at 753. The tag write queue
+drains its lowest slot first, so a higher slot waits for as long as the
+lower ones are refilled. The rules of release 1.1 keep the tag queue of
+release 1.0, so ``BOUND_TAG`` may still fail here on the new RTL.
+
+With the probes, ``starved_record`` fails at the work bound on every seed::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[5].u_bank.bound_probe.over: held work request (0 cycles behind a blocked retry) waits 121 cycles, bound 120
+
+The probes also fail three of the twelve runs, which is a finding against
+the bound and not a fault of those runs. ``streams`` fails on all five
+seeds and ``core_reset`` on seeds 1, 3, 4 and 5, each with a work request
+held behind a retry whose set is held by a miss entry, for as long as the
+L2 takes to answer (40 to 200 cycles in ``streams``)::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[0].u_bank.bound_probe.over: held work request (121 cycles behind a blocked retry) waits 121 cycles, bound 120
+
+``retry`` fails on seed 4 with a held work request that waited 121 cycles
+with no retry blocked. We did not find its cause. The rules of release 1.1
+let new work wait behind a retry that is blocked, so unless the derived
+``BOUND_WORK`` counts the L2's latency, ``streams`` and ``core_reset``
+will keep failing it. The other runs pass on all seeds, with the largest
+waits below on seed 1.
+
+================================= ===== ===== ===== =====
+Run (seed 1, probe build)         Tag   Fill  Work  MISS
+================================= ===== ===== ===== =====
+``workload``                      5     13    27    40
+``one_bank``                      19    59    0     179
+``misses``                        5     7     0     34
+``fills_under_hits``              5     16    0     53
+``retry``                         8     27    96    69
+``ordering``                      8     21    9     49
+Largest of ``errors``,             2     3     1     12
+``apb_reset``, ``lockstep`` and
+``resets_together``
+================================= ===== ===== ===== =====
+
+Mutants of the assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each assertion was seen to fail on one mutant, a copy of one RTL file with
+one change, built outside ``rtl/`` with the probes. Line numbers are those
+of commit 108db2a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Mutant
+     - Change
+     - First failure (``workload``, seed 1)
+   * - ``work_router.v:188``, result offers
+     - the source compare of ``result_coming`` dropped, so a bank with a
+       result coming is offered to every queue
+     - ``pop_probe.broken: queue 0 takes bank 4's result of source 2
+       (ready 1)``
+   * - ``record_queue.v:113``, direct send
+     - ``& ~waiting`` dropped, so a new post can go straight to the send
+       register past older records
+     - ``order_probe.broken: slot 1 sent ahead of slot 2, posted before
+       it``
+
+The bench without the probes also fails both mutants, later and at the
+ports (``compressor1 done for tile 9e000811, which has no record open`` and
+``compressor0 has 4 records without done``). A first R6 mutant, which took
+``~result_ready[b]`` out of the same line so that a bank being taken can be
+offered again at once, passed ``workload`` and ``ordering`` with the probes,
+and we did not look at it further.
+
+Aligned streams
+~~~~~~~~~~~~~~~
+
+For finding R1, ``+test=workload +aligned_writes`` ends its window of
+streams on one bank sequence with nine windows of 1,000 cycles, drawn from
+the window seeds 1 to 9. The write streams then take the tiles of their
+plan in order, with the tile lengths of the read streams (4 and 8 sectors in
+the read streams' fixed pattern), and a tile whose record is still open is
+waited for instead of skipped. Without the plusarg the workload is as
+before. On release 1.0 every stream moved 1,000 sectors in every window,
+except ``decompressor1`` in the window of seed 6 with 999, on every
+``+seed`` from 1 to 5. The bench does not check that the four streams stay
+on the same bank in the same cycle, only that they walk the same sequence,
+so these windows do not yet show the load of finding R1. There is no pass
+bar.
+
+Run time
+~~~~~~~~
+
+On this machine the twelve runs of ``design.json`` took 25 to 28 s
+together without the probes, on seeds 1 to 5. On release 1.0 the three
+directed runs add 3 to 5 s (``tag_churn`` 2.2 to 3.6 s, ``late_worst`` 0.4
+to 1.6 s and ``starved_record`` 0.2 s, which stops at its failure), and the
+measuring run with ``+aligned_writes`` 4.4 to 5.9 s, which is 33 to 37 s
+for all sixteen, within the bench's 40 s. The directed runs will take
+longer where they pass, and were not timed there.
+
 Readings of the interface
 -------------------------
 
@@ -781,11 +1000,11 @@ Not checked
   interface and is not checked.
 * The exact cycle at which ``fault_lockstep`` rises is not checked, only that
   it has risen eight cycles after the ``INJECT`` write completed.
-* No run tries the two cases in which :doc:`interface` gives MISS answers no
-  bound (tag changes that keep a bank's tag write queue busy while a fill
-  waits, and lower miss entries served ahead of a replay). The bound of 407
-  cycles was derived by reasoning from the RTL's throttle, late channel and
-  return queue rules, and the runs reach at most 158.
+* The bound of 407 cycles was derived by reasoning from the RTL's throttle,
+  late channel and return queue rules, and the twelve runs reach at most
+  158. The two cases in which :doc:`interface` gives MISS answers no bound
+  are tried only by the directed runs of Service bounds, which are not in
+  sign-off's list.
 * A tag parity error that finds the tag write queue full is answered ERROR
   without the rewrite as invalid. The model takes the rewrite as queued, so
   it would expect a miss where the unit meets the parity error again. No run
