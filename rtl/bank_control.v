@@ -90,6 +90,7 @@ module bank_control #(
     output [1:0] l2_req_entry,
 
     output reg need_cycle,
+    output reg hold,
     output reg event_corrected,
     output reg event_uncorrectable,
     output reg event_tag_parity,
@@ -138,6 +139,34 @@ module bank_control #(
         end
     endfunction
 
+    // Oldest wanted entry by allocation order. Bit {i, j} of the order
+    // (i < j) is set while entry i was allocated before entry j.
+    function [1:0] oldest;
+        input [3:0] wanted;
+        input [5:0] order;
+        reg pick0, pick1, pick2;
+        begin
+            pick0 = wanted[0] & (~wanted[1] | order[0]) & (~wanted[2] | order[1]) & (~wanted[3] | order[2]);
+            pick1 = wanted[1] & (~wanted[0] | ~order[0]) & (~wanted[2] | order[3]) & (~wanted[3] | order[4]);
+            pick2 = wanted[2] & (~wanted[0] | ~order[1]) & (~wanted[1] | ~order[3]) & (~wanted[3] | order[5]);
+            oldest = pick0 ? 2'd0 : pick1 ? 2'd1 : pick2 ? 2'd2 : 2'd3;
+        end
+    endfunction
+
+    // The order with one member made the youngest
+    function [5:0] youngest;
+        input [5:0] order;
+        input [1:0] index;
+        begin
+            case (index)
+                2'd0: youngest = {order[5:3], 3'b000};
+                2'd1: youngest = {order[5], 2'b00, order[2:1], 1'b1};
+                2'd2: youngest = {1'b0, order[4], 1'b1, order[2], 1'b1, order[0]};
+                default: youngest = {2'b11, order[3], 1'b1, order[1:0]};
+            endcase
+        end
+    endfunction
+
     // Sweep
     reg [8:0] sweep_count;
     assign up = sweep_count[8];
@@ -157,6 +186,7 @@ module bank_control #(
     wire [7:0] entry_set [0:3];
     wire [T-1:0] entry_tag [0:3];
     wire [3:0] entry_tag_parity;
+    reg [5:0] entry_order;
 
     // Requests held in the entries, indexed {entry, slot}
     reg [7:0] slot_update;
@@ -172,6 +202,7 @@ module bank_control #(
 
     // Tag write queue, {dirty, valid} by set; the tag bits wait in the datapath
     reg [3:0] queue_valid;
+    reg [5:0] queue_order;
     wire [7:0] queue_set [0:3];
     wire [1:0] queue_state [0:3];
 
@@ -199,6 +230,16 @@ module bank_control #(
     reg side_error;
 
     reg [4:0] starve;
+
+    // Ages of the waiting internal operations, and the hold they raise
+    reg [4:0] fill_age;
+    reg [4:0] victim_age;
+    reg [4:0] replay_age;
+    reg [4:0] work_age;
+    reg work_late;
+    reg replay_late;
+    reg [4:0] retry_age;
+    reg reserve;
 
     // H2 pipeline register
     reg h2_valid;
@@ -240,7 +281,7 @@ module bank_control #(
     wire [1:0] queue_free = first(~queue_valid[2:0]);
     wire [1:0] buffer_free = first(~buffer_valid[2:0]);
     wire [1:0] entry_free = first(~entry_valid[2:0]);
-    assign queue_drain = first(queue_valid[2:0]);
+    assign queue_drain = oldest(queue_valid, queue_order);
 
     // An operation that ends in the side register issues only while that
     // register is empty or is being taken in this cycle. Counting the pop
@@ -252,7 +293,7 @@ module bank_control #(
     wire side_credit = ~h2_side & (~side_valid | side_pop);
 
     wire [3:0] victim_wanted = entry_valid & entry_victim & ~entry_victim_read;
-    wire [1:0] victim_entry = first(victim_wanted[2:0]);
+    wire [1:0] victim_entry = oldest(victim_wanted, entry_order);
     wire victim_ready = |victim_wanted & ~victim_valid & ~h2_victim & ~buffer_any;
 
     wire fill_ready = fill_valid & ~queue_any & ~buffer_any;
@@ -263,7 +304,7 @@ module bank_control #(
         for (e = 0; e < 4; e = e + 1)
             replay_wanted[e] = entry_valid[e] & entry_miss[e] & entry_fill[e] & (entry_replayed[e] == 2'd0 | (entry_replayed[e] == 2'd1 & entry_two[e]));
     end
-    wire [1:0] replay_entry = first(replay_wanted[2:0]);
+    wire [1:0] replay_entry = oldest(replay_wanted, entry_order);
     wire replay_slot = entry_replayed[replay_entry][0];
     wire [2:0] replay_index = {replay_entry, replay_slot};
     wire replay_ready = |replay_wanted & side_credit;
@@ -279,13 +320,24 @@ module bank_control #(
     // request came, and the late client request is muxed in last.
     wire sweeping = ~up & ~reset;
     wire request_client = client_valid & up;
-    wire internal_tag = up & queue_any;
-    wire internal_fill = up & ~queue_any & fill_ready;
-    wire internal_victim = up & ~queue_any & ~fill_ready & victim_ready;
-    wire internal_free = up & ~queue_any & ~fill_ready & ~victim_ready;
-    wire internal_replay = internal_free & replay_ready;
-    wire internal_retry = internal_free & ~replay_ready & retry_ready;
-    wire internal_work = internal_free & ~replay_ready & ~retry_ready & work_go;
+    // Work or a replay that has waited long goes ahead of every other
+    // internal operation. It needs the side register empty at the edge, so
+    // the far ready signals stay off this select.
+    wire side_free = ~h2_side & ~side_valid;
+    wire late_work = work_late & ~hold & side_free & (retry_valid ? ~retry_blocked : work_valid);
+    wire late_replay = replay_late & ~hold & side_free & |replay_wanted & ~late_work;
+    wire late_go = late_work | late_replay;
+
+    wire internal_tag = up & ~late_go & queue_any;
+    wire internal_fill = up & ~late_go & ~queue_any & fill_ready;
+    wire internal_victim = up & ~late_go & ~queue_any & ~fill_ready & victim_ready;
+    wire internal_free = up & ~late_go & ~queue_any & ~fill_ready & ~victim_ready;
+    wire replay_go = replay_ready & ~hold;
+    wire retry_go = retry_ready & ~hold;
+    wire new_work_go = work_go & ~hold;
+    wire internal_replay = (up & late_replay) | (internal_free & replay_go);
+    wire internal_retry = (up & late_work & retry_valid) | (internal_free & ~replay_go & retry_go);
+    wire internal_work = (up & late_work & ~retry_valid) | (internal_free & ~replay_go & ~retry_go & new_work_go);
     wire internal_request = internal_replay | internal_retry | internal_work;
 
     wire op_tag = ~client_valid & internal_tag;
@@ -340,7 +392,7 @@ module bank_control #(
     wire [T+2:0] tag_row = queue_any ? {drain_parity, drain_state, {T{1'b0}}} : {fill_parity, fill_row};
     assign tag_enable = sweeping | request_client | (~client_valid & (internal_tag | internal_fill | internal_request));
     assign tag_write = sweeping | op_tag | op_fill;
-    wire [7:0] internal_tag_set = ~up ? sweep_count[7:0] : queue_any ? queue_set[queue_drain] : fill_ready ? entry_set[fill_owner] : internal_set;
+    wire [7:0] internal_tag_set = ~up ? sweep_count[7:0] : late_go ? internal_set : queue_any ? queue_set[queue_drain] : fill_ready ? entry_set[fill_owner] : internal_set;
     assign tag_address = request_client ? client_set : internal_tag_set;
     assign tag_write_row = tag_row & {(T+3){up}};
 
@@ -473,10 +525,15 @@ module bank_control #(
 
     // A full buffer takes an UPDATE in a cycle where a row drains, into the
     // row that leaves, so a burst of lookups and updates is not made BUSY.
+    // A work request that has waited 31 cycles in the retry register keeps
+    // clients from taking a new entry, tag slot or buffer row, which it may
+    // need (see Ages and hold). Joins take none of them.
+    wire reserve_client = reserve & h2_valid & ~h2_work & ~h2_replay;
     wire buffer_full = &buffer_valid;
-    wire buffer_room = buffer_forward | ~buffer_full | drain_go;
-    wire queue_room = queue_forward | ~&queue_valid;
-    wire entry_room = ~&entry_valid;
+    wire buffer_room = buffer_forward | ((~buffer_full | drain_go) & ~reserve_client);
+    wire queue_free_room = queue_forward | ~&queue_valid;
+    wire queue_room = queue_forward | (~&queue_valid & ~reserve_client);
+    wire entry_room = ~&entry_valid & ~reserve_client;
     wire row_bad = read_op & ~buffer_forward & row_uncorrectable;
     wire row_fixed = read_op & ~buffer_forward & row_corrected & ~row_uncorrectable;
 
@@ -489,7 +546,7 @@ module bank_control #(
     wire clear_done = clear_wanted & queue_room;
     wire miss_fetch = miss & (read_op | update_op) & ~h2_replay;
     wire allocate_miss = miss_fetch & entry_room;
-    wire rewrite = tag_error & queue_room;
+    wire rewrite = tag_error & queue_free_room;
     wire allocate = allocate_miss | writeback_entry;
 
     // A replay that finds its line gone, or a replayed work update that
@@ -577,7 +634,7 @@ module bank_control #(
 
     wire [3:0] read_wanted = entry_valid & entry_miss & ~entry_read_sent & entry_victim_read;
     wire read_any = |read_wanted;
-    wire [1:0] read_entry = first(read_wanted[2:0]);
+    wire [1:0] read_entry = oldest(read_wanted, entry_order);
 
     // The request waits in a register until the port takes it, so the long
     // wires to the port start at flip-flops. The victim register stays owned
@@ -701,6 +758,14 @@ module bank_control #(
         end
     end
 
+    // Allocation order
+    always @(posedge clk) begin
+        if (reset)
+            entry_order <= 6'd0;
+        else if (allocate)
+            entry_order <= youngest(entry_order, entry_free);
+    end
+
     // Entry set and tag, loaded at allocation. Registers that load straight
     // from another register hold the complement, because the kit's
     // flip-flops have only an inverting output.
@@ -786,7 +851,14 @@ module bank_control #(
         end
     end
 
-    // Tag write queue
+    // Tag write queue, drained oldest slot first
+    always @(posedge clk) begin
+        if (reset)
+            queue_order <= 6'd0;
+        else if (queue_write & ~queue_forward)
+            queue_order <= youngest(queue_order, queue_write_index);
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             queue_valid <= 4'd0;
@@ -945,6 +1017,52 @@ module bank_control #(
     assign result_valid = side_valid & side_result;
     assign result_error = side_error;
 
+    // Ages and hold
+    // The starve count below restarts on any issue, so steady work of one
+    // kind can keep another waiting for good. Each kind therefore also has
+    // an age that only its own issue restarts. Work at 31 and a replay at
+    // 15 go ahead of every other internal operation, and keep need_cycle
+    // up until they issue while the side register is free. A fill or victim read at 31 waits for an empty
+    // tag queue or write buffer, which clients can keep refilling, so it
+    // holds every client's ready low instead, and stops replays and work,
+    // until it issues. A victim read that waits for the victim register,
+    // and a retry that waits for its set, wait for the L2 and don't age.
+    wire [4:0] fill_age_next = ~fill_valid | op_fill ? 5'd0 : &fill_age ? fill_age : fill_age + 5'd1;
+    wire [4:0] victim_age_next = ~|victim_wanted | victim_valid | op_victim ? 5'd0 : &victim_age ? victim_age : victim_age + 5'd1;
+    wire [4:0] replay_age_next = ~|replay_wanted | op_replay ? 5'd0 : &replay_age ? replay_age : replay_age + 5'd1;
+    wire [4:0] work_age_next = ~(retry_valid ? ~retry_blocked : work_valid) | op_work | op_retry ? 5'd0 : &work_age ? work_age : work_age + 5'd1;
+    wire work_late_next = up & &work_age_next;
+    wire replay_late_next = up & (replay_age_next[4] | &replay_age_next[3:0]);
+    wire hold_next = up & (&fill_age_next | &victim_age_next);
+
+    // The retry register's own age restarts only when it empties, since a
+    // retry that loses what was freed to a client meets BUSY again
+    wire [4:0] retry_age_next = ~retry_valid ? 5'd0 : &retry_age ? retry_age : retry_age + 5'd1;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fill_age <= 5'd0;
+            victim_age <= 5'd0;
+            replay_age <= 5'd0;
+            work_age <= 5'd0;
+            work_late <= 1'b0;
+            replay_late <= 1'b0;
+            hold <= 1'b0;
+            retry_age <= 5'd0;
+            reserve <= 1'b0;
+        end else begin
+            fill_age <= fill_age_next;
+            victim_age <= victim_age_next;
+            replay_age <= replay_age_next;
+            work_age <= work_age_next;
+            work_late <= work_late_next;
+            replay_late <= replay_late_next;
+            hold <= hold_next;
+            retry_age <= retry_age_next;
+            reserve <= up & &retry_age_next;
+        end
+    end
+
     // Sweep and throttle
     // With four clients on four of the eight banks a bank is free half the
     // time, so internal work often waits a few cycles. A cycle is asked for
@@ -970,7 +1088,7 @@ module bank_control #(
             if (~up)
                 sweep_count <= sweep_count + 9'd1;
             starve <= starve_next;
-            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2);
+            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2 | ((work_late_next | replay_late_next) & side_free));
         end
     end
 

@@ -7,19 +7,21 @@ package metadata_bench_pkg;
   localparam int APB_RESET_CYCLES = 4;
   localparam int UP_CYCLES = 262;
   // Longest wait of a MISS answer after its fill that the interface gives
-  // while its two conditions hold. Runs that break them on purpose clear
-  // miss_conditions_held and are held to BOUND_MISS alone.
-  localparam int MISS_ANSWER_LIMIT = 407;
-  bit miss_conditions_held = 1;
+  localparam int MISS_ANSWER_LIMIT = 1498;
+  // Longest run of cycles with every ready low that the interface gives,
+  // for a throttle and for a bank's hold
+  localparam int THROTTLE_READY_LIMIT = 6;
+  localparam int HOLD_READY_LIMIT = 20;
 
-  // Service bounds of the bank scheduling, as in the interface (MISS answer
-  // bound). These are the preliminary values of release 1.1, which hold until
-  // the bounds are derived there. Tag, fill and work are read inside the
-  // unit by tb/schedule_probes.sv, in builds that bind it.
+  // Service bounds of the bank scheduling (interface, MISS answer bound and
+  // Work requests). The MISS bound is the limit above. The other three are
+  // preliminary and hold until the bounds are derived there. Tag, fill and
+  // work are read inside the unit by tb/schedule_probes.sv, in builds that
+  // bind it.
   localparam int BOUND_TAG = 40;
   localparam int BOUND_FILL = 90;
   localparam int BOUND_WORK = 120;
-  localparam int BOUND_MISS = 1500;
+  localparam int BOUND_MISS = MISS_ANSWER_LIMIT;
   // A record's done at the ports: its bank's work bound and the path from
   // the post through the record queue, the router and the result landing
   localparam int RECORD_PATH = 20;
@@ -465,7 +467,7 @@ package metadata_bench_pkg;
             max_late_wait = int'(e - r.entry.read_time);
           if (e - r.entry.read_time > bound_miss_max)
             bound_miss_max = int'(e - r.entry.read_time);
-          if (miss_conditions_held && e - r.entry.read_time > MISS_ANSWER_LIMIT)
+          if (e - r.entry.read_time > MISS_ANSWER_LIMIT)
             model.error($sformatf("%s answered %0d cycles after its fill, more than the interface's %0d", r.describe(),
                                   e - r.entry.read_time, MISS_ANSWER_LIMIT));
           if (late_wait_limit > 0 && e - r.entry.read_time > late_wait_limit)
@@ -741,6 +743,7 @@ package metadata_bench_pkg;
       rec.meta = t.record_meta();
       rec.posted = at_cycle;
       records.push_back(rec);
+      model.work_opened(t.tile, at_cycle, 0);
       model.internal_access(t.tile, 1);
       model.write_tile(t.tile, rec.meta, 1);
     endfunction
@@ -752,6 +755,7 @@ package metadata_bench_pkg;
         if (records[i].tile == tile) begin
           model.settle(tile);
           model.retry.remove(tile);
+          model.work_closed(tile);
           records.delete(i);
           dones++;
           last_done = model.now;
@@ -820,6 +824,7 @@ package metadata_bench_pkg;
       if (v.bad)
         model.unc_possible = 1;
       verifies.push_back(v);
+      model.work_opened(t.tile, at_cycle, 0);
       if (verifies.size() > max_outstanding)
         max_outstanding = verifies.size();
       if (verifies.size() > STATUS_DEPTH + 3)
@@ -873,6 +878,7 @@ package metadata_bench_pkg;
         return;
       end
       v = verifies.pop_front();
+      model.work_closed(v.tile);
       if (v.tile != tile)
         model.error($sformatf("decompressor%0d status for tile %08h, expected tile %08h", index, tile, v.tile));
       readable = !v.bad && !(model.tiles.exists(v.tile) && model.tiles[v.tile].bad);
@@ -895,6 +901,7 @@ package metadata_bench_pkg;
           matched = 1;
           if (model.retry.apply(v.tile, v.raw, pass, stored_raw, model.count)) begin
             model.write_tile(v.tile, raw_meta(v.crc), 1);
+            model.work_opened(v.tile, model.now, 1);
             model.internal_access(v.tile, 1);
           end
         end
@@ -1155,6 +1162,7 @@ package metadata_bench_pkg;
     bit lost[CLIENTS];
     int bank_throttle_run;
     int max_bank_throttle_run;
+    int long_throttle_runs;
 
     // APB master and reset tracking
     apb_op apb_queue[$];
@@ -1224,6 +1232,7 @@ package metadata_bench_pkg;
       resets_seen = 0;
       bank_throttle_run = 0;
       max_bank_throttle_run = 0;
+      long_throttle_runs = 0;
       apb_stage = 0;
       apb_waits = 0;
       scratch_core = -1;

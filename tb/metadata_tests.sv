@@ -1820,7 +1820,6 @@ package metadata_tests_pkg;
 
       // Client 3 sends its own hits between the misses, one request at a
       // time, because its directed requests would wait behind traffic
-      miss_conditions_held = 0;
       clients[3].hold_valid = 1;
       for (int c = 0; c < 3; c++) begin
         clients[c].fixed_bank = bank;
@@ -1868,7 +1867,6 @@ package metadata_tests_pkg;
       wait_quiet(20000);
       for (int c = 0; c < 3; c++)
         clients[c].fixed_bank = -1;
-      miss_conditions_held = 1;
       check_registers();
     endtask
 
@@ -1898,7 +1896,6 @@ package metadata_tests_pkg;
         cache_lines(warm);
       end
 
-      miss_conditions_held = 0;
       miss = null;
       started = env.cycle;
       while (miss == null || !miss.answered) begin
@@ -1935,7 +1932,6 @@ package metadata_tests_pkg;
       else
         $display("tag churn: MISS answered %0d cycles after its fill, bound %0d", waited, BOUND_MISS);
       wait_quiet(40000);
-      miss_conditions_held = 1;
       check_registers();
     endtask
 
@@ -1962,7 +1958,6 @@ package metadata_tests_pkg;
         cache_lines(warm);
       end
 
-      miss_conditions_held = 0;
       clients[1].hold_valid = 1;
       for (int e = 0; e < 3; e++) begin
         request(1, OP_LOOKUP, {client_line(1, bank, 8 + e, 1), 1'b0}, '0, r);
@@ -2007,7 +2002,6 @@ package metadata_tests_pkg;
       end
       stop_traffic();
       wait_quiet(40000);
-      miss_conditions_held = 1;
       check_registers();
     endtask
 
@@ -2065,6 +2059,7 @@ package metadata_tests_pkg;
         $display("longest throttle of every client %0d cycles, of one client alone %0d %0d %0d %0d cycles",
                  env.max_bank_throttle_run, clients[0].max_throttle_run, clients[1].max_throttle_run,
                  clients[2].max_throttle_run, clients[3].max_throttle_run);
+        $display("runs of every ready low beyond %0d cycles: %0d", THROTTLE_READY_LIMIT, env.long_throttle_runs);
         $display("longest wait of a late answer after its fill, by client: %0d %0d %0d %0d cycles",
                  clients[0].max_late_wait, clients[1].max_late_wait, clients[2].max_late_wait,
                  clients[3].max_late_wait);
