@@ -317,11 +317,11 @@ of it. "Open" means that it stays a weakness of this release.
        ``need_cycle`` buys, because the starve count restarts on any issue.
        A fill every 20 cycles on one bank would hold a record for good.
      - High
-     - Open in release 1.0. The count restarts on every internal issue, as
-       it did before the change. The directed run ``starved_record`` keeps
-       one bank filling that steadily and fails on release 1.0, and a probe
-       bounds the wait of a held work request (:doc:`verification`, Service
-       bounds).
+     - Open in release 1.0, where the count restarts on every internal
+       issue. The directed run ``starved_record`` keeps one bank filling
+       that steadily. It fails on release 1.0 and passes on release 1.1,
+       with the done 41 to 44 cycles after the post, and a probe bounds the
+       wait of a held work request (:doc:`verification`, Service bounds).
    * - R3
      - One count with two limits breaks if the compare is an equality.
      - Medium

@@ -852,8 +852,8 @@ bench again with that file in Verilator and runs every run of
 1. A probe that sees a bound broken prints ``BENCH FAIL`` with the bank and
 the wait, and stops the run with ``$error``. Every run prints its largest
 wait of each kind (``bound fill: max 37 of 90``). The check reads the RTL
-only and is not yet part of ``make signoff`` or CI, because it fails on the
-RTL of release 1.0.
+only and is not yet part of ``make signoff`` or CI, because ``streams`` and
+``core_reset`` still fail its work bound on release 1.1 (see below).
 
 Two assertions of the probes answer findings R6 and R7 of
 :doc:`design_review`. At the work router, every result that a bank's
@@ -974,6 +974,41 @@ Largest of ``errors``,             2     3     1     12
 ``resets_together``
 ================================= ===== ===== ===== =====
 
+Results on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+After main's bounded-service RTL was merged (commit ed1f259), both builds
+ran the same sixteen runs on ``+seed`` 1 to 5. Without the probes every run
+passes on every seed, the three directed runs included:
+
+============================ =========================================
+Run                          Wait on release 1.1, seeds 1 to 5
+============================ =========================================
+``starved_record``           done 41 to 44 cycles after the post (140)
+``tag_churn``                MISS answer 44 to 48 cycles after the
+                             fill (1,498)
+``late_worst``               MISS answers of entry 3 97 to 145 cycles
+                             after the fill (1,498)
+============================ =========================================
+
+``late_worst`` is the worst case that we built, and it stays far below the
+bound, which adds every step at its worst. With the probes, ``streams``
+fails on all five seeds and ``core_reset`` on seeds 2 to 5 at
+``BOUND_WORK``, as on release 1.0::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[0].u_bank.bound_probe.over: held work request (121 cycles behind a blocked retry) waits 121 cycles, bound 120
+
+With the stop lifted, the longest waits of a held work request were 189 to
+209 cycles in ``streams`` and 102 to 244 cycles in ``core_reset``, beyond
+the 170 cycles that :doc:`interface` (Work requests) gives from the arrival
+at the bank. A new work request still waits while the retry register holds
+one (``work_go`` needs ``~retry_valid``), and a retry whose set is held by a
+miss entry waits for the L2. Either the bound must count from the retry
+register being free, or new work must be able to pass a blocked retry. The
+other runs pass the probes on every seed. The largest waits on seed 1 were
+14 tag cycles (``one_bank``), 39 fill cycles (``one_bank``) and 145 MISS
+cycles (``late_worst``), and 40 work cycles in ``retry``.
+
 Mutants of the assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1017,7 +1052,9 @@ the read streams' fixed pattern), and a tile whose record is still open is
 waited for instead of skipped. Without the plusarg the workload is as
 before. On release 1.0 every stream moved 1,000 sectors in every window,
 except ``decompressor1`` in the window of seed 6 with 999, on every
-``+seed`` from 1 to 5. The bench does not check that the four streams stay
+``+seed`` from 1 to 5. On release 1.1 (commit ed1f259) the lowest window
+moved 997 sectors on ``decompressor1`` (``+seed`` 2 and 4), and 40 of the
+45 windows moved 1,000 on all four streams. The bench does not check that the four streams stay
 on the same bank in the same cycle, only that they walk the same sequence,
 so these windows do not yet show the load of finding R1. There is no pass
 bar.
@@ -1025,13 +1062,14 @@ bar.
 Run time
 ~~~~~~~~
 
-On this machine the twelve runs of ``design.json`` took 25 to 28 s
-together without the probes, on seeds 1 to 5. On release 1.0 the three
-directed runs add 3 to 5 s (``tag_churn`` 2.2 to 3.6 s, ``late_worst`` 0.4
-to 1.6 s and ``starved_record`` 0.2 s, which stops at its failure), and the
-measuring run with ``+aligned_writes`` 4.4 to 5.9 s, which is 33 to 37 s
-for all sixteen, within the bench's 40 s. The directed runs will take
-longer where they pass, and were not timed there.
+On this machine the twelve runs of ``design.json`` took 24 to 28 s
+together without the probes, on seeds 1 to 5 and both releases. On release
+1.1 the three directed runs, which pass there, add 2.1 to 2.7 s
+(``tag_churn`` 1.2 to 1.8 s, ``late_worst`` 0.5 to 0.7 s and
+``starved_record`` 0.4 to 0.6 s), and the measuring run with
+``+aligned_writes`` 4.7 to 6.4 s, which is 32 to 35 s for all sixteen,
+within the bench's 40 s. On release 1.0, where the directed runs fail,
+they took 3 to 5 s.
 
 Readings of the interface
 -------------------------
