@@ -1778,14 +1778,14 @@ package metadata_tests_pkg;
 
     // Waits until r is answered and gives its wait after its fill, or -1
     // when no answer came within limit cycles
-    task late_wait(client_request r, int limit, output int wait_cycles);
+    task late_wait(client_request r, int limit, output int waited);
       int n;
       n = 0;
       while (!r.answered && n < limit) begin
         @(env.tick);
         n++;
       end
-      wait_cycles = r.answered && r.entry != null && r.entry.read_done ? int'(r.answer_cycle - r.entry.read_time) : -1;
+      waited = r.answered && r.entry != null && r.entry.read_done ? int'(r.answer_cycle - r.entry.read_time) : -1;
     endtask
 
     // A record waits at a bank that fills every 20 cycles while all four
