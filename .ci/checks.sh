@@ -16,6 +16,9 @@ function_job=$!
 # Lockstep upsets on the RTL
 make check-lockstep
 
+# Service bounds inside the banks, on the RTL
+make check-bounds
+
 # Layout at full size through detailed routing
 make route
 make check-route

@@ -12,6 +12,28 @@ package metadata_bench_pkg;
   // for a throttle and for a bank's hold
   localparam int THROTTLE_READY_LIMIT = 6;
   localparam int HOLD_READY_LIMIT = 18;
+
+  // Service bounds of the bank scheduling, as the interface (MISS answer
+  // bound, Work requests) and the bank notes (Ages and hold) derive them.
+  // Tag, fill and work are read inside the unit by tb/schedule_probes.sv, in
+  // builds that bind it. The work bound holds while the retry register is
+  // empty, since new work waits behind a work request held there.
+  localparam int BOUND_TAG = 230;
+  localparam int BOUND_FILL = 42;
+  localparam int BOUND_WORK = 170;
+  localparam int BOUND_MISS = MISS_ANSWER_LIMIT;
+  // A record's done at the ports: its bank's work bound and the path from
+  // the post through the record queue, the router and the result landing
+  localparam int RECORD_PATH = 20;
+  localparam int RECORD_DONE_LIMIT = BOUND_WORK + RECORD_PATH;
+
+  // Longest waits of the run
+  int bound_tag_max = 0;
+  int bound_fill_max = 0;
+  int bound_work_max = 0;
+  int bound_miss_max = 0;
+  int probe_banks = 0;
+  int probe_errors = 0;
   // Tighter bounds of the bench's own for two phases of fills_under_hits, set
   // from the longest waits seen: a late answer while its client has a hit
   // response in every cycle, and one bank's answer under a flood from seven
@@ -124,6 +146,7 @@ package metadata_bench_pkg;
     client_request queue[$];
     client_request presenting;
     client_request ids[IDS];
+    client_request overdue[IDS];
     int serial;
     bit enabled;
     bit hold_valid;
@@ -383,6 +406,18 @@ package metadata_bench_pkg;
         end
       end
 
+      // Late answers still owed after BOUND_MISS cycles fail at once
+      for (int i = 0; i < IDS; i++) begin
+        r = ids[i];
+        if (r == null || !r.late || r.entry == null || !r.entry.read_done || overdue[i] == r)
+          continue;
+        if (e - r.entry.read_time > BOUND_MISS) begin
+          model.error($sformatf("%s: no MISS answer %0d cycles after its fill, bound %0d", r.describe(),
+                                e - r.entry.read_time, BOUND_MISS));
+          overdue[i] = r;
+        end
+      end
+
       // Requests granted four edges ago that got no answer have missed
       for (int i = 0; i < IDS; i++) begin
         r = ids[i];
@@ -411,6 +446,7 @@ package metadata_bench_pkg;
       bit found;
       answered++;
       r.answered = 1;
+      r.answer_cycle = e;
       r.observed_data = data;
       r.observed_status = status;
       if (!r.late) begin
@@ -429,6 +465,8 @@ package metadata_bench_pkg;
         else begin
           if (e - r.entry.read_time > max_late_wait)
             max_late_wait = int'(e - r.entry.read_time);
+          if (e - r.entry.read_time > bound_miss_max)
+            bound_miss_max = int'(e - r.entry.read_time);
           if (e - r.entry.read_time > MISS_ANSWER_LIMIT)
             model.error($sformatf("%s answered %0d cycles after its fill, more than the interface's %0d", r.describe(),
                                   e - r.entry.read_time, MISS_ANSWER_LIMIT));
@@ -653,6 +691,7 @@ package metadata_bench_pkg;
     stream_output out;
     record_entry records[$];
     longint dones;
+    longint last_done;
 
     function new(int w, metadata_model m, random_source r);
       string name;
@@ -719,6 +758,7 @@ package metadata_bench_pkg;
           model.work_closed(tile);
           records.delete(i);
           dones++;
+          last_done = model.now;
           return;
         end
       end
@@ -1094,6 +1134,7 @@ package metadata_bench_pkg;
     int read_next[2];
     int short_sectors;
     int long_sectors;
+    bit aligned_writes;
 
     // Time and the pins that the tests read or set
     real period_ns;
@@ -1171,6 +1212,7 @@ package metadata_bench_pkg;
       feed_readers = 0;
       short_sectors = 4;
       long_sectors = 8;
+      aligned_writes = 0;
       period_ns = 0.714;
       cycle = 0;
       failed = 0;
@@ -1281,7 +1323,19 @@ package metadata_bench_pkg;
       for (int w = 0; w < 2; w++) begin
         if (!feed_writers || write_tiles[w].size() == 0)
           continue;
-        while (writers[w].in.queue.size() < 2) begin
+        // In step with the read streams: tiles in plan order, with the
+        // lengths of the read tiles, waiting for a tile's record to end
+        while (aligned_writes && writers[w].in.queue.size() < 2) begin
+          int next;
+          tile_t tile;
+          next = write_next[w];
+          tile = write_tiles[w][next];
+          if (writers[w].tile_open(tile))
+            break;
+          write_next[w] = (next + 1) % write_tiles[w].size();
+          writers[w].in.queue.push_back(new_tile(tile, (next / 2 + next % 2) % 2 == 0 ? short_sectors : long_sectors, 0));
+        end
+        while (!aligned_writes && writers[w].in.queue.size() < 2) begin
           tile_t tile;
           bit found;
           found = 0;
