@@ -713,18 +713,23 @@ module bank_control #(
                 entry_replayed[e] <= 2'd0;
         end else begin
             for (e = 0; e < 4; e = e + 1) begin
+                // The progress flags of a free entry are cleared in every
+                // cycle, so the late allocation decision loads only the
+                // flags that take its values.
+                if (~entry_valid[e]) begin
+                    entry_read_sent[e] <= 1'b0;
+                    entry_fill[e] <= 1'b0;
+                    entry_writeback_sent[e] <= 1'b0;
+                    entry_ack[e] <= 1'b0;
+                    entry_replayed[e] <= 2'd0;
+                end
                 if (allocate_hot[e]) begin
                     entry_valid[e] <= 1'b1;
                     entry_miss[e] <= allocate_miss;
                     entry_victim[e] <= ~allocate_miss | line_dirty;
                     entry_victim_read[e] <= allocate_miss & ~line_dirty;
-                    entry_read_sent[e] <= 1'b0;
-                    entry_fill[e] <= 1'b0;
-                    entry_writeback_sent[e] <= 1'b0;
-                    entry_ack[e] <= 1'b0;
                     entry_two[e] <= 1'b0;
                     entry_update[e] <= update_op;
-                    entry_replayed[e] <= 2'd0;
                 end else if (entry_reopen[e]) begin
                     entry_victim[e] <= 1'b0;
                     entry_read_sent[e] <= 1'b0;
