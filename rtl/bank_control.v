@@ -292,9 +292,14 @@ module bank_control #(
     wire side_pop = side_valid & (side_result ? result_ready : late_ready);
     wire side_credit = ~h2_side & (~side_valid | side_pop);
 
+    // The oldest entry that wants a victim read or a replay is picked a
+    // cycle ahead, so the pick adds no logic in front of the array addresses
+    // and the H1 compare. A pick that no longer wants skips one cycle.
+    reg [1:0] victim_pick;
+    reg [1:0] replay_pick;
     wire [3:0] victim_wanted = entry_valid & entry_victim & ~entry_victim_read;
-    wire [1:0] victim_entry = oldest(victim_wanted, entry_order);
-    wire victim_ready = |victim_wanted & ~victim_valid & ~h2_victim & ~buffer_any;
+    wire [1:0] victim_entry = victim_pick;
+    wire victim_ready = victim_wanted[victim_pick] & ~victim_valid & ~h2_victim & ~buffer_any;
 
     wire fill_ready = fill_valid & ~queue_any & ~buffer_any;
 
@@ -304,10 +309,15 @@ module bank_control #(
         for (e = 0; e < 4; e = e + 1)
             replay_wanted[e] = entry_valid[e] & entry_miss[e] & entry_fill[e] & (entry_replayed[e] == 2'd0 | (entry_replayed[e] == 2'd1 & entry_two[e]));
     end
-    wire [1:0] replay_entry = oldest(replay_wanted, entry_order);
+    wire [1:0] replay_entry = replay_pick;
     wire replay_slot = entry_replayed[replay_entry][0];
     wire [2:0] replay_index = {replay_entry, replay_slot};
-    wire replay_ready = |replay_wanted & side_credit;
+    wire replay_ready = replay_wanted[replay_pick] & side_credit;
+
+    always @(posedge clk) begin
+        victim_pick <= oldest(victim_wanted, entry_order);
+        replay_pick <= oldest(replay_wanted, entry_order);
+    end
 
     wire retry_ready = retry_valid & ~retry_blocked & side_credit;
     wire work_go = work_valid & ~retry_valid & side_credit;
@@ -325,7 +335,7 @@ module bank_control #(
     // the far ready signals stay off this select.
     wire side_free = ~h2_side & ~side_valid;
     wire late_work = work_late & ~hold & side_free & (retry_valid ? ~retry_blocked : work_valid);
-    wire late_replay = replay_late & ~hold & side_free & |replay_wanted & ~late_work;
+    wire late_replay = replay_late & ~hold & side_free & replay_wanted[replay_pick] & ~late_work;
     wire late_go = late_work | late_replay;
 
     wire internal_tag = up & ~late_go & queue_any;
