@@ -230,10 +230,11 @@ module crc_stream #(
         end
       end
 
-      // Both outcomes are compared from registers, so the pins only select
-      // one. An adder behind fabric_read valid missed setup at the entry's
-      // ready register by 9 ps.
-      assign tiles_room = last_taken ? open_more < 4'd11 : open_kept < 4'd11;
+      // The room is taken from registers alone, as if a last sector came in
+      // this cycle, so fabric_read valid reaches the entry's ready register
+      // only through the skid buffer. An adder behind the pins missed setup
+      // there by 9 ps, and a select behind them by 38 ps.
+      assign tiles_room = open_more < 4'd11;
     end else begin : g_no_open
       assign tiles_room = 1'b1;
     end
