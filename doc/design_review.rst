@@ -3,8 +3,9 @@ Design review
 
 Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
-review of the plan, rows 11 to 15 from a second review and rows 16 to 22
-from a reading of the project at commit f1d8f52. Every fix to the design
+review of the plan, rows 11 to 15 from a second review, rows 16 to 22
+from a reading of the project at commit f1d8f52 and rows 23 to 25 from the
+release 1.1 request. Every fix to the design
 is now part of :doc:`specification` or :doc:`interface`, and rows 18, 19, 21
 and 22 changed checks, the bench or a picture. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
@@ -281,6 +282,43 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        standard cells coloured by unit, grid and routes off, and a second
        picture with the routes for ``runs/``.
      - ``make picture`` on the final layout.
+   * - 23
+     - Release 1.0 left requests that wait without bound under legal
+       traffic: clients that change one bank's tags in every cycle hold its
+       fill off for good, and fills every 20 cycles on a bank whose other
+       cycles the clients take hold a record for good (R2 and the conditions
+       of row 20). An integrator sizes its tracking and watchdogs from the
+       bounds the interface states.
+     - High
+     - Fixed for release 1.1. Each kind of internal work ages until its own
+       issue, late work and replays go first, a long-waiting fill or victim
+       read holds every ready, the retry register reserves what it needs,
+       and picks go oldest first (:doc:`bank`, Ages and hold). The MISS bound
+       is 1,531 cycles and the work bound 170, without conditions on other
+       traffic (:doc:`interface`).
+     - ``make check-bounds``: probes of the tag (230), fill (42) and work
+       (170) bounds in every run, and the directed runs ``starved_record``,
+       ``tag_churn`` and ``late_worst``, which fail or exceed those bounds on
+       release 1.0. Every bench run checks every MISS answer against 1,531
+       cycles and every run of low readies against 18.
+   * - 24
+     - The parent has placed release 1.0, so release 1.1 must keep its
+       outline, pins, supplies, keep-out and macro placement, and nothing
+       checked that.
+     - Medium
+     - Fixed. ``make check-abstract`` compares the abstract and final DEF
+       with lists made from release 1.0, and ``make signoff`` runs it.
+     - ``make check-abstract``, seen to fail on a moved pin, a changed M9
+       strap, a shape in the keep-out and a moved macro.
+   * - 25
+     - Each SRAM's clock was aimed 50 ps ahead of its bank's mean register
+       arrival, while the answer registers that its read data reaches sit
+       early, so sign-off read the SRAM reads 6.2 ps worse than the flow.
+     - Medium
+     - Fixed in the clock stage: each SRAM is aimed at the register of its
+       worst read (record 012).
+     - Sign-off's slack and corners on that layout (run 32), and the whole
+       sign-off of release 1.1.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
