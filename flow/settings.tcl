@@ -86,6 +86,8 @@ set pin_sides {
     bottom {l2_* apb_* fault_* scan_* test_mode clk pclk rst_n presetn}
 }
 set pin_corner_avoidance 2.0
+# Every signal pin where release 1.0 placed it (scripts/pin_plan.py)
+set pin_plan [file join [file dirname [info script]] pin_plan_1_0.txt]
 
 # Macro tiles
 set bank_pattern {bank[^0-9]*([0-9]+)}
