@@ -225,7 +225,13 @@ module l2_port #(
   wire       head_valid = response_count != 2'd0;
   wire [2:0] head_bank = head_tag[5:3];
   wire       response_pop = |(bank_rsp_valid & bank_rsp_ready);
-  wire [1:0] response_count_next = response_count + {1'b0, response_push} - {1'b0, response_pop};
+  // Both counts are formed from registers, so l2_rsp_valid only selects
+  // one. The adder behind the pin missed setup at the count by 15.5 ps.
+  wire [1:0] count_kept = response_count - {1'b0, response_pop};
+  wire [1:0] count_more = count_kept + 2'd1;
+  wire [1:0] response_count_next = response_push ? count_more : count_kept;
+  wire       room_kept = count_kept != 2'd2;
+  wire       room_more = count_more != 2'd2;
 
   // While l2_rsp_ready is high the slot at the write pointer is empty, and
   // the head is read only while the queue holds a response, so that slot is
@@ -267,7 +273,7 @@ module l2_port #(
         response_read_pointer <= ~response_read_pointer;
       end
       response_count <= response_count_next;
-      l2_rsp_ready <= response_count_next != 2'd2;
+      l2_rsp_ready <= response_push ? room_more : room_kept;
     end
   end
 
