@@ -1136,6 +1136,15 @@ package metadata_bench_pkg;
     int long_sectors;
     bit aligned_writes;
 
+    // Streams in step: the first step_group streams in the order w0, r0,
+    // w1, r1 share one bank sequence (0 when off). step_started keeps the
+    // cycle in which the first stream started each of the last 64 indices.
+    int step_group;
+    bit step_one_bank;
+    longint step_next[4];
+    longint step_lead;
+    longint step_started[64];
+
     // Time and the pins that the tests read or set
     real period_ns;
     longint cycle;
@@ -1188,6 +1197,8 @@ package metadata_bench_pkg;
     longint window_cycles;
     longint window_accepted;
     longint window_sectors[4];
+    longint window_aligned;
+    longint window_results[8];
 
     // New seed for the draws of the cycle loop, taken at its next cycle
     bit reseed_due;
@@ -1213,6 +1224,12 @@ package metadata_bench_pkg;
       short_sectors = 4;
       long_sectors = 8;
       aligned_writes = 0;
+      step_group = 0;
+      step_one_bank = 0;
+      step_lead = -1;
+      for (int i = 0; i < 4; i++)
+        step_next[i] = 0;
+      window_aligned = 0;
       period_ns = 0.714;
       cycle = 0;
       failed = 0;
@@ -1319,7 +1336,85 @@ package metadata_bench_pkg;
       return random.chance(50) ? short_sectors : long_sectors;
     endfunction
 
+    function int step_position(int stream);
+      return stream == 0 ? 0 : stream == 2 ? 1 : stream == 1 ? 2 : 3;
+    endfunction
+
+    function stream_input stream_in(int stream);
+      return stream < 2 ? writers[stream].in : readers[stream - 2].in;
+    endfunction
+
+    function int step_length(longint next);
+      int index;
+      index = int'(next % read_tiles[0].size());
+      return (index / 2 + index % 2) % 2 == 0 ? short_sectors : long_sectors;
+    endfunction
+
+    // A stream that starts a tile takes the index of the stream furthest
+    // ahead when it has fallen behind, and the index after it when it would
+    // start more than half a tile late, so a held stream skips a tile
+    // instead of drifting onto another bank. Write tiles follow the read
+    // tiles' lengths, so the k-th tile has one length on every stream.
+    function void feed_in_step();
+      for (int s = 0; s < 4; s++) begin
+        stream_input in;
+        longint next;
+        int index;
+        in = stream_in(s);
+        if (!(s < 2 ? feed_writers : feed_readers) || in.current != null || in.queue.size() > 0)
+          continue;
+        next = step_next[s] > step_lead ? step_next[s] : step_lead;
+        if (next == step_lead && 2 * (cycle - step_started[next % 64]) > step_length(next))
+          next++;
+        index = int'(next % read_tiles[0].size());
+        if (s < 2) begin
+          if (writers[s].tile_open(write_tiles[s][index]))
+            continue;
+          in.queue.push_back(new_tile(write_tiles[s][index], step_length(next), 0));
+        end else begin
+          in.queue.push_back(read_tiles[s - 2][index]);
+        end
+        step_next[s] = next + 1;
+        if (next > step_lead) begin
+          step_lead = next;
+          step_started[next % 64] = cycle;
+        end
+      end
+    endfunction
+
+    // Alignment count: a cycle in which every stream of the group names one
+    // bank with the tile it presents, and no other stream names that bank
+    function void count_aligned(int group);
+      int bank[4];
+      bit same;
+      for (int s = 0; s < 4; s++) begin
+        stream_input in;
+        stream_tile t;
+        in = stream_in(s);
+        t = in.current != null ? in.current : in.queue.size() > 0 ? in.queue[0] : null;
+        bank[s] = t != null ? int'(bank_of(t.tile[31:1])) : -1 - s;
+      end
+      same = 1;
+      for (int s = 1; s < 4; s++)
+        if ((step_position(s) < group) != (bank[s] == bank[0]))
+          same = 0;
+      if (same)
+        window_aligned++;
+    endfunction
+
+    // Work results (dones and statuses) of each bank in the window
+    function void count_result(bit valid, tile_t tile);
+      if (valid && measuring)
+        window_results[bank_of(tile[31:1])]++;
+    endfunction
+
     function void feed_streams();
+      if (step_group > 0) begin
+        feed_in_step();
+        if (measuring)
+          count_aligned(step_group);
+        return;
+      end
       for (int w = 0; w < 2; w++) begin
         if (!feed_writers || write_tiles[w].size() == 0)
           continue;
@@ -1360,12 +1455,16 @@ package metadata_bench_pkg;
           read_next[r] = (read_next[r] + 1) % read_tiles[r].size();
         end
       end
+      if (aligned_writes && measuring)
+        count_aligned(4);
     endfunction
 
     // Statuses of both read streams. A pair in one cycle may have been
     // taken by the retry controller in either order
     function void statuses(bit valid0, tile_t tile0, logic [1:0] code0, bit valid1, tile_t tile1,
                            logic [1:0] code1);
+      count_result(valid0, tile0);
+      count_result(valid1, tile1);
       if (valid0 && valid1 && readers[0].verifies.size() > 0 && readers[1].verifies.size() > 0 &&
           !readers[0].code_possible(code0)) begin
         readers[1].status(valid1, tile1, code1);

@@ -329,19 +329,27 @@ package metadata_tests_pkg;
       return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
     endfunction
 
+    // Bank offsets of the streams
+    function int bank_offset(int stream, bit aligned);
+      int position;
+      if (env.step_group == 0)
+        return aligned ? 0 : 2 * stream;
+      position = env.step_position(stream);
+      return position < env.step_group ? 0 : 2 * (position - env.step_group + 1);
+    endfunction
+
     // Stream tiles: write streams own theirs, read tiles are recorded once by
     // the write stream of the same number so that their verifies pass. The
     // four streams start two banks apart, as independent surfaces would,
     // unless they are aligned on one bank sequence.
     task plan_stream_tiles(int lines_per_stream, bit aligned = 0);
-      int step;
-      step = aligned ? 0 : 2;
       for (int w = 0; w < 2; w++) begin
         env.write_tiles[w].delete();
         env.write_next[w] = 0;
         for (int k = 0; k < lines_per_stream; k++) begin
           line_t line;
-          line = stream_line(w, (k + step * w) % BANKS, k / BANKS, 0);
+          line = env.step_one_bank ? stream_line(w, bank_offset(w, aligned), k, 0) :
+                                     stream_line(w, (k + bank_offset(w, aligned)) % BANKS, k / BANKS, 0);
           env.write_tiles[w].push_back({line, 1'b0});
           env.write_tiles[w].push_back({line, 1'b1});
         end
@@ -351,7 +359,8 @@ package metadata_tests_pkg;
         env.read_next[r] = 0;
         for (int k = 0; k < lines_per_stream; k++) begin
           line_t line;
-          line = stream_line(2 + r, (k + step * (2 + r)) % BANKS, k / BANKS, 0);
+          line = env.step_one_bank ? stream_line(2 + r, bank_offset(2 + r, aligned), k, 0) :
+                                     stream_line(2 + r, (k + bank_offset(2 + r, aligned)) % BANKS, k / BANKS, 0);
           for (int odd = 0; odd < 2; odd++) begin
             stream_tile t;
             t = env.new_tile({line, odd[0]}, (k + odd) % 2 == 0 ? env.short_sectors : env.long_sectors, 0);
@@ -426,6 +435,7 @@ package metadata_tests_pkg;
         env.reseed(seed);
         env.window_cycles = 0;
         env.window_accepted = 0;
+        env.window_aligned = 0;
         for (int i = 0; i < 4; i++)
           env.window_sectors[i] = 0;
         env.measuring = 1;
@@ -436,11 +446,100 @@ package metadata_tests_pkg;
                  ratio(env.window_sectors[2], env.window_cycles), ratio(env.window_sectors[3], env.window_cycles),
                  env.window_sectors[0], env.window_sectors[1], env.window_sectors[2], env.window_sectors[3],
                  env.window_cycles, env.window_accepted);
+        check_aligned(seed, 4);
       end
+    endtask
+
+    // A window counts as aligned when the group names one bank, and the
+    // other streams other banks, in at least two thirds of its cycles. A
+    // stream in step starts at most half a tile (4 cycles) away from the
+    // first, which leaves 8 of the 12 cycles of a line aligned.
+    task check_aligned(int seed, int group);
+      $display("  all %0d streams of the group on one bank in %0d of %0d cycles", group, env.window_aligned,
+               env.window_cycles);
+      if (env.window_aligned * 3 < env.window_cycles * 2)
+        model.error($sformatf("window of seed %0d has the %0d streams of its group on one bank in only %0d of %0d cycles",
+                              seed, group, env.window_aligned, env.window_cycles));
+    endtask
+
+    // Nine windows with the streams held in step by index, the first group
+    // of them (w0, r0, w1, r1) on one bank sequence and the others two banks
+    // apart, or each group on a single bank (finding R1)
+    task measure_in_step(int group, bit one_bank, int window, int lead_in);
+      longint lowest[4];
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].generate_traffic = 0;
+      wait_quiet(20000);
+      env.step_group = group;
+      env.step_one_bank = one_bank;
+      plan_stream_tiles(16, 1);
+      wait_quiet(20000);
+      prime_streams();
+      env.step_lead = -1;
+      for (int i = 0; i < 4; i++) begin
+        env.step_next[i] = 0;
+        lowest[i] = -1;
+      end
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      wait_cycles(lead_in);
+
+      for (int seed = 1; seed <= WINDOW_SEEDS; seed++) begin
+        env.reseed(seed);
+        env.window_cycles = 0;
+        env.window_accepted = 0;
+        env.window_aligned = 0;
+        for (int i = 0; i < 4; i++)
+          env.window_sectors[i] = 0;
+        for (int b = 0; b < BANKS; b++)
+          env.window_results[b] = 0;
+        for (int i = 0; i < 2; i++) begin
+          writers[i].in.held = 0;
+          readers[i].in.held = 0;
+          writers[i].in.starved = 0;
+          readers[i].in.starved = 0;
+        end
+        env.measuring = 1;
+        wait_cycles(window);
+        env.measuring = 0;
+        for (int i = 0; i < 4; i++)
+          if (lowest[i] < 0 || env.window_sectors[i] < lowest[i])
+            lowest[i] = env.window_sectors[i];
+        $display("streams in step (group of %0d), seed %0d: %s %s %s %s sectors a cycle (w0 w1 r0 r1), sectors %0d %0d %0d %0d of %0d, %0d lookups",
+                 group, seed, ratio(env.window_sectors[0], env.window_cycles),
+                 ratio(env.window_sectors[1], env.window_cycles), ratio(env.window_sectors[2], env.window_cycles),
+                 ratio(env.window_sectors[3], env.window_cycles), env.window_sectors[0], env.window_sectors[1],
+                 env.window_sectors[2], env.window_sectors[3], env.window_cycles, env.window_accepted);
+        $display("  held %0d %0d %0d %0d, idle %0d %0d %0d %0d cycles", writers[0].in.held, writers[1].in.held,
+                 readers[0].in.held, readers[1].in.held, writers[0].in.starved, writers[1].in.starved,
+                 readers[0].in.starved, readers[1].in.starved);
+        $display("  work results by bank %0d %0d %0d %0d %0d %0d %0d %0d", env.window_results[0], env.window_results[1],
+                 env.window_results[2], env.window_results[3], env.window_results[4], env.window_results[5],
+                 env.window_results[6], env.window_results[7]);
+        check_aligned(seed, group);
+      end
+      $display("streams in step (group of %0d), lowest window: %s %s %s %s sectors a cycle (w0 w1 r0 r1)", group,
+               ratio(lowest[0], window), ratio(lowest[1], window), ratio(lowest[2], window), ratio(lowest[3], window));
+
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].generate_traffic = 0;
+      wait_quiet(20000);
+      env.step_group = 0;
+      env.step_one_bank = 0;
+      env.feed_writers = 1;
+      env.feed_readers = 1;
     endtask
 
     task run_workload();
       bit aligned_writes;
+      int step_group;
+      bit one_bank;
       int window;
       int lead_in;
       int resume_seed;
@@ -469,6 +568,9 @@ package metadata_tests_pkg;
       lead_in = 1000;
       void'($value$plusargs("lead_in=%d", lead_in));
       aligned_writes = $test$plusargs("aligned_writes");
+      step_group = 0;
+      void'($value$plusargs("streams_in_step=%d", step_group));
+      one_bank = $test$plusargs("streams_one_bank");
       wait_cycles(lead_in);
 
       // One window for each of the seeds 1 to 9 in turn. The traffic runs on
@@ -538,6 +640,8 @@ package metadata_tests_pkg;
       end
 
       env.aligned_writes = 0;
+      if (step_group > 0)
+        measure_in_step(step_group, one_bank, window, lead_in);
 
       // Busy phase with back-pressure, misses, write-backs and flushes
       for (int c = 0; c < CLIENTS; c++)

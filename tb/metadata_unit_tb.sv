@@ -614,6 +614,8 @@ module metadata_unit_tb;
       fabric_write_ready[w] = ready;
       if (active)
         writers[w].done(compressor_done_valid[w] === 1'b1, compressor_done_tile[w]);
+      if (active)
+        env.count_result(compressor_done_valid[w] === 1'b1, compressor_done_tile[w]);
       finished = writers[w].in.drive(compressor_ready[w] === 1'b1, up, valid, sector, last, on_pins, transfer);
       compressor_valid[w] = valid;
       compressor_data[w] = sector;
