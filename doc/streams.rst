@@ -284,16 +284,116 @@ other changes in place, six record slots still left 2 of those 351 windows
 at 0.99, and five slots 2 of the 81 windows of ``+seed`` 1 to 9.
 
 The aligned window starts all four streams on one bank sequence. The read
-streams keep their fixed pattern of four- and eight-sector tiles, so they name
-the same bank all the time, and the write streams drift off it as their tile
-lengths are drawn. Two streams on one bank bring it about one work request
-every three cycles, which is about what it can take. The window gives 0.99
-with the default seed (write stream 1, 999 sectors of 1,000) and 1.00 with
-``+seed`` 2 to 9. Three or four streams that stay on one bank sequence bring
-it 0.5 to 0.67 requests a cycle, more than its free cycles hold, so they fall
-below one sector a cycle (see :doc:`specification`). The ``ordering`` run
-gives 0.46 sectors a cycle with one-sector tiles on the default seed and 0.30
-to 0.49 with ``+seed`` 2 to 5.
+streams keep their fixed pattern of four- and eight-sector tiles, so they stay
+on it, and the write streams drift off it as their tile lengths are drawn. The
+window gives 0.99 with the default seed (write stream 1, 999 sectors of
+1,000) and 1.00 with ``+seed`` 2 to 9. Streams held in step for whole
+windows are described under Streams in step. The ``ordering`` run gives 0.46 sectors a
+cycle with one-sector tiles on the default seed and 0.30 to 0.49 with
+``+seed`` 2 to 5.
+
+Streams in step
+---------------
+
+Whether streams in step hold one sector a cycle depends on whether they walk
+the bank sequence or stay on one bank. A stream that walks the sequence names
+a new bank with every line, while streams that stay on one bank bring it all
+their work.
+
+We start with the rate at which one bank takes work. Take a work request
+issued in cycle ``t`` with the four clients on four distinct random banks.
+The bank returns the credit at the next edge (``bank.v``), and the router
+sends the next request in cycle ``t + 1`` (``work_router.v``), so it lands
+in time to issue in ``t + 2`` at the earliest. The side register of
+``bank_control.v`` allows the same cycle, because
+the result of ``t`` reaches it in ``t + 2`` and the early ``result_ready``
+takes it in that cycle. From ``t + 2`` on, the bank issues in the first cycle
+without a client request. Each bank has a client request in half the cycles,
+so that wait is two cycles on average. The gap between issues is therefore
+three cycles, and a busy bank takes 1/3 of a request a cycle. Without the
+early result ready the side register would add a cycle, for 1/4, and a bank
+that could issue in every free cycle would take 1/2.
+
+A stream at one sector a cycle on tiles of four and eight sectors posts a
+request every six cycles, and both tiles of a line name its bank. N streams
+that stay on one bank therefore ask it for N/6 requests a cycle, and each of
+them can keep ``min(1, (1/3) / demand)`` sectors a cycle. The plan's merge of
+the two records of a line would halve the posts of a write stream, and a
+merge of the two verifies of a line would do the same for a read stream.
+Neither merge is in the RTL. The groups below take the streams in the order
+w0, r0, w1, r1, so a group of two holds one write and one read stream.
+
+============== ============== ============== ============== ==============
+Streams on one No merge       Records merged Verifies      One bank,
+bank                                         merged too     measured
+============== ============== ============== ============== ==============
+1              0.17, 1.00     0.08, 1.00     0.08, 1.00     1.00
+2 (w0 r0)      0.33, 1.00     0.25, 1.00     0.17, 1.00     0.96
+3 (w0 r0 w1)   0.50, 0.67     0.33, 1.00     0.25, 1.00     0.61
+4              0.67, 0.50     0.50, 0.67     0.33, 1.00     0.47
+============== ============== ============== ============== ==============
+
+Each entry gives the demand in requests a cycle and the sector rate it
+allows. A demand of exactly 0.33 is the break-even, where the queues have
+no margin and the rate falls a little below one sector a cycle now and then,
+as the measured 0.96 for two streams shows. The measured column is the lowest
+window of any stream in the runs below, on one bank. With three and four
+streams the bank of the group took 305 to 355 results in a window of 1,000
+cycles, which matches the derived 1/3, and the slowest windows are those in
+which it took the fewest.
+
+Streams that walk the bank sequence behave differently. Consecutive lines
+fall on the eight banks in turn, so a stream stays on a bank for one line of
+12 sectors and comes back to it 96 cycles later. Four streams in step bring
+each bank a burst of eight requests in 12 cycles, which it works off in about
+24 cycles, and 8/96 = 0.083 requests a cycle on average. The bursts of
+neighbouring banks overlap in time, but they are served by different banks,
+and a source whose requests have been taken goes on to the next bank while
+the others finish. The eight slots of a queue cover 48 cycles of posts, which
+is enough for one burst and the pipeline behind it. A record slot is freed
+by its result. A verify slot waits until the retry controller takes its
+verdict in slot order, so it is the verify queue that fills when clients
+happen to take the bank for many cycles during a burst. Streams stay on one
+bank only when their lines alias in the hash. As an example, lines 0, 9, 18
+and so on up to 72 all fall on bank 0, which a surface walked with a pitch of
+nine lines would do.
+
+The measurement is ``+test=workload +period_ns=0.714 +streams_in_step=N``,
+with ``+streams_one_bank`` for the one-bank case (see :doc:`verification`).
+The figures below are from the bench of commit a186ed8 on the RTL of
+e0b5383, with ``+seed`` 1 to 9 and nine windows of 1,000 cycles each, so 81
+windows for every row.
+
+===================== ========= ================= ============ ===========
+Alignment             Streams   Lowest window,    Windows at   Lowest
+                      in step   sectors a cycle   1.00         aligned
+                                                               cycles
+===================== ========= ================= ============ ===========
+Bank sequence         1         1.00              81           1,000
+Bank sequence         2         1.00              81           1,000
+Bank sequence         3         1.00              81           1,000
+Bank sequence         4         0.98 (r1, 983)    55           728
+One bank              1         1.00              81           1,000
+One bank              2         0.96 (w0, 963)    41           1,000
+One bank              3         0.61 (w0, 612)    0            1,000
+One bank              4         0.47 (w1 r0, 477) 0            1,000
+===================== ========= ================= ============ ===========
+
+With four streams on the bank sequence the lowest windows of the streams
+were 1.00 (w0), 0.99 (w1, 998), 0.99 (r0, 991) and 0.98 (r1, 983), and every
+bank took 75 to 88 results a window against the derived 83. Of the 261 held
+cycles in the 81 windows, 253 were on the read streams. A temporary probe
+of ``+seed`` 2 found each held cycle of a read stream to be a post waiting
+for a verify slot. The lowest aligned count of 728 is a stream that runs up
+to four cycles behind the others after a hold, as the bench allows.
+
+So one sector a cycle holds on the bank sequence for up to three streams in
+step, and four lose up to 2% in some windows. On one bank it holds for one
+stream, two are at the break-even, and three and four fall to the rates that
+the demand predicts. With the record merge, three streams with two writers
+would reach the break-even and four 0.67. With verifies merged as well, four
+would reach the break-even. The two merged columns rest on the arithmetic
+alone, because neither merge is built.
 
 Decisions
 ---------

@@ -1054,10 +1054,29 @@ before. On release 1.0 every stream moved 1,000 sectors in every window,
 except ``decompressor1`` in the window of seed 6 with 999, on every
 ``+seed`` from 1 to 5. On release 1.1 (commit ed1f259) the lowest window
 moved 997 sectors on ``decompressor1`` (``+seed`` 2 and 4), and 40 of the
-45 windows moved 1,000 on all four streams. The bench does not check that the four streams stay
-on the same bank in the same cycle, only that they walk the same sequence,
-so these windows do not yet show the load of finding R1. There is no pass
-bar.
+45 windows moved 1,000 on all four streams. Each of these windows now counts
+the cycles in which all four streams present tiles of one bank, and the run
+fails when a window has fewer than two thirds of its cycles aligned. On
+commit a186ed8 the runs of ``+seed`` 1 and 2 both fail it. The first window
+of ``+seed`` 1 had 0 of 1,000 cycles aligned, and with ``+seed`` 2 the first
+three had 850, 751 and 748 and the fourth 583, where the run stopped. These
+windows therefore do not show the load of finding R1.
+
+``+streams_in_step=N`` measures that load instead. After the aligned window
+the streams are planned afresh with 16 lines each, the first N of w0, r0, w1
+and r1 on one bank sequence and the others two banks apart, or each group on
+a single bank with ``+streams_one_bank``. All four streams then take the
+tile of one index, with the read streams' lengths. A stream that has fallen
+a tile behind takes the index of the stream furthest ahead, and one that
+would start more than half a tile late takes the index after it, so no
+stream drifts onto another bank. After a lead-in of 1,000 cycles the run
+measures nine windows of 1,000 cycles from the window seeds 1 to 9. Each
+window prints the sectors of every stream, the held cycles, the dones and
+statuses of each bank and the cycles in which the group names one bank and
+no other stream names it. The same alignment check applies, and a stream at
+most half a tile (4 cycles) out of step still leaves 8 of the 12 cycles of a
+line aligned. The rate has no pass bar. The figures of ``+seed`` 1 to 9 are
+in :doc:`streams` (Streams in step).
 
 Run time
 ~~~~~~~~
