@@ -1088,7 +1088,9 @@ together without the probes, on seeds 1 to 5 and both releases. On release
 ``starved_record`` 0.4 to 0.6 s), and the measuring run with
 ``+aligned_writes`` 4.7 to 6.4 s, which is 32 to 35 s for all sixteen,
 within the bench's 40 s. On release 1.0, where the directed runs fail,
-they took 3 to 5 s.
+they took 3 to 5 s. On commit a186ed8 a run with ``+streams_in_step=4`` took
+5.4 to 7.1 s, with or without ``+streams_one_bank``, and the default workload
+run 3.5 s, as on the RTL before it.
 
 Readings of the interface
 -------------------------
