@@ -324,7 +324,7 @@ Neither merge is in the RTL. The groups below take the streams in the order
 w0, r0, w1, r1, so a group of two holds one write and one read stream.
 
 ============== ============== ============== ============== ==============
-Streams on one No merge       Records merged Verifies      One bank,
+Streams on one No merge       Records merged Verifies       One bank,
 bank                                         merged too     measured
 ============== ============== ============== ============== ==============
 1              0.17, 1.00     0.08, 1.00     0.08, 1.00     1.00
