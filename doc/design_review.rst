@@ -347,9 +347,14 @@ of it. "Open" means that it stays a weakness of this release.
        for them. The plan's merge of the records of two tiles of one line,
        which would halve that load, is not in the RTL.
      - High
-     - Open. The specification now states the alignments for which the rate
-       holds and lists the missing merge under Known limits. No run keeps
-       three streams aligned.
+     - Partly open. Runs that hold the streams in step
+       (``+streams_in_step``, :doc:`streams`) show that streams walking the
+       bank sequence hold one sector a cycle up to three in step, and four
+       keep 0.98, because verify slots free in verdict order. Streams that
+       stay on one bank fall to 0.96, 0.61 and 0.47 for two, three and four,
+       as the bank's rate of 1/3 a cycle predicts. The merge is not in the
+       RTL, and by that arithmetic it would not carry four streams on one
+       bank, even with verifies merged too.
    * - R2
      - A work request can wait while fills keep taking the free cycles that
        ``need_cycle`` buys, because the starve count restarts on any issue.

@@ -244,29 +244,21 @@ four lookups per cycle, which leaves the queues room for bursts. The workload
 runs tiles of four to eight sectors, with the four streams two banks apart,
 and the ``ordering`` run records what one-sector tiles reach.
 
-One sector a cycle holds for every stream while at most two streams name the
-same bank at a time. The cause is the rate at which a bank takes work. It
-issues a work request only in a cycle without a client request, and the next
-one at the earliest two cycles later, because its landing register is refilled
-a cycle after the credit returns and its side register holds one result at a
-time. With clients on four random distinct banks that is about one request
-every three cycles. A stream on tiles of four and eight sectors posts one
-request every six cycles on average, and all requests of one line name one
-bank, so two streams on one bank sequence bring it about what it can take, and
-the eight-entry queues ride out the spells in which it is busy. Three or four
-streams that stay on one bank sequence bring it 0.5 to 0.67 requests a cycle,
-more than its free cycles hold, so their rate falls below one sector a cycle
-until they drift apart. The workload's write streams draw their tile lengths
-at random, so their alignment changes all the time and three streams share a
-bank only for short spells. Every window of ``+seed`` 1 to 39 keeps 1.00 there
-(commit 09fbcfe). Its aligned window starts all four streams on one bank
-sequence, where the two read streams stay for the whole window while the write
-streams drift off. It gives 0.99 sectors a cycle with the default seed, where
-write stream 1 loses one sector, and 1.00 with ``+seed`` 2 to 9. The figure is
-``aligned_stream_sectors_per_cycle`` of ``+test=workload +period_ns=0.714``
-(the bench built as sign-off builds it), and 0.95 with seed 1 before the
-changes of row 16 in :doc:`design_review`. A lasting alignment of three or
-four streams is not measured, because the bench has no such case.
+One sector a cycle holds for every stream while the streams walk the bank
+sequence, as tiles of consecutive lines do, with up to three of them in step.
+Four in step lose up to 2% in some windows (0.98, read stream 1), because a
+verify slot frees only when the retry controller takes its verdict in slot
+order, so the verify queue fills when clients take a bank for many cycles
+during a burst. Streams that stay on one bank, which needs lines that alias
+in the bank hash, bring it N/6 work requests a cycle against the 1/3 that a
+bank takes with clients on four random banks. One such stream holds one
+sector a cycle, two sit at break-even (0.96) and three and four fall to 0.61
+and 0.47, as the arithmetic predicts. The plan's merge of the two records of
+one line is not in the RTL. It would move the break-even from two streams
+on one bank to three, and four would need the verifies merged as well and
+would still sit at break-even. :doc:`streams` (Streams in step) gives the
+arithmetic and the runs, ``+test=workload +streams_in_step=N`` with and
+without ``+streams_one_bank`` on seeds 1 to 9.
 
 Retry controller
 ----------------
@@ -779,8 +771,21 @@ still near the 110,000 that sign-off takes in one level, so ``BANKS`` stays
 floorplan (runs 23 and 27 in ``runs/``), against the 62% that set the
 outline, because the outline stays as it was frozen. The floorplan check
 therefore holds the die to the frozen outline, and holds the utilization to
-62% within half a point only while no outline is frozen. The outline is
-frozen with the RTL, from the netlist of commit 4b0f205 (run 12):
+62% within half a point only while no outline is frozen.
+
+Release 1.1 changed the RTL again as a functional ECO, on the same outline,
+pins and macro placement: the bounded-service scheduling of the banks (row
+23 of :doc:`design_review` and findings S1 and S7 of its review), and three timing
+changes that the layouts of that RTL asked for (a free miss entry's flags
+cleared in every cycle, the victim and replay picks made a cycle ahead, the
+read stream's open-tile room from registers alone). Synthesis of commit
+b74f9d8 gives 116,355 cells (36,256 registers), so the planned size is
+corrected to about 116,000 cells, above the 110,000 that sign-off takes
+in one level. ``BANKS`` stays 8, because the interface and the throughput
+targets rest on eight banks, and the whole sign-off runs at six jobs to
+stay within memory. On the frozen outline that netlist fills 63.96% of the
+core at the floorplan. The outline is frozen with the RTL, from the netlist
+of commit 4b0f205 (run 12):
 
 .. list-table::
    :header-rows: 1
@@ -818,6 +823,12 @@ Known limits
   as the plan had it, so a bank that two or more streams name at once takes
   one work request for each tile. One sector a cycle then holds only for the
   stream alignments given under Streams and CRC-32.
+* Four streams in step on the bank sequence keep 0.98 sectors a cycle at
+  worst, not 1.00, because verify slots free in verdict order.
+* A bank's hold keeps every ready low for up to 12 cycles, 18 with a
+  throttle before it, and a work request that waits in the retry register
+  makes its bank answer BUSY to client requests that would take a new entry,
+  tag slot or buffer row.
 * A throttle holds ready low for at most six cycles, a raw verify of an
   unreadable row is handled as a stored-RAW tile that fails, and FLUSH or
   INVALIDATE of a line under miss is answered BUSY, as :doc:`interface`
