@@ -281,7 +281,13 @@ module bank_control #(
     wire [1:0] queue_free = first(~queue_valid[2:0]);
     wire [1:0] buffer_free = first(~buffer_valid[2:0]);
     wire [1:0] entry_free = first(~entry_valid[2:0]);
-    assign queue_drain = oldest(queue_valid, queue_order);
+    // The oldest slot is picked a cycle ahead among the slots that stay, as
+    // the write buffer's drain row is, so the pick adds no logic in front of
+    // the tag array's write row. A slot queued in this cycle waits for the
+    // next pick.
+    reg queue_pick_valid;
+    reg [1:0] queue_pick;
+    assign queue_drain = queue_pick;
 
     // An operation that ends in the side register issues only while that
     // register is empty or is being taken in this cycle. Counting the pop
@@ -338,7 +344,7 @@ module bank_control #(
     wire late_replay = replay_late & ~hold & side_free & replay_wanted[replay_pick] & ~late_work;
     wire late_go = late_work | late_replay;
 
-    wire internal_tag = up & ~late_go & queue_any;
+    wire internal_tag = up & ~late_go & queue_pick_valid;
     wire internal_fill = up & ~late_go & ~queue_any & fill_ready;
     wire internal_victim = up & ~late_go & ~queue_any & ~fill_ready & victim_ready;
     wire internal_free = up & ~late_go & ~queue_any & ~fill_ready & ~victim_ready;
@@ -872,6 +878,15 @@ module bank_control #(
             queue_order <= 6'd0;
         else if (queue_write & ~queue_forward)
             queue_order <= youngest(queue_order, queue_write_index);
+    end
+
+    wire [3:0] queue_staying = queue_valid & ~queue_drain_hot;
+    always @(posedge clk) begin
+        if (reset)
+            queue_pick_valid <= 1'b0;
+        else
+            queue_pick_valid <= |queue_staying;
+        queue_pick <= oldest(queue_staying, queue_order);
     end
 
     always @(posedge clk) begin
