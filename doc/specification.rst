@@ -777,13 +777,14 @@ Release 1.1 changed the RTL again as a functional ECO, on the same outline,
 pins and macro placement: the bounded-service scheduling of the banks (row
 23 of :doc:`design_review` and findings S1 and S7 of its review), and three timing
 changes that the layouts of that RTL asked for (a free miss entry's flags
-cleared in every cycle, the victim and replay picks made a cycle ahead, the
-read stream's open-tile room from registers alone). Synthesis of commit
-b74f9d8 gives 116,355 cells (36,256 registers), so the planned size is
-corrected to about 116,000 cells, above the 110,000 that sign-off takes
+cleared in every cycle, the victim, replay and tag queue picks made a cycle
+ahead, the read stream's open-tile room and the L2 port's response count
+from registers alone). Synthesis of commit a2c6b68 gives 116,727 cells
+(36,304 registers), so the planned size is corrected to about 117,000
+cells, above the 110,000 that sign-off takes
 in one level. ``BANKS`` stays 8, because the interface and the throughput
 targets rest on eight banks, and the whole sign-off runs at six jobs to
-stay within memory. On the frozen outline that netlist fills 63.96% of the
+stay within memory. On the frozen outline that netlist fills 64.07% of the
 core at the floorplan. The outline is frozen with the RTL, from the netlist
 of commit 4b0f205 (run 12):
 

@@ -40,6 +40,14 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 30  SRAM clock aim, 71d389f   global route   -7.4     -0.02     +1.1    44 tracks  n/a   23,425 cells   129,888
 31  Layout of 71d389f         final          +11.2    0         +8.0    44 tracks  0     23,514 cells   131,307
 32  Sign-off timing of run 31 sign-off       +11.7    0         +5.1    n/a        n/a   n/a            131,307
+33  Layout of 234e3cb         final          +4.3     0         +8.1    24 tracks  0     23,982 cells   135,557
+34  Layout of 3c578bc         final          -64.2    -5.74     +8.1    60 tracks  0     23,942 cells   134,021
+35  Layout of 303e11e         final          -3.2     -0.003    +8.1    66 tracks  0     24,053 cells   135,490
+36  Layout of e0b5383         final          -37.7    -3.34     +8.1    9 tracks   0     24,005 cells   135,640
+37  Layout of b74f9d8         final          +8.9     0         +8.0    19 tracks  0     24,251 cells   137,536
+38  Layout of 408bd3a         final          -15.5    -0.03     +8.1    13 tracks  0     24,130 cells   136,529
+39  Layout of 1df39b0         final          -5.7     -0.09     +7.3    17 tracks  0     24,235 cells   137,952
+40  Layout of a2c6b68         final          +14.6    0         +8.0    22 tracks  0     24,309 cells   137,038
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -56,6 +64,9 @@ the last global route, on the placed database of run 27, with the clock
 stage of release 1.0 and that of commit 71d389f (record 012). Run 31 is
 ``make finish`` of commit 71d389f, the 1.0 RTL with the new clock stage,
 and run 32 is sign-off's slack and corners checks alone on its layout.
+Runs 33 to 40 are the layouts of the release 1.1 RTL in the project's build,
+each from a fresh synthesis (record 013); runs 38 to 40 have the pins of
+release 1.0.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 27 (commit 7a1b08b) over its cells, with the power grid left out. It is drawn by
