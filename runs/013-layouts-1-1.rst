@@ -40,7 +40,7 @@ already near the clock: the oldest-entry pick in front of the H1 request
 select, and the tag queue's pick in front of the tag row. Picking one cycle
 ahead, among the entries or slots that stay, takes that logic off them, at
 the cost of a cycle in the rare case where the pick no longer wants or a slot
-was queued in the cycle before. The bounds of :doc:`../doc/interface` allow
+was queued in the cycle before. The bounds of ``doc/interface.rst`` allow
 for it. The two port paths had met in release 1.0 by a few picoseconds. With
 a new placement they did not, so their arithmetic now stands in front of the
 pin, and the pin only selects.
