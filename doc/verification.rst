@@ -825,18 +825,17 @@ Service bounds
 
 Release 1.1 bounds every wait of a bank's internal work, so that no legal
 traffic holds a request off for good. The bench holds the unit to four
-bounds, kept as ``BOUND_*`` in ``tb/metadata_bench_pkg.sv``. The MISS bound
-is the interface's. The other three are preliminary and will be replaced by
-the bounds that :doc:`interface` derives for the release.
+bounds, kept as ``BOUND_*`` in ``tb/metadata_bench_pkg.sv``, each the one
+that :doc:`interface` and :doc:`bank` derive.
 
 =============== ====== ===================================================
 Bound           Cycles What must happen within it
 =============== ====== ===================================================
-``BOUND_TAG``   40     A queued tag row is written to the tag array.
-``BOUND_FILL``  90     A read response in a bank's fill register is written.
-``BOUND_WORK``  120    A work request held at the bank (``work_held``) is
-                       issued.
-``BOUND_MISS``  1498   A MISS answer reaches its client after the edge at
+``BOUND_TAG``   230    A queued tag row is written to the tag array.
+``BOUND_FILL``  42     A read response in a bank's fill register is written.
+``BOUND_WORK``  170    A work request held at the bank (``work_held``) is
+                       issued, counted from the retry register being empty.
+``BOUND_MISS``  1531   A MISS answer reaches its client after the edge at
                        which the L2 port took the line's read response
                        (``MISS_ANSWER_LIMIT``).
 =============== ====== ===================================================
@@ -851,9 +850,8 @@ bench again with that file in Verilator and runs every run of
 ``design.json`` and the three directed runs below, once each on ``+seed``
 1. A probe that sees a bound broken prints ``BENCH FAIL`` with the bank and
 the wait, and stops the run with ``$error``. Every run prints its largest
-wait of each kind (``bound fill: max 37 of 90``). The check reads the RTL
-only and is not yet part of ``make signoff`` or CI, because ``streams`` and
-``core_reset`` still fail its work bound on release 1.1 (see below).
+wait of each kind (``bound fill: max 37 of 42``). The check reads the RTL
+only. ``make signoff`` and the landing checks run it.
 
 Two assertions of the probes answer findings R6 and R7 of
 :doc:`design_review`. At the work router, every result that a bank's
@@ -977,37 +975,35 @@ Largest of ``errors``,             2     3     1     12
 Results on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After main's bounded-service RTL was merged (commit ed1f259), both builds
-ran the same sixteen runs on ``+seed`` 1 to 5. Without the probes every run
-passes on every seed, the three directed runs included:
+On the bench of commit ed1f259, with the bounds still preliminary, the probe
+build failed ``streams`` on all five seeds and ``core_reset`` on seeds 2 to
+5 at a work bound of 120, with a new work request held behind a retry whose
+set was held by a miss entry (189 to 209 cycles in ``streams``, 102 to 244
+in ``core_reset``). New work waits while the retry register holds one, so
+the derived work bound counts from the retry register being empty, and the
+retry itself is bounded by the reservation of :doc:`bank`. ``make
+check-bounds`` on commit a2c6b68, with the derived bounds, passes every run
+on ``+seed`` 1. The largest waits:
 
-============================ =========================================
-Run                          Wait on release 1.1, seeds 1 to 5
-============================ =========================================
-``starved_record``           done 41 to 44 cycles after the post (140)
-``tag_churn``                MISS answer 44 to 48 cycles after the
-                             fill (1,498)
-``late_worst``               MISS answers of entry 3 97 to 145 cycles
-                             after the fill (1,498)
-============================ =========================================
+================================= ===== ===== ===== =====
+Run (seed 1, probe build)         Tag   Fill  Work  MISS
+================================= ===== ===== ===== =====
+``workload``                      5     16    24    39
+``one_bank``                      12    39    0     67
+``retry``                         8     21    38    102
+``ordering``                      2     21    11    68
+``streams``                       0     3     6     0
+``starved_record``                2     21    37    48
+``tag_churn``                     11    41    0     50
+``late_worst``                    7     33    0     145
+Largest of the other six runs     5     16    19    45
+================================= ===== ===== ===== =====
 
-``late_worst`` is the worst case that we built, and it stays far below the
-bound, which adds every step at its worst. With the probes, ``streams``
-fails on all five seeds and ``core_reset`` on seeds 2 to 5 at
-``BOUND_WORK``, as on release 1.0::
-
-    BENCH FAIL: metadata_unit_tb.dut.banks[0].u_bank.bound_probe.over: held work request (121 cycles behind a blocked retry) waits 121 cycles, bound 120
-
-With the stop lifted, the longest waits of a held work request were 189 to
-209 cycles in ``streams`` and 102 to 244 cycles in ``core_reset``, beyond
-the 170 cycles that :doc:`interface` (Work requests) gives from the arrival
-at the bank. A new work request still waits while the retry register holds
-one (``work_go`` needs ``~retry_valid``), and a retry whose set is held by a
-miss entry waits for the L2. Either the bound must count from the retry
-register being free, or new work must be able to pass a blocked retry. The
-other runs pass the probes on every seed. The largest waits on seed 1 were
-14 tag cycles (``one_bank``), 39 fill cycles (``one_bank``) and 145 MISS
-cycles (``late_worst``), and 40 work cycles in ``retry``.
+The fill waits of ``one_bank`` and ``tag_churn`` come within one to three
+cycles of the derived 42, which the hold sets. ``late_worst`` is the worst
+case of the MISS bound that we built, and it stays far below the bound,
+which adds every step at its worst. The record of ``starved_record`` has its
+done 41 to 44 cycles after its post on seeds 1 to 5 (140 allowed).
 
 Mutants of the assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
