@@ -369,7 +369,19 @@ Victim reads, L2 reads and replays pick the oldest miss entry by allocation
 order, held as six bits, one for each pair of entries. The tag queue drains
 its oldest slot the same way. In release 1.0 the lowest-numbered entry and
 slot went first, so an entry that kept refilling could put off another for
-good.
+good. The victim, replay and tag slot picks are made a cycle ahead, among the
+entries and slots that stay, so that they add no logic in front of the array
+addresses, the H1 compare and the tag write row. A pick that no longer wants,
+or a slot queued in the cycle before, costs one cycle.
+
+A queued tag row waits only behind older slots, late work and late replays,
+and client requests. After any internal issue, ``need_cycle`` rises two
+cycles later while a slot waits, and the throttle gives a free cycle within
+five more, so each write comes within nine cycles of the issue before it.
+A slot has at most three older ones. In a wait of T cycles at most T/31 + 1
+late works and T/15 + 1 late replays can take those free cycles, so
+T <= 9 (4 + T/31 + 1 + T/15 + 1), which gives a bound of 495 cycles. Holds
+only shorten it, because the queue then drains in every cycle.
 
 The starve count and its ``need_cycle`` rules stay as they were, so four
 clients on distinct banks see the same throttles as before, and holds and

@@ -296,7 +296,7 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        and picks go oldest first (:doc:`bank`, Ages and hold). The MISS bound
        is 1,531 cycles and the work bound 170, without conditions on other
        traffic (:doc:`interface`).
-     - ``make check-bounds``: probes of the tag (230), fill (42) and work
+     - ``make check-bounds``: probes of the tag (495), fill (42) and work
        (170) bounds in every run, and the directed runs ``starved_record``,
        ``tag_churn`` and ``late_worst``, which fail or exceed those bounds on
        release 1.0. Every bench run checks every MISS answer against 1,531
@@ -521,10 +521,9 @@ what became of it.
    * - S10
      - The tag write has no stated bound.
      - Low
-     - Open. The queue drains its oldest slot first, and every request reads
-       it by forwarding, so a queued row is never lost or passed by a stale
-       one, and the fills and victim reads that wait for the queue have
-       their bounds. A figure of its own is not derived.
+     - Fixed in :doc:`bank`: 495 cycles, from nine cycles a write and the
+       late operations that can go first, with the queue drained oldest
+       slot first. ``make check-bounds`` probes it.
    * - S11
      - The hit-bound sentence of the plan gives five cycles, not seven.
      - Low

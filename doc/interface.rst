@@ -244,13 +244,14 @@ Replays of older entries and of the entry      8 x 152   At most three older
 itself, each with its late answer taken        + 15      entries of two
                                                          requests, then its
                                                          own two. Each replay
-                                                         within 28 cycles of
+                                                         within 29 cycles of
                                                          an empty side
                                                          register (15 more
                                                          for the first), two
                                                          cycles into it, and
-                                                         120 until the late
-                                                         channel takes it.
+                                                         121 until the late
+                                                         channel has taken
+                                                         it.
 Answer sent to the client                      48 + 2    Four return queue
                                                          entries at 12 cycles
                                                          each, then the
@@ -259,9 +260,10 @@ Total                                          1,531
 ============================================== ========= =====================
 
 A replay waits for a cycle without a client request, which the throttle
-gives within 5 cycles, for a hold of the bank (at most 12 cycles), and for one
+gives within 5 cycles, for a hold of the bank (at most 12 cycles), for one
 record, verify or mark-raw that has waited 31 cycles and goes first (its
-result leaves the side register within 11 cycles). The side register counts
+result leaves the side register within 11 cycles), and for one cycle if the
+entry picked a cycle ahead no longer wants a replay. The side register counts
 as empty only when H2 holds no replay or work either, so two operations never
 share it.
 

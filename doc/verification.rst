@@ -831,7 +831,7 @@ that :doc:`interface` and :doc:`bank` derive.
 =============== ====== ===================================================
 Bound           Cycles What must happen within it
 =============== ====== ===================================================
-``BOUND_TAG``   230    A queued tag row is written to the tag array.
+``BOUND_TAG``   495    A queued tag row is written to the tag array.
 ``BOUND_FILL``  42     A read response in a bank's fill register is written.
 ``BOUND_WORK``  170    A work request held at the bank (``work_held``) is
                        issued, counted from the retry register being empty.
