@@ -2005,6 +2005,158 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    function int retry_done_limit();
+      return 31 + 2 * (RETRY_MISS_STEPS + bound_miss_max) + RECORD_DONE_LIMIT;
+    endfunction
+
+    // Records of lines that bank 5 does not hold meet BUSY there, because
+    // every client keeps sending UPDATEs of new lines of the bank, which hold
+    // its four entries. Each entry that frees would go to a client miss
+    // before the retry gets a cycle, unless the bank reserves it. Since every
+    // entry ahead of the retry replays an UPDATE, the reserve must also let
+    // those replays take buffer rows. Every other client UPDATE is of one of
+    // four resident lines, which needs a buffer row alone once it is dirty.
+    task run_starved_retry();
+      int bank;
+      int longest;
+      bit finished;
+      bank = 5;
+      l2.min_delay = 10;
+      l2.max_delay = 14;
+      begin
+        line_t warm[CLIENTS][$];
+        for (int c = 0; c < CLIENTS; c++)
+          for (int k = 0; k < 4; k++)
+            warm[c].push_back(stream_line(c, bank, 16 + k, 0));
+        cache_lines(warm);
+      end
+
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      finished = 0;
+      longest = 0;
+      fork
+        begin
+          client_request pending[CLIENTS][$];
+          int sent[CLIENTS];
+          for (int c = 0; c < CLIENTS; c++)
+            sent[c] = 0;
+          while (!finished) begin
+            for (int c = 0; c < CLIENTS; c++) begin
+              while (pending[c].size() > 0 && pending[c][0].answered)
+                void'(pending[c].pop_front());
+              while (pending[c].size() < 12) begin
+                client_request r;
+                if (sent[c] % 2 == 0)
+                  request(c, OP_UPDATE, {client_line(c, bank, sent[c] / 2 % 32, 1 + sent[c] / 64), 1'b0}, random.meta(),
+                          r);
+                else
+                  request(c, OP_UPDATE, {stream_line(c, bank, 16 + sent[c] / 2 % 4, 0), 1'b0}, random.meta(), r);
+                pending[c].push_back(r);
+                sent[c]++;
+              end
+            end
+            @(env.tick);
+          end
+        end
+        begin
+          wait_cycles(200);
+          for (int k = 0; k < 8; k++) begin
+            record_entry rec;
+            int posted;
+            writers[0].in.queue.push_back(env.new_tile({stream_line(0, bank, 1 + k, 0), 1'b0}, 4, 0));
+            while (writers[0].records.size() == 0)
+              @(env.tick);
+            rec = writers[0].records[0];
+            posted = int'(rec.posted);
+            while (writers[0].records.size() > 0 && env.cycle - posted <= retry_done_limit())
+              @(env.tick);
+            if (writers[0].records.size() > 0) begin
+              model.error($sformatf("starved retry: record %0d has no done %0d cycles after its post, bound %0d", k,
+                                    env.cycle - posted, retry_done_limit()));
+              break;
+            end
+            if (writers[0].last_done - posted > longest)
+              longest = int'(writers[0].last_done - posted);
+            wait_cycles(random.range(20, 60));
+          end
+          finished = 1;
+        end
+      join
+      $display("starved retry: longest done %0d cycles after its post, bound %0d", longest, retry_done_limit());
+      stop_traffic();
+      wait_quiet(40000);
+
+      // A record of a clean line of bank 6 needs a tag slot, while the
+      // clients churn the bank's tags as in tag_churn
+      bank = 6;
+      l2.min_delay = 20;
+      l2.max_delay = 30;
+      begin
+        line_t pool[CLIENTS][$];
+        line_t warm[CLIENTS][$];
+        client_request pending[CLIENTS][$];
+        record_entry rec;
+        int posted;
+        longint started;
+        bit left;
+        for (int c = 0; c < CLIENTS; c++)
+          for (int k = 0; k < 32; k++) begin
+            pool[c].push_back(client_line(c, bank, k, 0));
+            if (!(c == 0 && k == 0))
+              pool[c].push_back(stream_line(c, bank, k, 0));
+          end
+        warm = pool;
+        warm[0].push_back(stream_line(0, bank, 0, 0));
+        cache_lines(warm);
+
+        for (int c = 0; c < CLIENTS; c++)
+          clients[c].hold_valid = 1;
+        posted = -1;
+        rec = null;
+        started = env.cycle;
+        do begin
+          left = 0;
+          for (int c = 0; c < CLIENTS; c++) begin
+            while (pending[c].size() > 0 && pending[c][0].answered) begin
+              client_request r;
+              r = pending[c].pop_front();
+              if (r.observed_status == ST_BUSY)
+                pool[c].push_back(r.line);
+            end
+            while (pending[c].size() < 12 && pool[c].size() > 0) begin
+              client_request r;
+              line_t line;
+              line = pool[c].pop_front();
+              request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
+              pending[c].push_back(r);
+            end
+            if (pool[c].size() > 0 || pending[c].size() > 0)
+              left = 1;
+          end
+          if (rec == null && writers[0].records.size() > 0) begin
+            rec = writers[0].records[0];
+            posted = int'(rec.posted);
+          end
+          if (env.cycle - started == 40)
+            writers[0].in.queue.push_back(env.new_tile({stream_line(0, bank, 0, 0), 1'b0}, 4, 0));
+          @(env.tick);
+        end while (left);
+        $display("starved retry: tag churn ends %0d cycles after the post", env.cycle - posted);
+        while (writers[0].records.size() > 0 && env.cycle - posted <= RETRY_SLOT_LIMIT)
+          @(env.tick);
+        if (posted < 0 || writers[0].records.size() > 0)
+          model.error($sformatf("starved retry: record of a clean line has no done %0d cycles after its post, bound %0d",
+                                env.cycle - posted, RETRY_SLOT_LIMIT));
+        else
+          $display("starved retry: record of a clean line done %0d cycles after its post, bound %0d",
+                   writers[0].last_done - posted, RETRY_SLOT_LIMIT);
+      end
+      stop_traffic();
+      wait_quiet(40000);
+      check_registers();
+    endtask
+
     // Largest waits against the service bounds, one line each
     function void print_bounds();
       if (probe_banks > 0) begin
@@ -2039,6 +2191,7 @@ package metadata_tests_pkg;
         "starved_record": run_starved_record();
         "tag_churn": run_tag_churn();
         "late_worst": run_late_worst();
+        "starved_retry": run_starved_retry();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();

@@ -14,7 +14,15 @@ module bank_bound_probe (
   input       work_valid,
   input       op_work,
   input       retry_valid,
-  input       retry_blocked
+  input       retry_blocked,
+  input       reserve,
+  input       client_in_h2,
+  input       allocate,
+  input       buffer_write,
+  input       buffer_forward,
+  input       queue_write,
+  input       queue_forward,
+  input       rewrite
 );
   import metadata_bench_pkg::*;
 
@@ -30,6 +38,28 @@ module bank_bound_probe (
     $display("BENCH FAIL: %m: %s waits %0d cycles, bound %0d", what, age, bound);
     $error("%s bound broken", what);
   endfunction
+
+  // Nothing new for a client while the retry register is reserved, apart
+  // from the rewrite after a tag parity error
+  always @(posedge clk) begin
+    if (!reset && up && reserve && client_in_h2) begin
+      if (allocate) begin
+        probe_errors++;
+        $display("BENCH FAIL: %m: a client request takes a miss entry while the bank reserves it");
+        $error("reserve broken");
+      end
+      if (buffer_write && !buffer_forward) begin
+        probe_errors++;
+        $display("BENCH FAIL: %m: a client request takes a buffer row while the bank reserves it");
+        $error("reserve broken");
+      end
+      if (queue_write && !queue_forward && !rewrite) begin
+        probe_errors++;
+        $display("BENCH FAIL: %m: a client request takes a tag slot while the bank reserves it");
+        $error("reserve broken");
+      end
+    end
+  end
 
   // Each age is the number of edges that have seen the item waiting, so a
   // tag slot written in the cycle after it was queued has waited one cycle.
@@ -186,7 +216,15 @@ bind bank bank_bound_probe bound_probe (
   .work_valid  (u_primary.work_valid),
   .op_work       (u_primary.op_work),
   .retry_valid   (u_primary.retry_valid),
-  .retry_blocked (u_primary.retry_blocked)
+  .retry_blocked (u_primary.retry_blocked),
+  .reserve        (u_primary.reserve),
+  .client_in_h2   (u_primary.h2_valid & ~u_primary.h2_work & ~u_primary.h2_replay),
+  .allocate       (u_primary.allocate),
+  .buffer_write   (u_primary.update_done),
+  .buffer_forward (u_primary.buffer_forward),
+  .queue_write    (u_primary.queue_write),
+  .queue_forward  (u_primary.queue_forward),
+  .rewrite        (u_primary.rewrite)
 );
 
 bind work_router result_pop_probe #(.BANKS(BANKS)) pop_probe (
