@@ -1466,28 +1466,31 @@ names the check, so we can tell the bench's own checks from the probes.
      - ``~entry_valid[e]`` to ``1'b0``
      - all sixteen runs, first ``workload``
      - ``work still open`` (entries wait for their L2 request)
+   * - ``bank_control.v:1041``, ``fill_age`` raises no hold
+     - ``&fill_age_next |`` dropped from ``hold_next``
+     - ``one_bank``, ``tag_churn``, ``late_worst``, ``starved_retry`` (probes)
+     - ``fill register waits 43 cycles, bound 42``
 
-Six of the first seven fail ``starved_retry`` and pass the fifteen
-other runs of ``make check-bounds``, and the seventh (replay late at 31)
-survives. Without the reserve, or with the reserve
-restarting on each retry, the clients of bank 5 take every entry that frees,
-and a record waits until the traffic happens to leave one. With the reserve
-refusing replays as well, no entry ahead of the retry can finish its replayed
-UPDATE, so the record waits as long as the reserve stays set. Where a
-client still takes an entry, tag slot or buffer row under the reserve, the
+Six of the first seven fail ``starved_retry`` and pass the fifteen other
+runs of ``make check-bounds``, and the seventh (replay late at 31) survives.
+Without the reserve the clients of bank 5 take every entry that frees, and a
+record waits until the traffic happens to leave one. With the reserve
+refusing replays as well, no entry ahead of the retry can finish its
+replayed UPDATE, so the record waits as long as the reserve stays set. Where
+a client still takes an entry, tag slot or buffer row under the reserve, the
 new assertion stops the run at once. The mutant that restarts ``retry_age``
 on each issue fails at the ports in the tag churn of bank 6, where the model
 allows no BUSY for an INVALIDATE of a clean line, and we did not trace that
-case further. Of the later mutants, the crossbar without the hold fails the
-fill bound in four runs, the tag queue drained lowest first fails the tag
-bound in ``starved_retry`` alone, replays lowest first fail the MISS bound of
-``late_worst`` at the ports, as release 1.0 did, and ``work_age`` restarting
-on any issue fails the work bound in ``starved_record`` and
-``starved_retry``. A tag write beside late work also fails the tag churn
-of bank 6 at the ports (``status 2, expected 0``), in ``starved_retry``
-alone. A free entry that keeps its progress flags fails every run. The
-unmodified RTL passes all sixteen runs of the new ``make check-bounds`` on
-``+seed`` 1, and ``starved_retry`` on ``+seed`` 2 to 5.
+case further. Of the later mutants, the crossbar without the hold and a fill
+that raises no hold fail the fill bound in the same four runs, the tag queue
+drained lowest first fails the tag bound in ``starved_retry`` alone, replays
+lowest first fail the MISS bound of ``late_worst`` at the ports, as release
+1.0 did, and ``work_age`` restarting on any issue fails the work bound in
+``starved_record`` and ``starved_retry``. A tag write beside late work also
+fails the tag churn of bank 6 at the ports (``status 2, expected 0``), in
+``starved_retry`` alone. A free entry that keeps its progress flags fails
+every run. The unmodified RTL passes all sixteen runs of the new ``make
+check-bounds`` on ``+seed`` 1, and ``starved_retry`` on ``+seed`` 2 to 5.
 
 Five mutants survive both benches. None of them is equivalent at the ports
 of the unit, because each changes when an internal operation issues, but
@@ -1537,20 +1540,20 @@ each only moves answers inside bounds that our runs do not reach:
 These five stay listed as survivors. Tests for them need the worst cases of
 the derivations in :doc:`interface` and :doc:`bank`, which we did not build.
 
-Five more mutants were written but not run: ``victim_age`` counting while
-the victim register is owned (line 1036, ``victim_valid |`` dropped), late
-work without ``side_free`` (line 327), a late replay beside late work (line
-328, ``& ~late_work`` dropped), ``queue_order`` updated on a forwarded tag
-write (line 863, ``& ~queue_forward`` dropped) and ``entry_order`` updated
-only for misses (line 770, ``allocate`` to ``allocate_miss``). The last two
-leave the allocation order of those items without a mutant that ran, apart
-from the ``youngest()`` survivor.
+Five more mutants were written but not run, for lack of time: ``victim_age``
+counting while the victim register is owned (line 1036, ``victim_valid |``
+dropped), late work without ``side_free`` (line 327), a late replay beside
+late work (line 328, ``& ~late_work`` dropped), ``queue_order`` updated on a
+forwarded tag write (line 863, ``& ~queue_forward`` dropped) and
+``entry_order`` updated only for misses (line 770, ``allocate`` to
+``allocate_miss``). The last two leave the allocation order of those items
+without a mutant that ran, apart from the ``youngest()`` survivor.
 
 Three weaknesses of the bench showed up on the way. In ``starved_record``
 the clients 0 to 2 set ``fixed_bank``, which the traffic generator does not
 read (it takes ``target_bank`` or ``bank_choices``), so their hits go to
-bank 0 and not to bank 5 as the table of directed runs says. The run
-still failed on release 1.0 (see Results on release 1.0), and we left it as
-it is. The fill register of ``starved_retry`` waits up to 38 to 40 cycles on
-the RTL (``+seed`` 1 to 5), close to ``BOUND_FILL``. The probes measure no
+bank 0 and not to bank 5 as the table of directed runs says. The run still
+failed on release 1.0 (see Results on release 1.0), and we left it as it is.
+The fill register of ``starved_retry`` waits up to 38 to 40 cycles on the
+RTL (``+seed`` 1 to 5), close to ``BOUND_FILL``. The probes measure no
 victim read wait.
