@@ -1099,7 +1099,9 @@ together without the probes, on seeds 1 to 5 and both releases. On release
 within the bench's 40 s. On release 1.0, where the directed runs fail,
 they took 3 to 5 s. ``starved_retry`` takes 1.4 to 1.7 s on ``+seed`` 1 to 5
 in the probe build, where the twelve runs of ``design.json`` took 27.2 s
-together on ``+seed`` 1 (commit c818e9a), one run at a time.
+together on ``+seed`` 1 (commit c818e9a), one run at a time. In the build of
+sign-off's bench the same twelve runs took 28.9 s one at a time, with the
+default seed.
 
 Readings of the interface
 -------------------------
