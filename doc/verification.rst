@@ -1472,6 +1472,14 @@ names the check, so we can tell the bench's own checks from the probes.
      - ``&fill_age_next |`` dropped from ``hold_next``
      - ``one_bank``, ``tag_churn``, ``late_worst``, ``starved_retry`` (probes)
      - ``fill register waits 43 cycles, bound 42``
+   * - ``bank_control.v:1036``, ``victim_age`` counts while the victim register is owned
+     - ``victim_valid |`` dropped from the restart
+     - survives
+     - none
+   * - ``bank_control.v:863``, ``queue_order`` updated on a forwarded tag write
+     - ``& ~queue_forward`` dropped
+     - survives
+     - none
 
 Six of the first seven fail ``starved_retry`` and pass the fifteen other
 runs of ``make check-bounds``, and the seventh (replay late at 31) survives.
@@ -1494,7 +1502,7 @@ fails the tag churn of bank 6 at the ports (``status 2, expected 0``), in
 every run. The unmodified RTL passes all sixteen runs of the new ``make
 check-bounds`` on ``+seed`` 1, and ``starved_retry`` on ``+seed`` 2 to 5.
 
-Five mutants survive both benches. None of them is equivalent at the ports
+Seven mutants survive both benches. None of them is equivalent at the ports
 of the unit, because each changes when an internal operation issues, but
 each only moves answers inside bounds that our runs do not reach:
 
@@ -1539,17 +1547,29 @@ each only moves answers inside bounds that our runs do not reach:
   :doc:`bank` bounds it at 42 cycles, so a late victim read shows only
   through a later fill or answer.
 
-These five stay listed as survivors. Tests for them need the worst cases of
+* ``victim_age`` counting while the victim register is owned (line 1036).
+  The register stays owned only until the L2 port takes the write-back.
+  With the port's ready held low for long while another entry waits for its
+  victim read, the age would reach 31 and the hold would keep every ready
+  low for more than 18 cycles, which the bench checks. Some runs lower the
+  port's ready (``misses`` holds it low for a phase), but on ``+seed`` 1 and
+  2 none of them had an entry waiting for its victim read behind a
+  write-back held that long.
+* ``queue_order`` updated on a forwarded tag write (line 863). A slot that
+  takes a second change of its set becomes the youngest. The tag rows
+  written are the same, because every request reads the queue by
+  forwarding, and only the drain order changes. A slot would wait past
+  ``BOUND_TAG`` only if its set were changed again before the three other
+  slots drained, again and again. In ``tag_churn`` and ``starved_retry``
+  every line is changed once, or again only after BUSY.
+
+These seven stay listed as survivors. Tests for them need the worst cases of
 the derivations in :doc:`interface` and :doc:`bank`, which we did not build.
 
-Five more mutants were written but not run, for lack of time: ``victim_age``
-counting while the victim register is owned (line 1036, ``victim_valid |``
-dropped), late work without ``side_free`` (line 327), a late replay beside
-late work (line 328, ``& ~late_work`` dropped), ``queue_order`` updated on a
-forwarded tag write (line 863, ``& ~queue_forward`` dropped) and
-``entry_order`` updated only for misses (line 770, ``allocate`` to
-``allocate_miss``). The last two leave the allocation order of those items
-without a mutant that ran, apart from the ``youngest()`` survivor.
+Three more mutants were written but not run, for lack of time: late work
+without ``side_free`` (line 327), a late replay beside late work (line 328,
+``& ~late_work`` dropped) and ``entry_order`` updated only for misses (line
+770, ``allocate`` to ``allocate_miss``).
 
 Three weaknesses of the bench showed up on the way. In ``starved_record``
 the clients 0 to 2 set ``fixed_bank``, which the traffic generator does not
