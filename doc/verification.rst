@@ -1589,11 +1589,10 @@ without ``side_free`` (line 327), a late replay beside late work (line 328,
 ``& ~late_work`` dropped) and ``entry_order`` updated only for misses (line
 770, ``allocate`` to ``allocate_miss``).
 
-Three weaknesses of the bench showed up on the way. In ``starved_record``
-the clients 0 to 2 set ``fixed_bank``, which the traffic generator does not
-read (it takes ``target_bank`` or ``bank_choices``), so their hits go to
-bank 0 and not to bank 5 as the table of directed runs says. The run still
-failed on release 1.0 (see Results on release 1.0), and we left it as it is.
-The fill register of ``starved_retry`` waits up to 38 to 40 cycles on the
+Two weaknesses of the bench showed up on the way. (A third, that the
+clients of ``starved_record`` send their hits to bank 0, was a misreading:
+the bench copies ``fixed_bank`` into ``target_bank`` in every cycle, and a
+traced run of ``starved_record`` shows all 2,356 of its client requests on
+bank 5.) The fill register of ``starved_retry`` waits up to 38 to 40 cycles on the
 RTL (``+seed`` 1 to 5), close to ``BOUND_FILL``. The probes measure no
 victim read wait.
