@@ -1465,7 +1465,10 @@ names the check, so we can tell the bench's own checks from the probes.
    * - ``bank_control.v:284``, tag queue drains the lowest slot
      - ``oldest(queue_valid, queue_order)`` to ``first(queue_valid[2:0])``
      - ``starved_retry`` (new, probes)
-     - ``tag slot 2 waits 231 cycles, bound 230`` (bank 6)
+     - ``tag slot 2 waits 231 cycles, bound 230`` (bank 6); run again
+       with the derived bound on the pick made a cycle ahead (``first`` in
+       place of ``oldest`` for ``queue_pick``): ``tag slot 2 waits 496
+       cycles, bound 495`` on ``+seed`` 1 to 3
    * - ``bank_control.v:296``, victim reads take the lowest entry
      - ``oldest(victim_wanted, entry_order)`` to ``first(victim_wanted[2:0])``
      - survives
