@@ -169,7 +169,7 @@ check-lockstep:
 # every run of design.json and the directed runs of the scheduling bounds.
 BOUNDS_DIR ?= $(CHECKS)/bounds
 BOUNDS_SEED ?= 1
-BOUNDS_RUNS := +test=starved_record +test=tag_churn +test=late_worst +test=starved_retry
+BOUNDS_RUNS := +test=starved_record +test=tag_churn +test=late_worst +test=starved_retry +test=victim_churn
 BOUNDS_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -Imodel -Itb -Irtl
 

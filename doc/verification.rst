@@ -828,17 +828,19 @@ traffic holds a request off for good. The bench holds the unit to four
 bounds, kept as ``BOUND_*`` in ``tb/metadata_bench_pkg.sv``, each the one
 that :doc:`interface` and :doc:`bank` derive.
 
-=============== ====== ===================================================
-Bound           Cycles What must happen within it
-=============== ====== ===================================================
-``BOUND_TAG``   495    A queued tag row is written to the tag array.
-``BOUND_FILL``  42     A read response in a bank's fill register is written.
-``BOUND_WORK``  170    A work request held at the bank (``work_held``) is
-                       issued, counted from the retry register being empty.
-``BOUND_MISS``  1531   A MISS answer reaches its client after the edge at
-                       which the L2 port took the line's read response
-                       (``MISS_ANSWER_LIMIT``).
-=============== ====== ===================================================
+================ ====== ===================================================
+Bound            Cycles What must happen within it
+================ ====== ===================================================
+``BOUND_TAG``    495    A queued tag row is written to the tag array.
+``BOUND_FILL``   42     A read response in a bank's fill register is written.
+``BOUND_VICTIM`` 42     A wanted victim read issues, counted from the victim
+                        register being free.
+``BOUND_WORK``   170    A work request held at the bank (``work_held``) is
+                        issued, counted from the retry register being empty.
+``BOUND_MISS``   1531   A MISS answer reaches its client after the edge at
+                        which the L2 port took the line's read response
+                        (``MISS_ANSWER_LIMIT``).
+================ ====== ===================================================
 
 The MISS bound is checked at the ports in every run of the bench, as above.
 The first three need state inside the unit, which sign-off's bench may not
@@ -1032,6 +1034,28 @@ cycles of the derived 42, which the hold sets. ``late_worst`` is the worst
 case of the MISS bound that we built, and it stays far below the bound,
 which adds every step at its worst. The record of ``starved_record`` has its
 done 41 to 44 cycles after its post on seeds 1 to 5 (140 allowed).
+
+Victim reads
+~~~~~~~~~~~~
+
+Sign-off's own mutant draw on commit dba1141 (the landing checks' run of
+``--only lock,design,bench,mutants,coverage``) left survivor 90 in control
+logic, ``victim_age[2]`` of bank 6's shadow stuck at zero, which keeps the
+victim age from ever reaching 31. No probe measured a victim read's wait,
+and no run kept the write buffer busy while a dirty victim waited. The probes
+now hold a wanted victim read to ``BOUND_VICTIM`` from the victim register
+being free, and the directed run ``+test=victim_churn`` has three clients
+keep 12 UPDATE hits each outstanding on bank 4 while client 1 misses on a
+set whose line it made dirty. On the RTL the victim read waits 37 to 40
+cycles on ``+seed`` 1 to 3, which is the hold at work, and the MISS answer
+comes 117 to 120 cycles after the miss. A copy of ``bank_control.v`` whose
+victim age keeps bit 2 at zero fails on all three seeds::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[4].u_bank.bound_probe.over: victim read waits 43 cycles, bound 42
+
+``make check-bounds`` runs it. Sign-off's mutants check itself runs only the
+twelve runs of ``design.json``, so it will still count that mutant as a
+survivor.
 
 Mutants of the assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~~

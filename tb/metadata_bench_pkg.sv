@@ -20,6 +20,7 @@ package metadata_bench_pkg;
   // empty, since new work waits behind a work request held there.
   localparam int BOUND_TAG = 495;
   localparam int BOUND_FILL = 42;
+  localparam int BOUND_VICTIM = 42;
   localparam int BOUND_WORK = 170;
   localparam int BOUND_MISS = MISS_ANSWER_LIMIT;
   // A record's done at the ports: its bank's work bound and the path from
@@ -40,6 +41,7 @@ package metadata_bench_pkg;
   // Longest waits of the run
   int bound_tag_max = 0;
   int bound_fill_max = 0;
+  int bound_victim_max = 0;
   int bound_work_max = 0;
   int bound_miss_max = 0;
   int probe_banks = 0;

@@ -2039,6 +2039,62 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // A miss with a dirty victim while three clients keep the write buffer
+    // of its bank busy with UPDATE hits. The victim read waits for an empty
+    // buffer, which only the hold of a victim read that has waited 31
+    // cycles gives.
+    task run_victim_churn();
+      int bank;
+      int waited;
+      longint started;
+      client_request dirty;
+      client_request miss;
+      client_request pending[CLIENTS][$];
+      line_t pool[CLIENTS][$];
+      bank = 4;
+      l2.min_delay = 10;
+      l2.max_delay = 20;
+      for (int c = 0; c < CLIENTS; c++)
+        for (int k = 0; k < 16; k++)
+          pool[c].push_back(client_line(c, bank, k, 0));
+      begin
+        line_t warm[CLIENTS][$];
+        warm = pool;
+        cache_lines(warm);
+      end
+
+      request(1, OP_UPDATE, {client_line(1, bank, 5, 0), 1'b0}, random.meta(), dirty);
+      wait_quiet(2000);
+      miss = null;
+      started = env.cycle;
+      while (env.cycle - started < 600 && (miss == null || !miss.answered)) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          if (c == 1)
+            continue;
+          while (pending[c].size() > 0 && pending[c][0].answered)
+            void'(pending[c].pop_front());
+          while (pending[c].size() < 12) begin
+            client_request r;
+            line_t line;
+            line = pool[c][random.range(0, pool[c].size() - 1)];
+            request(c, OP_UPDATE, {line, random.chance(50) ? 1'b1 : 1'b0}, random.meta(), r);
+            pending[c].push_back(r);
+          end
+        end
+        if (miss == null && env.cycle - started == 40)
+          request(1, OP_LOOKUP, {client_line(1, bank, 5, 2), 1'b0}, '0, miss);
+        @(env.tick);
+      end
+      if (miss == null || !miss.answered) begin
+        late_wait(miss, BOUND_MISS + 500, waited);
+        if (waited < 0)
+          model.error($sformatf("victim churn: %s not answered", miss.describe()));
+      end
+      $display("victim churn: MISS answered %0d cycles after the miss was sent", miss.answer_cycle - started - 40);
+      wait_quiet(40000);
+      check_registers();
+    endtask
+
     // The MISS answer of the last of four entries that miss together on
     // one bank, while the lower entries keep refilling with joined pairs,
     // the other clients fill the late channel and their return queues from
@@ -2266,6 +2322,7 @@ package metadata_tests_pkg;
       if (probe_banks > 0) begin
         $display("bound tag: max %0d of %0d", bound_tag_max, BOUND_TAG);
         $display("bound fill: max %0d of %0d", bound_fill_max, BOUND_FILL);
+        $display("bound victim: max %0d of %0d", bound_victim_max, BOUND_VICTIM);
         $display("bound work: max %0d of %0d", bound_work_max, BOUND_WORK);
       end else begin
         $display("bound tag, fill and work: not measured, no probes in this build");
@@ -2293,6 +2350,7 @@ package metadata_tests_pkg;
         "ordering": run_ordering();
         "streams": run_streams();
         "starved_record": run_starved_record();
+        "victim_churn": run_victim_churn();
         "tag_churn": run_tag_churn();
         "late_worst": run_late_worst();
         "starved_retry": run_starved_retry();

@@ -11,6 +11,8 @@ module bank_bound_probe (
   input       op_tag,
   input       fill_valid,
   input       op_fill,
+  input       victim_waits,
+  input       op_victim,
   input       work_valid,
   input       op_work,
   input       retry_valid,
@@ -28,6 +30,7 @@ module bank_bound_probe (
 
   int tag_age[4];
   int fill_age;
+  int victim_age;
   int work_age;
   int work_blocked;
 
@@ -68,6 +71,7 @@ module bank_bound_probe (
       for (int s = 0; s < 4; s++)
         tag_age[s] = 0;
       fill_age = 0;
+      victim_age = 0;
       work_age = 0;
       work_blocked = 0;
     end else begin
@@ -91,6 +95,19 @@ module bank_bound_probe (
           over("fill register", fill_age, BOUND_FILL);
         if (op_fill)
           fill_age = 0;
+      end
+
+      // A victim read counts from the victim register being free
+      if (victim_waits) begin
+        victim_age++;
+        if (victim_age > bound_victim_max)
+          bound_victim_max = victim_age;
+        if (victim_age == BOUND_VICTIM + 1)
+          over("victim read", victim_age, BOUND_VICTIM);
+        if (op_victim)
+          victim_age = 0;
+      end else begin
+        victim_age = 0;
       end
 
       // The bound counts from the retry register being empty, since new
@@ -213,6 +230,8 @@ bind bank bank_bound_probe bound_probe (
   .op_tag      (u_primary.op_tag),
   .fill_valid  (u_primary.fill_valid),
   .op_fill     (u_primary.op_fill),
+  .victim_waits (|u_primary.victim_wanted & ~u_primary.victim_valid),
+  .op_victim    (u_primary.op_victim),
   .work_valid  (u_primary.work_valid),
   .op_work       (u_primary.op_work),
   .retry_valid   (u_primary.retry_valid),
