@@ -4,9 +4,10 @@ Integration notes
 The metadata unit goes into the GPU as one hard block per render backend.
 This page is for the engineer who places it, feeds its supplies and closes
 timing around it. Ports and registers are in :doc:`interface`, and the
-design in :doc:`specification`. The figures come from run 27, the sign-off
-of commit 7a1b08b from a clean checkout (record 011 in ``runs/``), unless a
-line says otherwise.
+design in :doc:`specification`. The figures are those of release 1.1, from
+run 41, the sign-off of commit a2c6b68 from a clean checkout (record 014 in
+``runs/``), unless a line says otherwise. Release 1.0 (run 27) had the same
+outline, pins and macros.
 
 Outline and pins
 ----------------
@@ -54,11 +55,13 @@ clock latency, is:
 ========== ============= ============= =============
 Clock      SS            TT            FF
 ========== ============= ============= =============
-``clk``    353 ps        264 ps        214 ps
-``pclk``   65 ps         48 ps         38 ps
+``clk``    327 ps        243 ps        197 ps
+``pclk``   95 ps         69 ps         55 ps
 ========== ============= ============= =============
 
-Port registers lie within 19.6 ps of that mean at SS, against the 35.7
+In release 1.0 the ``clk`` latency was 353, 264 and 214 ps, so a parent that
+matched its clock to release 1.0 must move it by 26 ps at SS. Port registers
+lie within 19.2 ps of that mean at SS, against the 35.7
 ps (5% of the period) that sign-off allows. The input and output budgets of
 each interface are those of the limits in ``signoff/``, from 40% of the
 period for the stream ports to 50% for the fabric ports.
@@ -86,7 +89,7 @@ Scan and test
 -------------
 
 There are 16 core chains and one APB chain (``scan_in[16]``,
-``scan_out[16]``), 2,214 or 2,215 flops in each core chain and 85 in the
+``scan_out[16]``), 2,263 or 2,264 flops in each core chain and 85 in the
 APB chain. The flops are mux-D with inverting outputs, so a chain inverts
 its data once for every stage. In scan shift ``scan_en`` and ``test_mode``
 are held at 1 and both clocks run at 10 ns, which is the ``shift`` mode of
@@ -98,11 +101,11 @@ Supplies and IR drop
 
 VDD and VSS are pins on the M9 straps of the block's M8 and M9 mesh, which
 the GPU's grid feeds from above. At the workload's activity the block draws
-226.2 mW at TT (sign-off's power check, SRAMs at the power that the
-specification gives), and the static drop inside the block is 1.07% on VDD
-and 1.67% on VSS, against the 3% limit of each rail. The parent's grid must
+229.5 mW at TT (sign-off's power check, SRAMs at the power that the
+specification gives), and the static drop inside the block is at most 1.84%
+on the worse rail, against the 3% limit of each rail. The parent's grid must
 therefore keep its own drop to the block's pins within the rest, about
-1.33% of 0.7 V on the worse rail.
+1.16% of 0.7 V on the worse rail.
 
 Release change
 --------------
@@ -177,8 +180,9 @@ Liberty prints, except where the model folds all paths of a port into one
 table for each edge. On the layout of run 15, 66 to 69 of the 92 arcs of each
 corner agreed to 0.01 ps, the rest differed by at most 0.91 ps at SS (the
 setup arc of ``fabric_read1_valid``), and the clock-to-output arcs of the
-model read about 0.1% long. On the layout of run 27 the worst differences
-are 0.77 ps at SS, 0.74 ps at TT and 0.64 ps at FF. The faults that the
+model read about 0.1% long. On the layout of run 41 the worst differences
+are 0.71 ps at SS, 0.73 ps at TT and 0.60 ps at FF (0.77, 0.74 and 0.64 ps
+on that of run 27). The faults that the
 check is there for are far larger. A model written without the extracted
 parasitics, as the views script did before, had the setup arc of
 ``client0_req_valid`` at SS 66 ps too high and its hold arc 105 ps too low.

@@ -48,6 +48,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 38  Layout of 408bd3a         final          -15.5    -0.03     +8.1    13 tracks  0     24,130 cells   136,529
 39  Layout of 1df39b0         final          -5.7     -0.09     +7.3    17 tracks  0     24,235 cells   137,952
 40  Layout of a2c6b68         final          +14.6    0         +8.0    22 tracks  0     24,309 cells   137,038
+41  make signoff, a2c6b68     sign-off       +9.9     0         +5.0    n/a        0     24,308 cells   137,038
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -66,7 +67,9 @@ stage of release 1.0 and that of commit 71d389f (record 012). Run 31 is
 and run 32 is sign-off's slack and corners checks alone on its layout.
 Runs 33 to 40 are the layouts of the release 1.1 RTL in the project's build,
 each from a fresh synthesis (record 013); runs 38 to 40 have the pins of
-release 1.0.
+release 1.0. Run 41 is ``make signoff`` of commit a2c6b68 from a fresh clone
+beside the locked limits, which ended ``SIGNOFF PASS`` with the lock
+compared (record 014); it is release 1.1.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 27 (commit 7a1b08b) over its cells, with the power grid left out. It is drawn by
