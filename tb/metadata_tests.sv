@@ -1978,6 +1978,30 @@ package metadata_tests_pkg;
     // tags of its bank: UPDATEs and INVALIDATEs of clean lines of all 256
     // sets, each sent again after BUSY. Release 1.0 writes a fill only into
     // an empty tag write queue.
+    // One cycle of tag churn: each client keeps 12 UPDATEs (even lines) or
+    // INVALIDATEs (odd lines) of its pool outstanding and puts a line back
+    // after BUSY. left tells whether any client has work left.
+    task automatic churn_tags(ref client_request pending[CLIENTS][$], ref line_t pool[CLIENTS][$], output bit left);
+      left = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+          while (pending[c].size() > 0 && pending[c][0].answered) begin
+            client_request r;
+            r = pending[c].pop_front();
+            if (r.observed_status == ST_BUSY)
+              pool[c].push_back(r.line);
+          end
+          while (pending[c].size() < 12 && pool[c].size() > 0) begin
+            client_request r;
+            line_t line;
+            line = pool[c].pop_front();
+            request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
+            pending[c].push_back(r);
+          end
+          if (pool[c].size() > 0 || pending[c].size() > 0)
+            left = 1;
+      end
+    endtask
+
     task run_tag_churn();
       int bank;
       int waited;
@@ -2004,24 +2028,7 @@ package metadata_tests_pkg;
       started = env.cycle;
       while (miss == null || !miss.answered) begin
         bit left;
-        left = 0;
-        for (int c = 0; c < CLIENTS; c++) begin
-          while (pending[c].size() > 0 && pending[c][0].answered) begin
-            client_request r;
-            r = pending[c].pop_front();
-            if (r.observed_status == ST_BUSY)
-              pool[c].push_back(r.line);
-          end
-          while (pending[c].size() < 12 && pool[c].size() > 0) begin
-            client_request r;
-            line_t line;
-            line = pool[c].pop_front();
-            request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
-            pending[c].push_back(r);
-          end
-          if (pool[c].size() > 0 || pending[c].size() > 0)
-            left = 1;
-        end
+        churn_tags(pending, pool, left);
         // The miss goes out once the tag write queue has filled
         if (miss == null && env.cycle - started == 40)
           request(1, OP_LOOKUP, {client_line(0, bank, 31, 3), 1'b0}, '0, miss);
@@ -2276,24 +2283,7 @@ package metadata_tests_pkg;
         rec = null;
         started = env.cycle;
         do begin
-          left = 0;
-          for (int c = 0; c < CLIENTS; c++) begin
-            while (pending[c].size() > 0 && pending[c][0].answered) begin
-              client_request r;
-              r = pending[c].pop_front();
-              if (r.observed_status == ST_BUSY)
-                pool[c].push_back(r.line);
-            end
-            while (pending[c].size() < 12 && pool[c].size() > 0) begin
-              client_request r;
-              line_t line;
-              line = pool[c].pop_front();
-              request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
-              pending[c].push_back(r);
-            end
-            if (pool[c].size() > 0 || pending[c].size() > 0)
-              left = 1;
-          end
+          churn_tags(pending, pool, left);
           if (rec == null && writers[0].records.size() > 0) begin
             rec = writers[0].records[0];
             posted = int'(rec.posted);
