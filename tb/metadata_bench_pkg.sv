@@ -29,11 +29,11 @@ package metadata_bench_pkg;
   localparam int RECORD_DONE_LIMIT = BOUND_WORK + RECORD_PATH;
   // A record that meets BUSY on full miss entries takes the first entry that
   // frees once the bank reserves it, 31 cycles into the retry register, and
-  // then misses itself. Each of the two misses needs a victim read (42, as
-  // for a fill), a write-back acknowledge and a read of at most 14 cycles
+  // then misses itself. Each of the two misses needs a victim read
+  // (BOUND_VICTIM), a write-back acknowledge and a read of at most 14 cycles
   // each in starved_retry, and its replay, for which starved_retry takes the
   // longest MISS wait after a fill of the run.
-  localparam int RETRY_MISS_STEPS = BOUND_FILL + 2 * 14;
+  localparam int RETRY_MISS_STEPS = BOUND_VICTIM + 2 * 14;
   // A record that meets BUSY on a full tag write queue waits for the reserve
   // and one tag slot, and then issues
   localparam int RETRY_SLOT_LIMIT = 31 + BOUND_TAG + RECORD_DONE_LIMIT;
