@@ -72,6 +72,6 @@ beside the locked limits, which ended ``SIGNOFF PASS`` with the lock
 compared (record 014); it is release 1.1.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
-run 27 (commit 7a1b08b) over its cells, with the power grid left out. It is drawn by
+run 41 (commit a2c6b68, the same DEF as run 40) over its cells, with the power grid left out. It is drawn by
 ``flow/picture.tcl`` (``make picture``, the routes view) and committed as a
 generated file.
