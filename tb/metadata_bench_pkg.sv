@@ -157,6 +157,7 @@ package metadata_bench_pkg;
     random_source random;
     client_request queue[$];
     client_request presenting;
+    bit presenting_directed;
     client_request ids[IDS];
     client_request overdue[IDS];
     int serial;
@@ -187,12 +188,15 @@ package metadata_bench_pkg;
     int max_throttle_run;
     longint idle_cycles;
     longint blocked_cycles;
+    client_request directed[$];
+    int directed_reset;
 
     function new(int client, metadata_model m, random_source r);
       index = client;
       model = m;
       random = r;
       presenting = null;
+      presenting_directed = 0;
       for (int i = 0; i < IDS; i++)
         ids[i] = null;
       serial = 0;
@@ -216,10 +220,14 @@ package metadata_bench_pkg;
       max_throttle_run = 0;
       idle_cycles = 0;
       blocked_cycles = 0;
+      directed_reset = 0;
     endfunction
 
     function void reset();
+      if (presenting != null && presenting_directed)
+        directed_reset++;
       presenting = null;
+      presenting_directed = 0;
       for (int i = 0; i < IDS; i++)
         ids[i] = null;
     endfunction
@@ -229,6 +237,15 @@ package metadata_bench_pkg;
       n = 0;
       for (int i = 0; i < IDS; i++)
         if (ids[i] != null)
+          n++;
+      return n;
+    endfunction
+
+    function int directed_untaken();
+      int n;
+      n = 0;
+      foreach (directed[i])
+        if (directed[i].accept_cycle < 0)
           n++;
       return n;
     endfunction
@@ -248,6 +265,7 @@ package metadata_bench_pkg;
       serial++;
       r.serial = serial;
       queue.push_back(r);
+      directed.push_back(r);
       return r;
     endfunction
 
@@ -332,20 +350,26 @@ package metadata_bench_pkg;
       if (!enabled)
         return null;
 
-      // A directed request stays on the pins until taken
-      if (presenting == null && queue.size() > 0) begin
-        slot = free_id();
-        if (slot >= 0 && (!up || hold_valid || certain(queue[0], n))) begin
-          presenting = queue.pop_front();
-          presenting.id = slot[3:0];
-        end
-      end
-      if (presenting == null && generate_traffic && up && !random.chance(idle_percent)) begin
-        slot = free_id();
-        if (slot >= 0) begin
-          presenting = make_random(n);
-          if (presenting != null)
+      // A directed request goes ahead of sustained traffic and stays on the
+      // pins until taken. The two picks are nested, because Verilator 5.046
+      // reused the first test of presenting for a second one after the pop
+      // and let a random request replace the directed one.
+      if (presenting == null) begin
+        if (queue.size() > 0) begin
+          slot = free_id();
+          if (slot >= 0 && (!up || hold_valid || certain(queue[0], n))) begin
+            presenting = queue.pop_front();
             presenting.id = slot[3:0];
+            presenting_directed = 1;
+          end
+        end
+        if (!presenting_directed && generate_traffic && up && !random.chance(idle_percent)) begin
+          slot = free_id();
+          if (slot >= 0) begin
+            presenting = make_random(n);
+            if (presenting != null)
+              presenting.id = slot[3:0];
+          end
         end
       end
       if (presenting == null) begin
@@ -356,10 +380,8 @@ package metadata_bench_pkg;
 
       // A held request may have become uncertain while ready was low
       if (up && !hold_valid && ready && !certain(presenting, n)) begin
-        if (generate_traffic && queue.size() == 0) begin
+        if (generate_traffic && queue.size() == 0 && !presenting_directed)
           presenting = null;
-          return null;
-        end
         return null;
       end
       valid = 1;
@@ -378,11 +400,13 @@ package metadata_bench_pkg;
           $display("%0d: accept %s addr %010h", n + 1, taken.describe(), taken.addr);
         accepted++;
         presenting = null;
+        presenting_directed = 0;
       end else begin
         if (up)
           blocked_cycles++;
-        // Sustained traffic may change a request that was not taken
-        if (generate_traffic && queue.size() == 0)
+        // Sustained traffic may change a request that was not taken, but a
+        // directed one stays until taken
+        if (generate_traffic && queue.size() == 0 && !presenting_directed)
           presenting = null;
       end
       return taken;

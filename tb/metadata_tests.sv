@@ -825,10 +825,9 @@ package metadata_tests_pkg;
                     last[f]);
           end
         end
-        // Sustained traffic starts once a client's last directed request is
-        // taken, since it would replace a directed request that waits. The
-        // lone miss goes out with the last of the flood, so that its fill
-        // arrives when the flood's answers have backed up.
+        // Sustained traffic and the lone miss start once a client's last
+        // directed request is taken, so that the lone fill arrives when the
+        // flood's answers have backed up.
         for (int f = 0; f < 3; f++) begin
           while (last[f].accept_cycle < 0)
             @(env.tick);
@@ -1922,32 +1921,18 @@ package metadata_tests_pkg;
       path = int'(writers[0].last_done - rec.posted);
       $display("starved record: done %0d cycles after its post on a quiet bank", path);
 
-      // Client 3 sends its own hits between the misses, one request at a
-      // time, because its directed requests would wait behind traffic
+      // Client 3 sends a miss every 20 cycles among its own random hits
       clients[3].hold_valid = 1;
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
         clients[c].fixed_bank = bank;
         traffic(c, 0, 0, 0, 0);
       end
       fork
         begin
           client_request r;
-          int misses;
-          longint last_miss;
-          misses = 0;
-          last_miss = env.cycle - 20;
-          while (misses < 60) begin
-            if (clients[3].queue.size() == 0) begin
-              if (env.cycle - last_miss >= 20) begin
-                request(3, OP_LOOKUP, {client_line(3, bank, 8 + misses % 24, 1 + misses / 24), 1'b0}, '0, r);
-                misses++;
-                last_miss = env.cycle;
-              end else begin
-                request(3, OP_LOOKUP, {clients[3].lines[bank][random.range(0, 3)], random.chance(50) ? 1'b1 : 1'b0},
-                        '0, r);
-              end
-            end
-            @(env.tick);
+          for (int misses = 0; misses < 60; misses++) begin
+            request(3, OP_LOOKUP, {client_line(3, bank, 8 + misses % 24, 1 + misses / 24), 1'b0}, '0, r);
+            wait_cycles(20);
           end
         end
         begin
@@ -1969,7 +1954,7 @@ package metadata_tests_pkg;
       join
       stop_traffic();
       wait_quiet(20000);
-      for (int c = 0; c < 3; c++)
+      for (int c = 0; c < CLIENTS; c++)
         clients[c].fixed_bank = -1;
       check_registers();
     endtask
@@ -2050,28 +2035,38 @@ package metadata_tests_pkg;
     // of its bank busy with UPDATE hits. The victim read waits for an empty
     // buffer, which only the hold of a victim read that has waited 31
     // cycles gives.
-    task run_victim_churn();
-      int bank;
+    task victim_case(int bank);
       int waited;
       longint started;
       client_request dirty;
       client_request miss;
       client_request pending[CLIENTS][$];
       line_t pool[CLIENTS][$];
-      bank = 4;
       l2.min_delay = 10;
       l2.max_delay = 20;
       for (int c = 0; c < CLIENTS; c++)
         for (int k = 0; k < 16; k++)
           pool[c].push_back(client_line(c, bank, k, 0));
+      give_lines(1, 4, 1);
       begin
         line_t warm[CLIENTS][$];
         warm = pool;
+        for (int b = 0; b < BANKS; b++)
+          if (b != bank)
+            foreach (clients[1].lines[b][i])
+              warm[1].push_back(clients[1].lines[b][i]);
         cache_lines(warm);
       end
 
       request(1, OP_UPDATE, {client_line(1, bank, 5, 0), 1'b0}, random.meta(), dirty);
       wait_quiet(2000);
+
+      // Client 1 sends random hits to the other banks around its miss
+      clients[1].bank_choices.delete();
+      for (int b = 0; b < BANKS; b++)
+        if (b != bank)
+          clients[1].bank_choices.push_back(b);
+      traffic(1, 0, 0, 0, 0);
       miss = null;
       started = env.cycle;
       while (env.cycle - started < 600 && (miss == null || !miss.answered)) begin
@@ -2097,8 +2092,18 @@ package metadata_tests_pkg;
         if (waited < 0)
           model.error($sformatf("victim churn: %s not answered", miss.describe()));
       end
-      $display("victim churn: MISS answered %0d cycles after the miss was sent", miss.answer_cycle - started - 40);
+      $display("victim churn: bank %0d MISS answered %0d cycles after the miss was sent", bank,
+               miss.answer_cycle - started - 40);
+      stop_traffic();
+      clients[1].bank_choices.delete();
       wait_quiet(40000);
+    endtask
+
+    // Bank 4 first, then bank 6
+    task run_victim_churn();
+      int banks[2] = '{4, 6};
+      foreach (banks[i])
+        victim_case(banks[i]);
       check_registers();
     endtask
 
@@ -2142,6 +2147,14 @@ package metadata_tests_pkg;
           clients[c].miss_lines[bank].delete();
           traffic(c, 20, 0, 0, 40);
         end
+
+      // Client 1 fills the gaps between its pairs with hits on other banks,
+      // which load its own return queue
+      clients[1].bank_choices.delete();
+      for (int b = 0; b < BANKS; b++)
+        if (b != bank)
+          clients[1].bank_choices.push_back(b);
+      traffic(1, 0, 0, 0, 0);
       fork
         begin
           for (int i = 0; i < 1000 && !(target[0].answered && target[1].answered); i++) begin
@@ -2168,6 +2181,7 @@ package metadata_tests_pkg;
                    i, waited[i], target[i].answer_cycle - target[i].accept_cycle, BOUND_MISS);
       end
       stop_traffic();
+      clients[1].bank_choices.delete();
       wait_quiet(40000);
       check_registers();
     endtask
@@ -2370,6 +2384,12 @@ package metadata_tests_pkg;
                  clients[3].max_late_wait);
         print_bounds();
       end
+
+      // Every directed request reached the pins and was taken
+      for (int c = 0; c < CLIENTS; c++)
+        if (clients[c].directed_untaken() != clients[c].directed_reset)
+          model.error($sformatf("client %0d: %0d of %0d directed requests were never taken", c,
+                                clients[c].directed_untaken() - clients[c].directed_reset, clients[c].directed.size()));
       if (probe_errors > 0)
         fail($sformatf("%0d probe checks failed", probe_errors));
       if (model.errors > 0)
