@@ -68,6 +68,12 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [power]
 workload = "test=workload"
 
+# Directed runs of the service bounds, with the bound probes bound in
+[[extra_bench]]
+top = "metadata_unit_tb"
+files = ["model/metadata_model.sv", "tb/metadata_bench_pkg.sv", "tb/metadata_tests.sv", "tb/metadata_unit_tb.sv", "tb/schedule_probes.sv"]
+plusargs = ["+test=starved_record", "+test=tag_churn", "+test=late_worst", "+test=starved_retry", "+test=victim_churn", "+test=workload +streams_in_step=4"]
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "client*_req_addr[0]", "client*_req_addr[1]", "client*_req_addr[2]", "client*_req_addr[3]", "client*_req_addr[4]", "client*_req_addr[5]", "client*_req_addr[6]", "client*_req_addr[7]"]
