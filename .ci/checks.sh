@@ -19,6 +19,9 @@ make check-lockstep
 # Service bounds inside the banks, on the RTL
 make check-bounds
 
+# Four streams in step at full rate
+make check-streams
+
 # Layout at full size through detailed routing
 make route
 make check-route

@@ -164,12 +164,12 @@ check-lockstep:
 
 # Service bounds inside the unit
 # The bench is built again with tb/schedule_probes.sv, which binds its probes
-# into the banks, the work router and the record queues. Sign-off's bench may
-# not reach inside the unit, so these probes run here, on the RTL alone, for
-# every run of design.json and the directed runs of the scheduling bounds.
+# into the banks, the work router and the record queues, and runs every run
+# of design.json and of sign-off's extra bench. Sign-off's mutants check
+# simulates a flattened netlist, in which the probes bind to nothing, so only
+# this build shows that a probe holds on every run.
 BOUNDS_DIR ?= $(CHECKS)/bounds
 BOUNDS_SEED ?= 1
-BOUNDS_RUNS := +test=starved_record +test=tag_churn +test=late_worst +test=starved_retry +test=victim_churn
 BOUNDS_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -Imodel -Itb -Irtl
 
@@ -185,7 +185,8 @@ check-bounds:
 		-f $(BOUNDS_DIR)/files.f > $(BOUNDS_DIR)/build.log 2>&1 || { tail -n 20 $(BOUNDS_DIR)/build.log; exit 1; }
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 		> $(BOUNDS_DIR)/runs.txt
-	printf '%s\n' $(BOUNDS_RUNS) >> $(BOUNDS_DIR)/runs.txt
+	python3 -c 'import tomllib; print("\n".join(p for b in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] for p in b["plusargs"]))' \
+		>> $(BOUNDS_DIR)/runs.txt
 	status=0; \
 	while read -r run; do \
 		log=$(BOUNDS_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' ',_').log; \
@@ -196,3 +197,37 @@ check-bounds:
 		grep -m 1 'BENCH FAIL' $$log || true; \
 	done < $(BOUNDS_DIR)/runs.txt; \
 	test $$status -eq 0 || { echo "check-bounds failed, see $(BOUNDS_DIR)" >&2; exit 1; }
+
+# Streams in step (finding R1)
+# Four streams on one bank sequence must each move a sector in every cycle
+# of every window, on every seed.
+STREAMS_DIR ?= $(CHECKS)/streams
+STREAMS_SEEDS ?= 1 2 3 4 5 6 7 8 9
+STREAMS_JOBS ?= 4
+
+.PHONY: check-streams
+signoff: check-streams
+
+check-streams:
+	mkdir -p $(STREAMS_DIR)
+	{ sed -e 's,//.*,,' -e 's,#.*,,' $(XPROP_RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v; \
+		cat tb/bench.f; } > $(STREAMS_DIR)/files.f
+	verilator $(BOUNDS_OPTIONS) -j 4 --top-module metadata_unit_tb --Mdir $(STREAMS_DIR)/obj -o bench \
+		-f $(STREAMS_DIR)/files.f > $(STREAMS_DIR)/build.log 2>&1 || { tail -n 20 $(STREAMS_DIR)/build.log; exit 1; }
+	rm -f $(STREAMS_DIR)/seed_*.log
+	printf '%s\n' $(STREAMS_SEEDS) | xargs -P $(STREAMS_JOBS) -I SEED sh -c \
+		'$(STREAMS_DIR)/obj/bench +verilator+seed+1 +test=workload +streams_in_step=4 +seed=SEED +period_ns=0.714 \
+		> $(STREAMS_DIR)/seed_SEED.log 2>&1 < /dev/null; true'
+	status=0; \
+	for seed in $(STREAMS_SEEDS); do \
+		log=$(STREAMS_DIR)/seed_$$seed.log; \
+		windows=$$(grep -c '^streams in step (group of 4), seed [0-9]*:' $$log); \
+		short=$$(grep '^streams in step (group of 4), seed [0-9]*:' $$log | grep -vc ': 1.00 1.00 1.00 1.00 sectors'); \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log && test $$windows -eq 9 && test $$short -eq 0; \
+		then result=pass; else result=FAIL; status=1; fi; \
+		echo "seed $$seed: $$result, $$windows windows, $$short below 1.00"; \
+		grep '^streams in step (group of 4), seed [0-9]*:' $$log | grep -v ': 1.00 1.00 1.00 1.00 sectors' | cut -c1-120; \
+		grep -m 1 'BENCH FAIL' $$log || true; \
+	done; \
+	test $$status -eq 0 || { echo "check-streams failed, see $(STREAMS_DIR)" >&2; exit 1; }
