@@ -212,19 +212,19 @@ module crc_stream #(
   // Open tiles of a read stream
   // A read stream counts its tiles from the last sector taken at the pin to
   // the status, and lowers ready while one more last sector would make more
-  // than eleven: eight verifies, the post that waits and two sectors behind
-  // it. The queue's room alone would let the fold and the entry buffer take
-  // two more, because the post register sits three stages from the pin.
+  // than nineteen: sixteen verifies, the post that waits and two sectors
+  // behind it. The queue's room alone would let the fold and the entry buffer
+  // take two more, because the post register sits three stages from the pin.
   generate
     if (READ) begin : g_open
-      reg  [3:0] open_tiles;
+      reg  [4:0] open_tiles;
       wire       last_taken = in_valid & in_ready & in_last;
-      wire [3:0] open_kept = open_tiles - {3'd0, status_valid};
-      wire [3:0] open_more = open_kept + 4'd1;
+      wire [4:0] open_kept = open_tiles - {4'd0, status_valid};
+      wire [4:0] open_more = open_kept + 5'd1;
 
       always @(posedge clk) begin
         if (reset) begin
-          open_tiles <= 4'd0;
+          open_tiles <= 5'd0;
         end else begin
           open_tiles <= last_taken ? open_more : open_kept;
         end
@@ -234,7 +234,7 @@ module crc_stream #(
       // this cycle, so fabric_read valid reaches the entry's ready register
       // only through the skid buffer. An adder behind the pins missed setup
       // there by 9 ps, and a select behind them by 38 ps.
-      assign tiles_room = open_more < 4'd11;
+      assign tiles_room = open_more < 5'd19;
     end else begin : g_no_open
       assign tiles_room = 1'b1;
     end

@@ -1,8 +1,10 @@
 // Verify queue of one read stream.
-// Posts fill eight slots in arrival order, and each is sent in order as a
-// metadata read of its tile. The result is checked against the slot a cycle
-// after it arrives, and the verdicts leave to the retry controller from the
-// oldest slot, which keeps the stream's order.
+// Posts fill a ring of sixteen entries in arrival order, and each entry is sent
+// in order as a metadata read of its tile under one of eight check slots, whose
+// number travels with the request. A result is checked against its entry a
+// cycle after it arrives and frees its slot at once, so a slow result holds one
+// slot and not the whole queue. The verdicts leave to the retry controller from
+// the oldest entry, which keeps the stream's order.
 module verify_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -44,30 +46,32 @@ module verify_queue #(
   output                 verify_mark
 );
 
-  // Ring pointers, one bit wider than the slot number
-  reg  [3:0] head;
-  reg  [3:0] issue;
-  reg  [3:0] tail;
+  // Ring pointers, one bit wider than the entry number
+  reg  [4:0] head;
+  reg  [4:0] issue;
+  reg  [4:0] tail;
   reg        send_valid;
   reg        room;
-  reg  [7:0] done;
+  reg  [15:0] done;
+  reg  [7:0]  slot_free;
   wire       accept = post_valid & room;
   wire       send_free = ~send_valid | work_ready;
-  wire       sending = send_free & (issue != tail);
+  wire       slot_any = |slot_free;
+  wire       sending = send_free & (issue != tail) & slot_any;
   wire       retire = verify_valid & verify_ready;
 
-  // Room for a post: fewer than eight slots in use
-  wire [3:0] head_next = head + {3'd0, retire};
-  wire [3:0] tail_next = tail + {3'd0, accept};
-  wire [3:0] issue_next = issue + {3'd0, sending};
+  // Room for a post: fewer than sixteen entries in use
+  wire [4:0] head_next = head + {4'd0, retire};
+  wire [4:0] tail_next = tail + {4'd0, accept};
+  wire [4:0] issue_next = issue + {4'd0, sending};
   wire       send_next = sending | ~send_free;
-  wire [3:0] used_next = tail_next - head_next;
+  wire [4:0] used_next = tail_next - head_next;
 
   always @(posedge clk) begin
     if (reset) begin
-      head       <= 4'd0;
-      issue      <= 4'd0;
-      tail       <= 4'd0;
+      head       <= 5'd0;
+      issue      <= 5'd0;
+      tail       <= 5'd0;
       send_valid <= 1'b0;
       room       <= 1'b0;
     end else begin
@@ -75,51 +79,72 @@ module verify_queue #(
       issue      <= issue_next;
       tail       <= tail_next;
       send_valid <= send_next;
-      room       <= used_next < 4'd8;
+      room       <= used_next < 5'd16;
     end
   end
 
   assign post_ready = room;
 
-  // Slot storage
-  wire [255:0] slot_tiles;
-  wire [255:0] slot_crcs;
-  wire [31:0]  slot_counts;
-  wire [7:0]   slot_raws;
+  // Entry storage
+  wire [511:0] entry_tiles;
+  wire [511:0] entry_crcs;
+  wire [63:0]  entry_counts;
+  wire [15:0]  entry_raws;
 
-  genvar s;
+  genvar e;
   generate
-    for (s = 0; s < 8; s = s + 1) begin : g_slot
+    for (e = 0; e < 16; e = e + 1) begin : g_entry
       reg [31:0] tile;
       reg [31:0] crc;
       reg [3:0]  count;
       reg        raw;
-      wire       slot_clock;
+      wire       entry_clock;
 
-      clock_gate u_slot_gate (
+      clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (accept & (tail[2:0] == s)),
+        .enable      (accept & (tail[3:0] == e)),
         .scan_en     (scan_en),
-        .gated_clock (slot_clock)
+        .gated_clock (entry_clock)
       );
 
-      always @(posedge slot_clock) begin
+      always @(posedge entry_clock) begin
         tile  <= post_tile;
         crc   <= post_crc;
         count <= post_count;
         raw   <= post_raw;
       end
 
-      assign slot_tiles[32*s +: 32] = tile;
-      assign slot_crcs[32*s +: 32]  = crc;
-      assign slot_counts[4*s +: 4]  = count;
-      assign slot_raws[s]           = raw;
+      assign entry_tiles[32*e +: 32] = tile;
+      assign entry_crcs[32*e +: 32]  = crc;
+      assign entry_counts[4*e +: 4]  = count;
+      assign entry_raws[e]           = raw;
     end
   endgenerate
 
+  // Lowest free check slot
+  reg [2:0] free_slot;
+  integer   f;
+
+  always @* begin
+    free_slot = 3'd0;
+    for (f = 7; f >= 0; f = f - 1)
+      if (slot_free[f])
+        free_slot = f[2:0];
+  end
+
+  // Entry of each check slot
+  reg [3:0] slot_entry [0:7];
+  integer   k;
+
+  always @(posedge clk) begin
+    for (k = 0; k < 8; k = k + 1)
+      if (sending & (free_slot == k))
+        slot_entry[k] <= issue[3:0];
+  end
+
   // Tile fields of the next verify
-  wire [2:0]           issue_slot = issue[2:0];
-  wire [31:0]          issue_tile = slot_tiles[32*issue_slot +: 32];
+  wire [3:0]           issue_index = issue[3:0];
+  wire [31:0]          issue_tile = entry_tiles[32*issue_index +: 32];
   wire [30:0]          issue_line = issue_tile[31:1];
   wire [BANK_BITS-1:0] issue_bank;
   wire [7:0]           issue_set;
@@ -153,7 +178,7 @@ module verify_queue #(
   );
 
   always @(posedge send_clock) begin
-    send_slot <= issue_slot;
+    send_slot <= free_slot;
     send_bank <= issue_bank;
     send_set  <= issue_set;
     send_tag  <= issue_tag;
@@ -170,6 +195,7 @@ module verify_queue #(
   // Result register
   reg        arrived;
   reg [2:0]  arrived_slot;
+  reg [3:0]  arrived_entry;
   reg [31:0] arrived_crc;
   reg [3:0]  arrived_count;
   reg [3:0]  arrived_mode;
@@ -185,46 +211,49 @@ module verify_queue #(
 
   always @(posedge arrived_clock) begin
     arrived_slot  <= result_slot;
+    arrived_entry <= slot_entry[result_slot];
     arrived_crc   <= result_data[47:16];
     arrived_count <= result_data[7:4];
     arrived_mode  <= result_data[3:0];
     arrived_error <= result_error;
   end
 
-  // Check against the slot. A raw copy of a tile whose stored mode is not
+  // Check against the entry. A raw copy of a tile whose stored mode is not
   // RAW is not compared but marked raw; an unreadable row never is.
   wire stored_raw = arrived_mode == 4'hF;
-  wire match = ~arrived_error & (arrived_crc == slot_crcs[32*arrived_slot +: 32]) & (arrived_count == slot_counts[4*arrived_slot +: 4]);
-  wire mark = ~arrived_error & ~stored_raw & slot_raws[arrived_slot];
+  wire match = ~arrived_error & (arrived_crc == entry_crcs[32*arrived_entry +: 32]) & (arrived_count == entry_counts[4*arrived_entry +: 4]);
+  wire mark = ~arrived_error & ~stored_raw & entry_raws[arrived_entry];
 
-  reg [7:0] pass;
-  reg [7:0] marked;
+  reg [15:0] pass;
+  reg [15:0] marked;
 
   always @(posedge clk) begin
     if (reset) begin
-      arrived <= 1'b0;
-      done    <= 8'd0;
+      arrived   <= 1'b0;
+      done      <= 16'd0;
+      slot_free <= 8'hFF;
     end else begin
-      arrived <= result_valid;
-      done    <= (done & ~(accept ? 8'd1 << tail[2:0] : 8'd0)) | (arrived ? 8'd1 << arrived_slot : 8'd0);
+      arrived   <= result_valid;
+      done      <= (done & ~(accept ? 16'd1 << tail[3:0] : 16'd0)) | (arrived ? 16'd1 << arrived_entry : 16'd0);
+      slot_free <= (slot_free & ~(sending ? 8'd1 << free_slot : 8'd0)) | (arrived ? 8'd1 << arrived_slot : 8'd0);
     end
   end
 
   always @(posedge clk) begin
     if (arrived) begin
-      pass[arrived_slot]   <= match;
-      marked[arrived_slot] <= mark;
+      pass[arrived_entry]   <= match;
+      marked[arrived_entry] <= mark;
     end
   end
 
-  // Oldest slot
-  wire [2:0] head_slot = head[2:0];
+  // Oldest entry
+  wire [3:0] head_index = head[3:0];
 
-  assign verify_valid = (head != tail) & done[head_slot];
-  assign verify_tile  = slot_tiles[32*head_slot +: 32];
-  assign verify_crc   = slot_crcs[32*head_slot +: 32];
-  assign verify_raw   = slot_raws[head_slot];
-  assign verify_pass  = pass[head_slot];
-  assign verify_mark  = marked[head_slot];
+  assign verify_valid = (head != tail) & done[head_index];
+  assign verify_tile  = entry_tiles[32*head_index +: 32];
+  assign verify_crc   = entry_crcs[32*head_index +: 32];
+  assign verify_raw   = entry_raws[head_index];
+  assign verify_pass  = pass[head_index];
+  assign verify_mark  = marked[head_index];
 
 endmodule

@@ -69,7 +69,7 @@ package metadata_bench_pkg;
   localparam int PHASE_RESET = 2;
   localparam int PHASE_INIT = 3;
   localparam int IDS = 16;
-  localparam int STATUS_DEPTH = 8;
+  localparam int STATUS_DEPTH = 16;
 
   // Shared random source, so that a run repeats from its seed
   class random_source;
