@@ -1,7 +1,9 @@
 // Record queue of one write stream.
-// Each post takes a free slot and is sent, in post order, as an update of
-// the tile's metadata. The slot is kept until the bank's result comes back,
-// which frees it and gives the done of the tile one cycle later.
+// Each post takes a free entry of sixteen and is sent, in post order, as an
+// update of the tile's metadata under one of eight slots, whose number
+// travels with the request. The entry and the slot are kept until the bank's
+// result comes back, which frees both and gives the done of the tile one
+// cycle later.
 module record_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -35,33 +37,37 @@ module record_queue #(
   output [31:0]          done_tile
 );
 
-  // Eight slots rather than four, because a record holds its slot for
-  // eight or more cycles and two streams can name one bank for a while
-  localparam SLOTS     = 8;
-  localparam SLOT_BITS = 3;
+  // Sixteen entries, because a send waiting for a busy bank holds back the
+  // records behind it, and eight slots, the requests a bank can tell apart
+  localparam ENTRIES     = 16;
+  localparam ENTRY_BITS  = 4;
+  localparam SLOTS       = 8;
+  localparam SLOT_BITS   = 3;
 
-  // Slot choice
-  reg  [SLOTS-1:0]     busy;
-  reg                  room;
-  reg  [SLOT_BITS-1:0] free_slot;
-  wire                 accept = post_valid & room;
-  wire [SLOTS-1:0]     taken = accept ? ({{(SLOTS-1){1'b0}}, 1'b1} << free_slot) : {SLOTS{1'b0}};
-  wire [SLOTS-1:0]     freed = result_valid ? ({{(SLOTS-1){1'b0}}, 1'b1} << result_slot) : {SLOTS{1'b0}};
-  wire [SLOTS-1:0]     busy_next = (busy & ~freed) | taken;
-  integer              f;
+  // Entry choice
+  reg  [ENTRIES-1:0]    busy;
+  reg                   room;
+  reg  [ENTRY_BITS-1:0] free_entry;
+  reg  [ENTRY_BITS-1:0] slot_entry [0:SLOTS-1];
+  wire [ENTRY_BITS-1:0] result_entry = slot_entry[result_slot];
+  wire                  accept = post_valid & room;
+  wire [ENTRIES-1:0]    taken = accept ? ({{(ENTRIES-1){1'b0}}, 1'b1} << free_entry) : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0]    freed = result_valid ? ({{(ENTRIES-1){1'b0}}, 1'b1} << result_entry) : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0]    busy_next = (busy & ~freed) | taken;
+  integer               f;
 
   always @* begin
-    free_slot = {SLOT_BITS{1'b1}};
-    for (f = SLOTS - 2; f >= 0; f = f - 1) begin
+    free_entry = {ENTRY_BITS{1'b1}};
+    for (f = ENTRIES - 2; f >= 0; f = f - 1) begin
       if (!busy[f]) begin
-        free_slot = f[SLOT_BITS-1:0];
+        free_entry = f[ENTRY_BITS-1:0];
       end
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
-      busy <= {SLOTS{1'b0}};
+      busy <= {ENTRIES{1'b0}};
       room <= 1'b0;
     end else begin
       busy <= busy_next;
@@ -71,70 +77,95 @@ module record_queue #(
 
   assign post_ready = room;
 
-  // Slot storage
-  wire [32*SLOTS-1:0] slot_tiles;
-  wire [48*SLOTS-1:0] slot_data;
+  // Entry storage
+  wire [32*ENTRIES-1:0] entry_tiles;
+  wire [48*ENTRIES-1:0] entry_data;
 
-  genvar s;
+  genvar e;
   generate
-    for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       reg [31:0] tile;
       reg [47:0] data;
-      wire       slot_clock;
+      wire       entry_clock;
 
-      clock_gate u_slot_gate (
+      clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (taken[s]),
+        .enable      (taken[e]),
         .scan_en     (scan_en),
-        .gated_clock (slot_clock)
+        .gated_clock (entry_clock)
       );
 
-      always @(posedge slot_clock) begin
+      always @(posedge entry_clock) begin
         tile <= post_tile;
         data <= {post_crc, post_clear_index, post_count, post_mode};
       end
 
-      assign slot_tiles[32*s +: 32] = tile;
-      assign slot_data[48*s +: 48]  = data;
+      assign entry_tiles[32*e +: 32] = tile;
+      assign entry_data[48*e +: 48]  = data;
     end
   endgenerate
 
+  // Free slots
+  reg  [SLOTS-1:0]     slot_free;
+  reg  [SLOT_BITS-1:0] free_slot;
+  integer              g;
+
+  always @* begin
+    free_slot = {SLOT_BITS{1'b1}};
+    for (g = SLOTS - 2; g >= 0; g = g - 1) begin
+      if (slot_free[g]) begin
+        free_slot = g[SLOT_BITS-1:0];
+      end
+    end
+  end
+
   // Send order
-  reg  [SLOT_BITS-1:0] order [0:SLOTS-1];
-  reg  [SLOT_BITS:0]   order_head;
-  reg  [SLOT_BITS:0]   order_tail;
-  reg                  send_valid;
-  wire                 send_free = ~send_valid | work_ready;
-  wire                 waiting = order_head != order_tail;
-  wire                 issue = send_free & waiting;
+  reg  [ENTRY_BITS-1:0] order [0:ENTRIES-1];
+  reg  [ENTRY_BITS:0]   order_head;
+  reg  [ENTRY_BITS:0]   order_tail;
+  reg                   send_valid;
+  wire                  slot_any = |slot_free;
+  wire                  send_free = (~send_valid | work_ready) & slot_any;
+  wire                  waiting = order_head != order_tail;
+  wire                  issue = send_free & waiting;
 
   // A post that finds nothing waiting and the send register free goes
-  // straight into the send register, which saves a cycle of slot life.
-  wire                 direct = accept & send_free & ~waiting;
-  wire                 queued = accept & ~direct;
-  wire [SLOT_BITS-1:0] issue_slot = direct ? free_slot : order[order_head[SLOT_BITS-1:0]];
+  // straight into the send register, which saves a cycle of entry life.
+  wire                  direct = accept & send_free & ~waiting;
+  wire                  queued = accept & ~direct;
+  wire [ENTRY_BITS-1:0] issue_entry = direct ? free_entry : order[order_head[ENTRY_BITS-1:0]];
+  wire                  sending = issue | direct;
 
   always @(posedge clk) begin
     if (queued) begin
-      order[order_tail[SLOT_BITS-1:0]] <= free_slot;
+      order[order_tail[ENTRY_BITS-1:0]] <= free_entry;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sending) begin
+      slot_entry[free_slot] <= issue_entry;
     end
   end
 
   always @(posedge clk) begin
     if (reset) begin
-      order_head <= {(SLOT_BITS+1){1'b0}};
-      order_tail <= {(SLOT_BITS+1){1'b0}};
+      order_head <= {(ENTRY_BITS+1){1'b0}};
+      order_tail <= {(ENTRY_BITS+1){1'b0}};
       send_valid <= 1'b0;
+      slot_free  <= {SLOTS{1'b1}};
     end else begin
-      order_head <= order_head + {{SLOT_BITS{1'b0}}, issue};
-      order_tail <= order_tail + {{SLOT_BITS{1'b0}}, queued};
-      send_valid <= issue | direct | ~send_free;
+      order_head <= order_head + {{ENTRY_BITS{1'b0}}, issue};
+      order_tail <= order_tail + {{ENTRY_BITS{1'b0}}, queued};
+      send_valid <= sending | (send_valid & ~work_ready);
+      slot_free  <= (slot_free & ~(sending ? {{(SLOTS-1){1'b0}}, 1'b1} << free_slot : {SLOTS{1'b0}}))
+                  | (result_valid ? {{(SLOTS-1){1'b0}}, 1'b1} << result_slot : {SLOTS{1'b0}});
     end
   end
 
   // Tile fields of the next record
-  wire [31:0]          issue_tile = direct ? post_tile : slot_tiles[32*issue_slot +: 32];
-  wire [47:0]          issue_data = direct ? {post_crc, post_clear_index, post_count, post_mode} : slot_data[48*issue_slot +: 48];
+  wire [31:0]          issue_tile = direct ? post_tile : entry_tiles[32*issue_entry +: 32];
+  wire [47:0]          issue_data = direct ? {post_crc, post_clear_index, post_count, post_mode} : entry_data[48*issue_entry +: 48];
   wire [30:0]          issue_line = issue_tile[31:1];
   wire [BANK_BITS-1:0] issue_bank;
   wire [7:0]           issue_set;
@@ -163,13 +194,13 @@ module record_queue #(
 
   clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (issue | direct),
+    .enable      (sending),
     .scan_en     (scan_en),
     .gated_clock (send_clock)
   );
 
   always @(posedge send_clock) begin
-    send_slot <= issue_slot;
+    send_slot <= free_slot;
     send_bank <= issue_bank;
     send_set  <= issue_set;
     send_tag  <= issue_tag;
@@ -185,13 +216,13 @@ module record_queue #(
   assign work_odd   = send_odd;
   assign work_data  = send_data;
 
-  // Done one cycle after the result. A slot freed by the result can be
+  // Done one cycle after the result. An entry freed by the result can be
   // written again at the same edge as the done register reads its tile,
   // which still sees the old value.
-  reg        finished;
-  reg [SLOT_BITS-1:0] finished_slot;
-  reg        done;
-  reg [31:0] done_register;
+  reg                  finished;
+  reg [ENTRY_BITS-1:0] finished_entry;
+  reg                  done;
+  reg [31:0]           done_register;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -205,10 +236,10 @@ module record_queue #(
 
   always @(posedge clk) begin
     if (result_valid) begin
-      finished_slot <= result_slot;
+      finished_entry <= result_entry;
     end
     if (finished) begin
-      done_register <= slot_tiles[32*finished_slot +: 32];
+      done_register <= entry_tiles[32*finished_entry +: 32];
     end
   end
 

@@ -172,22 +172,22 @@ module result_pop_probe #(
   end
 endmodule
 
-// Records go to the banks in post order, and every result frees a slot that
-// holds a sent record, once
+// Records go to the banks in post order, and every result frees an entry
+// that holds a sent record, once
 module record_order_probe (
   input       clk,
   input       reset,
   input       accept,
-  input [2:0] free_slot,
+  input [3:0] free_entry,
   input       send,
-  input [2:0] issue_slot,
+  input [3:0] issue_entry,
   input       result_valid,
-  input [2:0] result_slot
+  input [3:0] result_entry
 );
   import metadata_bench_pkg::*;
 
-  bit [2:0] posted[$];
-  bit sent[8];
+  bit [3:0] posted[$];
+  bit sent[16];
 
   function automatic void broken(string text);
     probe_errors++;
@@ -198,24 +198,24 @@ module record_order_probe (
   always @(posedge clk) begin
     if (reset) begin
       posted.delete();
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 16; s++)
         sent[s] = 0;
     end else begin
       if (result_valid) begin
-        if (!sent[result_slot])
-          broken($sformatf("result for slot %0d, which holds no sent record", result_slot));
-        sent[result_slot] = 0;
+        if (!sent[result_entry])
+          broken($sformatf("result for entry %0d, which holds no sent record", result_entry));
+        sent[result_entry] = 0;
       end
       if (accept)
-        posted.push_back(free_slot);
+        posted.push_back(free_entry);
       if (send) begin
         if (posted.size() == 0)
-          broken($sformatf("slot %0d sent with no record posted", issue_slot));
-        else if (posted[0] != issue_slot)
-          broken($sformatf("slot %0d sent ahead of slot %0d, posted before it", issue_slot, posted[0]));
+          broken($sformatf("entry %0d sent with no record posted", issue_entry));
+        else if (posted[0] != issue_entry)
+          broken($sformatf("entry %0d sent ahead of entry %0d, posted before it", issue_entry, posted[0]));
         else
           void'(posted.pop_front());
-        sent[issue_slot] = 1;
+        sent[issue_entry] = 1;
       end
     end
   end
@@ -259,9 +259,9 @@ bind record_queue record_order_probe order_probe (
   .clk          (clk),
   .reset        (reset),
   .accept       (accept),
-  .free_slot    (free_slot),
-  .send         (issue | direct),
-  .issue_slot   (issue_slot),
+  .free_entry   (free_entry),
+  .send         (sending),
+  .issue_entry  (issue_entry),
   .result_valid (result_valid),
-  .result_slot  (result_slot)
+  .result_entry (result_entry)
 );
