@@ -315,6 +315,13 @@ package metadata_tests_pkg;
         lookup_lines(client, clients[client].lines[b]);
     endtask
 
+    task write_lines(int client);
+      for (int b = 0; b < BANKS; b++)
+        foreach (clients[client].lines[b][i])
+          for (int odd = 0; odd < 2; odd++)
+            void'(clients[client].push(OP_UPDATE, {clients[client].lines[b][i], odd[0]}, random.meta()));
+    endtask
+
     task traffic(int client, int update, int flush, int idle, int miss);
       clients[client].update_percent = update;
       clients[client].flush_percent = flush;
@@ -553,6 +560,14 @@ package metadata_tests_pkg;
         give_lines(c, 4, 2);
         warm_lines(c);
       end
+
+      // Every line of the working set is written once before the windows.
+      // The first write to a clean line queues a tag write, and while its
+      // bank stays busy for three cycles the throttle lowers every ready, so
+      // a line left clean by the random lead-in cost a window eight lookups
+      // (+seed=6).
+      for (int c = 0; c < CLIENTS; c++)
+        write_lines(c);
       plan_stream_tiles(8);
       wait_quiet(20000);
       prime_streams();
@@ -562,9 +577,6 @@ package metadata_tests_pkg;
         traffic(c, 25, 0, 0, 0);
       env.feed_writers = 1;
       env.feed_readers = 1;
-      // The first write to each clean line of the working set queues a tag
-      // write, which waits for a free cycle of its bank, so the window opens
-      // only once the lead-in has written every line.
       lead_in = 1000;
       void'($value$plusargs("lead_in=%d", lead_in));
       aligned_writes = $test$plusargs("aligned_writes");
