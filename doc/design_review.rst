@@ -4,8 +4,8 @@ Design review
 Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
 review of the plan, rows 11 to 15 from a second review, rows 16 to 22
-from a reading of the project at commit f1d8f52 and rows 23 to 25 from the
-release 1.1 request. Every fix to the design
+from a reading of the project at commit f1d8f52, rows 23 to 25 from the
+release 1.1 request and rows 26 to 28 from the release 1.2 request. Every fix to the design
 is now part of :doc:`specification` or :doc:`interface`, and rows 18, 19, 21
 and 22 changed checks, the bench or a picture. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
@@ -319,6 +319,45 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        worst read (record 012).
      - Sign-off's slack and corners on that layout (run 32), and the whole
        sign-off of release 1.1.
+   * - 26
+     - A resolve pass that reads and writes one surface in the same tile
+       order puts all four streams on one bank sequence. There release 1.1
+       gave 0.98 sectors a cycle (read stream 1, 983 of 1,000), and 253 of
+       the 261 held cycles were read-stream posts waiting for a verify slot,
+       because a slot was freed only when the retry controller took its
+       verdict in slot order (R1).
+     - High
+     - Fixed for release 1.2. A verify queue keeps sixteen entries in post
+       order and eight check slots, and a slot is freed once its result is
+       checked (:doc:`streams`, Verify queue and Queue depth). A read stream
+       may hold nineteen open tiles (:doc:`interface`).
+     - ``make check-streams``: ``+test=workload +streams_in_step=4`` on
+       ``+seed`` 1 to 9, every window 1.00 for every stream, and its run
+       among sign-off's directed runs. It fails on release 1.1.
+   * - 27
+     - With the verify queue fixed, write stream 1 still kept 999 sectors in
+       one window in step of ``+seed`` 1, 4 and 8. Its record queue was full:
+       the send register waited for a bank in a burst, and the eight posts
+       behind it held all eight slots.
+     - Medium
+     - Fixed for release 1.2. A record queue keeps sixteen entries in post
+       order and sends each with one of eight slots (:doc:`streams`, Record
+       queue).
+     - The same runs as row 26.
+   * - 28
+     - The workload with ``+seed=6`` gave 3.99 lookups a cycle in its first
+       window, on release 1.1 too. The random lead-in had left one line of
+       bank 0 clean, and its first UPDATE queued a tag write while clients
+       kept the bank busy, so the throttle held every ready low for two
+       cycles. The bench's comment said the window opened only once every
+       line had been written.
+     - Low
+     - Fixed in the bench: the workload writes every line of its working set
+       once before the lead-in. The cost of a first write to a clean line
+       while its bank is busy (a throttle of every client for two cycles)
+       is that of :doc:`bank` (Sweep and throttle) and is not changed.
+     - ``+test=workload`` on ``+seed`` 1 to 9, each window 4.00 lookups and
+       1.00 sectors a cycle.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),

@@ -371,7 +371,7 @@ Sectors leave in the order they arrive, with data, last, tile and raw
 unchanged. ``tile`` must stay the same for all sectors of a tile. The stream
 holds sectors only while its output is not ready, or after a last sector
 whose record or verify cannot be posted (the queue is full, or a read stream
-already has eight verifies outstanding). In the second case up to two more
+already has sixteen verifies outstanding). In the second case up to two more
 sectors are taken before ``ready`` falls, and the post waits until the queue
 has room, so no record or verify is lost.
 
@@ -386,7 +386,7 @@ Write streams
 ~~~~~~~~~~~~~
 
 At the last sector of a tile, a write stream posts a record (tile, mode,
-clear index, sector count, CRC) to its eight-entry record queue. The record
+clear index, sector count, CRC) to its sixteen-entry record queue. The record
 writes the tile's metadata like a client UPDATE, with write allocate on a
 miss. When it has taken effect, so that every later lookup and verify sees
 it, ``compressor{w}_done_valid`` is high for one cycle with its tile. Each
@@ -399,11 +399,13 @@ Read streams and retry
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At the last sector of a tile, a read stream posts a verify (tile, CRC, sector
-count, raw flag) to its eight-entry verify queue. The verify reads the tile's
+count, raw flag) to its sixteen-entry verify queue. The verify reads the tile's
 metadata (with a fill on a miss) and the retry controller turns the result
 into one status per tile, given on ``decompressor{r}_status_*`` in the order
-the tiles arrived on that stream. Up to eight verifies a stream may be
-outstanding.
+the tiles arrived on that stream. Up to sixteen verifies a stream may be
+outstanding, so a read stream holds at most nineteen tiles between their last
+sector and their status (sixteen verifies, the one that waits to be posted and
+two more one-sector tiles).
 
 A verify passes when the stored CRC and sector count equal the computed ones
 and the metadata row was readable. An unreadable row (tag parity error or

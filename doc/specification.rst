@@ -225,10 +225,10 @@ one sector per cycle and taps each sector into a CRC-32. The 256-bit data
 term is a pipelined XOR tree (``crc32_fold``) ahead of the feedback, so only a
 32-bit matrix product sits in the loop. A stream holds only while its output
 is not ready, or at a last sector while its queue is full or (on a read
-stream) eight verifies are outstanding.
+stream) sixteen verifies are outstanding.
 
-At the last sector a write stream posts a record to its eight-entry record
-queue, and a read stream posts a verify to its eight-entry verify queue.
+At the last sector a write stream posts a record to its sixteen-entry record
+queue, and a read stream posts a verify to its sixteen-entry verify queue.
 Both go through ``work_router`` to the tile's bank. A record that has taken
 effect raises ``compressor{w}_done_valid``, and until then neither the
 compressor nor a client may rely on the new metadata.
@@ -245,11 +245,11 @@ runs tiles of four to eight sectors, with the four streams two banks apart,
 and the ``ordering`` run records what one-sector tiles reach.
 
 One sector a cycle holds for every stream while the streams walk the bank
-sequence, as tiles of consecutive lines do, with up to three of them in step.
-Four in step lose up to 2% in some windows (0.98, read stream 1), because a
-verify slot frees only when the retry controller takes its verdict in slot
-order, so the verify queue fills when clients take a bank for many cycles
-during a burst. Streams that stay on one bank, which needs lines that alias
+sequence, as tiles of consecutive lines do, with all four of them in step. A
+queue keeps sixteen entries in post order, and eight check slots that a
+result frees as soon as it is checked, so a request that waits for a busy
+bank holds back only the entries behind it (:doc:`streams`, Queue depth).
+Streams that stay on one bank, which needs lines that alias
 in the bank hash, bring it N/6 work requests a cycle against the 1/3 that a
 bank takes with clients on four random banks. One such stream holds one
 sector a cycle, two sit at break-even (0.96) and three and four fall to 0.61
@@ -824,8 +824,6 @@ Known limits
   as the plan had it, so a bank that two or more streams name at once takes
   one work request for each tile. One sector a cycle then holds only for the
   stream alignments given under Streams and CRC-32.
-* Four streams in step on the bank sequence keep 0.98 sectors a cycle at
-  worst, not 1.00, because verify slots free in verdict order.
 * A bank's hold keeps every ready low for up to 12 cycles, 18 with a
   throttle before it, and a work request that waits in the retry register
   makes its bank answer BUSY to client requests that would take a new entry,

@@ -99,48 +99,55 @@ waits in the fold.
 
 A read stream also counts its open tiles, from the edge that takes a last
 sector at the pin to the status of that tile. Its ready is low while one more
-last sector would make more than eleven open tiles, which is the bound of
-:doc:`interface`: eight verifies, the post that waits and two sectors behind
-it. The queue alone cannot keep that bound. Its slots are freed when the retry
-controller takes a verdict, two cycles before the status, and between the pin
-and the post register sit the entry buffer and the fold, which hold up to four
-sectors when the post is stuck. As an example, with one-sector tiles at full
-rate and slow verifies, ready falls in the cycle after the eleventh open tile
-is taken and rises in the cycle after the next status. Before the
-count was added, the ``ordering`` run saw up to thirteen open tiles. With
-tiles of four sectors or more the count never limits the stream, because
-eleven tiles are more than the verify queue and the pipeline can hold.
+last sector would make more than nineteen open tiles, which is the bound of
+:doc:`interface`: sixteen verifies, the post that waits and two sectors
+behind it. The queue alone cannot keep that bound. Its entries are freed when
+the retry controller takes a verdict, two cycles before the status, and
+between the pin and the post register sit the entry buffer and the fold,
+which hold up to four sectors when the post is stuck. As an example, with
+one-sector tiles at full rate and slow verifies, ready falls in the cycle
+after the nineteenth open tile is taken and rises in the cycle after the next
+status. Before the count was added, the ``ordering`` run saw two open tiles
+more than the queue's depth and the post allow. With tiles of four sectors or
+more the count never limits the stream, because nineteen tiles are more than
+the verify queue and the pipeline can hold.
 
 Record queue
 ------------
 
-A record queue has eight slots. A post takes the lowest free slot, and its
-slot number goes into an eight-deep order queue, because records are sent in
-post order while slots are freed in result order. The oldest waiting record
-is loaded into the send register, whose fields drive the router. A post that
-finds no record waiting and the send register free goes straight into the send
-register. The work request carries kind update, the slot (``work_slot``) and
-the tile's bank, set, tag and odd bit, with ``work_data`` = ``{crc,
-clear_index, count, mode}``.
+A record queue has sixteen entries and eight slots. A post takes the lowest
+free entry, and its entry number goes into a sixteen-deep order queue,
+because records are sent in post order while entries are freed in result
+order. The oldest waiting record is loaded into the send register together
+with the lowest free slot, and the slot remembers its entry. The slot number
+is what travels with the request (``work_slot``), because a bank tells the
+requests of one source apart by three bits. A post that finds no record
+waiting and the send register free goes straight into the send register.
+The work request carries kind update, the slot and the tile's bank, set, tag
+and odd bit, with ``work_data`` = ``{crc, clear_index, count, mode}``.
 
-The result of a record frees its slot at once and the tile leaves on
-``done_valid`` and ``done_tile`` one cycle later. The same register is the
-record's notice to the retry controller. ``post_ready`` is a register that is
-high while a slot is free after this cycle's post and result, so a post is
-never refused while a slot is free.
+The result of a record frees its slot and its entry at once, and the tile
+leaves on ``done_valid`` and ``done_tile`` one cycle later. The same register
+is the record's notice to the retry controller. ``post_ready`` is a register
+that is high while an entry is free after this cycle's post and result, so a
+post is never refused while an entry is free. A record waits for a free slot
+only when eight are out, which takes eight misses at once.
 
 Verify queue
 ------------
 
-A verify queue is a ring of eight slots in arrival order, with a pointer for
-the oldest slot, the next to send and the next to fill. A slot holds tile,
-CRC, count and raw flag. ``post_ready`` is a register that is high while fewer
-than eight slots are in use, and any number of them may wait to be sent. The
-request carries kind verify, the slot number as ``work_slot`` and the tile's
-bank fields.
+A verify queue is a ring of sixteen entries in arrival order, with a pointer
+for the oldest entry, the next to send and the next to fill. An entry holds
+tile, CRC, count and raw flag, and later the verdict. ``post_ready`` is a
+register that is high while fewer than sixteen entries are in use, and any
+number of them may wait to be sent. The next entry is sent with the lowest
+free of eight check slots, and the slot remembers its entry. The request
+carries kind verify, the slot number as ``work_slot`` and the tile's bank
+fields.
 
-A result is registered, and in the next cycle it is checked against its slot.
-The verdict is one of three:
+A result is registered together with the entry of its slot, and in the next
+cycle it is checked against that entry, which frees the slot. The verdict is
+one of three:
 
 =========== ===============================================================
 Verdict     Condition
@@ -151,15 +158,16 @@ pass        The row was readable and both the stored CRC and the stored
 fail        Neither of the above.
 =========== ===============================================================
 
-The slot keeps its verdict until every older slot has given its own, and the
-oldest slot with a verdict is offered to the retry controller. The slot is
-freed when the retry controller takes it.
+The entry keeps its verdict until every older entry has given its own, and
+the oldest entry with a verdict is offered to the retry controller. The entry
+is freed when the retry controller takes it. So a slow result holds one check
+slot and the entries behind it, and the other slots keep sending.
 
 ======================== ===== =============================================
 Signal (to the retry     Width Description
 controller)
 ======================== ===== =============================================
-``verify{r}_valid``      1     The oldest slot has its verdict.
+``verify{r}_valid``      1     The oldest entry has its verdict.
 ``verify{r}_ready``      1     The retry controller takes it in this cycle.
 ``verify{r}_tile``       32    Tile.
 ``verify{r}_crc``        32    Computed CRC, for a mark-raw.
@@ -235,6 +243,45 @@ late from the banks. A bank whose H2 stage holds a work request
 round one cycle before its result reaches the side register. The registered
 ``result_ready`` then meets the result in its first cycle there, and the bank
 can issue its next work request in that cycle.
+
+Queue depth
+-----------
+
+The depth of the record and verify queues comes from streams in step on the
+bank sequence, which is what a resolve pass gives when it reads and writes
+one surface in the same tile order. A line holds 12 sectors (tiles of four
+and eight), so every stream posts two requests a line, and four streams in
+step bring one bank eight requests in 12 cycles. A bank under the clients'
+random traffic takes a work request about every third cycle (see Streams in
+step), so it needs about 24 cycles for the burst, and the router's round
+robin can leave both requests of one source to the end. A result reaches its
+queue about six cycles after the bank issues the request. The first request
+of a line can therefore wait about 30 cycles for its result, while its
+stream posts every six cycles on average. A source sends in post order, so
+its requests for the next bank, whose burst starts 12 cycles later, wait
+behind it. At the undisturbed peak a queue holds about five requests, and
+every cycle that clients take from the bank during a burst adds to the wait.
+
+Release 1.1 held a verify slot from its post to its verdict and a record slot
+from its post to its result, eight of each, which covered 48 cycles of posts
+or 18 cycles more than the undisturbed wait. Clients that took a bank for
+many cycles during a burst used that up, and the stream held. Sixteen
+entries cover 96 cycles of posts, one whole turn of the bank sequence (eight
+banks of 12 cycles), so a request must wait about 66 cycles beyond the
+undisturbed burst before its stream holds.
+
+Only requests that have been sent and not yet answered need a check slot. A
+hit answers about six cycles after it is sent, and a miss keeps its slot for
+the L2 round trip, so eight slots allow eight misses in flight, as before.
+The slot number is what travels with the request, and a bank tells the
+requests of one source apart by three bits, so the slots stay at eight.
+
+A temporary probe on the RTL of commit 649c368, with ``+test=workload
++streams_in_step=4 +seed=1``, saw in the windows in step at most 11 entries
+of a verify queue and 8 of a record queue in use, with at most five slots of
+either out. The eight in-order slots of 1.1 were therefore just too few. The
+four queues add eight entries each, of 69 bits (verify) or 80 bits
+(record), and synthesis grew from 116,727 to 122,538 cells.
 
 Shortest tile
 -------------
@@ -349,11 +396,11 @@ each bank a burst of eight requests in 12 cycles, which it works off in about
 24 cycles, and 8/96 = 0.083 requests a cycle on average. The bursts of
 neighbouring banks overlap in time, but they are served by different banks,
 and a source whose requests have been taken goes on to the next bank while
-the others finish. The eight slots of a queue cover 48 cycles of posts, which
-is enough for one burst and the pipeline behind it. A record slot is freed
-by its result. A verify slot waits until the retry controller takes its
-verdict in slot order, so it is the verify queue that fills when clients
-happen to take the bank for many cycles during a burst. Streams stay on one
+the others finish. The sixteen entries of a queue cover 96 cycles of posts
+(see Queue depth). In release 1.1 a queue had eight slots, and a verify slot
+waited until the retry controller took its verdict in slot order, so the
+verify queue filled when clients happened to take the bank for many cycles
+during a burst. Streams stay on one
 bank only when their lines alias in the hash. As an example, lines 0, 9, 18
 and so on up to 72 all fall on bank 0, which a surface walked with a pitch of
 nine lines would do.
@@ -409,5 +456,9 @@ Decisions
   comes first, so a failing verdict then makes a new entry.
 * The two read streams share one verdict a cycle and alternate when both
   offer one.
-* Record slots are freed out of order, so a record that misses holds one slot
-  and the other seven keep working.
+* Record entries and slots are freed out of order, so a record that misses
+  holds one entry and one slot and the others keep working.
+* A verify frees its check slot once its result is checked and keeps its
+  verdict in its entry, so a slow result holds one slot, and the order of the
+  verdicts costs entries, which are cheaper than slots the banks must tell
+  apart.

@@ -149,9 +149,9 @@ Checks in every run
   ``fabric_write`` and ``decompressor`` keep valid and their sector while
   ready is low. Each record gets exactly one done for a tile with a record
   open, each verify one status in tile order, and a read stream never holds
-  more than eleven tiles between their last sector and their status (eight
-  outstanding, the one that waits to be posted and two more one-sector
-  tiles).
+  more than nineteen tiles between their last sector and their status
+  (sixteen outstanding, the one that waits to be posted and two more
+  one-sector tiles).
 * Every L2 request is one that the model expects: a read of a line that missed,
   or a write-back of a dirty victim or flushed line with both rows equal to the
   model's metadata. The id names the line's bank, a miss entry keeps one id for
