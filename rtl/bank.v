@@ -385,15 +385,21 @@ module bank #(
 
     wire [47:0] clean_data = checked_data & {48{~row_uncorrectable}};
     wire [47:0] read_data = read_forward ? buffer_data[forward_index] : clean_data;
-    wire [47:0] answer_value = (read_data & {48{data_select[1]}}) | (pipe_data & {48{data_select[0]}});
+    // The word is chosen by the operation alone, and a kept bit loaded beside
+    // it clears it at the output unless the request hit or updated. That
+    // keeps the tag parity and compare off the 48 selects, which the tag
+    // read of bank 5 missed by 5 ps after the ECO of the first 1.2 layout.
+    wire [47:0] answer_value = data_select[1] ? read_data : pipe_data;
 
     // Answer and side (late answer or work result) registers. Registers
     // that drive a port or load straight from another register hold the
     // complement, because the kit's flip-flops have only an inverting output.
     reg [5:0] answer_tag_n;
     reg [47:0] answer_word_n;
+    reg answer_keep_n;
     reg [5:0] side_tag_n;
     reg [47:0] side_word_n;
+    reg side_keep_n;
 
     wire answer_clock;
     clock_gate u_answer_gate (
@@ -406,6 +412,7 @@ module bank #(
     always @(posedge answer_clock) begin
         answer_tag_n <= ~pipe_tag;
         answer_word_n <= ~answer_value;
+        answer_keep_n <= ~data_select[0];
     end
 
     wire side_clock;
@@ -419,14 +426,15 @@ module bank #(
     always @(posedge side_clock) begin
         side_tag_n <= ~pipe_tag;
         side_word_n <= ~answer_value;
+        side_keep_n <= ~data_select[0];
     end
 
     assign answer_source = ~answer_tag_n[5:4];
     assign answer_id = ~answer_tag_n[3:0];
-    assign answer_data = ~answer_word_n;
+    assign answer_data = ~answer_word_n & {48{~answer_keep_n}};
     assign late_source = ~side_tag_n[5:4];
     assign late_id = ~side_tag_n[3:0];
-    assign late_data = ~side_word_n;
+    assign late_data = ~side_word_n & {48{~side_keep_n}};
     assign result_source = ~side_tag_n[5:3];
 
     // A work request in H2 reaches the side register at the next edge. The
@@ -436,7 +444,7 @@ module bank #(
     assign result_coming = stage_work;
     assign coming_source = pipe_tag[5:3];
     assign result_slot = ~side_tag_n[2:0];
-    assign result_data = ~side_word_n;
+    assign result_data = ~side_word_n & {48{~side_keep_n}};
 
     // Retry register
     wire retry_clock;

@@ -579,7 +579,9 @@ module bank_control #(
     // Datapath loads; a write-back entry also loads slot 0 so that the
     // datapath takes the victim tag with it. An uncorrectable row is zeroed
     // in the datapath, which keeps the decoder out of the select.
-    assign data_select = {hit & read_op, update_done};
+    // The first bit picks the row read over the update data, and the second
+    // keeps the word (see the answer registers of bank.v).
+    assign data_select = {h2_valid & read_op, (hit & read_op) | update_done};
     assign buffer_write = update_done;
     wire [1:0] buffer_row = buffer_forward ? forward_row : buffer_full ? drain_index : buffer_free;
 
