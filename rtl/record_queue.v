@@ -65,13 +65,15 @@ module record_queue #(
     end
   end
 
+  // A result frees a busy entry, never the one taken in its cycle, so room
+  // needs no entry of the result's slot, which comes late from the router.
   always @(posedge clk) begin
     if (reset) begin
       busy <= {ENTRIES{1'b0}};
       room <= 1'b0;
     end else begin
       busy <= busy_next;
-      room <= ~&busy_next;
+      room <= result_valid | ~&(busy | taken);
     end
   end
 
