@@ -62,6 +62,12 @@ puts "figures final_global_route: overflow $final_overflow tracks"
 estimate_parasitics -global_routing
 report_figures global_route
 
+# Global-route paths, and the database they come from
+report_checks -path_delay max -group_path_count 60 -endpoint_path_count 1 -digits 1 -format end > $reports/global_route_ends.rpt
+report_checks -path_delay max -group_path_count 6 -fields {fanout cap slew} -digits 1 > $reports/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end > $reports/global_route_hold.rpt
+write_db $results/5_0_global_route.odb
+
 # Detailed route
 check_antennas -report_file $reports/antenna_global.rpt
 detailed_route -output_drc $reports/route_drc.rpt \
