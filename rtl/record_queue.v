@@ -2,8 +2,8 @@
 // Each post takes a free entry of sixteen and is sent, in post order, as an
 // update of the tile's metadata under one of eight slots, whose number
 // travels with the request. The entry and the slot are kept until the bank's
-// result comes back, which frees both and gives the done of the tile one
-// cycle later.
+// result comes back, which frees both and gives the done of the tile two
+// cycles later.
 module record_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -218,7 +218,7 @@ module record_queue #(
   assign work_odd   = send_odd;
   assign work_data  = send_data;
 
-  // Done one cycle after the result. An entry freed by the result can be
+  // Done two cycles after the result. An entry freed by the result can be
   // written again at the same edge as the done register reads its tile,
   // which still sees the old value.
   reg                  finished;

@@ -1,5 +1,5 @@
 // Retry controller shared by both read streams.
-// It takes one verdict a cycle from the oldest slot of either verify queue,
+// It takes one verdict a cycle from the oldest entry of either verify queue,
 // looks the tile up in a four-entry table of tiles under retry and gives the
 // stream its status from that stream's own status register. Record dones
 // remove their tile from the table first in the same cycle. A raw copy over a
