@@ -595,3 +595,106 @@ what became of it.
        reservation.
      - Low
      - Open. The model was not changed.
+
+Review of the queue change
+--------------------------
+
+The record and verify queues of release 1.2 (rows 26 and 27) went to one
+reviewer with the requirements and the changed plan (the stream document,
+the interface's work request and stream sections, and the RTL of both queues
+and of the retry controller), and nothing else. The reviewer also ran random
+benches of the two queue modules alone, with results out of order, slots
+reused two cycles after their result and the verdicts taken at random. They
+gave no error in six runs of 8,000 to 104,000 posts on the verify queue and
+five on the record queue, and 4,670 and 24,342 errors on one mutant each.
+Each finding is listed with what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - No.
+     - Finding
+     - Severity
+     - Outcome
+   * - V1
+     - The figures of four streams in step were those of release 1.1. The
+       only figure of the new RTL was a probe on one seed.
+     - High
+     - Measured on the 1.2 RTL, every row of the table in :doc:`streams`
+       (Streams in step), and ``make check-streams`` holds the bank
+       sequence at 1.00 on ``+seed`` 1 to 9.
+   * - V2
+     - A mark-raw can land after a newer record of the same tile and write
+       RAW over it. A raw read whose verdict is mark waits in its entry
+       behind an older miss, the compressor's record of that tile takes
+       effect, and the mark-raw then writes the raw copy's CRC over the
+       record. The next read fails, gets RETRY and then FALLBACK.
+     - High
+     - Open. The hazard is as old as release 1.0, because the mark-raw has
+       always waited for its verdict and then in the mark-raw queue, and
+       the deeper queue makes the wait longer. :doc:`interface` (Read
+       streams and retry) now names it, with no bound after which a record
+       is safe. A fix at the bank (a mark-raw that writes only over the mode
+       and CRC that its verify read) needs the old CRC in the work request
+       and was not built. No bench run covers the case.
+   * - V3
+     - The cell count grew by 5,811, and the planned size was not corrected.
+     - High
+     - Fixed in :doc:`specification`, with the utilization on the frozen
+       outline.
+   * - V4
+     - The depth derivation gave five entries, where the probe saw 11. It
+       left out the lag of a source's next line and the in-order hold, and
+       four-sector tiles in step bring a bank a burst every eight cycles.
+     - Medium
+     - Fixed in :doc:`streams` (Queue depth) for the first two. The
+       four-sector case is stated and was not measured.
+   * - V5
+     - Misses fill the queues, and the rate promise is for hits.
+     - Medium
+     - Stated in :doc:`streams` (Shortest tile), with the cost of a slow
+       miss at the head of a verify queue and of records that all miss.
+   * - V6
+     - Clients on the streams' banks are neither derived nor tested.
+     - Medium
+     - This is finding S15. Its run and figure are in :doc:`streams`.
+   * - V7
+     - The interface's hold rule gave two more sectors after a stuck post,
+       where four are taken, and left out the count of nineteen open tiles.
+     - Medium
+     - Fixed in :doc:`interface` (Streams). The bench checks the nineteen in
+       every run.
+   * - V8
+     - The record queue's room took the late result slot through the
+       slot's entry, a decode and a 16-input AND. Late grants also drive
+       the send gates and the direct path.
+     - Medium
+     - The room is taken from the busy entries and the result's valid alone
+       (commit 896f45a), which is exact. None of these paths was among the
+       40 worst ends of the first 1.2 layout.
+   * - V9
+     - Records of different tiles give their dones in result order. Two
+       records of one tile, the first met BUSY and waits in the bank's
+       retry register, could take effect out of order.
+     - Medium
+     - The first is what :doc:`interface` says (dones may come out of
+       record order). The second is open, as S8 of the review of the
+       bounded-service change argued it away without an assertion.
+   * - V10
+     - The open-tile count takes its decrement from the status register
+       across the die to the entry's ready.
+     - Low
+     - Not changed. It is a register-to-register path that the
+       constraints time, and it was not among the worst ends.
+   * - V11
+     - The plan and the RTL disagreed in places: the done comes two cycles
+       after the result, each stream has its own status register, and old
+       sentences still spoke of slots.
+     - Low
+     - Fixed in :doc:`streams` and in the headers of the queue and retry
+       controller files.
+   * - V12
+     - The shortfalls on one bank are not listed as misses.
+     - Low
+     - They are in the README's open list, with their cause.

@@ -371,9 +371,12 @@ Sectors leave in the order they arrive, with data, last, tile and raw
 unchanged. ``tile`` must stay the same for all sectors of a tile. The stream
 holds sectors only while its output is not ready, or after a last sector
 whose record or verify cannot be posted (the queue is full, or a read stream
-already has sixteen verifies outstanding). In the second case up to two more
+already has sixteen verifies outstanding). In the second case up to four more
 sectors are taken before ``ready`` falls, and the post waits until the queue
-has room, so no record or verify is lost.
+has room, so no record or verify is lost. A read stream also lowers ``ready``
+in the cycle after it has taken the last sector of its nineteenth open tile,
+counted from the last sector at the pin to the tile's status, and raises it
+in the cycle after the next status.
 
 The CRC of a tile is the CRC-32 of IEEE 802.3 (reflected, polynomial
 ``0x04C11DB7``, initial value and final XOR all ones, as in zlib's crc32) over
@@ -442,6 +445,13 @@ and the newer one FALLBACK. Records, verifies and mark-raw follow the client
 rules in their bank: they join a miss entry of their line, and one that
 finds its set held or the miss queue full is sent again by the unit itself,
 with no status of its own.
+
+A mark-raw takes effect some time after its OK status and gives no notice
+of its own. A record of the same tile that takes effect between the raw
+read's verify and its mark-raw is written over by the mark-raw, so the
+tile's next read fails. This is a known fault of the unit, with no bound
+stated after which a record is safe, so a pass that reads the raw copy of a
+tile should not write that tile.
 
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its

@@ -107,8 +107,9 @@ between the pin and the post register sit the entry buffer and the fold,
 which hold up to four sectors when the post is stuck. As an example, with
 one-sector tiles at full rate and slow verifies, ready falls in the cycle
 after the nineteenth open tile is taken and rises in the cycle after the next
-status. Before the count was added, the ``ordering`` run saw two open tiles
-more than the queue's depth and the post allow. With tiles of four sectors or
+status. Before the count was added, the ``ordering`` run saw up to thirteen
+open tiles with the eight slots of release 1.0, four more than the slots and
+the waiting post. With tiles of four sectors or
 more the count never limits the stream, because nineteen tiles are more than
 the verify queue and the pipeline can hold.
 
@@ -127,7 +128,7 @@ The work request carries kind update, the slot and the tile's bank, set, tag
 and odd bit, with ``work_data`` = ``{crc, clear_index, count, mode}``.
 
 The result of a record frees its slot and its entry at once, and the tile
-leaves on ``done_valid`` and ``done_tile`` one cycle later. The same register
+leaves on ``done_valid`` and ``done_tile`` two cycles later. The same register
 is the record's notice to the retry controller. ``post_ready`` is a register
 that is high while an entry is free after this cycle's post and result, so a
 post is never refused while an entry is free. A record waits for a free slot
@@ -183,9 +184,9 @@ The retry controller takes one verdict a cycle into its verdict register,
 from the two verify queues in turn when both offer one. In the next cycle it
 looks the tile up in the table of four tiles under retry and gives the
 stream's status a cycle later, on ``decompressor{r}_status_*``. Because the
-verdicts of one stream arrive in slot order, the statuses of a stream come in
-the order its tiles arrived. The two streams share one status tile and code
-register, since only one status is given a cycle.
+verdicts of one stream arrive in entry order, the statuses of a stream come in
+the order its tiles arrived. Each stream has its own status tile and code
+register.
 
 Record notices are applied first. An entry whose tile matches
 ``done_tile`` of either record queue in the same cycle counts as free for the
@@ -262,6 +263,18 @@ its requests for the next bank, whose burst starts 12 cycles later, wait
 behind it. At the undisturbed peak a queue holds about five requests, and
 every cycle that clients take from the bank during a burst adds to the wait.
 
+Two terms make the measured figure larger. A source reaches the next bank
+only after its last grant at the one before, so its requests for the next
+line lag by up to a line, and a verify entry stays until every older
+verdict has left, so the oldest wait counts for all entries behind it. With
+both, the in-step windows measured below held up to 11 verify entries, so
+the margin of sixteen entries is about five posts, or 30 cycles, beyond what
+those windows needed, not 66. Four-sector tiles on all four streams in step
+bring a bank eight requests in every line of eight cycles. The banks still
+take them on average (one request in eight cycles at each bank), but the
+bursts of three banks overlap and the entries cover only 64 cycles of
+posts. That case was not measured.
+
 Release 1.1 held a verify slot from its post to its verdict and a record slot
 from its post to its result, eight of each, which covered 48 cycles of posts
 or 18 cycles more than the undisturbed wait. Clients that took a bank for
@@ -298,18 +311,24 @@ record and verify a hit. The reasoning is as follows.
   to be free. With half the banks busy at random, the wait is one cycle on
   average and longer at times, and later requests of the source wait behind
   it.
-* A record slot lives about eight cycles from its post to its result, plus
-  that wait, so eight slots carry about one record a cycle on average, but
-  the waits come in runs, so with two-sector tiles the queue is often full
-  and its stream holds.
+* A record entry lives about eight cycles from its post to its result, plus
+  that wait, so eight entries would carry about one record a cycle on
+  average, but the waits come in runs, so with two-sector tiles the queue is
+  often full and its stream holds.
 * The retry controller takes one verdict a cycle for both read streams, so
   two-sector tiles on both read streams would load it every cycle.
 * With three-sector tiles each queue is about half loaded, and the waits for
   busy banks still fill it now and then. Four sectors leave room for those
   bursts.
 
-A miss holds its record slot or verify slot for the L2 round trip, so a
-stream of tiles that miss runs slower.
+Every rate in this document is for records and verifies that hit. A miss
+holds its record entry and slot, or its verify slot and every verify entry
+behind it, for the L2 round trip, so a stream of tiles that miss runs
+slower. With the bench's L2 delays of 6 to 16 cycles a miss costs nothing
+that the queues cannot hold, but a verify that waits at the head of its
+queue for more than about 96 cycles of posts holds its stream, and records
+of a cold surface that all miss are held to eight at a time, one slot each,
+so they carry 48 sectors a round trip.
 
 The testbench's ``workload`` run (tiles of four and eight sectors, every
 record and verify a hit, four clients on distinct banks) measures one window
@@ -325,7 +344,8 @@ waiting to be sent, held read stream 0 in the same way.
 
 Three changes removed the holds. The router offers the result ready one cycle
 early, so a bank takes work every second cycle (see Work router). The record
-queue has eight slots. A verify post needs only a free slot. With them every
+queue has eight slots. A verify post needs only a free slot. (Release 1.2 has
+sixteen entries in each queue, see Queue depth.) With them every
 window of ``+seed`` 1 to 39 gives 1.00 (see :doc:`verification`). With the
 other changes in place, six record slots still left 2 of those 351 windows
 at 0.99, and five slots 2 of the 81 windows of ``+seed`` 1 to 9.
