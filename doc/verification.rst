@@ -817,8 +817,11 @@ files, unchanged and with one fault each:
 ``make check-abstract`` itself ran with these variables set on the
 unchanged files (``ABSTRACT PASS``) and on the moved pin, where it printed the
 difference and failed. Its prerequisite ``views`` was held back with
-``make -o views``, because no layout had been built for it. The check has not
-yet run on a layout of release 1.1.
+``make -o views``, because no layout had been built for it then. Since then
+it has run on the layouts of release 1.1: runs 40 and 41, the sign-off of
+release 1.1, both gave ``ABSTRACT PASS`` (3,536 pins and 106 obstructions on
+M8 and M9 compared, every shape below them inside the outline and out of the
+keep-out, and the 24 macros where release 1.0 placed them).
 
 Service bounds
 --------------
