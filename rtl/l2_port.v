@@ -93,6 +93,7 @@ module l2_port #(
   wire                 available = waiting | incoming;
   wire [REQUEST - 1:0] out_next = waiting ? queue_entries[read_next * REQUEST +: REQUEST] : incoming_request;
   wire                 out_load = ~l2_req_valid | l2_req_ready;
+  wire                 offered = |bank_req_ready;
 
   genvar slot;
 
@@ -133,10 +134,14 @@ module l2_port #(
   end
 
   // Output register, also cleared by reset
-  // l2_req_ready arrives late and must reach the enable itself, because the
-  // register holds exactly while a request waits at the pins. The register
-  // is loaded through slices of at most 28 flops, each with its own gate, so
-  // that every gate sits near the end of the clock tree.
+  // The slices' gates open on registers alone, whenever a request waits or
+  // a bank is offered the port, and a hold multiplexer at D takes the exact
+  // load. l2_req_ready arrives late from the pins, and as the gates' enable
+  // it met their check by 0.2 ps after the ECO of the second 1.2 layout. A
+  // bank that holds a ready always has a request, so the offer stands for
+  // the incoming one. The register is loaded through slices of at most 28
+  // flops, each with its own gate, so that every gate sits near the end of
+  // the clock tree.
   localparam SLICE = 28;
   localparam SLICES = (REQUEST + SLICE - 1) / SLICE;
 
@@ -154,13 +159,13 @@ module l2_port #(
 
       clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_load | reset),
+        .enable      (waiting | offered | reset),
         .scan_en     (scan_en),
         .gated_clock (slice_clock)
       );
 
       always @(posedge slice_clock) begin
-        bits <= reset ? {WIDTH{1'b0}} : out_next[LOW +: WIDTH];
+        bits <= reset ? {WIDTH{1'b0}} : out_load ? out_next[LOW +: WIDTH] : bits;
       end
 
       assign out_request[LOW +: WIDTH] = bits;
@@ -174,7 +179,6 @@ module l2_port #(
   // so it depends on registers alone. A bank that holds a ready always has a
   // request, because the banks keep theirs until it is taken.
   wire [BANKS - 1:0] request_pick;
-  wire               offered = |bank_req_ready;
   wire               request_offer = count_next == 2'd0 || (count_next == 2'd1 && !offered);
 
   round_robin #(
