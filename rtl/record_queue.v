@@ -135,7 +135,8 @@ module record_queue #(
   // straight into the send register, which saves a cycle of entry life.
   wire                  direct = accept & send_free & ~waiting;
   wire                  queued = accept & ~direct;
-  wire [ENTRY_BITS-1:0] issue_entry = direct ? free_entry : order[order_head[ENTRY_BITS-1:0]];
+  wire [ENTRY_BITS-1:0] head_entry = order[order_head[ENTRY_BITS-1:0]];
+  wire [ENTRY_BITS-1:0] issue_entry = direct ? free_entry : head_entry;
   wire                  sending = issue | direct;
 
   always @(posedge clk) begin
@@ -166,24 +167,41 @@ module record_queue #(
   end
 
   // Tile fields of the next record
-  wire [31:0]          issue_tile = direct ? post_tile : entry_tiles[32*issue_entry +: 32];
-  wire [47:0]          issue_data = direct ? {post_crc, post_clear_index, post_count, post_mode} : entry_data[48*issue_entry +: 48];
-  wire [30:0]          issue_line = issue_tile[31:1];
-  wire [BANK_BITS-1:0] issue_bank;
-  wire [7:0]           issue_set;
-  wire [TAG_BITS-1:0]  issue_tag;
+  // The oldest waiting record and the post are decoded apart, and the late
+  // grant behind direct only picks between them at the send register.
+  wire [31:0]          head_tile = entry_tiles[32*head_entry +: 32];
+  wire [47:0]          head_data = entry_data[48*head_entry +: 48];
+  wire [47:0]          post_data = {post_crc, post_clear_index, post_count, post_mode};
+  wire [BANK_BITS-1:0] head_bank;
+  wire [BANK_BITS-1:0] post_bank;
+  wire [7:0]           head_set;
+  wire [7:0]           post_set;
+  wire [TAG_BITS-1:0]  head_tag;
+  wire [TAG_BITS-1:0]  post_tag;
 
   generate
     if (BANKS > 4) begin : g_eight
-      assign issue_bank = issue_line[2:0] ^ issue_line[5:3] ^ issue_line[8:6];
-      assign issue_set  = issue_line[10:3];
-      assign issue_tag  = issue_line[30:11];
+      assign head_bank = head_tile[3:1] ^ head_tile[6:4] ^ head_tile[9:7];
+      assign post_bank = post_tile[3:1] ^ post_tile[6:4] ^ post_tile[9:7];
+      assign head_set  = head_tile[11:4];
+      assign post_set  = post_tile[11:4];
+      assign head_tag  = head_tile[31:12];
+      assign post_tag  = post_tile[31:12];
     end else begin : g_four
-      assign issue_bank = issue_line[1:0] ^ issue_line[3:2] ^ issue_line[5:4];
-      assign issue_set  = issue_line[9:2];
-      assign issue_tag  = issue_line[30:10];
+      assign head_bank = head_tile[2:1] ^ head_tile[4:3] ^ head_tile[6:5];
+      assign post_bank = post_tile[2:1] ^ post_tile[4:3] ^ post_tile[6:5];
+      assign head_set  = head_tile[10:3];
+      assign post_set  = post_tile[10:3];
+      assign head_tag  = head_tile[31:11];
+      assign post_tag  = post_tile[31:11];
     end
   endgenerate
+
+  wire [BANK_BITS-1:0] issue_bank = direct ? post_bank : head_bank;
+  wire [7:0]           issue_set  = direct ? post_set : head_set;
+  wire [TAG_BITS-1:0]  issue_tag  = direct ? post_tag : head_tag;
+  wire                 issue_odd  = direct ? post_tile[0] : head_tile[0];
+  wire [47:0]          issue_data = direct ? post_data : head_data;
 
   // Send register
   reg [SLOT_BITS-1:0] send_slot;
@@ -206,7 +224,7 @@ module record_queue #(
     send_bank <= issue_bank;
     send_set  <= issue_set;
     send_tag  <= issue_tag;
-    send_odd  <= issue_tile[0];
+    send_odd  <= issue_odd;
     send_data <= issue_data;
   end
 
