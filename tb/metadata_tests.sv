@@ -2307,6 +2307,123 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // L2 responses of other banks wait behind a response whose bank keeps
+    // its fill register through a hold. One pass has the misses alone, the
+    // other the same misses while clients 0, 2 and 3 change bank 6's tags in
+    // every cycle, so that bank 6's first fill waits for the hold and its
+    // second response waits at the head of the port's response queue.
+    localparam int HELD_BANK = 6;
+    localparam int HELD_OTHERS = 3;
+    localparam int RESPONSE_STEP = 86;
+
+    task automatic held_pass(bit churn, output int at_pins[2 + HELD_OTHERS], output int after_take[2 + HELD_OTHERS],
+                             output int longest_low);
+      client_request misses[2 + HELD_OTHERS];
+      client_request pending[CLIENTS][$];
+      line_t pool[CLIENTS][$];
+      longint started;
+      bit done;
+      if (churn) begin
+        for (int c = 0; c < CLIENTS; c++)
+          for (int k = 0; k < 32; k++) begin
+            if (c != 1) begin
+              pool[c].push_back(client_line(c, HELD_BANK, k, 0));
+              pool[c].push_back(stream_line(c, HELD_BANK, k, 0));
+            end
+          end
+        begin
+          line_t warm[CLIENTS][$];
+          warm = pool;
+          cache_lines(warm);
+        end
+      end
+      for (int i = 0; i < 2 + HELD_OTHERS; i++) begin
+        misses[i] = null;
+        at_pins[i] = -1;
+        after_take[i] = -1;
+      end
+      longest_low = 0;
+
+      // Two misses on the held bank, then one on each of banks 1, 3 and 5
+      started = env.cycle;
+      done = 0;
+      while (!done) begin
+        // Tag changes, three outstanding a client, until the hold comes
+        for (int c = 0; c < CLIENTS && churn && longest_low <= THROTTLE_READY_LIMIT; c++) begin
+          while (pending[c].size() > 0 && pending[c][0].answered) begin
+            client_request r;
+            r = pending[c].pop_front();
+            if (r.observed_status == ST_BUSY)
+              pool[c].push_back(r.line);
+          end
+          while (pending[c].size() < 3 && pool[c].size() > 0) begin
+            client_request r;
+            line_t line;
+            line = pool[c].pop_front();
+            request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
+            pending[c].push_back(r);
+          end
+        end
+        if (misses[0] == null && env.cycle - started == 40) begin
+          request(1, OP_LOOKUP, {client_line(1, HELD_BANK, 30, 3 + churn), 1'b0}, '0, misses[0]);
+          request(1, OP_LOOKUP, {client_line(1, HELD_BANK, 31, 3 + churn), 1'b0}, '0, misses[1]);
+          for (int i = 0; i < HELD_OTHERS; i++)
+            request(1, OP_LOOKUP, {client_line(1, 2 * i + 1, 0, 3 + churn), 1'b0}, '0, misses[2 + i]);
+        end
+        @(env.tick);
+        if (env.bank_throttle_run > longest_low)
+          longest_low = env.bank_throttle_run;
+        done = misses[0] != null;
+        for (int i = 0; i < 2 + HELD_OTHERS; i++)
+          if (misses[i] == null || !misses[i].answered)
+            done = 0;
+        if (env.cycle - started > 3 * BOUND_MISS)
+          break;
+      end
+      for (int i = 0; i < 2 + HELD_OTHERS; i++)
+        if (misses[i] == null || !misses[i].answered || misses[i].entry == null || !misses[i].entry.read_done)
+          model.error($sformatf("held responses: miss %0d not answered", i));
+        else begin
+          at_pins[i] = int'(misses[i].entry.read_time - misses[i].entry.read_due);
+          after_take[i] = int'(misses[i].answer_cycle - misses[i].entry.read_time);
+        end
+      $display("held responses, %s: bank, cycles at the L2 pins after the response was due, MISS answer after the take",
+               churn ? "tags churned" : "misses alone");
+      for (int i = 0; i < 2 + HELD_OTHERS; i++)
+        $display("  bank %0d: %0d, %0d", i < 2 ? HELD_BANK : 2 * (i - 2) + 1, at_pins[i], after_take[i]);
+      $display("  longest run of every ready low %0d cycles", longest_low);
+
+      wait_quiet(40000);
+    endtask
+
+    task run_held_responses();
+      int at_pins[2][2 + HELD_OTHERS];
+      int after_take[2][2 + HELD_OTHERS];
+      int longest_low[2];
+      l2.min_delay = 24;
+      l2.max_delay = 24;
+      l2.out_of_order = 0;
+      for (int churn = 0; churn < 2; churn++)
+        held_pass(churn[0], at_pins[churn], after_take[churn], longest_low[churn]);
+
+      // The case is reached only when the hold came and the other banks'
+      // responses waited behind bank 6's second one
+      if (longest_low[1] <= THROTTLE_READY_LIMIT)
+        model.error($sformatf("held responses: every ready low for at most %0d cycles, no hold", longest_low[1]));
+      for (int i = 2; i < 2 + HELD_OTHERS; i++) begin
+        int extra;
+        extra = (after_take[1][i] + at_pins[1][i]) - (after_take[0][i] + at_pins[0][i]);
+        $display("held responses: bank %0d answered %0d cycles later from the due cycle, %0d from the take, step %0d",
+                 2 * (i - 2) + 1, extra, after_take[1][i] - after_take[0][i], RESPONSE_STEP);
+        if (extra <= 0)
+          model.error($sformatf("held responses: bank %0d did not wait behind the held bank", 2 * (i - 2) + 1));
+        if (after_take[1][i] - after_take[0][i] > RESPONSE_STEP)
+          model.error($sformatf("held responses: bank %0d waited %0d cycles more after the take, step %0d",
+                                2 * (i - 2) + 1, after_take[1][i] - after_take[0][i], RESPONSE_STEP));
+      end
+      check_registers();
+    endtask
+
     // Largest waits against the service bounds, one line each
     function void print_bounds();
       if (probe_banks > 0) begin
@@ -2344,6 +2461,7 @@ package metadata_tests_pkg;
         "tag_churn": run_tag_churn();
         "late_worst": run_late_worst();
         "starved_retry": run_starved_retry();
+        "held_responses": run_held_responses();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
