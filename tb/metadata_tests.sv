@@ -2424,6 +2424,128 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Streams on a bank whose cycles the clients take. All four clients look
+    // up lines of the bank that stream w0 presents, in every cycle, while the
+    // streams run in step as in the workload's measure_in_step. The group of
+    // +streams_in_step streams (one unless given) shares w0's bank, on one
+    // bank with +streams_one_bank or on the bank sequence without it. With
+    // +busy_bank=B the clients stay on bank B, and the streams walk the bank
+    // sequence two banks apart as in the workload's windows unless
+    // +streams_in_step is given.
+    function int presented_bank(int stream);
+      stream_input in;
+      stream_tile t;
+      in = env.stream_in(stream);
+      t = in.current != null ? in.current : in.queue.size() > 0 ? in.queue[0] : null;
+      return t != null ? int'(bank_of(t.tile[31:1])) : -1;
+    endfunction
+
+    task run_busy_bank();
+      int group;
+      int window;
+      int fixed;
+      longint lowest[4];
+      longint lowest_lookups;
+      l2.min_delay = 6;
+      l2.max_delay = 16;
+      env.short_sectors = 4;
+      env.long_sectors = 8;
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 2);
+        warm_lines(c);
+      end
+      window = 1000;
+      void'($value$plusargs("window=%d", window));
+      fixed = -1;
+      void'($value$plusargs("busy_bank=%d", fixed));
+      group = fixed >= 0 ? 0 : 1;
+      void'($value$plusargs("streams_in_step=%d", group));
+      env.step_group = group;
+      env.step_one_bank = $test$plusargs("streams_one_bank");
+      if (group > 0)
+        plan_stream_tiles(16, 1);
+      else
+        plan_stream_tiles(8);
+      wait_quiet(20000);
+      prime_streams();
+      env.step_lead = -1;
+      for (int i = 0; i < 4; i++) begin
+        env.step_next[i] = 0;
+        lowest[i] = -1;
+      end
+      lowest_lookups = -1;
+
+      // Lookup hits only, so that the clients queue no tag writes
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].fixed_bank = 0;
+        traffic(c, 0, 0, 0, 0);
+      end
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      for (int seed = 0; seed <= WINDOW_SEEDS; seed++) begin
+        if (seed > 0) begin
+          env.reseed(seed);
+          env.window_cycles = 0;
+          env.window_accepted = 0;
+          env.window_aligned = 0;
+          for (int i = 0; i < 4; i++)
+            env.window_sectors[i] = 0;
+          for (int b = 0; b < BANKS; b++)
+            env.window_results[b] = 0;
+          for (int i = 0; i < 2; i++) begin
+            writers[i].in.held = 0;
+            readers[i].in.held = 0;
+          end
+          for (int c = 0; c < CLIENTS; c++)
+            clients[c].idle_cycles = 0;
+          env.measuring = 1;
+        end
+
+        // A lead-in of one window, then the measured windows
+        for (int n = 0; n < window; n++) begin
+          int bank;
+          bank = fixed >= 0 ? fixed : presented_bank(0);
+          if (bank >= 0)
+            for (int c = 0; c < CLIENTS; c++)
+              clients[c].fixed_bank = bank;
+          @(env.tick);
+        end
+        env.measuring = 0;
+        if (seed == 0)
+          continue;
+        for (int i = 0; i < 4; i++)
+          if (lowest[i] < 0 || env.window_sectors[i] < lowest[i])
+            lowest[i] = env.window_sectors[i];
+        if (lowest_lookups < 0 || env.window_accepted < lowest_lookups)
+          lowest_lookups = env.window_accepted;
+        $display("busy bank %s(group of %0d), seed %0d: %s %s %s %s sectors a cycle (w0 w1 r0 r1), sectors %0d %0d %0d %0d of %0d, %0d lookups",
+                 fixed >= 0 ? $sformatf("%0d ", fixed) : "", group, seed, ratio(env.window_sectors[0], env.window_cycles),
+                 ratio(env.window_sectors[1], env.window_cycles), ratio(env.window_sectors[2], env.window_cycles),
+                 ratio(env.window_sectors[3], env.window_cycles), env.window_sectors[0], env.window_sectors[1],
+                 env.window_sectors[2], env.window_sectors[3], env.window_cycles, env.window_accepted);
+        $display("  held %0d %0d %0d %0d cycles, clients without a request %0d %0d %0d %0d", writers[0].in.held,
+                 writers[1].in.held, readers[0].in.held, readers[1].in.held, clients[0].idle_cycles,
+                 clients[1].idle_cycles, clients[2].idle_cycles, clients[3].idle_cycles);
+        $display("  work results by bank %0d %0d %0d %0d %0d %0d %0d %0d", env.window_results[0], env.window_results[1],
+                 env.window_results[2], env.window_results[3], env.window_results[4], env.window_results[5],
+                 env.window_results[6], env.window_results[7]);
+        if (group > 0)
+          check_aligned(seed, group);
+      end
+      $display("busy bank %s(group of %0d), lowest window: %s %s %s %s sectors a cycle (w0 w1 r0 r1), %s lookups",
+               fixed >= 0 ? $sformatf("%0d ", fixed) : "", group,
+               ratio(lowest[0], window), ratio(lowest[1], window), ratio(lowest[2], window), ratio(lowest[3], window),
+               ratio(lowest_lookups, window));
+
+      stop_traffic();
+      wait_quiet(20000);
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].fixed_bank = -1;
+      env.step_group = 0;
+      env.step_one_bank = 0;
+      check_registers();
+    endtask
+
     // Largest waits against the service bounds, one line each
     function void print_bounds();
       if (probe_banks > 0) begin
@@ -2462,6 +2584,7 @@ package metadata_tests_pkg;
         "late_worst": run_late_worst();
         "starved_retry": run_starved_retry();
         "held_responses": run_held_responses();
+        "busy_bank": run_busy_bank();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
