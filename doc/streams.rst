@@ -375,19 +375,18 @@ Streams on one No merge       Records merged Verifies       One bank,
 bank                                         merged too     measured
 ============== ============== ============== ============== ==============
 1              0.17, 1.00     0.08, 1.00     0.08, 1.00     1.00
-2 (w0 r0)      0.33, 1.00     0.25, 1.00     0.17, 1.00     0.96
-3 (w0 r0 w1)   0.50, 0.67     0.33, 1.00     0.25, 1.00     0.61
-4              0.67, 0.50     0.50, 0.67     0.33, 1.00     0.47
+2 (w0 r0)      0.33, 1.00     0.25, 1.00     0.17, 1.00     0.95
+3 (w0 r0 w1)   0.50, 0.67     0.33, 1.00     0.25, 1.00     0.58
+4              0.67, 0.50     0.50, 0.67     0.33, 1.00     0.44
 ============== ============== ============== ============== ==============
 
 Each entry gives the demand in requests a cycle and the sector rate it
 allows. A demand of exactly 0.33 is the break-even, where the queues have
 no margin and the rate falls a little below one sector a cycle now and then,
-as the measured 0.96 for two streams shows. The measured column is the lowest
+as the measured 0.95 for two streams shows. The measured column is the lowest
 window of any stream in the runs below, on one bank. With three and four
-streams the bank of the group took 305 to 355 results in a window of 1,000
-cycles, which matches the derived 1/3, and the slowest windows are those in
-which it took the fewest.
+streams the bank of the group took 307 to 362 results in a window of 1,000
+cycles, which matches the derived 1/3.
 
 Streams that walk the bank sequence behave differently. Consecutive lines
 fall on the eight banks in turn, so a stream stays on a bank for one line of
@@ -407,40 +406,116 @@ nine lines would do.
 
 The measurement is ``+test=workload +period_ns=0.714 +streams_in_step=N``,
 with ``+streams_one_bank`` for the one-bank case (see :doc:`verification`).
-The figures below are from the bench of commit a186ed8 on the RTL of
-e0b5383, with ``+seed`` 1 to 9 and nine windows of 1,000 cycles each, so 81
-windows for every row.
+The figures below are from the bench and RTL of commit 075d56e, which has
+the sixteen-entry record and verify queues, with ``+seed`` 1 to 9 and nine
+windows of 1,000 cycles each, so 81 windows for every row. The column for
+1.1 is the lowest window of the bench of commit a186ed8 on the RTL of
+e0b5383, whose queues had eight slots.
 
-===================== ========= ================= ============ ===========
-Alignment             Streams   Lowest window,    Windows at   Lowest
-                      in step   sectors a cycle   1.00         aligned
-                                                               cycles
-===================== ========= ================= ============ ===========
-Bank sequence         1         1.00              81           1,000
-Bank sequence         2         1.00              81           1,000
-Bank sequence         3         1.00              81           1,000
-Bank sequence         4         0.98 (r1, 983)    55           728
-One bank              1         1.00              81           1,000
-One bank              2         0.96 (w0, 963)    41           1,000
-One bank              3         0.61 (w0, 612)    0            1,000
-One bank              4         0.47 (w1 r0, 477) 0            1,000
-===================== ========= ================= ============ ===========
+============= ======= ================= ========== ======== ==============
+Alignment     Streams Lowest window,    Windows at Lowest   Lowest window
+              in step sectors a cycle   1.00       aligned  with eight
+                                                   cycles   slots
+============= ======= ================= ========== ======== ==============
+Bank sequence 1       1.00              81         1,000    1.00
+Bank sequence 2       1.00              81         1,000    1.00
+Bank sequence 3       1.00              81         1,000    1.00
+Bank sequence 4       1.00              81         1,000    0.98 (r1, 983)
+One bank      1       1.00              81         1,000    1.00
+One bank      2       0.95 (w0, 950)    64         1,000    0.96 (w0, 963)
+One bank      3       0.58 (r0, 580)    0          782      0.61 (w0, 612)
+One bank      4       0.44 (r0, 448)    0          497      0.47 (w1 r0,
+                                                            477)
+============= ======= ================= ========== ======== ==============
 
-With four streams on the bank sequence the lowest windows of the streams
-were 1.00 (w0), 0.99 (w1, 998), 0.99 (r0, 991) and 0.98 (r1, 983), and every
-bank took 75 to 88 results a window against the derived 83. Of the 261 held
-cycles in the 81 windows, 253 were on the read streams. A temporary probe
-of ``+seed`` 2 found each held cycle of a read stream to be a post waiting
-for a verify slot. The lowest aligned count of 728 is a stream that runs up
-to four cycles behind the others after a hold, as the bench allows.
+With four streams on the bank sequence every stream moved 1,000 sectors in
+every window, no stream input was held in any of the 81 windows, and every
+bank took 80 to 88 results a window against the derived 83. With eight slots
+the streams had been held for 261 cycles of these windows, 253 of them on
+the read streams. The default workload gives 4.00 lookups and 1.00
+sectors a cycle in all 81 windows of ``+seed`` 1 to 9 on the same commit.
 
-So one sector a cycle holds on the bank sequence for up to three streams in
-step, and four lose up to 2% in some windows. On one bank it holds for one
-stream, two are at the break-even, and three and four fall to the rates that
-the demand predicts. With the record merge, three streams with two writers
+The row of four streams on one bank is a failing run. The run stops at its
+alignment check on every seed from 1 to 9, because in 74 of the 81 windows
+fewer than two thirds of the cycles were aligned (497 in the lowest). The
+write streams were idle for 145 to 318 cycles a window, waiting to start
+the tile of their next index while the record of the same tile from the
+previous turn of their 16-line plan was still open. With eight slots the
+full queue held the stream's input instead, with the tile presented, and
+those cycles counted as aligned. The figures of this row were read with
+``+keep_going``, and the rate is what the bank allows, since the group's bank
+took 314 to 351 results a window. With three streams on one bank the lowest
+aligned count of 782 still passes the check.
+
+So one sector a cycle holds on the bank sequence for up to four streams in
+step. On one bank it holds for one stream, two are at the break-even, and
+three and four fall to the rates that the demand predicts. The deeper queues
+leave these rates within 0.03 of those with eight slots, because the bank's
+own rate limits them. With the record merge, three streams with two writers
 would reach the break-even and four 0.67. With verifies merged as well, four
 would reach the break-even. The two merged columns rest on the arithmetic
 alone, because neither merge is built.
+
+Streams on a busy bank
+----------------------
+
+The rates above assume that each bank has a client request in half the
+cycles. When the clients send a request to a stream's bank in every cycle,
+no cycle of that bank is free, and it issues work only as late work. A work
+request that has landed waits 31 cycles until its age makes it late, and its
+starve count asks for a throttle at the same time, which gives a cycle
+without a client request within about 5 cycles (:doc:`bank`, Ages and hold).
+With the 2 cycles until the next request lands, the bank takes one request
+every 2 + 31 + 5 = 38 cycles, or 0.026 a cycle instead of 1/3. N streams on
+that bank ask for N/6 a cycle, so each keeps 6 / (38 N) sectors a cycle:
+0.16, 0.08, 0.05 and 0.04 for one to four streams.
+
+Clients that follow a stream over the bank sequence cost it nothing. A
+record or verify is posted at the last sector of its tile. The posts of a
+line's odd tile reach a bank that the clients leave in the same cycle, and
+those of its even tile wait only while the odd tile is presented, 4 or 8
+cycles, far less than the 31 cycles after which work goes late. Clients that
+stay on one bank while the streams walk the sequence slow every stream
+instead. Each stream comes to that bank once in eight lines and sends in
+post order, so its later requests wait behind the two for that bank. The
+bank's 26 requests a window allow about 26 / 8 visits for each of the four
+streams, or 26 / 8 x 96 = 312 sectors, 0.31 sectors a cycle.
+
+The measurement is ``+test=busy_bank +period_ns=0.714``. All four clients
+send lookup hits, which queue no tag writes, to the bank of the tile that w0
+presents, in every cycle. With ``+streams_in_step=N`` and
+``+streams_one_bank`` the first N streams of w0, r0, w1 and r1 stay on that
+bank, and without ``+streams_one_bank`` they walk the bank sequence in step
+as in the runs above. With ``+busy_bank=B`` the clients stay on bank B and
+the streams walk the bank sequence two banks apart, as in the workload's
+windows. After a lead-in of 1,000 cycles the run measures nine windows of
+1,000 cycles from the window seeds 1 to 9. The table gives the sectors a
+window of the streams named, derived and then lowest and highest over the
+81 windows of ``+seed`` 1 to 9, on the bench of commit dce150d with the RTL
+of release 1.1 and on commit 075d56e.
+
+================= ========= ======= =========== ==============
+Case              Streams   Derived Release 1.1 Commit 075d56e
+================= ========= ======= =========== ==============
+One bank          w0        158     151 to 172  148 to 173
+One bank          w0 r0     79      66 to 91    66 to 92
+One bank          w0 r0 w1  53      43 to 65    38 to 69
+One bank          all four  39      32 to 56    24 to 57
+Bank sequence     1 to 4    1,000   1,000       1,000
+Clients on bank 0 w0 w1     312     492 to 654  536 to 660
+Clients on bank 0 r0 r1     312     288 to 375  288 to 375
+================= ========= ======= =========== ==============
+
+In every case with the clients on one bank, that bank took 26 or 27 results
+a window, about one every 38 cycles, as derived. The clients got 943 to 951
+lookups a window there, because a bank takes one client request a cycle and
+the throttles for the late work take the rest. In the one-bank cases the
+streams on other banks kept 1,000 sectors in every window. With all four
+streams on one bank the run fails its alignment check on commit 075d56e, in
+45 of the 81 windows, for the reason given under Streams in step, and the
+figures were read with ``+keep_going``. On release 1.1 it passes. With
+``+busy_bank=0`` the read streams lost more than the write streams, which
+stayed above the derived 312. We have not traced why.
 
 Decisions
 ---------
