@@ -513,9 +513,17 @@ the throttles for the late work take the rest. In the one-bank cases the
 streams on other banks kept 1,000 sectors in every window. With all four
 streams on one bank the run fails its alignment check on commit 075d56e, in
 45 of the 81 windows, for the reason given under Streams in step, and the
-figures were read with ``+keep_going``. On release 1.1 it passes. With
-``+busy_bank=0`` the read streams lost more than the write streams, which
-stayed above the derived 312. We have not traced why.
+figures were read with ``+keep_going``. On release 1.1 it passes.
+
+With ``+busy_bank=0`` the write streams stayed above the derived 312,
+because in these windows a write stream takes the next tile of its plan
+whose record is not open, so it skips the tiles that wait for the busy bank,
+while a read stream keeps its order. On commit 075d56e the write streams
+were never held and were idle in every other cycle, for want of a tile
+without an open record among the 16 of their plan, so their figure there is
+a limit of the bench and not of the unit. Client 2 had no request at hand in
+up to 81 cycles of a window in this case, and the other three clients kept
+the bank busy in those cycles.
 
 Decisions
 ---------
