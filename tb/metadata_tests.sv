@@ -2335,6 +2335,7 @@ package metadata_tests_pkg;
       line_t pool[CLIENTS][$];
       longint started;
       bit done;
+      bit lined_up;
       if (churn) begin
         for (int c = 0; c < CLIENTS; c++)
           for (int k = 0; k < 32; k++) begin
@@ -2359,8 +2360,13 @@ package metadata_tests_pkg;
       // Two misses on the held bank, then one on each of banks 1, 3 and 5
       started = env.cycle;
       done = 0;
+      lined_up = 0;
       while (!done) begin
-        // Tag changes, three outstanding a client, until the hold comes
+        // Tag changes, three outstanding a client, until the hold comes.
+        // They stop there because the model drains a queued tag slot in
+        // every cycle without a grant, and a late replay of bank 6 may take
+        // that cycle, so an UPDATE after the hold can meet a full queue
+        // that the model does not expect.
         for (int c = 0; c < CLIENTS && churn && longest_low <= THROTTLE_READY_LIMIT; c++) begin
           while (pending[c].size() > 0 && pending[c][0].answered) begin
             client_request r;
@@ -2385,6 +2391,34 @@ package metadata_tests_pkg;
         @(env.tick);
         if (env.bank_throttle_run > longest_low)
           longest_low = env.bank_throttle_run;
+
+        // The L2 gives the five reads in consecutive cycles, in request
+        // order. Their responses are only put off, since the model takes
+        // the due cycle as the earliest fill.
+        if (misses[0] != null && !lined_up) begin
+          l2_response found[2 + HELD_OTHERS];
+          longint latest;
+          bit all;
+          all = 1;
+          latest = 0;
+          for (int i = 0; i < 2 + HELD_OTHERS; i++) begin
+            found[i] = null;
+            foreach (l2.pending[j])
+              if (!l2.pending[j].write && l2.pending[j].line == misses[i].line)
+                found[i] = l2.pending[j];
+            if (found[i] == null)
+              all = 0;
+            else if (found[i].due > latest)
+              latest = found[i].due;
+          end
+          if (all) begin
+            for (int i = 0; i < 2 + HELD_OTHERS; i++) begin
+              found[i].due = latest + i;
+              found[i].entry.read_due = latest + i;
+            end
+            lined_up = 1;
+          end
+        end
         done = misses[0] != null;
         for (int i = 0; i < 2 + HELD_OTHERS; i++)
           if (misses[i] == null || !misses[i].answered)
@@ -2392,6 +2426,8 @@ package metadata_tests_pkg;
         if (env.cycle - started > 3 * BOUND_MISS)
           break;
       end
+      if (!lined_up)
+        model.error("held responses: the five L2 reads were never pending together");
       for (int i = 0; i < 2 + HELD_OTHERS; i++)
         if (misses[i] == null || !misses[i].answered || misses[i].entry == null || !misses[i].entry.read_done)
           model.error($sformatf("held responses: miss %0d not answered", i));
