@@ -1131,45 +1131,50 @@ Held L2 responses
 
 For finding S14 of :doc:`design_review`, ``+test=held_responses`` measures
 what a hold of one bank costs the L2 responses of the other banks. Client 1
-sends two misses to bank 6 and then one each to banks 1, 3 and 5, and the L2
-answers them in order, 24 cycles after each request. The first pass sends
-the misses alone. In the second, clients 0, 2 and 3 first change the tags of
-clean lines of bank 6, three requests outstanding each, so that bank 6's
-first fill waits in its fill register until the bank holds (:doc:`bank`,
-Ages and hold). The tag changes stop once every ready has been low for more
+sends two misses to bank 6 and then one each to banks 1, 3 and 5. The L2
+answers them in order and in consecutive cycles, at least 24 cycles after
+the requests. The first pass sends the misses alone. In the second, clients
+0, 2 and 3 first change the tags of clean lines of bank 6, three requests
+outstanding each, so that bank 6's first fill waits in its fill register
+until the bank holds (:doc:`bank`, Ages and hold). The tag changes stop once every ready has been low for more
 than six cycles. Bank 6's second response then waits at the head of the
 port's two-entry response queue, bank 1's waits behind it, and the port
 refuses the others at its pins. The run prints for each miss the cycles its
 response waited at the pins after it was due and the MISS wait after the
-port took it. It fails when no hold is seen, when a response of another bank
-waits no longer than in the first pass, or when the MISS wait of one grows by
-more than the 86 cycles of the first step of the MISS bound (:doc:`interface`,
-MISS answer bound). It is not in sign-off's list and takes about 0.9 s.
+port took it. It fails when the five reads are never pending together, when
+no hold is seen, when a response of another bank waits no longer than in the
+first pass, or when the MISS wait of one grows by more than the 86 cycles of
+the first step of the MISS bound (:doc:`interface`, MISS answer bound). It
+is not in sign-off's list and takes about 0.9 s.
 
 ============= ================== ==================
 Miss          Cycles at the pins MISS wait after
               (alone, churned)   the take (alone,
                                  churned)
 ============= ================== ==================
-Bank 6, first 0, 0               9, 61
-Bank 6, next  0, 0               9, 57
-Bank 1        0, 0               9, 37
-Bank 3        0, 28              9, 9
-Bank 5        0, 24              9, 9
+Bank 6, first 0, 0               10, 60
+Bank 6, next  0, 0               14, 62
+Bank 1        0, 0               10, 47
+Bank 3        1, 38              9, 9
+Bank 5        1, 38              9, 9
 ============= ================== ==================
 
 The figures are the same on ``+seed`` 1 to 3, with the bench of commit
-dce150d on the RTL of release 1.1 and on commit 075d56e. The hold kept every
-ready low for 9 cycles. A temporary probe of ``l2_port`` on release 1.1 saw
-bank 6's second response wait 33 cycles at the head of the queue, against
-the 43 cycles that the bound allows each of the two responses of its step.
-The response of bank 1, taken behind it, was answered 28 cycles later than
-alone, well within the 86 cycles. The responses of banks 3 and 5 waited 28
-and 24 cycles at the pins and were then answered as fast as alone. That wait
-comes before the take, so the MISS bound, which counts from the take, does
-not contain it, and :doc:`interface` does not say how long ``l2_rsp_ready``
-may stay low. By the port's rules a refused response is taken once the head
-leaves, which is within 43 cycles of the head's arrival.
+bf7cf30 on the RTL of release 1.1 and on its own RTL, which is that of
+075d56e. The hold kept every ready low for 9 cycles. A temporary probe of
+``l2_port`` on 075d56e saw bank 6's second response wait 38 cycles at the
+head of the queue, against the 43 cycles that the bound allows each of the
+two responses of its step. The response of bank 1, taken behind it, was
+answered 37 cycles later than alone, within the 86 cycles. The responses of
+banks 3 and 5 waited 38 cycles at the pins and were then answered as fast as
+alone. That wait comes before the take, so the MISS bound, which counts from
+the take, does not contain it, and :doc:`interface` does not say how long
+``l2_rsp_ready`` may stay low. By the port's rules a refused response is
+taken in the cycle after the head leaves, so within 44 cycles of the head's
+arrival.
+Before the L2 gave the five reads in consecutive cycles (commit dce150d),
+bank 6's responses came 7 cycles apart, its second waited 33 cycles at the
+head and bank 1's answer grew by 28 cycles.
 
 A first form of the run kept twelve tag changes outstanding a client, as
 ``tag_churn`` does, and went on changing tags after the hold. It stopped at
