@@ -2326,7 +2326,8 @@ package metadata_tests_pkg;
     // second response waits at the head of the port's response queue.
     localparam int HELD_BANK = 6;
     localparam int HELD_OTHERS = 3;
-    localparam int RESPONSE_STEP = 86;
+    // First step of the MISS bound, two responses of BOUND_FILL + 1 cycles
+    localparam int RESPONSE_STEP = 2 * (BOUND_FILL + 1);
 
     task automatic held_pass(bit churn, output int at_pins[2 + HELD_OTHERS], output int after_take[2 + HELD_OTHERS],
                              output int longest_low);
