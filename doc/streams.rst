@@ -429,8 +429,8 @@ with ``+streams_one_bank`` for the one-bank case (see :doc:`verification`).
 The figures below are from the bench and RTL of commit 075d56e, which has
 the sixteen-entry record and verify queues, with ``+seed`` 1 to 9 and nine
 windows of 1,000 cycles each, so 81 windows for every row. The bench and
-RTL of commit 5bbd37e, with the later bank and record queue changes, gave
-the same sector counts in every window. The column for eight slots is the
+RTL of commits 5bbd37e and bf44681, with the later bank, record queue and
+L2 port changes, gave the same sector counts in every window. The column for eight slots is the
 lowest window of the bench of commit a186ed8 on the RTL of e0b5383.
 
 ============= ======= ================= ========== ======== ==============
@@ -513,8 +513,8 @@ windows. After a lead-in of 1,000 cycles the run measures nine windows of
 1,000 cycles from the window seeds 1 to 9. The table gives the sectors a
 window of the streams named, derived and then lowest and highest over the
 81 windows of ``+seed`` 1 to 9, on the bench of commit dce150d with the RTL
-of release 1.1 and on commit 075d56e. Commit 5bbd37e gave the same counts in
-every window as 075d56e.
+of release 1.1 and on commit 075d56e. Commits 5bbd37e and bf44681 gave the
+same counts in every window as 075d56e.
 
 ================= ========= ======= =========== ==============
 Case              Streams   Derived Release 1.1 Commit 075d56e

@@ -1164,7 +1164,7 @@ Bank 5        1, 38              9, 9
 
 The figures are the same on ``+seed`` 1 to 3, with the bench of commit
 bf7cf30 on the RTL of release 1.1 and on its own RTL, which is that of
-075d56e, and on commit 5bbd37e. The hold kept every ready low for 9 cycles. A temporary probe of
+075d56e, and on commits 5bbd37e and bf44681. The hold kept every ready low for 9 cycles. A temporary probe of
 ``l2_port`` on 075d56e saw bank 6's second response wait 38 cycles at the
 head of the queue, against the 43 cycles that the bound allows each of the
 two responses of its step. The response of bank 1, taken behind it, was
