@@ -785,7 +785,15 @@ cells, above the 110,000 that sign-off takes
 in one level. ``BANKS`` stays 8, because the interface and the throughput
 targets rest on eight banks, and the whole sign-off runs at six jobs to
 stay within memory. On the frozen outline that netlist fills 64.07% of the
-core at the floorplan. The outline is frozen with the RTL, from the netlist
+core at the floorplan.
+
+Release 1.2 changed the RTL again on the same outline, pins and macro
+placement: sixteen entries in each record and verify queue (rows 26 and 27
+of :doc:`design_review`), and two timing changes that its layouts asked for
+(the bank's answer words chosen by the operation alone, and the L2 port's
+output gates opened on registers alone, row 29). Synthesis of commit
+ed4d85b gives 123,660 cells (39,030 registers), so the planned size is
+corrected to about 124,000 cells. ``BANKS`` stays 8 for the reasons above. The outline is frozen with the RTL, from the netlist
 of commit 4b0f205 (run 12):
 
 .. list-table::
