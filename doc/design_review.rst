@@ -4,8 +4,8 @@ Design review
 Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
 review of the plan, rows 11 to 15 from a second review, rows 16 to 22
-from a reading of the project at commit f1d8f52 and rows 23 to 25 from the
-release 1.1 request. Every fix to the design
+from a reading of the project at commit f1d8f52, rows 23 to 25 from the
+release 1.1 request and rows 26 to 28 from the release 1.2 request. Every fix to the design
 is now part of :doc:`specification` or :doc:`interface`, and rows 18, 19, 21
 and 22 changed checks, the bench or a picture. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
@@ -319,6 +319,45 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        worst read (record 012).
      - Sign-off's slack and corners on that layout (run 32), and the whole
        sign-off of release 1.1.
+   * - 26
+     - A resolve pass that reads and writes one surface in the same tile
+       order puts all four streams on one bank sequence. There release 1.1
+       gave 0.98 sectors a cycle (read stream 1, 983 of 1,000), and 253 of
+       the 261 held cycles were read-stream posts waiting for a verify slot,
+       because a slot was freed only when the retry controller took its
+       verdict in slot order (R1).
+     - High
+     - Fixed for release 1.2. A verify queue keeps sixteen entries in post
+       order and eight check slots, and a slot is freed once its result is
+       checked (:doc:`streams`, Verify queue and Queue depth). A read stream
+       may hold nineteen open tiles (:doc:`interface`).
+     - ``make check-streams``: ``+test=workload +streams_in_step=4`` on
+       ``+seed`` 1 to 9, every window 1.00 for every stream, and its run
+       among sign-off's directed runs. It fails on release 1.1.
+   * - 27
+     - With the verify queue fixed, write stream 1 still kept 999 sectors in
+       one window in step of ``+seed`` 1, 4 and 8. Its record queue was full:
+       the send register waited for a bank in a burst, and the eight posts
+       behind it held all eight slots.
+     - Medium
+     - Fixed for release 1.2. A record queue keeps sixteen entries in post
+       order and sends each with one of eight slots (:doc:`streams`, Record
+       queue).
+     - The same runs as row 26.
+   * - 28
+     - The workload with ``+seed=6`` gave 3.99 lookups a cycle in its first
+       window, on release 1.1 too. The random lead-in had left one line of
+       bank 0 clean, and its first UPDATE queued a tag write while clients
+       kept the bank busy, so the throttle held every ready low for two
+       cycles. The bench's comment said the window opened only once every
+       line had been written.
+     - Low
+     - Fixed in the bench: the workload writes every line of its working set
+       once before the lead-in. The cost of a first write to a clean line
+       while its bank is busy (a throttle of every client for two cycles)
+       is that of :doc:`bank` (Sweep and throttle) and is not changed.
+     - ``+test=workload`` on ``+seed`` 1 to 9, each window 4.00 lookups and
+       1.00 sectors a cycle.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
@@ -556,3 +595,106 @@ what became of it.
        reservation.
      - Low
      - Open. The model was not changed.
+
+Review of the queue change
+--------------------------
+
+The record and verify queues of release 1.2 (rows 26 and 27) went to one
+reviewer with the requirements and the changed plan (the stream document,
+the interface's work request and stream sections, and the RTL of both queues
+and of the retry controller), and nothing else. The reviewer also ran random
+benches of the two queue modules alone, with results out of order, slots
+reused two cycles after their result and the verdicts taken at random. They
+gave no error in six runs of 8,000 to 104,000 posts on the verify queue and
+five on the record queue, and 4,670 and 24,342 errors on one mutant each.
+Each finding is listed with what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - No.
+     - Finding
+     - Severity
+     - Outcome
+   * - V1
+     - The figures of four streams in step were those of release 1.1. The
+       only figure of the new RTL was a probe on one seed.
+     - High
+     - Measured on the 1.2 RTL, every row of the table in :doc:`streams`
+       (Streams in step), and ``make check-streams`` holds the bank
+       sequence at 1.00 on ``+seed`` 1 to 9.
+   * - V2
+     - A mark-raw can land after a newer record of the same tile and write
+       RAW over it. A raw read whose verdict is mark waits in its entry
+       behind an older miss, the compressor's record of that tile takes
+       effect, and the mark-raw then writes the raw copy's CRC over the
+       record. The next read fails, gets RETRY and then FALLBACK.
+     - High
+     - Open. The hazard is as old as release 1.0, because the mark-raw has
+       always waited for its verdict and then in the mark-raw queue, and
+       the deeper queue makes the wait longer. :doc:`interface` (Read
+       streams and retry) now names it, with no bound after which a record
+       is safe. A fix at the bank (a mark-raw that writes only over the mode
+       and CRC that its verify read) needs the old CRC in the work request
+       and was not built. No bench run covers the case.
+   * - V3
+     - The cell count grew by 5,811, and the planned size was not corrected.
+     - High
+     - Fixed in :doc:`specification`, with the utilization on the frozen
+       outline.
+   * - V4
+     - The depth derivation gave five entries, where the probe saw 11. It
+       left out the lag of a source's next line and the in-order hold, and
+       four-sector tiles in step bring a bank a burst every eight cycles.
+     - Medium
+     - Fixed in :doc:`streams` (Queue depth) for the first two. The
+       four-sector case is stated and was not measured.
+   * - V5
+     - Misses fill the queues, and the rate promise is for hits.
+     - Medium
+     - Stated in :doc:`streams` (Shortest tile), with the cost of a slow
+       miss at the head of a verify queue and of records that all miss.
+   * - V6
+     - Clients on the streams' banks are neither derived nor tested.
+     - Medium
+     - This is finding S15. Its run and figure are in :doc:`streams`.
+   * - V7
+     - The interface's hold rule gave two more sectors after a stuck post,
+       where four are taken, and left out the count of nineteen open tiles.
+     - Medium
+     - Fixed in :doc:`interface` (Streams). The bench checks the nineteen in
+       every run.
+   * - V8
+     - The record queue's room took the late result slot through the
+       slot's entry, a decode and a 16-input AND. Late grants also drive
+       the send gates and the direct path.
+     - Medium
+     - The room is taken from the busy entries and the result's valid alone
+       (commit 896f45a), which is exact. None of these paths was among the
+       40 worst ends of the first 1.2 layout.
+   * - V9
+     - Records of different tiles give their dones in result order. Two
+       records of one tile, the first met BUSY and waits in the bank's
+       retry register, could take effect out of order.
+     - Medium
+     - The first is what :doc:`interface` says (dones may come out of
+       record order). The second is open, as S8 of the review of the
+       bounded-service change argued it away without an assertion.
+   * - V10
+     - The open-tile count takes its decrement from the status register
+       across the die to the entry's ready.
+     - Low
+     - Not changed. It is a register-to-register path that the
+       constraints time, and it was not among the worst ends.
+   * - V11
+     - The plan and the RTL disagreed in places: the done comes two cycles
+       after the result, each stream has its own status register, and old
+       sentences still spoke of slots.
+     - Low
+     - Fixed in :doc:`streams` and in the headers of the queue and retry
+       controller files.
+   * - V12
+     - The shortfalls on one bank are not listed as misses.
+     - Low
+     - They are in the README's open list, with their cause.

@@ -99,48 +99,56 @@ waits in the fold.
 
 A read stream also counts its open tiles, from the edge that takes a last
 sector at the pin to the status of that tile. Its ready is low while one more
-last sector would make more than eleven open tiles, which is the bound of
-:doc:`interface`: eight verifies, the post that waits and two sectors behind
-it. The queue alone cannot keep that bound. Its slots are freed when the retry
-controller takes a verdict, two cycles before the status, and between the pin
-and the post register sit the entry buffer and the fold, which hold up to four
-sectors when the post is stuck. As an example, with one-sector tiles at full
-rate and slow verifies, ready falls in the cycle after the eleventh open tile
-is taken and rises in the cycle after the next status. Before the
-count was added, the ``ordering`` run saw up to thirteen open tiles. With
-tiles of four sectors or more the count never limits the stream, because
-eleven tiles are more than the verify queue and the pipeline can hold.
+last sector would make more than nineteen open tiles, which is the bound of
+:doc:`interface`: sixteen verifies, the post that waits and two sectors
+behind it. The queue alone cannot keep that bound. Its entries are freed when
+the retry controller takes a verdict, two cycles before the status, and
+between the pin and the post register sit the entry buffer and the fold,
+which hold up to four sectors when the post is stuck. As an example, with
+one-sector tiles at full rate and slow verifies, ready falls in the cycle
+after the nineteenth open tile is taken and rises in the cycle after the next
+status. Before the count was added, the ``ordering`` run saw up to thirteen
+open tiles with the eight slots of release 1.0, four more than the slots and
+the waiting post. With tiles of four sectors or
+more the count never limits the stream, because nineteen tiles are more than
+the verify queue and the pipeline can hold.
 
 Record queue
 ------------
 
-A record queue has eight slots. A post takes the lowest free slot, and its
-slot number goes into an eight-deep order queue, because records are sent in
-post order while slots are freed in result order. The oldest waiting record
-is loaded into the send register, whose fields drive the router. A post that
-finds no record waiting and the send register free goes straight into the send
-register. The work request carries kind update, the slot (``work_slot``) and
-the tile's bank, set, tag and odd bit, with ``work_data`` = ``{crc,
-clear_index, count, mode}``.
+A record queue has sixteen entries and eight slots. A post takes the lowest
+free entry, and its entry number goes into a sixteen-deep order queue,
+because records are sent in post order while entries are freed in result
+order. The oldest waiting record is loaded into the send register together
+with the lowest free slot, and the slot remembers its entry. The slot number
+is what travels with the request (``work_slot``), because a bank tells the
+requests of one source apart by three bits. A post that finds no record
+waiting and the send register free goes straight into the send register.
+The work request carries kind update, the slot and the tile's bank, set, tag
+and odd bit, with ``work_data`` = ``{crc, clear_index, count, mode}``.
 
-The result of a record frees its slot at once and the tile leaves on
-``done_valid`` and ``done_tile`` one cycle later. The same register is the
-record's notice to the retry controller. ``post_ready`` is a register that is
-high while a slot is free after this cycle's post and result, so a post is
-never refused while a slot is free.
+The result of a record frees its slot and its entry at once, and the tile
+leaves on ``done_valid`` and ``done_tile`` two cycles later. The same register
+is the record's notice to the retry controller. ``post_ready`` is a register
+that is high while an entry is free after this cycle's post and result, so a
+post is never refused while an entry is free. A record waits for a free slot
+only when eight are out, which takes eight misses at once.
 
 Verify queue
 ------------
 
-A verify queue is a ring of eight slots in arrival order, with a pointer for
-the oldest slot, the next to send and the next to fill. A slot holds tile,
-CRC, count and raw flag. ``post_ready`` is a register that is high while fewer
-than eight slots are in use, and any number of them may wait to be sent. The
-request carries kind verify, the slot number as ``work_slot`` and the tile's
-bank fields.
+A verify queue is a ring of sixteen entries in arrival order, with a pointer
+for the oldest entry, the next to send and the next to fill. An entry holds
+tile, CRC, count and raw flag, and later the verdict. ``post_ready`` is a
+register that is high while fewer than sixteen entries are in use, and any
+number of them may wait to be sent. The next entry is sent with the lowest
+free of eight check slots, and the slot remembers its entry. The request
+carries kind verify, the slot number as ``work_slot`` and the tile's bank
+fields.
 
-A result is registered, and in the next cycle it is checked against its slot.
-The verdict is one of three:
+A result is registered together with the entry of its slot, and in the next
+cycle it is checked against that entry, which frees the slot. The verdict is
+one of three:
 
 =========== ===============================================================
 Verdict     Condition
@@ -151,15 +159,16 @@ pass        The row was readable and both the stored CRC and the stored
 fail        Neither of the above.
 =========== ===============================================================
 
-The slot keeps its verdict until every older slot has given its own, and the
-oldest slot with a verdict is offered to the retry controller. The slot is
-freed when the retry controller takes it.
+The entry keeps its verdict until every older entry has given its own, and
+the oldest entry with a verdict is offered to the retry controller. The entry
+is freed when the retry controller takes it. So a slow result holds one check
+slot and the entries behind it, and the other slots keep sending.
 
 ======================== ===== =============================================
 Signal (to the retry     Width Description
 controller)
 ======================== ===== =============================================
-``verify{r}_valid``      1     The oldest slot has its verdict.
+``verify{r}_valid``      1     The oldest entry has its verdict.
 ``verify{r}_ready``      1     The retry controller takes it in this cycle.
 ``verify{r}_tile``       32    Tile.
 ``verify{r}_crc``        32    Computed CRC, for a mark-raw.
@@ -175,9 +184,9 @@ The retry controller takes one verdict a cycle into its verdict register,
 from the two verify queues in turn when both offer one. In the next cycle it
 looks the tile up in the table of four tiles under retry and gives the
 stream's status a cycle later, on ``decompressor{r}_status_*``. Because the
-verdicts of one stream arrive in slot order, the statuses of a stream come in
-the order its tiles arrived. The two streams share one status tile and code
-register, since only one status is given a cycle.
+verdicts of one stream arrive in entry order, the statuses of a stream come in
+the order its tiles arrived. Each stream has its own status tile and code
+register.
 
 Record notices are applied first. An entry whose tile matches
 ``done_tile`` of either record queue in the same cycle counts as free for the
@@ -236,6 +245,57 @@ round one cycle before its result reaches the side register. The registered
 ``result_ready`` then meets the result in its first cycle there, and the bank
 can issue its next work request in that cycle.
 
+Queue depth
+-----------
+
+The depth of the record and verify queues comes from streams in step on the
+bank sequence, which is what a resolve pass gives when it reads and writes
+one surface in the same tile order. A line holds 12 sectors (tiles of four
+and eight), so every stream posts two requests a line, and four streams in
+step bring one bank eight requests in 12 cycles. A bank under the clients'
+random traffic takes a work request about every third cycle (see Streams in
+step), so it needs about 24 cycles for the burst, and the router's round
+robin can leave both requests of one source to the end. A result reaches its
+queue about six cycles after the bank issues the request. The first request
+of a line can therefore wait about 30 cycles for its result, while its
+stream posts every six cycles on average. A source sends in post order, so
+its requests for the next bank, whose burst starts 12 cycles later, wait
+behind it. At the undisturbed peak a queue holds about five requests, and
+every cycle that clients take from the bank during a burst adds to the wait.
+
+Two terms make the measured figure larger. A source reaches the next bank
+only after its last grant at the one before, so its requests for the next
+line lag by up to a line, and a verify entry stays until every older
+verdict has left, so the oldest wait counts for all entries behind it. With
+both, the in-step windows measured below held up to 11 verify entries, so
+the margin of sixteen entries is about five posts, or 30 cycles, beyond what
+those windows needed, not 66. Four-sector tiles on all four streams in step
+bring a bank eight requests in every line of eight cycles. The banks still
+take them on average (one request in eight cycles at each bank), but the
+bursts of three banks overlap and the entries cover only 64 cycles of
+posts. That case was not measured.
+
+Release 1.1 held a verify slot from its post to its verdict and a record slot
+from its post to its result, eight of each, which covered 48 cycles of posts
+or 18 cycles more than the undisturbed wait. Clients that took a bank for
+many cycles during a burst used that up, and the stream held. Sixteen
+entries cover 96 cycles of posts, one whole turn of the bank sequence (eight
+banks of 12 cycles), so a request must wait about 66 cycles beyond the
+undisturbed burst before its stream holds.
+
+Only requests that have been sent and not yet answered need a check slot. A
+hit answers about six cycles after it is sent, and a miss keeps its slot for
+the L2 round trip, so eight slots allow eight misses in flight, as before.
+The slot number is what travels with the request, and a bank tells the
+requests of one source apart by three bits, so the slots stay at eight.
+
+A temporary probe on the RTL of commit 649c368, with ``+test=workload
++streams_in_step=4 +seed=1``, saw in the windows in step at most 11 entries
+of a verify queue and 8 of a record queue in use, with at most five slots of
+either out. The eight in-order slots of 1.1 were therefore just too few. The
+four queues add eight entries each, of 69 bits (verify) or 80 bits
+(record), and synthesis grew from 116,727 to 122,538 cells.
+
 Shortest tile
 -------------
 
@@ -251,18 +311,24 @@ record and verify a hit. The reasoning is as follows.
   to be free. With half the banks busy at random, the wait is one cycle on
   average and longer at times, and later requests of the source wait behind
   it.
-* A record slot lives about eight cycles from its post to its result, plus
-  that wait, so eight slots carry about one record a cycle on average, but
-  the waits come in runs, so with two-sector tiles the queue is often full
-  and its stream holds.
+* A record entry lives about eight cycles from its post to its result, plus
+  that wait, so eight entries would carry about one record a cycle on
+  average, but the waits come in runs, so with two-sector tiles the queue is
+  often full and its stream holds.
 * The retry controller takes one verdict a cycle for both read streams, so
   two-sector tiles on both read streams would load it every cycle.
 * With three-sector tiles each queue is about half loaded, and the waits for
   busy banks still fill it now and then. Four sectors leave room for those
   bursts.
 
-A miss holds its record slot or verify slot for the L2 round trip, so a
-stream of tiles that miss runs slower.
+Every rate in this document is for records and verifies that hit. A miss
+holds its record entry and slot, or its verify slot and every verify entry
+behind it, for the L2 round trip, so a stream of tiles that miss runs
+slower. With the bench's L2 delays of 6 to 16 cycles a miss costs nothing
+that the queues cannot hold, but a verify that waits at the head of its
+queue for more than about 96 cycles of posts holds its stream, and records
+of a cold surface that all miss are held to eight at a time, one slot each,
+so they carry 48 sectors a round trip.
 
 The testbench's ``workload`` run (tiles of four and eight sectors, every
 record and verify a hit, four clients on distinct banks) measures one window
@@ -278,7 +344,8 @@ waiting to be sent, held read stream 0 in the same way.
 
 Three changes removed the holds. The router offers the result ready one cycle
 early, so a bank takes work every second cycle (see Work router). The record
-queue has eight slots. A verify post needs only a free slot. With them every
+queue has eight slots. A verify post needs only a free slot. (Release 1.2 has
+sixteen entries in each queue, see Queue depth.) With them every
 window of ``+seed`` 1 to 39 gives 1.00 (see :doc:`verification`). With the
 other changes in place, six record slots still left 2 of those 351 windows
 at 0.99, and five slots 2 of the 81 windows of ``+seed`` 1 to 9.
@@ -328,19 +395,18 @@ Streams on one No merge       Records merged Verifies       One bank,
 bank                                         merged too     measured
 ============== ============== ============== ============== ==============
 1              0.17, 1.00     0.08, 1.00     0.08, 1.00     1.00
-2 (w0 r0)      0.33, 1.00     0.25, 1.00     0.17, 1.00     0.96
-3 (w0 r0 w1)   0.50, 0.67     0.33, 1.00     0.25, 1.00     0.61
-4              0.67, 0.50     0.50, 0.67     0.33, 1.00     0.47
+2 (w0 r0)      0.33, 1.00     0.25, 1.00     0.17, 1.00     0.95
+3 (w0 r0 w1)   0.50, 0.67     0.33, 1.00     0.25, 1.00     0.58
+4              0.67, 0.50     0.50, 0.67     0.33, 1.00     0.44
 ============== ============== ============== ============== ==============
 
 Each entry gives the demand in requests a cycle and the sector rate it
 allows. A demand of exactly 0.33 is the break-even, where the queues have
 no margin and the rate falls a little below one sector a cycle now and then,
-as the measured 0.96 for two streams shows. The measured column is the lowest
+as the measured 0.95 for two streams shows. The measured column is the lowest
 window of any stream in the runs below, on one bank. With three and four
-streams the bank of the group took 305 to 355 results in a window of 1,000
-cycles, which matches the derived 1/3, and the slowest windows are those in
-which it took the fewest.
+streams the bank of the group took 307 to 362 results in a window of 1,000
+cycles, which matches the derived 1/3.
 
 Streams that walk the bank sequence behave differently. Consecutive lines
 fall on the eight banks in turn, so a stream stays on a bank for one line of
@@ -349,51 +415,137 @@ each bank a burst of eight requests in 12 cycles, which it works off in about
 24 cycles, and 8/96 = 0.083 requests a cycle on average. The bursts of
 neighbouring banks overlap in time, but they are served by different banks,
 and a source whose requests have been taken goes on to the next bank while
-the others finish. The eight slots of a queue cover 48 cycles of posts, which
-is enough for one burst and the pipeline behind it. A record slot is freed
-by its result. A verify slot waits until the retry controller takes its
-verdict in slot order, so it is the verify queue that fills when clients
-happen to take the bank for many cycles during a burst. Streams stay on one
+the others finish. The sixteen entries of a queue cover 96 cycles of posts
+(see Queue depth). In release 1.1 a queue had eight slots, and a verify slot
+waited until the retry controller took its verdict in slot order, so the
+verify queue filled when clients happened to take the bank for many cycles
+during a burst. Streams stay on one
 bank only when their lines alias in the hash. As an example, lines 0, 9, 18
 and so on up to 72 all fall on bank 0, which a surface walked with a pitch of
 nine lines would do.
 
 The measurement is ``+test=workload +period_ns=0.714 +streams_in_step=N``,
 with ``+streams_one_bank`` for the one-bank case (see :doc:`verification`).
-The figures below are from the bench of commit a186ed8 on the RTL of
-e0b5383, with ``+seed`` 1 to 9 and nine windows of 1,000 cycles each, so 81
-windows for every row.
+The figures below are from the bench and RTL of commit 075d56e, which has
+the sixteen-entry record and verify queues, with ``+seed`` 1 to 9 and nine
+windows of 1,000 cycles each, so 81 windows for every row. The bench and
+RTL of commits 5bbd37e and bf44681, with the later bank, record queue and
+L2 port changes, gave the same sector counts in every window. The column for eight slots is the
+lowest window of the bench of commit a186ed8 on the RTL of e0b5383.
 
-===================== ========= ================= ============ ===========
-Alignment             Streams   Lowest window,    Windows at   Lowest
-                      in step   sectors a cycle   1.00         aligned
-                                                               cycles
-===================== ========= ================= ============ ===========
-Bank sequence         1         1.00              81           1,000
-Bank sequence         2         1.00              81           1,000
-Bank sequence         3         1.00              81           1,000
-Bank sequence         4         0.98 (r1, 983)    55           728
-One bank              1         1.00              81           1,000
-One bank              2         0.96 (w0, 963)    41           1,000
-One bank              3         0.61 (w0, 612)    0            1,000
-One bank              4         0.47 (w1 r0, 477) 0            1,000
-===================== ========= ================= ============ ===========
+============= ======= ================= ========== ======== ==============
+Alignment     Streams Lowest window,    Windows at Lowest   Lowest window
+              in step sectors a cycle   1.00       aligned  with eight
+                                                   cycles   slots
+============= ======= ================= ========== ======== ==============
+Bank sequence 1       1.00              81         1,000    1.00
+Bank sequence 2       1.00              81         1,000    1.00
+Bank sequence 3       1.00              81         1,000    1.00
+Bank sequence 4       1.00              81         1,000    0.98 (r1, 983)
+One bank      1       1.00              81         1,000    1.00
+One bank      2       0.95 (w0, 950)    64         1,000    0.96 (w0, 963)
+One bank      3       0.58 (r0, 580)    0          782      0.61 (w0, 612)
+One bank      4       0.44 (r0, 448)    0          497      0.47 (w1 r0,
+                                                            477)
+============= ======= ================= ========== ======== ==============
 
-With four streams on the bank sequence the lowest windows of the streams
-were 1.00 (w0), 0.99 (w1, 998), 0.99 (r0, 991) and 0.98 (r1, 983), and every
-bank took 75 to 88 results a window against the derived 83. Of the 261 held
-cycles in the 81 windows, 253 were on the read streams. A temporary probe
-of ``+seed`` 2 found each held cycle of a read stream to be a post waiting
-for a verify slot. The lowest aligned count of 728 is a stream that runs up
-to four cycles behind the others after a hold, as the bench allows.
+With four streams on the bank sequence every stream moved 1,000 sectors in
+every window, no stream input was held in any of the 81 windows, and every
+bank took 80 to 88 results a window against the derived 83. With eight slots
+the streams had been held for 261 cycles of these windows, 253 of them on
+the read streams. The default workload gives 4.00 lookups and 1.00
+sectors a cycle in all 81 windows of ``+seed`` 1 to 9 on the same commit.
 
-So one sector a cycle holds on the bank sequence for up to three streams in
-step, and four lose up to 2% in some windows. On one bank it holds for one
-stream, two are at the break-even, and three and four fall to the rates that
-the demand predicts. With the record merge, three streams with two writers
+The row of four streams on one bank is a failing run. The run stops at its
+alignment check on every seed from 1 to 9, because in 74 of the 81 windows
+fewer than two thirds of the cycles were aligned (497 in the lowest). The
+write streams were idle for 145 to 318 cycles a window, waiting to start
+the tile of their next index while the record of the same tile from the
+previous turn of their 16-line plan was still open. With eight slots the
+full queue held the stream's input instead, with the tile presented, and
+those cycles counted as aligned. The figures of this row were read with
+``+keep_going``, and the rate is what the bank allows, since the group's bank
+took 314 to 351 results a window. With three streams on one bank the lowest
+aligned count of 782 still passes the check.
+
+So one sector a cycle holds on the bank sequence for up to four streams in
+step. On one bank it holds for one stream, two are at the break-even, and
+three and four fall to the rates that the demand predicts. The deeper queues
+leave these rates within 0.03 of those with eight slots, because the bank's
+own rate limits them. With the record merge, three streams with two writers
 would reach the break-even and four 0.67. With verifies merged as well, four
 would reach the break-even. The two merged columns rest on the arithmetic
 alone, because neither merge is built.
+
+Streams on a busy bank
+----------------------
+
+The rates above assume that each bank has a client request in half the
+cycles. When the clients send a request to a stream's bank in every cycle,
+no cycle of that bank is free, and it issues work only as late work. A work
+request that has landed waits 31 cycles until its age makes it late, and its
+starve count asks for a throttle at the same time, which gives a cycle
+without a client request within about 5 cycles (:doc:`bank`, Ages and hold).
+With the 2 cycles until the next request lands, the bank takes one request
+every 2 + 31 + 5 = 38 cycles, or 0.026 a cycle instead of 1/3. N streams on
+that bank ask for N/6 a cycle, so each keeps 6 / (38 N) sectors a cycle:
+0.16, 0.08, 0.05 and 0.04 for one to four streams.
+
+Clients that follow a stream over the bank sequence cost it nothing. A
+record or verify is posted at the last sector of its tile. The posts of a
+line's odd tile reach a bank that the clients leave in the same cycle, and
+those of its even tile wait only while the odd tile is presented, 4 or 8
+cycles, far less than the 31 cycles after which work goes late. Clients that
+stay on one bank while the streams walk the sequence slow every stream
+instead. Each stream comes to that bank once in eight lines and sends in
+post order, so its later requests wait behind the two for that bank. The
+bank's 26 requests a window allow about 26 / 8 visits for each of the four
+streams, or 26 / 8 x 96 = 312 sectors, 0.31 sectors a cycle.
+
+The measurement is ``+test=busy_bank +period_ns=0.714``. All four clients
+send lookup hits, which queue no tag writes, to the bank of the tile that w0
+presents, in every cycle. With ``+streams_in_step=N`` and
+``+streams_one_bank`` the first N streams of w0, r0, w1 and r1 stay on that
+bank, and without ``+streams_one_bank`` they walk the bank sequence in step
+as in the runs above. With ``+busy_bank=B`` the clients stay on bank B and
+the streams walk the bank sequence two banks apart, as in the workload's
+windows. After a lead-in of 1,000 cycles the run measures nine windows of
+1,000 cycles from the window seeds 1 to 9. The table gives the sectors a
+window of the streams named, derived and then lowest and highest over the
+81 windows of ``+seed`` 1 to 9, on the bench of commit dce150d with the RTL
+of release 1.1 and on commit 075d56e. Commits 5bbd37e and bf44681 gave the
+same counts in every window as 075d56e.
+
+================= ========= ======= =========== ==============
+Case              Streams   Derived Release 1.1 Commit 075d56e
+================= ========= ======= =========== ==============
+One bank          w0        158     151 to 172  148 to 173
+One bank          w0 r0     79      66 to 91    66 to 92
+One bank          w0 r0 w1  53      43 to 65    38 to 69
+One bank          all four  39      32 to 56    24 to 57
+Bank sequence     1 to 4    1,000   1,000       1,000
+Clients on bank 0 w0 w1     312     492 to 654  536 to 660
+Clients on bank 0 r0 r1     312     288 to 375  288 to 375
+================= ========= ======= =========== ==============
+
+In every case with the clients on one bank, that bank took 26 or 27 results
+a window, about one every 38 cycles, as derived. The clients got 943 to 951
+lookups a window there, because a bank takes one client request a cycle and
+the throttles for the late work take the rest. In the one-bank cases the
+streams on other banks kept 1,000 sectors in every window. With all four
+streams on one bank the run fails its alignment check on commit 075d56e, in
+45 of the 81 windows, for the reason given under Streams in step, and the
+figures were read with ``+keep_going``. On release 1.1 it passes.
+
+With ``+busy_bank=0`` the write streams stayed above the derived 312,
+because in these windows a write stream takes the next tile of its plan
+whose record is not open, so it skips the tiles that wait for the busy bank,
+while a read stream keeps its order. On commit 075d56e the write streams
+were never held and were idle in every other cycle, for want of a tile
+without an open record among the 16 of their plan, so their figure there is
+a limit of the bench and not of the unit. Client 2 had no request at hand in
+up to 81 cycles of a window in this case, and the other three clients kept
+the bank busy in those cycles.
 
 Decisions
 ---------
@@ -409,5 +561,9 @@ Decisions
   comes first, so a failing verdict then makes a new entry.
 * The two read streams share one verdict a cycle and alternate when both
   offer one.
-* Record slots are freed out of order, so a record that misses holds one slot
-  and the other seven keep working.
+* Record entries and slots are freed out of order, so a record that misses
+  holds one entry and one slot and the others keep working.
+* A verify frees its check slot once its result is checked and keeps its
+  verdict in its entry, so a slow result holds one slot, and the order of the
+  verdicts costs entries, which are cheaper than slots the banks must tell
+  apart.

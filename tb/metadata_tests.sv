@@ -315,6 +315,13 @@ package metadata_tests_pkg;
         lookup_lines(client, clients[client].lines[b]);
     endtask
 
+    task write_lines(int client);
+      for (int b = 0; b < BANKS; b++)
+        foreach (clients[client].lines[b][i])
+          for (int odd = 0; odd < 2; odd++)
+            void'(clients[client].push(OP_UPDATE, {clients[client].lines[b][i], odd[0]}, random.meta()));
+    endtask
+
     task traffic(int client, int update, int flush, int idle, int miss);
       clients[client].update_percent = update;
       clients[client].flush_percent = flush;
@@ -553,6 +560,14 @@ package metadata_tests_pkg;
         give_lines(c, 4, 2);
         warm_lines(c);
       end
+
+      // Every line of the working set is written once before the windows.
+      // The first write to a clean line queues a tag write, and while its
+      // bank stays busy for three cycles the throttle lowers every ready, so
+      // a line left clean by the random lead-in cost a window eight lookups
+      // (+seed=6).
+      for (int c = 0; c < CLIENTS; c++)
+        write_lines(c);
       plan_stream_tiles(8);
       wait_quiet(20000);
       prime_streams();
@@ -562,9 +577,6 @@ package metadata_tests_pkg;
         traffic(c, 25, 0, 0, 0);
       env.feed_writers = 1;
       env.feed_readers = 1;
-      // The first write to each clean line of the working set queues a tag
-      // write, which waits for a free cycle of its bank, so the window opens
-      // only once the lead-in has written every line.
       lead_in = 1000;
       void'($value$plusargs("lead_in=%d", lead_in));
       aligned_writes = $test$plusargs("aligned_writes");
@@ -2321,6 +2333,282 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // L2 responses of other banks wait behind a response whose bank keeps
+    // its fill register through a hold. One pass has the misses alone, the
+    // other the same misses while clients 0, 2 and 3 change bank 6's tags in
+    // every cycle, so that bank 6's first fill waits for the hold and its
+    // second response waits at the head of the port's response queue.
+    localparam int HELD_BANK = 6;
+    localparam int HELD_OTHERS = 3;
+    // First step of the MISS bound, two responses of BOUND_FILL + 1 cycles
+    localparam int RESPONSE_STEP = 2 * (BOUND_FILL + 1);
+
+    task automatic held_pass(bit churn, output int at_pins[2 + HELD_OTHERS], output int after_take[2 + HELD_OTHERS],
+                             output int longest_low);
+      client_request misses[2 + HELD_OTHERS];
+      client_request pending[CLIENTS][$];
+      line_t pool[CLIENTS][$];
+      longint started;
+      bit done;
+      bit lined_up;
+      if (churn) begin
+        for (int c = 0; c < CLIENTS; c++)
+          for (int k = 0; k < 32; k++) begin
+            if (c != 1) begin
+              pool[c].push_back(client_line(c, HELD_BANK, k, 0));
+              pool[c].push_back(stream_line(c, HELD_BANK, k, 0));
+            end
+          end
+        begin
+          line_t warm[CLIENTS][$];
+          warm = pool;
+          cache_lines(warm);
+        end
+      end
+      for (int i = 0; i < 2 + HELD_OTHERS; i++) begin
+        misses[i] = null;
+        at_pins[i] = -1;
+        after_take[i] = -1;
+      end
+      longest_low = 0;
+
+      // Two misses on the held bank, then one on each of banks 1, 3 and 5
+      started = env.cycle;
+      done = 0;
+      lined_up = 0;
+      while (!done) begin
+        // Tag changes, three outstanding a client, until the hold comes.
+        // They stop there because the model drains a queued tag slot in
+        // every cycle without a grant, and a late replay of bank 6 may take
+        // that cycle, so an UPDATE after the hold can meet a full queue
+        // that the model does not expect.
+        for (int c = 0; c < CLIENTS && churn && longest_low <= THROTTLE_READY_LIMIT; c++) begin
+          while (pending[c].size() > 0 && pending[c][0].answered) begin
+            client_request r;
+            r = pending[c].pop_front();
+            if (r.observed_status == ST_BUSY)
+              pool[c].push_back(r.line);
+          end
+          while (pending[c].size() < 3 && pool[c].size() > 0) begin
+            client_request r;
+            line_t line;
+            line = pool[c].pop_front();
+            request(c, line[0] ? OP_INVALIDATE : OP_UPDATE, {line, 1'b0}, random.meta(), r);
+            pending[c].push_back(r);
+          end
+        end
+        if (misses[0] == null && env.cycle - started == 40) begin
+          request(1, OP_LOOKUP, {client_line(1, HELD_BANK, 30, 3 + churn), 1'b0}, '0, misses[0]);
+          request(1, OP_LOOKUP, {client_line(1, HELD_BANK, 31, 3 + churn), 1'b0}, '0, misses[1]);
+          for (int i = 0; i < HELD_OTHERS; i++)
+            request(1, OP_LOOKUP, {client_line(1, 2 * i + 1, 0, 3 + churn), 1'b0}, '0, misses[2 + i]);
+        end
+        @(env.tick);
+        if (env.bank_throttle_run > longest_low)
+          longest_low = env.bank_throttle_run;
+
+        // The L2 gives the five reads in consecutive cycles, in request
+        // order. Their responses are only put off, since the model takes
+        // the due cycle as the earliest fill.
+        if (misses[0] != null && !lined_up) begin
+          l2_response found[2 + HELD_OTHERS];
+          longint latest;
+          bit all;
+          all = 1;
+          latest = 0;
+          for (int i = 0; i < 2 + HELD_OTHERS; i++) begin
+            found[i] = null;
+            foreach (l2.pending[j])
+              if (!l2.pending[j].write && l2.pending[j].line == misses[i].line)
+                found[i] = l2.pending[j];
+            if (found[i] == null)
+              all = 0;
+            else if (found[i].due > latest)
+              latest = found[i].due;
+          end
+          if (all) begin
+            for (int i = 0; i < 2 + HELD_OTHERS; i++) begin
+              found[i].due = latest + i;
+              found[i].entry.read_due = latest + i;
+            end
+            lined_up = 1;
+          end
+        end
+        done = misses[0] != null;
+        for (int i = 0; i < 2 + HELD_OTHERS; i++)
+          if (misses[i] == null || !misses[i].answered)
+            done = 0;
+        if (env.cycle - started > 3 * BOUND_MISS)
+          break;
+      end
+      if (!lined_up)
+        model.error("held responses: the five L2 reads were never pending together");
+      for (int i = 0; i < 2 + HELD_OTHERS; i++)
+        if (misses[i] == null || !misses[i].answered || misses[i].entry == null || !misses[i].entry.read_done)
+          model.error($sformatf("held responses: miss %0d not answered", i));
+        else begin
+          at_pins[i] = int'(misses[i].entry.read_time - misses[i].entry.read_due);
+          after_take[i] = int'(misses[i].answer_cycle - misses[i].entry.read_time);
+        end
+      $display("held responses, %s: bank, cycles at the L2 pins after the response was due, MISS answer after the take",
+               churn ? "tags churned" : "misses alone");
+      for (int i = 0; i < 2 + HELD_OTHERS; i++)
+        $display("  bank %0d: %0d, %0d", i < 2 ? HELD_BANK : 2 * (i - 2) + 1, at_pins[i], after_take[i]);
+      $display("  longest run of every ready low %0d cycles", longest_low);
+
+      wait_quiet(40000);
+    endtask
+
+    task run_held_responses();
+      int at_pins[2][2 + HELD_OTHERS];
+      int after_take[2][2 + HELD_OTHERS];
+      int longest_low[2];
+      l2.min_delay = 24;
+      l2.max_delay = 24;
+      l2.out_of_order = 0;
+      for (int churn = 0; churn < 2; churn++)
+        held_pass(churn[0], at_pins[churn], after_take[churn], longest_low[churn]);
+
+      // The case is reached only when the hold came and the other banks'
+      // responses waited behind bank 6's second one
+      if (longest_low[1] <= THROTTLE_READY_LIMIT)
+        model.error($sformatf("held responses: every ready low for at most %0d cycles, no hold", longest_low[1]));
+      for (int i = 2; i < 2 + HELD_OTHERS; i++) begin
+        int extra;
+        extra = (after_take[1][i] + at_pins[1][i]) - (after_take[0][i] + at_pins[0][i]);
+        $display("held responses: bank %0d answered %0d cycles later from the due cycle, %0d from the take, step %0d",
+                 2 * (i - 2) + 1, extra, after_take[1][i] - after_take[0][i], RESPONSE_STEP);
+        if (extra <= 0)
+          model.error($sformatf("held responses: bank %0d did not wait behind the held bank", 2 * (i - 2) + 1));
+        if (after_take[1][i] - after_take[0][i] > RESPONSE_STEP)
+          model.error($sformatf("held responses: bank %0d waited %0d cycles more after the take, step %0d",
+                                2 * (i - 2) + 1, after_take[1][i] - after_take[0][i], RESPONSE_STEP));
+      end
+      check_registers();
+    endtask
+
+    // Streams on a bank whose cycles the clients take. All four clients look
+    // up lines of the bank that stream w0 presents, in every cycle, while the
+    // streams run in step as in the workload's measure_in_step. The group of
+    // +streams_in_step streams (one unless given) shares w0's bank, on one
+    // bank with +streams_one_bank or on the bank sequence without it. With
+    // +busy_bank=B the clients stay on bank B, and the streams walk the bank
+    // sequence two banks apart as in the workload's windows unless
+    // +streams_in_step is given.
+    function int presented_bank(int stream);
+      stream_input in;
+      stream_tile t;
+      in = env.stream_in(stream);
+      t = in.current != null ? in.current : in.queue.size() > 0 ? in.queue[0] : null;
+      return t != null ? int'(bank_of(t.tile[31:1])) : -1;
+    endfunction
+
+    task run_busy_bank();
+      int group;
+      int window;
+      int fixed;
+      longint lowest[4];
+      longint lowest_lookups;
+      l2.min_delay = 6;
+      l2.max_delay = 16;
+      env.short_sectors = 4;
+      env.long_sectors = 8;
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 4, 2);
+        warm_lines(c);
+      end
+      window = 1000;
+      void'($value$plusargs("window=%d", window));
+      fixed = -1;
+      void'($value$plusargs("busy_bank=%d", fixed));
+      group = fixed >= 0 ? 0 : 1;
+      void'($value$plusargs("streams_in_step=%d", group));
+      env.step_group = group;
+      env.step_one_bank = $test$plusargs("streams_one_bank");
+      if (group > 0)
+        plan_stream_tiles(16, 1);
+      else
+        plan_stream_tiles(8);
+      wait_quiet(20000);
+      prime_streams();
+      env.step_lead = -1;
+      for (int i = 0; i < 4; i++) begin
+        env.step_next[i] = 0;
+        lowest[i] = -1;
+      end
+      lowest_lookups = -1;
+
+      // Lookup hits only, so that the clients queue no tag writes
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].fixed_bank = 0;
+        traffic(c, 0, 0, 0, 0);
+      end
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      for (int seed = 0; seed <= WINDOW_SEEDS; seed++) begin
+        if (seed > 0) begin
+          env.reseed(seed);
+          env.window_cycles = 0;
+          env.window_accepted = 0;
+          env.window_aligned = 0;
+          for (int i = 0; i < 4; i++)
+            env.window_sectors[i] = 0;
+          for (int b = 0; b < BANKS; b++)
+            env.window_results[b] = 0;
+          for (int i = 0; i < 2; i++) begin
+            writers[i].in.held = 0;
+            readers[i].in.held = 0;
+          end
+          for (int c = 0; c < CLIENTS; c++)
+            clients[c].idle_cycles = 0;
+          env.measuring = 1;
+        end
+
+        // A lead-in of one window, then the measured windows
+        for (int n = 0; n < window; n++) begin
+          int bank;
+          bank = fixed >= 0 ? fixed : presented_bank(0);
+          if (bank >= 0)
+            for (int c = 0; c < CLIENTS; c++)
+              clients[c].fixed_bank = bank;
+          @(env.tick);
+        end
+        env.measuring = 0;
+        if (seed == 0)
+          continue;
+        for (int i = 0; i < 4; i++)
+          if (lowest[i] < 0 || env.window_sectors[i] < lowest[i])
+            lowest[i] = env.window_sectors[i];
+        if (lowest_lookups < 0 || env.window_accepted < lowest_lookups)
+          lowest_lookups = env.window_accepted;
+        $display("busy bank %s(group of %0d), seed %0d: %s %s %s %s sectors a cycle (w0 w1 r0 r1), sectors %0d %0d %0d %0d of %0d, %0d lookups",
+                 fixed >= 0 ? $sformatf("%0d ", fixed) : "", group, seed, ratio(env.window_sectors[0], env.window_cycles),
+                 ratio(env.window_sectors[1], env.window_cycles), ratio(env.window_sectors[2], env.window_cycles),
+                 ratio(env.window_sectors[3], env.window_cycles), env.window_sectors[0], env.window_sectors[1],
+                 env.window_sectors[2], env.window_sectors[3], env.window_cycles, env.window_accepted);
+        $display("  held %0d %0d %0d %0d cycles, clients without a request %0d %0d %0d %0d", writers[0].in.held,
+                 writers[1].in.held, readers[0].in.held, readers[1].in.held, clients[0].idle_cycles,
+                 clients[1].idle_cycles, clients[2].idle_cycles, clients[3].idle_cycles);
+        $display("  work results by bank %0d %0d %0d %0d %0d %0d %0d %0d", env.window_results[0], env.window_results[1],
+                 env.window_results[2], env.window_results[3], env.window_results[4], env.window_results[5],
+                 env.window_results[6], env.window_results[7]);
+        if (group > 0)
+          check_aligned(seed, group);
+      end
+      $display("busy bank %s(group of %0d), lowest window: %s %s %s %s sectors a cycle (w0 w1 r0 r1), %s lookups",
+               fixed >= 0 ? $sformatf("%0d ", fixed) : "", group,
+               ratio(lowest[0], window), ratio(lowest[1], window), ratio(lowest[2], window), ratio(lowest[3], window),
+               ratio(lowest_lookups, window));
+
+      stop_traffic();
+      wait_quiet(20000);
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].fixed_bank = -1;
+      env.step_group = 0;
+      env.step_one_bank = 0;
+      check_registers();
+    endtask
+
     // Largest waits against the service bounds, one line each
     function void print_bounds();
       if (probe_banks > 0) begin
@@ -2358,6 +2646,8 @@ package metadata_tests_pkg;
         "tag_churn": run_tag_churn();
         "late_worst": run_late_worst();
         "starved_retry": run_starved_retry();
+        "held_responses": run_held_responses();
+        "busy_bank": run_busy_bank();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
