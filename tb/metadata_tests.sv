@@ -1100,6 +1100,11 @@ package metadata_tests_pkg;
       end
       stop_traffic();
       wait_quiet(5000);
+      clients[0].fixed_bank = -1;
+
+      // The shadow must follow the primary through a victim read hold, which
+      // only a victim read that waits 31 cycles raises
+      victim_case(6);
       check_registers();
     endtask
 
