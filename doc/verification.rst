@@ -34,8 +34,9 @@ File                              Contents
 ``tb/bench.f``                    File list of the four files above.
 ``tb/schedule_probes.sv``         Probes of the service bounds inside the
                                   banks, the work router and the record
-                                  queues, bound in only by ``make
-                                  check-bounds`` (see Service bounds).
+                                  queues, bound in by sign-off's extra bench
+                                  and by ``make check-bounds`` (see Service
+                                  bounds).
 ================================= ===========================================
 
 The bench reads ``+period_ns`` for ``clk`` and runs ``pclk`` at 10 ns, with a
@@ -44,7 +45,7 @@ value during a run. It takes ``+seed`` (default 1). For debugging, ``+trace``
 prints every request, grant, response and L2 transfer, and ``+keep_going``
 reports failed checks and runs on to the end, where the run still fails. The
 bench does not reach inside ``dut``, use DPI or write files, apart from the
-probes that ``make check-bounds`` binds in (see Service bounds). A watchdog
+probes of the extra bench (see Service bounds). A watchdog
 ends a run after 400,000 ``clk`` cycles (``+watchdog`` changes it).
 
 All pin work happens in one loop at the falling edge of ``clk``. The loop reads
@@ -271,9 +272,11 @@ about 25 s together.
      - For each bank, hits on that bank while ``INJECT`` flips its shadow's
        request valid: exactly that bit of ``fault_lockstep``, ``FAULT`` and
        ``LOCKSTEP`` rise, ``LOCKSTEP`` stops counting, the bit clears by
-       W1C, and the traffic stays correct.
+       W1C, and the traffic stays correct. Then the victim case of
+       ``victim_churn`` on bank 6, in which the primary holds and no fault
+       may rise.
      - Exit criterion 2
-     - 0.8 s
+     - 1.4 s
    * - ``+test=errors +tag_upset=ABCDE``
      - Single flipped bits at nine row positions in fills (CORRECTED), two
        flipped bits (ERROR answer, UNCORRECTABLE, ``fault_uncorrectable``, a
@@ -850,13 +853,20 @@ The first three need state inside the unit, which sign-off's bench may not
 reach and which a netlist does not keep. We therefore check them with
 probes of their own in ``tb/schedule_probes.sv``, which ``bind`` puts into
 every ``bank`` (reading its primary ``bank_control``), into ``work_router``
-and into both ``record_queue`` instances. ``make check-bounds`` builds the
-bench again with that file in Verilator and runs every run of
-``design.json`` and the four directed runs below, once each on ``+seed``
-1. A probe that sees a bound broken prints ``BENCH FAIL`` with the bank and
-the wait, and stops the run with ``$error``. Every run prints its largest
-wait of each kind (``bound fill: max 37 of 42``). The check reads the RTL
-only. ``make signoff`` and the landing checks run it.
+and into both ``record_queue`` instances. A probe that sees a bound broken
+prints ``BENCH FAIL`` with the bank and the wait, and stops the run with
+``$error``. Every run prints its largest wait of each kind (``bound fill:
+max 37 of 42``).
+
+The probes and the directed runs below form sign-off's extra bench
+(``[[extra_bench]]`` in ``signoff/metadata_unit.toml``), a second bench of
+the top ``metadata_unit_tb`` with the same files and
+``tb/schedule_probes.sv``. Sign-off runs it in its coverage and mutants
+checks, but not in its bench check and not at a release (see Sign-off's
+extra bench). ``make check-bounds`` builds the same bench in Verilator and
+runs every run of ``design.json`` and of the extra bench, once each on
+``+seed`` 1. It reads the RTL only, and ``make signoff`` and the landing
+checks run it.
 
 Two assertions of the probes answer findings R6 and R7 of
 :doc:`design_review`. At the work router, every result that a bank's
@@ -878,9 +888,10 @@ the normal outcome alike while a reservation may be active.
 Directed runs
 ~~~~~~~~~~~~~
 
-Four runs build the cases of the scheduling change. They are not in
-sign-off's list, which already holds the twelve runs that sign-off allows,
-so they run in ``make check-bounds`` and by hand.
+Five runs build the cases of the scheduling change, and a sixth measures
+finding R1. ``design.json`` already holds the twelve runs that sign-off
+allows, so these six are the runs of the extra bench, and ``make
+check-bounds`` runs them too.
 
 The records of ``starved_retry`` meet BUSY and wait in the retry register,
 which the other runs rarely reach with the reserve set. A record of bank 5
@@ -900,10 +911,11 @@ reserve, one tag slot (``BOUND_TAG``) and the same 190 cycles.
      - What it drives
      - Passes when
    * - ``+test=starved_record``
-     - A miss to bank 5 every 20 cycles from client 3, with its own hits
-       in between, while clients 0 to 2 send hits to bank 5 in every cycle.
-       A record of a resident line of bank 5 is posted 100 cycles in.
-     - The record's done comes within ``RECORD_DONE_LIMIT`` (140) cycles of
+     - A miss to bank 5 every 20 cycles from client 3, among random hits of
+       its own, while clients 0 to 2 send random hits to bank 5 in every
+       cycle. A record of a resident line of bank 5 is posted 100 cycles
+       in.
+     - The record's done comes within ``RECORD_DONE_LIMIT`` (190) cycles of
        its post, which is ``BOUND_WORK`` and 20 cycles for the path around
        the bank. On a quiet bank the path takes 10.
    * - ``+test=tag_churn``
@@ -918,7 +930,8 @@ reserve, one tag slot (``BOUND_TAG``) and the same 190 cycles.
        follow every two cycles, so the lower entries keep refilling. The
        other clients send a request in every cycle to all banks, 20%
        UPDATEs and 40% misses on the other banks, which loads the late
-       channel and their return queues and changes tags.
+       channel and their return queues and changes tags. Client 1 fills the
+       cycles between its pairs with random hits on the other seven banks.
      - Both answers of entry 3 come within ``BOUND_MISS``. The run prints
        each wait against the bound.
    * - ``+test=starved_retry``
@@ -932,6 +945,93 @@ reserve, one tag slot (``BOUND_TAG``) and the same 190 cycles.
        of its post, where M is the longest MISS wait after a fill seen so
        far in the run. The record of bank 6 is done within
        ``RETRY_SLOT_LIMIT`` (451) cycles.
+   * - ``+test=victim_churn``
+     - On bank 4 and then on bank 6, three clients keep 12 UPDATE hits each
+       outstanding while client 1 misses on a set whose line it made dirty,
+       among random hits of its own on the other banks.
+     - The victim read issues within ``BOUND_VICTIM`` (probe), and the
+       lockstep comparator of the bank stays quiet while the hold acts.
+   * - ``+test=workload +streams_in_step=4``
+     - The workload with the four streams in step on one bank sequence
+       (see Aligned streams), with ``+seed`` 1.
+     - The checks of every run. The rate itself is held by ``make
+       check-streams``.
+
+Directed requests
+~~~~~~~~~~~~~~~~~
+
+A client agent sends the requests that a run queues (directed requests)
+ahead of its random traffic. Up to commit 8065e03 it lost the directed
+requests of a client that also sent random traffic, in two ways. A
+directed request that was not taken at once, or that became uncertain
+while ready was low, was dropped like a random one as soon as the queue
+behind it was empty. And in the cycle in which a directed request left the
+queue, a random request could replace it, because Verilator 5.046 reused
+the agent's first test of ``presenting`` for the second one after the pop.
+The runs worked round it. Client 3 of ``starved_record`` sent its hits one
+request at a time, clients 1 of ``late_worst`` and ``victim_churn`` sent no
+random traffic, and ``fills_under_hits`` started the random traffic of its
+flood only once the flood's last directed request was taken.
+
+The agent now marks a request taken from the queue as directed and keeps it
+on the pins until it is taken, and it makes its random pick only inside the
+branch in which no directed request left the queue. Every run ends with a
+new check that every directed request of every client was taken, apart from
+one withdrawn by a core reset. The agent of commit 8065e03 with that check
+and the new runs (``+seed`` 1) fails all three runs that now mix traffic::
+
+    BENCH FAIL: 1 checks failed, the first: client 3: 60 of 71 directed requests were never taken (cycle 3239, 2313300)
+    BENCH ERROR at cycle 10172: client 1: 2 of 151 directed requests were never taken
+    BENCH ERROR at cycle 11713: client 1: 2008 of 2063 directed requests were never taken
+
+The first is ``starved_record``, in which all 60 misses of the case were
+lost, so its record met no fills and passed its own bound. In
+``victim_churn`` and ``late_worst`` the misses under test were lost and
+the runs also failed on ``not answered``.
+
+Directed runs against their RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the new agent and the mixed traffic, each directed run still fails on
+the RTL that it was written against. These ran on ``+seed`` 1 only, with
+the bench as sign-off builds it and, where a probe is the check, with
+``tb/schedule_probes.sv``. The probes do not build on release 1.0, which has
+no ``reserve``, so for ``tag_churn`` a scratch copy of the probes tied that
+input low. The two mutants are copies of ``rtl/bank_control.v`` of
+release 1.1 outside ``rtl/``, with its line numbers, taken by both bank
+controls of every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Run
+     - RTL
+     - First failure
+   * - ``starved_record``
+     - release 1.0 (commit 7a1b08b)
+     - ``starved record: no done 191 cycles after its post, bound 190``
+   * - ``late_worst``
+     - release 1.0
+     - ``client 1 id 12 LOOKUP tile 610012d6 (bank 3 set 45): no MISS
+       answer 1532 cycles after its fill, bound 1531``
+   * - ``tag_churn``
+     - release 1.0, with the probes
+     - ``banks[6].u_bank.bound_probe.over: fill register waits 43 cycles,
+       bound 42``. Without the probes the run passes, with the MISS answer
+       615 cycles after its fill.
+   * - ``victim_churn``
+     - ``victim_age`` bit 2 held at zero (line 1085), with the probes
+     - ``banks[4].u_bank.bound_probe.over: victim read waits 43 cycles,
+       bound 42``
+   * - ``starved_retry``
+     - ``reserve`` never set (line 1092, ``up & &retry_age_next`` to
+       ``1'b0``)
+     - ``starved retry: record 1 has no done 562 cycles after its post,
+       bound 561``
+
+``make check-bounds`` on commit ca42f8b, the merge of the new verify
+queue, passes all eighteen runs on ``+seed`` 1.
 
 Results on release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1056,9 +1156,53 @@ victim age keeps bit 2 at zero fails on all three seeds::
 
     BENCH FAIL: metadata_unit_tb.dut.banks[4].u_bank.bound_probe.over: victim read waits 43 cycles, bound 42
 
-``make check-bounds`` runs it. Sign-off's mutants check itself runs only the
-twelve runs of ``design.json``, so it will still count that mutant as a
-survivor.
+The run now repeats the case on bank 6, among random hits of client 1 on
+the other banks. In sign-off's draw the mutant sits in bank 6's shadow
+alone, so the primary raises its hold after 31 cycles and the shadow does
+not, and the comparator reports it at the ports. Sign-off's mutants check
+with the extra bench (commit 2546115, on the RTL of release 1.1) caught it
+there::
+
+    90,control,caught,metadata_unit_tb.test=victim_churn,"rtl/bank_control.v:1072: banks[6].u_bank.u_shadow.victim_age[2] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 5)"
+    BENCH FAIL: fault_lockstep[6] set with no fault injected (cycle 4072, 2907408)
+
+Sign-off's extra bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+We tried the probes and the six runs as an ``[[extra_bench]]`` of the top
+``metadata_unit_tb``. Sign-off accepts that form, with no message, and
+builds it in two ways:
+
+* In the coverage check it runs on the RTL, so the probes are bound in and
+  print their waits. The extra runs cover one more branch
+  (``bank_control.v:1061``, the victim age held at 31), 468 of 470. We did
+  not try whether a run that fails there fails the coverage check.
+* In the mutants check it runs on sign-off's mutated netlist, which is
+  flattened into one module ``metadata_unit``. The ``bind`` statements then
+  find no ``bank``, ``work_router`` or ``record_queue`` instance under
+  ``dut``, and every run prints ``bound tag, fill and work: not measured, no
+  probes in this build``. Sign-off raises no error for it. There the runs
+  catch mutants only through the checks at the ports, as with mutant 90.
+
+Sign-off notes that the extra bench counts for neither check at a
+release. There the draw is judged on the twelve runs alone, and on commit
+2546115 that gave ``control: 95.0% by the design's own
+bench alone``, with mutant 90 a survivor. The ``lockstep`` run therefore
+ends with the victim case on bank 6, which sees the same mutant at the
+ports. On commit 5747ebb sign-off's mutants check caught 30 of 30 and 20 of
+20 in control logic, with one more proved equivalent, and gave 100% for
+both by the twelve runs alone. Mutant 90, now at line 1074 after the merge,
+failed ``lockstep``::
+
+    90,control,caught,test=lockstep,"rtl/bank_control.v:1074: banks[6].u_bank.u_shadow.victim_age[2] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 5)"
+    BENCH FAIL: fault_lockstep[6] set with no fault injected (cycle 8332, 5949048)
+
+The probes reach inside ``dut``, so they cannot join the twelve runs, and
+``make check-bounds`` stays the only build that shows every probe on every
+run. The coverage check on the same commit gave 1,046 of 1,048 lines and
+486 of 488 branches, the same two lines and one branch of
+``event_counter.v`` and one of ``bank_control.v`` (line 1064 after the
+merge) left as before.
 
 Mutants of the assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1126,8 +1270,30 @@ window prints the sectors of every stream, the held cycles, the dones and
 statuses of each bank and the cycles in which the group names one bank and
 no other stream names it. The same alignment check applies, and a stream at
 most half a tile (4 cycles) out of step still leaves 8 of the 12 cycles of a
-line aligned. The rate has no pass bar. The figures of ``+seed`` 1 to 9 are
-in :doc:`streams` (Streams in step).
+line aligned. The run itself sets no bar on the rate. The figures of
+``+seed`` 1 to 9 are in :doc:`streams` (Streams in step).
+
+``make check-streams`` is the bar for finding R1. It runs ``+test=workload
++streams_in_step=4`` on the bank sequence (without ``+streams_one_bank``)
+on ``+seed`` 1 to 9, four runs at a time, and fails unless every run passes
+and every stream moves 1,000 sectors in each of the nine windows of every
+run. ``make signoff`` and the landing checks run it. The extra bench runs
+the same case on ``+seed`` 1, under the checks of every run but without the
+bar. On the RTL of release 1.1, with the bench of commit dd86fa9, the check
+failed on eight of the nine seeds, with one to four short windows each.
+Only ``+seed`` 5 passed. The short windows of ``+seed`` 1 were::
+
+    streams in step (group of 4), seed 2: 1.00 1.00 1.00 0.99 sectors a cycle (w0 w1 r0 r1), sectors 1000 1000 1000 995 of 1000, 4000 lookups
+    streams in step (group of 4), seed 4: 1.00 1.00 0.99 0.99 sectors a cycle (w0 w1 r0 r1), sectors 1000 1000 995 993 of 1000, 4000 lookups
+    streams in step (group of 4), seed 5: 1.00 1.00 1.00 0.99 sectors a cycle (w0 w1 r0 r1), sectors 1000 1000 1000 997 of 1000, 4000 lookups
+    streams in step (group of 4), seed 9: 1.00 1.00 0.99 0.99 sectors a cycle (w0 w1 r0 r1), sectors 1000 1000 999 991 of 1000, 4000 lookups
+    seed 1: FAIL, 9 windows, 4 below 1.00
+
+The lowest window of all was 0.98 on ``decompressor1`` (``+seed`` 2). On
+commit ca42f8b, which merges the verify queue of R1 (a check slot freed
+once its result is checked, with a sixteen-entry verdict store behind the
+slots), every stream moved 1,000 sectors in every window on all nine seeds,
+and the check passed in 76 s.
 
 Held L2 responses
 ~~~~~~~~~~~~~~~~~
@@ -1208,6 +1374,23 @@ in the probe build, where the twelve runs of ``design.json`` took 27.2 s
 together on ``+seed`` 1 (commit c818e9a), one run at a time. In the build of
 sign-off's bench the same twelve runs took 28.9 s one at a time, with the
 default seed.
+
+On commit 5747ebb the twelve runs took 27.5 s one at a time on ``+seed`` 1,
+with ``lockstep`` at 1.4 s, and the six runs of the extra bench 11.1 s
+(``starved_record`` 0.5 s, ``tag_churn`` 1.4 s, ``late_worst`` 0.5 s,
+``starved_retry`` 1.7 s, ``victim_churn`` 0.8 s and the in-step workload
+6.1 s). Sign-off's checks, each run with ``-j 4`` on a shared machine:
+
+=================================== ======= ========== =======
+Commit                              bench   coverage   mutants
+=================================== ======= ========== =======
+8065e03, twelve runs only           166 s   178 s      530 s
+2546115, with the extra bench       186 s   196 s      536 s
+5747ebb, merged, ``lockstep`` phase 176 s   189 s      523 s
+=================================== ======= ========== =======
+
+The bench check does not run the extra bench, so its time moves only with
+the load of the machine.
 
 Readings of the interface
 -------------------------
