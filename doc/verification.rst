@@ -1031,7 +1031,10 @@ controls of every bank.
        bound 561``
 
 ``make check-bounds`` on commit ca42f8b, the merge of the new verify
-queue, passes all eighteen runs on ``+seed`` 1.
+queue, passes all eighteen runs on ``+seed`` 1, and its build passes the
+six runs of the extra bench on ``+seed`` 2 to 5 as well. The twelve runs
+of commit 5747ebb pass on ``+seed`` 1 to 5 in the build of sign-off's
+bench.
 
 Results on release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
