@@ -42,6 +42,41 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.95, $cell_area / $row_area + $place_density_margin)}]
 puts [format "placement density %.3f (cells %.1f um2 in rows of %.1f um2)" $density $cell_area $row_area]
 
+# Stream port registers
+# The entry and exit buffers of each stream are fenced into the edge column
+# of their pins, since the placer otherwise keeps a whole stream on the
+# compressor's side and its fabric ports cross the die unregistered.
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set column [expr {round($port_column * $dbu)}]
+foreach {side patterns} {
+    left  {u_write_stream*.u_entry.* u_read_stream*.u_exit.*}
+    right {u_write_stream*.u_exit.* u_read_stream*.u_entry.*}
+} {
+    set region [odb::dbRegion_create $block port_column_$side]
+    $region setRegionType EXCLUSIVE
+    if {$side eq "left"} {
+        odb::dbBox_create $region $core_x0 $core_y0 [expr {$core_x0 + $column}] $core_y1
+    } else {
+        odb::dbBox_create $region [expr {$core_x1 - $column}] $core_y0 $core_x1 $core_y1
+    }
+    set group [odb::dbGroup_create $region port_group_$side]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "port column $side: $members cells"
+}
+
 # First placement
 global_placement -skip_io -density $density
 

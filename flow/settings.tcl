@@ -130,6 +130,10 @@ set synchronizer_pattern {*_reset.stage* *_sync.stage*}
 
 # Placement
 set place_density_margin 0.20
+# Width of the fences that hold each stream's entry and exit buffers in the
+# edge column of their pins, within the edge_column that the macro tiles
+# leave free
+set port_column 8.0
 
 # Clock tree and timing repair, in ps
 set clock_root_buffer BUFx12f_ASAP7_75t_L
