@@ -5,7 +5,7 @@ Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
 review of the plan, rows 11 to 15 from a second review, rows 16 to 22
 from a reading of the project at commit f1d8f52, rows 23 to 25 from the
-release 1.1 request and rows 26 to 28 from the release 1.2 request. Every fix to the design
+release 1.1 request and rows 26 to 29 from the release 1.2 request. Every fix to the design
 is now part of :doc:`specification` or :doc:`interface`, and rows 18, 19, 21
 and 22 changed checks, the bench or a picture. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
@@ -358,6 +358,22 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        is that of :doc:`bank` (Sweep and throttle) and is not changed.
      - ``+test=workload`` on ``+seed`` 1 to 9, each window 4.00 lookups and
        1.00 sectors a cycle.
+   * - 29
+     - The first layouts of the 1.2 RTL met the clock only through the ECO,
+       and their worst ends at global route moved from run to run: bank 5's
+       tag read through parity and compare into the 48 answer-word selects,
+       ``l2_req_ready`` into the L2 port's output gates, record queue 1's
+       send fields behind the late grant, and the fabric ports of the
+       streams. The placer had kept each stream's entry and exit buffers on
+       the compressor's side, so those ports crossed the die unregistered.
+     - Medium
+     - Fixed at each cause: the answer words chosen by the operation alone
+       (5d04626), the L2 port's output gates opened on registers alone
+       (ed4d85b), the record queue's head decoded apart from the post
+       (b0e00b0), and each stream's entry and exit buffers fenced into the
+       edge column of their pins (1b62d8c), runs 42 to 46 in record 015.
+     - The global-route figures of record 015, and the sign-off of
+       release 1.2.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
@@ -583,13 +599,27 @@ what became of it.
      - A bank in a hold stalls the L2 response queue for every bank behind
        its head.
      - Low
-     - Open. The 86-cycle step of the MISS bound allows for it, and no run
-       measures the cost.
+     - Measured by ``+test=held_responses`` on ``+seed`` 1 to 3, the same on
+       the RTL of release 1.1 and 1.2. With bank 6's first fill held, its
+       second response waited 38 cycles at the head of the L2 port's
+       response queue, of the 43 allowed, and bank 1's MISS answer behind
+       it came 37 cycles later than alone, within the 86-cycle step.
+       Responses that the port refused waited 38 cycles at the L2 pins,
+       before the take, which the MISS bound does not count and
+       :doc:`interface` does not bound (:doc:`verification`, Held L2
+       responses).
    * - S15
      - The stream rate on a bank whose cycles the clients take is not
        stated.
      - Low
-     - Open. Only four clients on distinct banks are measured.
+     - Measured by ``+test=busy_bank`` on ``+seed`` 1 to 9. With all four
+       clients on a stream's bank in every cycle, the bank takes work only
+       as late work, about one request every 38 cycles, so one stream on it
+       keeps 0.15 to 0.17 sectors a cycle against the derived 0.16, and N
+       streams share that. Clients that follow the streams over the bank
+       sequence cost nothing (1.00), and clients held on one bank slow the
+       read streams to 0.28 to 0.37 (:doc:`streams`, Streams on a busy
+       bank). No target covers these cases.
    * - S16
      - The Murphi pipeline model does not have the ages, the hold or the
        reservation.
