@@ -18,7 +18,7 @@ done
 mkdir -p "$work"
 status=0
 
-for model in messages pipeline; do
+for model in messages pipeline service reserve verify_queue; do
   rumur --threads "$threads" --deadlock-detection stuttering \
     --output "$work/$model.c" "$here/$model.m"
   cc -O2 -mcx16 -o "$work/$model" "$work/$model.c" -lpthread
