@@ -13,6 +13,11 @@ package ``rumur``), whose C output is compiled with ``cc -O2 -mcx16``.
 ``build/murphi/`` and fails on an error, a run of one model past 300 s or a
 missing tool. It is not part of CI.
 
+The ages, the hold, the retry reservation and the oldest-first picks of
+release 1.1, and the verify queue of release 1.2, are checked in three more
+models beside these two (``service.m``, ``reserve.m`` and
+``verify_queue.m``), which :doc:`verification` describes with their results.
+
 Both models are at the smallest size at which requests collide. Metadata is
 reduced to a value of one or two bits, and idle fields (the line of an invalid
 tag, the contents of a free miss entry or an empty slot) are undefined so

@@ -1626,3 +1626,244 @@ traced run of ``starved_record`` shows all 2,356 of its client requests on
 bank 5.) The fill register of ``starved_retry`` waits up to 38 to 40 cycles on the
 RTL (``+seed`` 1 to 5), close to ``BOUND_FILL``. The probes measure no
 victim read wait.
+
+Protocol models
+---------------
+
+The two Murphi models of the 1.0 bank are described in
+:doc:`protocol_models`. Release 1.1 changed how a bank schedules its own work
+(:doc:`bank`, Ages and hold) and release 1.2 changed the verify queue
+(:doc:`streams`), so ``model/murphi`` holds three more models. ``run.sh``
+(``make model``) builds and checks all five in turn, each under the same
+limit of 300 s.
+
+Service model
+~~~~~~~~~~~~~
+
+``service.m`` follows one bank cycle by cycle with its H2 stage. It has two
+miss entries, two tag slots, one write buffer row, the fill and victim
+registers, the L2 request register, the side register that late answers and
+work results share, one work source and the crossbar's ready towards the
+bank. The operation select, the ages, ``hold``, ``need_cycle``, the late
+selects and the picks made a cycle ahead are written as in
+``bank_control``. A client request in H2 either needs a buffer row and a tag
+slot (an UPDATE of a clean line) or a new miss entry, with or without a
+dirty victim. A work request always hits. The L2 takes requests and answers
+reads and write-backs in any order and after any delay, between cycles.
+
+The ages are cut down so that the state space stays small:
+
+=============================================== ======== ========
+Figure                                          RTL      Model
+=============================================== ======== ========
+``need_cycle`` after a tag write waited         2        1
+``need_cycle`` after a fill, victim read or     15       2
+replay waited
+``need_cycle`` after work alone waited          31       3
+``replay_age`` that makes a replay late         15       2
+``work_age`` that makes work late               31       8
+``fill_age`` or ``victim_age`` that holds       31       3
+Requests that still reach the bank once ready   4        1
+is low
+Cycles the side register may stay full          122      1
+=============================================== ======== ========
+
+Work goes late at 8 and not at 3. With 3, a work request posted as soon as
+the last one issued is late again before the throttle gives a late replay its
+free cycle, and in a trial run with a limit of 13 cycles a replay waited past
+it behind two late works. In the RTL a replay is late at 15 and work only at
+31, so a late replay waits for at most one late work.
+The same ratio sets the tag write bound of :doc:`bank` (a tag write waits
+behind at most T/31 + 1 late works and T/15 + 1 late replays). The model's
+tag wait therefore does not count the cycles that late operations take.
+
+The model checks these properties:
+
+=================== ===========================================================
+Group               Check
+=================== ===========================================================
+Bounds              A fill, a victim read, a replay, a work request and a tag
+                    write each issue within 24 cycles of the start of their
+                    wait, and a client's ready is low for at most 24 cycles in
+                    a row. Each age counts as in the RTL and restarts only on
+                    its own kind's issue. 24 is three times the largest age
+                    limit, so only work that starves can reach it.
+Oldest first        A victim read, a replay or a tag write never goes to a
+                    younger entry or slot while an older one has wanted it
+                    since the cycle before. The pick is made a cycle ahead,
+                    so an entry that starts to want in the cycle of the pick
+                    can be passed once.
+No loss             The side register is never loaded while it is full and
+                    not taken. A replay goes only to a request that has no
+                    answer. Every work request and every client request that
+                    missed is held in exactly one place (H2, a miss entry or
+                    the side register) until the side register is taken.
+Deadlock            The environment can stop issuing at any time. A state in
+                    which nothing but a repeat of itself is enabled is a
+                    deadlock (rumur's stuttering check).
+=================== ===========================================================
+
+Reservation model
+~~~~~~~~~~~~~~~~~
+
+``reserve.m`` checks the retry reservation alone. It has two miss entries and
+two tag slots, clients that take a new entry or slot whenever one is free,
+one work source whose request needs an entry or a slot, and the retry
+register with ``retry_age`` and ``reserve`` as in ``bank_control``. The L2 may
+let any entry finish in any cycle. A tag write takes a free cycle, late work
+goes first, and late work keeps clients from being granted in the next cycle
+(the throttle). While ``reserve`` is set, a client request that would take a
+new entry or slot is BUSY. The model checks that a reserved retry meets BUSY
+at most five times and that every work request is held in exactly one place.
+Every entry that finishes and every slot that drains lets the retry run
+again, whatever it needs, so each of them can cost one more BUSY, and the
+pass already in H2 when ``reserve`` rises counts once. The first version of
+the model allowed two and failed: a retry that needed a slot ran late ahead
+of the tag write that would have freed one, met BUSY, and ran again after
+each entry that finished. That is the RTL's rule, and the bound of
+:doc:`interface` (Work requests) already waits for the entries and slots
+ahead of the retry, so only the model's count changed.
+
+Verify queue model
+~~~~~~~~~~~~~~~~~~
+
+``verify_queue.m`` follows ``verify_queue`` cycle by cycle with six ring
+entries and three check slots (16 and 8 in the RTL). Posts fill the ring in
+order, each entry is sent in order under the lowest free slot, and the banks
+return the results of the outstanding slots in any order, one a cycle. A
+result is registered with the entry of its slot, checked in the next cycle,
+which sets the entry's verdict and frees the slot, and the verdict of the
+oldest entry leaves when the retry controller is ready. Tiles are numbered in
+post order. The model checks that verdicts leave in post order, that each
+verdict was checked against its own entry's result, that every posted tile
+waits in exactly one place (to be sent, in a slot or with its verdict), that
+a busy slot holds exactly one verify, and deadlock as above.
+
+Results
+~~~~~~~
+
+The figures come from one run of ``model/murphi/run.sh`` with
+``MODEL_THREADS=4`` on the project build machine, on the branch head that
+adds the three models. The whole script took 8 min 28 s, compile included,
+and failed on the service model.
+
+============= =========== ============ ======= ==================================
+Model         States      Rules fired  Time    Result
+============= =========== ============ ======= ==================================
+messages      18,408,282  99,816,609   180 s   No error found
+pipeline      5,083,874   41,123,124   91 s    No error found
+service       22,719,392  73,431,427   155 s   Work request waited past its
+                                               bound (24 cycles), trace of 35
+                                               steps
+reserve       7,680       62,596       0 s     No error found
+verify_queue  2,320,588   25,018,839   55 s    No error found
+============= =========== ============ ======= ==================================
+
+The service model stops at its first error, so its other properties hold
+only on the states explored before it and are not proved. With its threads
+the count of states explored before the error varies from run to run (an
+earlier run stopped at 23,041,825).
+
+Late work behind replays
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The service model's counterexample is a case of the RTL's rules, not of the
+cut-down ages. Late work needs the side register empty at the edge
+(``side_free``), but a replay that is not late needs only
+``side_credit``, which also holds in a cycle in which the late channel takes
+the side register. In the trace the work request turns late in the cycle in
+which a replay issues. Twice after that, the cycle without a client request
+in which the late channel takes the answer issues the next replay at once,
+so the side register is never empty at an edge and the late work never goes.
+A dirty miss then raises a hold for its victim read, and the work request is
+still waiting when it reaches 24 cycles. The work bound of 170 cycles in :doc:`interface` (Work requests)
+counts one late answer in the side register and then assumes the register is
+empty, which a chain of replays issued on the late channel's takes does not
+allow. The length of such a chain is set by how fast fills arrive, not by
+any age. With the model's limit raised to 40 cycles, no error was found in
+27,170,000 states before the limit of 290 s, so the model does not tell
+whether the wait is unbounded. The RTL is unchanged. The bench's
+``starved_record`` and ``starved_retry`` runs do not build this case.
+
+Faults put in by hand
+~~~~~~~~~~~~~~~~~~~~~
+
+Each property was seen to fail on a copy of its model with one change. The
+run script does not carry them. The service model already fails on its own,
+so a fault there counts as seen only where it stopped on another check or
+earlier than the unchanged model.
+
+======================================= ======= =========== =============================
+Fault                                   Model   States      Failing check
+======================================= ======= =========== =============================
+Slot freed at the send                  verify  4           Every posted tile waits in
+                                                            exactly one place
+Verdict of the second entry leaves      verify  151         Verdict out of post order
+while the oldest has none
+Result lost before its check            verify  34          Every posted tile waits in
+                                                            exactly one place
+Result checked against the oldest       verify  118         Verdict checked against
+entry's tile                                                another entry's result
+Bank keeps a verify after its result    verify  14          A busy check slot holds
+                                                            exactly one verify
+Client takes an entry or slot under     reserve 8,849       Reserved retry met BUSY past
+``reserve``                                                 its bound
+Work result not counted                 reserve 179         Every work request is held
+                                                            exactly once
+``fill_age`` restarts on a tag write    service 19,528,036  Replay waited past its bound
+``replay_age`` restarts on a work       service 19,890,658  Work request waited past its
+issue                                                       bound
+``work_age`` restarts on a replay       service 11,898,588  Replay waited past its bound
+Fill never written and no hold from     service 3,606,507   Fill waited past its bound
+``fill_age``
+Crossbar ignores ``hold``               service 20,663,980  Victim read waited past its
+                                                            bound
+Tag slots never written                 service 188,942     Tag write waited past its
+                                                            bound
+Ready never raised again                service 186,642     Client ready low past its
+                                                            bound
+Lowest entry picked first               service 321,309     Victim read of a younger
+                                                            entry ahead of an older one
+Lowest entry picked first for replays   service 4,384,766   Replay of a younger entry
+                                                            ahead of an older one
+Lowest tag slot picked first            service 6,499       Younger tag slot written
+                                                            ahead of an older one
+Work issued without side credit         service 4,144       Side register loaded while
+                                                            full, an answer is lost
+Replay issued without side credit       service 49,869      Replay of a request that was
+                                                            answered
+Work request dropped in H2              service 166         Every work request is held
+                                                            exactly once
+Entry freed before its replay           service 770         Every missed client request
+                                                            is held exactly once
+Write-back never sent                   service 339,375     Deadlock
+======================================= ======= =========== =============================
+
+Four faults did not show what they aimed at. ``victim_age`` restarting on a
+fill, a tag write that waits for a free victim register and a fill without
+hold from ``fill_age`` (alone) ran 150 s each without an error. A hold that
+never ends stopped on the work bound at 17,262,964 states. ``fill_age``
+restarting on another kind's issue was seen only through the replay bound.
+The deadlock check was not seen to fail on the reservation or verify queue
+model, and ``late answer without a request``, ``tag slot taken from a full
+queue`` and ``buffer row taken from a full buffer`` in the service model
+were not seen to fail at all.
+
+What the new models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL's own bounds (42, 170, 495 and 1,531 cycles). The service model
+  checks one limit of 24 cycles on its cut-down ages, which shows starvation
+  but not the derived figures.
+* Joins (one request an entry), LOOKUPs, UPDATEs of dirty lines, FLUSH,
+  INVALIDATE and work requests that miss or need a row in the service model.
+  Its write buffer has one row, and rows drain beside every client request.
+* The retry register in the service model, and the replays, fills and victim
+  reads in the reservation model, where an entry just finishes when the L2
+  lets it. The two are checked apart, so a retry that waits behind late
+  replays is not covered.
+* Tag parity errors and the refetch of a reopened entry, the L2 port's
+  response queue, the crossbar's arbitration among clients, and the return
+  queues behind the late channel.
+* The mark-raw queue and the retry controller behind the verify queue. The
+  verify queue model checks order and loss only, not the verdict values.
