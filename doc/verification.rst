@@ -1744,46 +1744,55 @@ Results
 
 The figures come from one run of ``model/murphi/run.sh`` with
 ``MODEL_THREADS=4`` on the project build machine, on the branch head that
-adds the three models. The whole script took 8 min 28 s, compile included,
+adds the three models. The whole script took 7 min 30 s, compile included,
 and failed on the service model.
 
 ============= =========== ============ ======= ==================================
 Model         States      Rules fired  Time    Result
 ============= =========== ============ ======= ==================================
-messages      18,408,282  99,816,609   180 s   No error found
-pipeline      5,083,874   41,123,124   91 s    No error found
-service       22,719,392  73,431,427   155 s   Work request waited past its
-                                               bound (24 cycles), trace of 35
-                                               steps
+messages      18,408,282  99,816,609   183 s   No error found
+pipeline      5,083,874   41,123,124   92 s    No error found
+service       14,157,869  42,704,945   93 s    Replay waited past its bound (24
+                                               cycles), trace of 35 steps
 reserve       7,680       62,596       0 s     No error found
 verify_queue  2,320,588   25,018,839   55 s    No error found
 ============= =========== ============ ======= ==================================
 
 The service model stops at its first error, so its other properties hold
-only on the states explored before it and are not proved. With its threads
-the count of states explored before the error varies from run to run (an
-earlier run stopped at 23,041,825).
+only on the states explored before it and are not proved. With four threads
+the first error found differs from run to run. The run before, on the same
+model but for two assertions and an unused flag since removed, stopped at
+22,719,392 states after 155 s on a work request that waited past its bound,
+with a trace of 35 steps (below). The replay trace of the run above is an
+effect of the cut-down ages. A victim read and then a fill each raise a hold
+3 cycles after they start to wait, a work request turns late during each
+hold and goes first after it, and the replay waits behind both, twice. In
+the RTL a fill or victim read needs 31 cycles to hold, and a fill that
+waits in the fill register issues during a victim read's hold, so a replay
+late at 15 meets one hold and one late work, as :doc:`interface` counts.
 
 Late work behind replays
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The service model's counterexample is a case of the RTL's rules, not of the
-cut-down ages. Late work needs the side register empty at the edge
-(``side_free``), but a replay that is not late needs only
+The work bound counterexample of the earlier run is a case of the RTL's
+rules, not of the cut-down ages. Late work needs the side register empty at
+the edge (``side_free``), but a replay that is not late needs only
 ``side_credit``, which also holds in a cycle in which the late channel takes
 the side register. In the trace the work request turns late in the cycle in
 which a replay issues. Twice after that, the cycle without a client request
 in which the late channel takes the answer issues the next replay at once,
 so the side register is never empty at an edge and the late work never goes.
 A dirty miss then raises a hold for its victim read, and the work request is
-still waiting when it reaches 24 cycles. The work bound of 170 cycles in :doc:`interface` (Work requests)
-counts one late answer in the side register and then assumes the register is
-empty, which a chain of replays issued on the late channel's takes does not
-allow. The length of such a chain is set by how fast fills arrive, not by
-any age. With the model's limit raised to 40 cycles, no error was found in
-27,170,000 states before the limit of 290 s, so the model does not tell
-whether the wait is unbounded. The RTL is unchanged. The bench's
-``starved_record`` and ``starved_retry`` runs do not build this case.
+still waiting when it reaches 24 cycles.
+
+The work bound of 170 cycles in :doc:`interface` (Work requests) counts one
+late answer in the side register and then takes the register as empty, which
+a chain of replays issued on the late channel's takes does not allow. The
+length of such a chain is set by how fast fills arrive, not by any age. On a
+copy of the model with the limit at 40 cycles, no error was found in
+27,170,000 states before a time limit of 290 s, so the model does not tell
+whether the wait is unbounded. The RTL is unchanged, and no bench run was
+written for this case.
 
 Faults put in by hand
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1845,9 +1854,9 @@ hold from ``fill_age`` (alone) ran 150 s each without an error. A hold that
 never ends stopped on the work bound at 17,262,964 states. ``fill_age``
 restarting on another kind's issue was seen only through the replay bound.
 The deadlock check was not seen to fail on the reservation or verify queue
-model, and ``late answer without a request``, ``tag slot taken from a full
-queue`` and ``buffer row taken from a full buffer`` in the service model
-were not seen to fail at all.
+model, and the two guards of the service model against a tag slot taken
+from a full queue and a buffer row taken from a full buffer were not seen
+to fail at all.
 
 What the new models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

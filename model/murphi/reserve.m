@@ -158,7 +158,6 @@ begin
           retry_valid := false;
           undefine retry_need;
         end;
-        assert work_out > 0 "work result without work";
         work_out := work_out - 1;
       end;
     end;

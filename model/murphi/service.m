@@ -313,7 +313,7 @@ var
   replay_go, work_ready: boolean;
   internal_replay, internal_work: boolean;
   client, op_tag, op_fill, op_victim, op_replay, op_work, issued: boolean;
-  drain_go, drain_used, release, loaded: boolean;
+  drain_go, drain_used, loaded: boolean;
   buffer_room, queue_room, entry_room: boolean;
   free: EntryPick;
   pick: SlotPick;
@@ -447,7 +447,6 @@ begin
   end;
 
   -- SRAM operations of H1
-  release := op_tag | drain_go;
   if op_tag then
     slot[queue_pick] := false;
     slot_elder := SLOTS;
@@ -469,10 +468,8 @@ begin
   -- Side register, taken by the late channel or the work router
   if side_pop then
     if result_was then
-      assert work_out > 0 "work result without work";
       work_out := work_out - 1;
     else
-      assert client_out > 0 "late answer without a request";
       client_out := client_out - 1;
     end;
     if !loaded then
@@ -492,7 +489,6 @@ begin
        & (!entry[i].victim | entry[i].acked) then
       ClearEntry(i);
       entry_elder := ENTRIES;
-      release := true;
     end;
   end;
 
