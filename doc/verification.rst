@@ -1797,8 +1797,8 @@ written for this case.
 Faults put in by hand
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each property was seen to fail on a copy of its model with one change. The
-run script does not carry them. The service model already fails on its own,
+The properties were tried on copies of their models with one change each
+(two for the fill bound). The run script does not carry them. The service model already fails on its own,
 so a fault there counts as seen only where it stopped on another check or
 earlier than the unchanged model.
 
