@@ -49,6 +49,11 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 39  Layout of 1df39b0         final          -5.7     -0.09     +7.3    17 tracks  0     24,235 cells   137,952
 40  Layout of a2c6b68         final          +14.6    0         +8.0    22 tracks  0     24,309 cells   137,038
 41  make signoff, a2c6b68     sign-off       +9.9     0         +5.0    n/a        0     24,308 cells   137,038
+42  Layout of 7e9dcd3         final          -4.9     -0.08     +8.1    31 tracks  0     n/a            n/a
+43  Layout of 55b90c9         final          +0.2     0         +8.1    74 tracks  0     n/a            n/a
+44  Layout of ed4d85b         global route   -78.0    -17.80    +1.4    34 tracks  n/a   25,701 cells   143,193
+45  Layout of b0e00b0         global route   -36.5    -1.43     +0.4    33 tracks  n/a   25,609 cells   142,750
+46  Layout of 1b62d8c         final          +5.7     0         +7.6    46 tracks  0     25,963 cells   146,692
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -69,7 +74,11 @@ Runs 33 to 40 are the layouts of the release 1.1 RTL in the project's build,
 each from a fresh synthesis (record 013); runs 38 to 40 have the pins of
 release 1.0. Run 41 is ``make signoff`` of commit a2c6b68 from a fresh clone
 beside the locked limits, which ended ``SIGNOFF PASS`` with the lock
-compared (record 014); it is release 1.1.
+compared (record 014); it is release 1.1. Runs 42 to 46 are the layouts of the
+release 1.2 RTL in the project's build (record 015). Runs 44 and 45 were
+stopped in detailed routing, and their row gives the global route. Run 46
+has the stream port fences, and sign-off's slack and corners checks alone
+read +7.0 ps of setup and +3.2 ps of hold on its layout.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 41 (commit a2c6b68, the same DEF as run 40) over its cells, with the power grid left out. It is drawn by
