@@ -49,8 +49,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 39  Layout of 1df39b0         final          -5.7     -0.09     +7.3    17 tracks  0     24,235 cells   137,952
 40  Layout of a2c6b68         final          +14.6    0         +8.0    22 tracks  0     24,309 cells   137,038
 41  make signoff, a2c6b68     sign-off       +9.9     0         +5.0    n/a        0     24,308 cells   137,038
-42  Layout of 7e9dcd3         final          -4.9     -0.08     +8.1    31 tracks  0     n/a            n/a
-43  Layout of 55b90c9         final          +0.2     0         +8.1    74 tracks  0     n/a            n/a
+42  Layout of 7e9dcd3         final          -4.9     -0.08     +8.1    31 tracks  0     25,636 cells   142,823
+43  Layout of 55b90c9         final          +0.2     0         +8.1    74 tracks  0     25,738 cells   144,893
 44  Layout of ed4d85b         global route   -78.0    -17.80    +1.4    34 tracks  n/a   25,701 cells   143,193
 45  Layout of b0e00b0         global route   -36.5    -1.43     +0.4    33 tracks  n/a   25,609 cells   142,750
 46  Layout of 1b62d8c         final          +5.7     0         +7.6    46 tracks  0     25,963 cells   146,692
