@@ -624,7 +624,18 @@ what became of it.
      - The Murphi pipeline model does not have the ages, the hold or the
        reservation.
      - Low
-     - Open. The model was not changed.
+     - Open. Three Murphi models (``service.m``, ``reserve.m`` and
+       ``verify_queue.m``) now run under ``make model``, and the test plan
+       gives their figures (:doc:`verification`, Protocol models). The
+       reservation and verify queue models pass (7,680 and 2,320,588
+       states). The service model, with the ages scaled down, stops on its
+       first counterexample. In one run a late work request waited past the
+       model's limit behind replays that issued in the cycles in which the
+       late channel took the side register, because late work needs that
+       register empty at the edge. The 170-cycle work bound of
+       :doc:`interface` does not count that case, so the bound is not
+       proved, and no bench run reaches the case. It stays open until the
+       rule or the bound changes and the model passes.
 
 Review of the queue change
 --------------------------
