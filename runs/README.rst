@@ -81,6 +81,6 @@ has the stream port fences, and sign-off's slack and corners checks alone
 read +7.0 ps of setup and +3.2 ps of hold on its layout.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
-run 41 (commit a2c6b68, the same DEF as run 40) over its cells, with the power grid left out. It is drawn by
+run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
 ``flow/picture.tcl`` (``make picture``, the routes view) and committed as a
 generated file.
