@@ -358,10 +358,16 @@ Figure                           Value Run          Target
 lookups_per_cycle                4.00  ``workload`` at least 4.0
 stream_sectors_per_cycle         1.00  ``workload`` at least 1.0
 aligned_stream_sectors_per_cycle 0.99  ``workload`` recorded, no target
-hit_latency_cycles               5     ``workload`` at most 7
+hit_latency_cycles               6     ``workload`` at most 7
 hit_latency_cycles               7     ``one_bank`` at most 7
-short_tile_sectors_per_cycle     0.46  ``ordering`` recorded, no target
+short_tile_sectors_per_cycle     0.47  ``ordering`` recorded, no target
 ================================ ===== ============ ===================
+
+The workload's hit latency was 5 cycles up to release 1.1. With the bench of
+release 1.2 it is 6, and the RTL of release 1.1 gives 6 with that bench as
+well, so the cycle comes from the traffic: the workload now writes every
+line of its working set in one burst before its lead-in, and the client
+agent keeps a directed request on the pins until it is taken.
 
 Both rates are truncated to two decimals, so a rate just below a target is
 never printed as meeting it. The lookup rate counts accepted requests in a
