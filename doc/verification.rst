@@ -357,7 +357,7 @@ Figure                           Value Run          Target
 ================================ ===== ============ ===================
 lookups_per_cycle                4.00  ``workload`` at least 4.0
 stream_sectors_per_cycle         1.00  ``workload`` at least 1.0
-aligned_stream_sectors_per_cycle 0.99  ``workload`` recorded, no target
+aligned_stream_sectors_per_cycle 1.00  ``workload`` recorded, no target
 hit_latency_cycles               6     ``workload`` at most 7
 hit_latency_cycles               7     ``one_bank`` at most 7
 short_tile_sectors_per_cycle     0.47  ``ordering`` recorded, no target
