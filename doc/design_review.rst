@@ -404,10 +404,11 @@ of it. "Open" means that it stays a weakness of this release.
      - High
      - Partly open. Runs that hold the streams in step
        (``+streams_in_step``, :doc:`streams`) show that streams walking the
-       bank sequence hold one sector a cycle up to three in step, and four
-       keep 0.98, because verify slots free in verdict order. Streams that
-       stay on one bank fall to 0.96, 0.61 and 0.47 for two, three and four,
-       as the bank's rate of 1/3 a cycle predicts. The merge is not in the
+       bank sequence hold one sector a cycle, all four in step since the
+       sixteen-entry queues of row 26 (0.98 before, because verify slots
+       freed in verdict order). Streams that stay on one bank fall to 0.95,
+       0.58 and 0.44 for two, three and four, as the bank's rate of 1/3 a
+       cycle predicts. The merge is not in the
        RTL, and by that arithmetic it would not carry four streams on one
        bank, even with verifies merged too.
    * - R2
