@@ -790,10 +790,11 @@ core at the floorplan.
 Release 1.2 changed the RTL again on the same outline, pins and macro
 placement: sixteen entries in each record and verify queue (rows 26 and 27
 of :doc:`design_review`), and two timing changes that its layouts asked for
-(the bank's answer words chosen by the operation alone, and the L2 port's
-output gates opened on registers alone, row 29). Synthesis of commit
-ed4d85b gives 123,660 cells (39,030 registers), so the planned size is
-corrected to about 124,000 cells. ``BANKS`` stays 8 for the reasons above. On the
+(the bank's answer words chosen by the operation alone, the L2 port's
+output gates opened on registers alone and the record queue's head decoded
+apart from the post, row 29). Synthesis of the release commit 7bba628 gives
+123,374 cells (39,030 registers), so the planned size is corrected to about
+123,000 cells. ``BANKS`` stays 8 for the reasons above. On the
 frozen outline that netlist fills 66.54% of the core at the floorplan
 (run 46). The outline is frozen with the RTL, from the netlist
 of commit 4b0f205 (run 12):

@@ -79,9 +79,8 @@ against 330 to 348 ps in run 41, and the two input paths that remain the
 worst are a pin that selects the hold multiplexers of a whole column. The
 figures at sign-off are in record 016.
 
-Synthesis of commit b0e00b0 gives 123,660 cells (39,030 registers) and
-meets the clock by 10 ps by its own estimate. Runs 42 and 43 were of
-122,538 and 123,715 cells.
+Synthesis of the RTL of commit b0e00b0 (run 46) gives 123,374 cells (39,030
+registers). Runs 42, 43 and 44 were of 122,538, 123,715 and 123,660 cells.
 
 Not checked: the clocks check of sign-off on run 46 (started and stopped to
 leave the machine to the release run), the final slack at TT of runs 42 to
