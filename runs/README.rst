@@ -54,6 +54,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 44  Layout of ed4d85b         global route   -78.0    -17.80    +1.4    34 tracks  n/a   25,701 cells   143,193
 45  Layout of b0e00b0         global route   -36.5    -1.43     +0.4    33 tracks  n/a   25,609 cells   142,750
 46  Layout of 1b62d8c         final          +5.7     0         +7.6    46 tracks  0     25,963 cells   146,692
+47  make signoff, 7bba628     sign-off       +7.0     0         +3.2    n/a        n/a   25,963 cells   146,692
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -78,7 +79,10 @@ compared (record 014); it is release 1.1. Runs 42 to 46 are the layouts of the
 release 1.2 RTL in the project's build (record 015). Runs 44 and 45 were
 stopped in detailed routing, and their row gives the global route. Run 46
 has the stream port fences, and sign-off's slack and corners checks alone
-read +7.0 ps of setup and +3.2 ps of hold on its layout.
+read +7.0 ps of setup and +3.2 ps of hold on its layout. Run 47 is ``make signoff`` of
+the release 1.2 candidate 7bba628 from a fresh clone beside the locked
+limits (record 016); its slacks are those that its slack check shares with
+run 46's layout, which it rebuilt byte for byte.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
