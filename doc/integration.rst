@@ -60,7 +60,16 @@ Clock      SS            TT            FF
 ========== ============= ============= =============
 
 In release 1.0 the ``clk`` latency was 353, 264 and 214 ps, so a parent that
-matched its clock to release 1.0 must move it by 26 ps at SS. Port registers
+matched its clock to release 1.0 must move it by 26 ps at SS.
+
+Release 1.2 fences the streams' entry and exit buffers into the edge
+columns of their pins (record 015 in ``runs/``), and each buffer's clock
+gate now drives flops along the whole edge. The tree builder reported a
+``clk`` latency of 454 to 480 ps at SS after the tree of run 46, against 330
+to 348 ps for release 1.1, so a parent that takes release 1.2 must move its
+clock at the block's pin by about 125 ps at SS. The table above is that of
+release 1.1. Sign-off's mean arrival and port skew for release 1.2 come from
+the clocks check of run 47 (record 016). Port registers
 lie within 19.2 ps of that mean at SS, against the 35.7
 ps (5% of the period) that sign-off allows. The input and output budgets of
 each interface are those of the limits in ``signoff/``, from 40% of the
