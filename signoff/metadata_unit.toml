@@ -1,6 +1,6 @@
 include = "signoff/metadata_unit.limits.toml"
 design = "design.json"
-patience = 3
+patience = 8
 
 [vars]
 synth = "build/synth/metadata_unit.v"
