@@ -68,8 +68,8 @@ gate now drives flops along the whole edge. The tree builder reported a
 ``clk`` latency of 454 to 480 ps at SS after the tree of run 46, against 330
 to 348 ps for release 1.1, so a parent that takes release 1.2 must move its
 clock at the block's pin by about 125 ps at SS. The table above is that of
-release 1.1. Sign-off's mean arrival and port skew for release 1.2 come from
-the clocks check of run 47 (record 016). Port registers
+release 1.1. Sign-off's mean arrival and port skew for release 1.2 are not known yet,
+because the clocks check of run 47 timed out (record 016). Port registers
 lie within 19.2 ps of that mean at SS, against the 35.7
 ps (5% of the period) that sign-off allows. The input and output budgets of
 each interface are those of the limits in ``signoff/``, from 40% of the

@@ -5,10 +5,13 @@ Release 1.2 of the metadata unit is a functional ECO of release 1.1 on the
 same outline, pins, keep-out, supplies and macro placement, so a parent that
 has placed release 1.0 or 1.1 can take it in place. It is the design of
 commit 7bba628 and rests on run 47, ``make signoff`` of that commit in a
-fresh clone beside the locked limits, with an empty ``build/``, which had passed
-every check that had ended when this note was written (record 016 in
-``runs/``). Release 1.2 is signed off only once that run ends ``SIGNOFF
-PASS``. Later commits change documents, run records and pictures only.
+fresh clone beside the locked limits, with an empty ``build/``, which ended
+``SIGNOFF FAIL`` (record 016 in ``runs/``). 24 checks passed with the lock
+compared, and the clocks, sdc, constrained and exceptions checks timed out,
+because their timing audit did not finish within the 180 minutes of
+``patience = 3``. Release 1.2 is therefore not signed off. The sign-off
+configuration now has ``patience = 8``, which has not been run. Later
+commits change that value, documents, run records and pictures only.
 
 The ECO
 -------
@@ -74,8 +77,9 @@ The stream port fences raised the clock latency after the tree from about
 340 ps to about 470 ps at SS (the tree builder's figure), because each
 stream buffer's clock gate now drives flops along the whole edge column.
 A parent that balanced its clock to release 1.1 must follow that change
-(:doc:`integration`, Clocks and latency). Power at the workload comes with
-the figures of run 47.
+(:doc:`integration`, Clocks and latency). Sign-off's mean arrival and port
+skew were not judged, because the clocks check timed out. Power at the
+workload is 234.6 mW at TT (229.5 mW for release 1.1).
 
 The layout is judged at global route first (record 015). The stream port
 fences took the last layout from -36.5 ps at global route to -1.4 ps, so
@@ -87,6 +91,9 @@ checkout a2c6b68`` and ``make signoff`` in a clean clone rebuild them.
 
 What is open
 ------------
+
+* The sign-off itself: clocks, sdc, constrained and exceptions of run 47
+  timed out and must run again with the higher patience.
 
 * A mark-raw can write RAW over a record of its tile that took effect after
   the raw read's verify (review V2). It is as old as release 1.0, and

@@ -81,8 +81,9 @@ stopped in detailed routing, and their row gives the global route. Run 46
 has the stream port fences, and sign-off's slack and corners checks alone
 read +7.0 ps of setup and +3.2 ps of hold on its layout. Run 47 is ``make signoff`` of
 the release 1.2 candidate 7bba628 from a fresh clone beside the locked
-limits (record 016); its slacks are those that its slack check shares with
-run 46's layout, which it rebuilt byte for byte.
+limits (record 016), which rebuilt run 46's layout byte for byte and ended
+``SIGNOFF FAIL``, because its clocks, sdc, constrained and exceptions checks
+timed out.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
