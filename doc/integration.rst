@@ -60,7 +60,11 @@ Clock      SS            TT            FF
 ========== ============= ============= =============
 
 In release 1.0 the ``clk`` latency was 353, 264 and 214 ps, so a parent that
-matched its clock to release 1.0 must move it by 26 ps at SS.
+matched its clock to release 1.0 must move it by 26 ps at SS. Port registers
+lie within 19.2 ps of that mean at SS, against the 35.7
+ps (5% of the period) that sign-off allows. The input and output budgets of
+each interface are those of the limits in ``signoff/``, from 40% of the
+period for the stream ports to 50% for the fabric ports.
 
 Release 1.2 fences the streams' entry and exit buffers into the edge
 columns of their pins (record 015 in ``runs/``), and each buffer's clock
@@ -69,11 +73,7 @@ gate now drives flops along the whole edge. The tree builder reported a
 to 348 ps for release 1.1, so a parent that takes release 1.2 must move its
 clock at the block's pin by about 125 ps at SS. The table above is that of
 release 1.1. Sign-off's mean arrival and port skew for release 1.2 are not known yet,
-because the clocks check of run 47 timed out (record 016). Port registers
-lie within 19.2 ps of that mean at SS, against the 35.7
-ps (5% of the period) that sign-off allows. The input and output budgets of
-each interface are those of the limits in ``signoff/``, from 40% of the
-period for the stream ports to 50% for the fabric ports.
+because the clocks check of run 47 timed out (record 016).
 
 Resets and start-up
 -------------------

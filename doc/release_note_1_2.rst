@@ -3,7 +3,8 @@ Release note 1.2
 
 Release 1.2 of the metadata unit is a functional ECO of release 1.1 on the
 same outline, pins, keep-out, supplies and macro placement, so a parent that
-has placed release 1.0 or 1.1 can take it in place. It is the design of
+has placed release 1.0 or 1.1 can take it in place once it has moved its
+clock to the new latency (see Timing, power and IR). It is the design of
 commit 7bba628 and rests on run 47, ``make signoff`` of that commit in a
 fresh clone beside the locked limits, with an empty ``build/``, which ended
 ``SIGNOFF FAIL`` (record 016 in ``runs/``). 24 checks passed with the lock

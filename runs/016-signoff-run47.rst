@@ -17,7 +17,8 @@ written 98,448 lines of its table when it was stopped, where the same
 session of release 1.1 wrote 180,332 lines in 142 minutes, so at its rate it
 needed about five hours. Nothing in these four checks was judged, so none of
 them is a pass, and release 1.2 is not signed off. ``patience`` is now 8
-(commit after 7bba628), which allows 480 minutes, and has not been run.
+(commit 62e7d95), which allows 480 minutes, and has not been run.
+
 Mutant 90 of release 1.1 (``victim_age[2]`` of bank
 6's shadow stuck at zero) is caught in this run's own draw by
 ``lockstep``::
@@ -51,27 +52,11 @@ The project's own checks::
 of 495 for a tag write, 39 of 42 for a fill, 41 of 42 for a victim read, 38
 of 170 for work and 130 of 1,531 for a MISS answer (``late_worst``).
 
-The lines of ``signoff run``::
+The lines of ``signoff run``, each cut at 170 characters::
 
-    figures floorplan: cells 123350, cell area 23697.9 um2, utilization 66.54%, SLVT 8.8%
-    figures floorplan: setup WNS 39.7, TNS 0.0, hold WNS -18.0, TNS -31223.8
-    figures place: cells 138166, cell area 25087.7 um2, utilization 68.97%, SLVT 18.7%
-    figures place: setup WNS -15.3, TNS -15.3, hold WNS 1.0, TNS 0.0
-    figures cts: cells 143063, cell area 25650.4 um2, utilization 69.95%, SLVT 13.4%
-    figures cts: setup WNS -67.5, TNS -279.2, hold WNS -55.6, TNS -5631.1
-    figures global_route: overflow 22 tracks on 22 gcell edges
-    figures repaired_global_route: overflow 37 tracks on 37 gcell edges
-    figures final_global_route: overflow 46 tracks
-    figures global_route: cells 145738, cell area 25903.3 um2, utilization 70.40%, SLVT 16.3%
-    figures global_route: setup WNS -1.4, TNS -3.2, hold WNS -0.1, TNS -0.1
-    figures detailed_route: cells 145738, cell area 25903.3 um2, utilization 70.40%, SLVT 16.3%
-    figures detailed_route: setup WNS -1.4, TNS -3.2, hold WNS -0.1, TNS -0.1
-    figures eco_before: cells 145738, cell area 25903.3 um2, utilization 70.40%, SLVT 16.3%
-    figures eco_before: setup WNS 8.4, TNS 0.0, hold WNS -1.0, TNS -1.6
-    figures eco_after: cells 146692, cell area 25962.8 um2, utilization 70.50%, SLVT 16.3%
-    figures eco_after: setup WNS 5.7, TNS 0.0, hold WNS 7.6, TNS 0.0
-    figures final: cells 146692, cell area 25962.8 um2, utilization 70.50%, SLVT 16.3%
-    figures final: setup WNS 5.7, TNS 0.0, hold WNS 7.6, TNS 0.0
+    PASS build/synth/metadata_unit.v: no 256x128 cell or instance
+    PASS build/layout/6_final.v: no 256x128 cell or instance
+    PASS build/layout/6_final.gds: no 256x128 cell or instance
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
@@ -112,7 +97,7 @@ The lines of ``signoff run``::
     PASS  rtl          7 of 7 items passed, 4084 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
-            note: not a full proof: 575 of 120374 compare points rest on 20000 random cycles (banks[1].u_bank.buffer[0].row_n[32], banks[1].u_bank.buffer[3].row_n[0], banks[2].u_bank.buffer[2].row_n[0] an
+            note: not a full proof: 575 of 120374 compare points rest on 20000 random cycles (banks[1].u_bank.buffer[0].row_n[32], banks[1].u_bank.buffer[3].row_n[0], banks[2
     PASS  ir           2 of 2 items passed, 5264 s
             note: static, with ideal supplies: VDD over its 22 pin shapes on M9; VSS over its 22 pin shapes on M9
     PASS  gatesim      24 of 24 items passed, 5472 s
@@ -123,17 +108,21 @@ The lines of ``signoff run``::
             note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
             note: the deck ran on 128 of the die's 638 windows; --seed draws others
             note: 102378 markers lie in 14 rules that stock blocks break too, and are not judged
-            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timing/func/SS/audit.log
-            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timing/func/SS/audit.log
-            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timing/func/SS/audit.log
-            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timing/func/SS/audit.log
+    ERROR sdc          0 of 1 items passed, 15454 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timin
+    ERROR exceptions   0 of 1 items passed, 15454 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timin
+    ERROR constrained  0 of 1 items passed, 15454 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timin
+    ERROR clocks       0 of 1 items passed, 15454 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see /var/cache/metadata_unit/rel12_build/signoff/metadata_unit/timin
     PASS  routing      5 of 5 items passed, 15853 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
-    figures: bench_lookups_per_cycle=4 bench_stream_sectors_per_cycle=1 bench_aligned_stream_sectors_per_cycle=1 bench_hit_latency_cycles=6 bench_cycles=17315 bench_short_tile_sectors_per_cycle=0.47 synth
+    figures: bench_lookups_per_cycle=4 bench_stream_sectors_per_cycle=1 bench_aligned_stream_sectors_per_cycle=1 bench_hit_latency_cycles=6 bench_cycles=17315 bench_short_til
     SIGNOFF FAIL metadata_unit (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every other figure of the run: setup +7.0 ps at SS, hold +3.2 ps at FF and

@@ -54,7 +54,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 44  Layout of ed4d85b         global route   -78.0    -17.80    +1.4    34 tracks  n/a   25,701 cells   143,193
 45  Layout of b0e00b0         global route   -36.5    -1.43     +0.4    33 tracks  n/a   25,609 cells   142,750
 46  Layout of 1b62d8c         final          +5.7     0         +7.6    46 tracks  0     25,963 cells   146,692
-47  make signoff, 7bba628     sign-off       +7.0     0         +3.2    n/a        n/a   25,963 cells   146,692
+47  make signoff, 7bba628     sign-off FAIL  +7.0     0         +3.2    n/a        0     25,963 cells   146,692
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
