@@ -2614,6 +2614,121 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // A record waits at a bank whose late answers all leave in cycles
+    // without a client request. Client 1 sends a LOOKUP every three cycles,
+    // the two tiles of one line in turn, and the L2 answers two cycles after
+    // each read, so the bank's cycles settle into a replay, a client request
+    // and a fill. Each replay issues in the cycle in which the late channel
+    // takes the answer before it, so the side register is never empty at an
+    // edge and late work never goes. The chain ends when the pairs stop.
+    // The done must come within RECORD_DONE_LIMIT of the post, and with the
+    // probes the wait at the bank within BOUND_WORK.
+    task run_late_chain();
+      int bank;
+      int pairs;
+      int step;
+      int post_after;
+      int load;
+      int path;
+      longint posted;
+      longint sent_last;
+      record_entry rec;
+      bank = 2;
+      if (!$value$plusargs("late_chain_pairs=%d", pairs))
+        pairs = 60;
+      if (!$value$plusargs("late_chain_step=%d", step))
+        step = 3;
+      if (!$value$plusargs("late_chain_post=%d", post_after))
+        post_after = 60;
+      if (!$value$plusargs("late_chain_load=%d", load))
+        load = 0;
+      if (!$value$plusargs("late_chain_delay=%d", l2.min_delay))
+        l2.min_delay = 2;
+      l2.max_delay = l2.min_delay;
+      l2.out_of_order = 0;
+
+      begin
+        line_t warm[CLIENTS][$];
+        warm[0].push_back(stream_line(0, bank, 0, 0));
+        if (load > 0)
+          foreach (clients[c]) begin
+            if (c == 1)
+              continue;
+            give_lines(c, 4, 3);
+            clients[c].lines[bank].delete();
+            clients[c].miss_lines[bank].delete();
+            for (int b = 0; b < BANKS; b++)
+              foreach (clients[c].lines[b][i])
+                warm[c].push_back(clients[c].lines[b][i]);
+          end
+        cache_lines(warm);
+      end
+
+      // Record path on a quiet bank
+      writers[0].in.queue.push_back(env.new_tile({stream_line(0, bank, 0, 0), 1'b0}, 4, 0));
+      while (writers[0].records.size() == 0)
+        @(env.tick);
+      rec = writers[0].records[0];
+      wait_quiet(2000);
+      path = int'(writers[0].last_done - rec.posted);
+      $display("late chain: done %0d cycles after its post on a quiet bank", path);
+
+      // Other clients load the late channel from the other banks
+      if (load > 0)
+        foreach (clients[c]) begin
+          if (c == 1)
+            continue;
+          clients[c].bank_choices.delete();
+          for (int b = 0; b < BANKS; b++)
+            if (b != bank)
+              clients[c].bank_choices.push_back(b);
+          traffic(c, 0, 0, 100 - load, 30);
+        end
+
+      $display("late chain: %0d pairs on bank %0d, one request every %0d cycles, L2 delay %0d, load %0d%%", pairs,
+               bank, step, l2.min_delay, load);
+      clients[1].hold_valid = 1;
+      sent_last = -1;
+      fork
+        begin
+          client_request r;
+          for (int i = 0; i < pairs; i++)
+            for (int odd = 0; odd < 2; odd++) begin
+              request(1, OP_LOOKUP, {client_line(1, bank, i % 32, 1 + i / 32), odd[0]}, '0, r);
+              wait_cycles(step);
+            end
+          sent_last = env.cycle;
+        end
+        begin
+          wait_cycles(post_after);
+          writers[0].in.queue.push_back(env.new_tile({stream_line(0, bank, 0, 0), 1'b1}, 4, 0));
+          while (writers[0].records.size() == 0)
+            @(env.tick);
+          rec = writers[0].records[0];
+          posted = rec.posted;
+          while (writers[0].records.size() > 0 && env.cycle - posted <= RECORD_DONE_LIMIT)
+            @(env.tick);
+          if (writers[0].records.size() > 0)
+            model.error($sformatf("late chain: no done %0d cycles after its post, bound %0d", env.cycle - posted,
+                                  RECORD_DONE_LIMIT));
+          while (writers[0].records.size() > 0 && env.cycle - posted <= 2 * step * pairs + 2000)
+            @(env.tick);
+          if (writers[0].records.size() > 0)
+            model.error($sformatf("late chain: no done %0d cycles after its post", env.cycle - posted));
+          else
+            $display("late chain: done %0d cycles after its post, bound %0d", writers[0].last_done - posted,
+                     RECORD_DONE_LIMIT);
+        end
+      join
+      if (sent_last >= 0 && writers[0].last_done > sent_last)
+        $display("late chain: done %0d cycles after the last request of the chain", writers[0].last_done - sent_last);
+      stop_traffic();
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].bank_choices.delete();
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
     // Largest waits against the service bounds, one line each
     function void print_bounds();
       if (probe_banks > 0) begin
@@ -2653,6 +2768,7 @@ package metadata_tests_pkg;
         "starved_retry": run_starved_retry();
         "held_responses": run_held_responses();
         "busy_bank": run_busy_bank();
+        "late_chain": run_late_chain();
         default: fail({"unknown test ", test});
       endcase
       stop_traffic();
