@@ -198,6 +198,36 @@ check-bounds:
 	done < $(BOUNDS_DIR)/runs.txt; \
 	test $$status -eq 0 || { echo "check-bounds failed, see $(BOUNDS_DIR)" >&2; exit 1; }
 
+# Late work behind replays
+# A record waits at a bank whose replays issue as the late channel takes
+# each late answer, so the side register never empties. The run is built
+# with the probes, which measure the wait at the bank. Nothing depends on
+# this target, because the RTL does not meet the work bound in this case.
+LATE_WORK_DIR ?= $(CHECKS)/late_work
+LATE_WORK_SEEDS ?= 1 2 3
+LATE_WORK_FLAGS ?=
+
+.PHONY: check-late-work
+
+check-late-work:
+	mkdir -p $(LATE_WORK_DIR)
+	{ sed -e 's,//.*,,' -e 's,#.*,,' $(XPROP_RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v; \
+		cat tb/bench.f; echo tb/schedule_probes.sv; } > $(LATE_WORK_DIR)/files.f
+	verilator $(BOUNDS_OPTIONS) -j 4 --top-module metadata_unit_tb --Mdir $(LATE_WORK_DIR)/obj -o bench \
+		-f $(LATE_WORK_DIR)/files.f > $(LATE_WORK_DIR)/build.log 2>&1 || { tail -n 20 $(LATE_WORK_DIR)/build.log; exit 1; }
+	status=0; \
+	for seed in $(LATE_WORK_SEEDS); do \
+		log=$(LATE_WORK_DIR)/seed_$$seed.log; \
+		$(LATE_WORK_DIR)/obj/bench +verilator+seed+1 +test=late_chain +seed=$$seed +period_ns=0.714 $(LATE_WORK_FLAGS) \
+			> $$log 2>&1 < /dev/null; \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
+		else result=FAIL; status=1; fi; \
+		echo "seed $$seed: $$result, $$(grep -E '^(late chain: done [0-9]+ cycles after its post,|bound work)' $$log | tr '\n' ' ')"; \
+		grep -m 1 'BENCH FAIL' $$log || true; \
+	done; \
+	test $$status -eq 0 || { echo "check-late-work failed, see $(LATE_WORK_DIR)" >&2; exit 1; }
+
 # Streams in step (finding R1)
 # Four streams on one bank sequence must each move a sector in every cycle
 # of every window, on every seed.
