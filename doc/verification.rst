@@ -2044,8 +2044,96 @@ a chain of replays issued on the late channel's takes does not allow. The
 length of such a chain is set by how fast fills arrive, not by any age. On a
 copy of the model with the limit at 40 cycles, no error was found in
 27,170,000 states before a time limit of 290 s, so the model does not tell
-whether the wait is unbounded. The RTL is unchanged, and no bench run was
-written for this case.
+whether the wait is unbounded. The RTL is unchanged, and the bench run
+below reaches the case.
+
+Late work behind replays on the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=late_chain`` builds the chain on bank 2. Client 1 sends a LOOKUP
+every three cycles, the even and then the odd tile of a new line of the
+bank, so that the second request of each pair joins the miss entry of the
+first. The L2 answers every read two cycles after it was taken, in order,
+and the other clients are idle. The late channel then takes each late answer
+in the cycle after it reaches the side register, and the bank settles into a
+period of three cycles: the take of a late answer with a replay issued
+beside it, the client request in H1, and a fill. A record of a resident line
+of bank 2 is posted 60 cycles into the chain, after a first record on the
+quiet bank has shown the path around the bank (10 cycles). The run fails
+when the done comes more than ``RECORD_DONE_LIMIT`` (190) cycles after the
+post, and with the probes when the held work request waits past
+``BOUND_WORK``. Four plusargs change the shape: ``+late_chain_pairs`` (60
+pairs), ``+late_chain_step`` (3 cycles), ``+late_chain_delay`` (the L2
+delay, 2 cycles) and ``+late_chain_load`` (0), the share of cycles in which
+clients 0, 2 and 3 send random requests, 30% of them misses, to the other
+seven banks.
+
+On the RTL of release 1.2 (commit 7bba628) with the bench of commit
+9fb4182, the run fails on ``+seed`` 1 to 9 in both builds. The build with
+the probes stops at the bank and the bench as sign-off builds it at the
+ports::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[2].u_bank.bound_probe.over: held work request (and 0 cycles behind the retry register) waits 171 cycles, bound 170
+    BENCH FAIL: late chain: no done 191 cycles after its post, bound 190 (cycle 738, 526932)
+
+The traffic does not depend on the seed, and all nine seeds give the same
+figures. With the stop lifted (``+keep_going +verilator+error+limit+1000``)
+the probe build measures the whole wait:
+
+===== ============================ ===================
+Pairs Wait at the bank (``bound    Done after the post
+      work``)
+===== ============================ ===================
+10    7                            16
+20    67                           76
+30    127                          136
+40    187                          196
+60    307                          316
+120   667                          676
+240   1,387                        1,396
+480   2,827                        2,836
+960   5,707                        5,716
+===== ============================ ===================
+
+Each pair adds six cycles to the wait, and the done comes 21 cycles after the
+last request of the chain in every row, so the record goes only when the
+client stops missing and the wait has no bound. A temporary probe of bank 2
+in the run of 120 pairs saw the work request late for 636 cycles. In that
+time the side register was never empty at an edge, ``need_cycle`` and
+``hold`` stayed low, and 211 of the 212 takes of the late channel had a
+replay issued beside them. The record issued at the last take, as ordinary
+work under ``side_credit``, because no replay was left.
+
+Other shapes, each with the stop lifted:
+
+* L2 delays of 1 to 7 cycles give waits of 303 to 310 cycles. From 8
+  cycles the fills come too late for a replay to be ready at every take,
+  and the record goes as ordinary work at the first take without one, after
+  10 to 25 cycles.
+* With a client step of 1, 2, 4, 5 or 6 cycles the chain breaks early, and
+  the waits are 1 to 34 cycles.
+* With a load of 2, 5, 10, 25 or 50% on ``+seed`` 1 to 9 the chain breaks
+  sooner. Three of the 45 runs fail, at 213 cycles (2%, seed 3), 180 (2%,
+  seed 2) and 172 (10%, seed 3), and the others wait 1 to 154 cycles.
+
+So the 170-cycle bound of :doc:`interface` (Work requests) does not hold.
+One client that sends a pair of misses to a bank every six cycles, with an
+L2 that answers within 7 cycles, holds a record off for as long as it goes
+on. Only records were tried. Verifies and mark-raws wait in the same
+landing register but were not run.
+
+The check at the ports was seen to fail on a scratch copy of the run whose
+limit was 70 cycles, with 20 pairs, where the unchanged run passes with its
+done 76 cycles after the post (``+seed`` 1 to 3)::
+
+    BENCH FAIL: late chain: no done 71 cycles after its post, bound 70 (cycle 618, 441252)
+
+``make check-late-work`` runs the case with the probes on ``+seed`` 1 to 3
+(``LATE_WORK_SEEDS``, and ``LATE_WORK_FLAGS`` for plusargs such as the ones
+above). No other target needs it, and it is not in sign-off's lists. On
+the bench of commit 9fb4182 the twelve runs of ``design.json`` pass on
+``+seed`` 1 to 3, ``make check-bounds`` passes its eighteen runs, and
+sign-off's lock, design and bench checks pass.
 
 Faults put in by hand
 ~~~~~~~~~~~~~~~~~~~~~
