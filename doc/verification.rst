@@ -2119,8 +2119,10 @@ Other shapes, each with the stop lifted:
 So the 170-cycle bound of :doc:`interface` (Work requests) does not hold.
 One client that sends a pair of misses to a bank every six cycles, with an
 L2 that answers within 7 cycles, holds a record off for as long as it goes
-on. Only records were tried. Verifies and mark-raws wait in the same
-landing register but were not run.
+on. A scratch copy of the run that posts a verify of the first record's
+tile in place of the second record gave 306 cycles at the bank with 60
+pairs and 1,386 with 240, and failed on the probe in the same way.
+Mark-raws, which wait in the same landing register, were not run.
 
 The check at the ports was seen to fail on a scratch copy of the run whose
 limit was 70 cycles, with 20 pairs, where the unchanged run passes with its
