@@ -64,6 +64,15 @@ package metadata_bench_pkg;
   localparam logic [11:0] REG_COUNTERS = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h4D55_0008;
 
+  // Update work at each bank, from tb/schedule_probes.sv: effects checked
+  // against the order in which their requests reached the bank, and the
+  // cycles and cases in which a record of a tile stood in the landing
+  // register while an older one of the same tile and source waited in the
+  // retry register
+  int order_effects = 0;
+  int order_overlap_cycles = 0;
+  int order_overlap_cases = 0;
+
   localparam int PHASE_RUN = 0;
   localparam int PHASE_FALLING = 1;
   localparam int PHASE_RESET = 2;

@@ -172,6 +172,108 @@ module result_pop_probe #(
   end
 endmodule
 
+// Record, verify and mark-raw updates of one tile take effect in the order
+// in which they reached the bank's landing register. An update takes effect
+// when it writes its row into the write buffer, on its first pass or on a
+// replay after a fill.
+module update_order_probe (
+  input        clk,
+  input        reset,
+  input        up,
+  input        land,
+  input [2:0]  land_source,
+  input [7:0]  land_set,
+  input [19:0] land_tag,
+  input        land_odd,
+  input [47:0] land_data,
+  input        effect,
+  input [2:0]  effect_source,
+  input [7:0]  effect_set,
+  input [19:0] effect_tag,
+  input        effect_odd,
+  input [47:0] effect_data,
+  input        held,
+  input        held_update,
+  input [2:0]  held_source,
+  input [7:0]  held_set,
+  input [19:0] held_tag,
+  input        held_odd,
+  input        retry_valid,
+  input        retry_update,
+  input [2:0]  retry_source,
+  input [7:0]  retry_set,
+  input [19:0] retry_tag,
+  input        retry_odd
+);
+  import metadata_bench_pkg::*;
+
+  typedef struct packed {
+    logic [2:0]  source;
+    logic [7:0]  set;
+    logic [19:0] tag;
+    logic        odd;
+    logic [47:0] data;
+  } update_t;
+
+  update_t landed[$];
+  bit overlap_before;
+  int overlap_cycles;
+
+  function automatic void broken(string text);
+    probe_errors++;
+    $display("BENCH FAIL: %m: %s", text);
+    $error("update order broken");
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset || !up) begin
+      landed.delete();
+      overlap_before = 0;
+    end else begin
+      bit overlap;
+      int first;
+
+      // Effect against the oldest landed update of its tile
+      if (effect) begin
+        first = -1;
+        foreach (landed[i])
+          if (first < 0 && landed[i].set == effect_set && landed[i].tag == effect_tag && landed[i].odd == effect_odd)
+            first = i;
+        order_effects++;
+        if (first < 0)
+          broken($sformatf("update of set %0d tag %05h odd %0d from source %0d took effect with none landed",
+                           effect_set, effect_tag, effect_odd, effect_source));
+        else begin
+          if (landed[first].source != effect_source || landed[first].data != effect_data)
+            broken($sformatf("update %012h of set %0d tag %05h odd %0d from source %0d took effect ahead of %012h from source %0d, which reached the bank first",
+                             effect_data, effect_set, effect_tag, effect_odd, effect_source, landed[first].data,
+                             landed[first].source));
+          landed.delete(first);
+        end
+      end
+
+      if (land)
+        landed.push_back('{land_source, land_set, land_tag, land_odd, land_data});
+
+      // A newer record of the tile at the bank behind the retry register
+      overlap = held && held_update && retry_valid && retry_update && held_source == retry_source &&
+                held_source < 3'd2 && held_set == retry_set && held_tag == retry_tag && held_odd == retry_odd;
+      if (overlap) begin
+        order_overlap_cycles++;
+        overlap_cycles++;
+      end
+      if (overlap && !overlap_before)
+        order_overlap_cases++;
+      overlap_before = overlap;
+    end
+  end
+
+  final
+    if (overlap_cycles > 0)
+      $display("%m: a record waited %0d cycles behind an older one of its tile in the retry register",
+               overlap_cycles);
+endmodule
+
 // Records go to the banks in post order, and every result frees an entry
 // that holds a sent record, once
 module record_order_probe (
@@ -244,6 +346,36 @@ bind bank bank_bound_probe bound_probe (
   .queue_write    (u_primary.queue_write),
   .queue_forward  (u_primary.queue_forward),
   .rewrite        (u_primary.rewrite)
+);
+
+bind bank update_order_probe update_probe (
+  .clk           (clk),
+  .reset         (reset),
+  .up            (u_primary.up),
+  .land          (work_valid & ~work_kind),
+  .land_source   (work_source),
+  .land_set      (work_set),
+  .land_tag      (work_tag),
+  .land_odd      (work_odd),
+  .land_data     (work_data),
+  .effect        (u_primary.h2_valid & u_primary.h2_work & u_primary.update_done),
+  .effect_source (pipe_tag[5:3]),
+  .effect_set    (u_primary.h2_set),
+  .effect_tag    (u_primary.h2_tag),
+  .effect_odd    (u_primary.h2_odd),
+  .effect_data   (pipe_data),
+  .held          (work_held),
+  .held_update   (~held_kind),
+  .held_source   (held_source),
+  .held_set      (held_set),
+  .held_tag      (held_tag),
+  .held_odd      (held_odd),
+  .retry_valid   (u_primary.retry_valid),
+  .retry_update  (u_primary.retry_update),
+  .retry_source  (~retry_tag_n[5:3]),
+  .retry_set     (u_primary.retry_set),
+  .retry_tag     (u_primary.retry_tag),
+  .retry_odd     (u_primary.retry_odd)
 );
 
 bind work_router result_pop_probe #(.BANKS(BANKS)) pop_probe (
