@@ -1078,6 +1078,105 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Two records of one tile from write stream 0, posted back to back,
+    // while the clients hold the four entries of bank 5 as in starved_retry.
+    // The first meets BUSY and waits in the retry register, and the second
+    // lands behind it. After both dones the tile must hold the second.
+    localparam int ORDER_PAIRS = 8;
+
+    task run_record_order();
+      int bank;
+      int reached;
+      bit finished;
+      stream_tile first[ORDER_PAIRS];
+      stream_tile second[ORDER_PAIRS];
+      bank = 5;
+      l2.min_delay = 10;
+      l2.max_delay = 14;
+      begin
+        line_t warm[CLIENTS][$];
+        for (int c = 0; c < CLIENTS; c++)
+          for (int k = 0; k < 4; k++)
+            warm[c].push_back(stream_line(c, bank, 16 + k, 0));
+        cache_lines(warm);
+      end
+
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      finished = 0;
+      reached = 0;
+      fork
+        begin
+          client_request pending[CLIENTS][$];
+          int sent[CLIENTS];
+          for (int c = 0; c < CLIENTS; c++)
+            sent[c] = 0;
+          while (!finished) begin
+            for (int c = 0; c < CLIENTS; c++) begin
+              while (pending[c].size() > 0 && pending[c][0].answered)
+                void'(pending[c].pop_front());
+              while (pending[c].size() < 12) begin
+                client_request r;
+                if (sent[c] % 2 == 0)
+                  request(c, OP_UPDATE, {client_line(c, bank, sent[c] / 2 % 32, 1 + sent[c] / 64), 1'b0}, random.meta(),
+                          r);
+                else
+                  request(c, OP_UPDATE, {stream_line(c, bank, 16 + sent[c] / 2 % 4, 0), 1'b0}, random.meta(), r);
+                pending[c].push_back(r);
+                sent[c]++;
+              end
+            end
+            @(env.tick);
+          end
+        end
+        begin
+          wait_cycles(200);
+          for (int k = 0; k < ORDER_PAIRS; k++) begin
+            longint dones;
+            longint pushed;
+            int cases;
+            first[k] = env.new_tile({stream_line(0, bank, 1 + k, 0), k[0]}, 1, 0);
+            second[k] = env.new_tile(first[k].tile, 1, 0);
+            dones = writers[0].dones;
+            cases = order_overlap_cases;
+            pushed = env.cycle;
+            writers[0].in.queue.push_back(first[k]);
+            writers[0].in.queue.push_back(second[k]);
+            while (writers[0].dones < dones + 2 && env.cycle - pushed <= 2 * retry_done_limit())
+              @(env.tick);
+            if (writers[0].dones < dones + 2) begin
+              model.error($sformatf("record order: pair %0d has %0d of 2 dones %0d cycles after its posts", k,
+                                    writers[0].dones - dones, env.cycle - pushed));
+              break;
+            end
+            if (order_overlap_cases > cases)
+              reached++;
+            wait_cycles(random.range(20, 60));
+          end
+          finished = 1;
+        end
+      join
+      stop_traffic();
+      wait_quiet(40000);
+
+      for (int k = 0; k < ORDER_PAIRS; k++) begin
+        client_request r;
+        do_request(0, OP_LOOKUP, first[k].tile, '0, r);
+        if (r.observed_data != second[k].record_meta())
+          fail($sformatf("record order: tile %08h holds %012h after both dones, the second record wrote %012h",
+                         first[k].tile, r.observed_data, second[k].record_meta()));
+      end
+      if (probe_banks > 0) begin
+        $display("record order: %0d of %0d pairs had the second record at the bank while the first waited in the retry register, %0d cycles, %0d update effects checked",
+                 reached, ORDER_PAIRS, order_overlap_cycles, order_effects);
+        if (reached == 0)
+          fail("record order: no second record reached the bank while the first waited in the retry register");
+      end else begin
+        $display("record order: reach not measured, no probes in this build");
+      end
+      check_registers();
+    endtask
+
     task run_lockstep();
       give_lines(0, 2, 1);
       warm_lines(0);
@@ -2639,6 +2738,7 @@ package metadata_tests_pkg;
         "misses": run_misses();
         "fills_under_hits": run_fills_under_hits();
         "retry": run_retry();
+        "record_order": run_record_order();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();
