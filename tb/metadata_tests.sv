@@ -1177,6 +1177,81 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // A raw read of a tile of bank 6 passes with verdict mark but waits in
+    // its verify entry behind a read of bank 2 that misses under a 300-cycle
+    // L2. A record of the tile is posted and done in that wait, and the
+    // tile must then hold the record. The first pass posts the record only
+    // after the mark-raw has landed.
+    task run_mark_raw_race();
+      stream_tile slow;
+      stream_tile stored;
+      stream_tile raw_copy;
+      stream_tile fresh;
+      client_request r;
+      longint dones;
+      longint statuses;
+      longint posted;
+      longint done_cycle;
+      slow = env.new_tile({stream_line(2, 2, 20, 0), 1'b0}, 4, 0);
+      stored = env.new_tile({stream_line(2, 6, 20, 0), 1'b0}, 4, 0);
+      do_request(0, OP_UPDATE, slow.tile, slow.record_meta(), r);
+      do_request(0, OP_INVALIDATE, slow.tile, '0, r);
+      do_request(0, OP_UPDATE, stored.tile, stored.record_meta(), r);
+      wait_quiet(5000);
+
+      // Record after the mark-raw
+      raw_copy = env.new_tile(stored.tile, 8, 1);
+      read_tile(0, raw_copy);
+      expect_code_string(0, "0", "mark-raw before the record");
+      wait_meta(stored.tile, raw_meta(raw_copy.crc()));
+      fresh = env.new_tile(stored.tile, 4, 0);
+      writers[0].in.queue.push_back(fresh);
+      wait_quiet(5000);
+      do_request(0, OP_LOOKUP, stored.tile, '0, r);
+      if (r.observed_data != fresh.record_meta())
+        fail($sformatf("mark-raw race: tile %08h holds %012h after a record that followed its mark-raw, the record wrote %012h",
+                       stored.tile, r.observed_data, fresh.record_meta()));
+
+      // Record inside the mark verdict's wait
+      l2.min_delay = 300;
+      l2.max_delay = 300;
+      statuses = readers[0].statuses;
+      raw_copy = env.new_tile(stored.tile, 8, 1);
+      read_tile(0, slow);
+      read_tile(0, raw_copy);
+      while (readers[0].verifies.size() < 2 && readers[0].statuses == statuses)
+        @(env.tick);
+      wait_cycles(60);
+      fresh = env.new_tile(stored.tile, 4, 0);
+      dones = writers[0].dones;
+      posted = env.cycle;
+      writers[0].in.queue.push_back(fresh);
+      while (writers[0].dones == dones && readers[0].statuses == statuses && env.cycle - posted < 2000)
+        @(env.tick);
+      if (writers[0].dones == dones || readers[0].statuses != statuses)
+        fail("mark-raw race: the record was not done before the raw read's status, so the case was not built");
+      done_cycle = env.cycle;
+      expect_code_string(0, "00", "slow read, then the raw read's mark");
+      $display("mark-raw race: record done at cycle %0d, raw read's status at cycle %0d", done_cycle, env.cycle);
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      wait_quiet(5000);
+      do_request(0, OP_LOOKUP, stored.tile, '0, r);
+      if (r.observed_data != fresh.record_meta()) begin
+        meta_t held;
+        held = r.observed_data;
+        read_tile(0, env.copy_tile(fresh, 0));
+        read_tile(0, env.copy_tile(fresh, 0));
+        while (readers[0].history.size() < 2)
+          @(env.tick);
+        fail($sformatf("mark-raw race: tile %08h holds %012h after the record's done and the mark-raw, the record wrote %012h, and the next two reads of the record's copy gave codes %0d and %0d",
+                       stored.tile, held, fresh.record_meta(), readers[0].history[0], readers[0].history[1]));
+      end
+      read_tile(0, fresh);
+      expect_code_string(0, "0", "read of the record's copy");
+      check_registers();
+    endtask
+
     task run_lockstep();
       give_lines(0, 2, 1);
       warm_lines(0);
@@ -2739,6 +2814,7 @@ package metadata_tests_pkg;
         "fills_under_hits": run_fills_under_hits();
         "retry": run_retry();
         "record_order": run_record_order();
+        "mark_raw_race": run_mark_raw_race();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();
