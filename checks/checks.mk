@@ -162,6 +162,57 @@ check-lockstep:
 			echo "check-lockstep failed, see $(LOCKSTEP_DIR)/lockstep.log" >&2; \
 			exit 1; }
 
+# Record order and the mark-raw race (findings V9 and V2)
+# Both runs use the bench with tb/schedule_probes.sv, which checks that the
+# updates of one tile take effect in the order they reached their bank and
+# counts the cycles in which a second record of a tile waited behind the
+# first in the retry register. check-record-order fails when a run fails or
+# never reaches that case. check-mark-raw fails on the RTL, whose mark-raw
+# writes over a newer record, and stays out of signoff until that is fixed.
+ORDER_DIR ?= $(CHECKS)/order
+ORDER_SEEDS ?= 1 2 3 4 5
+ORDER_JOBS ?= 3
+
+.PHONY: order-bench check-record-order check-mark-raw
+
+order-bench:
+	mkdir -p $(ORDER_DIR)
+	{ sed -e 's,//.*,,' -e 's,#.*,,' $(XPROP_RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v; \
+		cat tb/bench.f; echo tb/schedule_probes.sv; } > $(ORDER_DIR)/files.f
+	verilator $(BOUNDS_OPTIONS) -j $(ORDER_JOBS) --top-module metadata_unit_tb --Mdir $(ORDER_DIR)/obj -o bench \
+		-f $(ORDER_DIR)/files.f > $(ORDER_DIR)/build.log 2>&1 || { tail -n 20 $(ORDER_DIR)/build.log; exit 1; }
+
+check-record-order: order-bench
+	rm -f $(ORDER_DIR)/record_order_*.log
+	printf '%s\n' $(ORDER_SEEDS) | xargs -P $(ORDER_JOBS) -I SEED sh -c \
+		'$(ORDER_DIR)/obj/bench +verilator+seed+1 +test=record_order +seed=SEED +period_ns=0.714 \
+		> $(ORDER_DIR)/record_order_SEED.log 2>&1 < /dev/null; true'
+	status=0; \
+	for seed in $(ORDER_SEEDS); do \
+		log=$(ORDER_DIR)/record_order_$$seed.log; \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log && \
+			grep -q '^record order: [1-9][0-9]* of' $$log; then result=pass; else result=FAIL; status=1; fi; \
+		echo "seed $$seed: $$result, $$(grep -m 1 '^record order:' $$log)"; \
+		grep -m 1 'BENCH FAIL' $$log || true; \
+	done; \
+	test $$status -eq 0 || { echo "check-record-order failed, see $(ORDER_DIR)" >&2; exit 1; }
+
+check-mark-raw: order-bench
+	rm -f $(ORDER_DIR)/mark_raw_race_*.log
+	printf '%s\n' $(ORDER_SEEDS) | xargs -P $(ORDER_JOBS) -I SEED sh -c \
+		'$(ORDER_DIR)/obj/bench +verilator+seed+1 +test=mark_raw_race +seed=SEED +period_ns=0.714 \
+		> $(ORDER_DIR)/mark_raw_race_SEED.log 2>&1 < /dev/null; true'
+	status=0; \
+	for seed in $(ORDER_SEEDS); do \
+		log=$(ORDER_DIR)/mark_raw_race_$$seed.log; \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
+		else result=FAIL; status=1; fi; \
+		echo "seed $$seed: $$result"; \
+		grep -m 1 'BENCH FAIL' $$log || true; \
+	done; \
+	test $$status -eq 0 || { echo "check-mark-raw failed, see $(ORDER_DIR)" >&2; exit 1; }
+
 # Service bounds inside the unit
 # The bench is built again with tb/schedule_probes.sv, which binds its probes
 # into the banks, the work router and the record queues, and runs every run
