@@ -72,6 +72,7 @@ package metadata_bench_pkg;
   int order_effects = 0;
   int order_overlap_cycles = 0;
   int order_overlap_cases = 0;
+  bit order_reported = 0;
 
   localparam int PHASE_RUN = 0;
   localparam int PHASE_FALLING = 1;

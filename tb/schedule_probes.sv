@@ -268,10 +268,15 @@ module update_order_probe (
     end
   end
 
-  final
+  final begin
     if (overlap_cycles > 0)
       $display("%m: a record waited %0d cycles behind an older one of its tile in the retry register",
                overlap_cycles);
+    if (!order_reported)
+      $display("update order: %0d effects checked, %0d cycles of a record behind its tile in the retry register",
+               order_effects, order_overlap_cycles);
+    order_reported = 1;
+  end
 endmodule
 
 // Records go to the banks in post order, and every result frees an entry
