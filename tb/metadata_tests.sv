@@ -1078,33 +1078,59 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
-    // Two records of one tile from write stream 0, posted back to back,
-    // while the clients hold the four entries of bank 5 as in starved_retry.
-    // The first meets BUSY and waits in the retry register, and the second
-    // lands behind it. After both dones the tile must hold the second.
-    localparam int ORDER_PAIRS = 8;
+    // Posts two one-sector records of a tile on write stream 0 and waits
+    // for both dones. reached tells whether the second stood at the bank
+    // while the first waited in the retry register.
+    task record_pair(tile_t tile, int limit, ref stream_tile seconds[$], inout int reached);
+      stream_tile first;
+      stream_tile second;
+      longint dones;
+      longint pushed;
+      int cases;
+      first = env.new_tile(tile, 1, 0);
+      second = env.new_tile(tile, 1, 0);
+      dones = writers[0].dones;
+      cases = order_overlap_cases;
+      pushed = env.cycle;
+      writers[0].in.queue.push_back(first);
+      writers[0].in.queue.push_back(second);
+      while (writers[0].dones < dones + 2 && env.cycle - pushed <= limit)
+        @(env.tick);
+      if (writers[0].dones < dones + 2)
+        fail($sformatf("record order: tile %08h has %0d of 2 dones %0d cycles after its posts", tile,
+                       writers[0].dones - dones, env.cycle - pushed));
+      seconds.push_back(second);
+      if (order_overlap_cases > cases)
+        reached++;
+    endtask
 
+    // Two records of one tile from write stream 0, posted back to back, the
+    // first of which meets BUSY and waits in the bank's retry register while
+    // the second lands behind it. The BUSY comes from the four entries of
+    // bank 5 held by client misses as in starved_retry, and from a set of
+    // bank 3 held by a client miss under a 200-cycle L2. After both dones the
+    // tile must hold the second record.
     task run_record_order();
-      int bank;
-      int reached;
+      stream_tile seconds[$];
+      int reached[2];
+      int pairs[2];
       bit finished;
-      stream_tile first[ORDER_PAIRS];
-      stream_tile second[ORDER_PAIRS];
-      bank = 5;
+      reached = '{0, 0};
+      pairs = '{8, 4};
+
+      // Full miss queue
       l2.min_delay = 10;
       l2.max_delay = 14;
       begin
         line_t warm[CLIENTS][$];
         for (int c = 0; c < CLIENTS; c++)
           for (int k = 0; k < 4; k++)
-            warm[c].push_back(stream_line(c, bank, 16 + k, 0));
+            warm[c].push_back(stream_line(c, 5, 16 + k, 0));
         cache_lines(warm);
       end
-
       for (int c = 0; c < CLIENTS; c++)
         clients[c].hold_valid = 1;
       finished = 0;
-      reached = 0;
       fork
         begin
           client_request pending[CLIENTS][$];
@@ -1118,10 +1144,9 @@ package metadata_tests_pkg;
               while (pending[c].size() < 12) begin
                 client_request r;
                 if (sent[c] % 2 == 0)
-                  request(c, OP_UPDATE, {client_line(c, bank, sent[c] / 2 % 32, 1 + sent[c] / 64), 1'b0}, random.meta(),
-                          r);
+                  request(c, OP_UPDATE, {client_line(c, 5, sent[c] / 2 % 32, 1 + sent[c] / 64), 1'b0}, random.meta(), r);
                 else
-                  request(c, OP_UPDATE, {stream_line(c, bank, 16 + sent[c] / 2 % 4, 0), 1'b0}, random.meta(), r);
+                  request(c, OP_UPDATE, {stream_line(c, 5, 16 + sent[c] / 2 % 4, 0), 1'b0}, random.meta(), r);
                 pending[c].push_back(r);
                 sent[c]++;
               end
@@ -1131,26 +1156,8 @@ package metadata_tests_pkg;
         end
         begin
           wait_cycles(200);
-          for (int k = 0; k < ORDER_PAIRS; k++) begin
-            longint dones;
-            longint pushed;
-            int cases;
-            first[k] = env.new_tile({stream_line(0, bank, 1 + k, 0), k[0]}, 1, 0);
-            second[k] = env.new_tile(first[k].tile, 1, 0);
-            dones = writers[0].dones;
-            cases = order_overlap_cases;
-            pushed = env.cycle;
-            writers[0].in.queue.push_back(first[k]);
-            writers[0].in.queue.push_back(second[k]);
-            while (writers[0].dones < dones + 2 && env.cycle - pushed <= 2 * retry_done_limit())
-              @(env.tick);
-            if (writers[0].dones < dones + 2) begin
-              model.error($sformatf("record order: pair %0d has %0d of 2 dones %0d cycles after its posts", k,
-                                    writers[0].dones - dones, env.cycle - pushed));
-              break;
-            end
-            if (order_overlap_cases > cases)
-              reached++;
+          for (int k = 0; k < pairs[0]; k++) begin
+            record_pair({stream_line(0, 5, 1 + k, 0), k[0]}, 2 * retry_done_limit(), seconds, reached[0]);
             wait_cycles(random.range(20, 60));
           end
           finished = 1;
@@ -1159,18 +1166,33 @@ package metadata_tests_pkg;
       stop_traffic();
       wait_quiet(40000);
 
-      for (int k = 0; k < ORDER_PAIRS; k++) begin
+      // Set held by a client miss
+      l2.min_delay = 200;
+      l2.max_delay = 200;
+      for (int k = 0; k < pairs[1]; k++) begin
         client_request r;
-        do_request(0, OP_LOOKUP, first[k].tile, '0, r);
-        if (r.observed_data != second[k].record_meta())
+        request(1, OP_LOOKUP, {stream_line(0, 3, 8 + k, 1), 1'b0}, '0, r);
+        while (r.grant_cycle < 0)
+          @(env.tick);
+        wait_cycles(4);
+        record_pair({stream_line(0, 3, 8 + k, 0), k[0]}, 2000, seconds, reached[1]);
+      end
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      wait_quiet(40000);
+
+      foreach (seconds[i]) begin
+        client_request r;
+        do_request(0, OP_LOOKUP, seconds[i].tile, '0, r);
+        if (r.observed_data != seconds[i].record_meta())
           fail($sformatf("record order: tile %08h holds %012h after both dones, the second record wrote %012h",
-                         first[k].tile, r.observed_data, second[k].record_meta()));
+                         seconds[i].tile, r.observed_data, seconds[i].record_meta()));
       end
       if (probe_banks > 0) begin
-        $display("record order: %0d of %0d pairs had the second record at the bank while the first waited in the retry register, %0d cycles, %0d update effects checked",
-                 reached, ORDER_PAIRS, order_overlap_cycles, order_effects);
-        if (reached == 0)
-          fail("record order: no second record reached the bank while the first waited in the retry register");
+        $display("record order: %0d of %0d and %0d of %0d pairs (full miss queue, held set) had the second record at the bank while the first waited in the retry register, %0d cycles, %0d update effects checked",
+                 reached[0], pairs[0], reached[1], pairs[1], order_overlap_cycles, order_effects);
+        if (reached[0] == 0 || reached[1] == 0)
+          fail("record order: a phase had no second record at the bank while the first waited in the retry register");
       end else begin
         $display("record order: reach not measured, no probes in this build");
       end
