@@ -398,6 +398,11 @@ order. A record also ends any retry in progress for its tile (see below).
 The compressor must not read a tile back, and clients must not rely on its new
 metadata, before its done.
 
+Two records of one tile on the same write stream take effect in post order,
+also when the first meets BUSY at its bank and is sent again by the unit, so
+the tile ends with the record posted last. The order of records of one tile
+on different write streams is free.
+
 Read streams and retry
 ~~~~~~~~~~~~~~~~~~~~~~
 
