@@ -1365,6 +1365,116 @@ cycle ahead of the tag write, so the view can be one slot short. This
 weakness of the model stays open. The run avoids it by stopping the tag
 changes at the hold.
 
+Two records of one tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For finding V9 of :doc:`design_review`, ``+test=record_order`` posts two
+one-sector records of one tile back to back on write stream 0, with
+different contents, so that the first meets BUSY and waits in its bank's
+retry register while the second reaches the bank behind it. In the first
+phase every client keeps twelve UPDATEs of bank 5 outstanding, half of them
+misses, as in ``starved_retry``, so the bank's four entries stay taken, and
+eight pairs of lines that bank 5 does not hold are posted one pair at a
+time. In the second phase client 1 sends a LOOKUP that misses under a
+200-cycle L2 and holds a set of bank 3, and four cycles after its grant a
+pair of another line of that set is posted, four times. Once every pair has
+both dones and the unit is quiet, a LOOKUP of each tile must return the
+second record, which is the post order of :doc:`interface` (Write streams).
+
+The two dones carry the same tile, so the ports cannot show which record
+took effect first. A fourth probe of ``tb/schedule_probes.sv``, bound into
+every ``bank``, therefore keeps the update requests (records and mark-raws)
+in the order they reach the landing register. Each one that writes its row
+into the write buffer, on its first pass or on a replay after a fill, must
+be the oldest landed update of its tile. The probe also counts the cycles in
+which the landing register holds a record of the same tile and stream as the
+record in the retry register, and the run fails when a phase never reaches
+that case. It therefore needs the probes, and ``make check-record-order``
+builds the bench with them and runs it on ``+seed`` 1 to 5. The figures are
+from the bench and probes of commit dbed331 on the RTL of commit 7bba628.
+
+======= ============= ========== ============ =======
+Seed    Pairs reached Pairs      Cycles       Update
+        (bank 5)      reached    behind the   effects
+                      (bank 3)   retry        checked
+======= ============= ========== ============ =======
+1       8 of 8        4 of 4     1,327        24
+2       8 of 8        4 of 4     1,315        24
+3       8 of 8        4 of 4     1,300        24
+4       8 of 8        4 of 4     1,254        24
+5       8 of 8        4 of 4     1,346        24
+======= ============= ========== ============ =======
+
+Every run passes, so the finding is not a fault of the RTL. A bank issues no
+new work while its retry register holds a request (``work_go`` in
+``bank_control.v``), so the second record waits in the landing register
+until the first has left, which takes about 60 cycles a pair on bank 5 and
+the 200 cycles of the L2 read on bank 3. With the probes bound in, the
+twelve runs of ``design.json`` and the six of the extra bench pass on
+``+seed`` 1 (commit f513b34), with 4,657 update effects checked in
+``workload`` and 8,127 in the in-step workload. None of the eighteen
+reaches the case.
+
+We saw both checks fail once. A scratch copy of ``bank_control.v`` and
+``bank.v`` of commit 7bba628, outside ``rtl/``, lets new work issue past a retry register that
+is not blocked and ahead of it (lines 329, 355 and 356), and loads the retry
+fields only on BUSY (``bank_control.v`` line 969, ``bank.v`` line 453).
+With the probes the run fails on ``+seed`` 1 to 3 in the first pair::
+
+    BENCH FAIL: metadata_unit_tb.dut.banks[5].u_bank.update_probe.broken: update 6a81dae9ed13 of set 132 tag 9e000 odd 0 from source 0 took effect ahead of 2a7b0be0c31c from source 0, which reached the bank first
+
+Without the probes the same copy loses the first record of a pair (``has 1
+of 2 dones``, bench of commit 3f96341). A scratch copy of the bench that
+posts the two records in the other order fails at the ports on the RTL::
+
+    BENCH FAIL: record order: tile 9e000842 holds 2a7b0be0c31c after both dones, the second record wrote 6a81dae9ed13 (cycle 5026, 3588564)
+
+A third phase was tried and left out. The clients churned the tags of bank 6
+as in ``tag_churn``, so that a record of a clean resident line met BUSY on a
+full tag write queue. One pair reached the case (52 cycles), but the run
+then stopped on ``+seed`` 1 to 3 at the model's short view of the tag write
+queue after late work (see Held L2 responses)::
+
+    BENCH FAIL: client 2 id 1 UPDATE tile 9e000b6c (bank 6 set 182): data 000000000000, expected 2d9fbd12eb0f (cycle 10559, 7539126)
+
+So a BUSY from a full tag write queue or write buffer is not run with a
+second record behind it. In the RTL the retry register and the hold of new
+work are the same for every cause of BUSY, but that was read, not run.
+Records of one tile on both write streams
+are not run either, since :doc:`interface` leaves their order free.
+
+Mark-raw after a newer record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For finding V2, ``+test=mark_raw_race`` builds the case that
+:doc:`interface` (Read streams and retry) names as a known fault. A tile of
+bank 6 holds metadata of a compressed mode. First read stream 0 reads its
+raw copy, which marks it RAW, and a record of new contents follows once the
+RAW metadata is seen. The tile must then hold the record. Then the L2
+answers after 300 cycles, and stream 0 reads a tile of bank 2, which misses,
+and the raw copy of the bank 6 tile again. That verdict is mark, and it
+waits in its verify entry behind the miss. Sixty cycles after both verifies
+are posted, write stream 0 posts a record of the tile, and the run checks
+that the record's done comes before the raw read's status. After both
+statuses (OK and OK) and a quiet unit, a LOOKUP of the tile must return the
+record, and otherwise the run reads the record's copy twice and stops.
+
+``make check-mark-raw`` runs it on ``+seed`` 1 to 5 in the probe build. On
+the bench of commit dbed331 and the RTL of commit 7bba628 the first pass
+passes and the race fails on every seed, with the record done at cycle 698
+to 702 and the status at 940 to 944. On ``+seed`` 1::
+
+    BENCH FAIL: mark-raw race: tile 9e000d2c holds 1be65b76008f after the record's done and the mark-raw, the record wrote 9879adb00b43, and the next two reads of the record's copy gave codes 1 and 2 (cycle 1024, 731136)
+
+The tile holds mode RAW, eight sectors, clear index 0 and the raw copy's
+CRC, and the next two reads of the record's contents get RETRY and then
+FALLBACK. The retry controller queues the mark-raw as a plain update once
+the verdict leaves the verify queue, and nothing compares it with a record
+of the tile that took effect after the verify read the row. The run is a
+listed miss. It is not in ``design.json`` or the extra bench, and ``make
+signoff`` does not run it. The model follows the unit here, so only the
+run's own check fails.
+
 Run time
 ~~~~~~~~
 
@@ -1458,6 +1568,8 @@ Not checked
   158. The two cases in which :doc:`interface` gives MISS answers no bound
   are tried only by the directed runs of Service bounds, which are not in
   sign-off's list.
+* Records of one tile on both write streams, whose order :doc:`interface`
+  leaves free, are not run.
 * A tag parity error that finds the tag write queue full is answered ERROR
   without the rewrite as invalid. The model takes the rewrite as queued, so
   it would expect a miss where the unit meets the parity error again. No run
