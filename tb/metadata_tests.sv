@@ -1078,6 +1078,202 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Posts two one-sector records of a tile on write stream 0 and waits
+    // for both dones. reached tells whether the second stood at the bank
+    // while the first waited in the retry register.
+    task record_pair(tile_t tile, int limit, ref stream_tile seconds[$], inout int reached);
+      stream_tile first;
+      stream_tile second;
+      longint dones;
+      longint pushed;
+      int cases;
+      first = env.new_tile(tile, 1, 0);
+      second = env.new_tile(tile, 1, 0);
+      dones = writers[0].dones;
+      cases = order_overlap_cases;
+      pushed = env.cycle;
+      writers[0].in.queue.push_back(first);
+      writers[0].in.queue.push_back(second);
+      while (writers[0].dones < dones + 2 && env.cycle - pushed <= limit)
+        @(env.tick);
+      if (writers[0].dones < dones + 2)
+        fail($sformatf("record order: tile %08h has %0d of 2 dones %0d cycles after its posts", tile,
+                       writers[0].dones - dones, env.cycle - pushed));
+      seconds.push_back(second);
+      if (order_overlap_cases > cases)
+        reached++;
+    endtask
+
+    // Two records of one tile from write stream 0, posted back to back, the
+    // first of which meets BUSY and waits in the bank's retry register while
+    // the second lands behind it. The BUSY comes from the four entries of
+    // bank 5 held by client misses as in starved_retry, and from a set of
+    // bank 3 held by a client miss under a 200-cycle L2. After both dones the
+    // tile must hold the second record.
+    task run_record_order();
+      stream_tile seconds[$];
+      int reached[2];
+      int pairs[2];
+      bit finished;
+      reached = '{0, 0};
+      pairs = '{8, 4};
+
+      // Full miss queue
+      l2.min_delay = 10;
+      l2.max_delay = 14;
+      begin
+        line_t warm[CLIENTS][$];
+        for (int c = 0; c < CLIENTS; c++)
+          for (int k = 0; k < 4; k++)
+            warm[c].push_back(stream_line(c, 5, 16 + k, 0));
+        cache_lines(warm);
+      end
+      for (int c = 0; c < CLIENTS; c++)
+        clients[c].hold_valid = 1;
+      finished = 0;
+      fork
+        begin
+          client_request pending[CLIENTS][$];
+          int sent[CLIENTS];
+          for (int c = 0; c < CLIENTS; c++)
+            sent[c] = 0;
+          while (!finished) begin
+            for (int c = 0; c < CLIENTS; c++) begin
+              while (pending[c].size() > 0 && pending[c][0].answered)
+                void'(pending[c].pop_front());
+              while (pending[c].size() < 12) begin
+                client_request r;
+                if (sent[c] % 2 == 0)
+                  request(c, OP_UPDATE, {client_line(c, 5, sent[c] / 2 % 32, 1 + sent[c] / 64), 1'b0}, random.meta(), r);
+                else
+                  request(c, OP_UPDATE, {stream_line(c, 5, 16 + sent[c] / 2 % 4, 0), 1'b0}, random.meta(), r);
+                pending[c].push_back(r);
+                sent[c]++;
+              end
+            end
+            @(env.tick);
+          end
+        end
+        begin
+          wait_cycles(200);
+          for (int k = 0; k < pairs[0]; k++) begin
+            record_pair({stream_line(0, 5, 1 + k, 0), k[0]}, 2 * retry_done_limit(), seconds, reached[0]);
+            wait_cycles(random.range(20, 60));
+          end
+          finished = 1;
+        end
+      join
+      stop_traffic();
+      wait_quiet(40000);
+
+      // Set held by a client miss
+      l2.min_delay = 200;
+      l2.max_delay = 200;
+      for (int k = 0; k < pairs[1]; k++) begin
+        client_request r;
+        request(1, OP_LOOKUP, {stream_line(0, 3, 8 + k, 1), 1'b0}, '0, r);
+        while (r.grant_cycle < 0)
+          @(env.tick);
+        wait_cycles(4);
+        record_pair({stream_line(0, 3, 8 + k, 0), k[0]}, 2000, seconds, reached[1]);
+      end
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      wait_quiet(40000);
+
+      foreach (seconds[i]) begin
+        client_request r;
+        do_request(0, OP_LOOKUP, seconds[i].tile, '0, r);
+        if (r.observed_data != seconds[i].record_meta())
+          fail($sformatf("record order: tile %08h holds %012h after both dones, the second record wrote %012h",
+                         seconds[i].tile, r.observed_data, seconds[i].record_meta()));
+      end
+      if (probe_banks > 0) begin
+        $display("record order: %0d of %0d and %0d of %0d pairs (full miss queue, held set) had the second record at the bank while the first waited in the retry register, %0d cycles, %0d update effects checked",
+                 reached[0], pairs[0], reached[1], pairs[1], order_overlap_cycles, order_effects);
+        if (reached[0] == 0 || reached[1] == 0)
+          fail("record order: a phase had no second record at the bank while the first waited in the retry register");
+      end else begin
+        $display("record order: reach not measured, no probes in this build");
+      end
+      check_registers();
+    endtask
+
+    // A raw read of a tile of bank 6 passes with verdict mark but waits in
+    // its verify entry behind a read of bank 2 that misses under a 300-cycle
+    // L2. A record of the tile is posted and done in that wait, and the
+    // tile must then hold the record. The first pass posts the record only
+    // after the mark-raw has landed.
+    task run_mark_raw_race();
+      stream_tile slow;
+      stream_tile stored;
+      stream_tile raw_copy;
+      stream_tile fresh;
+      client_request r;
+      longint dones;
+      longint statuses;
+      longint posted;
+      longint done_cycle;
+      slow = env.new_tile({stream_line(2, 2, 20, 0), 1'b0}, 4, 0);
+      stored = env.new_tile({stream_line(2, 6, 20, 0), 1'b0}, 4, 0);
+      do_request(0, OP_UPDATE, slow.tile, slow.record_meta(), r);
+      do_request(0, OP_INVALIDATE, slow.tile, '0, r);
+      do_request(0, OP_UPDATE, stored.tile, stored.record_meta(), r);
+      wait_quiet(5000);
+
+      // Record after the mark-raw
+      raw_copy = env.new_tile(stored.tile, 8, 1);
+      read_tile(0, raw_copy);
+      expect_code_string(0, "0", "mark-raw before the record");
+      wait_meta(stored.tile, raw_meta(raw_copy.crc()));
+      fresh = env.new_tile(stored.tile, 4, 0);
+      writers[0].in.queue.push_back(fresh);
+      wait_quiet(5000);
+      do_request(0, OP_LOOKUP, stored.tile, '0, r);
+      if (r.observed_data != fresh.record_meta())
+        fail($sformatf("mark-raw race: tile %08h holds %012h after a record that followed its mark-raw, the record wrote %012h",
+                       stored.tile, r.observed_data, fresh.record_meta()));
+
+      // Record inside the mark verdict's wait
+      l2.min_delay = 300;
+      l2.max_delay = 300;
+      statuses = readers[0].statuses;
+      raw_copy = env.new_tile(stored.tile, 8, 1);
+      read_tile(0, slow);
+      read_tile(0, raw_copy);
+      while (readers[0].verifies.size() < 2 && readers[0].statuses == statuses)
+        @(env.tick);
+      wait_cycles(60);
+      fresh = env.new_tile(stored.tile, 4, 0);
+      dones = writers[0].dones;
+      posted = env.cycle;
+      writers[0].in.queue.push_back(fresh);
+      while (writers[0].dones == dones && readers[0].statuses == statuses && env.cycle - posted < 2000)
+        @(env.tick);
+      if (writers[0].dones == dones || readers[0].statuses != statuses)
+        fail("mark-raw race: the record was not done before the raw read's status, so the case was not built");
+      done_cycle = env.cycle;
+      expect_code_string(0, "00", "slow read, then the raw read's mark");
+      $display("mark-raw race: record done at cycle %0d, raw read's status at cycle %0d", done_cycle, env.cycle);
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      wait_quiet(5000);
+      do_request(0, OP_LOOKUP, stored.tile, '0, r);
+      if (r.observed_data != fresh.record_meta()) begin
+        meta_t held;
+        held = r.observed_data;
+        read_tile(0, env.copy_tile(fresh, 0));
+        read_tile(0, env.copy_tile(fresh, 0));
+        while (readers[0].history.size() < 2)
+          @(env.tick);
+        fail($sformatf("mark-raw race: tile %08h holds %012h after the record's done and the mark-raw, the record wrote %012h, and the next two reads of the record's copy gave codes %0d and %0d",
+                       stored.tile, held, fresh.record_meta(), readers[0].history[0], readers[0].history[1]));
+      end
+      read_tile(0, fresh);
+      expect_code_string(0, "0", "read of the record's copy");
+      check_registers();
+    endtask
+
     task run_lockstep();
       give_lines(0, 2, 1);
       warm_lines(0);
@@ -2754,6 +2950,8 @@ package metadata_tests_pkg;
         "misses": run_misses();
         "fills_under_hits": run_fills_under_hits();
         "retry": run_retry();
+        "record_order": run_record_order();
+        "mark_raw_race": run_mark_raw_race();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();
