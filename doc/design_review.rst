@@ -374,6 +374,23 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        edge column of their pins (1b62d8c), runs 42 to 46 in record 015.
      - The global-route figures of record 015, and the sign-off of
        release 1.2.
+   * - 30
+     - Late work can wait without bound behind replays. Late work needs the
+       side register empty at the edge, but a replay that is not late needs
+       only the take of the register, so while a client keeps missing in
+       step with the fills, each take of a late answer issues the next
+       replay and the register is never empty. ``+test=late_chain`` waits
+       307 cycles at the bank with 60 pairs of misses and 5,707 with 960,
+       against the 170 of :doc:`interface` (Work requests). The Murphi
+       service model found the case first (S16).
+     - Medium
+     - A replay that is not late waits while work is late, so the take
+       that would have issued it leaves the register empty at the next
+       edge, or the work issues in that cycle itself. A late replay
+       already gave way to late work.
+     - ``make check-late-work`` passes, the twelve runs, ``make
+       check-bounds`` and ``make check-streams`` keep passing, and the
+       service model runs with the same rule.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),

@@ -318,7 +318,10 @@ module bank_control #(
     wire [1:0] replay_entry = replay_pick;
     wire replay_slot = entry_replayed[replay_entry][0];
     wire [2:0] replay_index = {replay_entry, replay_slot};
-    wire replay_ready = replay_wanted[replay_pick] & side_credit;
+    // A replay that is not late stands back while work is late. Otherwise
+    // each take of the side register can issue the next replay at once, the
+    // register is never empty at an edge, and the late work never goes.
+    wire replay_ready = replay_wanted[replay_pick] & side_credit & ~work_late;
 
     always @(posedge clk) begin
         victim_pick <= oldest(victim_wanted, entry_order);
