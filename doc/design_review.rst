@@ -384,13 +384,29 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        against the 170 of :doc:`interface` (Work requests). The Murphi
        service model found the case first (S16).
      - Medium
-     - A replay that is not late waits while work is late, so the take
-       that would have issued it leaves the register empty at the next
-       edge, or the work issues in that cycle itself. A late replay
-       already gave way to late work.
+     - A replay that is not late waits while work is late, as it waits in
+       a hold, so the take that would have issued it leaves the register
+       empty at the next edge, or the work issues in that cycle itself. A
+       late replay already gave way to late work. Hold and late work reach
+       the replay select through one register (``replay_held``), so the
+       select keeps the depth of release 1.2. The first form, with
+       ``work_late`` in ``replay_ready``, lengthened the select in
+       synthesis and its first layout missed by 27 ps.
      - ``make check-late-work`` passes, the twelve runs, ``make
        check-bounds`` and ``make check-streams`` keep passing, and the
        service model runs with the same rule.
+   * - 31
+     - The first layout with row 30 missed setup by 27 ps on the
+       table-full event counter. Its sum register sat 230 um from the count
+       near the source of the event, and the 32-bit add behind it is a
+       ripple of 16 gates (about 650 ps at SS).
+     - Low
+     - Each event counter adds the sum into the low 8 bits and selects the
+       upper 24 bits from the count or its increment, which come from the
+       count alone. The sum register then drives an 8-bit add and the
+       select.
+     - The next layout of the release 1.3 RTL, and equivalence of its
+       netlist with the RTL.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),

@@ -238,6 +238,7 @@ module bank_control #(
     reg [4:0] work_age;
     reg work_late;
     reg replay_late;
+    reg replay_held;
     reg [4:0] retry_age;
     reg reserve;
 
@@ -318,10 +319,7 @@ module bank_control #(
     wire [1:0] replay_entry = replay_pick;
     wire replay_slot = entry_replayed[replay_entry][0];
     wire [2:0] replay_index = {replay_entry, replay_slot};
-    // A replay that is not late stands back while work is late. Otherwise
-    // each take of the side register can issue the next replay at once, the
-    // register is never empty at an edge, and the late work never goes.
-    wire replay_ready = replay_wanted[replay_pick] & side_credit & ~work_late;
+    wire replay_ready = replay_wanted[replay_pick] & side_credit;
 
     always @(posedge clk) begin
         victim_pick <= oldest(victim_wanted, entry_order);
@@ -351,7 +349,12 @@ module bank_control #(
     wire internal_fill = up & ~late_go & ~queue_any & fill_ready;
     wire internal_victim = up & ~late_go & ~queue_any & ~fill_ready & victim_ready;
     wire internal_free = up & ~late_go & ~queue_any & ~fill_ready & ~victim_ready;
-    wire replay_go = replay_ready & ~hold;
+    // A replay that is not late stands back while work is late, as in a
+    // hold. Otherwise each take of the side register can issue the next
+    // replay at once, the register is never empty at an edge, and the late
+    // work never goes. Both conditions come from one register, so the
+    // select keeps its depth.
+    wire replay_go = replay_ready & ~replay_held;
     wire retry_go = retry_ready & ~hold;
     wire new_work_go = work_go & ~hold;
     wire internal_replay = (up & late_replay) | (internal_free & replay_go);
@@ -1083,6 +1086,7 @@ module bank_control #(
             work_late <= 1'b0;
             replay_late <= 1'b0;
             hold <= 1'b0;
+            replay_held <= 1'b0;
             retry_age <= 5'd0;
             reserve <= 1'b0;
         end else begin
@@ -1093,6 +1097,7 @@ module bank_control #(
             work_late <= work_late_next;
             replay_late <= replay_late_next;
             hold <= hold_next;
+            replay_held <= hold_next | work_late_next;
             retry_age <= retry_age_next;
             reserve <= up & &retry_age_next;
         end

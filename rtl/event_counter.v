@@ -28,7 +28,12 @@ module event_counter #(
     end
   end
 
-  wire [32:0] total = {1'b0, count} + {{33 - SUM_BITS{1'b0}}, sum};
+  // Carry select: the upper 24 bits and their increment come from the count
+  // alone, so the sum register, which the placer may pull towards the event
+  // source, drives only the 8-bit add and the select.
+  wire [8:0] low_total = {1'b0, count[7:0]} + {{9 - SUM_BITS{1'b0}}, sum};
+  wire [24:0] high_plus = {1'b0, count[31:8]} + 25'd1;
+  wire [32:0] total = low_total[8] ? {high_plus, low_total[7:0]} : {1'b0, count[31:8], low_total[7:0]};
 
   always @(posedge clk) begin
     if (reset) begin
