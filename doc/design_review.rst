@@ -389,14 +389,15 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        empty at the next edge, or the work issues in that cycle itself. A
        late replay already gave way to late work. Hold and late work reach
        the replay select through one register (``replay_held``), so the
-       select keeps the depth of release 1.2. The first form, with
-       ``work_late`` in ``replay_ready``, lengthened the select in
-       synthesis and its first layout missed by 27 ps.
+       select keeps the depth of release 1.2. The first form put
+       ``work_late`` into ``replay_ready`` itself, and its layouts came to
+       -53.5 and -101.5 ps at global route (runs 49 and 50, record 018),
+       against -19.8 for the register (run 51).
      - ``make check-late-work`` passes, the twelve runs, ``make
        check-bounds`` and ``make check-streams`` keep passing, and the
        service model runs with the same rule.
    * - 31
-     - The first layout with row 30 missed setup by 27 ps on the
+     - The first layout with row 30 (run 49) missed setup by 27 ps on the
        table-full event counter. Its sum register sat 230 um from the count
        near the source of the event, and the 32-bit add behind it is a
        ripple of 16 gates (about 650 ps at SS).
@@ -405,8 +406,9 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        upper 24 bits from the count or its increment, which come from the
        count alone. The sum register then drives an 8-bit add and the
        select.
-     - The next layout of the release 1.3 RTL, and equivalence of its
-       netlist with the RTL.
+     - Run 51 (record 018), where no counter is among the 60 worst ends of
+       the clock at global route, which reach +2.4 ps. Equivalence of the
+       netlist with the RTL is judged at sign-off.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
