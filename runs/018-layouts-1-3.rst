@@ -54,8 +54,9 @@ Synthesized cells           123,374    123,181    123,179    123,639
 
 Run 51 routed with no marker in the router's own check. It rests on the ECO
 more than run 46 did (-19.8 at global route against -1.4), and the ends it
-repaired lie where bank clocks arrive late against the periphery. The same
-skew shows in run 46's worst ends, so the next cause to take up is the
-clock tree's aim between the banks and the stream, L2 and retry registers.
+repaired lie where bank clocks arrive late against the periphery. Whether
+run 46 has the same skew on those paths was not read, and the clock tree's
+aim between the banks and the stream, L2 and retry registers is the next
+cause to take up.
 Nothing of run 51 went through sign-off, and its timing, equivalence, DRC,
 LVS and abstract are not judged here.
