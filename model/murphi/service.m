@@ -24,14 +24,22 @@ const
   WORK_LATE: 8;
   HOLD_AGE: 3;
 
-  -- Every wait of the model must end within three times its largest age
-  -- limit, which no kind of work may reach unless it starves
+  -- Fills, victim reads, tag writes and the ready must end their waits
+  -- within three times the largest age limit, which only starvation reaches
   FILL_BOUND: 24;
   VICTIM_BOUND: 24;
-  REPLAY_BOUND: 24;
-  WORK_BOUND: 24;
   TAG_BOUND: 24;
   READY_BOUND: 24;
+
+  -- Work and replays get bounds summed from the model's own figures, as the
+  -- interface sums the RTL's. Work: late at 8, 3 until the side register is
+  -- empty, 7 of a hold, 3 of a throttle. A replay: late at 2, 3 for the side
+  -- register, three late works of 3 with a throttle of 3 each, two holds of
+  -- 7 and one pick. The RTL's replay meets one hold, because a new hold needs
+  -- 31 cycles; here a new hold needs only 3, so the other entry's victim read
+  -- and fill can each hold while the replay waits.
+  WORK_BOUND: 21;
+  REPLAY_BOUND: 38;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -358,8 +366,10 @@ begin
   if victim_pick < ENTRIES & !victim_valid & !buffer_any then
     victim_ready := victim_wanted[victim_pick];
   end;
+  -- A replay that is not late stands back while work is late, or each take
+  -- of the side register could issue the next one and late work never goes
   replay_ready := false;
-  if replay_pick < ENTRIES & side_credit then
+  if replay_pick < ENTRIES & side_credit & !work_late then
     replay_ready := replay_wanted[replay_pick];
   end;
   work_go := work_valid & side_credit;
