@@ -340,7 +340,11 @@ retry.
 
 Late work goes ahead of every other internal operation, tag writes included,
 in the next cycle without a client request in which the side register is
-empty at the edge, and a late replay goes next. The side register is read
+empty at the edge, and a late replay goes next. While work is late, a replay
+that is not late does not issue at all. Otherwise each take of a late answer
+could issue the next replay, the side register would never be empty at an
+edge, and the late work would wait for as long as a client kept missing in
+step with the fills (row 30 of :doc:`design_review`). The side register is read
 from its flip-flops there, so ``late_ready`` and ``result_ready`` stay off
 this select. While a late one waits, ``need_cycle`` stays high, so the
 throttle keeps giving the bank free cycles. Passing a queued tag write is

@@ -265,7 +265,12 @@ record, verify or mark-raw that has waited 31 cycles and goes first (its
 result leaves the side register within 11 cycles), and for one cycle if the
 entry picked a cycle ahead no longer wants a replay. The side register counts
 as empty only when H2 holds no replay or work either, so two operations never
-share it.
+share it. While such work is late, a replay that has not waited 15 cycles
+does not issue even in a cycle in which the late channel takes the side
+register. The register is then empty at the next edge, and the late work
+goes first in the next cycle that the hold and the throttle allow. That is
+the one late work counted above, and the next work request needs another 31
+cycles to go late.
 
 Each bank holds one late answer at a time, so a replay waits until the late
 answer before it has been taken. The late channel offers one bank a cycle in
@@ -290,7 +295,10 @@ A record, verify or mark-raw that has reached its bank issues there within
 the side register that late answers and results share, up to 12 of a hold
 and 5 until the throttle gives a cycle without a client request. Its result
 is in the side register two cycles later, and the work router takes it within
-9 cycles. Each source offers its oldest request, and the router gives each
+9 cycles. Only one late answer counts, because a late work request holds
+back every replay that is not late itself, and a late replay gives way to
+it, so nothing loads the register again once that answer has been taken.
+Each source offers its oldest request, and the router gives each
 bank's landing register to the five sources in turn.
 
 A work request that misses allocates a miss entry and gets its result after
