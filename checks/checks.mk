@@ -250,10 +250,10 @@ check-bounds:
 	test $$status -eq 0 || { echo "check-bounds failed, see $(BOUNDS_DIR)" >&2; exit 1; }
 
 # Late work behind replays
-# A record waits at a bank whose replays issue as the late channel takes
-# each late answer, so the side register never empties. The run is built
-# with the probes, which measure the wait at the bank. Nothing depends on
-# this target, because the RTL does not meet the work bound in this case.
+# A record waits at a bank whose client misses in step with the fills, so
+# that on the RTL of release 1.2 each take of a late answer issued the next
+# replay and the side register never emptied. The run is built with the
+# probes, which measure the wait at the bank. Nothing depends on this target.
 LATE_WORK_DIR ?= $(CHECKS)/late_work
 LATE_WORK_SEEDS ?= 1 2 3
 LATE_WORK_FLAGS ?=
