@@ -1302,6 +1302,10 @@ package metadata_tests_pkg;
       // only a victim read that waits 31 cycles raises
       victim_case(6);
       check_registers();
+
+      // Nor may it part from the primary while a late record holds back the
+      // replays that the late channel's takes would otherwise issue
+      run_late_chain();
     endtask
 
     task run_errors();
