@@ -274,9 +274,11 @@ about 25 s together.
        ``LOCKSTEP`` rise, ``LOCKSTEP`` stops counting, the bit clears by
        W1C, and the traffic stays correct. Then the victim case of
        ``victim_churn`` on bank 6, in which the primary holds and no fault
-       may rise.
-     - Exit criterion 2
-     - 1.4 s
+       may rise, and the case of ``late_chain`` on bank 2, in which a late
+       record holds back replays and no fault may rise either, with the
+       record's done within 190 cycles of its post.
+     - Exit criterion 2, 30
+     - 2.4 s
    * - ``+test=errors +tag_upset=ABCDE``
      - Single flipped bits at nine row positions in fills (CORRECTED), two
        flipped bits (ERROR answer, UNCORRECTABLE, ``fault_uncorrectable``, a
@@ -2042,17 +2044,58 @@ The same ratio sets the tag write bound of :doc:`bank` (a tag write waits
 behind at most T/31 + 1 late works and T/15 + 1 late replays). The model's
 tag wait therefore does not count the cycles that late operations take.
 
+The work bound and a replay's wait are sums of worst steps in
+:doc:`interface` (Work requests, MISS answer bound), and the model checks
+work and replays against the same sums of its own figures:
+
+========================================== ======== ========
+Step of the work bound                     RTL      Model
+========================================== ======== ========
+Until the request is late                  31       8
+Until a late answer has left the side      122      3
+register
+A hold                                     12       7
+Until the throttle gives a free cycle      5        3
+Bound                                      170      21
+========================================== ======== ========
+
+In the model a replay that issued just before the work went late is in the
+side register one cycle later, may wait there one cycle (``SIDE_LIMIT``)
+and is taken in the next, so the register is empty after 3 cycles. A hold
+high in cycle h lets the one request that was already accepted through,
+the two tag slots drain from h+2 with one pick lost to a slot queued in
+h+1, the fill and the victim read issue in h+5 and h+6, and the late work
+goes in h+7.
+
+A replay of the RTL goes late at 15 and, from an empty side register, then
+waits for at most one hold, one late work and one throttle. The model's
+replay bound of 38 cycles is 2 until the replay is late, 3 until the side
+register is empty, three late works of 3 cycles with a throttle of 3 after
+each, two holds of 7 and one pick. It counts two holds and three late works
+because the model's hold age is short. A new hold there needs only 3
+cycles, less than the 6 of a late work and the throttle behind it, so the
+other entry's victim read and then its fill can each raise a hold while the
+replay waits, and work goes late again during each hold. In the RTL a new
+hold needs 31 cycles, longer than the 17 that can follow a hold (the late
+work's 11, a throttle and the pick), so the same case meets one hold. A copy
+of the model with the rule and the hold age at 8, which keeps the RTL's
+equal hold and work ages, passed with the common bound of 24 but had
+42,345,304 states and took 423 s. With the rule of release 1.2 that copy ran 300 s without an
+error, so it could not show the fault of review row 30 within the limit,
+and the model keeps the hold age at 3 with the wider replay bound.
+
 The model checks these properties:
 
 =================== ===========================================================
 Group               Check
 =================== ===========================================================
-Bounds              A fill, a victim read, a replay, a work request and a tag
-                    write each issue within 24 cycles of the start of their
-                    wait, and a client's ready is low for at most 24 cycles in
-                    a row. Each age counts as in the RTL and restarts only on
-                    its own kind's issue. 24 is three times the largest age
-                    limit, so only work that starves can reach it.
+Bounds              A fill, a victim read and a tag write each issue within
+                    24 cycles of the start of their wait, and a client's
+                    ready is low for at most 24 cycles in a row. 24 is three
+                    times the largest age limit, so only a kind that starves
+                    can reach it. A work request issues within 21 cycles and
+                    a replay within 38, the sums above. Each age counts as in
+                    the RTL and restarts only on its own kind's issue.
 Oldest first        A victim read, a replay or a tag write never goes to a
                     younger entry or slot while an older one has wanted it
                     since the cycle before. The pick is made a cycle ahead,
@@ -2108,42 +2151,47 @@ Results
 ~~~~~~~
 
 The figures come from one run of ``model/murphi/run.sh`` with
-``MODEL_THREADS=4`` on the project build machine, on the branch head that
-adds the three models. The whole script took 7 min 30 s, compile included,
-and failed on the service model.
+``MODEL_THREADS=4`` on the project build machine, shared with other jobs, on
+commit a939680. That commit gives the service model the replay rule of
+review row 30 and its own bounds for work and replays. The whole script took
+11 min 52 s, compile included, and passed.
 
 ============= =========== ============ ======= ==================================
 Model         States      Rules fired  Time    Result
 ============= =========== ============ ======= ==================================
-messages      18,408,282  99,816,609   183 s   No error found
-pipeline      5,083,874   41,123,124   92 s    No error found
-service       14,157,869  42,704,945   93 s    Replay waited past its bound (24
-                                               cycles), trace of 35 steps
+messages      18,408,282  99,816,609   225 s   No error found
+pipeline      5,083,874   41,123,124   117 s   No error found
+service       29,169,896  99,042,904   256 s   No error found
 reserve       7,680       62,596       0 s     No error found
-verify_queue  2,320,588   25,018,839   55 s    No error found
+verify_queue  2,320,588   25,018,839   66 s    No error found
 ============= =========== ============ ======= ==================================
 
-The service model stops at its first error, so its other properties hold
-only on the states explored before it and are not proved. With four threads
-the first error found differs from run to run. The run before, on the same
-model but for two assertions and an unused flag since removed, stopped at
+The service model needs 256 s of its 300 s here, and 280 s in a run of the
+model alone with the same threads, so a busier machine or fewer threads can
+take it past the limit, and ``run.sh`` then fails it.
+Its first run with the rule and the common bound of 24 stopped at
+22,073,826 states after 196 s on a replay that waited past 24 cycles, with a
+trace of 35 steps. That is the case of the cut-down ages described under
+Service model: a victim read and then a fill of the other entry each raise a
+hold 3 cycles after they start to wait, a work request goes late during each
+hold and goes first after it, and the replay waits behind both. With the
+replay bound at 40 and nothing else changed, the model passed with the same
+29,169,896 states as the run above.
+
+On the model of release 1.2, which had the common bound of 24 and no replay
+rule, the first error found depended on the threads. One run stopped at
+14,157,869 states after 93 s on the same replay case, and one before it at
 22,719,392 states after 155 s on a work request that waited past its bound,
-with a trace of 35 steps (below). The replay trace of the run above is an
-effect of the cut-down ages. A victim read and then a fill each raise a hold
-3 cycles after they start to wait, a work request turns late during each
-hold and goes first after it, and the replay waits behind both, twice. In
-the RTL a fill or victim read needs 31 cycles to hold, and a fill that
-waits in the fill register issues during a victim read's hold, so a replay
-late at 15 meets one hold and one late work, as :doc:`interface` counts.
+with a trace of 35 steps (below).
 
 Late work behind replays
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The work bound counterexample of the earlier run is a case of the RTL's
-rules, not of the cut-down ages. Late work needs the side register empty at
-the edge (``side_free``), but a replay that is not late needs only
+The work bound counterexample of the model of release 1.2 is a case of the
+RTL's rules, not of the cut-down ages. Late work needs the side register
+empty at the edge (``side_free``), but a replay that is not late needed only
 ``side_credit``, which also holds in a cycle in which the late channel takes
-the side register. In the trace the work request turns late in the cycle in
+the side register. In that trace the work request turns late in the cycle in
 which a replay issues. Twice after that, the cycle without a client request
 in which the late channel takes the answer issues the next replay at once,
 so the side register is never empty at an edge and the late work never goes.
@@ -2153,11 +2201,16 @@ still waiting when it reaches 24 cycles.
 The work bound of 170 cycles in :doc:`interface` (Work requests) counts one
 late answer in the side register and then takes the register as empty, which
 a chain of replays issued on the late channel's takes does not allow. The
-length of such a chain is set by how fast fills arrive, not by any age. On a
-copy of the model with the limit at 40 cycles, no error was found in
-27,170,000 states before a time limit of 290 s, so the model does not tell
-whether the wait is unbounded. The RTL is unchanged, and the bench run
-below reaches the case.
+length of such a chain is set by how fast fills arrive, not by any age, and
+the bench run below shows that it has no bound. Commit c3c632b gives
+``bank_control`` the rule that a replay that is not late does not issue
+while work is late (review row 30), and ``service.m`` has the same rule.
+With the rule of release 1.2 and the bounds above, a copy of the model still
+stops on the work bound, at 17,957,847 states after 159 s with a trace of
+35 steps. The work request turns late in the cycle in which a replay issues,
+the late channel's take of that answer issues the next replay, and the take
+of the one after that comes with a client request. A dirty miss's hold then
+keeps the request waiting until it reaches 21 cycles.
 
 Late work behind replays on the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2190,51 +2243,68 @@ ports::
 
 The traffic does not depend on the seed, and all nine seeds give the same
 figures. With the stop lifted (``+keep_going +verilator+error+limit+1000``)
-the probe build measures the whole wait:
+the probe build measures the whole wait. The same shapes were run on the RTL
+and bench of commit c3c632b, which adds the rule that a replay that is not
+late does not issue while work is late (review row 30), with the probe build
+of ``make check-late-work`` on ``+seed`` 1 to 3 and the stop lifted. Every one
+of those runs passes, and the three seeds give the same figures:
 
-===== ============================ ===================
-Pairs Wait at the bank (``bound    Done after the post
-      work``)
-===== ============================ ===================
-10    7                            16
-20    67                           76
-30    127                          136
-40    187                          196
-60    307                          316
-120   667                          676
-240   1,387                        1,396
-480   2,827                        2,836
-960   5,707                        5,716
-===== ============================ ===================
+===== ===================== ===================== ===================== =====================
+Pairs Wait at the bank,     Done after the post,  Wait at the bank,     Done after the post,
+      7bba628               7bba628               c3c632b               c3c632b
+===== ===================== ===================== ===================== =====================
+10    7                     16                    7                     16
+20    67                    76                    34                    43
+30    127                   136                   34                    43
+40    187                   196                   34                    43
+60    307                   316                   34                    43
+120   667                   676                   34                    43
+240   1,387                 1,396                 34                    43
+480   2,827                 2,836                 34                    43
+960   5,707                 5,716                 34                    43
+===== ===================== ===================== ===================== =====================
 
-Each pair adds six cycles to the wait, and the done comes 21 cycles after the
-last request of the chain in every row, so the record goes only when the
-client stops missing and the wait has no bound. A temporary probe of bank 2
-in the run of 120 pairs saw the work request late for 636 cycles. In that
-time the side register was never empty at an edge, ``need_cycle`` and
-``hold`` stayed low, and 211 of the 212 takes of the late channel had a
-replay issued beside them. The record issued at the last take, as ordinary
-work under ``side_credit``, because no replay was left.
+On release 1.2 each pair adds six cycles to the wait, and the done comes 21
+cycles after the last request of the chain in every row, so the record goes
+only when the client stops missing and the wait has no bound. A temporary
+probe of bank 2 in the run of 120 pairs saw the work request late for 636
+cycles. In that time the side register was never empty at an edge,
+``need_cycle`` and ``hold`` stayed low, and 211 of the 212 takes of the late
+channel had a replay issued beside them. The record issued at the last take,
+as ordinary work under ``side_credit``, because no replay was left.
 
-Other shapes, each with the stop lifted:
+With the rule the wait no longer depends on the chain. From 20 pairs on, the
+record issues 34 cycles after it reached the bank (``bound work``), three
+cycles after it went late, and its done comes 43 cycles after its post. With
+10 pairs the chain has ended before the request goes late, on both RTLs.
 
-* L2 delays of 1 to 7 cycles give waits of 303 to 310 cycles. From 8
-  cycles the fills come too late for a replay to be ready at every take,
-  and the record goes as ordinary work at the first take without one, after
-  10 to 25 cycles.
-* With a client step of 1, 2, 4, 5 or 6 cycles the chain breaks early, and
-  the waits are 1 to 34 cycles.
-* With a load of 2, 5, 10, 25 or 50% on ``+seed`` 1 to 9 the chain breaks
-  sooner. Three of the 45 runs fail, at 213 cycles (2%, seed 3), 180 (2%,
-  seed 2) and 172 (10%, seed 3), and the others wait 1 to 154 cycles.
+Other shapes, each with the stop lifted, on ``+seed`` 1 unless the line
+says otherwise:
 
-So the 170-cycle bound of :doc:`interface` (Work requests) does not hold.
-One client that sends a pair of misses to a bank every six cycles, with an
-L2 that answers within 7 cycles, holds a record off for as long as it goes
-on. A scratch copy of the run that posts a verify of the first record's
-tile in place of the second record gave 306 cycles at the bank with 60
-pairs and 1,386 with 240, and failed on the probe in the same way.
-Mark-raws, which wait in the same landing register, were not run.
+=================================== ============================= =============================
+Shape                               7bba628                       c3c632b
+=================================== ============================= =============================
+L2 delay 1 to 7 cycles              waits of 303 to 310 cycles    waits of 33 to 34 cycles
+L2 delay 8 cycles                   10 to 25 cycles, as ordinary  25 cycles
+                                    work at the first take
+                                    without a replay
+Client step 1, 2, 4, 5 or 6 cycles  1 to 34 cycles, the chain     34, 34, 7, 1 and 1 cycles
+                                    breaks early
+Load of 2, 5, 10, 25 or 50% on      three of 45 runs fail, at     all 45 pass, waits of 1 to
+``+seed`` 1 to 9                    213 (2%, seed 3), 180 (2%,    36 cycles and dones 10 to 45
+                                    seed 2) and 172 cycles (10%,  cycles after the post
+                                    seed 3), the others wait 1
+                                    to 154 cycles
+=================================== ============================= =============================
+
+So on release 1.2 the 170-cycle bound of :doc:`interface` (Work requests)
+does not hold. One client that sends a pair of misses to a bank every six
+cycles, with an L2 that answers within 7 cycles, holds a record off for as
+long as it goes on. A scratch copy of the run that posts a verify of the
+first record's tile in place of the second record gave 306 cycles at the
+bank with 60 pairs and 1,386 with 240 on release 1.2, and failed on the
+probe in the same way. That copy was not run on commit c3c632b, and
+mark-raws, which wait in the same landing register, were run on neither.
 
 The check at the ports was seen to fail on a scratch copy of the run whose
 limit was 70 cycles, with 20 pairs, where the unchanged run passes with its
@@ -2242,20 +2312,69 @@ done 76 cycles after the post (``+seed`` 1 to 3)::
 
     BENCH FAIL: late chain: no done 71 cycles after its post, bound 70 (cycle 618, 441252)
 
-``make check-late-work`` runs the case with the probes on ``+seed`` 1 to 3
-(``LATE_WORK_SEEDS``, and ``LATE_WORK_FLAGS`` for plusargs such as the ones
-above). No other target needs it, and it is not in sign-off's lists. On
-the bench of commit 9fb4182 the twelve runs of ``design.json`` pass on
-``+seed`` 1 to 3, ``make check-bounds`` passes its eighteen runs, and
-sign-off's lock, design and bench checks pass.
+The run also guards the rule itself. In sign-off's mutant draw on commit
+c3c632b, mutant 30 takes ``~work_late`` out of ``replay_ready`` in the shadow
+``bank_control`` of bank 2, and it survived the twelve runs of
+``design.json`` and the extra bench, because no other run has work late at a
+bank whose replays issue on the late channel's takes. A scratch copy of the
+RTL whose shadow copies have the 1.2 rule fails ``late_chain`` without the
+probes on ``+seed`` 1 to 3::
+
+    BENCH FAIL: fault_lockstep[2] set with no fault injected (cycle 590, 421260)
+
+Sign-off's bench takes at most twelve runs, so ``+test=lockstep`` now ends
+with the case of ``late_chain`` (commit 42f8a58), as it ends with the victim
+case for mutant 90, and ``make check-bounds`` runs it with the probes as
+well. The same scratch copy fails the new ``lockstep`` run on ``+seed`` 1 to
+3, at cycle 9806 on seed 1 and 9862 on seeds 2 and 3, and the unchanged RTL
+passes it with the record's done 43 cycles after its post. ``make
+check-late-work`` runs ``late_chain`` alone with the probes on ``+seed`` 1 to
+3 (``LATE_WORK_SEEDS``, and ``LATE_WORK_FLAGS`` for plusargs such as the ones
+above), and no other target needs it.
+
+The regression on the RTL of commit c3c632b ran on the bench of that commit
+and again, where the table says so, on the bench of commit 42f8a58, which
+changes only the ``lockstep`` run:
+
+==================================== =========================================== ===========================================
+Check                                Bench of c3c632b                            Bench of 42f8a58
+==================================== =========================================== ===========================================
+Twelve runs of ``design.json``,      36 of 36 pass                               36 of 36 pass
+``+seed`` 1 to 3
+``+test=workload``, ``+seed`` 1 to 9 ``+seed`` 1 to 3 only, in the twelve runs   81 of 81 windows at 4.00 lookups and 1.00
+                                                                                 sectors a cycle, hit latency 5 to 7 cycles
+``make check-bounds``                18 of 18 pass                               18 of 18 pass, at most 19 of 495 (tag),
+                                                                                 40 of 42 (fill), 41 of 42 (victim), 38 of
+                                                                                 170 (work) and 130 of 1,531 (MISS)
+``make check-streams``               pass, 81 of 81 windows at 1.00              not run
+``make check-late-work``             pass on ``+seed`` 1 to 3, done 43 cycles    not run
+                                     after the post, 34 of 170 at the bank
+``make check-record-order``          pass on ``+seed`` 1 to 5, 8 of 8 and 4 of   not run
+                                     4 pairs reach the case
+``make check-mark-raw``              fails on ``+seed`` 1 to 5 (V2, known)       not run
+Sign-off's lock, design, bench,      pass, ``SIGNOFF PARTIAL``, mutants 29 of 30 pass, ``SIGNOFF PARTIAL``, mutants 30 of 30
+coverage and mutants (``-j 4``)      (mutant 30 survived) and 20 of 20           and 20 of 20, one more proved equivalent
+Sign-off's coverage                  1,046 of 1,048 lines, 486 of 488 branches   the same
+==================================== =========================================== ===========================================
+
+The runs that were not repeated on the bench of commit 42f8a58 do not use
+the ``lockstep`` run. Sign-off's bench check on that bench passed with the
+note ``the runs took 44 s in all; over 40 s makes gatesim and mutants slow``,
+on a machine shared with another sign-off. Run alone on that machine, the
+``lockstep`` run took 2.3 to 2.5 s, of which the late chain takes about
+0.5 s.
 
 Faults put in by hand
 ~~~~~~~~~~~~~~~~~~~~~
 
 The properties were tried on copies of their models with one change each
-(two for the fill bound). The run script does not carry them. The service model already fails on its own,
-so a fault there counts as seen only where it stopped on another check or
-earlier than the unchanged model.
+(two for the fill bound). The run script does not carry them. The service
+rows down to the write-back were run on the model of release 1.2, with one
+bound of 24 cycles and no replay rule. That model failed on its own, so a
+fault there counted as seen only where it stopped on another check or
+earlier than the unchanged model, and those rows were not repeated on the
+model of commit a939680. The rows after them were run on that commit, which
+passes.
 
 ======================================= ======= =========== =============================
 Fault                                   Model   States      Failing check
@@ -2301,6 +2420,10 @@ Work request dropped in H2              service 166         Every work request i
 Entry freed before its replay           service 770         Every missed client request
                                                             is held exactly once
 Write-back never sent                   service 339,375     Deadlock
+Replay that is not late issues while    service 17,957,847  Work request waited past its
+work is late (the rule of release 1.2)                      bound (21 cycles)
+Replay pick never made                  service 16,568,026  Replay waited past its bound
+                                                            (38 cycles)
 ======================================= ======= =========== =============================
 
 Four faults did not show what they aimed at. ``victim_age`` restarting on a
@@ -2313,12 +2436,23 @@ model, and the two guards of the service model against a tag slot taken
 from a full queue and a buffer row taken from a full buffer were not seen
 to fail at all.
 
+On the model of commit a939680 two faults aimed at the replay bound ran
+300 s each without an error: ``replay_late`` that never rises, and replays,
+late or not, that wait while any work request waits (two changes). The
+second starves replays by its rules for as long as work keeps coming, but a wait of 38
+cycles lies deeper than the states explored in that time. The replay bound
+was seen to fail only on the pick that is never made, where no replay
+issues at all.
+
 What the new models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL's own bounds (42, 170, 495 and 1,531 cycles). The service model
-  checks one limit of 24 cycles on its cut-down ages, which shows starvation
-  but not the derived figures.
+  checks 24 cycles for fills, victim reads, tag writes and the ready, which
+  shows starvation but not the derived figures, and for work and replays the
+  sums of its own figures (21 and 38 cycles), which follow the steps of the
+  interface's sums but not their numbers. Its replay meets two holds where
+  the RTL's meets one.
 * Joins (one request an entry), LOOKUPs, UPDATEs of dirty lines, FLUSH,
   INVALIDATE and work requests that miss or need a row in the service model.
   Its write buffer has one row, and rows drain beside every client request.
