@@ -2424,6 +2424,8 @@ Replay that is not late issues while    service 17,957,847  Work request waited 
 work is late (the rule of release 1.2)                      bound (21 cycles)
 Replay pick never made                  service 16,568,026  Replay waited past its bound
                                                             (38 cycles)
+Replays, late or not, wait while any    service 57,223,359  Replay waited past its bound
+work request waits                                          (38 cycles), after 526 s
 ======================================= ======= =========== =============================
 
 Four faults did not show what they aimed at. ``victim_age`` restarting on a
@@ -2436,13 +2438,13 @@ model, and the two guards of the service model against a tag slot taken
 from a full queue and a buffer row taken from a full buffer were not seen
 to fail at all.
 
-On the model of commit a939680 two faults aimed at the replay bound ran
-300 s each without an error: ``replay_late`` that never rises, and replays,
-late or not, that wait while any work request waits (two changes). The
-second starves replays by its rules for as long as work keeps coming, but a wait of 38
-cycles lies deeper than the states explored in that time. The replay bound
-was seen to fail only on the pick that is never made, where no replay
-issues at all.
+On the model of commit a939680 the replays that wait while any work request
+waits (two changes, in ``replay_ready`` and the late replay select) ran 300 s
+without an error, because a wait of 38 cycles lies deeper than the states
+explored in that time. With a time limit of 900 s the same copy stopped on
+the replay bound after 526 s, as in the table. A copy on which
+``replay_late`` never rises ran 300 s without an error and was not run
+longer.
 
 What the new models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
