@@ -2303,8 +2303,12 @@ cycles, with an L2 that answers within 7 cycles, holds a record off for as
 long as it goes on. A scratch copy of the run that posts a verify of the
 first record's tile in place of the second record gave 306 cycles at the
 bank with 60 pairs and 1,386 with 240 on release 1.2, and failed on the
-probe in the same way. That copy was not run on commit c3c632b, and
-mark-raws, which wait in the same landing register, were run on neither.
+probe in the same way. A new scratch copy of that kind, built with the
+probes, gave the same 306 and 1,386 cycles on the ``bank_control`` of
+release 1.2 (``+seed`` 1), and 33 cycles with both chain lengths on commit
+c3c632b, where it passes on ``+seed`` 1 to 3 with the verdict 45 cycles
+after the verify's post. Mark-raws, which wait in the same landing
+register, were run on neither RTL.
 
 The check at the ports was seen to fail on a scratch copy of the run whose
 limit was 70 cycles, with 20 pairs, where the unchanged run passes with its
