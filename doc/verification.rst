@@ -2368,6 +2368,24 @@ on a machine shared with another sign-off. Run alone on that machine, the
 ``lockstep`` run took 2.3 to 2.5 s, of which the late chain takes about
 0.5 s.
 
+Register form of the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit c3c632b lengthened the operation select in synthesis, and its layouts
+missed at global route (record 018). Commit b7f9fd8 keeps the function and
+moves it: hold and late work reach the replay select through one register,
+``replay_held``, set from ``hold_next | work_late_next``, and the throttle
+counts a replay that waits there as pending, as in release 1.2. The service
+model takes the same form in the commit that follows this paragraph
+(``replay_go`` needs ``!work_late``, and ``miss_pending`` keeps the replay),
+and passed alone with ``MODEL_THREADS=4`` with the same 29,169,896 states and
+99,042,904 rules fired, in 273 s. On the RTL of b7f9fd8, ``make
+check-late-work`` passed on ``+seed`` 1 to 3 (done 43 cycles after the post,
+34 of 170 at the bank) and ``make check-bounds`` passed its 18 runs, and again
+with ``late_chain`` and ``record_order`` in sign-off's extra bench (bench of
+commit 3abbf18, 20 runs, 34 of 170 for work in ``late_chain``). The other
+rows of the table above were not repeated on b7f9fd8.
+
 Faults put in by hand
 ~~~~~~~~~~~~~~~~~~~~~
 

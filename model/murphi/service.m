@@ -366,10 +366,8 @@ begin
   if victim_pick < ENTRIES & !victim_valid & !buffer_any then
     victim_ready := victim_wanted[victim_pick];
   end;
-  -- A replay that is not late stands back while work is late, or each take
-  -- of the side register could issue the next one and late work never goes
   replay_ready := false;
-  if replay_pick < ENTRIES & side_credit & !work_late then
+  if replay_pick < ENTRIES & side_credit then
     replay_ready := replay_wanted[replay_pick];
   end;
   work_go := work_valid & side_credit;
@@ -385,7 +383,10 @@ begin
   internal_fill := !late_go & !queue_any & fill_ready;
   internal_victim := !late_go & !queue_any & !fill_ready & victim_ready;
   internal_free := !late_go & !queue_any & !fill_ready & !victim_ready;
-  replay_go := replay_ready & !hold;
+  -- A replay that is not late stands back while work is late, as in a hold,
+  -- or each take of the side register could issue the next one and late
+  -- work never goes. The throttle still counts it as waiting.
+  replay_go := replay_ready & !hold & !work_late;
   work_ready := work_go & !hold;
   internal_replay := late_replay | (internal_free & replay_go);
   internal_work := late_work | (internal_free & !replay_go & work_ready);
