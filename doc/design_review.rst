@@ -624,19 +624,24 @@ what became of it.
    * - S16
      - The Murphi pipeline model does not have the ages, the hold or the
        reservation.
-     - Low
-     - Open. Three Murphi models (``service.m``, ``reserve.m`` and
-       ``verify_queue.m``) now run under ``make model``, and the test plan
-       gives their figures (:doc:`verification`, Protocol models). The
-       reservation and verify queue models pass (7,680 and 2,320,588
-       states). The service model, with the ages scaled down, stops on its
-       first counterexample. In one run a late work request waited past the
-       model's limit behind replays that issued in the cycles in which the
-       late channel took the side register, because late work needs that
-       register empty at the edge. The 170-cycle work bound of
-       :doc:`interface` does not count that case, so the bound is not
-       proved, and no bench run reaches the case. It stays open until the
-       rule or the bound changes and the model passes.
+     - Medium
+     - Open, and a fault of the RTL of releases 1.1 and 1.2. Three Murphi
+       models (``service.m``, ``reserve.m`` and ``verify_queue.m``) now run
+       under ``make model``, and the test plan gives their figures
+       (:doc:`verification`, Protocol models). The reservation and verify
+       queue models pass (7,680 and 2,320,588 states). The service model
+       stops on a late work request that waits behind replays issued in the
+       cycles in which the late channel takes the side register, because
+       late work needs that register empty at the edge. ``+test=late_chain``
+       (``make check-late-work``) builds the case on the bench: client 1
+       misses on bank 2 in pairs every six cycles and the L2 answers in two,
+       so every take issues a replay beside it. A record posted into the
+       chain waits 307 cycles at its bank with 60 pairs and 5,707 with 960,
+       a verify the same, and it issues 21 cycles after the chain stops. The
+       170-cycle work bound of :doc:`interface` (Work requests) does not
+       hold, and the wait has no bound while the client keeps missing. The
+       run fails on release 1.2 (171 of 170 at the probe, 191 of 190 at the
+       ports). Row 30 gives the fix, which is not in a signed-off release.
 
 Review of the queue change
 --------------------------
@@ -679,7 +684,12 @@ Each finding is listed with what became of it.
        streams and retry) now names it, with no bound after which a record
        is safe. A fix at the bank (a mark-raw that writes only over the mode
        and CRC that its verify read) needs the old CRC in the work request
-       and was not built. No bench run covers the case.
+       and was not built. ``+test=mark_raw_race`` (``make check-mark-raw``)
+       builds the case and fails on ``+seed`` 1 to 5 on the RTL of 7bba628:
+       the record's done at about cycle 700 is written over by the mark-raw
+       after the raw read's status at about cycle 942, and the next two
+       reads get RETRY and FALLBACK. The run is kept outside sign-off as a
+       listed failing run.
    * - V3
      - The cell count grew by 5,811, and the planned size was not corrected.
      - High
@@ -720,9 +730,15 @@ Each finding is listed with what became of it.
        records of one tile, the first met BUSY and waits in the bank's
        retry register, could take effect out of order.
      - Medium
-     - The first is what :doc:`interface` says (dones may come out of
-       record order). The second is open, as S8 of the review of the
-       bounded-service change argued it away without an assertion.
+     - Not a fault. A bank issues no new work while its retry register
+       holds a request, so the second record waits in the landing register.
+       ``+test=record_order`` (``make check-record-order``, ``+seed`` 1 to
+       5, bench of dbed331 on the RTL of 7bba628) builds the case on a full
+       miss queue and on a held set, and all 12 pairs reach it in each run.
+       A probe checks that the updates of one tile take effect in the order
+       they reached the bank. :doc:`interface` now states post order on one
+       stream. A first record that meets BUSY from a full tag queue or write
+       buffer is not run.
    * - V10
      - The open-tile count takes its decrement from the status register
        across the die to the entry's ready.
