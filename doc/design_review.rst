@@ -393,9 +393,17 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        ``work_late`` into ``replay_ready`` itself, and its layouts came to
        -53.5 and -101.5 ps at global route (runs 49 and 50, record 018),
        against -19.8 for the register (run 51).
-     - ``make check-late-work`` passes, the twelve runs, ``make
-       check-bounds`` and ``make check-streams`` keep passing, and the
-       service model runs with the same rule.
+     - ``make check-late-work`` passes on ``+seed`` 1 to 3, with the done
+       43 cycles after the post and 34 of 170 cycles at the bank, and every
+       shape of ``late_chain`` passes with at most 36 cycles (10 to 960
+       pairs, L2 delays 1 to 8, steps 1 to 6, loads of 2 to 50%, a verify in
+       place of the record; RTL of c3c632b). The ``lockstep`` run ends with
+       the case, which catches sign-off's mutant 30 (the rule taken out of
+       bank 2's shadow), and ``late_chain`` and ``record_order`` are in
+       sign-off's extra bench. The twelve runs, ``make check-bounds``,
+       ``check-streams`` and ``check-record-order`` keep passing, sign-off's
+       mutants check catches 30 of 30 and 20 of 20 (c3c632b), and the
+       service model passes with the same rule.
    * - 31
      - The first layout with row 30 (run 49) missed setup by 27 ps on the
        table-full event counter. Its sum register sat 230 um from the count
@@ -677,6 +685,14 @@ what became of it.
        hold, and the wait has no bound while the client keeps missing. The
        run fails on release 1.2 (171 of 170 at the probe, 191 of 190 at the
        ports). Row 30 gives the fix, which is not in a signed-off release.
+       With it (commit b7f9fd8) ``late_chain`` waits at most 36 cycles at the
+       bank in every shape, and ``service.m``, which has the same rule and
+       its work and replay bounds summed from its own ages (21 and 38
+       cycles) as :doc:`interface` sums the RTL's, passes with 29,169,896
+       states. With the rule of release 1.2 it still stops on the work bound
+       (17,957,847 states). The model's replay bound counts two holds, since
+       its cut-down hold age lets a replay meet two where the RTL's meets
+       one (:doc:`verification`, Protocol models).
 
 Review of the queue change
 --------------------------
