@@ -99,9 +99,14 @@ What is open
 * A mark-raw can write RAW over a record of its tile that took effect after
   the raw read's verify (review V2). It is as old as release 1.0, and
   :doc:`interface` names it.
-* The Murphi service model stops on a case in which late work waits behind
-  replays that take the side register, which the 170-cycle work bound does
-  not count (S16).
+* Late work can wait without bound behind replays that issue as the late
+  channel takes the side register (S16). ``+test=late_chain`` keeps a record
+  waiting 307 cycles at its bank with 60 pairs of misses and 5,707 with 960,
+  against the 170-cycle work bound of :doc:`interface`, and release 1.1 has
+  the same fault. It needs a client that misses on one bank in step with
+  fills that the L2 returns within about seven cycles. Review row 30 gives
+  the fix, which is in the release 1.3 candidate and not in this release.
+* V2 now has a bench run of its own, ``+test=mark_raw_race``, which fails.
 * Streams on one bank stay a bank conflict, and the run of four on one bank
   fails its alignment check. Four-sector tiles in step were not measured.
 * The SRAM views are typical only, so the timing of every path through a
