@@ -107,3 +107,7 @@ What is open
   measured.
 * The SRAM views are typical only, so the timing of every path through a
   macro is an estimate.
+* Found after the release (review S16): the 170-cycle work bound above does
+  not hold. Late work can wait without bound behind replays that issue as
+  the late channel takes the side register, and ``+test=late_chain`` keeps
+  a record waiting 307 cycles at its bank with 60 pairs of misses.
