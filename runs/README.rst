@@ -55,6 +55,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 45  Layout of b0e00b0         global route   -36.5    -1.43     +0.4    33 tracks  n/a   25,609 cells   142,750
 46  Layout of 1b62d8c         final          +5.7     0         +7.6    46 tracks  0     25,963 cells   146,692
 47  make signoff, 7bba628     sign-off FAIL  +7.0     0         +3.2    n/a        0     25,963 cells   146,692
+48  make signoff, 3bb7c7a     sign-off       +7.0     0         +3.2    n/a        0     25,963 cells   146,692
 49  Layout of c3c632b         final          -27.0    -0.74     +8.1    16 tracks  0     25,944 cells   148,110
 50  Layout, c3c632b tree      ECO            -59.2    -27.47    +8.1    n/a        n/a   26,120 cells   149,453
 51  Layout of b7f9fd8         final          +8.2     0         +7.8    50 tracks  0     25,713 cells   144,202
@@ -86,7 +87,10 @@ read +7.0 ps of setup and +3.2 ps of hold on its layout. Run 47 is ``make signof
 the release 1.2 candidate 7bba628 from a fresh clone beside the locked
 limits (record 016), which rebuilt run 46's layout byte for byte and ended
 ``SIGNOFF FAIL``, because its clocks, sdc, constrained and exceptions checks
-timed out. Runs 49 to 51 are the layouts of the late-work fix of review row
+timed out. Run 48 is ``make signoff`` of commit 3bb7c7a, the same RTL and
+flow with ``patience = 8``, in the same clone, whose stages found their
+inputs unchanged; it ended ``SIGNOFF PASS`` with the lock compared (record
+017) and is release 1.2. Runs 49 to 51 are the layouts of the late-work fix of review row
 30 (record 018): run 49 is its first form, run 50 the working tree of
 c3c632b with the throttle term and the counters of row 31, stopped in the
 finish step, and run 51 the register form with the counters, the release
