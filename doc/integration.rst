@@ -72,8 +72,10 @@ gate now drives flops along the whole edge. The tree builder reported a
 ``clk`` latency of 454 to 480 ps at SS after the tree of run 46, against 330
 to 348 ps for release 1.1, so a parent that takes release 1.2 must move its
 clock at the block's pin by about 125 ps at SS. The table above is that of
-release 1.1. Sign-off's mean arrival and port skew for release 1.2 are not known yet,
-because the clocks check of run 47 timed out (record 016).
+release 1.1. Sign-off gives release 1.2 a mean ``clk`` arrival at the port
+registers of 446.8 ps at SS, 329.4 ps at TT and 264.6 ps at FF, with every
+port register within 21.0 ps of the mean at SS, and a ``pclk`` mean of 69.2
+ps at SS (run 48, record 017).
 
 Resets and start-up
 -------------------

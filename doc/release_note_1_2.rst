@@ -5,14 +5,12 @@ Release 1.2 of the metadata unit is a functional ECO of release 1.1 on the
 same outline, pins, keep-out, supplies and macro placement, so a parent that
 has placed release 1.0 or 1.1 can take it in place once it has moved its
 clock to the new latency (see Timing, power and IR). It is the design of
-commit 7bba628 and rests on run 47, ``make signoff`` of that commit in a
-fresh clone beside the locked limits, with an empty ``build/``, which ended
-``SIGNOFF FAIL`` (record 016 in ``runs/``). 24 checks passed with the lock
-compared, and the clocks, sdc, constrained and exceptions checks timed out,
-because their timing audit did not finish within the 180 minutes of
-``patience = 3``. Release 1.2 is therefore not signed off. The sign-off
-configuration now has ``patience = 8``, which has not been run. Later
-commits change that value, documents, run records and pictures only.
+commit 7bba628, signed off as commit 3bb7c7a, which has the same RTL,
+constraints and flow and ``patience = 8``. Run 48, ``make signoff`` of
+3bb7c7a beside the locked limits, ended ``SIGNOFF PASS`` with the lock
+compared and 28 checks passed (record 017 in ``runs/``). Run 47, the same
+of 7bba628 at ``patience = 3``, had stopped its timing audit after 180
+minutes, and that audit took five hours in run 48 (record 016).
 
 The ECO
 -------
@@ -66,6 +64,8 @@ Timing, power and IR
 Figure (sign-off)            Release 1.2        Release 1.1
 ============================ ================== ==================
 Setup at SS                  +7.0 ps            +9.9 ps
+Port registers to the mean   21.0 ps            19.2 ps
+Clock-pin slew at TT         38.9 ps            38.4 ps
 Hold at FF                   +3.2 ps            +5.0 ps
 Hold at SS                   +11.7 ps           +7.1 ps
 Global route, flow's timer   -1.4 ps            -40.2 ps
@@ -92,9 +92,6 @@ checkout a2c6b68`` and ``make signoff`` in a clean clone rebuild them.
 
 What is open
 ------------
-
-* The sign-off itself: clocks, sdc, constrained and exceptions of run 47
-  timed out and must run again with the higher patience.
 
 * A mark-raw can write RAW over a record of its tile that took effect after
   the raw read's verify (review V2). It is as old as release 1.0, and
