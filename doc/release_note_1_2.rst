@@ -78,8 +78,9 @@ The stream port fences raised the clock latency after the tree from about
 340 ps to about 470 ps at SS (the tree builder's figure), because each
 stream buffer's clock gate now drives flops along the whole edge column.
 A parent that balanced its clock to release 1.1 must follow that change
-(:doc:`integration`, Clocks and latency). Sign-off's mean arrival and port
-skew were not judged, because the clocks check timed out. Power at the
+(:doc:`integration`, Clocks and latency). Sign-off's mean ``clk`` arrival
+at the port registers is 446.8 ps at SS, and every port register lies
+within 21.0 ps of it (run 48). Power at the
 workload is 234.6 mW at TT (229.5 mW for release 1.1).
 
 The layout is judged at global route first (record 015). The stream port
