@@ -59,6 +59,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 49  Layout of c3c632b         final          -27.0    -0.74     +8.1    16 tracks  0     25,944 cells   148,110
 50  Layout, c3c632b tree      ECO            -59.2    -27.47    +8.1    n/a        n/a   26,120 cells   149,453
 51  Layout of b7f9fd8         final          +8.2     0         +7.8    50 tracks  0     25,713 cells   144,202
+52  Landing checks, 3a5d30f   detailed route -19.8    -0.20     -0.2    50 tracks  n/a   25,669 cells   143,478
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -94,7 +95,9 @@ inputs unchanged; it ended ``SIGNOFF PASS`` with the lock compared (record
 30 (record 018): run 49 is its first form, run 50 the working tree of
 c3c632b with the throttle term and the counters of row 31, stopped in the
 finish step, and run 51 the register form with the counters, the release
-1.3 candidate.
+1.3 candidate. Run 52 is ``.ci/run`` on a fresh clone of commit 3a5d30f,
+which carries that RTL, with an empty home; it passed in 47 minutes, and its
+layout to detailed routing equals run 51's at the same four threads.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
