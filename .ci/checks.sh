@@ -25,6 +25,7 @@ make check-streams
 # Layout at full size through detailed routing
 make route
 make check-route
+make check-slvt SLVT_STAGE=5_1_eco
 make check-floorplan
 
 # Constraints and taps on the placed design

@@ -312,3 +312,23 @@ check-streams:
 		grep -m 1 'BENCH FAIL' $$log || true; \
 	done; \
 	test $$status -eq 0 || { echo "check-streams failed, see $(STREAMS_DIR)" >&2; exit 1; }
+
+# SLVT share of the routed cells
+# The setup repair swaps cells to SLVT without a cap, so the share is counted
+# on the routed database. SLVT_STAGE=5_1_eco reads the ECO database, which is
+# the one that the landing checks build. SLVT_LIMIT is the requirement's, and
+# only a command line overrides it.
+SLVT_LIMIT := 32
+SLVT_STAGE ?= 6_final
+SLVT_DB ?= $(LAYOUT)/$(SLVT_STAGE).odb
+SLVT_DIR ?= $(CHECKS)/slvt
+SLVT_LOG = $(SLVT_DIR)/$(basename $(notdir $(SLVT_DB))).log
+
+.PHONY: check-slvt
+signoff: check-slvt
+
+check-slvt: $(SLVT_DB)
+	mkdir -p $(SLVT_DIR)
+	rm -f $(SLVT_LOG)
+	SLVT_DB=$(SLVT_DB) SLVT_LIMIT=$(SLVT_LIMIT) $(call pnr,checks/slvt_check.tcl,$(SLVT_LOG))
+	@grep -q '^SLVT PASS' $(SLVT_LOG) || { echo "check-slvt failed, see $(SLVT_LOG)" >&2; exit 1; }
