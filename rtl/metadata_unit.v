@@ -617,6 +617,14 @@ module metadata_unit #(
   wire [1:0]                   verdict_raw;
   wire [1:0]                   verdict_pass;
   wire [1:0]                   verdict_mark;
+  wire [1:0]                   verdict_cancel;
+
+  // Records as the router takes them, for the guards of raw verifies
+  wire [1:0]  record_taken = record_valid & record_ready;
+  wire [63:0] record_key = {
+    record_tag[1 * TAG_BITS +: TAG_BITS], record_set[15:8], record_bank[1 * BANK_BITS +: BANK_BITS], record_odd[1],
+    record_tag[0 * TAG_BITS +: TAG_BITS], record_set[7:0], record_bank[0 * BANK_BITS +: BANK_BITS], record_odd[0]
+  };
 
   wire        read0_post_valid;
   wire        read0_post_ready;
@@ -682,13 +690,16 @@ module metadata_unit #(
     .result_slot  (verify_result_slot[0 * 3 +: 3]),
     .result_data  (verify_result_data[0 * 48 +: 48]),
     .result_error (verify_result_error[0]),
+    .record_taken (record_taken),
+    .record_key   (record_key),
     .verify_valid (verdict_valid[0]),
     .verify_ready (verdict_ready[0]),
     .verify_tile  (verdict_tile[0 * 32 +: 32]),
     .verify_crc   (verdict_crc[0 * 32 +: 32]),
     .verify_raw   (verdict_raw[0]),
     .verify_pass  (verdict_pass[0]),
-    .verify_mark  (verdict_mark[0])
+    .verify_mark  (verdict_mark[0]),
+    .verify_cancel (verdict_cancel[0])
   );
 
   wire        read1_post_valid;
@@ -755,13 +766,16 @@ module metadata_unit #(
     .result_slot  (verify_result_slot[1 * 3 +: 3]),
     .result_data  (verify_result_data[1 * 48 +: 48]),
     .result_error (verify_result_error[1]),
+    .record_taken (record_taken),
+    .record_key   (record_key),
     .verify_valid (verdict_valid[1]),
     .verify_ready (verdict_ready[1]),
     .verify_tile  (verdict_tile[1 * 32 +: 32]),
     .verify_crc   (verdict_crc[1 * 32 +: 32]),
     .verify_raw   (verdict_raw[1]),
     .verify_pass  (verdict_pass[1]),
-    .verify_mark  (verdict_mark[1])
+    .verify_mark  (verdict_mark[1]),
+    .verify_cancel (verdict_cancel[1])
   );
 
   // Retry controller and work router
@@ -791,6 +805,7 @@ module metadata_unit #(
     .verify0_raw      (verdict_raw[0]),
     .verify0_pass     (verdict_pass[0]),
     .verify0_mark     (verdict_mark[0]),
+    .verify0_cancel   (verdict_cancel[0]),
     .verify1_valid    (verdict_valid[1]),
     .verify1_ready    (verdict_ready[1]),
     .verify1_tile     (verdict_tile[63:32]),
@@ -798,10 +813,13 @@ module metadata_unit #(
     .verify1_raw      (verdict_raw[1]),
     .verify1_pass     (verdict_pass[1]),
     .verify1_mark     (verdict_mark[1]),
+    .verify1_cancel   (verdict_cancel[1]),
     .notice0_valid    (done_valid[0]),
     .notice0_tile     (done_tile[31:0]),
     .notice1_valid    (done_valid[1]),
     .notice1_tile     (done_tile[63:32]),
+    .record_taken     (record_taken),
+    .record_key       (record_key),
     .status0_valid    (decompressor0_status_valid),
     .status0_tile     (decompressor0_status_tile),
     .status0_code     (decompressor0_status_code),

@@ -3,7 +3,8 @@
 // looks the tile up in a four-entry table of tiles under retry and gives the
 // stream its status from that stream's own status register. Record dones
 // remove their tile from the table first in the same cycle. A raw copy over a
-// tile not yet stored as RAW is queued as a mark-raw update.
+// tile not yet stored as RAW is queued as a mark-raw update, which a record of
+// the tile taken by the router after the raw verify cancels.
 module retry_controller #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -20,6 +21,7 @@ module retry_controller #(
   input                  verify0_raw,
   input                  verify0_pass,
   input                  verify0_mark,
+  input                  verify0_cancel,
 
   input                  verify1_valid,
   output                 verify1_ready,
@@ -28,11 +30,15 @@ module retry_controller #(
   input                  verify1_raw,
   input                  verify1_pass,
   input                  verify1_mark,
+  input                  verify1_cancel,
 
   input                  notice0_valid,
   input  [31:0]          notice0_tile,
   input                  notice1_valid,
   input  [31:0]          notice1_tile,
+
+  input  [1:0]           record_taken,
+  input  [63:0]          record_key,
 
   output                 status0_valid,
   output [31:0]          status0_tile,
@@ -69,6 +75,7 @@ module retry_controller #(
   reg         held_raw;
   reg         held_pass;
   reg         held_mark;
+  reg         held_cancel;
   reg         turn;
   wire        mark_room;
   wire        finish = held & (~held_mark | mark_room);
@@ -76,6 +83,7 @@ module retry_controller #(
   wire        pick = verify1_valid & (~verify0_valid | turn);
   wire        take = open & (verify0_valid | verify1_valid);
   wire        held_clock;
+  wire        held_hit;
 
   assign verify0_ready = open & ~pick;
   assign verify1_ready = open & pick;
@@ -83,9 +91,11 @@ module retry_controller #(
   always @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
+      held_cancel <= 1'b0;
       turn <= 1'b0;
     end else begin
       held <= take | ~open;
+      held_cancel <= take ? (pick ? verify1_cancel : verify0_cancel) : held_cancel | held_hit;
       turn <= take ? ~pick : turn;
     end
   end
@@ -266,11 +276,13 @@ module retry_controller #(
 
   reg             front_valid;
   reg             back_valid;
+  reg             front_cancel;
+  reg             back_cancel;
   reg  [MARK-1:0] front;
   reg  [MARK-1:0] back;
   wire [MARK-1:0] marking = {held_crc, held_tag, held_set, held_bank, held_tile[0]};
   wire            push = finish & held_mark;
-  wire            pop = front_valid & mark_ready;
+  wire            pop = front_valid & (mark_ready | front_cancel);
   wire            front_load = back_valid ? pop : push & (~front_valid | pop);
   wire            back_load = push & front_valid & ~pop;
   wire            front_clock;
@@ -278,13 +290,32 @@ module retry_controller #(
 
   assign mark_room = ~back_valid;
 
+  // Cancel on a record of the tile taken after the raw verify. A cancelled
+  // front entry leaves without a request.
+  function taken_for;
+    input [31:0] key;
+    begin
+      taken_for = (record_taken[0] & (record_key[31:0] == key)) | (record_taken[1] & (record_key[63:32] == key));
+    end
+  endfunction
+
+  wire front_hit = taken_for(front[31:0]);
+  wire back_hit = taken_for(back[31:0]);
+  wire held_cancel_now = held_cancel | held_hit;
+
+  assign held_hit = taken_for(marking[31:0]);
+
   always @(posedge clk) begin
     if (reset) begin
-      front_valid <= 1'b0;
-      back_valid  <= 1'b0;
+      front_valid  <= 1'b0;
+      back_valid   <= 1'b0;
+      front_cancel <= 1'b0;
+      back_cancel  <= 1'b0;
     end else begin
-      front_valid <= back_valid | push | (front_valid & ~pop);
-      back_valid  <= (back_valid & ~pop) | back_load;
+      front_valid  <= back_valid | push | (front_valid & ~pop);
+      back_valid   <= (back_valid & ~pop) | back_load;
+      front_cancel <= front_load ? (back_valid ? back_cancel | back_hit : held_cancel_now) : front_cancel | front_hit;
+      back_cancel  <= back_load ? held_cancel_now : back_cancel | back_hit;
     end
   end
 
@@ -319,7 +350,7 @@ module retry_controller #(
 
   // A mark-raw writes mode RAW, eight sectors, clear index 0 and the CRC of
   // the raw copy
-  assign mark_valid = front_valid;
+  assign mark_valid = front_valid & ~front_cancel;
   assign mark_odd   = front[0];
   assign mark_bank  = front[BANK_BITS:1];
   assign mark_set   = front[BANK_BITS+8:BANK_BITS+1];

@@ -4,7 +4,9 @@
 // number travels with the request. A result is checked against its entry a
 // cycle after it arrives and frees its slot at once, so a slow result holds one
 // slot and not the whole queue. The verdicts leave to the retry controller from
-// the oldest entry, which keeps the stream's order.
+// the oldest entry, which keeps the stream's order. A raw verify also holds
+// one of two guards from its send until its verdict leaves, so that a record
+// of its tile that reaches the bank after it cancels the mark-raw.
 module verify_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -37,13 +39,17 @@ module verify_queue #(
   /* verilator lint_on UNUSEDSIGNAL */
   input                  result_error,
 
+  input  [1:0]           record_taken,
+  input  [63:0]          record_key,
+
   output                 verify_valid,
   input                  verify_ready,
   output [31:0]          verify_tile,
   output [31:0]          verify_crc,
   output                 verify_raw,
   output                 verify_pass,
-  output                 verify_mark
+  output                 verify_mark,
+  output                 verify_cancel
 );
 
   // Ring pointers, one bit wider than the entry number
@@ -57,7 +63,9 @@ module verify_queue #(
   wire       accept = post_valid & room;
   wire       send_free = ~send_valid | work_ready;
   wire       slot_any = |slot_free;
-  wire       sending = send_free & (issue != tail) & slot_any;
+  wire       guard_room;
+  wire       issue_raw;
+  wire       sending = send_free & (issue != tail) & slot_any & (~issue_raw | guard_room);
   wire       retire = verify_valid & verify_ready;
 
   // Room for a post: fewer than sixteen entries in use
@@ -145,6 +153,7 @@ module verify_queue #(
   // Tile fields of the next verify
   wire [3:0]           issue_index = issue[3:0];
   wire [31:0]          issue_tile = entry_tiles[32*issue_index +: 32];
+  assign issue_raw = entry_raws[issue_index];
   wire [30:0]          issue_line = issue_tile[31:1];
   wire [BANK_BITS-1:0] issue_bank;
   wire [7:0]           issue_set;
@@ -168,7 +177,10 @@ module verify_queue #(
   reg [7:0]           send_set;
   reg [TAG_BITS-1:0]  send_tag;
   reg                 send_odd;
+  reg                 send_raw;
+  reg                 send_guard;
   wire                send_clock;
+  reg                 guard_put;
 
   clock_gate u_send_gate (
     .clk         (clk),
@@ -183,6 +195,8 @@ module verify_queue #(
     send_set  <= issue_set;
     send_tag  <= issue_tag;
     send_odd  <= issue_tile[0];
+    send_raw  <= issue_raw;
+    send_guard <= guard_put;
   end
 
   assign work_valid = send_valid;
@@ -191,6 +205,64 @@ module verify_queue #(
   assign work_set   = send_set;
   assign work_tag   = send_tag;
   assign work_odd   = send_odd;
+
+  // Guards of raw verifies
+  // The bank applies work of one tile in the order that the router took it,
+  // so a record taken after the raw verify writes after the verify read the
+  // row, and its mark-raw must not follow. A guard is armed when the router
+  // takes its verify, and a record taken for the same tile sets seen.
+  reg  [1:0]  guard_valid;
+  reg  [1:0]  guard_armed;
+  reg  [1:0]  guard_seen;
+  reg         guard_get;
+  wire [1:0]  guard_hit;
+  wire        allocate = sending & issue_raw;
+  wire        arm = send_valid & work_ready & send_raw;
+  wire        retire_raw = retire & entry_raws[head[3:0]];
+  wire [31:0] issue_key = {issue_tag, issue_set, issue_bank, issue_tile[0]};
+
+  genvar g;
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : g_guard
+      reg [31:0] key;
+      wire       guard_clock;
+
+      clock_gate u_guard_gate (
+        .clk         (clk),
+        .enable      (allocate & (guard_put == g)),
+        .scan_en     (scan_en),
+        .gated_clock (guard_clock)
+      );
+
+      always @(posedge guard_clock) begin
+        key <= issue_key;
+      end
+
+      assign guard_hit[g] = guard_armed[g] & ((record_taken[0] & (record_key[31:0] == key)) | (record_taken[1] & (record_key[63:32] == key)));
+    end
+  endgenerate
+
+  wire [1:0] guard_made = allocate ? (guard_put ? 2'b10 : 2'b01) : 2'b00;
+  wire [1:0] guard_freed = retire_raw ? (guard_get ? 2'b10 : 2'b01) : 2'b00;
+  wire [1:0] guard_armed_now = arm ? (send_guard ? 2'b10 : 2'b01) : 2'b00;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      guard_valid <= 2'b00;
+      guard_armed <= 2'b00;
+      guard_seen  <= 2'b00;
+      guard_put   <= 1'b0;
+      guard_get   <= 1'b0;
+    end else begin
+      guard_valid <= (guard_valid & ~guard_freed) | guard_made;
+      guard_armed <= (guard_armed | guard_armed_now) & ~guard_freed & ~guard_made;
+      guard_seen  <= (guard_seen | guard_hit) & ~guard_freed & ~guard_made;
+      guard_put   <= guard_put ^ allocate;
+      guard_get   <= guard_get ^ retire_raw;
+    end
+  end
+
+  assign guard_room = ~guard_valid[guard_put];
 
   // Result register
   reg        arrived;
@@ -255,5 +327,6 @@ module verify_queue #(
   assign verify_raw   = entry_raws[head_index];
   assign verify_pass  = pass[head_index];
   assign verify_mark  = marked[head_index];
+  assign verify_cancel = entry_raws[head_index] & (guard_seen[guard_get] | guard_hit[guard_get]);
 
 endmodule
