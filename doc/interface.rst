@@ -460,11 +460,19 @@ finds its set held or the miss queue full is sent again by the unit itself,
 with no status of its own.
 
 A mark-raw takes effect some time after its OK status and gives no notice
-of its own. A record of the same tile that takes effect between the raw
-read's verify and its mark-raw is written over by the mark-raw, so the
-tile's next read fails. This is a known fault of the unit, with no bound
-stated after which a record is safe, so a pass that reads the raw copy of a
-tile should not write that tile.
+of its own. A bank applies the work of one tile in the order that the work
+router takes it, so a record of the tile that the router takes before the raw
+read's verify is what the verify reads, and the mark-raw replaces it. A
+record of the tile that the router takes after the verify cancels the
+mark-raw, and the row keeps that record's metadata. At the ports, the
+metadata of a record whose done comes after the raw read's status is never
+replaced by the mark-raw, because a record taken before the verify has given
+its result at the bank before the verify could. A client UPDATE of the tile
+has no such order against the mark-raw, so either can end in the row.
+
+A read stream has at most two raw verifies between their send and their
+verdict. A third raw tile waits in the verify queue, and the tiles behind it
+wait as well, until the oldest raw verdict has left.
 
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its
