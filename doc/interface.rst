@@ -28,14 +28,16 @@ presetn     in     APB reset, active low. Asserted and released at any time.
 Both resets are taken through synchronizers on both edges, so the logic only
 ever sees a synchronous reset. Assertion takes effect three cycles of its own
 clock after the pin falls and release three cycles after it rises. Both clocks
-must run while either reset is asserted.
+must run while either reset is asserted. While neither reset is asserted and
+no APB transfer is in progress, ``pclk`` may stop.
 
 ================ ==============================================================
 Reset            Minimum assertion
 ================ ==============================================================
-``rst_n``        64 ``clk`` cycles (45.7 ns). This covers the three-stage
-                 synchronizers in both domains and four ``pclk`` cycles, so
-                 the APB side always sees a core reset.
+``rst_n``        64 ``clk`` cycles (45.7 ns). This covers the core's
+                 three-stage synchronizer, the two-stage one that carries
+                 the core's reset into the ``pclk`` domain and four ``pclk``
+                 cycles, so the APB side always sees a core reset.
 ``presetn``      4 ``pclk`` cycles (40 ns).
 ================ ==============================================================
 
@@ -47,8 +49,9 @@ After the release the unit first writes every tag row of every bank as
 invalid, which takes 256 cycles, and discards L2 responses until it sees
 ``l2_idle`` high (see L2 port). Only then do the client, stream and L2 request
 ports come up. With ``l2_idle`` already high, the first request can be
-accepted 262 cycles after ``rst_n`` rises. The APB counters and sticky faults
-are in the core domain and are cleared by a core reset.
+accepted at the 262nd rising ``clk`` edge that samples ``rst_n`` high. The
+APB counters and sticky faults are in the core domain and are cleared by a
+core reset.
 
 An APB reset alone ends the APB transfer in progress and clears the APB side
 of the crossing. Core registers keep their contents. A write whose request
@@ -143,12 +146,15 @@ hold ends after the later of the two. A throttle that makes
 room for a late answer lowers only that client's ready, for at most four
 cycles. A client may change or drop a request while ready is low.
 
-Each request is answered exactly once, on ``rsp_valid``. For a response with
-status HIT, BUSY or ERROR, the response is valid four to seven cycles after
-the edge that accepted the request (four when the request wins arbitration in
-the cycle it arrives). Every HIT is therefore answered within seven cycles.
-MISS responses wait for the L2 and then come within 1,531 cycles of the
-line's read response (see MISS answer bound below).
+Each request is answered exactly once, on ``rsp_valid``. A HIT, BUSY or
+ERROR from the pipeline is valid four to seven cycles after the edge that
+accepted the request (four when the request wins arbitration in the cycle it
+arrives). Every HIT is therefore answered within seven cycles. A request that
+missed is answered later, once the L2 has returned its line. The answer is
+MISS, or ERROR with zero data when the filled row of a LOOKUP is
+uncorrectable or the tag row fails its parity check at the replay, and it
+comes within 1,531 cycles of the line's read response (see MISS answer bound
+below).
 
 Arbitration and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,8 +179,12 @@ Requests of all clients to one bank execute in grant order, so:
   victim's write-back. One granted after it is answered BUSY.
 * FLUSH or INVALIDATE of a line under miss is answered BUSY.
 * FLUSH or INVALIDATE of a dirty line needs a free miss entry for the
-  write-back, and is answered BUSY when none is free. Until that write-back
-  is acknowledged, other requests to the set are answered BUSY.
+  write-back, and is answered BUSY when none is free. Other requests to the
+  set are answered BUSY until the write-back's acknowledge has passed the L2
+  port's response queue and reached the bank, and for one cycle after. The
+  bank takes the acknowledge within 44 cycles of the edge at which the port
+  takes it, because one read response ahead of it can wait 43 cycles for its
+  bank's fill register.
 
 Tag changes
 ~~~~~~~~~~~
@@ -427,7 +437,9 @@ A verify passes when the stored CRC and sector count equal the computed ones
 and the metadata row was readable. An unreadable row (tag parity error or
 uncorrectable data) fails the verify. For a raw read it is handled as a
 stored-RAW tile that fails, since its stored mode is unknown. The retry controller has a four-entry
-table of tiles under retry, shared by both read streams.
+table of tiles under retry, shared by both read streams. An entry stays until
+a verify or a record of its tile, or a core reset, so the decompressor must
+read every RETRY tile again.
 
 =========================================== ===== ==============================
 Case                                        Code  Effect
@@ -505,7 +517,8 @@ the row format below. The unit sends at most one read and one write for each
 miss entry, and each needs exactly one response with the request's id. A
 write-back is sent only after the line's rows have been read, and a miss entry
 is reused only after both its responses have arrived. Requests of the banks
-are taken in round-robin order.
+are taken in round-robin order. While ``l2_req_valid`` is high and
+``l2_req_ready`` low, the request on ``l2_req_*`` stays unchanged.
 
 After a core reset the unit takes every L2 response and drops it until
 ``l2_idle`` has been high for one cycle, so a response to a request from
@@ -543,10 +556,15 @@ Transfers follow APB (AMBA 3). A core register takes a few ``clk`` and about
 three ``pclk`` cycles, because each access crosses into the core domain by a
 request and acknowledge handshake with held data. An access to an unmapped
 address, or to a core register while the core is in reset, ends at once with
-``apb_pslverr``. While the APB side itself is in reset, including the three
-``pclk`` cycles of its synchronizer after ``presetn`` rises, ``apb_pready``
-is held low, so an access started then is extended and not lost. Reads of
-write-only bits give zero.
+``apb_pslverr``. The APB side takes the core's synchronized reset through a
+two-flop synchronizer. That reset falls at the third rising ``clk`` edge that
+samples ``rst_n`` high, and core registers are served again after the second
+rising ``pclk`` edge that follows (the third when the first sample resolves
+late). This is long before the unit is up, and STATUS reads 0 until then.
+While the APB side itself is in reset, including the three ``pclk`` cycles
+of its synchronizer after ``presetn`` rises, ``apb_pready`` is held low, so
+an access started then is extended and not lost. Reads of write-only bits
+give zero.
 
 ====== ============== ====== ==================================================
 Offset Name           Access Description
@@ -559,10 +577,16 @@ Offset Name           Access Description
                              clears a bit.
 0x00C  INJECT         WO     Writing with bit 8 set flips the request valid
                              seen by the shadow copy of bank ``[2:0]`` for
-                             one cycle.
-0x010  SCRATCH        RW     32 bits, no function.
-0x020  CORRECTED      RC     Rows with a corrected single error.
-0x024  UNCORRECTABLE  RC     Rows with an uncorrectable error.
+                             one cycle. A bank number of ``BANKS`` or more
+                             does nothing.
+0x010  SCRATCH        RW     32 bits, no function. In the core domain, so a
+                             core reset clears it and an APB reset keeps it.
+0x020  CORRECTED      RC     Rows with a corrected single error. Each LOOKUP,
+                             verify or replayed LOOKUP that reads such a row
+                             on a hit counts once. The victim read of a
+                             write-back does not count.
+0x024  UNCORRECTABLE  RC     Rows with an uncorrectable error, counted as for
+                             CORRECTED, and every tag parity error.
 0x028  TAG_PARITY     RC     Tag rows with a parity error.
 0x02C  LOCKSTEP       RC     Cycles in which a bank's comparator differed.
 0x030  CRC_FAIL       RC     Verifies that failed.

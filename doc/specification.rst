@@ -264,9 +264,9 @@ Retry controller
 ----------------
 
 The retry controller turns every verify result into one status per tile, in
-tile order per read stream, for up to eight outstanding verifies a stream. It
-has a four-entry table of tiles under retry, shared by both read streams. The
-codes and every case are in :doc:`interface` (Read streams and retry). In
+tile order per read stream, for up to sixteen outstanding verifies a stream.
+It has a four-entry table of tiles under retry, shared by both read streams.
+The codes and every case are in :doc:`interface` (Read streams and retry). In
 short, a first failure gets RETRY, a second FALLBACK, and the raw copy that
 follows marks the tile RAW with its computed CRC. A raw read of a tile that is
 already RAW is checked against the stored CRC, with one RETRY and then ERROR.
@@ -353,11 +353,13 @@ and an untimed assertion path would reach them otherwise. With ``test_mode``
 high the resets come straight from their pins.
 
 A core reset alone clears the ``clk`` domain and ends every transfer in
-flight without a response. ``rst_n`` also passes through a second
-synchronizer into the ``pclk`` domain, so the APB side clears its half of the
-handshake and answers core registers with ``apb_pslverr`` until the core is
-back. An APB reset alone ends the APB transfer in progress and clears the APB
-side of the handshake. Core registers keep their contents, and a write that had
+flight without a response. The core's synchronized reset also passes through
+a two-flop synchronizer into the ``pclk`` domain, so the APB side clears its
+half of the handshake and answers core registers with ``apb_pslverr`` until
+that synchronizer has seen the reset end (:doc:`interface`, APB). Core
+registers are served from then on, and STATUS reads 0 until the unit is up.
+An APB reset alone ends the APB transfer in progress and clears the APB side
+of the handshake. Core registers keep their contents, and a write that had
 already crossed completes. The APB side holds ``apb_pready`` low until its
 synchronizer has released, so an access that starts in the first three
 ``pclk`` cycles after ``presetn`` rises is extended, not lost.

@@ -1519,27 +1519,11 @@ Readings of the interface
 Where :doc:`interface` leaves a point open, the bench takes the reading below.
 
 * ``rsp_data`` of FLUSH and INVALIDATE is not given, so it is not checked.
-* A fill row with an uncorrectable error answers its waiting LOOKUP with a late
-  ERROR and zero data, after the fill, outside the four-to-seven-cycle bound
-  that holds for answers from the pipeline.
-* A corrected row is counted once by the request that reads it. A second
-  waiter on the same fill, a row that no request reads, and a verify that reads
-  a corrected fill may or may not count it again.
-* A tag parity error counts in ``TAG_PARITY`` and may also count in
-  ``UNCORRECTABLE``, since a tag row with a parity error is a row that cannot
-  be corrected.
 * A mark-raw verify whose CRC differs from the stored one may or may not count
   in ``CRC_FAIL``. A raw failure with the table full gives code 3 and may or
   may not count in ``TABLE_FULL``.
 * The retry table is updated in tile order per stream, at the time of each
   status.
-* ``SCRATCH`` may sit in either domain. The bench finds out with a write during
-  a long core reset. In the core domain it clears on a core reset and keeps its
-  value over an APB reset. In the APB domain it keeps its value over a core
-  reset and may clear on an APB reset. A write cut by an APB reset may or may
-  not have taken effect. On this RTL it sits in the core domain.
-* The first acceptance after a core reset is checked at 262 cycles with one
-  cycle either way, because ``rst_n`` is driven at a falling edge.
 * A lockstep injection into a bank that serves hits every cycle gives a
   transient difference, so ``LOCKSTEP`` must stop counting afterwards and the
   cleared ``FAULT`` bit must stay clear.
