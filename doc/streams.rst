@@ -425,7 +425,8 @@ and so on up to 72 all fall on bank 0, which a surface walked with a pitch of
 nine lines would do.
 
 The measurement is ``+test=workload +period_ns=0.714 +streams_in_step=N``,
-with ``+streams_one_bank`` for the one-bank case (see :doc:`verification`).
+with ``+streams_one_bank`` for the one-bank case (see :doc:`verification`),
+in which every stream outside the group stays on a bank of its own.
 The figures below are from the bench and RTL of commit 075d56e, which has
 the sixteen-entry record and verify queues, with ``+seed`` 1 to 9 and nine
 windows of 1,000 cycles each, so 81 windows for every row. The bench and
@@ -476,6 +477,13 @@ own rate limits them. With the record merge, three streams with two writers
 would reach the break-even and four 0.67. With verifies merged as well, four
 would reach the break-even. The two merged columns rest on the arithmetic
 alone, because neither merge is built.
+
+The one-bank rates hold while every other stream stays on a bank of its own.
+A stream that walks the bank sequence adds its own work to the group's bank,
+two requests every 96 cycles or 0.021 a cycle, and two streams on one bank
+then fall further. With the other two streams walking, that bank is asked
+for 0.375 requests a cycle, which allows about 0.89 sectors a cycle by the
+arithmetic above. That mix is not run.
 
 Streams on a busy bank
 ----------------------
