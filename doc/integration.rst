@@ -84,17 +84,18 @@ Resets and start-up
 Input          Minimum assertion           Notes
 ============== =========================== ===================================
 ``rst_n``      64 ``clk`` cycles (45.7 ns) Both clocks must run. Covers the
-                                           three-stage synchronizers of both
-                                           domains.
+                                           core's three-stage synchronizer
+                                           and the two-stage one into
+                                           ``pclk``.
 ``presetn``    4 ``pclk`` cycles (40 ns)   Clears the APB side only.
 ``l2_idle``    high for one cycle          After a core reset the unit drops
                                            every L2 response until it sees
                                            ``l2_idle`` high.
 ============== =========================== ===================================
 
-With ``l2_idle`` already high, the first client request is accepted 262
-cycles after ``rst_n`` rises, because every bank writes its 256 tag rows
-first.
+With ``l2_idle`` already high, the first client request can be accepted at
+the 262nd rising ``clk`` edge that samples ``rst_n`` high, because every bank
+writes its 256 tag rows first.
 
 Scan and test
 -------------

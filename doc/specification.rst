@@ -185,7 +185,8 @@ cycle, and all banks sweep together. The data rows are left as they are. A
 lookup reads its data row in the same cycle as the tag, but the SEC-DED result
 counts only on a tag hit, and a row that hits has been written by a fill
 first. With ``l2_idle`` already
-high the first request is accepted 262 cycles after ``rst_n`` rises.
+high the first request can be accepted at the 262nd rising ``clk`` edge that
+samples ``rst_n`` high.
 
 .. list-table::
    :header-rows: 1

@@ -1545,8 +1545,8 @@ Not checked
 * ``scan_out`` is not checked, because it carries the last scan flop once the
   chains are stitched, and ``scan_en``, ``test_mode`` and ``scan_in`` stay low.
 * Counter saturation at all ones cannot be reached in a run.
-* Stability of ``l2_req_*`` while ready is low is not required by the
-  interface and is not checked.
+* Stability of ``l2_req_*`` while ``l2_req_ready`` is low, which the
+  interface requires, is not checked by the bench.
 * The exact cycle at which ``fault_lockstep`` rises is not checked, only that
   it has risen eight cycles after the ``INJECT`` write completed.
 * The bound of 407 cycles was derived by reasoning from the RTL's throttle,
