@@ -269,7 +269,9 @@ tile order per read stream, for up to sixteen outstanding verifies a stream.
 It has a four-entry table of tiles under retry, shared by both read streams.
 The codes and every case are in :doc:`interface` (Read streams and retry). In
 short, a first failure gets RETRY, a second FALLBACK, and the raw copy that
-follows marks the tile RAW with its computed CRC. A raw read of a tile that is
+follows marks the tile RAW with its computed CRC, unless the router takes a
+record of the tile after the raw verify. Such a record cancels the mark-raw,
+because the bank then writes the record after the verify read the row. A raw read of a tile that is
 already RAW is checked against the stored CRC, with one RETRY and then ERROR.
 
 A full table never holds a read stream, because the re-reads that would free

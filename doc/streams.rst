@@ -175,7 +175,19 @@ controller)
 ``verify{r}_raw``        1     The tile was read from its raw copy.
 ``verify{r}_pass``       1     Verdict pass.
 ``verify{r}_mark``       1     Verdict mark.
+``verify{r}_cancel``     1     A record of the tile was taken after the raw
+                               verify, so no mark-raw may follow.
 ======================== ===== =============================================
+
+A raw verify also takes one of two guards when it is sent, and the entries
+behind it wait while both are held. The guard keeps the tile's bank, set, tag
+and odd bit. It is armed when the router takes the verify, and from then on a
+record of the same tile that the router takes (``record_taken`` with
+``record_key`` from both record queues) sets its seen bit. The guard is freed
+when the entry's verdict leaves, and the verdict leaves with
+``verify{r}_cancel`` set if seen was set or is being set in that cycle. A
+record taken before the verify needs no guard, because the bank applies the
+work of one tile in the order that the router takes it.
 
 Retry controller
 ----------------
@@ -214,6 +226,10 @@ of the table in :doc:`interface` (Read streams and retry).
 
 A mark-raw goes into a two-entry queue as an update from source 4 with
 ``work_data`` = ``{crc, 8'h00, 4'd8, 4'hF}``, the computed CRC of the raw copy.
+The verdict register and both queue entries keep a cancel bit, loaded from
+``verify{r}_cancel`` and set again whenever the router takes a record of the
+same tile while the mark-raw waits. A front entry with cancel set offers no
+request and leaves in the next cycle.
 When that queue is full, the verdict waits in its register and the verify
 queues wait with it. The back entry is clocked in every cycle in which it is
 empty. The front entry's gate opens while the back entry is full or a
