@@ -729,18 +729,16 @@ Each finding is listed with what became of it.
        effect, and the mark-raw then writes the raw copy's CRC over the
        record. The next read fails, gets RETRY and then FALLBACK.
      - High
-     - Open. The hazard is as old as release 1.0, because the mark-raw has
-       always waited for its verdict and then in the mark-raw queue, and
-       the deeper queue makes the wait longer. :doc:`interface` (Read
-       streams and retry) now names it, with no bound after which a record
-       is safe. A fix at the bank (a mark-raw that writes only over the mode
-       and CRC that its verify read) needs the old CRC in the work request
-       and was not built. ``+test=mark_raw_race`` (``make check-mark-raw``)
-       builds the case and fails on ``+seed`` 1 to 5 on the RTL of 7bba628:
-       the record's done at about cycle 700 is written over by the mark-raw
-       after the raw read's status at about cycle 942, and the next two
-       reads get RETRY and FALLBACK. The run is kept outside sign-off as a
-       listed failing run.
+     - Fixed in release 1.3 (commit 5f93e45). A bank applies the work of one
+       tile in the order that the router takes it, so the router's order
+       decides. A raw verify holds one of two guards of its read stream
+       from its send until its verdict leaves, and a record of the tile that
+       the router takes after the verify cancels the mark-raw, in the verify
+       queue, the verdict register or the mark-raw queue. :doc:`interface`
+       states the rule. ``+test=mark_raw_race`` failed on ``+seed`` 1 to 5 on
+       the RTL of 7bba628 and passes on 5f93e45, and it is now in sign-off's
+       extra bench. A client UPDATE of the tile has no order against the
+       mark-raw.
    * - V3
      - The cell count grew by 5,811, and the planned size was not corrected.
      - High
