@@ -349,7 +349,7 @@ package metadata_tests_pkg;
     // the write stream of the same number so that their verifies pass. The
     // four streams start two banks apart, as independent surfaces would,
     // unless they are aligned on one bank sequence.
-    task plan_stream_tiles(int lines_per_stream, bit aligned = 0);
+    task plan_stream_tiles(int lines_per_stream, bit aligned = 0, int read_lines = 0);
       for (int w = 0; w < 2; w++) begin
         env.write_tiles[w].delete();
         env.write_next[w] = 0;
@@ -361,10 +361,12 @@ package metadata_tests_pkg;
           env.write_tiles[w].push_back({line, 1'b1});
         end
       end
+      if (read_lines == 0)
+        read_lines = lines_per_stream;
       for (int r = 0; r < 2; r++) begin
         env.read_tiles[r].delete();
         env.read_next[r] = 0;
-        for (int k = 0; k < lines_per_stream; k++) begin
+        for (int k = 0; k < read_lines; k++) begin
           line_t line;
           line = env.step_one_bank ? stream_line(2 + r, bank_offset(2 + r, aligned), k, 0) :
                                      stream_line(2 + r, (k + bank_offset(2 + r, aligned)) % BANKS, k / BANKS, 0);
@@ -543,6 +545,77 @@ package metadata_tests_pkg;
       env.feed_readers = 1;
     endtask
 
+    // Windows in which the write streams dirty clean lines (+clean_lines).
+    // Each write stream gets 256 lines, all resident after one LOOKUP each
+    // but never written, so its first record to every line queues a tag
+    // write. At about 12 sectors a line that lasts some 3,000 cycles, which
+    // covers the lead-in and two windows. A window in which a write stream
+    // came round to its first line again fails the run, because it would no
+    // longer measure what it claims.
+    localparam int CLEAN_LINES = 256;
+    localparam int CLEAN_WINDOWS = 2;
+
+    task measure_clean_lines();
+      int window;
+      int lead_in;
+      int started[2];
+      longint lowest_lookups;
+      longint lowest_sectors;
+      plan_stream_tiles(CLEAN_LINES, 0, 8);
+      wait_quiet(20000);
+      for (int w = 0; w < 2; w++)
+        for (int i = 0; i < env.write_tiles[w].size(); i += 2)
+          void'(clients[(w + i / 2) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        foreach (env.read_tiles[r][i])
+          read_tile(r, env.read_tiles[r][i]);
+      wait_quiet(20000);
+
+      // Same traffic as the normal windows
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      lead_in = 200;
+      void'($value$plusargs("lead_in=%d", lead_in));
+      wait_cycles(lead_in);
+
+      window = 1000;
+      void'($value$plusargs("window=%d", window));
+      lowest_lookups = -1;
+      lowest_sectors = -1;
+      for (int s = 1; s <= CLEAN_WINDOWS; s++) begin
+        for (int w = 0; w < 2; w++)
+          started[w] = env.write_next[w];
+        measure_window(s, window, lowest_lookups, lowest_sectors);
+        $display("  write tiles started on clean lines %0d %0d", env.write_next[0] - started[0],
+                 env.write_next[1] - started[1]);
+        for (int w = 0; w < 2; w++)
+          if (env.write_next[w] <= started[w])
+            model.error($sformatf("compressor%0d ran out of clean lines in clean-line window %0d", w, s));
+      end
+      $display("FIGURE clean_lines_lookups_per_cycle %s", ratio(lowest_lookups, window));
+      $display("FIGURE clean_lines_sectors_per_cycle %s", ratio(lowest_sectors, window));
+      if (lowest_lookups < 4 * window)
+        model.error($sformatf("lookup rate %s a cycle in a clean-line window, below 4.00",
+                              ratio(lowest_lookups, window)));
+      if (lowest_sectors < window)
+        model.error($sformatf("stream rate %s sectors a cycle in a clean-line window, below 1.00",
+                              ratio(lowest_sectors, window)));
+
+      // Lookups after the dones see the records
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      stop_traffic();
+      wait_quiet(20000);
+      for (int w = 0; w < 2; w++)
+        for (int i = 0; i < env.write_next[w]; i++)
+          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
     task run_workload();
       bit aligned_writes;
       int step_group;
@@ -568,6 +641,10 @@ package metadata_tests_pkg;
       // (+seed=6).
       for (int c = 0; c < CLIENTS; c++)
         write_lines(c);
+      if ($test$plusargs("clean_lines")) begin
+        measure_clean_lines();
+        return;
+      end
       plan_stream_tiles(8);
       wait_quiet(20000);
       prime_streams();
