@@ -1106,19 +1106,19 @@ module bank_control #(
     // Sweep and throttle
     // With four clients on four of the eight banks a bank is free half the
     // time, so internal work often waits a few cycles. A cycle is asked for
-    // after two cycles without one for a tag write (the tag queue has no
-    // same-cycle relief), after 15 for a fill, victim read or replay, after
-    // 31 for a work request alone, or when the write buffer is full or the
-    // tag queue holds two slots. Work requests get the long wait because
-    // their queues can hold them, while random traffic on distinct banks
-    // keeps one bank busy for 15 cycles in a row about once in 30 runs of
-    // the workload.
+    // after 15 cycles without one for a tag write, fill, victim read or
+    // replay, after 31 for a work request alone, or when the write buffer is
+    // full or the tag queue holds two slots. The two-slot term stays because
+    // a burst of UPDATEs to clean lines can fill the queue before a 15-cycle
+    // wait ends. Work requests get the long wait because their queues can
+    // hold them, while random traffic on distinct banks keeps one bank busy
+    // for 15 cycles in a row about once in 30 runs of the workload.
     wire miss_pending = fill_ready | victim_ready | replay_ready | ((fill_valid | |victim_wanted) & buffer_any);
     wire pending = queue_any | miss_pending | retry_ready | work_go;
     wire issued = op_tag | op_fill | op_victim | op_replay | op_retry | op_work;
     wire [4:0] starve_next = issued | ~pending ? 5'd0 : &starve ? starve : starve + 5'd1;
     wire starve_long = &starve_next;
-    wire starve_miss = miss_pending & (starve_next[4] | &starve_next[3:0]);
+    wire starve_miss = (queue_any | miss_pending) & (starve_next[4] | &starve_next[3:0]);
     always @(posedge clk) begin
         if (reset) begin
             sweep_count <= 9'd0;
@@ -1128,7 +1128,7 @@ module bank_control #(
             if (~up)
                 sweep_count <= sweep_count + 9'd1;
             starve <= starve_next;
-            need_cycle <= up & (starve_long | starve_miss | (queue_any & |starve_next[4:1]) | &buffer_valid | count(queue_valid) >= 3'd2 | ((work_late_next | replay_late_next) & side_free));
+            need_cycle <= up & (starve_long | starve_miss | &buffer_valid | count(queue_valid) >= 3'd2 | ((work_late_next | replay_late_next) & side_free));
         end
     end
 

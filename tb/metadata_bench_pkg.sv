@@ -18,7 +18,7 @@ package metadata_bench_pkg;
   // Tag, fill and work are read inside the unit by tb/schedule_probes.sv, in
   // builds that bind it. The work bound holds while the retry register is
   // empty, since new work waits behind a work request held there.
-  localparam int BOUND_TAG = 495;
+  localparam int BOUND_TAG = 985;
   localparam int BOUND_FILL = 42;
   localparam int BOUND_VICTIM = 42;
   localparam int BOUND_WORK = 170;

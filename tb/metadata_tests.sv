@@ -635,10 +635,10 @@ package metadata_tests_pkg;
       end
 
       // Every line of the working set is written once before the windows.
-      // The first write to a clean line queues a tag write, and while its
-      // bank stays busy for three cycles the throttle lowers every ready, so
-      // a line left clean by the random lead-in cost a window eight lookups
-      // (+seed=6).
+      // The first write to a clean line queues a tag write, and with the
+      // two-cycle tag wait of release 1.2 a line left clean by the random
+      // lead-in cost a window eight lookups (+seed=6). +clean_lines measures
+      // the opposite case.
       for (int c = 0; c < CLIENTS; c++)
         write_lines(c);
       if ($test$plusargs("clean_lines")) begin
