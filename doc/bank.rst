@@ -231,15 +231,23 @@ half the cycles at random, so internal work often waits a few cycles and
 nearly always gets its cycle soon. ``need_cycle`` therefore goes high only in
 these cases:
 
-* A tag write has waited two cycles. Tag writes have no relief beside client
-  requests (see BUSY cases beyond the interface), so they keep the short wait.
-* A fill, victim read or replay has found no free cycle for 15 cycles in a
-  row. With a bank free half the time this happens about once in 30,000
-  waits.
+* A tag write, fill, victim read or replay has found no free cycle for 15
+  cycles in a row. With a bank free half the time this happens about once
+  in 30,000 waits.
 * A work request (record, verify or mark-raw, or one held for retry) has
   found no free cycle for 31 cycles in a row, with no other internal work
   waiting.
 * The write buffer is full, or the tag queue holds two slots or more.
+
+Tag writes had a wait of two cycles until commit 49400b8, because the tag
+queue has no relief beside client requests (see BUSY cases beyond the
+interface). That cost lookups whenever a write stream recorded into clean
+lines. The first record to a clean line queues a tag write, and with two
+write streams on fresh lines a window of 1,000 cycles has some 170 of them.
+Each one whose bank stayed busy for two cycles lowered every ready, and such
+windows lost 180 to 290 lookups. The two-slot term now guards the queue
+instead. A burst of UPDATEs of clean lines on one bank
+reaches two slots within a few cycles and is throttled there, as before.
 
 A throttle still lowers every client's ready only while the bank serves a
 granted request, so ready is low for at most six cycles.
@@ -290,14 +298,41 @@ still in place for work requests, one run of 30 failed on such a throttle.
 Before, with the window of 2,000 cycles that followed a lead-in of 1,000
 cycles, the rates were 3.99 to 4.00 lookups and 0.98 to 1.00 sectors a cycle
 on seeds 1 to 9. The lead-in is kept, because the first tag write of every
-line of the working set still needs a free cycle of its bank, and a tag
-write asks for one after two cycles. Without it the first window falls below
-4.00 lookups a cycle (see :doc:`verification`).
+line of the working set still needs a free cycle of its bank. With the
+two-cycle tag wait of release 1.2, the first window fell below 4.00 lookups
+a cycle without it (see :doc:`verification`). The short lead-in was not
+measured again with the 15-cycle wait.
 
 Trials with the tag-write wait at four cycles instead of two raised the
-lookup rate of the earlier bench to 3.98 to 3.99, but ``one_bank`` then
+lookup rate of an earlier bench to 3.98 to 3.99, but ``one_bank`` then
 failed with seed 1, and with eight cycles with seed 4, both on an UPDATE
-answered BUSY for a full tag queue. The tag write keeps its two cycles.
+answered BUSY for a full tag queue. Those trials ran before the model
+bounded the tag queue (see :doc:`verification`). It now accepts BUSY wherever
+the queue may be full, and ``one_bank`` passes with the 15-cycle wait.
+
+With ``+clean_lines`` the workload leaves the 256 lines of each write stream
+clean, resident after one LOOKUP each, and measures two windows of 1,000
+cycles after a lead-in of 200, while the write streams start 160 to 178
+tiles on fresh lines in each window (see :doc:`verification`). Measured in
+Verilator with ``+seed`` 1 to 9 on the RTL of commit 98756ef, with the
+two-cycle wait, and of commit 49400b8, with the 15-cycle wait:
+
+========================================= ============ ============
+Figure                                    Two cycles   15 cycles
+========================================= ============ ============
+Lookups a cycle, first window             3.71 to 3.82 4.00
+Lookups a cycle, second window            3.72 to 3.82 4.00
+Sectors a cycle, every window and stream  1.00         1.00
+Windows below 4.00 lookups a cycle        18 of 18     0 of 18
+Longest tag write wait in 59 runs         19           32
+========================================= ============ ============
+
+On the same two commits the normal workload gives 4.00 lookups and 1.00
+sectors in every window of ``+seed`` 1 to 9, and the tag queue burst of
+``one_bank`` gives 5 BUSY of 16 on ``+seed`` 1 to 5. The 59 runs are these
+three sweeps and the twenty runs of ``make check-bounds`` on ``+seed`` 2 and
+3, all built with the probes. ``make check-bounds`` (``+seed`` 1) and ``make
+check-streams`` pass on the 15-cycle wait.
 
 Ages and hold
 -------------
@@ -379,16 +414,20 @@ addresses, the H1 compare and the tag write row. A pick that no longer wants,
 or a slot queued in the cycle before, costs one cycle.
 
 A queued tag row waits only behind older slots, late work and late replays,
-and client requests. After any internal issue, ``need_cycle`` rises two
+and client requests. After any internal issue, ``need_cycle`` rises 15
 cycles later while a slot waits, and the throttle gives a free cycle within
-five more, so each write comes within nine cycles of the issue before it.
+five more, so each write comes within 22 cycles of the issue before it.
 A slot has at most three older ones. In a wait of T cycles at most T/31 + 1
-late works and T/15 + 1 late replays can take those free cycles, so
-T <= 9 (4 + T/31 + 1 + T/15 + 1), which gives a bound of 495 cycles. Holds
-only shorten it, because the queue then drains in every cycle.
+late works can take those free cycles. No fill issues while the slot waits,
+because a fill needs an empty queue, so only the four entries filled before
+it can replay, each at most twice. A replay that is not late stands behind
+the tag write. So T <= 22 (4 + T/31 + 1 + 8), which gives a bound of 985
+cycles. Holds only shorten it, because the queue then drains in every cycle.
+With the two-cycle wait of release 1.2 the same count gave 495 cycles, with
+T/15 + 1 late replays in place of the eight.
 
-The starve count and its ``need_cycle`` rules stay as they were, so four
-clients on distinct banks see the same throttles as before, and holds and
+The starve count and the other ``need_cycle`` rules stay as they were, so
+four clients on distinct banks see no new throttles, and holds and
 late work come only where a bank is kept busy for tens of cycles. The bounds
 that follow for a MISS answer, a work request and the ready are in
 :doc:`interface`.

@@ -296,7 +296,7 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        and picks go oldest first (:doc:`bank`, Ages and hold). The MISS bound
        is 1,531 cycles and the work bound 170, without conditions on other
        traffic (:doc:`interface`).
-     - ``make check-bounds``: probes of the tag (495), fill (42) and work
+     - ``make check-bounds``: probes of the tag (985), fill (42) and work
        (170) bounds in every run, and the directed runs ``starved_record``,
        ``tag_churn`` and ``late_worst``, which fail or exceed those bounds on
        release 1.0. Every bench run checks every MISS answer against 1,531
@@ -620,8 +620,8 @@ what became of it.
    * - S10
      - The tag write has no stated bound.
      - Low
-     - Fixed in :doc:`bank`: 495 cycles, from nine cycles a write and the
-       late operations that can go first, with the queue drained oldest
+     - Fixed in :doc:`bank`: 985 cycles, from 22 cycles a write and the
+       late operations that can go first (495 with the two-cycle tag wait), with the queue drained oldest
        slot first. ``make check-bounds`` probes it.
    * - S11
      - The hit-bound sentence of the plan gives five cycles, not seven.

@@ -221,7 +221,13 @@ about 25 s together.
        traffic, and the four streams start their tiles two banks apart. Then
        lookups of every recorded tile after its done, 1,000 cycles with the
        four streams starting on one bank sequence, and 2,000 cycles with
-       readies at 70 to 85%, misses, write-backs and flushes.
+       readies at 70 to 85%, misses, write-backs and flushes. With
+       ``+clean_lines`` the write streams instead get 256 lines each, made
+       resident by a LOOKUP but left clean, and two windows of 1,000 cycles
+       after a lead-in of 200 measure while their first records dirty those
+       lines. These windows have the same 4.00 and 1.00 checks, a window in
+       which a write stream has run out of clean lines fails, and the run
+       ends with lookups of the recorded tiles.
      - 1, 2, 5, 15, 16
      - 1.7 s
    * - ``+test=one_bank``
@@ -391,7 +397,8 @@ On the RTL of commit 6100672 it failed with ``+seed`` 1 to 9, with 2 of the
 The lead-in and the bank offsets of the streams set what the windows measure.
 The first UPDATE of each clean line of the working set queues a tag write,
 which needs a cycle in which no client uses that bank, and the bank asks the
-crossbar to throttle every client after two cycles of waiting. With
+crossbar to throttle every client after two cycles of waiting (15 cycles
+since commit 49400b8, see :doc:`bank`). With
 ``+lead_in=64`` these first writes fall into the first window, which then
 gives 3.90 to 3.96 lookups a cycle on ``+seed`` 1 to 9, while the other eight
 windows give 4.00 and 1.00. The aligned window starts the four streams on one
@@ -845,7 +852,7 @@ that :doc:`interface` and :doc:`bank` derive.
 ================ ====== ===================================================
 Bound            Cycles What must happen within it
 ================ ====== ===================================================
-``BOUND_TAG``    495    A queued tag row is written to the tag array.
+``BOUND_TAG``    985    A queued tag row is written to the tag array.
 ``BOUND_FILL``   42     A read response in a bank's fill register is written.
 ``BOUND_VICTIM`` 42     A wanted victim read issues, counted from the victim
                         register being free.
@@ -2023,7 +2030,7 @@ The ages are cut down so that the state space stays small:
 =============================================== ======== ========
 Figure                                          RTL      Model
 =============================================== ======== ========
-``need_cycle`` after a tag write waited         2        1
+``need_cycle`` after a tag write waited         15       1
 ``need_cycle`` after a fill, victim read or     15       2
 replay waited
 ``need_cycle`` after work alone waited          31       3
@@ -2034,6 +2041,11 @@ Requests that still reach the bank once ready   4        1
 is low
 Cycles the side register may stay full          122      1
 =============================================== ======== ========
+
+The tag write waited two cycles in the RTL when the model was written. It
+now waits 15, like a fill, and the model keeps its wait of 1, which is
+shorter than its fill wait of 2. The models were not run again after that
+change.
 
 Work goes late at 8 and not at 3. With 3, a work request posted as soon as
 the last one issued is late again before the throttle gives a late replay its
