@@ -619,12 +619,26 @@ module metadata_unit #(
   wire [1:0]                   verdict_mark;
   wire [1:0]                   verdict_cancel;
 
-  // Records as the router takes them, for the guards of raw verifies
-  wire [1:0]  record_taken = record_valid & record_ready;
-  wire [63:0] record_key = {
-    record_tag[1 * TAG_BITS +: TAG_BITS], record_set[15:8], record_bank[1 * BANK_BITS +: BANK_BITS], record_odd[1],
-    record_tag[0 * TAG_BITS +: TAG_BITS], record_set[7:0], record_bank[0 * BANK_BITS +: BANK_BITS], record_odd[0]
-  };
+  // Records taken by the router, for the guards of raw verifies
+  // The router's ready comes late, so the guards and cancel bits compare a
+  // copy registered one cycle after the take.
+  reg [1:0]  record_taken;
+  reg [63:0] record_key;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      record_taken <= 2'b00;
+    end else begin
+      record_taken <= record_valid & record_ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    record_key <= {
+      record_tag[1 * TAG_BITS +: TAG_BITS], record_set[15:8], record_bank[1 * BANK_BITS +: BANK_BITS], record_odd[1],
+      record_tag[0 * TAG_BITS +: TAG_BITS], record_set[7:0], record_bank[0 * BANK_BITS +: BANK_BITS], record_odd[0]
+    };
+  end
 
   wire        read0_post_valid;
   wire        read0_post_ready;

@@ -291,7 +291,9 @@ module retry_controller #(
   assign mark_room = ~back_valid;
 
   // Cancel on a record of the tile taken after the raw verify. A cancelled
-  // front entry leaves without a request.
+  // front entry leaves without a request. The takes arrive a cycle late, so
+  // a front entry also waits a cycle after a take for its bank, until its
+  // cancel bit has seen that record.
   function taken_for;
     input [31:0] key;
     begin
@@ -350,7 +352,9 @@ module retry_controller #(
 
   // A mark-raw writes mode RAW, eight sectors, clear index 0 and the CRC of
   // the raw copy
-  assign mark_valid = front_valid & ~front_cancel;
+  wire taken_bank = (record_taken[0] & (record_key[BANK_BITS:1] == front[BANK_BITS:1])) | (record_taken[1] & (record_key[32+BANK_BITS:33] == front[BANK_BITS:1]));
+
+  assign mark_valid = front_valid & ~front_cancel & ~taken_bank;
   assign mark_odd   = front[0];
   assign mark_bank  = front[BANK_BITS:1];
   assign mark_set   = front[BANK_BITS+8:BANK_BITS+1];

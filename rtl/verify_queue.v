@@ -210,7 +210,9 @@ module verify_queue #(
   // The bank applies work of one tile in the order that the router took it,
   // so a record taken after the raw verify writes after the verify read the
   // row, and its mark-raw must not follow. A guard is armed when the router
-  // takes its verify, and a record taken for the same tile sets seen.
+  // takes its verify, and a record taken for the same tile sets seen. The
+  // takes arrive a cycle late, and one in the cycle of the verify's own take
+  // names another bank.
   reg  [1:0]  guard_valid;
   reg  [1:0]  guard_armed;
   reg  [1:0]  guard_seen;
