@@ -142,7 +142,7 @@ fill           The read response waits in the fill register until the tag
 replay         Each request of the entry runs through H1 and H2 again, in
                join order, and is answered on the late channel (MISS or
                ERROR) or as a work result. A replayed UPDATE that finds the
-               write buffer full runs again.
+               write buffer full runs again before the entry's next request.
 free           Fill written, every request replayed and, with a dirty victim,
                the write acknowledge taken.
 ============== =================================================================
@@ -167,6 +167,13 @@ Replaying joined requests lets the fill use the normal hit path for joined
 UPDATEs and LOOKUPs, including the row check, so their order is the join
 order. The set stays held until the entry is free, so nothing else reaches the
 line in between.
+
+Work of one tile therefore takes effect in the order in which the router took
+it. A work request enters H1 only from the landing register, which the router
+fills one request at a time, and no new work issues while the retry register
+holds one. A request that joins a miss entry replays in join order, and a
+marked request runs again in that order. The guards of raw verifies
+(:doc:`streams`) rely on this order.
 
 An L2 response is taken only for an entry that waits for it. A read response
 for an entry without an outstanding read, or an acknowledge for an entry

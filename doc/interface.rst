@@ -479,12 +479,19 @@ record of the tile that the router takes after the verify cancels the
 mark-raw, and the row keeps that record's metadata. At the ports, the
 metadata of a record whose done comes after the raw read's status is never
 replaced by the mark-raw, because a record taken before the verify has given
-its result at the bank before the verify could. A client UPDATE of the tile
-has no such order against the mark-raw, so either can end in the row.
+its result at the bank before the verify could. For a record whose done comes
+before the status the outcome is free at the ports: the row ends with the
+record's metadata or with RAW. A later raw read of the tile that finds the
+record's mode marks the tile again. A client UPDATE of the tile has no such
+order against the mark-raw, so either can end in the row.
 
 A read stream has at most two raw verifies between their send and their
 verdict. A third raw tile waits in the verify queue, and the tiles behind it
-wait as well, until the oldest raw verdict has left.
+wait as well, until the oldest raw verdict has left. A raw copy has eight
+sectors, so a stream of raw tiles keeps one sector a cycle only while a raw
+verify takes at most 16 cycles from its send to its verdict. Behind a miss, or
+in step with other streams on one bank, the same count gives about half a
+sector a cycle, which is not measured.
 
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its

@@ -182,8 +182,11 @@ controller)
 A raw verify also takes one of two guards when it is sent, and the entries
 behind it wait while both are held. The guard keeps the tile's bank, set, tag
 and odd bit. It is armed when the router takes the verify, and from then on a
-record of the same tile that the router takes (``record_taken`` with
-``record_key`` from both record queues) sets its seen bit. The guard is freed
+record of the same tile that the router takes sets its seen bit. The takes of
+both record queues reach the guards as ``record_taken`` and ``record_key``,
+registered one cycle after the take because the router's ready comes late. A
+take in the cycle of the verify's own take names another bank, so the delay
+loses no case. The guard is freed
 when the entry's verdict leaves, and the verdict leaves with
 ``verify{r}_cancel`` set if seen was set or is being set in that cycle. A
 record taken before the verify needs no guard, because the bank applies the
@@ -226,10 +229,13 @@ of the table in :doc:`interface` (Read streams and retry).
 
 A mark-raw goes into a two-entry queue as an update from source 4 with
 ``work_data`` = ``{crc, 8'h00, 4'd8, 4'hF}``, the computed CRC of the raw copy.
-The verdict register and both queue entries keep a cancel bit, loaded from
-``verify{r}_cancel`` and set again whenever the router takes a record of the
-same tile while the mark-raw waits. A front entry with cancel set offers no
-request and leaves in the next cycle.
+The verdict register and both queue entries keep a cancel bit. The verdict
+register loads it from ``verify{r}_cancel`` and each queue entry from the
+stage it loads from, in both cases ORed with a take of the same tile in the
+cycle of the move, and the bit is set again by every later take of the tile
+while the mark-raw waits. A front entry with cancel set offers no request and
+leaves in the next cycle. Because the takes arrive a cycle late, a front entry
+also offers no request in the cycle after a record was taken for its bank.
 When that queue is full, the verdict waits in its register and the verify
 queues wait with it. The back entry is clocked in every cycle in which it is
 empty. The front entry's gate opens while the back entry is full or a
