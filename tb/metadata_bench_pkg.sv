@@ -74,6 +74,15 @@ package metadata_bench_pkg;
   int order_overlap_cases = 0;
   bit order_reported = 0;
 
+  // Mark-raw cancels inside the unit, from tb/schedule_probes.sv: record
+  // takes of a tile whose mark-raw waited in the retry controller's verdict
+  // register, queue front or queue back, and cycles in which a raw verify
+  // waited for a guard
+  int cancel_held = 0;
+  int cancel_front = 0;
+  int cancel_back = 0;
+  int guard_wait_cycles = 0;
+
   localparam int PHASE_RUN = 0;
   localparam int PHASE_FALLING = 1;
   localparam int PHASE_RESET = 2;
@@ -586,6 +595,7 @@ package metadata_bench_pkg;
     tile_t tile;
     meta_t meta;
     longint posted;
+    bit outlived_mark;
   endclass
 
   // Output side of a stream: order, contents and stability
@@ -788,6 +798,7 @@ package metadata_bench_pkg;
       rec.tile = t.tile;
       rec.meta = t.record_meta();
       rec.posted = at_cycle;
+      rec.outlived_mark = 0;
       records.push_back(rec);
       model.work_opened(t.tile, at_cycle, 0);
       model.internal_access(t.tile, 1);
@@ -799,7 +810,13 @@ package metadata_bench_pkg;
         return;
       for (int i = 0; i < records.size(); i++) begin
         if (records[i].tile == tile) begin
-          model.settle(tile);
+          // A record still open at a mark-raw status of its tile was taken
+          // after the raw verify, so it cancels the mark-raw and its
+          // metadata stands from its done on.
+          if (records[i].outlived_mark)
+            model.write_tile(tile, records[i].meta, 0);
+          else
+            model.settle(tile);
           model.retry.remove(tile);
           model.work_closed(tile);
           records.delete(i);
@@ -815,6 +832,7 @@ package metadata_bench_pkg;
   class read_stream_agent;
     int index;
     metadata_model model;
+    write_stream_agent writers[2];
     stream_input in;
     stream_output out;
     verify_record verifies[$];
@@ -945,10 +963,19 @@ package metadata_bench_pkg;
         list = {list, $sformatf(" %0d", expected_code)};
         if (expected_code == code && !matched) begin
           matched = 1;
+          // Mark-raw against the records of the tile. One done before this
+          // status may be read by the verify and replaced, or may cancel it,
+          // so RAW and the record's metadata both stay allowed until one is
+          // seen or a later write settles the tile. One still open must
+          // stand at its done.
           if (model.retry.apply(v.tile, v.raw, pass, stored_raw, model.count)) begin
             model.write_tile(v.tile, raw_meta(v.crc), 1);
             model.work_opened(v.tile, model.now, 1);
             model.internal_access(v.tile, 1);
+            foreach (writers[w])
+              foreach (writers[w].records[k])
+                if (writers[w].records[k].tile == v.tile)
+                  writers[w].records[k].outlived_mark = 1;
           end
         end
       end
@@ -1263,6 +1290,8 @@ package metadata_bench_pkg;
         write_next[i] = 0;
         read_next[i] = 0;
       end
+      for (int i = 0; i < 2; i++)
+        readers[i].writers = writers;
       l2 = new(model, random);
       model.l2_min_delay = l2.min_delay;
       feed_writers = 0;

@@ -1202,8 +1202,8 @@ package metadata_tests_pkg;
     // A raw read of a tile of bank 6 passes with verdict mark but waits in
     // its verify entry behind a read of bank 2 that misses under a 300-cycle
     // L2. A record of the tile is posted and done in that wait, and the
-    // tile must then hold the record. The first pass posts the record only
-    // after the mark-raw has landed.
+    // tile must then hold the record. The passes before it post the record
+    // just before the raw read and only after the mark-raw has landed.
     task run_mark_raw_race();
       stream_tile slow;
       stream_tile stored;
@@ -1214,6 +1214,8 @@ package metadata_tests_pkg;
       longint statuses;
       longint posted;
       longint done_cycle;
+      mark_raw_after_record();
+
       slow = env.new_tile({stream_line(2, 2, 20, 0), 1'b0}, 4, 0);
       stored = env.new_tile({stream_line(2, 6, 20, 0), 1'b0}, 4, 0);
       do_request(0, OP_UPDATE, slow.tile, slow.record_meta(), r);
@@ -1271,6 +1273,172 @@ package metadata_tests_pkg;
       end
       read_tile(0, fresh);
       expect_code_string(0, "0", "read of the record's copy");
+      check_registers();
+    endtask
+
+    // A record of a bank 4 tile is done before the tile's raw read is
+    // posted, so the verify reads the record and the mark-raw replaces it
+    task mark_raw_after_record();
+      stream_tile stored;
+      stream_tile fresh;
+      stream_tile raw_copy;
+      client_request r;
+      longint dones;
+      longint posted;
+      stored = env.new_tile({stream_line(2, 4, 21, 0), 1'b0}, 4, 0);
+      do_request(0, OP_UPDATE, stored.tile, stored.record_meta(), r);
+      wait_quiet(5000);
+
+      fresh = env.new_tile(stored.tile, 1, 0);
+      raw_copy = env.new_tile(stored.tile, 1, 1);
+      dones = writers[0].dones;
+      posted = env.cycle;
+      writers[0].in.queue.push_back(fresh);
+      while (writers[0].dones == dones && env.cycle - posted < 2000)
+        @(env.tick);
+      if (writers[0].dones == dones)
+        fail("mark-raw after a record: the record got no done");
+      read_tile(0, raw_copy);
+      expect_code_string(0, "0", "raw read after a done record");
+      wait_meta(stored.tile, raw_meta(raw_copy.crc()));
+    endtask
+
+    // Every client keeps bank 3 busy, as in the mark-raw queue runs. The
+    // mark-raws of two bank 3 tiles hold the bank's landing register and
+    // the queue front, the mark-raw of a bank 0 tile then waits in the
+    // queue back and the verdict of a bank 1 tile in the verdict register.
+    // Records of those two tiles are posted as soon as the bank 0 tile's
+    // status is out, and both tiles must keep their records.
+    task run_mark_raw_queued();
+      int banks[4] = '{3, 3, 0, 1};
+      stream_tile marks[$];
+      stream_tile fresh[2];
+      client_request r;
+      longint statuses;
+      longint posted;
+      int held;
+      int front;
+      int back;
+      for (int i = 0; i < 4; i++)
+        marks.push_back(env.new_tile({stream_line(2, banks[i], 24 + i, 0), 1'b0}, 1, 1));
+
+      // Lines resident, bank 3 busy
+      foreach (marks[i])
+        do_request(1, OP_LOOKUP, marks[i].tile, '0, r);
+      for (int c = 0; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[3]);
+      end
+      wait_quiet(5000);
+      for (int c = 0; c < CLIENTS; c++) begin
+        clients[c].bank_choices.delete();
+        clients[c].bank_choices.push_back(3);
+        traffic(c, 0, 0, 0, 0);
+      end
+      wait_cycles(20);
+
+      // Raw reads, then the records behind the bank 0 status
+      held = cancel_held;
+      front = cancel_front;
+      back = cancel_back;
+      statuses = readers[0].statuses;
+      posted = env.cycle;
+      foreach (marks[i])
+        read_tile(0, marks[i]);
+      while (readers[0].statuses < statuses + 3 && env.cycle - posted < 3000)
+        @(env.tick);
+      if (readers[0].statuses < statuses + 3)
+        fail("queued mark-raw: the first three raw reads got no status");
+      for (int w = 0; w < 2; w++) begin
+        fresh[w] = env.new_tile(marks[2 + w].tile, 1, 0);
+        writers[w].in.queue.push_back(fresh[w]);
+      end
+      expect_code_string(0, "0000", "four raw reads behind a busy bank");
+      stop_traffic();
+      wait_quiet(5000);
+
+      for (int i = 0; i < 2; i++)
+        wait_meta(marks[i].tile, raw_meta(marks[i].crc()));
+      for (int w = 0; w < 2; w++) begin
+        do_request(0, OP_LOOKUP, fresh[w].tile, '0, r);
+        if (r.observed_data != fresh[w].record_meta())
+          fail($sformatf("queued mark-raw: tile %08h holds %012h, the record taken while its mark-raw waited wrote %012h",
+                         fresh[w].tile, r.observed_data, fresh[w].record_meta()));
+      end
+
+      if (probe_banks > 0) begin
+        $display("queued mark-raw: records met their mark-raw %0d times in the verdict register, %0d in the queue front and %0d in the queue back",
+                 cancel_held - held, cancel_front - front, cancel_back - back);
+        if (cancel_held == held || cancel_back == back)
+          fail("queued mark-raw: the verdict register or the queue back never held a mark-raw when its record was taken");
+      end else begin
+        $display("queued mark-raw: reach not measured, no probes in this build");
+      end
+      check_registers();
+    endtask
+
+    // Three raw reads on stream 0, the first two missing under a 300-cycle
+    // L2, so the third waits for a guard and the two reads behind it wait as
+    // well. The third tile is stored RAW with another CRC and must get
+    // RETRY, and the fifth is a bad copy. A record of the first tile is
+    // taken while its verify waits for the fill, so that tile keeps the
+    // record and the second becomes RAW.
+    task run_raw_guard_wait();
+      int banks[5] = '{1, 2, 4, 5, 7};
+      stream_tile stored[5];
+      stream_tile reads[5];
+      stream_tile fresh;
+      client_request r;
+      longint posted;
+      int waits;
+      for (int i = 0; i < 5; i++) begin
+        stored[i] = env.new_tile({stream_line(2, banks[i], 22, 0), 1'b0}, 4, 0);
+        if (i == 2)
+          do_request(0, OP_UPDATE, stored[i].tile, raw_meta(stored[i].crc()), r);
+        else
+          do_request(0, OP_UPDATE, stored[i].tile, stored[i].record_meta(), r);
+      end
+      for (int i = 0; i < 2; i++)
+        do_request(0, OP_INVALIDATE, stored[i].tile, '0, r);
+      wait_quiet(5000);
+      for (int i = 0; i < 3; i++)
+        reads[i] = env.new_tile(stored[i].tile, 1, 1);
+      reads[3] = stored[3];
+      reads[4] = bad_copy(stored[4]);
+
+      l2.min_delay = 300;
+      l2.max_delay = 300;
+      waits = guard_wait_cycles;
+      posted = env.cycle;
+      foreach (reads[i])
+        read_tile(0, reads[i]);
+      while (readers[0].verifies.size() < 3 && env.cycle - posted < 2000)
+        @(env.tick);
+      wait_cycles(20);
+      fresh = env.new_tile(stored[0].tile, 1, 0);
+      writers[0].in.queue.push_back(fresh);
+      expect_code_string(0, "00101", "three raw reads behind slow misses");
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      wait_quiet(5000);
+
+      do_request(0, OP_LOOKUP, stored[0].tile, '0, r);
+      if (r.observed_data != fresh.record_meta())
+        fail($sformatf("raw guard wait: tile %08h holds %012h, the record taken during its raw verify wrote %012h",
+                       stored[0].tile, r.observed_data, fresh.record_meta()));
+      wait_meta(stored[1].tile, raw_meta(reads[1].crc()));
+      do_request(0, OP_LOOKUP, stored[2].tile, '0, r);
+      if (r.observed_data != raw_meta(stored[2].crc()))
+        fail($sformatf("raw guard wait: tile %08h, stored RAW, holds %012h after a failing raw read", stored[2].tile,
+                       r.observed_data));
+
+      if (probe_banks > 0) begin
+        $display("raw guard wait: a raw verify waited %0d cycles for a guard", guard_wait_cycles - waits);
+        if (guard_wait_cycles == waits)
+          fail("raw guard wait: no raw verify waited for a guard");
+      end else begin
+        $display("raw guard wait: not measured, no probes in this build");
+      end
       check_registers();
     endtask
 
@@ -2956,6 +3124,8 @@ package metadata_tests_pkg;
         "retry": run_retry();
         "record_order": run_record_order();
         "mark_raw_race": run_mark_raw_race();
+        "mark_raw_queued": run_mark_raw_queued();
+        "raw_guard_wait": run_raw_guard_wait();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();

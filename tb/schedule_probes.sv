@@ -328,6 +328,41 @@ module record_order_probe (
   end
 endmodule
 
+// Record takes that meet a waiting mark-raw in the retry controller
+module mark_cancel_probe (
+  input clk,
+  input reset,
+  input held_hit,
+  input front_hit,
+  input back_hit
+);
+  import metadata_bench_pkg::*;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (held_hit)
+        cancel_held++;
+      if (front_hit)
+        cancel_front++;
+      if (back_hit)
+        cancel_back++;
+    end
+  end
+endmodule
+
+// Raw verifies held back for want of a guard
+module guard_wait_probe (
+  input clk,
+  input reset,
+  input waiting
+);
+  import metadata_bench_pkg::*;
+
+  always @(posedge clk)
+    if (!reset && waiting)
+      guard_wait_cycles++;
+endmodule
+
 bind bank bank_bound_probe bound_probe (
   .clk         (clk),
   .reset       (reset),
@@ -401,4 +436,18 @@ bind record_queue record_order_probe order_probe (
   .issue_entry  (issue_entry),
   .result_valid (result_valid),
   .result_entry (result_entry)
+);
+
+bind retry_controller mark_cancel_probe cancel_probe (
+  .clk       (clk),
+  .reset     (reset),
+  .held_hit  (held & held_mark & held_hit),
+  .front_hit (front_valid & front_hit),
+  .back_hit  (back_valid & back_hit)
+);
+
+bind verify_queue guard_wait_probe guard_probe (
+  .clk     (clk),
+  .reset   (reset),
+  .waiting (send_free & (issue != tail) & slot_any & issue_raw & ~guard_room)
 );
