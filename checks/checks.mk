@@ -163,12 +163,18 @@ check-lockstep:
 			exit 1; }
 
 # Record order and the mark-raw race (findings V9 and V2)
-# Both runs use the bench with tb/schedule_probes.sv, which checks that the
+# Both checks use the bench with tb/schedule_probes.sv, which checks that the
 # updates of one tile take effect in the order they reached their bank and
 # counts the cycles in which a second record of a tile waited behind the
 # first in the retry register. check-record-order fails when a run fails or
-# never reaches that case. check-mark-raw fails on the RTL, whose mark-raw
-# writes over a newer record, and stays out of signoff until that is fixed.
+# never reaches that case. check-mark-raw runs mark_raw_race,
+# mark_raw_queued and raw_guard_wait on every seed. A record taken after a
+# raw verify must keep its metadata, whether the mark-raw waits in the verify
+# queue, the retry controller's verdict register or its queue, and a record
+# done before the raw read must be replaced. The probes count the record
+# takes that meet a waiting mark-raw and the cycles a raw verify waits for a
+# guard, and a run that never reaches its case fails. Sign-off's extra bench
+# runs the same three on one seed.
 ORDER_DIR ?= $(CHECKS)/order
 ORDER_SEEDS ?= 1 2 3 4 5
 ORDER_JOBS ?= 3
@@ -198,19 +204,22 @@ check-record-order: order-bench
 	done; \
 	test $$status -eq 0 || { echo "check-record-order failed, see $(ORDER_DIR)" >&2; exit 1; }
 
+MARK_RAW_RUNS := mark_raw_race mark_raw_queued raw_guard_wait
+
 check-mark-raw: order-bench
-	rm -f $(ORDER_DIR)/mark_raw_race_*.log
-	printf '%s\n' $(ORDER_SEEDS) | xargs -P $(ORDER_JOBS) -I SEED sh -c \
-		'$(ORDER_DIR)/obj/bench +verilator+seed+1 +test=mark_raw_race +seed=SEED +period_ns=0.714 \
-		> $(ORDER_DIR)/mark_raw_race_SEED.log 2>&1 < /dev/null; true'
+	rm -f $(foreach run,$(MARK_RAW_RUNS),$(ORDER_DIR)/$(run)_*.log)
+	for run in $(MARK_RAW_RUNS); do for seed in $(ORDER_SEEDS); do echo $$run $$seed; done; done | \
+		xargs -P $(ORDER_JOBS) -L 1 sh -c \
+		'$(ORDER_DIR)/obj/bench +verilator+seed+1 +test=$$0 +seed=$$1 +period_ns=0.714 \
+		> $(ORDER_DIR)/$${0}_$$1.log 2>&1 < /dev/null; true'
 	status=0; \
-	for seed in $(ORDER_SEEDS); do \
-		log=$(ORDER_DIR)/mark_raw_race_$$seed.log; \
+	for run in $(MARK_RAW_RUNS); do for seed in $(ORDER_SEEDS); do \
+		log=$(ORDER_DIR)/$${run}_$$seed.log; \
 		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
 		else result=FAIL; status=1; fi; \
-		echo "seed $$seed: $$result"; \
+		echo "$$run seed $$seed: $$result, $$(grep -E '^(mark-raw race|queued mark-raw|raw guard wait):' $$log | tr '\n' ' ')"; \
 		grep -m 1 'BENCH FAIL' $$log || true; \
-	done; \
+	done; done; \
 	test $$status -eq 0 || { echo "check-mark-raw failed, see $(ORDER_DIR)" >&2; exit 1; }
 
 # Service bounds inside the unit

@@ -1445,37 +1445,75 @@ work are the same for every cause of BUSY, but that was read, not run.
 Records of one tile on both write streams
 are not run either, since :doc:`interface` leaves their order free.
 
-Mark-raw after a newer record
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mark-raw against records of its tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For finding V2, ``+test=mark_raw_race`` builds the case that
-:doc:`interface` (Read streams and retry) names as a known fault. A tile of
-bank 6 holds metadata of a compressed mode. First read stream 0 reads its
-raw copy, which marks it RAW, and a record of new contents follows once the
-RAW metadata is seen. The tile must then hold the record. Then the L2
-answers after 300 cycles, and stream 0 reads a tile of bank 2, which misses,
-and the raw copy of the bank 6 tile again. That verdict is mark, and it
-waits in its verify entry behind the miss. Sixty cycles after both verifies
-are posted, write stream 0 posts a record of the tile, and the run checks
-that the record's done comes before the raw read's status. After both
-statuses (OK and OK) and a quiet unit, a LOOKUP of the tile must return the
-record, and otherwise the run reads the record's copy twice and stops.
+For finding V2, three runs build the order of :doc:`interface` (Read streams
+and retry) between a mark-raw and the records of its tile. Each checks the
+tile with a LOOKUP once the unit is quiet, and the probes of the extra bench
+show that the run reached its case. A run that never reaches it fails.
 
-``make check-mark-raw`` runs it on ``+seed`` 1 to 5 in the probe build. On
-the bench of commit dbed331 and the RTL of commit 7bba628 the first pass
-passes and the race fails on every seed, with the record done at cycle 698
-to 702 and the status at 940 to 944. On ``+seed`` 1::
+* ``+test=mark_raw_race`` first posts a one-sector record of a bank 4 tile
+  and, after its done, a raw read of the tile. The verify reads the record,
+  so the tile must end RAW. A raw read of a bank 6 tile then marks it RAW,
+  and a record that follows once RAW is seen must stand. Last, under a
+  300-cycle L2, stream 0 reads a bank 2 tile that misses and the bank 6 raw
+  copy again. That verdict is mark and waits in its verify entry behind the
+  miss. Sixty cycles later write stream 0 posts a record of the tile, whose
+  done must come before the raw read's status, and the tile must hold the
+  record.
+* ``+test=mark_raw_queued`` keeps bank 3 busy with client lookups, as the
+  mark-raw queue runs of ``retry`` do, and reads the raw copies of tiles of
+  banks 3, 3, 0 and 1 on stream 0. The two bank 3 mark-raws hold the bank's
+  landing register and the queue front, the bank 0 mark-raw waits in the
+  queue back and the bank 1 verdict in the retry controller's verdict
+  register. Once the bank 0 status is out, records of the bank 0 and bank 1
+  tiles are posted on the two write streams. The codes must be 0000, both
+  bank 3 tiles must end RAW and the other two must hold their records. The
+  probe must see a record taken against a waiting mark-raw in the verdict
+  register and in the queue back.
+* ``+test=raw_guard_wait`` reads, under a 300-cycle L2, the raw copies of
+  two tiles that miss, the raw copy of a tile stored RAW with another CRC,
+  a good tile and a bad copy. The third raw verify must wait for a guard
+  and the two reads behind it wait too. Twenty cycles after the third post,
+  a record of the first tile is posted. The codes must be 00101 in that
+  order, the first tile must hold the record, the second must end RAW and
+  the third must keep its stored metadata. The probe must count cycles in
+  which a raw verify waited for a guard.
 
-    BENCH FAIL: mark-raw race: tile 9e000d2c holds 1be65b76008f after the record's done and the mark-raw, the record wrote 9879adb00b43, and the next two reads of the record's copy gave codes 1 and 2 (cycle 1024, 731136)
+In the model, a record that is still open at a mark-raw status of its tile
+cancels that mark-raw, so its metadata stands from its done on. A record
+done before the status leaves RAW and its own metadata both allowed until
+one is seen or a later write settles the tile. A client UPDATE against a
+mark-raw is not modelled that way. Its write replaces the allowed values,
+so a mark-raw that lands after it would be flagged although
+:doc:`interface` allows it. No run has a client UPDATE of a tile with a
+mark-raw in flight, so this weakness stays open.
 
-The tile holds mode RAW, eight sectors, clear index 0 and the raw copy's
-CRC, and the next two reads of the record's contents get RETRY and then
-FALLBACK. The retry controller queues the mark-raw as a plain update once
-the verdict leaves the verify queue, and nothing compares it with a record
-of the tile that took effect after the verify read the row. The run is a
-listed miss. It is not in ``design.json`` or the extra bench, and ``make
-signoff`` does not run it. The model follows the unit here, so only the
-run's own check fails.
+``make check-mark-raw`` runs the three on ``+seed`` 1 to 5 in the probe
+build, and sign-off's extra bench runs them too. We ran each on ``+seed``
+1 with a temporary copy of the RTL in which one part of the cancel is
+removed, and with the model's cancel at the done removed. The runs that
+fail on each copy are given below.
+
+=================================================== ============== =============== ==============
+Copy                                                mark_raw_race  mark_raw_queued raw_guard_wait
+=================================================== ============== =============== ==============
+RTL as is                                           pass           pass            pass
+``verify_cancel`` tied to 0                         fail           pass            fail
+``mark_valid`` and ``pop`` ignore the front cancel  fail           fail            fail
+Verdict cancel not loaded into the queue            fail           fail            fail
+``guard_room`` tied to 1                            pass           pass            fail
+Every raw verdict cancelled                         fail           fail            fail
+Model without the cancel at the done (RTL as is)    pass           pass            fail
+=================================================== ============== =============== ==============
+
+With ``guard_room`` tied to 1 the third raw verify takes the first one's
+guard, so the record of the first tile no longer cancels its mark-raw and
+the tile ends RAW. With every raw verdict cancelled, ``mark_raw_race``
+fails on its first pass, where the tile must end RAW. On the unchanged RTL
+the old model expects RAW for the first tile of ``raw_guard_wait``, whose
+record's done comes after the status, and the run fails at that LOOKUP.
 
 Run time
 ~~~~~~~~
