@@ -60,6 +60,9 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 50  Layout, c3c632b tree      ECO            -59.2    -27.47    +8.1    n/a        n/a   26,120 cells   149,453
 51  Layout of b7f9fd8         final          +8.2     0         +7.8    50 tracks  0     25,713 cells   144,202
 52  Landing checks, 3a5d30f   detailed route -19.8    -0.20     -0.2    50 tracks  n/a   25,669 cells   143,478
+53  Layout of 4010dbe         final          -42.1    -7.64     +7.4    54 tracks  n/a   25,943 cells   146,383
+54  Layout, max-effort netlist global route  -456.1   -15.84    -34.8   166 tracks n/a   25,765 cells   141,286
+55  Layout of dc8cca4         final          +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -98,6 +101,11 @@ finish step, and run 51 the register form with the counters, the release
 1.3 candidate. Run 52 is ``.ci/run`` on a fresh clone of commit 3a5d30f,
 which carries that RTL, with an empty home; it passed in 47 minutes, and its
 layout to detailed routing equals run 51's at the same four threads.
+
+Runs 53 to 55 are the layouts of release 1.3 (record 019): run 53 with the
+guards of raw verifies compared against the router's late grant, run 54 the
+netlist of synthesis at max effort, stopped after global routing, and run 55
+with the registered copy of the grant (commit dc8cca4), the release layout.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
