@@ -905,8 +905,10 @@ Directed runs
 
 Five runs build the cases of the scheduling change, and a sixth measures
 finding R1. ``design.json`` already holds the twelve runs that sign-off
-allows, so these six are the runs of the extra bench, and ``make
-check-bounds`` runs them too.
+allows, so these six, with ``late_chain``, ``record_order``, the three
+mark-raw runs and the workload's clean-line windows of the sections below
+(twelve in all), are the runs of the extra bench, and ``make check-bounds``
+runs them too.
 
 The records of ``starved_retry`` meet BUSY and wait in the retry register,
 which the other runs rarely reach with the reserve set. A record of bank 5
