@@ -803,12 +803,17 @@ apart from the post, row 29). Synthesis of the release commit 7bba628 gives
 frozen outline that netlist fills 66.54% of the core at the floorplan
 (run 46).
 
-The candidate for release 1.3 changes the bank control once more: a replay
-that is not late waits while work is late, through one register with the
-hold (row 30), and each event counter selects its upper 24 bits by the carry
-of its low byte (row 31). Synthesis of commit b7f9fd8 gives 123,639 cells,
-within the planned size of about 123,000, and fills 66.63% of the frozen
-outline at the floorplan (run 51). The outline is frozen with the RTL, from
+Release 1.3 changes the RTL on the same outline, pins and macro placement:
+a replay that is not late waits while work is late, through one register
+with the hold (row 30), each event counter selects its upper 24 bits by the
+carry of its low byte (row 31), the guards of raw verifies and the cancel
+bits of the mark-raw path (V2), and a tag write that waits 15 cycles before
+it throttles the clients. Synthesis of commit dc8cca4 gives 125,101 cells
+(39,263 registers), so the planned size is corrected to about 125,000
+cells. That is above the 120,000 that sign-off's size check allows against
+the requirement's 80,000, which ``signoff/pending`` lists. ``BANKS`` stays 8
+for the reasons above. On the frozen outline that netlist fills 66.96% of
+the core at the floorplan (run 55). The outline is frozen with the RTL, from
 the netlist of commit 4b0f205 (run 12):
 
 .. list-table::
