@@ -417,6 +417,30 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
      - Run 51 (record 018), where no counter is among the 60 worst ends of
        the clock at global route, which reach +2.4 ps. Equivalence of the
        netlist with the RTL is judged at sign-off.
+   * - 32
+     - The workload wrote every line before its windows. With the write
+       streams' lines left clean, the first record to each line queued a tag
+       write, which throttled every client after two cycles, and the windows
+       gave 3.71 to 3.82 lookups a cycle on ``+seed`` 1 to 9.
+     - Medium
+     - A tag write waits 15 cycles for a free cycle before it throttles, as
+       fills and replays do, and the throttle at two tag slots stays for
+       bursts of client UPDATEs (commit 49400b8). The tag bound becomes 985
+       cycles (:doc:`bank`, Ages and hold).
+     - ``+test=workload +clean_lines`` in sign-off's extra bench: 4.00 in
+       both windows on ``+seed`` 1 to 9. ``make check-bounds`` probes the
+       tag bound in every run (32 of 985 at most).
+   * - 33
+     - A mark-raw is cancelled by a record taken after its raw verify (V2),
+       through compares on the router's grant. Run 53 missed setup by
+       42.1 ps, with the record queue's send register among the worst ends,
+       because each grant fanned out to fourteen 32-bit compares.
+     - Low
+     - The takes and their keys are registered once (commit dc8cca4) and
+       the compares use the copy a cycle later, with a mark-raw held for
+       one cycle behind a take for its bank.
+     - Run 55 (record 019): +15.2 ps after the ECO. The three mark-raw runs
+       pass on dc8cca4.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
