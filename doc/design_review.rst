@@ -829,3 +829,75 @@ Each finding is listed with what became of it.
      - The shortfalls on one bank are not listed as misses.
      - Low
      - They are in the README's open list, with their cause.
+
+Review of the mark-raw change
+-----------------------------
+
+The guards of raw verifies and the cancel bits of release 1.3 (V2 and row
+33) went to one reviewer with the requirements and the documents of the
+plan, who read ``verify_queue.v``, ``retry_controller.v`` and
+``bank_control.v`` only to settle two points of wording, and ran nothing.
+The reviewer found no case in which a mark-raw takes effect over a record
+of its tile that took effect after the verify read the row. Each finding is
+listed with what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - No.
+     - Finding
+     - Severity
+     - Outcome
+   * - M1
+     - The test plan and the README still named V2 an open fault, while
+       this table named it fixed.
+     - Medium
+     - Fixed: the test plan's mark-raw section and the README state the
+       rule and the three runs.
+   * - M2
+     - The queue-full case of the ``retry`` run can no longer bring
+       mark-raw verdicts one a cycle, because a stream holds two raw
+       verifies at a time, and the earlier kill of the mutant that ties
+       ``mark_room`` to 1 rests on that case.
+     - Medium
+     - Open. The run still passes. ``mark_raw_queued`` fills the queue's
+       back entry and the verdict register, and whether it kills that
+       mutant was not run.
+   * - M3
+     - Only the cancel in the verify entry was built. No run took a record
+       while the mark-raw waited in the verdict register or the queue.
+     - Medium
+     - Fixed by ``mark_raw_queued``, whose probe sees a record taken
+       against the verdict register and the queue back. A take against the
+       queue front was not reached on ``+seed`` 1 to 8.
+   * - M4
+     - No Murphi model holds the guards or the cancel bits.
+     - Medium
+     - See :doc:`protocol_models`.
+   * - M5
+     - The stream notes said that every cancel bit loads from the verify
+       queue's cancel, which would lose a take in the cycle of a move.
+     - Low
+     - Fixed in :doc:`streams`: each stage loads from the one before it,
+       ORed with a take in the cycle of the move, as the RTL does.
+   * - M6
+     - The ports left open what a record whose done comes before the
+       status gives, and a second raw read after the record marks again.
+     - Medium
+     - :doc:`interface` now says that outcome is free and that a later raw
+       read that finds the record's mode marks again. When a mark-raw takes
+       effect after its status has no bound.
+   * - M7
+     - The cost of two guards to a stream of raw tiles is not derived.
+     - Medium
+     - :doc:`interface` gives the count (one sector a cycle while a raw
+       verify takes at most 16 cycles, about half behind a miss or in step
+       on one bank). It is not measured.
+   * - M8
+     - The bank notes did not state that one tile's work takes effect in
+       router order, and a replayed UPDATE that meets a full buffer could be
+       read as going behind the entry's next request.
+     - Low
+     - Fixed in :doc:`bank` (Miss queue): the order is stated, and the
+       replayed UPDATE runs again before the next request.
