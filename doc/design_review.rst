@@ -861,9 +861,9 @@ listed with what became of it.
        verifies at a time, and the earlier kill of the mutant that ties
        ``mark_room`` to 1 rests on that case.
      - Medium
-     - Open. The run still passes. ``mark_raw_queued`` fills the queue's
-       back entry and the verdict register, and whether it kills that
-       mutant was not run.
+     - Run again on a copy of the RTL of dc8cca4 with ``mark_room`` tied to
+       1: ``retry`` fails (a tile never shows its metadata) and so does
+       ``mark_raw_queued``, on ``+seed`` 1. The mutant is still caught.
    * - M3
      - Only the cancel in the verify entry was built. No run took a record
        while the mark-raw waited in the verdict register or the queue.
