@@ -18,7 +18,7 @@ done
 mkdir -p "$work"
 status=0
 
-for model in messages pipeline service reserve verify_queue; do
+for model in messages pipeline service reserve verify_queue mark_raw; do
   rumur --threads "$threads" --deadlock-detection stuttering \
     --output "$work/$model.c" "$here/$model.m"
   cc -O2 -mcx16 -o "$work/$model" "$work/$model.c" -lpthread
@@ -37,5 +37,19 @@ for model in messages pipeline service reserve verify_queue; do
   fi
   sed -n '/State Space Explored/,$p' "$work/$model.log" | grep states || true
 done
+
+# The mark-raw model without the cancel must fail its order check.
+sed 's/^  CANCEL: true;/  CANCEL: false;/' "$here/mark_raw.m" >"$work/mark_raw_old.m"
+rumur --threads "$threads" --deadlock-detection stuttering \
+  --output "$work/mark_raw_old.c" "$work/mark_raw_old.m"
+cc -O2 -mcx16 -o "$work/mark_raw_old" "$work/mark_raw_old.c" -lpthread
+result=0
+timeout "$limit" "$work/mark_raw_old" >"$work/mark_raw_old.log" 2>&1 || result=$?
+if [ "$result" -eq 1 ] && grep -q "mark-raw over a record taken after its verify" "$work/mark_raw_old.log"; then
+  echo "model: mark_raw without the cancel fails its order check, as it must"
+else
+  echo "model: mark_raw without the cancel did not fail its order check (exit $result), see $work/mark_raw_old.log" >&2
+  status=1
+fi
 
 exit $status
