@@ -17,6 +17,8 @@ The ages, the hold, the retry reservation and the oldest-first picks of
 release 1.1, and the verify queue of release 1.2, are checked in three more
 models beside these two (``service.m``, ``reserve.m`` and
 ``verify_queue.m``), which :doc:`verification` describes with their results.
+The order of a mark-raw against the records of its tile is checked in
+``mark_raw.m`` (see Mark-raw model below).
 
 Both models are at the smallest size at which requests collide. Metadata is
 reduced to a value of one or two bits, and idle fields (the line of an invalid
@@ -227,6 +229,123 @@ Deliberate protocol faults
    Fill never written           13,600     Deadlock once the environment stops.
    (pipeline model)                        Two LOOKUPs of set 0 wait forever.
    ============================ ========== =======================================
+
+Mark-raw model
+--------------
+
+``model/murphi/mark_raw.m`` checks the rule of :doc:`interface` (Read streams
+and retry) that a mark-raw never replaces a record of its tile that the work
+router took after the raw verify. The model is one bank with two tiles. The
+write stream has one record waiting for the router, to either tile, and the
+read stream posts verifies of tile 0, raw or not, into a verify queue of
+three entries. The router takes one request at a time in any order, and the
+bank holds up to two taken requests. It applies them in take order for each
+tile at any later step, which stands for a hit, a miss entry or the retry
+register, and work of the other tile may pass. A verify reads the tile's
+mode when it takes effect, and a raw verify of a tile whose mode is not RAW
+gives the verdict mark.
+
+============================ ==================================================
+Part                         As modelled
+============================ ==================================================
+Guards                       Two. A raw verify takes one when the router
+                             takes it, and the entries behind it are not sent
+                             while both are held. The guard is freed when the
+                             verdict leaves the queue, with the cancel bit set
+                             from seen.
+Take notice                  A record take reaches the guards, the verdict
+                             register and the mark-raw queue one step late.
+                             The next take at the bank waits for it, because
+                             a guard armed in the cycle of the notice does not
+                             see it.
+Verdict register             One verdict, with its cancel bit. A mark verdict
+                             waits while the mark-raw queue is full, and the
+                             status is given when the verdict leaves.
+Mark-raw queue               Two entries with cancel bits. A cancelled front
+                             entry leaves without a request. The front is not
+                             taken while a take notice is on its way.
+============================ ==================================================
+
+A notice sets the cancel bit wherever the mark-raw of its tile is at that
+step. A move from one stage to the next may come before or after it, which
+covers the RTL's OR of a take in the cycle of the move.
+
+The model checks these properties:
+
+=================== ===========================================================
+Group               Check
+=================== ===========================================================
+Order               A mark-raw that takes effect was preceded at the bank by
+                    no record of its tile that took effect after its verify
+                    read the row. Ghost bits on the verify, the verdict, the
+                    queue entry and the bank request follow each mark-raw.
+Cancel              A mark-raw is cancelled only when a record of its tile was
+                    taken after its verify, so a record of the other tile or
+                    one taken before the verify leaves the mark in place.
+Status              Every posted verify waits for exactly one status, and the
+                    statuses come in post order (verifies are numbered modulo
+                    four).
+Guards              A guard is held only by a raw verify between its take and
+                    its verdict, and never more than two at once.
+Deadlock            The streams can stop posting at any time, and rumur's
+                    stuttering check then finds any state that cannot drain.
+                    This covers two guards held with a third raw verify and a
+                    mark verdict behind them.
+=================== ===========================================================
+
+The constant ``CANCEL`` set to false gives the rule before the guards, in
+which every mark verdict is sent. ``run.sh`` builds that copy after the
+models and fails unless it stops on the order check. Its counterexample has
+ten steps. A record of tile 0 and a raw verify of tile 0 are posted, the
+router takes the verify and then the record, and the bank applies both, so
+the verify reads the old compressed metadata and gives mark. The verdict
+leaves, its OK status is given, the router takes the mark-raw and the bank
+writes RAW over the record. The nearest directed test is the last part of
+``mark_raw_race`` (:doc:`verification`), in which the record is taken after
+the verify has read the row and while its mark verdict waits in the verify
+entry. No test takes the record between the verify's take and its read.
+
+Three more faults were put into copies by hand and each was caught. The run
+script does not carry them.
+
+=============================================== ====== ====================
+Fault                                           States Failing check
+=============================================== ====== ====================
+``HOLD`` false (the front may be taken while a  13,106 Order
+take notice is on its way)
+Guard key without the tile (a record of any     10,276 Cancel
+tile sets seen)
+Guard armed before the pending notice is        9,232  Cancel
+delivered
+A raw verify waits for every other raw entry    193    Deadlock
+to leave
+=============================================== ====== ====================
+
+The model has no credit timing for the landing register, so it does not show
+whether the two cycles between takes at one bank would close the ``HOLD``
+case in the RTL on their own.
+
+Run by ``run.sh`` with ``MODEL_THREADS=2`` on the project build machine,
+shared with a long timing job, on the commit that added the model, the model
+took 15 to 17 s for 2,653,128 states and 12,138,700 rules fired, with no
+error found. The copy without the cancel stopped on the order check after
+7,919 and 8,314 states in two such runs, since the point at which a thread
+finds the error varies. The figures in the fault table come from one run
+each with two threads. With
+verifies to both tiles the model ran past 300 s (over 44 million states), so
+verifies go to tile 0 only.
+
+It leaves out:
+
+* Verifies of the second tile, and the second read and write streams. The
+  verdict register alternating between two verify queues is not modelled.
+* Client UPDATE of the tile, whose order against a mark-raw is free.
+* The retry table and the status codes. A status is given or not.
+* Records deeper than one waiting for the router, the record done and the
+  table entry that it removes.
+* The cycle timing of the RTL. A step is an event, so only the order of
+  takes, effects and moves is checked, not how many cycles they take.
+* ERROR verdicts and unreadable rows.
 
 Decisions
 ---------

@@ -2029,9 +2029,12 @@ Protocol models
 The two Murphi models of the 1.0 bank are described in
 :doc:`protocol_models`. Release 1.1 changed how a bank schedules its own work
 (:doc:`bank`, Ages and hold) and release 1.2 changed the verify queue
-(:doc:`streams`), so ``model/murphi`` holds three more models. ``run.sh``
-(``make model``) builds and checks all five in turn, each under the same
-limit of 300 s.
+(:doc:`streams`), so ``model/murphi`` holds three more models. The order of
+a mark-raw against the records of its tile is checked in a sixth,
+``mark_raw.m``, which :doc:`protocol_models` describes with its results and
+its failing copy without the cancel. ``run.sh`` (``make model``) builds and
+checks all six in turn, each under the same limit of 300 s, and then checks
+that the copy without the cancel fails.
 
 Service model
 ~~~~~~~~~~~~~
