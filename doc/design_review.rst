@@ -874,7 +874,11 @@ listed with what became of it.
    * - M4
      - No Murphi model holds the guards or the cancel bits.
      - Medium
-     - See :doc:`protocol_models`.
+     - Fixed by ``model/murphi/mark_raw.m`` (:doc:`protocol_models`, Mark-raw
+       model): one bank, two tiles, two guards, the verdict register and the
+       two-entry queue with cancel bits and late take notices. It passes with
+       2,653,128 states, and ``make model`` also requires its copy without
+       the cancel to fail the order check.
    * - M5
      - The stream notes said that every cancel bit loads from the verify
        queue's cancel, which would lose a take in the cycle of a move.
