@@ -1114,6 +1114,7 @@ package metadata_tests_pkg;
       for (int i = CNT_CRC_FAIL; i < COUNTERS; i++)
         clear_counter(i);
       run_mark_queue_full();
+      mark_raw_records();
     endtask
 
     // Every client keeps bank 3 busy, so the mark-raw of the second bank 3
@@ -1152,6 +1153,69 @@ package metadata_tests_pkg;
 
       foreach (marks[i])
         wait_meta(marks[i].tile, raw_meta(marks[i].crc()));
+      check_registers();
+    endtask
+
+    // The mark verdicts of two raw reads on stream 0 wait behind a read of
+    // bank 2 that misses under a 300-cycle L2, as in mark_raw_race. Write
+    // stream 0 records the bank 6 tile and write stream 1 the bank 1 tile in
+    // that wait, so each record is taken after its tile's raw verify and
+    // must stand.
+    task mark_raw_records();
+      stream_tile slow;
+      stream_tile stored[2];
+      stream_tile fresh[2];
+      client_request r;
+      longint dones[2];
+      longint statuses;
+      longint posted;
+      longint done_cycle;
+      slow = env.new_tile({stream_line(2, 2, 28, 0), 1'b0}, 4, 0);
+      stored[0] = env.new_tile({stream_line(2, 6, 28, 0), 1'b0}, 4, 0);
+      stored[1] = env.new_tile({stream_line(2, 1, 28, 0), 1'b0}, 4, 0);
+      do_request(0, OP_UPDATE, slow.tile, slow.record_meta(), r);
+      do_request(0, OP_INVALIDATE, slow.tile, '0, r);
+      foreach (stored[w])
+        do_request(0, OP_UPDATE, stored[w].tile, stored[w].record_meta(), r);
+      wait_quiet(5000);
+
+      // Raw reads behind the miss
+      l2.min_delay = 300;
+      l2.max_delay = 300;
+      statuses = readers[0].statuses;
+      posted = env.cycle;
+      read_tile(0, slow);
+      foreach (stored[w])
+        read_tile(0, env.new_tile(stored[w].tile, 1, 1));
+      while (readers[0].verifies.size() < 3 && readers[0].statuses == statuses && env.cycle - posted < 2000)
+        @(env.tick);
+      wait_cycles(60);
+
+      // Records in the verdicts' wait
+      foreach (fresh[w]) begin
+        fresh[w] = env.new_tile(stored[w].tile, 4, 0);
+        dones[w] = writers[w].dones;
+        writers[w].in.queue.push_back(fresh[w]);
+      end
+      posted = env.cycle;
+      while ((writers[0].dones == dones[0] || writers[1].dones == dones[1]) && readers[0].statuses == statuses &&
+             env.cycle - posted < 2000)
+        @(env.tick);
+      if (writers[0].dones == dones[0] || writers[1].dones == dones[1] || readers[0].statuses != statuses)
+        fail("mark-raw records: a record was not done before the first status on stream 0, so the case was not built");
+      done_cycle = env.cycle;
+      expect_code_string(0, "000", "slow read, then two raw reads' marks");
+      $display("mark-raw records: both records done at cycle %0d, the three statuses out by cycle %0d", done_cycle, env.cycle);
+      l2.min_delay = 6;
+      l2.max_delay = 12;
+      wait_quiet(5000);
+
+      foreach (fresh[w]) begin
+        do_request(0, OP_LOOKUP, fresh[w].tile, '0, r);
+        if (r.observed_data != fresh[w].record_meta())
+          fail($sformatf("mark-raw records: tile %08h holds %012h, the record that write stream %0d posted during its mark verdict's wait wrote %012h",
+                         fresh[w].tile, r.observed_data, w, fresh[w].record_meta()));
+      end
       check_registers();
     endtask
 
