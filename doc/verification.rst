@@ -271,7 +271,9 @@ about 25 s together.
        clearing an entry, one tile on both streams, statuses in tile order
        on both, counters read and cleared. Then twelve one-sector raw reads
        that fill the mark-raw queue behind a busy bank, each tile stored as
-       RAW afterwards.
+       RAW afterwards. Last, two raw reads whose mark verdicts wait behind a
+       slow miss while write streams 0 and 1 each record one of the two
+       tiles, and both tiles must keep their records.
      - 6, 11
      - 0.4 s
    * - ``+test=lockstep``
@@ -1523,6 +1525,53 @@ the tile ends RAW. With every raw verdict cancelled, ``mark_raw_race``
 fails on its first pass, where the tile must end RAW. On the unchanged RTL
 the old model expects RAW for the first tile of ``raw_guard_wait``, whose
 record's done comes after the status, and the run fails at that LOOKUP.
+
+These three runs belong to sign-off's extra bench, and the twelve runs of
+``design.json`` had no record taken after its tile's raw verify. In the last
+draw of sign-off's mutants check, mutant 11 (``metadata_unit.v:628``,
+``record_taken[0]`` stuck at 0) was caught only by ``mark_raw_queued``, so
+the design's own bench caught 29 of 30. Since commit bb3a5d2 the ``retry``
+run ends with a short form of the last pass of ``mark_raw_race`` on both
+write streams. Under a 300-cycle L2, stream 0 reads a bank 2 tile that
+misses and then one-sector raw copies of a bank 6 and a bank 1 tile, whose
+verdicts are mark and wait behind the miss. Sixty cycles after the third
+verify is posted, write stream 0 posts a record of the bank 6 tile and
+write stream 1 one of the bank 1 tile. Both dones must come before the
+first status on stream 0, or the run fails because the case was not built.
+The codes must be 000 and each tile must then hold its record. With
+``+seed=1`` both records are done at cycle 9284 and the three statuses are
+out by cycle 9533.
+
+We built the bench without ``tb/schedule_probes.sv``, as ``design.json``
+lists it, on the RTL and on two scratch copies in which one bit of
+``record_taken <= record_valid & record_ready`` is held at 0, and ran
+``retry`` in Verilator:
+
+============================== =========== ============ ===================
+Build                          ``+seed``   Bench of     Bench of bb3a5d2
+                                           20bf59e
+============================== =========== ============ ===================
+RTL                            1 to 5      pass         pass
+``record_taken[0]`` held at 0  1 to 5      pass         fail, tile 9e000f24
+``record_taken[1]`` held at 0  1 to 5      pass         fail, tile 9e000f2a
+============================== =========== ============ ===================
+
+The failure with bit 0 held and ``+seed=1`` is::
+
+  BENCH FAIL: mark-raw records: tile 9e000f24 holds 2eea111e008f, the record that write stream 0 posted during its mark verdict's wait wrote 2636a38df740 (cycle 9590, 6847260)
+
+The tile ends RAW, as the mark-raw left it. With bit 1 held the bank 1 tile
+fails in the same way at cycle 9595. The case adds 2,507 cycles to
+``retry`` (10,718 instead of 8,211 with ``+seed=1``), and the longest wait
+of a MISS answer after its fill is unchanged on seeds 1 to 5. On this
+machine, under the load of another long job, ``retry`` took 0.5 to 0.9 s
+before and 0.7 to 1.1 s after (the 0.4 s in Runs was measured before the
+case, on a lighter load). All twelve runs of ``design.json`` passed with
+``+seed=1`` on the bench of commit bb3a5d2, in 18.6 s and 17.4 s together
+on two passes, within the bench's 40 s.
+``retry`` also passes on ``+seed`` 1 to 3 in the build with the probes. The
+other eleven runs were run with ``+seed=1`` only, and neither ``make
+check-bounds`` nor sign-off's mutants check was run again on this bench.
 
 Run time
 ~~~~~~~~
