@@ -4,11 +4,11 @@ Release note 1.3
 Release 1.3 of the metadata unit is a functional ECO of release 1.2 on the
 same outline, pins, keep-out, supplies and macro placement, so a parent that
 has placed release 1.0, 1.1 or 1.2 can take it in place. It is the design of
-commit 9567ba4, whose RTL is that of dc8cca4. It is not signed off, because
+commit 0c13567, whose RTL is that of dc8cca4. It is not signed off, because
 sign-off's size check fails: synthesis gives 124,700 cells against the bar
 of 120,000, 1.5 times the 80,000 that the requirements plan, and
-``signoff/pending`` lists it. Run 56 is the whole ``make signoff`` of
-9567ba4 beside the locked limits.
+``signoff/pending`` lists it. Run 58 is the whole ``make signoff`` of
+0c13567 beside the locked limits.
 
 The ECO
 -------
@@ -45,7 +45,7 @@ The parent's view
 
 The outline, pins, supplies, obstructions, keep-out and macros are those of
 release 1.0. ``make check-abstract`` and the view read-back run in ``make
-signoff`` (run 56).
+signoff`` (run 58).
 
 Timing and size
 ---------------

@@ -63,5 +63,5 @@ database gives 24,193 SLVT cells of 148,911, 16.25%. Synthesis of dc8cca4
 gives 125,101 cells (124,700 without buffers and ties, sign-off's count),
 and the netlist fills 66.96% of the frozen outline at the floorplan.
 
-Not run on these layouts in the flow: sign-off (run 56 is the whole
-``make signoff`` of 9567ba4, which carries this RTL).
+Not run on these layouts in the flow: sign-off (run 58 is the whole
+``make signoff`` of 0c13567, which carries this RTL).

@@ -63,6 +63,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 53  Layout of 4010dbe         final          -42.1    -7.64     +7.4    54 tracks  n/a   25,943 cells   146,383
 54  Layout, max-effort netlist global route  -456.1   -15.84    -34.8   166 tracks n/a   25,765 cells   141,286
 55  Layout of dc8cca4         final          +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
+56  Landing checks, 9567ba4   ECO            +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
+57  make signoff, 9567ba4     sign-off       n/a      n/a       n/a     n/a        n/a   26,166 cells   148,911
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -105,7 +107,12 @@ layout to detailed routing equals run 51's at the same four threads.
 Runs 53 to 55 are the layouts of release 1.3 (record 019): run 53 with the
 guards of raw verifies compared against the router's late grant, run 54 the
 netlist of synthesis at max effort, stopped after global routing, and run 55
-with the registered copy of the grant (commit dc8cca4), the release layout.
+with the registered copy of the grant (commit dc8cca4), the release layout. Run 56 is
+``.ci/run`` on a fresh clone of 9567ba4 with an empty home and four threads;
+it passed in 20 minutes, with the layout of run 55. Run 57, ``make signoff``
+of 9567ba4, was stopped 44 minutes in, after its slack, rtl and 13 other
+checks had passed, because the bench gained the record case of ``retry``
+(commit bb3a5d2) and the sign-off was started again on 0c13567 as run 58.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
