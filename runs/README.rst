@@ -115,6 +115,6 @@ checks had passed, because the bench gained the record case of ``retry``
 (commit bb3a5d2) and the sign-off was started again on 0c13567 as run 58.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
-run 46 (commit 1b62d8c) over its cells, with the power grid left out. It is drawn by
+run 55 (commit dc8cca4) over its cells, with the power grid left out. It is drawn by
 ``flow/picture.tcl`` (``make picture``, the routes view) and committed as a
 generated file.
