@@ -65,6 +65,8 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 55  Layout of dc8cca4         final          +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
 56  Landing checks, 9567ba4   ECO            +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
 57  make signoff, 9567ba4     sign-off       n/a      n/a       n/a     n/a        n/a   26,166 cells   148,911
+58  make signoff, 0c13567     sign-off OPEN  +11.2    0         +3.1    n/a        0     26,166 cells   148,911
+59  Landing checks, 0c13567   ECO            +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -112,7 +114,11 @@ with the registered copy of the grant (commit dc8cca4), the release layout. Run 
 it passed in 20 minutes, with the layout of run 55. Run 57, ``make signoff``
 of 9567ba4, was stopped 44 minutes in, after its slack, rtl and 13 other
 checks had passed, because the bench gained the record case of ``retry``
-(commit bb3a5d2) and the sign-off was started again on 0c13567 as run 58.
+(commit bb3a5d2) and the sign-off was started again on 0c13567 as run 58. Run
+58 ended ``SIGNOFF OPEN`` with only the size check failing, under its row in
+``signoff/pending`` (record 020). Run 59 is ``.ci/run`` on a fresh clone of
+0c13567 with an empty home and four threads; it passed in 20 minutes, with
+mutants at 100% by the design's own bench.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 55 (commit dc8cca4) over its cells, with the power grid left out. It is drawn by

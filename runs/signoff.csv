@@ -1,20 +1,20 @@
 name,figure,value
 metadata_unit,bench_aligned_stream_sectors_per_cycle,1
-metadata_unit,bench_cycles,17315
+metadata_unit,bench_cycles,17287
 metadata_unit,bench_hit_latency_cycles,6
 metadata_unit,bench_lookups_per_cycle,4
 metadata_unit,bench_short_tile_sectors_per_cycle,0.47
 metadata_unit,bench_stream_sectors_per_cycle,1
-metadata_unit,cell_area_um2,25962.8
+metadata_unit,cell_area_um2,26165.6
 metadata_unit,core_area_um2,57147.8
 metadata_unit,die_area_um2,59254.1
-metadata_unit,excepted_endpoints,7200
+metadata_unit,excepted_endpoints,7258
 metadata_unit,exceptions,16
-metadata_unit,hold_slack_ns,0.003218
+metadata_unit,hold_slack_ns,0.003077
 metadata_unit,max_delays_ns,10.714
 metadata_unit,period_ns,0.714
-metadata_unit,power_mw,234.619
-metadata_unit,setup_slack_ns,0.006987
-metadata_unit,synth_cells,123350
-metadata_unit,timed_endpoints,163506
-metadata_unit,wire_length_um,1.83476e+06
+metadata_unit,power_mw,235.723
+metadata_unit,setup_slack_ns,0.011197
+metadata_unit,synth_cells,125101
+metadata_unit,timed_endpoints,164446
+metadata_unit,wire_length_um,1.92959e+06
