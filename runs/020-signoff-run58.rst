@@ -117,5 +117,4 @@ that sign-off allows. Its 19 figures are copied from the clone into
 ``runs/signoff.csv``.
 
 Not run in this sign-off: ``make model`` (outside ``make signoff``). The
-mark-raw Murphi model was run on its own (:doc:`protocol_models` in
-``doc/``).
+mark-raw Murphi model was run on its own (``doc/protocol_models.rst``).
