@@ -50,32 +50,25 @@ Clocks and latency
 the constraints count from the mean clock arrival at the block's registers,
 so the parent must match its own clock at the block's pins to that mean.
 The mean arrival from the ``clk`` pin, which the parent sees as the block's
-clock latency, is:
+clock latency, is (sign-off of release 1.3, run 58):
 
 ========== ============= ============= =============
 Clock      SS            TT            FF
 ========== ============= ============= =============
-``clk``    327 ps        243 ps        197 ps
-``pclk``   95 ps         69 ps         55 ps
+``clk``    418.3 ps      308.0 ps      246.3 ps
+``pclk``   107.1 ps      78.4 ps       62.0 ps
 ========== ============= ============= =============
 
-In release 1.0 the ``clk`` latency was 353, 264 and 214 ps, so a parent that
-matched its clock to release 1.0 must move it by 26 ps at SS. Port registers
-lie within 19.2 ps of that mean at SS, against the 35.7
-ps (5% of the period) that sign-off allows. The input and output budgets of
+Port registers lie within 30.1 ps of that mean at SS, against the 35.7 ps
+(5% of the period) that sign-off allows. The input and output budgets of
 each interface are those of the limits in ``signoff/``, from 40% of the
 period for the stream ports to 50% for the fabric ports.
 
-Release 1.2 fences the streams' entry and exit buffers into the edge
-columns of their pins (record 015 in ``runs/``), and each buffer's clock
-gate now drives flops along the whole edge. The tree builder reported a
-``clk`` latency of 454 to 480 ps at SS after the tree of run 46, against 330
-to 348 ps for release 1.1, so a parent that takes release 1.2 must move its
-clock at the block's pin by about 125 ps at SS. The table above is that of
-release 1.1. Sign-off gives release 1.2 a mean ``clk`` arrival at the port
-registers of 446.8 ps at SS, 329.4 ps at TT and 264.6 ps at FF, with every
-port register within 21.0 ps of the mean at SS, and a ``pclk`` mean of 69.2
-ps at SS (run 48, record 017).
+The streams' entry and exit buffers are fenced into the edge columns of
+their pins (record 015 in ``runs/``), and each buffer's clock gate drives
+flops along the whole edge, which is what makes the ``clk`` latency this
+long. Release 1.2 had a mean of 446.8 ps at SS (run 48), so a parent that
+balanced its clock to release 1.2 must move it by 28.5 ps at SS.
 
 Resets and start-up
 -------------------

@@ -7,8 +7,9 @@ has placed release 1.0, 1.1 or 1.2 can take it in place. It is the design of
 commit 0c13567, whose RTL is that of dc8cca4. It is not signed off, because
 sign-off's size check fails: synthesis gives 124,700 cells against the bar
 of 120,000, 1.5 times the 80,000 that the requirements plan, and
-``signoff/pending`` lists it. Run 58 is the whole ``make signoff`` of
-0c13567 beside the locked limits.
+``signoff/pending`` lists it. Run 58, the whole ``make signoff`` of
+0c13567 beside the locked limits, ended ``SIGNOFF OPEN`` with 27 checks
+passed and the size check as the only failure (record 020 in ``runs/``).
 
 The ECO
 -------
@@ -43,23 +44,35 @@ before.
 The parent's view
 -----------------
 
-The outline, pins, supplies, obstructions, keep-out and macros are those of
-release 1.0. ``make check-abstract`` and the view read-back run in ``make
-signoff`` (run 58).
+``make check-abstract`` compared the abstract and final DEF of run 58 with
+the lists of release 1.0 and passed. The outline, the 3,534 signal pins,
+VDD and VSS, the M8 and M9 obstructions, the keep-out and the 24 macros are
+unchanged. The timing models keep their 92 arcs at 23 ports and read back
+within 0.83 ps of flat timing.
 
-Timing and size
----------------
+Timing, power and IR
+--------------------
 
 ============================ ================== ==================
-Figure                       Release 1.3        Release 1.2
+Figure (sign-off)            Release 1.3        Release 1.2
 ============================ ================== ==================
-Setup at SS, flow's timer    +15.2 ps (run 55)  +5.7 ps (run 46)
-Hold at FF, flow's timer     +8.1 ps (run 55)   +7.6 ps (run 46)
+Setup at SS                  +11.2 ps           +7.0 ps
+Port registers to the mean   30.1 ps            21.0 ps
+Clock-pin slew at TT         41.4 ps            38.9 ps
+Hold at FF                   +3.1 ps            +3.2 ps
+Hold at SS                   +13.6 ps           +11.7 ps
 Global route, flow's timer   -8.9 ps            -1.4 ps
-SLVT share of routed cells   16.25%             n/a
+IR drop, worst rail          1.85%              2.16%
+SLVT share of routed cells   16.25%             not checked
 Synthesized cells            125,101            123,374
 Placed and routed cells      148,911            146,692
 ============================ ================== ==================
+
+Sign-off's mean ``clk`` arrival at the port registers is 418.3 ps at SS,
+308.0 ps at TT and 246.3 ps at FF, 28.5 ps earlier at SS than in release
+1.2, so a parent that balanced its clock to release 1.2 must follow it
+(:doc:`integration`, Clocks and latency). Power at the workload is 235.7 mW
+at TT.
 
 What is open
 ------------
