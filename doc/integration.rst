@@ -4,10 +4,10 @@ Integration notes
 The metadata unit goes into the GPU as one hard block per render backend.
 This page is for the engineer who places it, feeds its supplies and closes
 timing around it. Ports and registers are in :doc:`interface`, and the
-design in :doc:`specification`. The figures are those of release 1.1, from
-run 41, the sign-off of commit a2c6b68 from a clean checkout (record 014 in
-``runs/``), unless a line says otherwise. Release 1.0 (run 27) had the same
-outline, pins and macros.
+design in :doc:`specification`. The clock, power and IR figures are those of
+release 1.3, from run 58, the ``make signoff`` of commit 0c13567 from a clean
+checkout (record 020 in ``runs/``), and the others name their run. Releases
+1.0 to 1.2 had the same outline, pins and macros.
 
 Outline and pins
 ----------------
@@ -106,11 +106,11 @@ Supplies and IR drop
 
 VDD and VSS are pins on the M9 straps of the block's M8 and M9 mesh, which
 the GPU's grid feeds from above. At the workload's activity the block draws
-229.5 mW at TT (sign-off's power check, SRAMs at the power that the
-specification gives), and the static drop inside the block is at most 1.84%
-on the worse rail, against the 3% limit of each rail. The parent's grid must
-therefore keep its own drop to the block's pins within the rest, about
-1.16% of 0.7 V on the worse rail.
+235.7 mW at TT (sign-off's power check, SRAMs at the power that the
+specification gives), and the static drop inside the block is at most 1.85%
+(on VSS; 1.32% on VDD), against the 3% limit of each rail. The parent's grid
+must therefore keep its own drop to the block's pins within the rest, about
+1.15% of 0.7 V on the worse rail.
 
 Release change
 --------------
