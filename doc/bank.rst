@@ -246,15 +246,13 @@ these cases:
   waiting.
 * The write buffer is full, or the tag queue holds two slots or more.
 
-Tag writes had a wait of two cycles until commit 49400b8, because the tag
-queue has no relief beside client requests (see BUSY cases beyond the
-interface). That cost lookups whenever a write stream recorded into clean
-lines. The first record to a clean line queues a tag write, and with two
-write streams on fresh lines a window of 1,000 cycles has some 170 of them.
-Each one whose bank stayed busy for two cycles lowered every ready, and such
-windows lost 180 to 290 lookups. The two-slot term now guards the queue
-instead. A burst of UPDATEs of clean lines on one bank
-reaches two slots within a few cycles and is throttled there, as before.
+The tag queue has no relief beside client requests (see BUSY cases beyond
+the interface), so the two-slot term guards it: a burst of UPDATEs of clean
+lines on one bank reaches two slots within a few cycles and is throttled
+there. A single waiting tag write asks for a cycle only after 15 cycles,
+because the first record to every clean line queues one, and with two write
+streams on fresh lines a window of 1,000 cycles has some 170 of them. A short
+wait would lower every ready for many of them (see Throttle figures).
 
 A throttle still lowers every client's ready only while the bank serves a
 granted request, so ready is low for at most six cycles.
