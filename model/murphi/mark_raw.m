@@ -233,6 +233,18 @@ begin
   end;
 end;
 
+-- The front of the mark-raw queue leaves
+procedure PopMark();
+begin
+  for m: MarkId do
+    if m + 1 < mark_count then
+      marks[m] := marks[m + 1];
+    end;
+  end;
+  mark_count := mark_count - 1;
+  undefine marks[mark_count];
+end;
+
 procedure Take(kind: Kind; tile: TileId; number: Number; stale: boolean);
 begin
   bank[bank_count].kind := kind;
@@ -363,13 +375,7 @@ rule "router takes the mark-raw"
 ==>
 begin
   Take(MARK_WORK, marks[0].tile, 0, marks[0].stale);
-  for m: MarkId do
-    if m + 1 < mark_count then
-      marks[m] := marks[m + 1];
-    end;
-  end;
-  mark_count := mark_count - 1;
-  undefine marks[mark_count];
+  PopMark();
   Deliver();
 end;
 
@@ -464,13 +470,7 @@ rule "cancelled mark-raw leaves"
 ==>
 begin
   assert marks[0].late "mark-raw cancelled without a record taken after its verify";
-  for m: MarkId do
-    if m + 1 < mark_count then
-      marks[m] := marks[m + 1];
-    end;
-  end;
-  mark_count := mark_count - 1;
-  undefine marks[mark_count];
+  PopMark();
 end;
 
 -- Properties

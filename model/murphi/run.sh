@@ -18,10 +18,15 @@ done
 mkdir -p "$work"
 status=0
 
-for model in messages pipeline service reserve verify_queue mark_raw; do
+# build NAME SOURCE
+build() {
   rumur --threads "$threads" --deadlock-detection stuttering \
-    --output "$work/$model.c" "$here/$model.m"
-  cc -O2 -mcx16 -o "$work/$model" "$work/$model.c" -lpthread
+    --output "$work/$1.c" "$2"
+  cc -O2 -mcx16 -o "$work/$1" "$work/$1.c" -lpthread
+}
+
+for model in messages pipeline service reserve verify_queue mark_raw; do
+  build "$model" "$here/$model.m"
 
   # The verifier exits 0 only when it finds no error.
   result=0
@@ -40,9 +45,7 @@ done
 
 # The mark-raw model without the cancel must fail its order check.
 sed 's/^  CANCEL: true;/  CANCEL: false;/' "$here/mark_raw.m" >"$work/mark_raw_old.m"
-rumur --threads "$threads" --deadlock-detection stuttering \
-  --output "$work/mark_raw_old.c" "$work/mark_raw_old.m"
-cc -O2 -mcx16 -o "$work/mark_raw_old" "$work/mark_raw_old.c" -lpthread
+build mark_raw_old "$work/mark_raw_old.m"
 result=0
 timeout "$limit" "$work/mark_raw_old" >"$work/mark_raw_old.log" 2>&1 || result=$?
 if [ "$result" -eq 1 ] && grep -q "mark-raw over a record taken after its verify" "$work/mark_raw_old.log"; then
