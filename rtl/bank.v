@@ -54,6 +54,9 @@ module bank #(
     output [47:0] result_data,
     output result_error,
 
+    output reg update_seen,
+    output [T+8:0] update_key,
+
     output l2_req_valid,
     input l2_req_ready,
     output l2_req_write,
@@ -78,7 +81,7 @@ module bank #(
 
     localparam T = TAG_BITS;
     localparam [BANK_BITS-1:0] BANK = BANK_INDEX;
-    localparam INPUTS = 3 * T + 36;
+    localparam INPUTS = 3 * T + 37;
     localparam OUTPUTS = 2 * T + 99;
     localparam QUALIFIED = 8 + (T + 3) + 8 + 8 + 8 + T;
     localparam REST_GROUPS = (OUTPUTS - QUALIFIED + 7) / 8;
@@ -133,6 +136,82 @@ module bank #(
     wire [T-1:0] held_tag = ~work_tag_n;
     wire held_odd = ~work_odd_n;
     wire [47:0] held_data = ~work_data_n;
+
+    // Updates started in H1
+    // A client UPDATE or a record that H1 starts is kept for two cycles.
+    // The first copy goes to the verify queues and the retry controller,
+    // which cancel a mark-raw of the tile; both copies cancel a mark-raw that
+    // lands here while they were still on their way there.
+    localparam [2:0] MARK_SOURCE = 3'd4;
+    wire client_update = client_valid & (client_op == 2'd1);
+    wire record_start = work_ready & ~held_kind & ~held_source[2];
+    reg [T+8:0] update_key_held;
+    reg update_seen_2;
+    reg [T+8:0] update_key_2;
+    wire update_clock;
+    wire update_clock_2;
+
+    clock_gate u_update_gate (
+        .clk(clk),
+        .enable(client_valid | work_ready),
+        .scan_en(scan_en),
+        .gated_clock(update_clock)
+    );
+
+    clock_gate u_update_gate_2 (
+        .clk(clk),
+        .enable(update_seen),
+        .scan_en(scan_en),
+        .gated_clock(update_clock_2)
+    );
+
+    always @(posedge clk) begin
+        if (reset) begin
+            update_seen <= 1'b0;
+            update_seen_2 <= 1'b0;
+        end else begin
+            update_seen <= up & (client_update | record_start);
+            update_seen_2 <= update_seen;
+        end
+    end
+
+    always @(posedge update_clock) begin
+        update_key_held <= client_valid ? {client_tag, client_set, client_odd} : {held_tag, held_set, held_odd};
+    end
+
+    always @(posedge update_clock_2) begin
+        update_key_2 <= update_key_held;
+    end
+
+    assign update_key = update_key_held;
+
+    // Mark-raw in the landing register
+    // A client UPDATE of the tile that H1 starts while the mark-raw waits
+    // here, or that was started in the two cycles before it landed, voids
+    // it, and the control then runs it as a lookup whose result the router
+    // drops. A mark-raw waits its first cycle here, so that the void bit is
+    // a register when the control may issue it.
+    wire [T+8:0] held_key = {held_tag, held_set, held_odd};
+    wire held_mark = work_held & ~held_kind & (held_source == MARK_SOURCE);
+    reg work_waited;
+    reg work_void;
+    wire work_fresh = work_held & ~work_waited;
+    wire client_on_held = client_update & ({client_tag, client_set, client_odd} == held_key);
+    wire earlier_on_held = (update_seen & (update_key_held == held_key)) | (update_seen_2 & (update_key_2 == held_key));
+    wire work_void_next = held_mark & (work_void | client_on_held | (work_fresh & earlier_on_held));
+    wire control_work_valid = work_held & ~(work_fresh & held_mark);
+    wire control_work_kind = held_kind | work_void;
+    wire stage_mark;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            work_waited <= 1'b0;
+            work_void <= 1'b0;
+        end else begin
+            work_waited <= work_held & ~work_ready;
+            work_void <= work_void_next & ~work_ready;
+        end
+    end
 
     // Control outputs
     wire tag_enable;
@@ -202,12 +281,13 @@ module bank #(
         .client_set(client_set),
         .client_tag(client_tag),
         .client_odd(client_odd),
-        .work_valid(work_held),
-        .work_kind(held_kind),
+        .work_valid(control_work_valid),
+        .work_kind(control_work_kind),
         .work_set(held_set),
         .work_tag(held_tag),
         .work_odd(held_odd),
         .work_ready(work_ready),
+        .stage_mark(stage_mark),
         .late_ready(late_ready),
         .result_ready(result_ready),
         .l2_req_ready(l2_req_ready),
@@ -367,6 +447,8 @@ module bank #(
         pipe_tag <= request_tag;
         pipe_data <= request_data;
     end
+
+    assign stage_mark = pipe_tag[5:3] == MARK_SOURCE;
 
     // The H2 registers are gated by what stands in H2, which the control
     // gives from registers, and its late decision either selects their data
@@ -587,8 +669,8 @@ module bank #(
         client_set,
         client_tag,
         client_odd,
-        work_held,
-        held_kind,
+        control_work_valid,
+        control_work_kind,
         held_set,
         held_tag,
         held_odd,
@@ -600,7 +682,8 @@ module bank #(
         l2_rsp_entry,
         tag_check,
         row_corrected,
-        row_uncorrectable
+        row_uncorrectable,
+        stage_mark
     };
 
     wire [OUTPUTS-1:0] primary_outputs = {
@@ -659,6 +742,7 @@ module bank #(
     wire [T+2:0] shadow_tag_read;
     wire shadow_row_corrected;
     wire shadow_row_uncorrectable;
+    wire shadow_stage_mark;
 
     assign {
         shadow_reset,
@@ -680,7 +764,8 @@ module bank #(
         shadow_l2_rsp_entry,
         shadow_tag_read,
         shadow_row_corrected,
-        shadow_row_uncorrectable
+        shadow_row_uncorrectable,
+        shadow_stage_mark
     } = ~input_delay_2;
 
     wire shadow_work_ready;
@@ -755,6 +840,7 @@ module bank #(
         .work_set(shadow_work_set),
         .work_tag(shadow_work_tag),
         .work_odd(shadow_work_odd),
+        .stage_mark(shadow_stage_mark),
         .late_ready(shadow_late_ready),
         .result_ready(shadow_result_ready),
         .l2_req_ready(shadow_l2_req_ready),

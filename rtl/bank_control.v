@@ -24,6 +24,7 @@ module bank_control #(
     input [TAG_BITS-1:0] work_tag,
     input work_odd,
     output work_ready,
+    input stage_mark,
 
     input late_ready,
     input result_ready,
@@ -214,6 +215,8 @@ module bank_control #(
     reg [T-1:0] retry_tag_n;
     reg retry_odd_n;
     reg retry_error;
+    reg retry_mark;
+    reg retry_void;
     wire [7:0] retry_set = ~retry_set_n;
     wire [T-1:0] retry_tag = ~retry_tag_n;
     wire retry_odd = ~retry_odd_n;
@@ -381,7 +384,7 @@ module bank_control #(
             internal_tag_bits = work_tag;
             internal_odd = work_odd;
         end else if (internal_retry) begin
-            internal_op = {1'b0, retry_update};
+            internal_op = {1'b0, retry_update & ~retry_void};
             internal_set = retry_set;
             internal_tag_bits = retry_tag;
             internal_odd = retry_odd;
@@ -979,10 +982,29 @@ module bank_control #(
 
     always @(posedge retry_clock) begin
         retry_update <= update_op;
+        retry_mark <= stage_mark & update_op;
         retry_set_n <= ~h2_set;
         retry_tag_n <= ~h2_tag;
         retry_odd_n <= ~h2_odd;
         retry_error <= h2_error | tag_error;
+    end
+
+    // Mark-raw in the retry register
+    // Clients pass a mark-raw that waits here, so a client UPDATE of its
+    // tile that H1 starts from its own H2 cycle on voids it, and the retry
+    // then runs as a lookup. H1 starts no client request in a cycle that
+    // issues the retry, so the register covers every client ahead of it.
+    wire client_update = client_valid & (client_op == UPDATE);
+    wire client_on_stage = client_update & (client_set == h2_set) & (client_tag == h2_tag) & (client_odd == h2_odd);
+    wire client_on_retry = client_update & (client_set == retry_set) & (client_tag == retry_tag) & (client_odd == retry_odd);
+
+    always @(posedge clk) begin
+        if (reset)
+            retry_void <= 1'b0;
+        else if (work_request)
+            retry_void <= stage_mark & update_op & client_on_stage;
+        else if (retry_valid & retry_mark & client_on_retry)
+            retry_void <= 1'b1;
     end
 
     // Victim and fill buffers

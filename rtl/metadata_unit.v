@@ -335,6 +335,10 @@ module metadata_unit #(
   assign client3_rsp_data = response_data[191:144];
 
   // Banks
+  // Each bank gives the update that its H1 started in the cycle before, for
+  // the guards and cancel bits of mark-raws.
+  wire [BANKS - 1:0]              update_seen;
+  wire [BANKS * (TAG_BITS + 9) - 1:0] update_key;
   genvar b;
 
   generate
@@ -383,6 +387,8 @@ module metadata_unit #(
         .result_slot         (result_slot[b * 3 +: 3]),
         .result_data         (result_data[b * 48 +: 48]),
         .result_error        (result_error[b]),
+        .update_seen         (update_seen[b]),
+        .update_key          (update_key[b * (TAG_BITS + 9) +: TAG_BITS + 9]),
         .l2_req_valid        (bank_l2_req_valid[b]),
         .l2_req_ready        (bank_l2_req_ready[b]),
         .l2_req_write        (bank_l2_req_write[b]),
@@ -619,27 +625,6 @@ module metadata_unit #(
   wire [1:0]                   verdict_mark;
   wire [1:0]                   verdict_cancel;
 
-  // Records taken by the router, for the guards of raw verifies
-  // The router's ready comes late, so the guards and cancel bits compare a
-  // copy registered one cycle after the take.
-  reg [1:0]  record_taken;
-  reg [63:0] record_key;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      record_taken <= 2'b00;
-    end else begin
-      record_taken <= record_valid & record_ready;
-    end
-  end
-
-  always @(posedge clk) begin
-    record_key <= {
-      record_tag[1 * TAG_BITS +: TAG_BITS], record_set[15:8], record_bank[1 * BANK_BITS +: BANK_BITS], record_odd[1],
-      record_tag[0 * TAG_BITS +: TAG_BITS], record_set[7:0], record_bank[0 * BANK_BITS +: BANK_BITS], record_odd[0]
-    };
-  end
-
   wire        read0_post_valid;
   wire        read0_post_ready;
   wire [31:0] read0_post_tile;
@@ -704,8 +689,8 @@ module metadata_unit #(
     .result_slot  (verify_result_slot[0 * 3 +: 3]),
     .result_data  (verify_result_data[0 * 48 +: 48]),
     .result_error (verify_result_error[0]),
-    .record_taken (record_taken),
-    .record_key   (record_key),
+    .update_seen  (update_seen),
+    .update_key   (update_key),
     .verify_valid (verdict_valid[0]),
     .verify_ready (verdict_ready[0]),
     .verify_tile  (verdict_tile[0 * 32 +: 32]),
@@ -780,8 +765,8 @@ module metadata_unit #(
     .result_slot  (verify_result_slot[1 * 3 +: 3]),
     .result_data  (verify_result_data[1 * 48 +: 48]),
     .result_error (verify_result_error[1]),
-    .record_taken (record_taken),
-    .record_key   (record_key),
+    .update_seen  (update_seen),
+    .update_key   (update_key),
     .verify_valid (verdict_valid[1]),
     .verify_ready (verdict_ready[1]),
     .verify_tile  (verdict_tile[1 * 32 +: 32]),
@@ -832,8 +817,8 @@ module metadata_unit #(
     .notice0_tile     (done_tile[31:0]),
     .notice1_valid    (done_valid[1]),
     .notice1_tile     (done_tile[63:32]),
-    .record_taken     (record_taken),
-    .record_key       (record_key),
+    .update_seen      (update_seen),
+    .update_key       (update_key),
     .status0_valid    (decompressor0_status_valid),
     .status0_tile     (decompressor0_status_tile),
     .status0_code     (decompressor0_status_code),

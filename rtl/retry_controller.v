@@ -3,8 +3,8 @@
 // looks the tile up in a four-entry table of tiles under retry and gives the
 // stream its status from that stream's own status register. Record dones
 // remove their tile from the table first in the same cycle. A raw copy over a
-// tile not yet stored as RAW is queued as a mark-raw update, which a record of
-// the tile taken by the router after the raw verify cancels.
+// tile not yet stored as RAW is queued as a mark-raw update, which another
+// update of the tile that its bank starts after the raw verify cancels.
 module retry_controller #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -37,8 +37,8 @@ module retry_controller #(
   input                  notice1_valid,
   input  [31:0]          notice1_tile,
 
-  input  [1:0]           record_taken,
-  input  [63:0]          record_key,
+  input  [BANKS-1:0]     update_seen,
+  input  [BANKS*(TAG_BITS+9)-1:0] update_key,
 
   output                 status0_valid,
   output [31:0]          status0_tile,
@@ -290,22 +290,24 @@ module retry_controller #(
 
   assign mark_room = ~back_valid;
 
-  // Cancel on a record of the tile taken after the raw verify. A cancelled
-  // front entry leaves without a request. The takes arrive a cycle late, so
-  // a front entry also waits a cycle after a take for its bank, until its
-  // cancel bit has seen that record.
-  function taken_for;
+  // Cancel on an update of the tile that its bank starts after the raw
+  // verify. A cancelled front entry leaves without a request. The starts
+  // arrive a cycle late, and the bank itself cancels a mark-raw that lands
+  // while the two starts before its take are still on their way.
+  function update_for;
     input [31:0] key;
+    reg [BANK_BITS-1:0] bank;
     begin
-      taken_for = (record_taken[0] & (record_key[31:0] == key)) | (record_taken[1] & (record_key[63:32] == key));
+      bank = key[BANK_BITS:1];
+      update_for = update_seen[bank] & (update_key[(TAG_BITS+9)*bank +: TAG_BITS+9] == {key[31:BANK_BITS+1], key[0]});
     end
   endfunction
 
-  wire front_hit = taken_for(front[31:0]);
-  wire back_hit = taken_for(back[31:0]);
+  wire front_hit = update_for(front[31:0]);
+  wire back_hit = update_for(back[31:0]);
   wire held_cancel_now = held_cancel | held_hit;
 
-  assign held_hit = taken_for(marking[31:0]);
+  assign held_hit = update_for(marking[31:0]);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -352,9 +354,7 @@ module retry_controller #(
 
   // A mark-raw writes mode RAW, eight sectors, clear index 0 and the CRC of
   // the raw copy
-  wire taken_bank = (record_taken[0] & (record_key[BANK_BITS:1] == front[BANK_BITS:1])) | (record_taken[1] & (record_key[32+BANK_BITS:33] == front[BANK_BITS:1]));
-
-  assign mark_valid = front_valid & ~front_cancel & ~taken_bank;
+  assign mark_valid = front_valid & ~front_cancel;
   assign mark_odd   = front[0];
   assign mark_bank  = front[BANK_BITS:1];
   assign mark_set   = front[BANK_BITS+8:BANK_BITS+1];

@@ -4,9 +4,10 @@
 // number travels with the request. A result is checked against its entry a
 // cycle after it arrives and frees its slot at once, so a slow result holds one
 // slot and not the whole queue. The verdicts leave to the retry controller from
-// the oldest entry, which keeps the stream's order. A raw verify also holds
-// one of two guards from its send until its verdict leaves, so that a record
-// of its tile that reaches the bank after it cancels the mark-raw.
+// the oldest entry, which keeps the stream's order. A raw verify that marks
+// keeps its slot until its verdict leaves, and the slot watches for another
+// update of the tile that its bank starts after the verify, which cancels the
+// mark-raw.
 module verify_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -39,8 +40,8 @@ module verify_queue #(
   /* verilator lint_on UNUSEDSIGNAL */
   input                  result_error,
 
-  input  [1:0]           record_taken,
-  input  [63:0]          record_key,
+  input  [BANKS-1:0]           update_seen,
+  input  [BANKS*(TAG_BITS+9)-1:0] update_key,
 
   output                 verify_valid,
   input                  verify_ready,
@@ -63,9 +64,8 @@ module verify_queue #(
   wire       accept = post_valid & room;
   wire       send_free = ~send_valid | work_ready;
   wire       slot_any = |slot_free;
-  wire       guard_room;
   wire       issue_raw;
-  wire       sending = send_free & (issue != tail) & slot_any & (~issue_raw | guard_room);
+  wire       sending = send_free & (issue != tail) & slot_any;
   wire       retire = verify_valid & verify_ready;
 
   // Room for a post: fewer than sixteen entries in use
@@ -178,9 +178,7 @@ module verify_queue #(
   reg [TAG_BITS-1:0]  send_tag;
   reg                 send_odd;
   reg                 send_raw;
-  reg                 send_guard;
   wire                send_clock;
-  reg                 guard_put;
 
   clock_gate u_send_gate (
     .clk         (clk),
@@ -196,7 +194,6 @@ module verify_queue #(
     send_tag  <= issue_tag;
     send_odd  <= issue_tile[0];
     send_raw  <= issue_raw;
-    send_guard <= guard_put;
   end
 
   assign work_valid = send_valid;
@@ -207,31 +204,33 @@ module verify_queue #(
   assign work_odd   = send_odd;
 
   // Guards of raw verifies
-  // The bank applies work of one tile in the order that the router took it,
-  // so a record taken after the raw verify writes after the verify read the
-  // row, and its mark-raw must not follow. A guard is armed when the router
-  // takes its verify, and a record taken for the same tile sets seen. The
-  // takes arrive a cycle late, and one in the cycle of the verify's own take
-  // names another bank.
-  reg  [1:0]  guard_valid;
-  reg  [1:0]  guard_armed;
-  reg  [1:0]  guard_seen;
-  reg         guard_get;
-  wire [1:0]  guard_hit;
-  wire        allocate = sending & issue_raw;
+  // Each check slot has a guard, armed when the router takes a raw verify
+  // under it. The bank applies one tile's updates in the order it starts
+  // them, so a client UPDATE or a record of the tile that the bank starts
+  // after that take writes after the verify read the row, and the guard
+  // sees it. A marking verify keeps its slot and guard until its verdict
+  // leaves. The starts come from a register in the bank, a cycle late, which
+  // a guard armed at the take also covers.
+  reg  [7:0]  guard_armed;
+  reg  [7:0]  guard_seen;
+  reg  [7:0]  slot_marked;
+  wire [7:0]  guard_hit;
+  wire [7:0]  slot_head;
   wire        arm = send_valid & work_ready & send_raw;
-  wire        retire_raw = retire & entry_raws[head[3:0]];
+  wire [7:0]  armed_now = arm ? 8'd1 << send_slot : 8'd0;
+  wire [7:0]  slot_made = sending ? 8'd1 << free_slot : 8'd0;
   wire [31:0] issue_key = {issue_tag, issue_set, issue_bank, issue_tile[0]};
 
   genvar g;
   generate
-    for (g = 0; g < 2; g = g + 1) begin : g_guard
-      reg [31:0] key;
-      wire       guard_clock;
+    for (g = 0; g < 8; g = g + 1) begin : g_guard
+      reg  [31:0]          key;
+      wire                 guard_clock;
+      wire [BANK_BITS-1:0] key_bank = key[BANK_BITS:1];
 
       clock_gate u_guard_gate (
         .clk         (clk),
-        .enable      (allocate & (guard_put == g)),
+        .enable      (sending & issue_raw & (free_slot == g)),
         .scan_en     (scan_en),
         .gated_clock (guard_clock)
       );
@@ -240,31 +239,21 @@ module verify_queue #(
         key <= issue_key;
       end
 
-      assign guard_hit[g] = guard_armed[g] & ((record_taken[0] & (record_key[31:0] == key)) | (record_taken[1] & (record_key[63:32] == key)));
+      assign guard_hit[g] = guard_armed[g] & update_seen[key_bank] &
+                            (update_key[(TAG_BITS+9)*key_bank +: TAG_BITS+9] == {key[31:BANK_BITS+1], key[0]});
+      assign slot_head[g] = slot_marked[g] & (slot_entry[g] == head[3:0]);
     end
   endgenerate
 
-  wire [1:0] guard_made = allocate ? (guard_put ? 2'b10 : 2'b01) : 2'b00;
-  wire [1:0] guard_freed = retire_raw ? (guard_get ? 2'b10 : 2'b01) : 2'b00;
-  wire [1:0] guard_armed_now = arm ? (send_guard ? 2'b10 : 2'b01) : 2'b00;
-
   always @(posedge clk) begin
     if (reset) begin
-      guard_valid <= 2'b00;
-      guard_armed <= 2'b00;
-      guard_seen  <= 2'b00;
-      guard_put   <= 1'b0;
-      guard_get   <= 1'b0;
+      guard_armed <= 8'd0;
+      guard_seen  <= 8'd0;
     end else begin
-      guard_valid <= (guard_valid & ~guard_freed) | guard_made;
-      guard_armed <= (guard_armed | guard_armed_now) & ~guard_freed & ~guard_made;
-      guard_seen  <= (guard_seen | guard_hit) & ~guard_freed & ~guard_made;
-      guard_put   <= guard_put ^ allocate;
-      guard_get   <= guard_get ^ retire_raw;
+      guard_armed <= (guard_armed | armed_now) & ~slot_made;
+      guard_seen  <= (guard_seen | guard_hit) & ~slot_made;
     end
   end
-
-  assign guard_room = ~guard_valid[guard_put];
 
   // Result register
   reg        arrived;
@@ -300,16 +289,25 @@ module verify_queue #(
 
   reg [15:0] pass;
   reg [15:0] marked;
+  wire [7:0] arrived_hot = arrived ? 8'd1 << arrived_slot : 8'd0;
+
+  // A marking verdict's slot is freed a cycle after the verdict leaves,
+  // because the take comes late from the retry controller
+  reg  [7:0] slot_left;
 
   always @(posedge clk) begin
     if (reset) begin
-      arrived   <= 1'b0;
-      done      <= 16'd0;
-      slot_free <= 8'hFF;
+      arrived     <= 1'b0;
+      done        <= 16'd0;
+      slot_free   <= 8'hFF;
+      slot_marked <= 8'd0;
+      slot_left   <= 8'd0;
     end else begin
-      arrived   <= result_valid;
-      done      <= (done & ~(accept ? 16'd1 << tail[3:0] : 16'd0)) | (arrived ? 16'd1 << arrived_entry : 16'd0);
-      slot_free <= (slot_free & ~(sending ? 8'd1 << free_slot : 8'd0)) | (arrived ? 8'd1 << arrived_slot : 8'd0);
+      slot_left   <= retire ? slot_head : 8'd0;
+      arrived     <= result_valid;
+      done        <= (done & ~(accept ? 16'd1 << tail[3:0] : 16'd0)) | (arrived ? 16'd1 << arrived_entry : 16'd0);
+      slot_free   <= (slot_free & ~slot_made) | (arrived_hot & {8{~mark}}) | slot_left;
+      slot_marked <= (slot_marked & ~slot_left) | (arrived_hot & {8{mark}});
     end
   end
 
@@ -329,6 +327,6 @@ module verify_queue #(
   assign verify_raw   = entry_raws[head_index];
   assign verify_pass  = pass[head_index];
   assign verify_mark  = marked[head_index];
-  assign verify_cancel = entry_raws[head_index] & (guard_seen[guard_get] | guard_hit[guard_get]);
+  assign verify_cancel = |(slot_head & (guard_seen | guard_hit));
 
 endmodule

@@ -74,14 +74,14 @@ package metadata_bench_pkg;
   int order_overlap_cases = 0;
   bit order_reported = 0;
 
-  // Mark-raw cancels inside the unit, from tb/schedule_probes.sv: record
-  // takes of a tile whose mark-raw waited in the retry controller's verdict
-  // register, queue front or queue back, and cycles in which a raw verify
-  // waited for a guard
+  // Mark-raw cancels inside the unit, from tb/schedule_probes.sv: updates
+  // that a bank started on a tile whose mark-raw waited in the retry
+  // controller's verdict register, queue front or queue back, and cycles in
+  // which a read stream had more than two raw verifies in flight
   int cancel_held = 0;
   int cancel_front = 0;
   int cancel_back = 0;
-  int guard_wait_cycles = 0;
+  int raw_flight_cycles = 0;
 
   localparam int PHASE_RUN = 0;
   localparam int PHASE_FALLING = 1;

@@ -1519,8 +1519,8 @@ package metadata_tests_pkg;
     endtask
 
     // Three raw reads on stream 0, the first two missing under a 300-cycle
-    // L2, so the third waits for a guard and the two reads behind it wait as
-    // well. The third tile is stored RAW with another CRC and must get
+    // L2, so the third is sent while both are in flight and the two reads
+    // behind it follow. The third tile is stored RAW with another CRC and must get
     // RETRY, and the fifth is a bad copy. A record of the first tile is
     // taken while its verify waits for the fill, so that tile keeps the
     // record and the second becomes RAW.
@@ -1549,7 +1549,7 @@ package metadata_tests_pkg;
 
       l2.min_delay = 300;
       l2.max_delay = 300;
-      waits = guard_wait_cycles;
+      waits = raw_flight_cycles;
       posted = env.cycle;
       foreach (reads[i])
         read_tile(0, reads[i]);
@@ -1574,9 +1574,9 @@ package metadata_tests_pkg;
                        r.observed_data));
 
       if (probe_banks > 0) begin
-        $display("raw guard wait: a raw verify waited %0d cycles for a guard", guard_wait_cycles - waits);
-        if (guard_wait_cycles == waits)
-          fail("raw guard wait: no raw verify waited for a guard");
+        $display("raw guard wait: %0d cycles with three raw verifies in flight", raw_flight_cycles - waits);
+        if (raw_flight_cycles == waits)
+          fail("raw guard wait: the third raw verify was never sent while the first two were in flight");
       end else begin
         $display("raw guard wait: not measured, no probes in this build");
       end

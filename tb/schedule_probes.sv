@@ -192,6 +192,10 @@ module update_order_probe (
   input [19:0] effect_tag,
   input        effect_odd,
   input [47:0] effect_data,
+  input        voided,
+  input [7:0]  void_set,
+  input [19:0] void_tag,
+  input        void_odd,
   input        held,
   input        held_update,
   input [2:0]  held_source,
@@ -250,6 +254,19 @@ module update_order_probe (
                              landed[first].source));
           landed.delete(first);
         end
+      end
+
+      // A voided mark-raw runs as a lookup and leaves the order
+      if (voided) begin
+        first = -1;
+        foreach (landed[i])
+          if (first < 0 && landed[i].set == void_set && landed[i].tag == void_tag && landed[i].odd == void_odd)
+            first = i;
+        if (first < 0 || landed[first].source != 3'd4)
+          broken($sformatf("mark-raw of set %0d tag %05h odd %0d voided with no mark-raw the oldest landed update of its tile",
+                           void_set, void_tag, void_odd));
+        else
+          landed.delete(first);
       end
 
       if (land)
@@ -350,17 +367,26 @@ module mark_cancel_probe (
   end
 endmodule
 
-// Raw verifies held back for want of a guard
-module guard_wait_probe (
-  input clk,
-  input reset,
-  input waiting
+// Cycles with more than two raw verifies of one stream between their send and
+// their verdict
+module raw_flight_probe (
+  input        clk,
+  input        reset,
+  input [4:0]  head,
+  input [4:0]  issue,
+  input [15:0] raws
 );
   import metadata_bench_pkg::*;
 
-  always @(posedge clk)
-    if (!reset && waiting)
-      guard_wait_cycles++;
+  always @(posedge clk) begin
+    if (!reset) begin
+      int count = 0;
+      for (bit [4:0] e = head; e != issue; e++)
+        count += raws[e[3:0]];
+      if (count > 2)
+        raw_flight_cycles++;
+    end
+  end
 endmodule
 
 bind bank bank_bound_probe bound_probe (
@@ -404,6 +430,11 @@ bind bank update_order_probe update_probe (
   .effect_tag    (u_primary.h2_tag),
   .effect_odd    (u_primary.h2_odd),
   .effect_data   (pipe_data),
+  .voided        ((work_ready & held_mark & work_void) |
+                  (u_primary.op_retry & u_primary.retry_update & u_primary.retry_mark & u_primary.retry_void)),
+  .void_set      (work_ready ? held_set : u_primary.retry_set),
+  .void_tag      (work_ready ? held_tag : u_primary.retry_tag),
+  .void_odd      (work_ready ? held_odd : u_primary.retry_odd),
   .held          (work_held),
   .held_update   (~held_kind),
   .held_source   (held_source),
@@ -446,8 +477,10 @@ bind retry_controller mark_cancel_probe cancel_probe (
   .back_hit  (back_valid & back_hit)
 );
 
-bind verify_queue guard_wait_probe guard_probe (
-  .clk     (clk),
-  .reset   (reset),
-  .waiting (send_free & (issue != tail) & slot_any & issue_raw & ~guard_room)
+bind verify_queue raw_flight_probe flight_probe (
+  .clk   (clk),
+  .reset (reset),
+  .head  (head),
+  .issue (issue),
+  .raws  (entry_raws)
 );
