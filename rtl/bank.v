@@ -138,25 +138,18 @@ module bank #(
     wire [47:0] held_data = ~work_data_n;
 
     // Updates started in H1
-    // A client UPDATE or a record that H1 starts is kept for two cycles.
-    // The first copy goes to the verify queues and the retry controller,
-    // which cancel a mark-raw of the tile; both copies cancel a mark-raw that
-    // lands here while they were still on their way there.
+    // A client UPDATE or a record that H1 starts is named for two cycles,
+    // first by the control's H2 request fields and then by a register here.
+    // The first goes to the verify queues, whose guards cancel a mark-raw of
+    // the tile; both cancel a mark-raw that lands here while they were still
+    // on their way there.
     localparam [2:0] MARK_SOURCE = 3'd4;
     wire client_update = client_valid & (client_op == 2'd1);
     wire record_start = work_ready & ~held_kind & ~held_source[2];
-    reg [T+8:0] update_key_held;
+    wire [T+8:0] stage_key;
     reg update_seen_2;
     reg [T+8:0] update_key_2;
-    wire update_clock;
     wire update_clock_2;
-
-    clock_gate u_update_gate (
-        .clk(clk),
-        .enable(client_valid | work_ready),
-        .scan_en(scan_en),
-        .gated_clock(update_clock)
-    );
 
     clock_gate u_update_gate_2 (
         .clk(clk),
@@ -175,15 +168,11 @@ module bank #(
         end
     end
 
-    always @(posedge update_clock) begin
-        update_key_held <= client_valid ? {client_tag, client_set, client_odd} : {held_tag, held_set, held_odd};
-    end
-
     always @(posedge update_clock_2) begin
-        update_key_2 <= update_key_held;
+        update_key_2 <= stage_key;
     end
 
-    assign update_key = update_key_held;
+    assign update_key = stage_key;
 
     // Mark-raw in the landing register
     // A client UPDATE of the tile that H1 starts while the mark-raw waits
@@ -197,7 +186,7 @@ module bank #(
     reg work_void;
     wire work_fresh = work_held & ~work_waited;
     wire client_on_held = client_update & ({client_tag, client_set, client_odd} == held_key);
-    wire earlier_on_held = (update_seen & (update_key_held == held_key)) | (update_seen_2 & (update_key_2 == held_key));
+    wire earlier_on_held = (update_seen & (stage_key == held_key)) | (update_seen_2 & (update_key_2 == held_key));
     wire work_void_next = held_mark & (work_void | client_on_held | (work_fresh & earlier_on_held));
     wire control_work_valid = work_held & ~(work_fresh & held_mark);
     wire control_work_kind = held_kind | work_void;
@@ -335,6 +324,7 @@ module bank #(
         .stage_side(stage_side),
         .stage_work(stage_work),
         .stage_odd(stage_odd),
+        .stage_key(stage_key),
         .answer_valid(answer_valid),
         .answer_status(answer_status),
         .late_valid(late_valid),
@@ -448,7 +438,8 @@ module bank #(
         pipe_data <= request_data;
     end
 
-    assign stage_mark = pipe_tag[5:3] == MARK_SOURCE;
+    // A client's source and id share these bits, so H2 must hold work
+    assign stage_mark = stage_work & (pipe_tag[5:3] == MARK_SOURCE);
 
     // The H2 registers are gated by what stands in H2, which the control
     // gives from registers, and its late decision either selects their data
@@ -889,6 +880,7 @@ module bank #(
         .stage_side(shadow_stage_side),
         .stage_work(shadow_stage_work),
         .stage_odd(shadow_stage_odd),
+        .stage_key(),
         .answer_valid(shadow_answer_valid),
         .answer_status(shadow_answer_status),
         .late_valid(shadow_late_valid),

@@ -76,6 +76,7 @@ module bank_control #(
     output stage_side,
     output stage_work,
     output stage_odd,
+    output [TAG_BITS+8:0] stage_key,
 
     output reg answer_valid,
     output reg [2:0] answer_status,
@@ -647,6 +648,7 @@ module bank_control #(
     assign stage_side = ~stage_side_n;
     assign stage_work = ~stage_work_n;
     assign stage_odd = ~stage_odd_n;
+    assign stage_key = {h2_tag, h2_set, h2_odd};
 
     // Tag write queue input
     wire queue_write = mark_dirty | writeback_entry | clear_done | rewrite;
@@ -994,16 +996,16 @@ module bank_control #(
     // tile that H1 starts from its own H2 cycle on voids it, and the retry
     // then runs as a lookup. H1 starts no client request in a cycle that
     // issues the retry, so the register covers every client ahead of it.
-    wire client_update = client_valid & (client_op == UPDATE);
-    wire client_on_stage = client_update & (client_set == h2_set) & (client_tag == h2_tag) & (client_odd == h2_odd);
-    wire client_on_retry = client_update & (client_set == retry_set) & (client_tag == retry_tag) & (client_odd == retry_odd);
+    // One compare serves both, on the H2 fields while H2 holds work.
+    wire [T+8:0] watched_key = work_request ? {h2_tag, h2_set, h2_odd} : {retry_tag, retry_set, retry_odd};
+    wire client_on_watched = client_valid & (client_op == UPDATE) & ({client_tag, client_set, client_odd} == watched_key);
 
     always @(posedge clk) begin
         if (reset)
             retry_void <= 1'b0;
         else if (work_request)
-            retry_void <= stage_mark & update_op & client_on_stage;
-        else if (retry_valid & retry_mark & client_on_retry)
+            retry_void <= stage_mark & update_op & client_on_watched;
+        else if (retry_valid & retry_mark & client_on_watched)
             retry_void <= 1'b1;
     end
 

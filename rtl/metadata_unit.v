@@ -336,7 +336,7 @@ module metadata_unit #(
 
   // Banks
   // Each bank gives the update that its H1 started in the cycle before, for
-  // the guards and cancel bits of mark-raws.
+  // the guards of raw verifies
   wire [BANKS - 1:0]              update_seen;
   wire [BANKS * (TAG_BITS + 9) - 1:0] update_key;
   genvar b;
@@ -623,7 +623,10 @@ module metadata_unit #(
   wire [1:0]                   verdict_raw;
   wire [1:0]                   verdict_pass;
   wire [1:0]                   verdict_mark;
-  wire [1:0]                   verdict_cancel;
+  wire [2 * 3 - 1:0]           verdict_slot;
+  wire [2 * 8 - 1:0]           slot_cancel;
+  wire [1:0]                   release_valid;
+  wire [2:0]                   release_slot;
 
   wire        read0_post_valid;
   wire        read0_post_ready;
@@ -698,7 +701,10 @@ module metadata_unit #(
     .verify_raw   (verdict_raw[0]),
     .verify_pass  (verdict_pass[0]),
     .verify_mark  (verdict_mark[0]),
-    .verify_cancel (verdict_cancel[0])
+    .verify_slot  (verdict_slot[0 * 3 +: 3]),
+    .slot_cancel  (slot_cancel[0 * 8 +: 8]),
+    .release_valid (release_valid[0]),
+    .release_slot (release_slot)
   );
 
   wire        read1_post_valid;
@@ -774,7 +780,10 @@ module metadata_unit #(
     .verify_raw   (verdict_raw[1]),
     .verify_pass  (verdict_pass[1]),
     .verify_mark  (verdict_mark[1]),
-    .verify_cancel (verdict_cancel[1])
+    .verify_slot  (verdict_slot[1 * 3 +: 3]),
+    .slot_cancel  (slot_cancel[1 * 8 +: 8]),
+    .release_valid (release_valid[1]),
+    .release_slot (release_slot)
   );
 
   // Retry controller and work router
@@ -804,7 +813,7 @@ module metadata_unit #(
     .verify0_raw      (verdict_raw[0]),
     .verify0_pass     (verdict_pass[0]),
     .verify0_mark     (verdict_mark[0]),
-    .verify0_cancel   (verdict_cancel[0]),
+    .verify0_slot     (verdict_slot[0 * 3 +: 3]),
     .verify1_valid    (verdict_valid[1]),
     .verify1_ready    (verdict_ready[1]),
     .verify1_tile     (verdict_tile[63:32]),
@@ -812,13 +821,16 @@ module metadata_unit #(
     .verify1_raw      (verdict_raw[1]),
     .verify1_pass     (verdict_pass[1]),
     .verify1_mark     (verdict_mark[1]),
-    .verify1_cancel   (verdict_cancel[1]),
+    .verify1_slot     (verdict_slot[1 * 3 +: 3]),
     .notice0_valid    (done_valid[0]),
     .notice0_tile     (done_tile[31:0]),
     .notice1_valid    (done_valid[1]),
     .notice1_tile     (done_tile[63:32]),
-    .update_seen      (update_seen),
-    .update_key       (update_key),
+    .slot_cancel0     (slot_cancel[7:0]),
+    .slot_cancel1     (slot_cancel[15:8]),
+    .release0_valid   (release_valid[0]),
+    .release1_valid   (release_valid[1]),
+    .release_slot     (release_slot),
     .status0_valid    (decompressor0_status_valid),
     .status0_tile     (decompressor0_status_tile),
     .status0_code     (decompressor0_status_code),

@@ -3,8 +3,8 @@
 // looks the tile up in a four-entry table of tiles under retry and gives the
 // stream its status from that stream's own status register. Record dones
 // remove their tile from the table first in the same cycle. A raw copy over a
-// tile not yet stored as RAW is queued as a mark-raw update, which another
-// update of the tile that its bank starts after the raw verify cancels.
+// tile not yet stored as RAW is queued as a mark-raw update. Its verify keeps
+// the check slot whose guard cancels it until the mark-raw leaves the queue.
 module retry_controller #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -21,7 +21,7 @@ module retry_controller #(
   input                  verify0_raw,
   input                  verify0_pass,
   input                  verify0_mark,
-  input                  verify0_cancel,
+  input  [2:0]           verify0_slot,
 
   input                  verify1_valid,
   output                 verify1_ready,
@@ -30,15 +30,18 @@ module retry_controller #(
   input                  verify1_raw,
   input                  verify1_pass,
   input                  verify1_mark,
-  input                  verify1_cancel,
+  input  [2:0]           verify1_slot,
 
   input                  notice0_valid,
   input  [31:0]          notice0_tile,
   input                  notice1_valid,
   input  [31:0]          notice1_tile,
 
-  input  [BANKS-1:0]     update_seen,
-  input  [BANKS*(TAG_BITS+9)-1:0] update_key,
+  input  [7:0]           slot_cancel0,
+  input  [7:0]           slot_cancel1,
+  output                 release0_valid,
+  output                 release1_valid,
+  output [2:0]           release_slot,
 
   output                 status0_valid,
   output [31:0]          status0_tile,
@@ -75,7 +78,7 @@ module retry_controller #(
   reg         held_raw;
   reg         held_pass;
   reg         held_mark;
-  reg         held_cancel;
+  reg  [2:0]  held_slot;
   reg         turn;
   wire        mark_room;
   wire        finish = held & (~held_mark | mark_room);
@@ -83,7 +86,6 @@ module retry_controller #(
   wire        pick = verify1_valid & (~verify0_valid | turn);
   wire        take = open & (verify0_valid | verify1_valid);
   wire        held_clock;
-  wire        held_hit;
 
   assign verify0_ready = open & ~pick;
   assign verify1_ready = open & pick;
@@ -91,11 +93,9 @@ module retry_controller #(
   always @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
-      held_cancel <= 1'b0;
       turn <= 1'b0;
     end else begin
       held <= take | ~open;
-      held_cancel <= take ? (pick ? verify1_cancel : verify0_cancel) : held_cancel | held_hit;
       turn <= take ? ~pick : turn;
     end
   end
@@ -114,6 +114,7 @@ module retry_controller #(
     held_raw    <= pick ? verify1_raw : verify0_raw;
     held_pass   <= pick ? verify1_pass : verify0_pass;
     held_mark   <= pick ? verify1_mark : verify0_mark;
+    held_slot   <= pick ? verify1_slot : verify0_slot;
   end
 
   // Table lookup. An entry removed by a done this cycle counts as free.
@@ -272,16 +273,19 @@ module retry_controller #(
   endgenerate
 
   // Mark-raw queue of two: the front drives the request, the back waits
-  localparam MARK = 32 + 32;
+  // Each entry names the stream and check slot of its verify, whose guard
+  // holds the cancel. The slot is released when the entry leaves.
+  localparam MARK = 32 + 32 + 4;
 
   reg             front_valid;
   reg             back_valid;
-  reg             front_cancel;
-  reg             back_cancel;
   reg  [MARK-1:0] front;
   reg  [MARK-1:0] back;
-  wire [MARK-1:0] marking = {held_crc, held_tag, held_set, held_bank, held_tile[0]};
+  wire [MARK-1:0] marking = {held_stream, held_slot, held_crc, held_tag, held_set, held_bank, held_tile[0]};
   wire            push = finish & held_mark;
+  wire            front_stream = front[MARK-1];
+  wire [2:0]      front_slot = front[MARK-2:MARK-4];
+  wire            front_cancel = front_stream ? slot_cancel1[front_slot] : slot_cancel0[front_slot];
   wire            pop = front_valid & (mark_ready | front_cancel);
   wire            front_load = back_valid ? pop : push & (~front_valid | pop);
   wire            back_load = push & front_valid & ~pop;
@@ -290,38 +294,34 @@ module retry_controller #(
 
   assign mark_room = ~back_valid;
 
-  // Cancel on an update of the tile that its bank starts after the raw
-  // verify. A cancelled front entry leaves without a request. The starts
-  // arrive a cycle late, and the bank itself cancels a mark-raw that lands
-  // while the two starts before its take are still on their way.
-  function update_for;
-    input [31:0] key;
-    reg [BANK_BITS-1:0] bank;
-    begin
-      bank = key[BANK_BITS:1];
-      update_for = update_seen[bank] & (update_key[(TAG_BITS+9)*bank +: TAG_BITS+9] == {key[31:BANK_BITS+1], key[0]});
+  always @(posedge clk) begin
+    if (reset) begin
+      front_valid <= 1'b0;
+      back_valid  <= 1'b0;
+    end else begin
+      front_valid <= back_valid | push | (front_valid & ~pop);
+      back_valid  <= (back_valid & ~pop) | back_load;
     end
-  endfunction
+  end
 
-  wire front_hit = update_for(front[31:0]);
-  wire back_hit = update_for(back[31:0]);
-  wire held_cancel_now = held_cancel | held_hit;
-
-  assign held_hit = update_for(marking[31:0]);
+  // Slot release, a cycle after the entry leaves
+  reg       released;
+  reg       released_stream;
+  reg [2:0] released_slot;
 
   always @(posedge clk) begin
     if (reset) begin
-      front_valid  <= 1'b0;
-      back_valid   <= 1'b0;
-      front_cancel <= 1'b0;
-      back_cancel  <= 1'b0;
+      released <= 1'b0;
     end else begin
-      front_valid  <= back_valid | push | (front_valid & ~pop);
-      back_valid   <= (back_valid & ~pop) | back_load;
-      front_cancel <= front_load ? (back_valid ? back_cancel | back_hit : held_cancel_now) : front_cancel | front_hit;
-      back_cancel  <= back_load ? held_cancel_now : back_cancel | back_hit;
+      released <= pop;
     end
+    released_stream <= front_stream;
+    released_slot   <= front_slot;
   end
+
+  assign release0_valid = released & ~released_stream;
+  assign release1_valid = released & released_stream;
+  assign release_slot   = released_slot;
 
   // The back entry is read only while it is full, so it is clocked in every
   // cycle that it is empty. The front entry's gate opens on registers alone,

@@ -5,9 +5,9 @@
 // cycle after it arrives and frees its slot at once, so a slow result holds one
 // slot and not the whole queue. The verdicts leave to the retry controller from
 // the oldest entry, which keeps the stream's order. A raw verify that marks
-// keeps its slot until its verdict leaves, and the slot watches for another
-// update of the tile that its bank starts after the verify, which cancels the
-// mark-raw.
+// keeps its slot until the retry controller releases the mark-raw, and the
+// slot's guard watches for another update of the tile that its bank starts
+// after the verify, which cancels the mark-raw.
 module verify_queue #(
   parameter BANKS     = 8,
   parameter BANK_BITS = (BANKS > 4) ? 3 : 2,
@@ -50,7 +50,10 @@ module verify_queue #(
   output                 verify_raw,
   output                 verify_pass,
   output                 verify_mark,
-  output                 verify_cancel
+  output [2:0]           verify_slot,
+  output [7:0]           slot_cancel,
+  input                  release_valid,
+  input  [2:0]           release_slot
 );
 
   // Ring pointers, one bit wider than the entry number
@@ -208,9 +211,9 @@ module verify_queue #(
   // under it. The bank applies one tile's updates in the order it starts
   // them, so a client UPDATE or a record of the tile that the bank starts
   // after that take writes after the verify read the row, and the guard
-  // sees it. A marking verify keeps its slot and guard until its verdict
-  // leaves. The starts come from a register in the bank, a cycle late, which
-  // a guard armed at the take also covers.
+  // sees it. A marking verify keeps its slot and guard until its mark-raw
+  // leaves the retry controller's queue. The starts come from a register in
+  // the bank, a cycle late, which a guard armed at the take also covers.
   reg  [7:0]  guard_armed;
   reg  [7:0]  guard_seen;
   reg  [7:0]  slot_marked;
@@ -291,9 +294,7 @@ module verify_queue #(
   reg [15:0] marked;
   wire [7:0] arrived_hot = arrived ? 8'd1 << arrived_slot : 8'd0;
 
-  // A marking verdict's slot is freed a cycle after the verdict leaves,
-  // because the take comes late from the retry controller
-  reg  [7:0] slot_left;
+  wire [7:0] slot_left = release_valid ? 8'd1 << release_slot : 8'd0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -301,9 +302,7 @@ module verify_queue #(
       done        <= 16'd0;
       slot_free   <= 8'hFF;
       slot_marked <= 8'd0;
-      slot_left   <= 8'd0;
     end else begin
-      slot_left   <= retire ? slot_head : 8'd0;
       arrived     <= result_valid;
       done        <= (done & ~(accept ? 16'd1 << tail[3:0] : 16'd0)) | (arrived ? 16'd1 << arrived_entry : 16'd0);
       slot_free   <= (slot_free & ~slot_made) | (arrived_hot & {8{~mark}}) | slot_left;
@@ -327,6 +326,7 @@ module verify_queue #(
   assign verify_raw   = entry_raws[head_index];
   assign verify_pass  = pass[head_index];
   assign verify_mark  = marked[head_index];
-  assign verify_cancel = |(slot_head & (guard_seen | guard_hit));
+  assign verify_slot  = {|(slot_head & 8'hF0), |(slot_head & 8'hCC), |(slot_head & 8'hAA)};
+  assign slot_cancel  = guard_seen;
 
 endmodule

@@ -345,7 +345,8 @@ module record_order_probe (
   end
 endmodule
 
-// Record takes that meet a waiting mark-raw in the retry controller
+// Updates that a bank starts on a tile whose mark-raw waits in the retry
+// controller
 module mark_cancel_probe (
   input clk,
   input reset,
@@ -469,12 +470,18 @@ bind record_queue record_order_probe order_probe (
   .result_entry (result_entry)
 );
 
-bind retry_controller mark_cancel_probe cancel_probe (
+bind metadata_unit mark_cancel_probe cancel_probe (
   .clk       (clk),
   .reset     (reset),
-  .held_hit  (held & held_mark & held_hit),
-  .front_hit (front_valid & front_hit),
-  .back_hit  (back_valid & back_hit)
+  .held_hit  (u_retry_controller.held & u_retry_controller.held_mark &
+              (u_retry_controller.held_stream ? u_verify_queue1.guard_hit[u_retry_controller.held_slot]
+                                              : u_verify_queue0.guard_hit[u_retry_controller.held_slot])),
+  .front_hit (u_retry_controller.front_valid &
+              (u_retry_controller.front[67] ? u_verify_queue1.guard_hit[u_retry_controller.front[66:64]]
+                                            : u_verify_queue0.guard_hit[u_retry_controller.front[66:64]])),
+  .back_hit  (u_retry_controller.back_valid &
+              (u_retry_controller.back[67] ? u_verify_queue1.guard_hit[u_retry_controller.back[66:64]]
+                                           : u_verify_queue0.guard_hit[u_retry_controller.back[66:64]]))
 );
 
 bind verify_queue raw_flight_probe flight_probe (
