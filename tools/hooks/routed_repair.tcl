@@ -8,8 +8,10 @@ lassign [split $::signal_layers -] bottom top
 # otherwise, which took over 3,000 delay cells for a few ends that missed.
 # With the clock met, -level asks the worst paths for 2% of the period more,
 # because sign-off read the SRAM reads 6.2 ps worse than this session.
+# Rounds of small gains go on too (-all_gains): without it the rounds ended
+# 0.7 ps short on three ends, with the round that undid too little gain.
 repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
-    -level -hold_args [list -hold_missed_only] \
+    -level -all_gains -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc $::reports/eco_drc.rpt]
