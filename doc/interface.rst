@@ -472,26 +472,27 @@ finds its set held or the miss queue full is sent again by the unit itself,
 with no status of its own.
 
 A mark-raw takes effect some time after its OK status and gives no notice
-of its own. A bank applies the work of one tile in the order that the work
-router takes it, so a record of the tile that the router takes before the raw
-read's verify is what the verify reads, and the mark-raw replaces it. A
-record of the tile that the router takes after the verify cancels the
-mark-raw, and the row keeps that record's metadata. At the ports, the
-metadata of a record whose done comes after the raw read's status is never
-replaced by the mark-raw, because a record taken before the verify has given
-its result at the bank before the verify could. For a record whose done comes
-before the status the outcome is free at the ports: the row ends with the
-record's metadata or with RAW. A later raw read of the tile that finds the
-record's mode marks the tile again. A client UPDATE of the tile has no such
-order against the mark-raw, so either can end in the row.
+of its own. It is decided from the row that the raw verify read, so it must
+not replace an update of the tile that came later. A bank applies the
+updates of one tile in the order that it starts them, and a client UPDATE
+or a record of the tile that the bank starts after the work router took the
+raw verify cancels the mark-raw, wherever the mark-raw waits. The row then
+keeps that update's metadata. At the ports this gives two rules:
 
-A read stream has at most two raw verifies between their send and their
-verdict. A third raw tile waits in the verify queue, and the tiles behind it
-wait as well, until the oldest raw verdict has left. A raw copy has eight
-sectors, so a stream of raw tiles keeps one sector a cycle only while a raw
-verify takes at most 16 cycles from its send to its verdict. Behind a miss, or
-in step with other streams on one bank, the same count gives about half a
-sector a cycle, which is not measured.
+* The metadata of a client UPDATE accepted after the raw read's status is
+  never replaced by the mark-raw.
+* The metadata of a record whose done comes after the raw read's status is
+  never replaced by the mark-raw, because a record taken before the verify
+  has given its result at the bank before the verify could.
+
+For an UPDATE accepted before the status, or a record whose done comes
+before it, the outcome is free: the row ends with that update's metadata or
+with RAW. A later raw read of the tile that finds the update's mode marks
+the tile again.
+
+Raw verifies take check slots as other verifies do, so a stream of raw
+tiles keeps the rate of other tiles of eight sectors, misses included. A
+raw verify that marks keeps its slot until its verdict leaves the queue.
 
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its
