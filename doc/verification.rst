@@ -227,7 +227,10 @@ about 25 s together.
        after a lead-in of 200 measure while their first records dirty those
        lines. These windows have the same 4.00 and 1.00 checks, a window in
        which a write stream has run out of clean lines fails, and the run
-       ends with lookups of the recorded tiles.
+       ends with lookups of the recorded tiles. With ``+raw_misses`` both
+       read streams instead carry raw copies whose verifies miss on every
+       other line, with the same 4.00 and 1.00 checks in two windows (see
+       Raw reads behind misses).
      - 1, 2, 5, 15, 16
      - 1.7 s
    * - ``+test=one_bank``
@@ -907,10 +910,10 @@ Directed runs
 
 Five runs build the cases of the scheduling change, and a sixth measures
 finding R1. ``design.json`` already holds the twelve runs that sign-off
-allows, so these six, with ``late_chain``, ``record_order``, the three
-mark-raw runs and the workload's clean-line windows of the sections below
-(twelve in all), are the runs of the extra bench, and ``make check-bounds``
-runs them too.
+allows, so these six, with ``late_chain``, ``record_order``, the four
+mark-raw runs and the workload's clean-line and raw-miss windows of the
+sections below (fourteen in all), are the runs of the extra bench, and
+``make check-bounds`` runs them too.
 
 The records of ``starved_retry`` meet BUSY and wait in the retry register,
 which the other runs rarely reach with the reserve set. A record of bank 5
@@ -1462,7 +1465,11 @@ Mark-raw against records of its tile
 For finding V2, three runs build the order of :doc:`interface` (Read streams
 and retry) between a mark-raw and the records of its tile. Each checks the
 tile with a LOOKUP once the unit is quiet, and the probes of the extra bench
-show that the run reached its case. A run that never reaches it fails.
+show that the run reached its case. A run that never reaches it fails. A
+fourth run holds a client UPDATE to the same kind of order. The mark-raw is
+decided from the row that the raw read's verify read, so it must never
+replace an UPDATE accepted after the raw read's status. For an UPDATE
+accepted at or before the edge of the status, the row may end with either.
 
 * ``+test=mark_raw_race`` first posts a one-sector record of a bank 4 tile
   and, after its done, a raw read of the tile. The verify reads the record,
@@ -1491,21 +1498,39 @@ show that the run reached its case. A run that never reaches it fails.
   order, the first tile must hold the record, the second must end RAW and
   the third must keep its stored metadata. The probe must count cycles in
   which a raw verify waited for a guard.
+* ``+test=update_after_mark`` keeps bank 4 busy with lookups from clients 1
+  to 3 and reads the raw copy of a bank 4 tile that a client UPDATE left in
+  a compressed mode, so its verdict is mark and the mark-raw waits for a
+  free cycle of the bank. Client 0 holds an UPDATE of the tile until the
+  status is on the pins and presents it 0, 1, 2, 3, 5, 8, 13, 21 or 34
+  cycles later, one delay a round on a fresh tile. In a tenth round the
+  lookups go to bank 5 and the UPDATE is presented at once, so it is
+  granted in the first edge after the status. After each round the traffic
+  stops, and 190 cycles after the unit is quiet a LOOKUP of the tile must
+  return the UPDATE's data. The run ends with reads of the UPDATEs' copies,
+  which must pass. It fails when an UPDATE was not accepted after its
+  status or not answered HIT, or when the tenth UPDATE was not granted in
+  the edge after the status.
 
 In the model, a record that is still open at a mark-raw status of its tile
 cancels that mark-raw, so its metadata stands from its done on. A record
 done before the status leaves RAW and its own metadata both allowed until
-one is seen or a later write settles the tile. A client UPDATE against a
-mark-raw is not modelled that way. Its write replaces the allowed values,
-so a mark-raw that lands after it would be flagged although
-:doc:`interface` allows it. No run has a client UPDATE of a tile with a
-mark-raw in flight, so this weakness stays open.
+one is seen or a later write settles the tile. A client UPDATE is ordered
+against the mark-raw by the edge that accepted it. One accepted after the
+status edge replaces the allowed values, so a mark-raw that lands after it
+is flagged. The bench applies a grant before the status of the same cycle,
+so an UPDATE granted in the first edge after the status is already in the
+model when the status arrives, and the mark-raw then replaces nothing. One
+accepted at or before the status edge but granted after it leaves RAW
+allowed beside its data. ``update_after_mark`` reaches the first two. No
+run grants an UPDATE after a status that came after its acceptance, so the
+third rule was read and not run.
 
-``make check-mark-raw`` runs the three on ``+seed`` 1 to 5 in the probe
-build, and sign-off's extra bench runs them too. We ran each on ``+seed``
-1 with a temporary copy of the RTL in which one part of the cancel is
-removed, and with the model's cancel at the done removed. The runs that
-fail on each copy are given below.
+``make check-mark-raw`` runs the four on ``+seed`` 1 to 5 in the probe
+build, and sign-off's extra bench runs them too. We ran each of the first
+three on ``+seed`` 1 with a temporary copy of the RTL in which one part of
+the cancel is removed, and with the model's cancel at the done removed. The
+runs that fail on each copy are given below.
 
 =================================================== ============== =============== ==============
 Copy                                                mark_raw_race  mark_raw_queued raw_guard_wait
@@ -1572,6 +1597,87 @@ on two passes, within the bench's 40 s.
 ``retry`` also passes on ``+seed`` 1 to 3 in the build with the probes. The
 other eleven runs were run with ``+seed=1`` only, and neither ``make
 check-bounds`` nor sign-off's mutants check was run again on this bench.
+
+Client UPDATEs against a mark-raw on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of release 1.3 (commit dc8cca4, unchanged up to 5425673),
+``update_after_mark`` fails on ``+seed`` 1 to 5 in its first round, with
+the bench of the commit that adds it::
+
+  BENCH FAIL: update after mark: tile 9e000a24 holds 208cca17008f (the mark-raw's RAW), the UPDATE accepted 1 cycles after its raw read's status wrote 932aea61b84d (cycle 1069, 763266)
+
+With ``+keep_going`` the rounds end alike on all five seeds:
+
+=================================== ============================== ==========
+Round                               UPDATE accepted after status   Tile holds
+=================================== ============================== ==========
+1 to 8, bank 4 busy                 1, 2, 3, 4, 6, 9, 14, 22       RAW
+9, bank 4 busy                      38                             UPDATE
+10, bank 4 free                     1 (granted in the next edge)   RAW
+=================================== ============================== ==========
+
+The mark-raw of round 9 must have landed before its UPDATE, which was
+accepted 38 cycles after the status instead of 35 because client 0's ready
+was low for three cycles. A scratch copy of ``retry_controller.v`` that
+drops every mark-raw passes the run on ``+seed`` 1 to 5, so the bench and
+the model accept a tile that keeps its UPDATE. Each check that the case was built
+was seen to fail once on a scratch copy of the bench. An UPDATE sent
+without the hold was accepted 55 cycles before the status, and a copy of
+the model that writes RAW at every mark status allowed RAW and the UPDATE
+for the tenth round's tile::
+
+  BENCH FAIL: update after mark: the model allows 2 values for tile 9e000a24, the first 43c3fbfb008f, and not only the UPDATE's f982bd3ff04d (cycle 1072, 765408)
+
+The run covers read stream 0, bank 4 and the bank after it, and UPDATEs
+of cached dirty lines only. An UPDATE that misses, joins a miss entry or
+meets BUSY, the mark-raw waiting in a given place (verify queue, verdict
+register, mark-raw queue or landing register) and an UPDATE accepted
+before the status are not built. It takes 0.1 s.
+
+Raw reads behind misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One sector a cycle per stream is required of raw tiles as of the others,
+and :doc:`streams` (Shortest tile) states that with the bench's L2 delays
+of 6 to 16 cycles a miss costs nothing that the queues cannot hold.
+``+test=workload +raw_misses`` measures both together. After the workload's warm-up
+each read stream gets 256 pairs of lines, a line of its own followed by a
+line of the same bank and set, and reads the even tile of each as an
+eight-sector raw copy. Every tile is stored by a client UPDATE as RAW with
+its copy's CRC, the second lines first, so the first lines are cached
+dirty and the second lines are in L2. Each second line misses and evicts
+the line before it, so every other line read misses, every verify passes
+and no mark-raw is made. The clients, the write streams and the L2 are as
+in the normal windows. After a lead-in of 1,000 cycles, two windows of
+1,000 cycles must each give 4.00 lookups a cycle and 1,000 sectors on
+every stream. The run fails as well when a window saw no L2 read of a read
+stream's lines, when a raw read did not pass, or when a read stream came
+round to its first line again. It prints
+``raw_misses_lookups_per_cycle`` and ``raw_misses_sectors_per_cycle``, the
+lowest window of the read streams.
+
+On the RTL of release 1.3 the run fails on ``+seed`` 1 to 5::
+
+  BENCH FAIL: raw misses: fabric_read1 took 424 sectors in window 2 of 1000 cycles, below 1.00 a cycle (cycle 8351, 5962614)
+
+The read streams moved 416 to 448 sectors a window, with 26 to 28 L2 reads
+of their lines in each window, while the write streams moved 1,000 and the
+clients kept 4.00 lookups a cycle. This is the half sector a cycle that
+:doc:`interface` (Read streams and retry) derives for raw tiles behind a
+miss. A scratch copy of the run with eight-sector tiles that are not raw,
+stored in their own mode, and the same misses gave 1,000 sectors in both
+windows of ``+seed`` 1 to 3, with 61 to 64 L2 reads a window. Each check
+that the case was built was seen to fail once on a scratch copy: a read
+stream that came round in the second window, second lines in other sets
+(no L2 read in either window) and tiles stored with a wrong CRC (23 raw
+reads on each stream did not pass). The run covers one pattern, one raw
+tile a line and every other line missing, on both read streams at once. It
+takes 1.0 s.
+
+The bench, its model and ``tb/metadata_unit_tb.sv`` support eight banks
+only, so neither run was tried at ``BANKS`` = 4, although both pick their
+banks and lines modulo ``BANKS`` as the other runs do.
 
 Run time
 ~~~~~~~~

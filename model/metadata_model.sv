@@ -405,6 +405,11 @@ package metadata_model_pkg;
     bit has_fill_row;
     row_t fill_row;
     bit bad;
+    // Edge at which the last client UPDATE applied to the tile was
+    // accepted, and the status edge and value of its last mark-raw
+    longint update_accept;
+    longint mark_edge;
+    meta_t mark_value;
   endclass
 
   class miss_entry;
@@ -607,6 +612,8 @@ package metadata_model_pkg;
     miss_entry entry;
     meta_t expect_values[$];
     bit check_data;
+    // The test compares the data itself, against expect_values
+    bit test_checks;
     int join_index;
     int serial;
     meta_t observed_data;
@@ -633,6 +640,7 @@ package metadata_model_pkg;
       answered = 0;
       entry = null;
       check_data = 0;
+      test_checks = 0;
       join_index = 0;
       serial = 0;
       tag_slot = null;
@@ -827,6 +835,8 @@ package metadata_model_pkg;
         t.written = 0;
         t.has_fill_row = 0;
         t.bad = 0;
+        t.update_accept = -1;
+        t.mark_edge = -1;
         tiles[tile] = t;
       end
       return tiles[tile];
@@ -880,6 +890,30 @@ package metadata_model_pkg;
       t.cur = meta;
       t.has_fill_row = 0;
       t.bad = 0;
+    endfunction
+
+    // A client UPDATE accepted after a mark-raw status of its tile stands.
+    // One accepted at or before that edge but applied after the status may
+    // still be replaced, so RAW stays allowed beside its data.
+    function void client_write(client_request r);
+      tile_info t;
+      t = info(r.tile);
+      write_tile(r.tile, r.data, 0);
+      if (t.mark_edge >= 0 && r.accept_cycle <= t.mark_edge)
+        write_tile(r.tile, t.mark_value, 1);
+      t.update_accept = r.accept_cycle;
+    endfunction
+
+    // A mark-raw whose status came at edge now. It replaces nothing when a
+    // client UPDATE accepted after that edge was applied already, which
+    // happens when the UPDATE is granted in the first edge after the status.
+    function void mark_raw(tile_t tile, meta_t meta);
+      tile_info t;
+      t = info(tile);
+      t.mark_edge = now;
+      t.mark_value = meta;
+      if (t.update_accept <= now)
+        write_tile(tile, meta, 1);
     endfunction
 
     function void settle(tile_t tile);
@@ -1383,7 +1417,7 @@ package metadata_model_pkg;
           r.check_data = 1;
         end
         A_HIT_UPDATE: begin
-          write_tile(r.tile, r.data, 0);
+          client_write(r);
           s.dirty = 1;
           r.expect_values.push_back(r.data);
           r.check_data = 1;
@@ -1426,7 +1460,7 @@ package metadata_model_pkg;
           r.late = 1;
           r.entry = e;
           if (r.op == OP_UPDATE) begin
-            write_tile(r.tile, r.data, 0);
+            client_write(r);
             s.dirty = 1;
             if (r.odd)
               e.written_odd = 1;
@@ -1446,7 +1480,7 @@ package metadata_model_pkg;
           r.late = 1;
           r.entry = e;
           if (r.op == OP_UPDATE) begin
-            write_tile(r.tile, r.data, 0);
+            client_write(r);
             s.dirty = 1;
             if (r.odd)
               e.written_odd = 1;

@@ -210,6 +210,14 @@ package metadata_bench_pkg;
     client_request directed[$];
     int directed_reset;
 
+    // The head of the directed queue may wait for a status of one tile on
+    // a read stream and then gate_delay more cycles. gate_status keeps the
+    // edge of that status.
+    int gate_stream;
+    tile_t gate_tile;
+    int gate_delay;
+    longint gate_status;
+
     function new(int client, metadata_model m, random_source r);
       index = client;
       model = m;
@@ -240,6 +248,8 @@ package metadata_bench_pkg;
       idle_cycles = 0;
       blocked_cycles = 0;
       directed_reset = 0;
+      gate_stream = -1;
+      gate_status = -1;
     endfunction
 
     function void reset();
@@ -271,6 +281,23 @@ package metadata_bench_pkg;
 
     function bit idle();
       return queue.size() == 0 && presenting == null && outstanding() == 0;
+    endfunction
+
+    function void hold_for_status(int stream, tile_t tile, int delay);
+      gate_stream = stream;
+      gate_tile = tile;
+      gate_delay = delay;
+      gate_status = -1;
+    endfunction
+
+    // Status pins as registered at edge n, seen before the drive for n + 1
+    function void status_seen(int stream, bit valid, tile_t tile, longint n);
+      if (gate_stream == stream && valid && tile == gate_tile && gate_status < 0)
+        gate_status = n;
+    endfunction
+
+    function bit gate_closed(longint n);
+      return gate_stream >= 0 && (gate_status < 0 || n < gate_status + gate_delay);
     endfunction
 
     function client_request push(logic [1:0] op, tile_t tile, meta_t data);
@@ -374,12 +401,13 @@ package metadata_bench_pkg;
       // reused the first test of presenting for a second one after the pop
       // and let a random request replace the directed one.
       if (presenting == null) begin
-        if (queue.size() > 0) begin
+        if (queue.size() > 0 && !gate_closed(n)) begin
           slot = free_id();
           if (slot >= 0 && (!up || hold_valid || certain(queue[0], n))) begin
             presenting = queue.pop_front();
             presenting.id = slot[3:0];
             presenting_directed = 1;
+            gate_stream = -1;
           end
         end
         if (!presenting_directed && generate_traffic && up && !random.chance(idle_percent)) begin
@@ -551,7 +579,7 @@ package metadata_bench_pkg;
         foreach (r.expect_values[i])
           if (r.expect_values[i] == data)
             found = 1;
-        if (!found)
+        if (!found && !r.test_checks)
           model.error($sformatf("%s: data %012h, expected %012h", r.describe(), data, r.expect_values[0]));
         if (status == ST_HIT || status == ST_MISS)
           model.observed(r.tile, data);
@@ -838,6 +866,7 @@ package metadata_bench_pkg;
     verify_record verifies[$];
     int max_outstanding;
     longint statuses;
+    longint status_edge;
     int codes[4];
     logic [1:0] history[$];
 
@@ -850,6 +879,7 @@ package metadata_bench_pkg;
       out = new(name, m, rs);
       max_outstanding = 0;
       statuses = 0;
+      status_edge = -1;
       for (int i = 0; i < 4; i++)
         codes[i] = 0;
     endfunction
@@ -935,6 +965,7 @@ package metadata_bench_pkg;
       if (!valid)
         return;
       statuses++;
+      status_edge = model.now;
       codes[code]++;
       history.push_back(code);
       if (verifies.size() == 0) begin
@@ -967,9 +998,10 @@ package metadata_bench_pkg;
           // status may be read by the verify and replaced, or may cancel it,
           // so RAW and the record's metadata both stay allowed until one is
           // seen or a later write settles the tile. One still open must
-          // stand at its done.
+          // stand at its done. A client UPDATE accepted after this status
+          // keeps its data (mark_raw in the model).
           if (model.retry.apply(v.tile, v.raw, pass, stored_raw, model.count)) begin
-            model.write_tile(v.tile, raw_meta(v.crc), 1);
+            model.mark_raw(v.tile, raw_meta(v.crc));
             model.work_opened(v.tile, model.now, 1);
             model.internal_access(v.tile, 1);
             foreach (writers[w])
@@ -1014,6 +1046,7 @@ package metadata_bench_pkg;
     bit out_write[32];
     longint reads;
     longint writes;
+    int line_reads[line_t];
 
     function new(metadata_model m, random_source r);
       model = m;
@@ -1091,6 +1124,10 @@ package metadata_bench_pkg;
       end else begin
         out_read[id] = 1;
         reads++;
+        if (line_reads.exists(line))
+          line_reads[line]++;
+        else
+          line_reads[line] = 1;
       end
       if (model.trace)
         $display("%0d: L2 %s line %08h id %02h data %032h", at_cycle, write ? "write" : "read", line, id, data);

@@ -349,7 +349,7 @@ package metadata_tests_pkg;
     // the write stream of the same number so that their verifies pass. The
     // four streams start two banks apart, as independent surfaces would,
     // unless they are aligned on one bank sequence.
-    task plan_stream_tiles(int lines_per_stream, bit aligned = 0, int read_lines = 0);
+    task plan_write_tiles(int lines_per_stream, bit aligned = 0);
       for (int w = 0; w < 2; w++) begin
         env.write_tiles[w].delete();
         env.write_next[w] = 0;
@@ -361,6 +361,10 @@ package metadata_tests_pkg;
           env.write_tiles[w].push_back({line, 1'b1});
         end
       end
+    endtask
+
+    task plan_stream_tiles(int lines_per_stream, bit aligned = 0, int read_lines = 0);
+      plan_write_tiles(lines_per_stream, aligned);
       if (read_lines == 0)
         read_lines = lines_per_stream;
       for (int r = 0; r < 2; r++) begin
@@ -616,6 +620,153 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Windows in which both read streams carry raw copies and every other
+    // line they read misses (+raw_misses). A read stream reads the even tile
+    // of each line, and each of its lines is followed by a line of the same
+    // bank and set, which misses and evicts it. Every tile is stored as RAW
+    // with its raw copy's CRC, so each verify passes and no mark-raw is
+    // made. RAW_PAIRS pairs of 16 sectors outlast the lead-in and both
+    // windows at full rate.
+    localparam int RAW_PAIRS = 256;
+    localparam int RAW_WINDOWS = 2;
+
+    function int read_line_fills(int stream);
+      int reads;
+      reads = 0;
+      foreach (env.read_tiles[stream][i]) begin
+        line_t line;
+        line = env.read_tiles[stream][i].tile[31:1];
+        if (l2.line_reads.exists(line))
+          reads += l2.line_reads[line];
+      end
+      return reads;
+    endfunction
+
+    task measure_raw_misses();
+      int window;
+      int lead_in;
+      int started[2];
+      int fills[2];
+      int failed[2];
+      longint sectors[RAW_WINDOWS][4];
+      int window_fills[RAW_WINDOWS][2];
+      longint lowest_lookups;
+      longint lowest_sectors;
+      longint lowest_read;
+      string names[4] = '{"compressor0", "compressor1", "fabric_read0", "fabric_read1"};
+      plan_write_tiles(8);
+      for (int r = 0; r < 2; r++) begin
+        env.read_tiles[r].delete();
+        env.read_next[r] = 0;
+        for (int k = 0; k < RAW_PAIRS; k++)
+          for (int v = 0; v < 2; v++) begin
+            line_t line;
+            line = stream_line(2 + r, (k + bank_offset(2 + r, 0)) % BANKS, (k / BANKS) % 32,
+                               2 * (k / (32 * BANKS)) + v);
+            env.read_tiles[r].push_back(env.new_tile({line, 1'b0}, 8, 1));
+          end
+      end
+
+      // Second lines stored first, so that the first lines evict them. An
+      // UPDATE answered BUSY had no effect and is sent again.
+      for (int v = 1; v >= 0; v--) begin
+        client_request sent[$];
+        for (int r = 0; r < 2; r++)
+          foreach (env.read_tiles[r][i])
+            if (i % 2 == v)
+              sent.push_back(clients[(i / 2 + r) % CLIENTS].push(OP_UPDATE, env.read_tiles[r][i].tile,
+                                                                  raw_meta(env.read_tiles[r][i].crc())));
+        for (int round = 0; sent.size() > 0; round++) begin
+          client_request busy[$];
+          wait_quiet(20000);
+          if (round == 20)
+            fail($sformatf("raw misses: %0d UPDATEs of read tiles still answered BUSY after 20 rounds", sent.size()));
+          foreach (sent[i])
+            if (sent[i].observed_status == ST_BUSY)
+              busy.push_back(clients[sent[i].client].push(OP_UPDATE, sent[i].tile, sent[i].data));
+          sent = busy;
+        end
+      end
+      for (int w = 0; w < 2; w++)
+        foreach (env.write_tiles[w][i])
+          writers[w].in.queue.push_back(env.new_tile(env.write_tiles[w][i], env.tile_length(), 0));
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        foreach (env.read_tiles[r][i]) begin
+          stream_tile t;
+          t = env.read_tiles[r][i];
+          if (model.value(t.tile) != raw_meta(t.crc()) || model.line_resident(t.tile[31:1]) != (i % 2 == 0))
+            fail($sformatf("raw misses: tile %08h is not stored as RAW with its raw copy's CRC, or its line is %0s",
+                           t.tile, model.line_resident(t.tile[31:1]) ? "cached" : "not cached"));
+        end
+      for (int r = 0; r < 2; r++)
+        failed[r] = readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3];
+
+      // Same traffic as the normal windows
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      lead_in = 1000;
+      void'($value$plusargs("lead_in=%d", lead_in));
+      wait_cycles(lead_in);
+
+      window = 1000;
+      void'($value$plusargs("window=%d", window));
+      lowest_lookups = -1;
+      lowest_sectors = -1;
+      lowest_read = -1;
+      for (int n = 0; n < RAW_WINDOWS; n++) begin
+        for (int r = 0; r < 2; r++) begin
+          started[r] = env.read_next[r];
+          fills[r] = read_line_fills(r);
+        end
+        measure_window(n + 1, window, lowest_lookups, lowest_sectors);
+        for (int i = 0; i < 4; i++)
+          sectors[n][i] = env.window_sectors[i];
+        for (int r = 0; r < 2; r++) begin
+          window_fills[n][r] = read_line_fills(r) - fills[r];
+          if (lowest_read < 0 || sectors[n][2 + r] < lowest_read)
+            lowest_read = sectors[n][2 + r];
+          if (env.read_next[r] < started[r])
+            model.error($sformatf("fabric_read%0d came round to its first line again in raw-miss window %0d", r, n + 1));
+        end
+        $display("  L2 reads of the read streams' lines %0d %0d", window_fills[n][0], window_fills[n][1]);
+      end
+      $display("FIGURE raw_misses_lookups_per_cycle %s", ratio(lowest_lookups, window));
+      $display("FIGURE raw_misses_sectors_per_cycle %s", ratio(lowest_read, window));
+      for (int n = 0; n < RAW_WINDOWS; n++)
+        for (int r = 0; r < 2; r++)
+          if (window_fills[n][r] == 0)
+            model.error($sformatf("raw misses: no L2 read of fabric_read%0d's lines in window %0d, so the case was not built",
+                                  r, n + 1));
+      if (lowest_lookups < 4 * window)
+        model.error($sformatf("lookup rate %s a cycle in a raw-miss window, below 4.00", ratio(lowest_lookups, window)));
+      for (int n = 0; n < RAW_WINDOWS; n++)
+        for (int i = 0; i < 4; i++)
+          if (sectors[n][i] < window)
+            model.error($sformatf("raw misses: %s took %0d sectors in window %0d of %0d cycles, below 1.00 a cycle",
+                                  names[i], sectors[n][i], n + 1, window));
+
+      // Every verify passed, and lookups see the records and the RAW tiles
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      stop_traffic();
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        if (readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] != failed[r])
+          model.error($sformatf("raw misses: %0d raw reads on decompressor%0d did not pass, so the case was not built",
+                                readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] - failed[r], r));
+      for (int w = 0; w < 2; w++)
+        foreach (env.write_tiles[w][i])
+          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
+      for (int r = 0; r < 2; r++)
+        foreach (env.read_tiles[r][i])
+          void'(clients[(r + i) % CLIENTS].push(OP_LOOKUP, env.read_tiles[r][i].tile, '0));
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
     task run_workload();
       bit aligned_writes;
       int step_group;
@@ -643,6 +794,10 @@ package metadata_tests_pkg;
         write_lines(c);
       if ($test$plusargs("clean_lines")) begin
         measure_clean_lines();
+        return;
+      end
+      if ($test$plusargs("raw_misses")) begin
+        measure_raw_misses();
         return;
       end
       plan_stream_tiles(8);
@@ -1580,6 +1735,114 @@ package metadata_tests_pkg;
       end else begin
         $display("raw guard wait: not measured, no probes in this build");
       end
+      check_registers();
+    endtask
+
+    // Clients 1 to 3 keep bank 4 busy with lookups, so the mark-raw of a raw
+    // read waits for a free bank cycle after its status. Client 0's UPDATE of
+    // the tile is held until that status and put on the pins a set number
+    // of cycles later. It was accepted after the verify read the row, so a
+    // LOOKUP once the unit is quiet must return the UPDATE's data. Each
+    // round takes a fresh tile and a longer delay. In the last round the
+    // lookups go to the next bank, so the UPDATE is granted in the edge
+    // after the status, before the bench has taken the status.
+    task run_update_after_mark();
+      int delays[10] = '{0, 1, 2, 3, 5, 8, 13, 21, 34, 0};
+      int bank;
+      string zeros;
+      longint earliest;
+      longint latest;
+      stream_tile stored[10];
+      stream_tile fresh[10];
+      client_request r;
+      bank = 4 % BANKS;
+      zeros = "";
+      earliest = 1 << 30;
+      latest = 0;
+      foreach (delays[i]) begin
+        stored[i] = env.new_tile({stream_line(2, bank, 8 + i, 0), 1'b0}, 4, 0);
+        do_request(0, OP_UPDATE, stored[i].tile, stored[i].record_meta(), r);
+        zeros = {zeros, "0"};
+      end
+      for (int c = 1; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[bank]);
+      end
+      wait_quiet(5000);
+
+      foreach (delays[i]) begin
+        stream_tile raw_copy;
+        client_request update;
+        longint posted;
+        longint after;
+        meta_t held;
+        bit busy;
+        busy = i < 9;
+        for (int c = 1; c < CLIENTS; c++) begin
+          clients[c].bank_choices.delete();
+          clients[c].bank_choices.push_back(busy ? bank : (bank + 1) % BANKS);
+          traffic(c, 0, 0, 0, 0);
+        end
+        wait_cycles(20);
+
+        // Raw read, with the UPDATE held for its status
+        if (meta_mode(model.value(stored[i].tile)) == MODE_RAW)
+          fail($sformatf("update after mark: tile %08h is stored RAW before its raw read", stored[i].tile));
+        raw_copy = env.new_tile(stored[i].tile, 8, 1);
+        fresh[i] = env.new_tile(stored[i].tile, 4, 0);
+        clients[0].hold_valid = 1;
+        clients[0].hold_for_status(0, stored[i].tile, delays[i]);
+        request(0, OP_UPDATE, fresh[i].tile, fresh[i].record_meta(), update);
+        posted = env.cycle;
+        read_tile(0, raw_copy);
+        while (readers[0].status_edge <= posted && env.cycle - posted < 3000)
+          @(env.tick);
+        if (readers[0].status_edge <= posted)
+          fail($sformatf("update after mark: no status for the raw read of tile %08h", stored[i].tile));
+        expect_code_string(0, "0", "raw read of a tile in a compressed mode");
+        wait_answer(update, 5000);
+        clients[0].hold_valid = 0;
+        after = update.accept_cycle - readers[0].status_edge;
+        $display("update after mark, round %0d: tile %08h, bank %0s, status at edge %0d, UPDATE accepted %0d cycles after it and granted at edge %0d",
+                 i + 1, stored[i].tile, busy ? "busy" : "free", readers[0].status_edge, after, update.grant_cycle);
+        if (after < earliest)
+          earliest = after;
+        if (after > latest)
+          latest = after;
+        if (after <= 0)
+          fail($sformatf("update after mark: the UPDATE of tile %08h was accepted %0d cycles before its raw read's status, so the case was not built",
+                         stored[i].tile, -after));
+        if (!busy && update.grant_cycle != readers[0].status_edge + 1)
+          fail($sformatf("update after mark: the UPDATE of tile %08h on a free bank was granted %0d cycles after the status, not 1, so the case was not built",
+                         stored[i].tile, update.grant_cycle - readers[0].status_edge));
+        if (update.observed_status != ST_HIT)
+          fail($sformatf("update after mark: the UPDATE of tile %08h got status %0d, not HIT, so the case was not built",
+                         stored[i].tile, update.observed_status));
+
+        // A mark-raw gives no notice, so the LOOKUP waits for a record's
+        // longest path after the unit is quiet
+        stop_traffic();
+        wait_quiet(5000);
+        wait_cycles(RECORD_DONE_LIMIT);
+        request(0, OP_LOOKUP, stored[i].tile, '0, r);
+        r.test_checks = 1;
+        wait_answer(r, 5000);
+        if (r.expect_values.size() != 1 || r.expect_values[0] != fresh[i].record_meta())
+          fail($sformatf("update after mark: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
+                         r.expect_values.size(), stored[i].tile, r.expect_values[0], fresh[i].record_meta()));
+        held = r.observed_data;
+        if (held != fresh[i].record_meta())
+          model.error($sformatf("update after mark: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
+                                stored[i].tile, held, held == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "", after,
+                                fresh[i].record_meta()));
+      end
+
+      // Reads of the UPDATEs' copies pass
+      foreach (fresh[i])
+        read_tile(0, env.copy_tile(fresh[i], 0));
+      expect_code_string(0, zeros, "reads of the UPDATEs' copies");
+      $display("update after mark: %0d rounds, UPDATEs accepted %0d to %0d cycles after the status", $size(delays),
+               earliest, latest);
       check_registers();
     endtask
 
@@ -3267,6 +3530,7 @@ package metadata_tests_pkg;
         "mark_raw_race": run_mark_raw_race();
         "mark_raw_queued": run_mark_raw_queued();
         "raw_guard_wait": run_raw_guard_wait();
+        "update_after_mark": run_update_after_mark();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();

@@ -563,7 +563,13 @@ module metadata_unit_tb;
       end
     end
 
-    // Client requests for the next edge
+    // Client requests for the next edge. A request held for a status is
+    // released by the status pins of the last edge, so it can be accepted
+    // in the first edge after the status.
+    if (active)
+      for (int c = 0; c < CLIENTS; c++)
+        for (int r = 0; r < 2; r++)
+          clients[c].status_seen(r, decompressor_status_valid[r] === 1'b1, decompressor_status_tile[r], env.cycle);
     for (int c = 0; c < CLIENTS; c++) begin
       if (clients[c].generate_traffic)
         clients[c].target_bank = -1;
