@@ -1270,6 +1270,7 @@ package metadata_tests_pkg;
         clear_counter(i);
       run_mark_queue_full();
       mark_raw_records();
+      run_update_after_mark();
     endtask
 
     // Every client keeps bank 3 busy, so the mark-raw of the second bank 3
