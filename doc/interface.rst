@@ -492,7 +492,8 @@ the tile again.
 
 Raw verifies take check slots as other verifies do, so a stream of raw
 tiles keeps the rate of other tiles of eight sectors, misses included. A
-raw verify that marks keeps its slot until its verdict leaves the queue.
+raw verify that marks keeps its slot until its mark-raw leaves the retry
+controller.
 
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its
