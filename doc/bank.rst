@@ -168,17 +168,66 @@ UPDATEs and LOOKUPs, including the row check, so their order is the join
 order. The set stays held until the entry is free, so nothing else reaches the
 line in between.
 
-Work of one tile therefore takes effect in the order in which the router took
-it. A work request enters H1 only from the landing register, which the router
-fills one request at a time, and no new work issues while the retry register
-holds one. A request that joins a miss entry replays in join order, and a
-marked request runs again in that order. The guards of raw verifies
-(:doc:`streams`) rely on this order.
+Updates of one tile therefore take effect in the order in which H1 starts
+them. A work request enters H1 only from the landing register, which the
+router fills one request at a time, and no new work issues while the retry
+register holds one, so the work of one tile keeps the order in which the
+router took it. A request that joins a miss entry replays in join order, and
+a marked request runs again in that order. Client requests go ahead of work
+in H1, and where a client UPDATE passes a mark-raw the bank voids the
+mark-raw (see Mark-raw). The guards of raw verifies (:doc:`streams`) rely on
+this order.
 
 An L2 response is taken only for an entry that waits for it. A read response
 for an entry without an outstanding read, or an acknowledge for an entry
 without an outstanding write-back, is accepted and dropped, so a response from
 before a reset never fills a new miss.
+
+Mark-raw
+--------
+
+A mark-raw is decided from the row that its raw verify read, so it must not
+land over an update of its tile that the bank started after that read. The
+guards of the verify queues cancel it while it waits in the retry
+controller (:doc:`streams`, Verify queue). The bank reports the updates that
+it starts for those guards, and it voids a mark-raw that lands too late for
+them to stop it or that a client UPDATE passes inside the bank.
+
+An update start is a client UPDATE in H1, which always wins H1, or a record
+that H1 takes from the landing register. The bank registers it in
+``update_seen`` for the cycle after H1, and its key (``{tag, set, odd}``) is
+the control's H2 request fields (``stage_key``), where the request stands in
+that cycle. The key is taken there so that no multiplexer on the late client
+fields feeds it. A second stage (``update_seen_2``, ``update_key_2``) keeps
+the start for one more cycle. Both verify queues see the first stage, and
+the landing register compares both.
+
+A mark-raw waits its first cycle in the landing register, even in a free
+cycle, so that its void bit (``work_void``) is a register when the control
+may issue it. The bit is set by a client UPDATE of the tile in H1 while the
+mark-raw waits, and in the first cycle also by either registered start that
+names the tile. Those two starts came before the mark-raw landed, but too late
+for the guard to keep it in the retry controller. As an example, a client
+UPDATE of the tile starts in H1 in cycle c. The guard's seen bit cancels the
+queue front from c + 2. A mark-raw that the router took in c lands in c + 1
+and meets the start in ``update_seen``, and one taken in c + 1 lands in c + 2
+and meets it in ``update_seen_2``. One taken earlier has either issued
+before c, so the UPDATE writes after it, or still waits in c and is voided
+by the UPDATE itself. A voided mark-raw is issued as a LOOKUP, and the
+router drops its result as it drops that of every mark-raw.
+
+A mark-raw that must run again waits in the retry register, and clients pass
+it there too. ``retry_void`` in the control is set by a client UPDATE of the
+tile that H1 starts from the mark-raw's own H2 cycle on, and the retry then
+runs as a LOOKUP. H1 starts no client request in a cycle that issues the
+retry, so the register covers every client ahead of it. One compare on the
+client fields serves the H2 cycle and the wait, against the H2 fields while
+H2 holds work and against the retry fields after. The control knows a
+mark-raw in H2 by source 4 in the request tag (``stage_mark``), qualified by
+``stage_work``, because a client's source and id share those bits.
+
+Records never pass a mark-raw inside the bank, because they enter H1 only
+from the landing register behind it.
 
 Write buffer and tag write queue
 --------------------------------
@@ -223,6 +272,11 @@ Victim line           128    A victim read, both rows as stored.
 Fill line             128    An L2 read response for a waiting entry.
 Answer                54     An answer in the normal slot.
 Late answer or result 54     A late answer or a work result.
+Update start          1      Every cycle: H1 started a client UPDATE or a
+                             record.
+Earlier update start  1 + 29 The update start and its key, a cycle later.
+Landing wait and void 2      Every cycle: the landing register's request has
+                             waited a cycle, and a mark-raw there is void.
 ===================== ====== ==================================================
 
 Registers that load straight from another register, or drive a port, hold the

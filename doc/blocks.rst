@@ -39,7 +39,8 @@ crc32_fold            256-bit data term of the CRC, as a pipelined XOR tree.
 record_queue          Four records of one write stream, sent to the banks,
                       and the done output.
 verify_queue          Verifies of one read stream, sent to the banks, with
-                      the compare and the verdicts in arrival order.
+                      the compare, the verdicts in arrival order and a
+                      guard on each check slot for the mark-raw.
 retry_controller      Retry table, status codes, mark-raw queue. The
                       queue's gates open on registers, and ``mark_ready``
                       selects at the front entry's D pins.
@@ -133,6 +134,12 @@ result_slot             out   3
 result_data             out   48            Stored metadata (verify) or the
                                             metadata written (update).
 result_error            out   1             Tag parity or uncorrectable row.
+update_seen             out   1             Registered: H1 started a client
+                                            UPDATE or a record in the cycle
+                                            before. To both verify queues.
+update_key              out   TAG_BITS + 9  ``{tag, set, odd}`` of that
+                                            update, from the control's H2
+                                            fields.
 l2_req_valid            out   1             From a register, so the wires to
                                             the L2 port start at flip-flops.
 l2_req_ready            in    1

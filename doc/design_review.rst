@@ -5,7 +5,8 @@ Each row is a fault shown by a worked case, with its severity, what was done
 about it and the run that must show it stays fixed. Rows 1 to 10 come from the
 review of the plan, rows 11 to 15 from a second review, rows 16 to 22
 from a reading of the project at commit f1d8f52, rows 23 to 25 from the
-release 1.1 request and rows 26 to 29 from the release 1.2 request. Every fix to the design
+release 1.1 request, rows 26 to 29 from the release 1.2 request and rows 34
+and 35 from a request against release 1.3. Every fix to the design
 is now part of :doc:`specification` or :doc:`interface`, and rows 18, 19, 21
 and 22 changed checks, the bench or a picture. The runs are those of the
 testbench, the Murphi models (``model/murphi/messages.m`` and ``pipeline.m``)
@@ -441,6 +442,50 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        one cycle behind a take for its bank.
      - Run 55 (record 019): +15.2 ps after the ECO. The three mark-raw runs
        pass on dc8cca4.
+   * - 34
+     - Tile T is cached on bank 4, and clients 1 to 3 look up another cached
+       line of bank 4 in every cycle, so work reaches the bank only when it
+       has waited long. Read stream 0 takes T's raw copy, whose verdict is
+       mark, and the OK status leaves while the mark-raw waits for the bank.
+       Client 0's UPDATE of T is accepted two cycles after the status and
+       answered HIT. The mark-raw takes effect after it and writes RAW, and a
+       later LOOKUP of T returns RAW. Only the router's record takes
+       cancelled a mark-raw. In the request, every UPDATE accepted 2 to 25
+       cycles after the status was lost on release 1.3.
+     - High
+     - Each bank registers the client UPDATE or record that its H1 started
+       in the cycle before (``update_seen``, keyed from the control's H2
+       fields) and keeps it one more cycle. Each verify queue has a guard on
+       each of its eight check slots, armed when the router takes the raw
+       verify sent under it and set seen by a start of the tile at its bank.
+       A marking verify keeps its slot and guard past its verdict until the
+       retry controller releases it, a cycle after the mark-raw leaves the
+       queue front, whose cancel is the guard's seen bit. In the bank a
+       mark-raw waits its first cycle in the landing register and is voided
+       by a client UPDATE of the tile in H1 while it waits, or in that first
+       cycle by either registered start. ``retry_void`` does the same in the
+       retry register. A voided mark-raw runs as a LOOKUP whose result the
+       router drops. The registered record takes of row 33 and the front's
+       wait after a take are gone (commits 9acb515 and d570044).
+       :doc:`interface` states the rule at the ports.
+     - ``+test=update_after_mark`` fails on release 1.3 on ``+seed`` 1 to 5
+       and passes on ``+seed`` 1 to 5 on the RTL of d570044. It is in
+       sign-off's extra bench and ``make check-mark-raw``, and the ``retry``
+       run of the design's own bench ends with it.
+   * - 35
+     - In the workload both read streams read raw copies of tiles stored as
+       RAW, and every other line misses. A read stream held at most two raw
+       verifies between send and verdict (V2), so a raw tile behind a miss
+       held its stream for the L2 round trip. The request gave 388 to 448
+       sectors a window on release 1.3, against 1,000 on release 1.2.
+     - Medium
+     - The guards of row 34 replace the two guards. A raw verify that does
+       not mark frees its slot at its result, as other verifies do, so raw
+       tiles take check slots as other tiles do, misses included.
+     - ``+test=workload +raw_misses``: 416 to 448 sectors a window on
+       release 1.3 (``+seed`` 1 to 5), and 1.00 sectors a cycle in every
+       window of ``+seed`` 1 to 3 on the RTL of d570044. It is in sign-off's
+       extra bench.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
@@ -761,8 +806,8 @@ Each finding is listed with what became of it.
        queue, the verdict register or the mark-raw queue. :doc:`interface`
        states the rule. ``+test=mark_raw_race`` failed on ``+seed`` 1 to 5 on
        the RTL of 7bba628 and passes on 5f93e45, and it is now in sign-off's
-       extra bench. A client UPDATE of the tile has no order against the
-       mark-raw.
+       extra bench. In release 1.3 a client UPDATE of the tile had no order
+       against the mark-raw, which row 34 mends.
    * - V3
      - The cell count grew by 5,811, and the planned size was not corrected.
      - High
@@ -878,7 +923,8 @@ listed with what became of it.
        model): one bank, two tiles, two guards, the verdict register and the
        two-entry queue with cancel bits and late take notices. It passes with
        2,653,128 states, and ``make model`` also requires its copy without
-       the cancel to fail the order check.
+       the cancel to fail the order check. The model was rewritten
+       for the guards of row 34.
    * - M5
      - The stream notes said that every cancel bit loads from the verify
        queue's cancel, which would lose a take in the cycle of a move.
@@ -897,7 +943,8 @@ listed with what became of it.
      - Medium
      - :doc:`interface` gives the count (one sector a cycle while a raw
        verify takes at most 16 cycles, about half behind a miss or in step
-       on one bank). It is not measured.
+       on one bank). It is not measured. Superseded by row 35, and the
+       two-guard limit is gone.
    * - M8
      - The bank notes did not state that one tile's work takes effect in
        router order, and a replayed UPDATE that meets a full buffer could be

@@ -35,11 +35,11 @@ Statuses, dones, record      unchanged
 order
 ============================ ====================================================
 
-A decompressor that reads long runs of raw tiles should expect one sector a
-cycle only while each raw verify takes at most 16 cycles from its send to
-its verdict, by the count in :doc:`interface`. A client UPDATE of a tile
-that is being read from its raw copy has no order against the mark-raw, as
-before.
+Release 1.3 has two faults in the mark-raw change, found after its release
+and mended in release 1.4 (rows 34 and 35 of :doc:`design_review`). A
+mark-raw can write RAW over a client UPDATE of its tile that was accepted
+after the raw read's status. Raw tiles behind misses run at about 0.42
+sectors a cycle, because a stream holds at most two raw verifies.
 
 The parent's view
 -----------------
@@ -78,7 +78,6 @@ What is open
 ------------
 
 * Sign-off's size check, as above.
-* The order of a client UPDATE and a mark-raw of one tile is free, and the
-  bench's model does not follow it. No run builds it.
+* The two mark-raw faults above.
 * Streams on one bank stay a bank conflict. The SRAM views are typical
   only, so the timing of every path through a macro is an estimate.

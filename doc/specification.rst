@@ -248,7 +248,8 @@ and the ``ordering`` run records what one-sector tiles reach.
 One sector a cycle holds for every stream while the streams walk the bank
 sequence, as tiles of consecutive lines do, with all four of them in step. A
 queue keeps sixteen entries in post order, and eight check slots that a
-result frees as soon as it is checked, so a request that waits for a busy
+result frees as soon as it is checked (a mark verdict keeps its slot until
+its mark-raw leaves), so a request that waits for a busy
 bank holds back only the entries behind it (:doc:`streams`, Queue depth).
 Streams that stay on one bank, which needs lines that alias
 in the bank hash, bring it N/6 work requests a cycle against the 1/3 that a
@@ -269,10 +270,14 @@ tile order per read stream, for up to sixteen outstanding verifies a stream.
 It has a four-entry table of tiles under retry, shared by both read streams.
 The codes and every case are in :doc:`interface` (Read streams and retry). In
 short, a first failure gets RETRY, a second FALLBACK, and the raw copy that
-follows marks the tile RAW with its computed CRC, unless the router takes a
-record of the tile after the raw verify. Such a record cancels the mark-raw,
-because the bank then writes the record after the verify read the row. A raw read of a tile that is
-already RAW is checked against the stored CRC, with one RETRY and then ERROR.
+follows marks the tile RAW with its computed CRC, unless the tile's bank
+starts a client UPDATE or a record of the tile after the router took the raw
+verify. Such an update cancels the mark-raw, because the bank writes it
+after the verify read the row. The verify keeps its check slot and a guard
+that watches the bank's update starts until the mark-raw leaves the retry
+controller, and the bank voids a mark-raw that a client UPDATE passes inside
+it (:doc:`bank`, Mark-raw). A raw read of a tile that is already RAW is
+checked against the stored CRC, with one RETRY and then ERROR.
 
 A full table never holds a read stream, because the re-reads that would free
 its entries can sit in the fabric behind the tiles it would hold. A first
@@ -813,8 +818,19 @@ it throttles the clients. Synthesis of commit dc8cca4 gives 125,101 cells
 cells. That is above the 120,000 that sign-off's size check allows against
 the requirement's 80,000, which ``signoff/pending`` lists. ``BANKS`` stays 8
 for the reasons above. On the frozen outline that netlist fills 66.96% of
-the core at the floorplan (run 55). The outline is frozen with the RTL, from
-the netlist of commit 4b0f205 (run 12):
+the core at the floorplan (run 55).
+
+After release 1.3 the RTL changes again on the same outline, pins and macro
+placement, for two faults of the mark-raw change (rows 34 and 35 of
+:doc:`design_review`). Each bank registers the client UPDATE or record that
+its H1 starts, each verify queue keeps a guard on every check slot in place
+of two guards that watched the router's record takes, a marking verify
+keeps its slot until its mark-raw leaves the retry controller, and the bank
+voids a mark-raw that a client UPDATE passes in its landing or retry
+register (commits 9acb515 and d570044).
+
+The outline is frozen with the RTL, from the netlist of commit 4b0f205
+(run 12):
 
 .. list-table::
    :header-rows: 1

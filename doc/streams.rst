@@ -147,8 +147,9 @@ carries kind verify, the slot number as ``work_slot`` and the tile's bank
 fields.
 
 A result is registered together with the entry of its slot, and in the next
-cycle it is checked against that entry, which frees the slot. The verdict is
-one of three:
+cycle it is checked against that entry. A verdict other than mark frees the
+slot there, and a mark verdict keeps it for its guard (see below). The
+verdict is one of three:
 
 =========== ===============================================================
 Verdict     Condition
@@ -164,33 +165,57 @@ the oldest entry with a verdict is offered to the retry controller. The entry
 is freed when the retry controller takes it. So a slow result holds one check
 slot and the entries behind it, and the other slots keep sending.
 
-======================== ===== =============================================
-Signal (to the retry     Width Description
-controller)
-======================== ===== =============================================
-``verify{r}_valid``      1     The oldest entry has its verdict.
-``verify{r}_ready``      1     The retry controller takes it in this cycle.
-``verify{r}_tile``       32    Tile.
-``verify{r}_crc``        32    Computed CRC, for a mark-raw.
-``verify{r}_raw``        1     The tile was read from its raw copy.
-``verify{r}_pass``       1     Verdict pass.
-``verify{r}_mark``       1     Verdict mark.
-``verify{r}_cancel``     1     A record of the tile was taken after the raw
-                               verify, so no mark-raw may follow.
-======================== ===== =============================================
+The queue meets the retry controller and the banks through these signals
+(direction seen from the queue):
 
-A raw verify also takes one of two guards when it is sent, and the entries
-behind it wait while both are held. The guard keeps the tile's bank, set, tag
-and odd bit. It is armed when the router takes the verify, and from then on a
-record of the same tile that the router takes sets its seen bit. The takes of
-both record queues reach the guards as ``record_taken`` and ``record_key``,
-registered one cycle after the take because the router's ready comes late. A
-take in the cycle of the verify's own take names another bank, so the delay
-loses no case. The guard is freed
-when the entry's verdict leaves, and the verdict leaves with
-``verify{r}_cancel`` set if seen was set or is being set in that cycle. A
-record taken before the verify needs no guard, because the bank applies the
-work of one tile in the order that the router takes it.
+======================== === ============== ==================================
+Signal                   Dir Width          Description
+======================== === ============== ==================================
+``verify{r}_valid``      out 1              The oldest entry has its verdict.
+``verify{r}_ready``      in  1              The retry controller takes it in
+                                            this cycle.
+``verify{r}_tile``       out 32             Tile.
+``verify{r}_crc``        out 32             Computed CRC, for a mark-raw.
+``verify{r}_raw``        out 1              The tile was read from its raw
+                                            copy.
+``verify{r}_pass``       out 1              Verdict pass.
+``verify{r}_mark``       out 1              Verdict mark.
+``verify{r}_slot``       out 3              Check slot of a mark verdict,
+                                            still held.
+``slot_cancel{r}``       out 8              Seen bit of each slot's guard.
+``release{r}_valid``     in  1              The retry controller releases a
+                                            slot of this stream.
+``release_slot``         in  3              That slot, shared by both
+                                            streams.
+``update_seen``          in  BANKS          Each bank started an update in
+                                            H1 in the cycle before.
+``update_key``           in  BANKS x        ``{tag, set, odd}`` of that
+                             (TAG_BITS + 9) update, per bank.
+======================== === ============== ==================================
+
+Each check slot has a guard, which keeps the bank, set, tag and odd bit of a
+raw verify sent under it. The guard is armed when the router takes the
+verify, and from then on an update of the same tile that its bank starts
+sets the seen bit. An update start is a client UPDATE or a record that the
+bank's H1 takes, which every bank gives on ``update_seen`` and
+``update_key`` a cycle after H1 (:doc:`bank`, Mark-raw). The bank applies one
+tile's updates in the order it starts them, so an update started after the
+take writes after the verify read the row, and its mark-raw must not
+follow. An update started before the take is what the verify reads and
+needs no guard. The guard is armed a cycle after the take and the start
+arrives a cycle after H1, so a start in the cycle of the take also sets
+seen. That start came before the verify, so its cancel is not needed, and
+the next raw read of the tile marks it again.
+
+A raw verify that does not mark frees its slot at its result like any other
+verify, so raw tiles take check slots as other tiles do, misses included. A
+marking verify keeps its slot and guard past its verdict, which leaves with
+the slot number on ``verify{r}_slot``. The retry controller reads the seen
+bit of that slot on ``slot_cancel{r}`` while the mark-raw waits, and
+releases the slot a cycle after the mark-raw leaves its queue. The slot is
+free from the next edge, and its guard is cleared when the slot is sent
+again. A run of mark verdicts that waits for the mark-raw queue can hold all
+eight slots, and the stream's sends then wait for a release.
 
 Retry controller
 ----------------
@@ -229,19 +254,25 @@ of the table in :doc:`interface` (Read streams and retry).
 
 A mark-raw goes into a two-entry queue as an update from source 4 with
 ``work_data`` = ``{crc, 8'h00, 4'd8, 4'hF}``, the computed CRC of the raw copy.
-The verdict register and both queue entries keep a cancel bit. The verdict
-register loads it from ``verify{r}_cancel`` and each queue entry from the
-stage it loads from, in both cases ORed with a take of the same tile in the
-cycle of the move, and the bit is set again by every later take of the tile
-while the mark-raw waits. A front entry with cancel set offers no request and
-leaves in the next cycle. Because the takes arrive a cycle late, a front entry
-also offers no request in the cycle after a record was taken for its bank.
-When that queue is full, the verdict waits in its register and the verify
-queues wait with it. The back entry is clocked in every cycle in which it is
-empty. The front entry's gate opens while the back entry is full or a
-mark-raw verdict is held, and ``mark_ready``, which comes late from the
+The verdict register and both queue entries carry the stream and check slot
+of the verify, and keep no cancel of their own, because the slot's guard
+goes on watching while the mark-raw waits. The front entry's cancel is the
+seen bit of that guard on ``slot_cancel{r}``. A front entry with cancel set
+offers no request and leaves in the next cycle. In the cycle after the front
+entry leaves, taken or cancelled, a register gives its slot on
+``release{r}_valid`` and ``release_slot``, and the verify queue frees it.
+The seen bit follows the bank's registered start, so it cancels the front
+two cycles after the update's H1 cycle. A mark-raw that the router takes in
+those two cycles meets the start in the bank's landing register, which voids
+it (:doc:`bank`, Mark-raw).
+
+When the mark-raw queue is full, the verdict waits in its register and the
+verify queues wait with it. The back entry is clocked in every cycle in
+which it is empty. The front entry's gate opens while the back entry is full
+or a mark-raw verdict is held, and ``mark_ready``, which comes late from the
 router, selects at its D pins whether it loads. Mark-raw results carry
-nothing, so the router takes them from the banks at once.
+nothing, so the router takes them from the banks at once, and that of a
+voided mark-raw, which runs as a LOOKUP, is dropped in the same way.
 
 Work router
 -----------
@@ -305,9 +336,10 @@ entries cover 96 cycles of posts, one whole turn of the bank sequence (eight
 banks of 12 cycles), so a request must wait about 66 cycles beyond the
 undisturbed burst before its stream holds.
 
-Only requests that have been sent and not yet answered need a check slot. A
-hit answers about six cycles after it is sent, and a miss keeps its slot for
-the L2 round trip, so eight slots allow eight misses in flight, as before.
+Only requests that have been sent and not yet answered need a check slot,
+besides a mark verdict whose mark-raw still waits. A hit answers about six
+cycles after it is sent, and a miss keeps its slot for the L2 round trip, so
+eight slots allow eight misses in flight, as before.
 The slot number is what travels with the request, and a bank tells the
 requests of one source apart by three bits, so the slots stay at eight.
 
@@ -596,4 +628,7 @@ Decisions
 * A verify frees its check slot once its result is checked and keeps its
   verdict in its entry, so a slow result holds one slot, and the order of the
   verdicts costs entries, which are cheaper than slots the banks must tell
-  apart.
+  apart. Only a mark verdict keeps its slot, for the guard.
+* The guards watch the update starts of the banks, and the retry controller
+  reads only their seen bits, so the starts' wires reach the two verify
+  queues alone.
