@@ -143,14 +143,19 @@ module verify_queue #(
         free_slot = f[2:0];
   end
 
-  // Entry of each check slot
+  // Entry of each check slot, and slot of each entry
+  // A marking slot outlives its verdict, so its entry number can come round
+  // again while it is held, and the verdict takes its slot from the entry.
   reg [3:0] slot_entry [0:7];
+  reg [2:0] entry_slot [0:15];
   integer   k;
 
   always @(posedge clk) begin
     for (k = 0; k < 8; k = k + 1)
       if (sending & (free_slot == k))
         slot_entry[k] <= issue[3:0];
+    if (sending)
+      entry_slot[issue[3:0]] <= free_slot;
   end
 
   // Tile fields of the next verify
@@ -216,9 +221,7 @@ module verify_queue #(
   // the bank, a cycle late, which a guard armed at the take also covers.
   reg  [7:0]  guard_armed;
   reg  [7:0]  guard_seen;
-  reg  [7:0]  slot_marked;
   wire [7:0]  guard_hit;
-  wire [7:0]  slot_head;
   wire        arm = send_valid & work_ready & send_raw;
   wire [7:0]  armed_now = arm ? 8'd1 << send_slot : 8'd0;
   wire [7:0]  slot_made = sending ? 8'd1 << free_slot : 8'd0;
@@ -244,7 +247,6 @@ module verify_queue #(
 
       assign guard_hit[g] = guard_armed[g] & update_seen[key_bank] &
                             (update_key[(TAG_BITS+9)*key_bank +: TAG_BITS+9] == {key[31:BANK_BITS+1], key[0]});
-      assign slot_head[g] = slot_marked[g] & (slot_entry[g] == head[3:0]);
     end
   endgenerate
 
@@ -301,12 +303,10 @@ module verify_queue #(
       arrived     <= 1'b0;
       done        <= 16'd0;
       slot_free   <= 8'hFF;
-      slot_marked <= 8'd0;
     end else begin
       arrived     <= result_valid;
       done        <= (done & ~(accept ? 16'd1 << tail[3:0] : 16'd0)) | (arrived ? 16'd1 << arrived_entry : 16'd0);
       slot_free   <= (slot_free & ~slot_made) | (arrived_hot & {8{~mark}}) | slot_left;
-      slot_marked <= (slot_marked & ~slot_left) | (arrived_hot & {8{mark}});
     end
   end
 
@@ -326,7 +326,7 @@ module verify_queue #(
   assign verify_raw   = entry_raws[head_index];
   assign verify_pass  = pass[head_index];
   assign verify_mark  = marked[head_index];
-  assign verify_slot  = {|(slot_head & 8'hF0), |(slot_head & 8'hCC), |(slot_head & 8'hAA)};
+  assign verify_slot  = entry_slot[head_index];
   assign slot_cancel  = guard_seen;
 
 endmodule
