@@ -346,24 +346,55 @@ module record_order_probe (
 endmodule
 
 // Updates that a bank starts on a tile whose mark-raw waits in the retry
-// controller
+// controller. A guard's seen bit reaches the controller a cycle after the
+// hit, so a bit that rises counts against where its mark-raw was then.
 module mark_cancel_probe (
-  input clk,
-  input reset,
-  input held_hit,
-  input front_hit,
-  input back_hit
+  input       clk,
+  input       reset,
+  input       held_mark,
+  input       held_stream,
+  input [2:0] held_slot,
+  input       front_valid,
+  input [3:0] front_place,
+  input       back_valid,
+  input [3:0] back_place,
+  input [7:0] seen0,
+  input [7:0] seen1
 );
   import metadata_bench_pkg::*;
 
+  bit       was_held;
+  bit       was_front;
+  bit       was_back;
+  bit [3:0] held_then;
+  bit [3:0] front_then;
+  bit [3:0] back_then;
+  bit [15:0] seen_then;
+
   always @(posedge clk) begin
-    if (!reset) begin
-      if (held_hit)
+    if (reset) begin
+      was_held = 0;
+      was_front = 0;
+      was_back = 0;
+      seen_then = '1;
+    end else begin
+      bit [15:0] seen;
+      bit [15:0] risen;
+      seen = {seen1, seen0};
+      risen = seen & ~seen_then;
+      if (was_held && risen[held_then])
         cancel_held++;
-      if (front_hit)
+      if (was_front && risen[front_then])
         cancel_front++;
-      if (back_hit)
+      if (was_back && risen[back_then])
         cancel_back++;
+      was_held = held_mark;
+      was_front = front_valid;
+      was_back = back_valid;
+      held_then = {held_stream, held_slot};
+      front_then = front_place;
+      back_then = back_place;
+      seen_then = seen;
     end
   end
 endmodule
@@ -470,18 +501,18 @@ bind record_queue record_order_probe order_probe (
   .result_entry (result_entry)
 );
 
-bind metadata_unit mark_cancel_probe cancel_probe (
-  .clk       (clk),
-  .reset     (reset),
-  .held_hit  (u_retry_controller.held & u_retry_controller.held_mark &
-              (u_retry_controller.held_stream ? u_verify_queue1.guard_hit[u_retry_controller.held_slot]
-                                              : u_verify_queue0.guard_hit[u_retry_controller.held_slot])),
-  .front_hit (u_retry_controller.front_valid &
-              (u_retry_controller.front[67] ? u_verify_queue1.guard_hit[u_retry_controller.front[66:64]]
-                                            : u_verify_queue0.guard_hit[u_retry_controller.front[66:64]])),
-  .back_hit  (u_retry_controller.back_valid &
-              (u_retry_controller.back[67] ? u_verify_queue1.guard_hit[u_retry_controller.back[66:64]]
-                                           : u_verify_queue0.guard_hit[u_retry_controller.back[66:64]]))
+bind retry_controller mark_cancel_probe cancel_probe (
+  .clk         (clk),
+  .reset       (reset),
+  .held_mark   (held & held_mark),
+  .held_stream (held_stream),
+  .held_slot   (held_slot),
+  .front_valid (front_valid),
+  .front_place (front[67:64]),
+  .back_valid  (back_valid),
+  .back_place  (back[67:64]),
+  .seen0       (slot_cancel0),
+  .seen1       (slot_cancel1)
 );
 
 bind verify_queue raw_flight_probe flight_probe (
