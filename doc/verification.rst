@@ -1488,16 +1488,18 @@ accepted at or before the edge of the status, the row may end with either.
   register. Once the bank 0 status is out, records of the bank 0 and bank 1
   tiles are posted on the two write streams. The codes must be 0000, both
   bank 3 tiles must end RAW and the other two must hold their records. The
-  probe must see a record taken against a waiting mark-raw in the verdict
-  register and in the queue back.
+  probe must see an update of a tile started at its bank while the tile's
+  mark-raw waits in the verdict register, and another while one waits in
+  the queue back.
 * ``+test=raw_guard_wait`` reads, under a 300-cycle L2, the raw copies of
   two tiles that miss, the raw copy of a tile stored RAW with another CRC,
-  a good tile and a bad copy. The third raw verify must wait for a guard
-  and the two reads behind it wait too. Twenty cycles after the third post,
-  a record of the first tile is posted. The codes must be 00101 in that
+  a good tile and a bad copy. The third raw verify must be sent while the
+  first two wait for their fills. Twenty cycles after the third post, a
+  record of the first tile is posted. The codes must be 00101 in that
   order, the first tile must hold the record, the second must end RAW and
-  the third must keep its stored metadata. The probe must count cycles in
-  which a raw verify waited for a guard.
+  the third must keep its stored metadata. The probe counts the cycles in
+  which more than two raw verifies of the stream are between their send and
+  their verdict, and the run fails when it counts none.
 * ``+test=update_after_mark`` keeps bank 4 busy with lookups from clients 1
   to 3 and reads the raw copy of a bank 4 tile that a client UPDATE left in
   a compressed mode, so its verdict is mark and the mark-raw waits for a
@@ -1527,37 +1529,131 @@ run grants an UPDATE after a status that came after its acceptance, so the
 third rule was read and not run.
 
 ``make check-mark-raw`` runs the four on ``+seed`` 1 to 5 in the probe
-build, and sign-off's extra bench runs them too. We ran each of the first
-three on ``+seed`` 1 with a temporary copy of the RTL in which one part of
-the cancel is removed, and with the model's cancel at the done removed. The
-runs that fail on each copy are given below.
+build, and sign-off's extra bench runs them too. On the RTL and bench of
+commit 58aa798 we built the probe bench (``make order-bench``) on scratch
+copies of the RTL in which one part of the cancel is removed or changed,
+and ran the four runs, ``+test=workload +raw_misses``, ``retry`` (which ends
+with the rounds of ``update_after_mark``) and ``record_order`` on ``+seed``
+1 to 3. Every seed gave the same result, and the unchanged RTL passes every
+run. A run passes when its log has ``BENCH PASS`` and no ``BENCH FAIL`` or
+``%Error``.
 
-=================================================== ============== =============== ==============
-Copy                                                mark_raw_race  mark_raw_queued raw_guard_wait
-=================================================== ============== =============== ==============
-RTL as is                                           pass           pass            pass
-``verify_cancel`` tied to 0                         fail           pass            fail
-``mark_valid`` and ``pop`` ignore the front cancel  fail           fail            fail
-Verdict cancel not loaded into the queue            fail           fail            fail
-``guard_room`` tied to 1                            pass           pass            fail
-Every raw verdict cancelled                         fail           fail            fail
-Model without the cancel at the done (RTL as is)    pass           pass            fail
-=================================================== ============== =============== ==============
+=============================================== ============= =============== ============== ================= =============== ===== ============
+Copy                                            mark_raw_race mark_raw_queued raw_guard_wait update_after_mark ``+raw_misses`` retry record_order
+=============================================== ============= =============== ============== ================= =============== ===== ============
+RTL as is                                       pass          pass            pass           pass              pass            pass  pass
+``guard_hit`` tied to 0                         fail          fail            fail           pass              pass            fail  pass
+``front_cancel`` tied to 0                      fail          fail            fail           pass              pass            fail  pass
+Marking slot freed at its result                fail          fail            fail           pass              pass            fail  pass
+Slot never released (``released`` held at 0)    pass          pass            pass           fail              pass            fail  pass
+Slot released in the cycle of the pop           pass          pass            pass           pass              pass            pass  pass
+``work_void`` never set                         pass          pass            pass           fail              pass            fail  pass
+No first-cycle wait in the landing register     pass          pass            pass           pass              pass            pass  pass
+``update_seen_2`` left out of the landing check pass          pass            pass           pass              pass            pass  pass
+``retry_void`` never set                        pass          pass            pass           pass              pass            pass  pass
+``record_start`` left out of ``update_seen``    fail          fail            fail           pass              pass            fail  pass
+``client_update`` left out of ``update_seen``   pass          pass            pass           pass              pass            pass  pass
+Two raw verifies of a stream in flight at most  pass          pass            pass           pass              fail            pass  pass
+=============================================== ============= =============== ============== ================= =============== ===== ============
 
-With ``guard_room`` tied to 1 the third raw verify takes the first one's
-guard, so the record of the first tile no longer cancels its mark-raw and
-the tile ends RAW. With every raw verdict cancelled, ``mark_raw_race``
-fails on its first pass, where the tile must end RAW. On the unchanged RTL
-the old model expects RAW for the first tile of ``raw_guard_wait``, whose
-record's done comes after the status, and the run fails at that LOOKUP.
+In the copy whose marking slot is freed at its result, ``slot_marked`` is
+never set and the release is not used, so every verdict carries slot 0. The
+last copy puts back the limit of release 1.3, under which a raw verify is
+not sent while two raw verifies of its stream are between send and verdict.
+Without the guard's cancel, ``mark_raw_race`` and ``retry`` fail on their
+own checks, and the other two runs on the model's check of a LOOKUP::
 
-These three runs belong to sign-off's extra bench, and the twelve runs of
-``design.json`` had no record taken after its tile's raw verify. In the last
-draw of sign-off's mutants check, mutant 11 (``metadata_unit.v:628``,
-``record_taken[0]`` stuck at 0) was caught only by ``mark_raw_queued``, so
-the design's own bench caught 29 of 30. Since commit bb3a5d2 the ``retry``
-run ends with a short form of the last pass of ``mark_raw_race`` on both
-write streams. Under a 300-cycle L2, stream 0 reads a bank 2 tile that
+  BENCH FAIL: mark-raw race: tile 9e000d2c holds 757cebb8008f after the record's done and the mark-raw, the record wrote a2b38b400140, and the next two reads of the record's copy gave codes 1 and 2 (cycle 1196, 853944)
+  BENCH ERROR at cycle 869: client 0 id 3 LOOKUP tile 9e000eae (bank 0 set 234): data 7a0f16d6008f, expected 91ebad3ef319
+
+With every verdict on slot 0, ``raw_guard_wait`` fails because the record
+of the first tile, whose guard is slot 0, also cancels the mark-raw of the
+second tile, which then never shows RAW. Without the release, eight marking
+verifies of ``update_after_mark`` hold every slot of stream 0 and the ninth
+raw read gets no status. Without ``work_void`` the first round of
+``update_after_mark`` ends RAW, in the run itself and at the end of
+``retry``. Under the old limit the read streams of ``+raw_misses`` move 431
+sectors in the first window.
+
+Five copies pass every run. Releasing the slot in the cycle of the pop
+changes no outcome, because the front reads its cancel only up to the cycle
+in which it leaves. We take the release register to be there for timing,
+since ``pop`` depends on ``mark_ready``, which comes late from the work
+router. The other four are weaknesses of the bench. Each removes a cancel
+that the rule of :doc:`interface` (Read streams and retry) needs in some
+order of events that no run builds.
+
+* Without ``client_update`` in ``update_seen``, a client UPDATE cancels a
+  mark-raw only while it waits in the landing or retry register. The
+  mark-raws of ``update_after_mark`` leave the queue at once and wait in
+  the landing register, whose own compare voids them. A scratch copy of
+  ``mark_raw_queued`` in which client 0 sends an UPDATE of the bank 0 tile
+  in place of its record, while that tile's mark-raw waits in the mark-raw
+  queue, passes on the RTL and fails on this copy (``+seed`` 1 to 3), with
+  the tile RAW at the LOOKUP.
+* ``update_seen_2`` is needed for an update of the tile that starts in the
+  cycle before the mark-raw leaves the queue front, which the guard's
+  registered seen bit does not show yet. A scratch copy of
+  ``mark_raw_queued`` that also posts a record of the second bank 3 tile on
+  write stream 1 after its status builds it. The record takes the landing
+  register ahead of the queue front and starts at cycle 816, the mark-raw
+  leaves at 817 and lands at 818, where only the second registered start
+  matches. That copy passes on the RTL and fails on this one (``+seed`` 1
+  to 3).
+* The first-cycle wait matters only when the bank could take the mark-raw
+  in the cycle it lands, after an update of its tile started in the two
+  cycles before. In the scratch copy with the bank 3 record the bank took
+  the mark-raw seven cycles after it landed, and in a further copy that
+  stops the clients 30 cycles after the posts, two cycles after. Both pass
+  on the copy without the wait, and we know of no run that builds the case.
+* ``retry_void`` is needed when a mark-raw meets BUSY and a client UPDATE of
+  its tile starts while it waits in the retry register. ``record_order``
+  builds that order for two records (full miss queue and held set), and no
+  run builds it for a mark-raw and a client UPDATE.
+
+The copy with the old limit passes ``raw_guard_wait`` because the run's
+probe does not work. The count in ``raw_flight_probe`` is declared with an
+initializer inside the ``always`` block, so it is a static variable that is
+set to zero once. It passes two within the first cycles that raw verifies
+are in flight and never falls again, so every later cycle is counted, and
+the run reports 387 cycles on ``+seed`` 1 on the RTL and on this copy alike.
+A scratch copy of the probe with the count declared ``automatic`` reports
+315 cycles on the RTL and fails this copy on ``+seed`` 1 to 3::
+
+  BENCH FAIL: raw guard wait: the third raw verify was never sent while the first two were in flight (cycle 987, 704718)
+
+Until the probe is corrected, only ``+raw_misses`` catches the old limit.
+
+A scratch run found a fault in the slot that a marking verdict carries.
+``verify_queue.v`` finds it by comparing the entry of each marked slot with
+the head entry, and a slot stays marked until its release. When a mark-raw
+waits in the queue front while sixteen more verdicts of its stream leave,
+the next marking verdict has the same entry number and carries the OR of
+both slot numbers. The run keeps bank 3 busy with clients 1 to 3 and reads
+on stream 0 the raw copies of two bank 3 tiles (landing register and queue
+front, as in ``mark_raw_queued``), fifteen good one-sector tiles of other
+banks and the raw copy of a bank 5 tile. Client 0 then sends an UPDATE of
+the bank 5 tile after its status. The bank 5 verdict was taken with slot 1,
+which belongs to the waiting bank 3 mark-raw, instead of its own slot 0.
+The guard of slot 0 saw the UPDATE, the mark-raw was not cancelled, and the
+tile ended RAW (``+seed`` 1 to 3)::
+
+  BENCH ERROR at cycle 1340: client 0 id 9 LOOKUP tile 9e000f22 (bank 5 set 242): data 7a0f16d6008f, expected 724247272a13
+
+With fourteen good tiles the same run passes. Slot 1 was released twice in
+that run. From the RTL we expect slot 0 to stay marked until a core reset,
+so the stream loses a slot, and a slot in use can be freed by the second
+release. Neither was run. A scratch copy of the RTL that keeps each entry's
+slot and gives the head entry's slot passes that run and the seven runs
+above on ``+seed`` 1. The fault is open and the RTL is unchanged.
+
+On the RTL of release 1.3 these three runs belonged to sign-off's extra
+bench, and the twelve runs of ``design.json`` had no record taken after its
+tile's raw verify. In the last draw of sign-off's mutants check on that
+RTL, mutant 11 (``metadata_unit.v:628``, ``record_taken[0]`` stuck at 0)
+was caught only by ``mark_raw_queued``, so the design's own bench caught 29
+of 30. Since commit bb3a5d2 the ``retry`` run ends with a short form of
+the last pass of ``mark_raw_race`` on both write streams. Under a 300-cycle L2, stream 0 reads a bank 2 tile that
 misses and then one-sector raw copies of a bank 6 and a bank 1 tile, whose
 verdicts are mark and wait behind the miss. Sixty cycles after the third
 verify is posted, write stream 0 posts a record of the bank 6 tile and
@@ -1568,9 +1664,9 @@ The codes must be 000 and each tile must then hold its record. With
 out by cycle 9533.
 
 We built the bench without ``tb/schedule_probes.sv``, as ``design.json``
-lists it, on the RTL and on two scratch copies in which one bit of
-``record_taken <= record_valid & record_ready`` is held at 0, and ran
-``retry`` in Verilator:
+lists it, on the RTL of release 1.3 and on two scratch copies in which one
+bit of ``record_taken <= record_valid & record_ready`` is held at 0, and
+ran ``retry`` in Verilator:
 
 ============================== =========== ============ ===================
 Build                          ``+seed``   Bench of     Bench of bb3a5d2
