@@ -206,7 +206,7 @@ check-record-order: order-bench
 	done; \
 	test $$status -eq 0 || { echo "check-record-order failed, see $(ORDER_DIR)" >&2; exit 1; }
 
-MARK_RAW_RUNS := mark_raw_race mark_raw_queued raw_guard_wait update_after_mark
+MARK_RAW_RUNS := mark_raw_race mark_raw_queued queued_update queued_second raw_guard_wait update_after_mark
 
 check-mark-raw: order-bench
 	rm -f $(foreach run,$(MARK_RAW_RUNS),$(ORDER_DIR)/$(run)_*.log)

@@ -1274,6 +1274,7 @@ package metadata_tests_pkg;
       run_mark_queue_full();
       mark_raw_records();
       run_update_after_mark();
+      mark_slots();
     endtask
 
     // Every client keeps bank 3 busy, so the mark-raw of the second bank 3
@@ -1609,10 +1610,16 @@ package metadata_tests_pkg;
     // queue back and the verdict of a bank 1 tile in the verdict register.
     // Records of those two tiles are posted as soon as the bank 0 tile's
     // status is out, and both tiles must keep their records.
-    task run_mark_raw_queued();
+    // With variant 1 client 0's UPDATE of the bank 0 tile takes the place of
+    // write stream 0's record. With variant 2 write stream 1 also records
+    // the second bank 3 tile, whose mark-raw then lands at the bank a cycle
+    // or two after the record starts there, and the record must stand.
+    task run_mark_raw_queued(int variant = 0);
       int banks[4] = '{3, 3, 0, 1};
       stream_tile marks[$];
       stream_tile fresh[2];
+      stream_tile second;
+      client_request update;
       client_request r;
       longint statuses;
       longint posted;
@@ -1651,19 +1658,34 @@ package metadata_tests_pkg;
         fail("queued mark-raw: the first three raw reads got no status");
       for (int w = 0; w < 2; w++) begin
         fresh[w] = env.new_tile(marks[2 + w].tile, 1, 0);
-        writers[w].in.queue.push_back(fresh[w]);
+        if (variant == 1 && w == 0)
+          request(0, OP_UPDATE, fresh[w].tile, fresh[w].record_meta(), update);
+        else
+          writers[w].in.queue.push_back(fresh[w]);
+      end
+      if (variant == 2) begin
+        second = env.new_tile(marks[1].tile, 1, 0);
+        writers[1].in.queue.push_back(second);
       end
       expect_code_string(0, "0000", "four raw reads behind a busy bank");
       stop_traffic();
       wait_quiet(5000);
 
-      for (int i = 0; i < 2; i++)
-        wait_meta(marks[i].tile, raw_meta(marks[i].crc()));
+      wait_meta(marks[0].tile, raw_meta(marks[0].crc()));
+      if (variant == 2) begin
+        do_request(0, OP_LOOKUP, second.tile, '0, r);
+        if (r.observed_data != second.record_meta())
+          fail($sformatf("queued mark-raw: tile %08h holds %012h, the record that started at its bank as the mark-raw landed wrote %012h",
+                         second.tile, r.observed_data, second.record_meta()));
+      end else begin
+        wait_meta(marks[1].tile, raw_meta(marks[1].crc()));
+      end
       for (int w = 0; w < 2; w++) begin
         do_request(0, OP_LOOKUP, fresh[w].tile, '0, r);
         if (r.observed_data != fresh[w].record_meta())
-          fail($sformatf("queued mark-raw: tile %08h holds %012h, the record taken while its mark-raw waited wrote %012h",
-                         fresh[w].tile, r.observed_data, fresh[w].record_meta()));
+          fail($sformatf("queued mark-raw: tile %08h holds %012h, the %0s taken while its mark-raw waited wrote %012h",
+                         fresh[w].tile, r.observed_data, variant == 1 && w == 0 ? "client UPDATE" : "record",
+                         fresh[w].record_meta()));
       end
 
       if (probe_banks > 0) begin
@@ -1739,6 +1761,100 @@ package metadata_tests_pkg;
       end else begin
         $display("raw guard wait: not measured, no probes in this build");
       end
+      check_registers();
+    endtask
+
+    // A raw read behind d slow reads of its stream is sent under check slot
+    // d, so rounds of update_after_mark behind 0 to 7 reads that miss under
+    // a 100-cycle L2, on both streams, reach the guard of every slot. Write
+    // stream 1 records other tiles of the bank every eight cycles, so its
+    // landing register is taken and the mark-raw waits in the queue, where
+    // only the slot's guard can cancel it.
+    task mark_slots();
+      int bank;
+      int slow_bank;
+      bit feeding;
+      stream_tile slow[7];
+      client_request r;
+      bank = 4 % BANKS;
+      slow_bank = 2 % BANKS;
+      foreach (slow[k]) begin
+        slow[k] = env.new_tile({stream_line(1, slow_bank, k, 1), 1'b0}, 1, 0);
+        do_request(0, OP_UPDATE, slow[k].tile, slow[k].record_meta(), r);
+      end
+      for (int c = 1; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[bank]);
+      end
+      wait_quiet(5000);
+
+      for (int stream = 0; stream < 2; stream++)
+        for (int depth = 0; depth < 8; depth++) begin
+          stream_tile stored;
+          stream_tile raw_copy;
+          stream_tile fresh;
+          client_request update;
+          longint posted;
+          longint after;
+          string codes;
+          stored = env.new_tile({stream_line(1, bank, 8 + depth, stream), 1'b0}, 4, 0);
+          do_request(0, OP_UPDATE, stored.tile, stored.record_meta(), r);
+          for (int k = 0; k < depth; k++)
+            do_request(0, OP_INVALIDATE, slow[k].tile, '0, r);
+          wait_quiet(5000);
+          for (int c = 1; c < CLIENTS; c++) begin
+            clients[c].bank_choices.delete();
+            clients[c].bank_choices.push_back(bank);
+            traffic(c, 0, 0, 0, 0);
+          end
+          wait_cycles(20);
+
+          // Records for the bank, slow reads, then the raw read, with the
+          // UPDATE held for its status
+          feeding = 1;
+          fork
+            for (int n = 0; feeding && n < 64; n++) begin
+              writers[1].in.queue.push_back(env.new_tile({stream_line(1, bank, 16 + n % 8, 4), 1'b0}, 1, 0));
+              wait_cycles(8);
+            end
+          join_none
+          l2.min_delay = 100;
+          l2.max_delay = 100;
+          raw_copy = env.new_tile(stored.tile, 8, 1);
+          fresh = env.new_tile(stored.tile, 4, 0);
+          clients[0].hold_valid = 1;
+          clients[0].hold_for_status(stream, stored.tile, 1);
+          request(0, OP_UPDATE, fresh.tile, fresh.record_meta(), update);
+          posted = env.cycle;
+          codes = "";
+          for (int k = 0; k < depth; k++) begin
+            read_tile(stream, slow[k]);
+            codes = {codes, "0"};
+          end
+          read_tile(stream, raw_copy);
+          while (readers[stream].status_edge <= posted && env.cycle - posted < 3000)
+            @(env.tick);
+          expect_code_string(stream, {codes, "0"}, "slow reads, then a raw read that marks");
+          wait_answer(update, 5000);
+          clients[0].hold_valid = 0;
+          feeding = 0;
+          l2.min_delay = 6;
+          l2.max_delay = 12;
+          after = update.accept_cycle - readers[stream].status_edge;
+          if (after <= 0 || update.observed_status != ST_HIT)
+            fail($sformatf("mark slots: the UPDATE of tile %08h was accepted %0d cycles after the raw read's status with status %0d, so the case was not built",
+                           stored.tile, after, update.observed_status));
+
+          stop_traffic();
+          wait_quiet(5000);
+          wait_cycles(RECORD_DONE_LIMIT);
+          request(0, OP_LOOKUP, stored.tile, '0, r);
+          wait_answer(r, 5000);
+          if (r.observed_data != fresh.record_meta())
+            model.error($sformatf("mark slots: tile %08h, read on stream %0d behind %0d slow reads, holds %012h, the UPDATE accepted %0d cycles after its status wrote %012h",
+                                  stored.tile, stream, depth, r.observed_data, after, fresh.record_meta()));
+        end
+      $display("mark slots: 16 rounds, a raw read behind 0 to 7 slow reads on each stream");
       check_registers();
     endtask
 
@@ -3533,6 +3649,8 @@ package metadata_tests_pkg;
         "record_order": run_record_order();
         "mark_raw_race": run_mark_raw_race();
         "mark_raw_queued": run_mark_raw_queued();
+        "queued_update": run_mark_raw_queued(1);
+        "queued_second": run_mark_raw_queued(2);
         "raw_guard_wait": run_raw_guard_wait();
         "update_after_mark": run_update_after_mark();
         "lockstep": run_lockstep();

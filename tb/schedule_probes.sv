@@ -412,7 +412,7 @@ module raw_flight_probe (
 
   always @(posedge clk) begin
     if (!reset) begin
-      int count = 0;
+      automatic int count = 0;
       for (bit [4:0] e = head; e != issue; e++)
         count += raws[e[3:0]];
       if (count > 2)
