@@ -168,15 +168,17 @@ check-lockstep:
 # counts the cycles in which a second record of a tile waited behind the
 # first in the retry register. check-record-order fails when a run fails or
 # never reaches that case. check-mark-raw runs mark_raw_race,
-# mark_raw_queued, raw_guard_wait and update_after_mark on every seed. A
-# record taken after a raw verify must keep its metadata, whether the
-# mark-raw waits in the verify queue, the retry controller's verdict
-# register or its queue, and a record done before the raw read must be
-# replaced. A client UPDATE accepted after the raw read's status must keep
-# its data too. The probes count the record takes that meet a waiting
-# mark-raw and the cycles a raw verify waits for a guard, and a run that
-# never reaches its case fails. Sign-off's extra bench runs the same four on
-# one seed.
+# mark_raw_queued, raw_guard_wait, update_after_mark and mark_slot_reuse on
+# every seed. A record taken after a raw verify must keep its metadata,
+# whether the mark-raw waits in the verify queue, the retry controller's
+# verdict register or its queue, and a record done before the raw read must
+# be replaced. A client UPDATE accepted after the raw read's status must keep
+# its data too, also when the verify queue's ring has come round to the
+# entry number of a slot that a marking verify still holds. The probes count
+# the record takes that meet a waiting mark-raw, the cycles a raw verify
+# waits for a guard and the marking verdicts that meet such a held slot, and
+# a run that never reaches its case fails. Sign-off's extra bench runs the
+# same five on one seed.
 ORDER_DIR ?= $(CHECKS)/order
 ORDER_SEEDS ?= 1 2 3 4 5
 ORDER_JOBS ?= 3
@@ -206,7 +208,7 @@ check-record-order: order-bench
 	done; \
 	test $$status -eq 0 || { echo "check-record-order failed, see $(ORDER_DIR)" >&2; exit 1; }
 
-MARK_RAW_RUNS := mark_raw_race mark_raw_queued raw_guard_wait update_after_mark
+MARK_RAW_RUNS := mark_raw_race mark_raw_queued raw_guard_wait update_after_mark mark_slot_reuse
 
 check-mark-raw: order-bench
 	rm -f $(foreach run,$(MARK_RAW_RUNS),$(ORDER_DIR)/$(run)_*.log)
@@ -219,7 +221,7 @@ check-mark-raw: order-bench
 		log=$(ORDER_DIR)/$${run}_$$seed.log; \
 		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
 		else result=FAIL; status=1; fi; \
-		echo "$$run seed $$seed: $$result, $$(grep -E '^(mark-raw race|queued mark-raw|raw guard wait|update after mark):' $$log | tr '\n' ' ')"; \
+		echo "$$run seed $$seed: $$result, $$(grep -E '^(mark-raw race|queued mark-raw|raw guard wait|update after mark|mark slot reuse):' $$log | tr '\n' ' ')"; \
 		grep -m 1 'BENCH FAIL' $$log || true; \
 	done; done; \
 	test $$status -eq 0 || { echo "check-mark-raw failed, see $(ORDER_DIR)" >&2; exit 1; }

@@ -910,9 +910,9 @@ Directed runs
 
 Five runs build the cases of the scheduling change, and a sixth measures
 finding R1. ``design.json`` already holds the twelve runs that sign-off
-allows, so these six, with ``late_chain``, ``record_order``, the four
+allows, so these six, with ``late_chain``, ``record_order``, the five
 mark-raw runs and the workload's clean-line and raw-miss windows of the
-sections below (fourteen in all), are the runs of the extra bench, and
+sections below (fifteen in all), are the runs of the extra bench, and
 ``make check-bounds`` runs them too.
 
 The records of ``starved_retry`` meet BUSY and wait in the retry register,
@@ -1470,6 +1470,9 @@ fourth run holds a client UPDATE to the same kind of order. The mark-raw is
 decided from the row that the raw read's verify read, so it must never
 replace an UPDATE accepted after the raw read's status. For an UPDATE
 accepted at or before the edge of the status, the row may end with either.
+A fifth run holds the UPDATE to that order while the verify queue's ring
+has come round to the entry number of a check slot that a marking verify
+still holds.
 
 * ``+test=mark_raw_race`` first posts a one-sector record of a bank 4 tile
   and, after its done, a raw read of the tile. The verify reads the record,
@@ -1511,6 +1514,31 @@ accepted at or before the edge of the status, the row may end with either.
   which must pass. It fails when an UPDATE was not accepted after its
   status or not answered HIT, or when the tenth UPDATE was not granted in
   the edge after the status.
+* ``+test=mark_slot_reuse`` keeps bank 3 busy with lookups from clients 1
+  to 3 and posts 18 tiles on stream 0, with nothing open on the stream
+  before them. The first two are one-sector raw copies of two bank 3 tiles
+  stored in compressed modes. Both mark, and the first mark-raw holds the
+  bank's landing register while the second waits in the queue front and
+  keeps check slot 1. Fifteen one-sector tiles of banks 0, 1, 2, 4, 5 and 7
+  follow, each stored with its own CRC so that its verify passes. The last
+  is the raw copy of a bank 6 tile stored in a compressed mode. Its post is
+  the seventeenth after the first, so in the sixteen-entry ring it has the
+  second tile's entry number, and it is sent under slot 0 and marks. Client
+  0 holds an UPDATE of the bank 6 tile until the last status and presents
+  it at once, with a LOOKUP of the second bank 3 tile behind it. The codes
+  must all be 0. The LOOKUP must return the tile's stored metadata and not
+  RAW, which shows that the second mark-raw still waited after the UPDATE
+  was accepted. Once the traffic has stopped and the unit is quiet, 190
+  cycles later a LOOKUP of the bank 6 tile must return the UPDATE's data,
+  both bank 3 tiles must end RAW, and a read of the UPDATE's copy must
+  pass. The run fails as well when the UPDATE was not accepted after the
+  status or not answered HIT. In the probe build, ``slot_reuse_probe``
+  watches each verify queue. At every marking verdict it compares the slot
+  that the verdict names with the slot that the verify was sent under, and
+  a mismatch is a probe failure. It also counts the verdicts whose entry
+  number another held slot still carries. The run fails when none was
+  counted, and a build without the probes prints that the slots were not
+  measured.
 
 In the model, a record that is still open at a mark-raw status of its tile
 cancels that mark-raw, so its metadata stands from its done on. A record
@@ -1526,7 +1554,7 @@ allowed beside its data. ``update_after_mark`` reaches the first two. No
 run grants an UPDATE after a status that came after its acceptance, so the
 third rule was read and not run.
 
-``make check-mark-raw`` runs the four on ``+seed`` 1 to 5 in the probe
+``make check-mark-raw`` runs the five on ``+seed`` 1 to 5 in the probe
 build, and sign-off's extra bench runs them too. We ran each of the first
 three on ``+seed`` 1 with a temporary copy of the RTL in which one part of
 the cancel is removed, and with the model's cancel at the done removed. The
@@ -1634,6 +1662,57 @@ of cached dirty lines only. An UPDATE that misses, joins a miss entry or
 meets BUSY, the mark-raw waiting in a given place (verify queue, verdict
 register, mark-raw queue or landing register) and an UPDATE accepted
 before the status are not built. It takes 0.1 s.
+
+Held check slots on the RTL of d570044
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In commit d570044 a marking verdict found its check slot by searching the
+marked slots for the entry number at the head of the ring. On a scratch
+copy of the RTL with the ``verify_queue.v`` of that commit,
+``mark_slot_reuse`` fails on ``+seed`` 1 to 5 in the build without the
+probes::
+
+  BENCH FAIL: mark slot reuse: tile 9e0009ae holds cf987bbc008f (the mark-raw's RAW), the UPDATE accepted 1 cycles after its raw read's status wrote 3cb05f63a04a (cycle 1316, 939624)
+
+The bank 6 verdict matched slots 0 and 1 and named slot 1, so its mark-raw
+watched the guard of the second bank 3 tile and wrote RAW after the UPDATE.
+In the probe build the probe stops the run first, on the same five seeds::
+
+  BENCH FAIL: metadata_unit_tb.dut.u_verify_queue0.reuse_probe: the marking verdict of entry 1 names check slot 1, its verify was sent under slot 0
+
+On the RTL of commit 9e7a6fb the run passes on ``+seed`` 1 to 5 in both
+builds and in ``make check-mark-raw``, and on ``+seed`` 1 to 40 in the
+probe build. On seeds 1 to 5 the last status comes at edges 1030 to 1044,
+the UPDATE is accepted one cycle after it, and the probe counts one
+verdict, sent under slot 0 beside the held slot 1, that names slot 0, as it
+does on all 40 seeds. A run takes 2,427 to 2,483 cycles and 0.15 to 0.28 s. The 27 runs of ``design.json`` and the
+extra bench also pass on ``+seed`` 1 in the probe build, run as ``make
+check-bounds`` runs them but from the build of ``make order-bench``.
+Sign-off's coverage and mutants checks were not run on this bench.
+
+Each check that the case was built was seen to fail on ``+seed`` 1 on a
+scratch copy of the bench:
+
+===================================== ============== ==========================================
+Copy of the bench                     Build          Failing check
+===================================== ============== ==========================================
+Fourteen passing tiles                no probes      the last tile is post 16 after the first
+Fourteen passing tiles                probes         no marking verdict met a held slot
+Bank 3 left idle by the clients       no probes      the second bank 3 tile is RAW after the
+                                                     UPDATE
+Bank 3 left idle by the clients       probes         no marking verdict met a held slot
+UPDATE not held for the status        both           UPDATE accepted 76 cycles before the status
+INVALIDATE of the bank 6 tile held    both           UPDATE answered 2 (BUSY), not HIT
+ahead of the UPDATE
+===================================== ============== ==========================================
+
+The checks for verifies open before the first post, for fewer than 18
+statuses and for a bank 3 LOOKUP that returns neither the stored metadata
+nor RAW were not seen to fail. The check of the values that the model
+allows is the one of ``update_after_mark``, seen to fail there. The run
+covers read stream 0 with slot 0 sent beside a held slot 1 whose mark-raw
+waits in the queue front. The same case on stream 1, or with the held
+mark-raw in the queue back, is not built.
 
 Raw reads behind misses
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -83,6 +83,13 @@ package metadata_bench_pkg;
   int cancel_back = 0;
   int raw_flight_cycles = 0;
 
+  // Marking verdicts whose ring entry number another held check slot still
+  // carries, from tb/schedule_probes.sv, with the slots of the last one
+  int reuse_verdicts = 0;
+  int reuse_sent_slot = -1;
+  int reuse_held_slot = -1;
+  int reuse_named_slot = -1;
+
   localparam int PHASE_RUN = 0;
   localparam int PHASE_FALLING = 1;
   localparam int PHASE_RESET = 2;

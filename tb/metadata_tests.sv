@@ -1847,6 +1847,146 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Clients 1 to 3 keep bank 3 busy with lookups. On stream 0 the raw
+    // copies of two bank 3 tiles mark, and the first mark-raw holds the
+    // bank's landing register while the second waits in the queue front and
+    // keeps check slot 1. Fifteen passing reads of other banks bring the
+    // sixteen-entry ring round, so the raw copy of a bank 6 tile gets the
+    // second tile's entry number and marks under slot 0. Client 0's UPDATE
+    // of that tile is accepted after its status, and once the unit is quiet
+    // a LOOKUP must return the UPDATE's data.
+    task run_mark_slot_reuse();
+      int ring_entries = 16;
+      int bank;
+      int free_bank;
+      int others[$];
+      stream_tile busy[2];
+      stream_tile target;
+      stream_tile passes[$];
+      stream_tile reads[$];
+      stream_tile fresh;
+      client_request r;
+      client_request update;
+      client_request check;
+      longint statuses;
+      longint posted;
+      longint after;
+      int reuses;
+      string zeros;
+      bank = 3 % BANKS;
+      free_bank = (bank + 3) % BANKS;
+      for (int b = 0; b < BANKS; b++)
+        if (b != bank && b != free_bank)
+          others.push_back(b);
+      foreach (busy[i])
+        busy[i] = env.new_tile({stream_line(2, bank, 4 + i, 0), 1'b0}, 4, 0);
+      target = env.new_tile({stream_line(2, free_bank, 6, 0), 1'b0}, 4, 0);
+      for (int i = 0; i < ring_entries - 1; i++)
+        passes.push_back(env.new_tile({stream_line(2, others[i % others.size()], 8 + i / others.size(), 0), 1'b0}, 1, 0));
+
+      // Tiles stored in compressed modes, bank 3 busy
+      foreach (busy[i])
+        do_request(0, OP_UPDATE, busy[i].tile, busy[i].record_meta(), r);
+      do_request(0, OP_UPDATE, target.tile, target.record_meta(), r);
+      foreach (passes[i])
+        do_request(0, OP_UPDATE, passes[i].tile, passes[i].record_meta(), r);
+      for (int c = 1; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[bank]);
+      end
+      wait_quiet(5000);
+      for (int c = 1; c < CLIENTS; c++) begin
+        clients[c].bank_choices.delete();
+        clients[c].bank_choices.push_back(bank);
+        traffic(c, 0, 0, 0, 0);
+      end
+      wait_cycles(20);
+
+      // Posts, with the UPDATE and a LOOKUP of the second tile held for the
+      // last status
+      foreach (busy[i])
+        reads.push_back(env.new_tile(busy[i].tile, 1, 1));
+      foreach (passes[i])
+        reads.push_back(passes[i]);
+      reads.push_back(env.new_tile(target.tile, 1, 1));
+      zeros = "";
+      foreach (reads[i])
+        zeros = {zeros, "0"};
+      fresh = env.new_tile(target.tile, 4, 0);
+      clients[0].hold_valid = 1;
+      clients[0].hold_for_status(0, target.tile, 0);
+      request(0, OP_UPDATE, fresh.tile, fresh.record_meta(), update);
+      request(0, OP_LOOKUP, busy[1].tile, '0, check);
+      check.test_checks = 1;
+      reuses = reuse_verdicts;
+      statuses = readers[0].statuses;
+      if (readers[0].verifies.size() != 0)
+        fail("mark slot reuse: stream 0 had verifies open before the first post");
+      posted = env.cycle;
+      foreach (reads[i])
+        read_tile(0, reads[i]);
+      while (readers[0].statuses - statuses < reads.size() && env.cycle - posted < 3000)
+        @(env.tick);
+      if (readers[0].statuses - statuses < reads.size())
+        fail($sformatf("mark slot reuse: %0d statuses of %0d came on stream 0", readers[0].statuses - statuses,
+                       reads.size()));
+      expect_code_string(0, zeros, "two marks on a busy bank, the passes and a mark on a free bank");
+      wait_answer(update, 5000);
+      wait_answer(check, 5000);
+      clients[0].hold_valid = 0;
+      after = update.accept_cycle - readers[0].status_edge;
+      $display("mark slot reuse: tile %08h, post %0d after tile %08h, status at edge %0d, UPDATE accepted %0d cycles after it, LOOKUP of tile %08h answered at edge %0d",
+               target.tile, reads.size() - 1, busy[0].tile, readers[0].status_edge, after, busy[1].tile,
+               check.answer_cycle);
+
+      // The case: the last post takes the second one's entry number while
+      // its mark-raw still waits
+      if (probe_banks > 0) begin
+        $display("mark slot reuse: %0d marking verdicts met a held slot of their entry number, the last sent under slot %0d beside slot %0d and named slot %0d",
+                 reuse_verdicts - reuses, reuse_sent_slot, reuse_held_slot, reuse_named_slot);
+        if (reuse_verdicts == reuses)
+          fail("mark slot reuse: no marking verdict met a held slot of its entry number, so the case was not built");
+      end else begin
+        $display("mark slot reuse: slots not measured, no probes in this build");
+      end
+      if (reads.size() - 2 != ring_entries)
+        fail($sformatf("mark slot reuse: tile %08h was post %0d after tile %08h, so it did not get the second tile's entry number",
+                       target.tile, reads.size() - 1, busy[0].tile));
+      if (after <= 0)
+        fail($sformatf("mark slot reuse: the UPDATE of tile %08h was accepted %0d cycles before its raw read's status, so the case was not built",
+                       target.tile, -after));
+      if (update.observed_status != ST_HIT)
+        fail($sformatf("mark slot reuse: the UPDATE of tile %08h got status %0d, not HIT, so the case was not built",
+                       target.tile, update.observed_status));
+      if (check.observed_data == raw_meta(reads[1].crc()))
+        fail($sformatf("mark slot reuse: tile %08h was RAW already after the UPDATE, so its mark-raw had left the queue and the case was not built",
+                       busy[1].tile));
+      if (check.observed_data != busy[1].record_meta())
+        fail($sformatf("mark slot reuse: tile %08h holds %012h, neither its stored %012h nor RAW", busy[1].tile,
+                       check.observed_data, busy[1].record_meta()));
+
+      // The tile keeps the UPDATE once the mark-raws are done
+      stop_traffic();
+      wait_quiet(5000);
+      wait_cycles(RECORD_DONE_LIMIT);
+      request(0, OP_LOOKUP, target.tile, '0, r);
+      r.test_checks = 1;
+      wait_answer(r, 5000);
+      if (r.expect_values.size() != 1 || r.expect_values[0] != fresh.record_meta())
+        fail($sformatf("mark slot reuse: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
+                       r.expect_values.size(), target.tile, r.expect_values[0], fresh.record_meta()));
+      if (r.observed_data != fresh.record_meta())
+        fail($sformatf("mark slot reuse: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
+                       target.tile, r.observed_data,
+                       r.observed_data == raw_meta(reads[reads.size() - 1].crc()) ? " (the mark-raw's RAW)" : "", after,
+                       fresh.record_meta()));
+      foreach (busy[i])
+        wait_meta(busy[i].tile, raw_meta(reads[i].crc()));
+      read_tile(0, env.copy_tile(fresh, 0));
+      expect_code_string(0, "0", "read of the UPDATE's copy");
+      check_registers();
+    endtask
+
     task run_lockstep();
       give_lines(0, 2, 1);
       warm_lines(0);
@@ -3532,6 +3672,7 @@ package metadata_tests_pkg;
         "mark_raw_queued": run_mark_raw_queued();
         "raw_guard_wait": run_raw_guard_wait();
         "update_after_mark": run_update_after_mark();
+        "mark_slot_reuse": run_mark_slot_reuse();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();

@@ -390,6 +390,56 @@ module raw_flight_probe (
   end
 endmodule
 
+// Slot named by each marking verdict against the slot that its verify was
+// sent under, and the verdicts whose entry number a held slot also carries
+module slot_reuse_probe (
+  input       clk,
+  input       reset,
+  input       sending,
+  input [4:0] issue,
+  input [2:0] free_slot,
+  input [7:0] slot_free,
+  input       retire,
+  input [4:0] head,
+  input       verify_mark,
+  input [2:0] verify_slot
+);
+  import metadata_bench_pkg::*;
+
+  bit [2:0] sent_slot[16];
+  bit [3:0] slot_entry[8];
+  int       sent;
+  int       held;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (retire && verify_mark) begin
+        sent = sent_slot[head[3:0]];
+        held = -1;
+        for (int s = 0; s < 8; s++)
+          if (s != sent && !slot_free[s] && slot_entry[s] == head[3:0])
+            held = s;
+        if (held >= 0) begin
+          reuse_verdicts++;
+          reuse_sent_slot = sent;
+          reuse_held_slot = held;
+          reuse_named_slot = verify_slot;
+        end
+        if (verify_slot != sent) begin
+          probe_errors++;
+          $display("BENCH FAIL: %m: the marking verdict of entry %0d names check slot %0d, its verify was sent under slot %0d",
+                   head[3:0], verify_slot, sent);
+          $error("verdict slot broken");
+        end
+      end
+      if (sending) begin
+        sent_slot[issue[3:0]] = free_slot;
+        slot_entry[free_slot] = issue[3:0];
+      end
+    end
+  end
+endmodule
+
 bind bank bank_bound_probe bound_probe (
   .clk         (clk),
   .reset       (reset),
@@ -490,4 +540,17 @@ bind verify_queue raw_flight_probe flight_probe (
   .head  (head),
   .issue (issue),
   .raws  (entry_raws)
+);
+
+bind verify_queue slot_reuse_probe reuse_probe (
+  .clk         (clk),
+  .reset       (reset),
+  .sending     (sending),
+  .issue       (issue),
+  .free_slot   (free_slot),
+  .slot_free   (slot_free),
+  .retire      (retire),
+  .head        (head),
+  .verify_mark (verify_mark),
+  .verify_slot (verify_slot)
 );
