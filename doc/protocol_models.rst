@@ -17,8 +17,8 @@ The ages, the hold, the retry reservation and the oldest-first picks of
 release 1.1, and the verify queue of release 1.2, are checked in three more
 models beside these two (``service.m``, ``reserve.m`` and
 ``verify_queue.m``), which :doc:`verification` describes with their results.
-The order of a mark-raw against the records of its tile is checked in
-``mark_raw.m`` (see Mark-raw model below).
+The order of a mark-raw against the client UPDATEs and records of its tile
+is checked in ``mark_raw.m`` (see Mark-raw model below).
 
 Both models are at the smallest size at which requests collide. Metadata is
 reduced to a value of one or two bits, and idle fields (the line of an invalid
@@ -233,119 +233,208 @@ Deliberate protocol faults
 Mark-raw model
 --------------
 
-``model/murphi/mark_raw.m`` checks the rule of :doc:`interface` (Read streams
-and retry) that a mark-raw never replaces a record of its tile that the work
-router took after the raw verify. The model is one bank with two tiles. The
-write stream has one record waiting for the router, to either tile, and the
-read stream posts verifies of tile 0, raw or not, into a verify queue of
-three entries. The router takes one request at a time in any order, and the
-bank holds up to two taken requests. It applies them in take order for each
-tile at any later step, which stands for a hit, a miss entry or the retry
-register, and work of the other tile may pass. A verify reads the tile's
-mode when it takes effect, and a raw verify of a tile whose mode is not RAW
-gives the verdict mark.
+``model/murphi/mark_raw.m`` checks that a mark-raw never takes effect over a
+client UPDATE or a record of its tile that the bank started after the raw
+verify read the row. The model follows one bank with two tiles cycle by
+cycle, as the pipeline model does. Each clock cycle is one rule, which
+chooses a client UPDATE of either tile in H1 or none, whether the request in
+H2 is answered BUSY, what the work router takes when the landing register is
+empty, and whether H1 goes to other work (a fill, a replay, a tag write or a
+client request that is not an UPDATE). Every decision of a cycle is taken
+from the registers at its start. Between cycles the write stream may post a
+record of either tile, the read stream may post a raw verify of tile 0, the
+result of a verify that has read the row may reach its queue, with or
+without an error, and a blocked retry register may be released.
+
+The cancel is held by the guard of the verify's check slot. A verify that
+marks keeps its slot from the send until its mark-raw has left the retry
+controller's queue, and the verdict and the mark-raw carry the slot number
+to reach the guard's seen register.
 
 ============================ ==================================================
 Part                         As modelled
 ============================ ==================================================
-Guards                       Two. A raw verify takes one when the router
-                             takes it, and the entries behind it are not sent
-                             while both are held. The guard is freed when the
-                             verdict leaves the queue, with the cancel bit set
-                             from seen.
-Take notice                  A record take reaches the guards, the verdict
-                             register and the mark-raw queue one step late.
-                             The next take at the bank waits for it, because
-                             a guard armed in the cycle of the notice does not
-                             see it.
-Verdict register             One verdict, with its cancel bit. A mark verdict
-                             waits while the mark-raw queue is full, and the
-                             status is given when the verdict leaves.
-Mark-raw queue               Two entries with cancel bits. A cancelled front
-                             entry leaves without a request. The front is not
-                             taken while a take notice is on its way.
+Registered starts            ``update_seen`` with the H2 request fields of the
+                             cycle before (``update_key``), and the second
+                             stage behind them. A start is a client UPDATE in
+                             H1 or a record that H1 takes from the landing
+                             register, whatever H2 then answers.
+Verify queue                 Three entries, numbered round a ring as in the
+                             RTL, and two check slots. A verify is sent under
+                             the lowest free slot. The slot's guard is armed
+                             when the router takes the verify and sets seen
+                             on a registered start of its tile. A verify that
+                             does not mark, because the row is RAW or its
+                             result has an error, frees its slot when the
+                             result arrives. A marking one keeps the slot
+                             until the release.
+Verdict slot                 Each entry keeps the slot it was sent under, and
+                             the verdict carries the head entry's slot
+                             (``verify_slot``).
+Verdict register             One verdict with its slot. A mark verdict waits
+                             while the mark-raw queue is full.
+Mark-raw queue               Front and back, each with its verify's slot.
+                             The front's cancel is the guard's seen register
+                             (``slot_cancel``), so it includes starts up to two
+                             cycles back. A cancelled front leaves without a
+                             request.
+Release                      The slot of a front that leaves, sent or
+                             cancelled, is released in the next cycle
+                             (``release_slot``) and can be sent again in the
+                             cycle after that.
+Landing register             One request. The router fills it in the cycle
+                             after the bank issues the last one. A mark-raw
+                             waits its first cycle there, and is voided by a
+                             client UPDATE of its tile in H1 while it waits,
+                             or in that first cycle by either registered
+                             start. A voided mark-raw runs as a lookup.
+H1                           A client UPDATE always wins. Otherwise the retry
+                             register goes first and the landing register
+                             only while the retry register is empty, and
+                             neither while H2 holds work.
+H2                           A request that is not BUSY takes effect in H2
+                             order, which stands for a hit or for a join that
+                             the miss queue keeps in line order. A verify
+                             reads the mode of tile 0 and marks unless it is
+                             RAW. BUSY work goes to the retry register, and a
+                             BUSY client UPDATE is dropped.
+Retry register               BUSY work, blocked until released. Clients pass
+                             a mark-raw that waits there, so a client UPDATE
+                             of its tile in H1 in its H2 cycle or later voids
+                             it (``retry_void``).
 ============================ ==================================================
 
-A notice sets the cancel bit wherever the mark-raw of its tile is at that
-step. A move from one stage to the next may come before or after it, which
-covers the RTL's OR of a take in the cycle of the move.
-
-The model checks these properties:
+Two ghost bits follow each verify, its verdict and its mark-raw up to H2.
+``late`` is set by a start of the tile in the cycle of the verify's take or
+later, and ``stale`` by a client UPDATE or record of the tile that takes
+effect after the verify read the row. The model checks these properties:
 
 =================== ===========================================================
 Group               Check
 =================== ===========================================================
-Order               A mark-raw that takes effect was preceded at the bank by
-                    no record of its tile that took effect after its verify
-                    read the row. Ghost bits on the verify, the verdict, the
-                    queue entry and the bank request follow each mark-raw.
-Cancel              A mark-raw is cancelled only when a record of its tile was
-                    taken after its verify, so a record of the other tile or
-                    one taken before the verify leaves the mark in place.
-Status              Every posted verify waits for exactly one status, and the
-                    statuses come in post order (verifies are numbered modulo
-                    four).
-Guards              A guard is held only by a raw verify between its take and
-                    its verdict, and never more than two at once.
-Deadlock            The streams can stop posting at any time, and rumur's
+Order               A mark-raw that writes in H2 has ``stale`` clear.
+Cancel              A mark-raw leaves the queue cancelled, or is voided, only
+                    when ``late`` is set, so a mark-raw is never cancelled
+                    while no update of its tile has started since its verify
+                    was taken.
+Slots               The verdict of a marking verify names the slot that the
+                    verify was sent under. A held slot has exactly one holder
+                    (its verify, verdict, mark-raw or pending release), and a
+                    free slot has none.
+Reach               Cover statements, which rumur fails when one is never hit.
+                    A mark-raw takes effect, a voided one runs as a lookup, a
+                    guard sees an update while its verify is in the queue,
+                    while its verdict is in the verdict register and while
+                    its mark-raw is at the back and at the front of the
+                    queue, a cancelled front leaves, and a mark-raw is voided
+                    in the landing register by a client UPDATE and by a
+                    registered start, in H2 on the way to the retry register,
+                    and in the retry register.
+Queue               At most one verify is in the send register, and verifies
+                    are sent and read in post order.
+Deadlock            The streams and clients can stop at any time, and rumur's
                     stuttering check then finds any state that cannot drain.
-                    This covers two guards held with a third raw verify and a
-                    mark verdict behind them.
 =================== ===========================================================
 
-The constant ``CANCEL`` set to false gives the rule before the guards, in
-which every mark verdict is sent. ``run.sh`` builds that copy after the
-models and fails unless it stops on the order check. Its counterexample has
-ten steps. A record of tile 0 and a raw verify of tile 0 are posted, the
-router takes the verify and then the record, and the bank applies both, so
-the verify reads the old compressed metadata and gives mark. The verdict
-leaves, its OK status is given, the router takes the mark-raw and the bank
-writes RAW over the record. The nearest directed test is the last part of
-``mark_raw_race`` (:doc:`verification`), in which the record is taken after
-the verify has read the row and while its mark verdict waits in the verify
-entry. No test takes the record between the verify's take and its read.
+The guards also cancel a mark-raw for an update that starts between the
+verify's take and its read, although the verify reads that update. The
+cancel check allows it, because ``late`` counts from the take. The mark-raw
+is then lost, the tile keeps the update's metadata, and a later raw read of
+the tile marks it again.
 
-Three more faults were put into copies by hand and each was caught. The run
-script does not carry them.
+Slot of a waiting mark-raw
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================== ====== ====================
-Fault                                           States Failing check
-=============================================== ====== ====================
-``HOLD`` false (the front may be taken while a  13,106 Order
-take notice is on its way)
-Guard key without the tile (a record of any     10,276 Cancel
-tile sets seen)
-Guard armed before the pending notice is        9,232  Cancel
-delivered
-A raw verify waits for every other raw entry    193    Deadlock
-to leave
-=============================================== ====== ====================
+A marking slot outlives its verdict, so the ring can come round to the
+slot's entry number while its mark-raw still waits, or in the cycle of its
+release. The slots check holds the verdict to the slot its verify was sent
+under. A copy that finds the slot by comparing the head with the entry that
+each marked slot was sent for, and ORs the matches, stops on that check in
+28 steps with one thread: V2 marks under slot 1 and its mark-raw waits at
+the queue front, two verifies that do not mark pass under slot 0, and V5,
+on V2's entry number, is sent under slot 0, marks and leaves in the cycle
+of slot 1's release with slot 0 OR 1. Without the slots check the same copy
+reaches the order check, because V5's mark-raw reads guard 1 and a client
+UPDATE that guard 0 saw after V5's read does not cancel it. In the RTL this
+takes a mark-raw held for sixteen verdicts of its stream, which
+``mark_slot_reuse`` (:doc:`verification`) builds.
 
-The model has no credit timing for the landing register, so it does not show
-whether the two cycles between takes at one bank would close the ``HOLD``
-case in the RTL on their own.
+The constant ``CANCEL`` set to false removes every guard and void bit, so
+every mark verdict writes. ``run.sh`` builds that copy after the models and
+fails unless it stops on the order check. With one thread its counterexample
+has twelve steps after reset. The verify is taken, issues from the landing
+register, and reads the compressed row in H2 while a client UPDATE of tile 0
+is in H1. The verdict is mark, and its mark-raw lands, waits its cycle,
+issues and writes RAW over that UPDATE (the trace has client UPDATEs of
+tile 0 in most other cycles as well). ``update_after_mark`` builds the same
+order at the ports.
 
-Run by ``run.sh`` with ``MODEL_THREADS=2`` on the project build machine,
-shared with a long timing job, on the commit that added the model, the model
-took 15 to 17 s for 2,653,128 states and 12,138,700 rules fired, with no
-error found. The copy without the cancel stopped on the order check after
-7,919 and 8,314 states in two such runs, since the point at which a thread
-finds the error varies. The figures in the fault table come from one run
-each with two threads. With
-verifies to both tiles the model ran past 300 s (over 44 million states), so
-verifies go to tile 0 only.
+We put each fault below into a copy of the model and ran it with one
+thread. The run script does not carry them.
+
+====================================================== ========== =============
+Fault                                                  States     Failing check
+====================================================== ========== =============
+Slot released in the cycle the front leaves            1,391,058  None
+Slot never released                                    21,000     Slots
+Front cancel not read from the guard                   102,342    Order
+Slot freed when the verdict leaves the queue           188,650    Order
+Landing void without the second registered start       103,529    Order
+Mark-raw issued in its first landing cycle             63,089     Order
+No void by a client UPDATE in the landing register     103,621    Order
+No void of a BUSY mark-raw in H2                       327,120    Order
+No void while a mark-raw waits in the retry register   437,960    Order
+Guard compare without the tile                         23,596     Cancel
+Guard armed at the send instead of the take            27,522     Cancel
+Landing client compare without the tile                37,968     Cancel
+====================================================== ========== =============
+
+The first fault shows that the one-cycle-late release is not needed for the
+order. The slot is not read after its mark-raw has left, and the model with
+that fault passes every check and hits every cover. For the fault that
+frees the slot at the verdict, the copy also keeps a freed guard's armed and seen bits until the slot is sent
+again, as the RTL does, and has no slot holder check. The mark-raw then
+reads a guard that a later verify has cleared. The landing faults show why
+the bank keeps a second stage. A client UPDATE starts in the cycle before
+the router takes the mark-raw, so the front's cancel would see it only in
+the cycle after the take, and the first registered start has already moved
+on when the mark-raw lands.
+
+Runs
+~~~~
+
+A copy of ``run.sh`` limited to ``mark_raw`` was run with
+``MODEL_THREADS=4`` on the project build machine.
+
+========================== ========== =========== ===== =========================
+Model                      States     Rules fired Time  Result
+========================== ========== =========== ===== =========================
+mark_raw                   1,833,054  10,342,180  28 s  No error, every cover hit
+mark_raw, CANCEL false     78,708     298,209     1 s   Order check fails
+========================== ========== =========== ===== =========================
+
+A failing run stops at the first error that one of the threads finds, so
+its state count changes from run to run.
 
 It leaves out:
 
 * Verifies of the second tile, and the second read and write streams. The
-  verdict register alternating between two verify queues is not modelled.
-* Client UPDATE of the tile, whose order against a mark-raw is free.
-* The retry table and the status codes. A status is given or not.
+  verdict register alternating between two verify queues and the release
+  shared by both are not modelled.
+* Verifies that are not raw. They never arm a guard, and they behave as a
+  raw verify whose result has an error.
+* The retry table, the status codes and their order, which the verify queue
+  model checks.
 * Records deeper than one waiting for the router, the record done and the
   table entry that it removes.
-* The cycle timing of the RTL. A step is an event, so only the order of
-  takes, effects and moves is checked, not how many cycles they take.
-* ERROR verdicts and unreadable rows.
+* The miss queue, the write buffer and the side register. Their waits are
+  the BUSY and H1 choices, and a join takes effect at its place in H2 order.
+* The latency of a verify result, which may reach its queue in the cycle
+  after the read, sooner than the RTL can.
+* The guard of a free slot. The RTL keeps its armed and seen bits until the
+  slot is sent again, and the model clears them when the slot is freed,
+  because no holder reads them then.
+* Other ERROR verdicts and a replay that runs again after a tag error.
 
 Decisions
 ---------

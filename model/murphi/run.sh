@@ -48,7 +48,7 @@ sed 's/^  CANCEL: true;/  CANCEL: false;/' "$here/mark_raw.m" >"$work/mark_raw_o
 build mark_raw_old "$work/mark_raw_old.m"
 result=0
 timeout "$limit" "$work/mark_raw_old" >"$work/mark_raw_old.log" 2>&1 || result=$?
-if [ "$result" -eq 1 ] && grep -q "mark-raw over a record taken after its verify" "$work/mark_raw_old.log"; then
+if [ "$result" -eq 1 ] && grep -q "mark-raw over an update started after its verify read the row" "$work/mark_raw_old.log"; then
   echo "model: mark_raw without the cancel fails its order check, as it must"
 else
   echo "model: mark_raw without the cancel did not fail its order check (exit $result), see $work/mark_raw_old.log" >&2
