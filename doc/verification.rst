@@ -1503,6 +1503,14 @@ still holds.
   the third must keep its stored metadata. The probe counts the cycles in
   which more than two raw verifies of the stream are between their send and
   their verdict, and the run fails when it counts none.
+* ``+test=queued_update`` is ``mark_raw_queued`` with client 0's UPDATE of
+  the bank 0 tile in place of write stream 0's record, sent while that
+  tile's mark-raw waits in the mark-raw queue. The tile must hold the
+  UPDATE's data.
+* ``+test=queued_second`` is ``mark_raw_queued`` with a record of the second
+  bank 3 tile on write stream 1 as well. The record takes the bank's landing
+  register ahead of the queue front and starts there in the cycle or two
+  before the tile's mark-raw lands, and the tile must hold the record.
 * ``+test=update_after_mark`` keeps bank 4 busy with lookups from clients 1
   to 3 and reads the raw copy of a bank 4 tile that a client UPDATE left in
   a compressed mode, so its verdict is mark and the mark-raw waits for a
@@ -1603,77 +1611,71 @@ raw read gets no status. Without ``work_void`` the first round of
 ``retry``. Under the old limit the read streams of ``+raw_misses`` move 431
 sectors in the first window.
 
-Five copies pass every run. Releasing the slot in the cycle of the pop
-changes no outcome, because the front reads its cancel only up to the cycle
-in which it leaves. We take the release register to be there for timing,
-since ``pop`` depends on ``mark_ready``, which comes late from the work
-router. The other four are weaknesses of the bench. Each removes a cancel
-that the rule of :doc:`interface` (Read streams and retry) needs in some
-order of events that no run builds.
+Five copies passed every run of the table. Releasing the slot in the
+cycle of the pop changes no outcome, because the front reads its cancel
+only up to the cycle in which it leaves. We take the release register to be
+there for timing, since ``pop`` depends on ``mark_ready``, which comes late
+from the work router. The other four removed a cancel that the rule of
+:doc:`interface` (Read streams and retry) needs in some order of events
+that none of those runs built.
 
 * Without ``client_update`` in ``update_seen``, a client UPDATE cancels a
-  mark-raw only while it waits in the landing or retry register. The
-  mark-raws of ``update_after_mark`` leave the queue at once and wait in
-  the landing register, whose own compare voids them. A scratch copy of
-  ``mark_raw_queued`` in which client 0 sends an UPDATE of the bank 0 tile
-  in place of its record, while that tile's mark-raw waits in the mark-raw
-  queue, passes on the RTL and fails on this copy (``+seed`` 1 to 3), with
-  the tile RAW at the LOOKUP.
+  mark-raw only while it waits in the landing or retry register.
+  ``queued_update`` builds the order that needs it: client 0 sends an
+  UPDATE of the bank 0 tile in place of write stream 0's record of
+  ``mark_raw_queued``, while that tile's mark-raw waits in the mark-raw
+  queue. It passes on the RTL and fails on this copy with the tile RAW at
+  the LOOKUP (``+seed`` 1).
 * ``update_seen_2`` is needed for an update of the tile that starts in the
   cycle before the mark-raw leaves the queue front, which the guard's
-  registered seen bit does not show yet. A scratch copy of
-  ``mark_raw_queued`` that also posts a record of the second bank 3 tile on
-  write stream 1 after its status builds it. The record takes the landing
-  register ahead of the queue front and starts at cycle 816, the mark-raw
-  leaves at 817 and lands at 818, where only the second registered start
-  matches. That copy passes on the RTL and fails on this one (``+seed`` 1
-  to 3).
+  registered seen bit does not show yet. ``queued_second`` builds it: write
+  stream 1 also records the second bank 3 tile of ``mark_raw_queued``, the
+  record takes the landing register ahead of the queue front, and the
+  mark-raw lands a cycle or two after the record starts, where only the
+  second registered start matches. It passes on the RTL and fails on this
+  copy (``+seed`` 1).
 * The first-cycle wait matters only when the bank could take the mark-raw
   in the cycle it lands, after an update of its tile started in the two
-  cycles before. In the scratch copy with the bank 3 record the bank took
-  the mark-raw seven cycles after it landed, and in a further copy that
-  stops the clients 30 cycles after the posts, two cycles after. Both pass
-  on the copy without the wait, and we know of no run that builds the case.
+  cycles before. In the scratch copies that build the bank 3 record the bank
+  took the mark-raw two or more cycles after it landed, and we know of no
+  run that builds the case. The Murphi mark-raw model fails its order check
+  without the wait (:doc:`protocol_models`).
 * ``retry_void`` is needed when a mark-raw meets BUSY and a client UPDATE of
   its tile starts while it waits in the retry register. ``record_order``
   builds that order for two records (full miss queue and held set), and no
-  run builds it for a mark-raw and a client UPDATE.
+  run builds it for a mark-raw and a client UPDATE. The Murphi model fails
+  its order check without it.
 
-The copy with the old limit passes ``raw_guard_wait`` because the run's
-probe does not work. The count in ``raw_flight_probe`` is declared with an
-initializer inside the ``always`` block, so it is a static variable that is
-set to zero once. It passes two within the first cycles that raw verifies
-are in flight and never falls again, so every later cycle is counted, and
-the run reports 387 cycles on ``+seed`` 1 on the RTL and on this copy alike.
-A scratch copy of the probe with the count declared ``automatic`` reports
-315 cycles on the RTL and fails this copy on ``+seed`` 1 to 3::
+The copy with the old limit passed ``raw_guard_wait`` because the run's
+probe did not work then. The count in ``raw_flight_probe`` was declared with
+an initializer inside the ``always`` block, a static variable set to zero
+once, so every cycle after the first raw verifies counted and the run
+reported 387 cycles on the RTL and on this copy alike. The count is
+``automatic`` now (commit 172d310). The run reports 315 cycles on
+``+seed`` 1 and fails the copy with the old limit::
 
   BENCH FAIL: raw guard wait: the third raw verify was never sent while the first two were in flight (cycle 987, 704718)
 
-Until the probe is corrected, only ``+raw_misses`` catches the old limit.
+The same scratch runs found a fault in the slot that a marking verdict
+carried. ``verify_queue.v`` of commit d570044 found it by comparing the
+entry of each marked slot with the head entry, and a slot stays held until
+its release. When a mark-raw waited in the queue front while sixteen more
+verdicts of its stream left, the next marking verdict had the same entry
+number and carried the OR of both slot numbers, so its mark-raw watched the
+wrong guard and the tile ended RAW after a client UPDATE. Each ring entry
+now keeps the slot it was sent under (commit 9e7a6fb), and
+``mark_slot_reuse`` builds the case (see below).
 
-A scratch run found a fault in the slot that a marking verdict carries.
-``verify_queue.v`` finds it by comparing the entry of each marked slot with
-the head entry, and a slot stays marked until its release. When a mark-raw
-waits in the queue front while sixteen more verdicts of its stream leave,
-the next marking verdict has the same entry number and carries the OR of
-both slot numbers. The run keeps bank 3 busy with clients 1 to 3 and reads
-on stream 0 the raw copies of two bank 3 tiles (landing register and queue
-front, as in ``mark_raw_queued``), fifteen good one-sector tiles of other
-banks and the raw copy of a bank 5 tile. Client 0 then sends an UPDATE of
-the bank 5 tile after its status. The bank 5 verdict was taken with slot 1,
-which belongs to the waiting bank 3 mark-raw, instead of its own slot 0.
-The guard of slot 0 saw the UPDATE, the mark-raw was not cancelled, and the
-tile ended RAW (``+seed`` 1 to 3)::
-
-  BENCH ERROR at cycle 1340: client 0 id 9 LOOKUP tile 9e000f22 (bank 5 set 242): data 7a0f16d6008f, expected 724247272a13
-
-With fourteen good tiles the same run passes. Slot 1 was released twice in
-that run. From the RTL we expect slot 0 to stay marked until a core reset,
-so the stream loses a slot, and a slot in use can be freed by the second
-release. Neither was run. A scratch copy of the RTL that keeps each entry's
-slot and gives the head entry's slot passes that run and the seven runs
-above on ``+seed`` 1. The fault is open and the RTL is unchanged.
+Sign-off's mutants check on the RTL of commit d570044 drew a mutant that
+stops the clock of guard 6's key register on stream 1, and the design's own
+bench did not catch it (96.7%), because its raw reads used the low slots
+and their mark-raws waited at the bank, where the bank's own compares void
+them. The ``retry`` run now ends with ``mark_slots``: on each stream a raw
+read behind 0 to 7 reads that miss under a 100-cycle L2 is sent under every
+check slot in turn, write stream 1 records other tiles of its bank every
+eight cycles so that the mark-raw waits in the queue, and client 0's UPDATE
+accepted after the status must stand. On a copy whose guard 6 never loads
+its key, ``retry`` fails in the round behind six slow reads on stream 0.
 
 On the RTL of release 1.3 these three runs belonged to sign-off's extra
 bench, and the twelve runs of ``design.json`` had no record taken after its
