@@ -827,7 +827,13 @@ its H1 starts, each verify queue keeps a guard on every check slot in place
 of two guards that watched the router's record takes, a marking verify
 keeps its slot until its mark-raw leaves the retry controller, and the bank
 voids a mark-raw that a client UPDATE passes in its landing or retry
-register (commits 9acb515 and d570044).
+register (commits 9acb515 and d570044). Each ring entry keeps the slot it
+was sent under, because a held slot's entry number can come round again
+(commit 9e7a6fb). Synthesis of commit 9e7a6fb gives 129,918 cells (40,016
+registers), so the planned size is corrected to about 130,000 cells, still
+above the bar of 120,000 in ``signoff/pending``. ``BANKS`` stays 8 for the
+reasons above. On the frozen outline that netlist fills 68.40% of the core
+at the floorplan (run 63).
 
 The outline is frozen with the RTL, from the netlist of commit 4b0f205
 (run 12):
