@@ -466,12 +466,21 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        cycle by either registered start. ``retry_void`` does the same in the
        retry register. A voided mark-raw runs as a LOOKUP whose result the
        router drops. The registered record takes of row 33 and the front's
-       wait after a take are gone (commits 9acb515 and d570044).
-       :doc:`interface` states the rule at the ports.
+       wait after a take are gone (commits 9acb515 and d570044). Each ring
+       entry keeps the slot it was sent under (commit 9e7a6fb), because a
+       held slot's entry number can come round again while its mark-raw
+       waits. :doc:`interface` states the rule at the ports.
      - ``+test=update_after_mark`` fails on release 1.3 on ``+seed`` 1 to 5
-       and passes on ``+seed`` 1 to 5 on the RTL of d570044. It is in
+       and passes on ``+seed`` 1 to 5 on the RTL of 9e7a6fb, as do
+       ``queued_update`` (a client UPDATE while the mark-raw waits in the
+       queue), ``queued_second`` (a record that starts as the mark-raw lands)
+       and ``mark_slot_reuse`` (a verdict on a held slot's entry number,
+       which fails on the verify queue of d570044). All four are in
        sign-off's extra bench and ``make check-mark-raw``, and the ``retry``
-       run of the design's own bench ends with it.
+       run of the design's own bench ends with ``update_after_mark`` and
+       with ``mark_slots``, which reaches the guard of every check slot on
+       both streams. The Murphi model ``mark_raw.m`` holds the mechanism
+       with client UPDATEs (:doc:`protocol_models`).
    * - 35
      - In the workload both read streams read raw copies of tiles stored as
        RAW, and every other line misses. A read stream held at most two raw
@@ -485,7 +494,8 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
      - ``+test=workload +raw_misses``: 416 to 448 sectors a window on
        release 1.3 (``+seed`` 1 to 5), and 1.00 sectors a cycle in every
        window of ``+seed`` 1 to 3 on the RTL of d570044. It is in sign-off's
-       extra bench.
+       extra bench. ``raw_guard_wait`` counts the cycles in which a stream
+       has three raw verifies in flight.
 
 The review also worked the H2 cycle through and found about 150 ps of margin
 at SS after tag parity and compare (about 225 ps) and SEC-DED (about 285 ps),
