@@ -121,6 +121,6 @@ checks had passed, because the bench gained the record case of ``retry``
 mutants at 100% by the design's own bench.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
-run 55 (commit dc8cca4) over its cells, with the power grid left out. It is drawn by
+run 63 (commit 9e7a6fb) over its cells, with the power grid left out. It is drawn by
 ``flow/picture.tcl`` (``make picture``, the routes view) and committed as a
 generated file.
