@@ -167,18 +167,14 @@ check-lockstep:
 # updates of one tile take effect in the order they reached their bank and
 # counts the cycles in which a second record of a tile waited behind the
 # first in the retry register. check-record-order fails when a run fails or
-# never reaches that case. check-mark-raw runs mark_raw_race,
-# mark_raw_queued, raw_guard_wait, update_after_mark and mark_slot_reuse on
-# every seed. A record taken after a raw verify must keep its metadata,
-# whether the mark-raw waits in the verify queue, the retry controller's
-# verdict register or its queue, and a record done before the raw read must
-# be replaced. A client UPDATE accepted after the raw read's status must keep
-# its data too, also when the verify queue's ring has come round to the
-# entry number of a slot that a marking verify still holds. The probes count
-# the record takes that meet a waiting mark-raw, the cycles a raw verify
-# waits for a guard and the marking verdicts that meet such a held slot, and
-# a run that never reaches its case fails. Sign-off's extra bench runs the
-# same five on one seed.
+# never reaches that case. check-mark-raw runs the runs of MARK_RAW_RUNS
+# on every seed. A record or client UPDATE of a tile that its bank starts
+# after the raw verify must keep its metadata, wherever the mark-raw waits,
+# and a record done before the raw read must be replaced. The probes count
+# the guard hits that meet a waiting mark-raw, the cycles with three raw
+# verifies of a stream in flight and the marking verdicts whose entry number
+# a held slot still carries, and a run that never reaches its case fails.
+# Sign-off's extra bench runs the same on one seed.
 ORDER_DIR ?= $(CHECKS)/order
 ORDER_SEEDS ?= 1 2 3 4 5
 ORDER_JOBS ?= 3
