@@ -210,7 +210,10 @@ the next raw read of the tile marks it again.
 A raw verify that does not mark frees its slot at its result like any other
 verify, so raw tiles take check slots as other tiles do, misses included. A
 marking verify keeps its slot and guard past its verdict, which leaves with
-the slot number on ``verify{r}_slot``. The retry controller reads the seen
+the slot number on ``verify{r}_slot``. Each ring entry keeps the slot it was
+sent under, and the verdict reads it at the head, because the ring can come
+round to a held slot's entry number while its mark-raw still waits. The
+retry controller reads the seen
 bit of that slot on ``slot_cancel{r}`` while the mark-raw waits, and
 releases the slot a cycle after the mark-raw leaves its queue. The slot is
 free from the next edge, and its guard is cleared when the slot is sent
