@@ -172,8 +172,11 @@ check-lockstep:
 # after the raw verify must keep its metadata, wherever the mark-raw waits,
 # and a record done before the raw read must be replaced. The probes count
 # the guard hits that meet a waiting mark-raw, the cycles with three raw
-# verifies of a stream in flight and the marking verdicts whose entry number
-# a held slot still carries, and a run that never reaches its case fails.
+# verifies of a stream in flight, the marking verdicts whose entry number
+# a held slot still carries, the client UPDATEs that pass a mark-raw in a
+# bank's retry register and the mark-raws that land in a free bank cycle
+# just after an update of their tile started. A run that never reaches its
+# case fails.
 # Sign-off's extra bench runs the same on one seed.
 ORDER_DIR ?= $(CHECKS)/order
 ORDER_SEEDS ?= 1 2 3 4 5
@@ -204,7 +207,7 @@ check-record-order: order-bench
 	done; \
 	test $$status -eq 0 || { echo "check-record-order failed, see $(ORDER_DIR)" >&2; exit 1; }
 
-MARK_RAW_RUNS := mark_raw_race mark_raw_queued queued_update queued_second raw_guard_wait update_after_mark mark_slot_reuse
+MARK_RAW_RUNS := mark_raw_race mark_raw_queued queued_update queued_second raw_guard_wait update_after_mark mark_slot_reuse mark_retry_update mark_land_update
 
 check-mark-raw: order-bench
 	rm -f $(foreach run,$(MARK_RAW_RUNS),$(ORDER_DIR)/$(run)_*.log)
@@ -217,7 +220,7 @@ check-mark-raw: order-bench
 		log=$(ORDER_DIR)/$${run}_$$seed.log; \
 		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then result=pass; \
 		else result=FAIL; status=1; fi; \
-		echo "$$run seed $$seed: $$result, $$(grep -E '^(mark-raw race|queued mark-raw|raw guard wait|update after mark|mark slot reuse):' $$log | tr '\n' ' ')"; \
+		echo "$$run seed $$seed: $$result, $$(grep -E '^(mark-raw race|queued mark-raw|raw guard wait|update after mark|mark slot reuse|mark retry update|mark land update):' $$log | tr '\n' ' ')"; \
 		grep -m 1 'BENCH FAIL' $$log || true; \
 	done; done; \
 	test $$status -eq 0 || { echo "check-mark-raw failed, see $(ORDER_DIR)" >&2; exit 1; }

@@ -479,8 +479,13 @@ The netlist runs of the bench are sign-off's gate simulation, recorded in
        sign-off's extra bench and ``make check-mark-raw``, and the ``retry``
        run of the design's own bench ends with ``update_after_mark`` and
        with ``mark_slots``, which reaches the guard of every check slot on
-       both streams. The Murphi model ``mark_raw.m`` holds the mechanism
-       with client UPDATEs (:doc:`protocol_models`).
+       both streams. ``mark_retry_update`` (a client UPDATE that passes a
+       mark-raw in the retry register) fails without ``retry_void``, and
+       ``mark_land_update`` (a mark-raw that lands on a free bank just after
+       an update of its tile) fails without the first-cycle wait. Both are
+       in the extra bench and ``make check-mark-raw`` and end the ``retry``
+       run. The Murphi model ``mark_raw.m`` holds the mechanism with client
+       UPDATEs (:doc:`protocol_models`).
    * - 35
      - In the workload both read streams read raw copies of tiles stored as
        RAW, and every other line misses. A read stream held at most two raw

@@ -274,9 +274,11 @@ about 25 s together.
        clearing an entry, one tile on both streams, statuses in tile order
        on both, counters read and cleared. Then twelve one-sector raw reads
        that fill the mark-raw queue behind a busy bank, each tile stored as
-       RAW afterwards. Last, two raw reads whose mark verdicts wait behind a
+       RAW afterwards. Then two raw reads whose mark verdicts wait behind a
        slow miss while write streams 0 and 1 each record one of the two
-       tiles, and both tiles must keep their records.
+       tiles, and both tiles must keep their records. The run ends with the
+       rounds of ``update_after_mark``, ``mark_slots``,
+       ``mark_retry_update`` and ``mark_land_update``.
      - 6, 11
      - 0.4 s
    * - ``+test=lockstep``
@@ -1472,7 +1474,10 @@ replace an UPDATE accepted after the raw read's status. For an UPDATE
 accepted at or before the edge of the status, the row may end with either.
 A fifth run holds the UPDATE to that order while the verify queue's ring
 has come round to the entry number of a check slot that a marking verify
-still holds.
+still holds. Two more runs build the voids that the bank applies itself
+(:doc:`bank`, Mark-raw): a client UPDATE that passes a mark-raw waiting in
+the bank's retry register, and a mark-raw that lands in a free bank cycle
+just after an update of its tile has started.
 
 * ``+test=mark_raw_race`` first posts a one-sector record of a bank 4 tile
   and, after its done, a raw read of the tile. The verify reads the record,
@@ -1549,6 +1554,41 @@ still holds.
   number another held slot still carries. The run fails when none was
   counted, and a build without the probes prints that the slots were not
   measured.
+* ``+test=mark_retry_update`` keeps bank 4 busy with lookups from clients
+  1 to 3 and reads the one-sector raw copy of a bank 4 tile that a client
+  UPDATE left dirty in a compressed mode. Client 0 holds a FLUSH of the
+  tile until the status and presents it at once, and the L2 holds back
+  every write acknowledge, so the write-back entry keeps the tile's set.
+  The mark-raw waits in the landing register until the bank makes a cycle
+  for it, meets the held set and is answered BUSY into the retry register.
+  The L2 acknowledges 36, 44 or 52 cycles after the status, one value a
+  round on a fresh tile, and once the acknowledge has been taken client 0
+  presents an UPDATE of the tile. The FLUSH must be answered HIT with one
+  L2 write, the UPDATE must be accepted after the status, granted after the
+  acknowledge and answered HIT, and 190 cycles after the unit is quiet a
+  LOOKUP must return the UPDATE's data. In the probe build,
+  ``mark_void_probe`` counts the retries of a mark-raw that a client UPDATE
+  of its tile passed in H1, from the mark-raw's own H2 cycle on, and how
+  many of them ran as a LOOKUP. The run fails when none was counted.
+* ``+test=mark_land_update`` leaves bank 6 to itself, so a mark-raw could
+  issue there in the cycle it lands. In six record rounds stream 0 reads
+  the one-sector raw copy of a bank 6 tile left dirty in a compressed mode,
+  and write stream 0 posts a one-sector record of the tile 5 to 10 cycles
+  later, one offset a round on a fresh tile. A record done after the raw
+  read's status must stand, one done before it may leave the record or
+  RAW, and at least one record must be done after its status. In six
+  UPDATE rounds client 0 holds an UPDATE of the tile until the status and
+  presents it at once, while write stream 0 records another bank 6 tile at
+  the same offsets. That record's credit can keep the mark-raw at the
+  router for a cycle, so the mark-raw lands in the cycle after the UPDATE
+  started. The UPDATE must be accepted after the status and answered HIT,
+  and the tile must then hold the UPDATE's data and the other tile its
+  record. In the probe build, ``mark_void_probe`` counts the mark-raws that
+  land in a cycle in which the bank could have issued them (no client
+  request, no hold, a free side register, and no tag write, fill, victim
+  read, replay or retry ahead of the work) with a start of their tile one
+  cycle before (``update_seen``) or two cycles before (``update_seen_2``).
+  The run fails when either count stays at zero.
 
 In the model, a record that is still open at a mark-raw status of its tile
 cancels that mark-raw, so its metadata stands from its done on. A record
@@ -1637,14 +1677,24 @@ that none of those runs built.
 * The first-cycle wait matters only when the bank could take the mark-raw
   in the cycle it lands, after an update of its tile started in the two
   cycles before. In the scratch copies that build the bank 3 record the bank
-  took the mark-raw two or more cycles after it landed, and we know of no
-  run that builds the case. The Murphi mark-raw model fails its order check
-  without the wait (:doc:`protocol_models`).
+  took the mark-raw two or more cycles after it landed. ``mark_land_update``
+  builds the case on a free bank, for a record that starts two cycles before
+  the mark-raw lands and for a client UPDATE that starts one cycle before.
+  It passes on the RTL and fails on this copy (see Voids inside the bank).
+  A record never starts one cycle before, because its credit comes back only
+  in the cycle after it starts, and a client UPDATE two cycles before is not
+  built. The Murphi mark-raw model fails its order check without the wait
+  (:doc:`protocol_models`).
 * ``retry_void`` is needed when a mark-raw meets BUSY and a client UPDATE of
   its tile starts while it waits in the retry register. ``record_order``
-  builds that order for two records (full miss queue and held set), and no
-  run builds it for a mark-raw and a client UPDATE. The Murphi model fails
-  its order check without it.
+  builds that order for two records (full miss queue and held set), and
+  ``mark_retry_update`` builds it for a mark-raw and a client UPDATE, with
+  the set held by a write-back entry. It passes on the RTL and fails on this
+  copy (see Voids inside the bank). A mark-raw that meets BUSY on a full miss
+  queue, a full write buffer or a full tag write queue is not built, and
+  neither is a client UPDATE in the mark-raw's own H2 cycle, which the
+  control covers with its compare on the H2 fields. The Murphi model fails
+  its order check without ``retry_void``.
 
 The copy with the old limit passed ``raw_guard_wait`` because the run's
 probe did not work then. The count in ``raw_flight_probe`` was declared with
@@ -1811,6 +1861,94 @@ allows is the one of ``update_after_mark``, seen to fail there. The run
 covers read stream 0 with slot 0 sent beside a held slot 1 whose mark-raw
 waits in the queue front. The same case on stream 1, or with the held
 mark-raw in the queue back, is not built.
+
+Voids inside the bank
+~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 4e2bfa4 we built the probe bench and the bench without
+the probes on two scratch copies of ``rtl/``. In the first,
+``control_work_valid`` is ``work_held``, so a mark-raw has no first-cycle
+wait in the landing register. In the second, ``retry_void`` is held at 0.
+We ran ``mark_retry_update`` and ``mark_land_update`` on ``+seed`` 1 to 5
+and ``retry`` on ``+seed`` 1 to 3, in both builds. Every seed and both
+builds gave the same result:
+
+=============================== ===================== ==================== =========
+Copy                            ``mark_retry_update`` ``mark_land_update`` ``retry``
+=============================== ===================== ==================== =========
+RTL as is                       pass                  pass                 pass
+No first-cycle wait             pass                  fail                 fail
+``retry_void`` never set        fail                  pass                 fail
+=============================== ===================== ==================== =========
+
+With ``+seed=1`` the copies fail with::
+
+  BENCH FAIL: mark land update: tile 9e00088e holds 7163c483008f (the mark-raw's RAW), the record done 4 cycles after its raw read's status wrote 512e23387411 (cycle 1541, 1100274)
+  BENCH FAIL: mark retry update: tile 9e000e36 holds 4237dd01008f (the mark-raw's RAW), the UPDATE accepted 39 cycles after its raw read's status wrote d5f66f1c1e48 (cycle 933, 666162)
+
+Without the wait, ``mark_land_update`` stops in its third record round
+(record posted 7 cycles after the raw read). A scratch copy of the bench
+without the record rounds fails the same copy of the RTL in the UPDATE
+round at offset 8 on ``+seed`` 1 to 3::
+
+  BENCH FAIL: mark land update: tile 9e000ace holds 58c57bdf008f (the mark-raw's RAW), the UPDATE accepted 1 cycles after its raw read's status wrote 5fe1724c4a46 (cycle 1774, 1266636)
+
+On the RTL as is, the probe build gives these lines on each of the five
+seeds::
+
+  mark retry update: 3 of 3 retries of a mark-raw passed by a client UPDATE of its tile, 3 of them run as a lookup
+  mark land update: 6 of 6 records done after their raw read's status
+  mark land update: 1 mark-raws landed in a free bank cycle one cycle after an update of their tile started, 2 two cycles after
+
+A trace of ``+seed=1`` showed where they come from. In ``mark_retry_update``
+each mark-raw issued 37 cycles after its status, met the write-back entry
+and went to the retry register. The UPDATEs were granted 1, 11 and 19
+cycles later, and each retry ran as a lookup 8 cycles after its UPDATE's
+grant. The first round has no cycle to spare, because the acknowledge was
+taken in the cycle in which the mark-raw issued. A longer hold than 52
+cycles would bring the UPDATE close to the retry register's reserve, 31
+cycles after the mark-raw entered it, which answers the UPDATE BUSY. In
+``mark_land_update`` the records posted 7 and 8 cycles after the raw read
+started at the bank two cycles before their mark-raws landed, and the
+UPDATE behind the record posted 8 cycles after the raw read started one
+cycle before. In the other record rounds the guard cancels the mark-raw
+before it leaves the retry controller (offsets 5 and 6), or the mark-raw
+issues before the record lands (9 and 10). In the other UPDATE rounds the
+mark-raw lands in the cycle of the UPDATE's H1, where the landing
+register's own compare voids it.
+
+Each check that the case was built was seen to fail on ``+seed=1`` on a
+scratch copy of the bench, in the probe build on the RTL as is:
+
+=============================================== ================================================
+Copy of the bench                               Failing check
+=============================================== ================================================
+Tile flushed clean before its round             FLUSH answered HIT with no L2 write
+UPDATE presented while the acknowledge is held  UPDATE granted before the acknowledge, BUSY
+UPDATE presented 150 cycles after the           no client UPDATE passed a mark-raw in the
+acknowledge                                     retry register
+Record posted before the raw read               no record done after its raw read's status
+Offsets 1 to 6                                  no mark-raw landed in a free bank cycle just
+                                                after an update of its tile
+UPDATE not held for the status                  UPDATE accepted 13 cycles before the status
+=============================================== ================================================
+
+In the third copy every check at the ports passed, and only the probe
+showed that the UPDATE came after the retry. So the build without the
+probes, which ``design.json`` and sign-off's mutants check use, cannot tell
+a ``mark_retry_update`` that misses its case from one that reaches it. The
+checks for a missing status or done, for a tile that holds neither the
+record nor RAW and for the other tile's record were not seen to fail. The
+check of the values that the model allows is the one of
+``update_after_mark``.
+
+In the probe build ``mark_retry_update`` takes 4,640 cycles with
+``+seed=1`` and 0.24 to 0.28 s on seeds 1 to 5, and ``mark_land_update``
+2,707 cycles and 0.38 to 0.48 s. Both are called at the end of ``retry``, which grows from 52,119 to
+59,038 cycles on ``+seed=1`` in the build without the probes (4.5 to 5.7 s
+before and 5.3 to 6.0 s after on seeds 1 to 3, on a machine shared with a
+long sign-off run). Sign-off's coverage and mutants checks were not run on
+this bench.
 
 Raw reads behind misses
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -72,7 +72,7 @@ workload = "test=workload"
 [[extra_bench]]
 top = "metadata_unit_tb"
 files = ["model/metadata_model.sv", "tb/metadata_bench_pkg.sv", "tb/metadata_tests.sv", "tb/metadata_unit_tb.sv", "tb/schedule_probes.sv"]
-plusargs = ["+test=starved_record", "+test=tag_churn", "+test=late_worst", "+test=starved_retry", "+test=victim_churn", "+test=workload +streams_in_step=4", "+test=late_chain", "+test=record_order", "+test=mark_raw_race", "+test=mark_raw_queued", "+test=queued_update", "+test=queued_second", "+test=raw_guard_wait", "+test=workload +clean_lines", "+test=update_after_mark", "+test=mark_slot_reuse", "+test=workload +raw_misses"]
+plusargs = ["+test=starved_record", "+test=tag_churn", "+test=late_worst", "+test=starved_retry", "+test=victim_churn", "+test=workload +streams_in_step=4", "+test=late_chain", "+test=record_order", "+test=mark_raw_race", "+test=mark_raw_queued", "+test=queued_update", "+test=queued_second", "+test=raw_guard_wait", "+test=workload +clean_lines", "+test=update_after_mark", "+test=mark_slot_reuse", "+test=mark_retry_update", "+test=mark_land_update", "+test=workload +raw_misses"]
 
 [[allow]]
 what = "unread_input"

@@ -83,6 +83,15 @@ package metadata_bench_pkg;
   int cancel_back = 0;
   int raw_flight_cycles = 0;
 
+  // Mark-raw voids inside a bank, from tb/schedule_probes.sv: retries of a
+  // mark-raw that a client UPDATE of its tile passed in the retry register
+  // and how many of them ran as a lookup, and mark-raws that landed in a
+  // cycle in which the bank could have issued them, one or two cycles after
+  // an update of their tile started
+  int retry_pass_cases = 0;
+  int retry_pass_voided = 0;
+  int land_after_cases[2] = '{0, 0};
+
   // Marking verdicts whose ring entry number another held check slot still
   // carries, from tb/schedule_probes.sv, with the slots of the last one
   int reuse_verdicts = 0;

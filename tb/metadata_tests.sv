@@ -1275,6 +1275,8 @@ package metadata_tests_pkg;
       mark_raw_records();
       run_update_after_mark();
       mark_slots();
+      run_mark_retry_update();
+      run_mark_land_update();
     endtask
 
     // Every client keeps bank 3 busy, so the mark-raw of the second bank 3
@@ -2103,6 +2105,275 @@ package metadata_tests_pkg;
         wait_meta(busy[i].tile, raw_meta(reads[i].crc()));
       read_tile(0, env.copy_tile(fresh, 0));
       expect_code_string(0, "0", "read of the UPDATE's copy");
+      check_registers();
+    endtask
+
+    // Clients 1 to 3 keep bank 4 busy with lookups, so the mark-raw of a raw
+    // read waits in the landing register until the bank makes a cycle for it.
+    // Client 0 flushes the tile, a dirty line, at the raw read's status, and
+    // the L2 holds back the write-back's acknowledge, so the mark-raw meets
+    // the set held by the write-back entry and is answered BUSY into the
+    // retry register. The L2 then acknowledges, and client 0's UPDATE of the
+    // tile hits before the bank has a cycle for the retry. Each round takes a
+    // fresh tile and holds the acknowledge longer. Once the unit is quiet a
+    // LOOKUP must return the UPDATE's data.
+    task run_mark_retry_update();
+      int holds[3] = '{36, 44, 52};
+      int bank;
+      int cases;
+      int voided;
+      stream_tile stored[3];
+      client_request r;
+      bank = 4 % BANKS;
+      cases = retry_pass_cases;
+      voided = retry_pass_voided;
+      foreach (stored[i]) begin
+        stored[i] = env.new_tile({stream_line(3, bank, 24 + i, 0), 1'b0}, 4, 0);
+        do_request(0, OP_UPDATE, stored[i].tile, stored[i].record_meta(), r);
+      end
+      for (int c = 1; c < CLIENTS; c++) begin
+        give_lines(c, 2, 1);
+        lookup_lines(c, clients[c].lines[bank]);
+      end
+      wait_quiet(5000);
+
+      foreach (holds[i]) begin
+        client_request flush;
+        client_request update;
+        stream_tile raw_copy;
+        stream_tile fresh;
+        longint posted;
+        longint status;
+        longint writes;
+        longint acked;
+        longint after;
+        for (int c = 1; c < CLIENTS; c++) begin
+          clients[c].bank_choices.delete();
+          clients[c].bank_choices.push_back(bank);
+          traffic(c, 0, 0, 0, 0);
+        end
+        wait_cycles(20);
+
+        // Raw read, with the FLUSH held for its status
+        raw_copy = env.new_tile(stored[i].tile, 1, 1);
+        fresh = env.new_tile(stored[i].tile, 4, 0);
+        writes = l2.writes;
+        l2.hold_writes = 1;
+        clients[0].hold_valid = 1;
+        clients[0].hold_for_status(0, stored[i].tile, 0);
+        request(0, OP_FLUSH, stored[i].tile, '0, flush);
+        posted = env.cycle;
+        read_tile(0, raw_copy);
+        while (readers[0].status_edge <= posted && env.cycle - posted < 3000)
+          @(env.tick);
+        if (readers[0].status_edge <= posted)
+          fail($sformatf("mark retry update: no status for the raw read of tile %08h", stored[i].tile));
+        status = readers[0].status_edge;
+        expect_code_string(0, "0", "raw read of a tile in a compressed mode");
+        wait_answer(flush, 5000);
+
+        // Acknowledge, then the UPDATE
+        while (env.cycle < status + holds[i])
+          @(env.tick);
+        if (flush.observed_status != ST_HIT || l2.writes != writes + 1)
+          fail($sformatf("mark retry update: the FLUSH of tile %08h got status %0d with %0d L2 writes, not HIT with one write-back, so the case was not built",
+                         stored[i].tile, flush.observed_status, l2.writes - writes));
+        l2.hold_writes = 0;
+        while (!l2.idle() && env.cycle - status < 3000)
+          @(env.tick);
+        acked = env.cycle;
+        request(0, OP_UPDATE, fresh.tile, fresh.record_meta(), update);
+        wait_answer(update, 5000);
+        clients[0].hold_valid = 0;
+        after = update.accept_cycle - status;
+        $display("mark retry update, round %0d: tile %08h, status at edge %0d, write-back acknowledged by edge %0d, UPDATE accepted %0d cycles after the status and granted at edge %0d",
+                 i + 1, stored[i].tile, status, acked, after, update.grant_cycle);
+        if (after <= 0 || update.grant_cycle <= acked || update.observed_status != ST_HIT)
+          fail($sformatf("mark retry update: the UPDATE of tile %08h was accepted %0d cycles after the status and granted at edge %0d, with the acknowledge by edge %0d and status %0d, so the case was not built",
+                         stored[i].tile, after, update.grant_cycle, acked, update.observed_status));
+
+        // The tile keeps the UPDATE once the retry has run
+        stop_traffic();
+        wait_quiet(5000);
+        wait_cycles(RECORD_DONE_LIMIT);
+        request(0, OP_LOOKUP, stored[i].tile, '0, r);
+        r.test_checks = 1;
+        wait_answer(r, 5000);
+        if (r.expect_values.size() != 1 || r.expect_values[0] != fresh.record_meta())
+          fail($sformatf("mark retry update: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
+                         r.expect_values.size(), stored[i].tile, r.expect_values[0], fresh.record_meta()));
+        if (r.observed_data != fresh.record_meta())
+          fail($sformatf("mark retry update: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
+                         stored[i].tile, r.observed_data,
+                         r.observed_data == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "", after,
+                         fresh.record_meta()));
+      end
+      l2.hold_writes = 0;
+
+      if (probe_banks > 0) begin
+        $display("mark retry update: %0d of %0d retries of a mark-raw passed by a client UPDATE of its tile, %0d of them run as a lookup",
+                 retry_pass_cases - cases, $size(holds), retry_pass_voided - voided);
+        if (retry_pass_cases == cases)
+          fail("mark retry update: no client UPDATE passed a mark-raw in the retry register, so the case was not built");
+      end else begin
+        $display("mark retry update: retry register not measured, no probes in this build");
+      end
+      check_registers();
+    endtask
+
+    // A raw read of a tile of a free bank, and a one-sector record of the
+    // tile posted offset cycles after it. after tells whether the record's
+    // done came after the raw read's status, and the tile must then hold the
+    // record.
+    task land_record(int round, stream_tile stored, int offset, output bit after);
+      stream_tile raw_copy;
+      stream_tile fresh;
+      client_request r;
+      longint statuses;
+      longint dones;
+      longint posted;
+      longint done_cycle;
+      longint status;
+      raw_copy = env.new_tile(stored.tile, 1, 1);
+      fresh = env.new_tile(stored.tile, 1, 0);
+      statuses = readers[0].statuses;
+      dones = writers[0].dones;
+      posted = env.cycle;
+      read_tile(0, raw_copy);
+      wait_cycles(offset);
+      writers[0].in.queue.push_back(fresh);
+      done_cycle = -1;
+      while ((readers[0].statuses == statuses || writers[0].dones == dones) && env.cycle - posted < 3000) begin
+        @(env.tick);
+        if (done_cycle < 0 && writers[0].dones != dones)
+          done_cycle = env.cycle;
+      end
+      if (readers[0].statuses == statuses || writers[0].dones == dones)
+        fail($sformatf("mark land update: the raw read or the record of tile %08h got no status or done", stored.tile));
+      status = readers[0].status_edge;
+      expect_code_string(0, "0", "raw read of a tile in a compressed mode");
+      after = done_cycle > status;
+
+      wait_quiet(5000);
+      wait_cycles(RECORD_DONE_LIMIT);
+      request(0, OP_LOOKUP, stored.tile, '0, r);
+      r.test_checks = 1;
+      wait_answer(r, 5000);
+      $display("mark land update, record round %0d: tile %08h, record posted %0d cycles after the raw read, status at edge %0d, done at edge %0d, tile holds the %0s",
+               round, stored.tile, offset, status, done_cycle,
+               r.observed_data == fresh.record_meta() ? "record" : r.observed_data == raw_meta(raw_copy.crc()) ? "RAW" : "neither");
+      if (after && r.observed_data != fresh.record_meta())
+        fail($sformatf("mark land update: tile %08h holds %012h%s, the record done %0d cycles after its raw read's status wrote %012h",
+                       stored.tile, r.observed_data, r.observed_data == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "",
+                       done_cycle - status, fresh.record_meta()));
+      if (!after && r.observed_data != fresh.record_meta() && r.observed_data != raw_meta(raw_copy.crc()))
+        fail($sformatf("mark land update: tile %08h holds %012h, neither the record's %012h nor RAW", stored.tile,
+                       r.observed_data, fresh.record_meta()));
+    endtask
+
+    // A raw read of a tile of a free bank, with client 0's UPDATE of the tile
+    // held for its status and a one-sector record of another tile of the
+    // bank posted offset cycles after the raw read. The UPDATE must stand.
+    task land_behind_record(int round, stream_tile stored, stream_tile other, int offset);
+      stream_tile raw_copy;
+      stream_tile fresh;
+      stream_tile record;
+      client_request update;
+      client_request r;
+      longint posted;
+      longint after;
+      raw_copy = env.new_tile(stored.tile, 1, 1);
+      fresh = env.new_tile(stored.tile, 4, 0);
+      record = env.new_tile(other.tile, 1, 0);
+      clients[0].hold_valid = 1;
+      clients[0].hold_for_status(0, stored.tile, 0);
+      request(0, OP_UPDATE, fresh.tile, fresh.record_meta(), update);
+      posted = env.cycle;
+      read_tile(0, raw_copy);
+      wait_cycles(offset);
+      writers[0].in.queue.push_back(record);
+      while (readers[0].status_edge <= posted && env.cycle - posted < 3000)
+        @(env.tick);
+      if (readers[0].status_edge <= posted)
+        fail($sformatf("mark land update: no status for the raw read of tile %08h", stored.tile));
+      expect_code_string(0, "0", "raw read of a tile in a compressed mode");
+      wait_answer(update, 5000);
+      clients[0].hold_valid = 0;
+      after = update.accept_cycle - readers[0].status_edge;
+      $display("mark land update, UPDATE round %0d: tile %08h, record of tile %08h posted %0d cycles after the raw read, status at edge %0d, UPDATE granted at edge %0d",
+               round, stored.tile, other.tile, offset, readers[0].status_edge, update.grant_cycle);
+      if (after <= 0 || update.observed_status != ST_HIT)
+        fail($sformatf("mark land update: the UPDATE of tile %08h was accepted %0d cycles after the status with status %0d, so the case was not built",
+                       stored.tile, after, update.observed_status));
+
+      wait_quiet(5000);
+      wait_cycles(RECORD_DONE_LIMIT);
+      request(0, OP_LOOKUP, stored.tile, '0, r);
+      r.test_checks = 1;
+      wait_answer(r, 5000);
+      if (r.expect_values.size() != 1 || r.expect_values[0] != fresh.record_meta())
+        fail($sformatf("mark land update: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
+                       r.expect_values.size(), stored.tile, r.expect_values[0], fresh.record_meta()));
+      if (r.observed_data != fresh.record_meta())
+        fail($sformatf("mark land update: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
+                       stored.tile, r.observed_data, r.observed_data == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "",
+                       after, fresh.record_meta()));
+      do_request(0, OP_LOOKUP, other.tile, '0, r);
+      if (r.observed_data != record.record_meta())
+        fail($sformatf("mark land update: tile %08h holds %012h, its record wrote %012h", other.tile, r.observed_data,
+                       record.record_meta()));
+    endtask
+
+    // Bank 6 is left free, so a mark-raw could issue in the cycle it lands.
+    // In the first rounds write stream 0 records the raw read's tile a set
+    // number of cycles after the raw read is posted, so that the record
+    // starts at the bank one or two cycles before the mark-raw lands. In the
+    // later rounds the record is of another tile of the bank, and its credit
+    // keeps the mark-raw at the router for a cycle, so the mark-raw lands
+    // just after client 0's UPDATE of the tile, presented at the status,
+    // has started.
+    task run_mark_land_update();
+      int offsets[6] = '{5, 6, 7, 8, 9, 10};
+      int bank;
+      int records_after;
+      int cases[2];
+      bit after;
+      stream_tile recorded[6];
+      stream_tile updated[6];
+      stream_tile others[6];
+      client_request r;
+      bank = 6 % BANKS;
+      foreach (offsets[i]) begin
+        recorded[i] = env.new_tile({stream_line(0, bank, i, 0), 1'b0}, 4, 0);
+        updated[i] = env.new_tile({stream_line(0, bank, 8 + i, 0), 1'b0}, 4, 0);
+        others[i] = env.new_tile({stream_line(0, bank, 16 + i, 0), 1'b0}, 4, 0);
+        do_request(0, OP_UPDATE, recorded[i].tile, recorded[i].record_meta(), r);
+        do_request(0, OP_UPDATE, updated[i].tile, updated[i].record_meta(), r);
+        do_request(0, OP_UPDATE, others[i].tile, others[i].record_meta(), r);
+      end
+      wait_quiet(5000);
+      cases = land_after_cases;
+
+      records_after = 0;
+      foreach (offsets[i]) begin
+        land_record(i + 1, recorded[i], offsets[i], after);
+        if (after)
+          records_after++;
+      end
+      $display("mark land update: %0d of %0d records done after their raw read's status", records_after, $size(offsets));
+      if (records_after == 0)
+        fail("mark land update: no record was done after its raw read's status, so the case was not built");
+      foreach (offsets[i])
+        land_behind_record(i + 1, updated[i], others[i], offsets[i]);
+
+      if (probe_banks > 0) begin
+        $display("mark land update: %0d mark-raws landed in a free bank cycle one cycle after an update of their tile started, %0d two cycles after",
+                 land_after_cases[0] - cases[0], land_after_cases[1] - cases[1]);
+        if (land_after_cases[0] == cases[0] || land_after_cases[1] == cases[1])
+          fail("mark land update: a mark-raw never landed in a free bank cycle one cycle, or never two cycles, after an update of its tile, so the case was not built");
+      end else begin
+        $display("mark land update: landing not measured, no probes in this build");
+      end
       check_registers();
     endtask
 
@@ -3794,6 +4065,8 @@ package metadata_tests_pkg;
         "raw_guard_wait": run_raw_guard_wait();
         "update_after_mark": run_update_after_mark();
         "mark_slot_reuse": run_mark_slot_reuse();
+        "mark_retry_update": run_mark_retry_update();
+        "mark_land_update": run_mark_land_update();
         "lockstep": run_lockstep();
         "errors": run_errors();
         "core_reset": run_core_reset();

@@ -471,6 +471,50 @@ module slot_reuse_probe (
   end
 endmodule
 
+// Client UPDATEs that pass a mark-raw in the bank's retry register, and
+// mark-raws that land in a free bank cycle just after an update of their
+// tile started. A pass counts from the mark-raw's own H2 cycle on, as the
+// control's void does.
+module mark_void_probe (
+  input clk,
+  input reset,
+  input up,
+  input retry_waits,
+  input retry_issue,
+  input retry_void,
+  input mark_again,
+  input client_on_watched,
+  input landed_mark,
+  input seen_one,
+  input seen_two,
+  input bank_free
+);
+  import metadata_bench_pkg::*;
+
+  bit passed;
+
+  always @(posedge clk) begin
+    if (reset || !up) begin
+      passed = 0;
+    end else begin
+      if (retry_issue) begin
+        if (passed) begin
+          retry_pass_cases++;
+          if (retry_void)
+            retry_pass_voided++;
+        end
+        passed = 0;
+      end
+      if ((retry_waits || mark_again) && client_on_watched)
+        passed = 1;
+      if (landed_mark && bank_free && seen_one)
+        land_after_cases[0]++;
+      if (landed_mark && bank_free && seen_two && !seen_one)
+        land_after_cases[1]++;
+    end
+  end
+endmodule
+
 bind bank bank_bound_probe bound_probe (
   .clk         (clk),
   .reset       (reset),
@@ -584,4 +628,20 @@ bind verify_queue slot_reuse_probe reuse_probe (
   .head        (head),
   .verify_mark (verify_mark),
   .verify_slot (verify_slot)
+);
+
+bind bank mark_void_probe void_probe (
+  .clk               (clk),
+  .reset             (reset),
+  .up                (u_primary.up),
+  .retry_waits       (u_primary.retry_valid & u_primary.retry_mark & ~u_primary.work_request),
+  .retry_issue       (u_primary.op_retry & u_primary.retry_update & u_primary.retry_mark),
+  .retry_void        (u_primary.retry_void),
+  .mark_again        (u_primary.work_again & stage_mark & u_primary.update_op),
+  .client_on_watched (u_primary.client_on_watched),
+  .landed_mark       (work_fresh & held_mark),
+  .seen_one          (update_seen & (stage_key == held_key)),
+  .seen_two          (update_seen_2 & (update_key_2 == held_key)),
+  .bank_free         (~client_valid & u_primary.internal_free & ~u_primary.replay_go & ~u_primary.retry_valid &
+                      u_primary.side_credit & ~u_primary.hold)
 );
