@@ -280,7 +280,7 @@ about 25 s together.
        rounds of ``update_after_mark``, ``mark_slots``,
        ``mark_retry_update`` and ``mark_land_update``.
      - 6, 11
-     - 0.4 s
+     - 6.2 to 6.6 s
    * - ``+test=lockstep``
      - For each bank, hits on that bank while ``INJECT`` flips its shadow's
        request valid: exactly that bit of ``fault_lockstep``, ``FAULT`` and
@@ -1766,8 +1766,9 @@ fails in the same way at cycle 9595. The case adds 2,507 cycles to
 ``retry`` (10,718 instead of 8,211 with ``+seed=1``), and the longest wait
 of a MISS answer after its fill is unchanged on seeds 1 to 5. On this
 machine, under the load of another long job, ``retry`` took 0.5 to 0.9 s
-before and 0.7 to 1.1 s after (the 0.4 s in Runs was measured before the
-case, on a lighter load). All twelve runs of ``design.json`` passed with
+before and 0.7 to 1.1 s after. With the rounds of release 1.4 the run
+takes 59,038 cycles and 6.2 to 6.6 s on ``+seed`` 1 and 2 (probe build, the
+machine running a sign-off's timing audit beside it). All twelve runs of ``design.json`` passed with
 ``+seed=1`` on the bench of commit bb3a5d2, in 18.6 s and 17.4 s together
 on two passes, within the bench's 40 s.
 ``retry`` also passes on ``+seed`` 1 to 3 in the build with the probes. The
