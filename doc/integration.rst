@@ -5,9 +5,9 @@ The metadata unit goes into the GPU as one hard block per render backend.
 This page is for the engineer who places it, feeds its supplies and closes
 timing around it. Ports and registers are in :doc:`interface`, and the
 design in :doc:`specification`. The clock, power and IR figures are those of
-release 1.3, from run 58, the ``make signoff`` of commit 0c13567 from a clean
-checkout (record 020 in ``runs/``), and the others name their run. Releases
-1.0 to 1.2 had the same outline, pins and macros.
+release 1.4, from run 69, the ``make signoff`` of commit b6e958a from a clean
+checkout (record 022 in ``runs/``), and the others name their run. Releases
+1.0 to 1.3 had the same outline, pins and macros.
 
 Outline and pins
 ----------------
@@ -50,16 +50,16 @@ Clocks and latency
 the constraints count from the mean clock arrival at the block's registers,
 so the parent must match its own clock at the block's pins to that mean.
 The mean arrival from the ``clk`` pin, which the parent sees as the block's
-clock latency, is (sign-off of release 1.3, run 58):
+clock latency, is (sign-off of release 1.4, run 69):
 
 ========== ============= ============= =============
 Clock      SS            TT            FF
 ========== ============= ============= =============
-``clk``    418.3 ps      308.0 ps      246.3 ps
-``pclk``   107.1 ps      78.4 ps       62.0 ps
+``clk``    338.3 ps      253.7 ps      206.2 ps
+``pclk``   69.9 ps       51.3 ps       40.6 ps
 ========== ============= ============= =============
 
-Port registers lie within 30.1 ps of that mean at SS, against the 35.7 ps
+Port registers lie within 18.1 ps of that mean at SS, against the 35.7 ps
 (5% of the period) that sign-off allows. The input and output budgets of
 each interface are those of the limits in ``signoff/``, from 40% of the
 period for the stream ports to 50% for the fabric ports.
@@ -67,8 +67,8 @@ period for the stream ports to 50% for the fabric ports.
 The streams' entry and exit buffers are fenced into the edge columns of
 their pins (record 015 in ``runs/``), and each buffer's clock gate drives
 flops along the whole edge, which is what makes the ``clk`` latency this
-long. Release 1.2 had a mean of 446.8 ps at SS (run 48), so a parent that
-balanced its clock to release 1.2 must move it by 28.5 ps at SS.
+long. Release 1.3 had a mean of 418.3 ps at SS (run 58), so a parent that
+balanced its clock to release 1.3 must move it by 80.0 ps at SS.
 
 Resets and start-up
 -------------------
@@ -106,11 +106,11 @@ Supplies and IR drop
 
 VDD and VSS are pins on the M9 straps of the block's M8 and M9 mesh, which
 the GPU's grid feeds from above. At the workload's activity the block draws
-235.7 mW at TT (sign-off's power check, SRAMs at the power that the
-specification gives), and the static drop inside the block is at most 1.85%
-(on VSS; 1.32% on VDD), against the 3% limit of each rail. The parent's grid
+237.6 mW at TT (sign-off's power check, SRAMs at the power that the
+specification gives), and the static drop inside the block is at most 1.64%
+(on VSS; 1.18% on VDD), against the 3% limit of each rail. The parent's grid
 must therefore keep its own drop to the block's pins within the rest, about
-1.15% of 0.7 V on the worse rail.
+1.36% of 0.7 V on the worse rail.
 
 Release change
 --------------

@@ -61,12 +61,25 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 51  Layout of b7f9fd8         final          +8.2     0         +7.8    50 tracks  0     25,713 cells   144,202
 52  Landing checks, 3a5d30f   detailed route -19.8    -0.20     -0.2    50 tracks  n/a   25,669 cells   143,478
 53  Layout of 4010dbe         final          -42.1    -7.64     +7.4    54 tracks  n/a   25,943 cells   146,383
-54  Layout, max-effort netlist global route  -456.1   -15.84    -34.8   166 tracks n/a   25,765 cells   141,286
+54  Max-effort netlist        global route   -456.1   -15.84    -34.8   166 tracks n/a   25,765 cells   141,286
 55  Layout of dc8cca4         final          +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
 56  Landing checks, 9567ba4   ECO            +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
 57  make signoff, 9567ba4     sign-off       n/a      n/a       n/a     n/a        n/a   26,166 cells   148,911
 58  make signoff, 0c13567     sign-off OPEN  +11.2    0         +3.1    n/a        0     26,166 cells   148,911
 59  Landing checks, 0c13567   ECO            +15.2    0         +8.1    44 tracks  0     26,166 cells   148,911
+60  Layout of 9acb515         detailed route -12.0    -0.09     -2.1    79 tracks  330   27,154 cells   153,991
+61  Layout, d570044 draft     final          -0.7     -0.002    +8.1    32 tracks  0     26,834 cells   152,482
+62  Layout of d570044         final          +18.5    0         +8.1    77 tracks  0     26,991 cells   153,134
+63  Layout of 9e7a6fb         final          +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
+64  Sign-off slack of run 62  sign-off       +23.7    n/a       n/a     n/a        n/a   26,991 cells   153,134
+65  Function checks, d570044  sign-off FAIL  n/a      n/a       n/a     n/a        n/a   n/a            n/a
+66  Function checks, 1d5c974  sign-off       n/a      n/a       n/a     n/a        n/a   n/a            n/a
+67  make signoff, 1d5c974     placement      n/a      n/a       n/a     n/a        n/a   n/a            n/a
+68  Function checks, 172d310  sign-off       n/a      n/a       n/a     n/a        n/a   n/a            n/a
+69  make signoff, b6e958a     sign-off OPEN  +17.7    0         +4.5    n/a        0     27,084 cells   154,525
+70  Landing checks, bc2948e   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
+71  Function checks, f92a617  sign-off       n/a      n/a       n/a     n/a        n/a   n/a            n/a
+72  Landing checks, f92a617   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -119,6 +132,30 @@ checks had passed, because the bench gained the record case of ``retry``
 ``signoff/pending`` (record 020). Run 59 is ``.ci/run`` on a fresh clone of
 0c13567 with an empty home and four threads; it passed in 20 minutes, with
 mutants at 100% by the design's own bench.
+
+Runs 60 to 63 are the layouts of release 1.4 (record 021); run 60 stopped
+on extraction after its detailed route left 330 markers, and its row gives
+the global route. Run 61 is the working tree of d570044 before
+``stage_mark`` was qualified, run 62 d570044 with the routed repair going on
+for small gains (f1c83db), and run 63 the release RTL of 9e7a6fb. Run 64 is
+sign-off's slack check alone on run 62's layout, stopped after the slow
+corner, whose hold (+11.2 ps at SS) it read but not the fast corner's. Runs
+65, 66 and 68 are sign-off's lock, design, bench, mutants and coverage
+checks alone: run 65 failed its mutants bench build and a coverage window,
+run 66 passed with 96.7% of the mutants caught by the design's own bench,
+and run 68 with 100% and 100%. Run 67 is ``make signoff`` of 1d5c974 in a
+fresh clone, stopped in placement to carry the bench of run 68. Run 69 is
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of b6e958a in a fresh
+clone beside the locked limits, which rebuilt run 63's layout byte for byte
+(record 022). Run 70 is ``.ci/run`` on a fresh clone of bc2948e with an
+empty home and four threads; it passed in 28 minutes, with the same layout
+to the ECO as run 63, mutants at 100% and 100% and coverage at 99.6% and
+99.2% by the design's own bench. Run 71 is sign-off's function checks alone
+on the bench of f92a617, which adds ``mark_retry_update`` and
+``mark_land_update``: mutants 100% and 100%, coverage 99.8% and 99.4% by the
+design's own bench. Run 72 is ``.ci/run`` on a fresh clone of f92a617 with
+an empty home and four threads, which passed in 21 minutes with the same
+layout.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 63 (commit 9e7a6fb) over its cells, with the power grid left out. It is drawn by
