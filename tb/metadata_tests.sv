@@ -1766,6 +1766,24 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // A mark-raw gives no notice, so the LOOKUP waits for a record's longest
+    // path after the unit is quiet. The tile must hold what the UPDATE wrote,
+    // and the model must allow only that.
+    task expect_update_kept(string run, tile_t tile, meta_t written, meta_t raw, longint after);
+      client_request r;
+      wait_quiet(5000);
+      wait_cycles(RECORD_DONE_LIMIT);
+      request(0, OP_LOOKUP, tile, '0, r);
+      r.test_checks = 1;
+      wait_answer(r, 5000);
+      if (r.expect_values.size() != 1 || r.expect_values[0] != written)
+        fail($sformatf("%s: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
+                       run, r.expect_values.size(), tile, r.expect_values[0], written));
+      if (r.observed_data != written)
+        model.error($sformatf("%s: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
+                              run, tile, r.observed_data, r.observed_data == raw ? " (the mark-raw's RAW)" : "", after, written));
+    endtask
+
     // A raw read behind d slow reads of its stream is sent under check slot
     // d, so rounds of update_after_mark behind 0 to 7 reads that miss under
     // a 100-cycle L2, on both streams, reach the guard of every slot. Write
@@ -1897,7 +1915,6 @@ package metadata_tests_pkg;
         client_request update;
         longint posted;
         longint after;
-        meta_t held;
         bit busy;
         busy = i < 9;
         for (int c = 1; c < CLIENTS; c++) begin
@@ -1944,19 +1961,7 @@ package metadata_tests_pkg;
         // A mark-raw gives no notice, so the LOOKUP waits for a record's
         // longest path after the unit is quiet
         stop_traffic();
-        wait_quiet(5000);
-        wait_cycles(RECORD_DONE_LIMIT);
-        request(0, OP_LOOKUP, stored[i].tile, '0, r);
-        r.test_checks = 1;
-        wait_answer(r, 5000);
-        if (r.expect_values.size() != 1 || r.expect_values[0] != fresh[i].record_meta())
-          fail($sformatf("update after mark: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
-                         r.expect_values.size(), stored[i].tile, r.expect_values[0], fresh[i].record_meta()));
-        held = r.observed_data;
-        if (held != fresh[i].record_meta())
-          model.error($sformatf("update after mark: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
-                                stored[i].tile, held, held == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "", after,
-                                fresh[i].record_meta()));
+        expect_update_kept("update after mark", stored[i].tile, fresh[i].record_meta(), raw_meta(raw_copy.crc()), after);
       end
 
       // Reads of the UPDATEs' copies pass
@@ -2088,19 +2093,7 @@ package metadata_tests_pkg;
 
       // The tile keeps the UPDATE once the mark-raws are done
       stop_traffic();
-      wait_quiet(5000);
-      wait_cycles(RECORD_DONE_LIMIT);
-      request(0, OP_LOOKUP, target.tile, '0, r);
-      r.test_checks = 1;
-      wait_answer(r, 5000);
-      if (r.expect_values.size() != 1 || r.expect_values[0] != fresh.record_meta())
-        fail($sformatf("mark slot reuse: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
-                       r.expect_values.size(), target.tile, r.expect_values[0], fresh.record_meta()));
-      if (r.observed_data != fresh.record_meta())
-        fail($sformatf("mark slot reuse: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
-                       target.tile, r.observed_data,
-                       r.observed_data == raw_meta(reads[reads.size() - 1].crc()) ? " (the mark-raw's RAW)" : "", after,
-                       fresh.record_meta()));
+      expect_update_kept("mark slot reuse", target.tile, fresh.record_meta(), raw_meta(reads[reads.size() - 1].crc()), after);
       foreach (busy[i])
         wait_meta(busy[i].tile, raw_meta(reads[i].crc()));
       read_tile(0, env.copy_tile(fresh, 0));
@@ -2194,19 +2187,7 @@ package metadata_tests_pkg;
 
         // The tile keeps the UPDATE once the retry has run
         stop_traffic();
-        wait_quiet(5000);
-        wait_cycles(RECORD_DONE_LIMIT);
-        request(0, OP_LOOKUP, stored[i].tile, '0, r);
-        r.test_checks = 1;
-        wait_answer(r, 5000);
-        if (r.expect_values.size() != 1 || r.expect_values[0] != fresh.record_meta())
-          fail($sformatf("mark retry update: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
-                         r.expect_values.size(), stored[i].tile, r.expect_values[0], fresh.record_meta()));
-        if (r.observed_data != fresh.record_meta())
-          fail($sformatf("mark retry update: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
-                         stored[i].tile, r.observed_data,
-                         r.observed_data == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "", after,
-                         fresh.record_meta()));
+        expect_update_kept("mark retry update", stored[i].tile, fresh.record_meta(), raw_meta(raw_copy.crc()), after);
       end
       l2.hold_writes = 0;
 
@@ -2306,18 +2287,7 @@ package metadata_tests_pkg;
         fail($sformatf("mark land update: the UPDATE of tile %08h was accepted %0d cycles after the status with status %0d, so the case was not built",
                        stored.tile, after, update.observed_status));
 
-      wait_quiet(5000);
-      wait_cycles(RECORD_DONE_LIMIT);
-      request(0, OP_LOOKUP, stored.tile, '0, r);
-      r.test_checks = 1;
-      wait_answer(r, 5000);
-      if (r.expect_values.size() != 1 || r.expect_values[0] != fresh.record_meta())
-        fail($sformatf("mark land update: the model allows %0d values for tile %08h, the first %012h, and not only the UPDATE's %012h",
-                       r.expect_values.size(), stored.tile, r.expect_values[0], fresh.record_meta()));
-      if (r.observed_data != fresh.record_meta())
-        fail($sformatf("mark land update: tile %08h holds %012h%s, the UPDATE accepted %0d cycles after its raw read's status wrote %012h",
-                       stored.tile, r.observed_data, r.observed_data == raw_meta(raw_copy.crc()) ? " (the mark-raw's RAW)" : "",
-                       after, fresh.record_meta()));
+      expect_update_kept("mark land update", stored.tile, fresh.record_meta(), raw_meta(raw_copy.crc()), after);
       do_request(0, OP_LOOKUP, other.tile, '0, r);
       if (r.observed_data != record.record_meta())
         fail($sformatf("mark land update: tile %08h holds %012h, its record wrote %012h", other.tile, r.observed_data,
