@@ -80,6 +80,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 70  Landing checks, bc2948e   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 71  Function checks, f92a617  sign-off       n/a      n/a       n/a     n/a        n/a   n/a            n/a
 72  Landing checks, f92a617   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
+73  Landing checks, f980985   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -155,7 +156,9 @@ on the bench of f92a617, which adds ``mark_retry_update`` and
 ``mark_land_update``: mutants 100% and 100%, coverage 99.8% and 99.4% by the
 design's own bench. Run 72 is ``.ci/run`` on a fresh clone of f92a617 with
 an empty home and four threads, which passed in 21 minutes with the same
-layout.
+layout. Run 73 is ``.ci/run`` on a fresh clone of f980985, whose bench checks the
+kept UPDATE in one task, with an empty home and eight threads; it passed in
+20 minutes with the same layout and mutants at 100% and 100%.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 63 (commit 9e7a6fb) over its cells, with the power grid left out. It is drawn by
