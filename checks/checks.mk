@@ -225,6 +225,31 @@ check-mark-raw: order-bench
 	done; done; \
 	test $$status -eq 0 || { echo "check-mark-raw failed, see $(ORDER_DIR)" >&2; exit 1; }
 
+# Rates with raw tiles that all mark, behind misses (+raw_marks)
+# Both read streams carry raw copies of tiles stored in other modes, so that
+# every verify marks, and every line they read misses. The run prints its
+# rates and fails only when its case was not built; this target prints the
+# lowest window of every seed and is not part of sign-off.
+RAW_MARKS_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: raw-marks
+
+raw-marks: order-bench
+	rm -f $(ORDER_DIR)/raw_marks_*.log
+	printf '%s\n' $(RAW_MARKS_SEEDS) | xargs -P $(ORDER_JOBS) -I SEED sh -c \
+		'$(ORDER_DIR)/obj/bench +verilator+seed+1 +test=workload +raw_marks +seed=SEED +period_ns=0.714 \
+		> $(ORDER_DIR)/raw_marks_SEED.log 2>&1 < /dev/null; true'
+	status=0; \
+	for seed in $(RAW_MARKS_SEEDS); do \
+		log=$(ORDER_DIR)/raw_marks_$$seed.log; \
+		figures=$$(grep -E '^FIGURE raw_marks_(lookups|read_sectors|write_sectors)_per_cycle ' $$log | awk '{print $$3}' | tr '\n' ' '); \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log && test $$(echo $$figures | wc -w) -eq 3; \
+		then result=pass; else result=FAIL; status=1; fi; \
+		echo "seed $$seed: $$result, lowest window: lookups, read and write sectors a cycle $$figures"; \
+		grep -m 1 'BENCH FAIL' $$log || true; \
+	done; \
+	test $$status -eq 0 || { echo "raw-marks failed, see $(ORDER_DIR)" >&2; exit 1; }
+
 # Service bounds inside the unit
 # The bench is built again with tb/schedule_probes.sv, which binds its probes
 # into the banks, the work router and the record queues, and runs every run

@@ -770,6 +770,171 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
+    // Windows in which both read streams carry raw copies of tiles stored in
+    // a mode other than RAW, so that every verify marks (+raw_marks). Each
+    // read stream walks MARK_LINES lines and then MARK_LINES lines of the
+    // same banks and sets with other tags, and reads both tiles of every
+    // line as eight-sector raw copies. The second group is stored last, so
+    // every line misses: the first tile of a line misses and the second
+    // joins it. No tile is read twice. Each write stream writes the tiles of
+    // MARK_WRITE_LINES lines, so that it always has a tile whose record is
+    // done: with the eight lines of the other windows the slower dones left
+    // the write streams without a tile to write, and the run measured its
+    // own compressors. The run prints the rates and does not hold them to
+    // 1.00, since the specification gives one sector a cycle to raw tiles
+    // that do not mark; it fails when the case was not built.
+    localparam int MARK_LINES = 170;
+    localparam int MARK_WRITE_LINES = 32;
+    localparam int MARK_WINDOWS = 4;
+
+    task measure_raw_marks();
+      int window;
+      int lead_in;
+      int started[2];
+      int fills[2];
+      int failed[2];
+      int window_fills[MARK_WINDOWS][2];
+      longint lowest_lookups;
+      longint lowest_sectors;
+      longint lowest_read;
+      longint lowest_write;
+      plan_write_tiles(MARK_WRITE_LINES);
+      for (int r = 0; r < 2; r++) begin
+        env.read_tiles[r].delete();
+        env.read_next[r] = 0;
+        for (int g = 0; g < 2; g++)
+          for (int k = 0; k < MARK_LINES; k++) begin
+            line_t line;
+            line = stream_line(2 + r, (k + bank_offset(2 + r, 0)) % BANKS, (k / BANKS) % 32, 4 + g);
+            for (int odd = 0; odd < 2; odd++)
+              env.read_tiles[r].push_back(env.new_tile({line, odd[0]}, 8, 1));
+          end
+      end
+
+      // Stored in the modes of compressed tiles, the first group first, so
+      // that the second evicts it. An UPDATE answered BUSY had no effect and
+      // is sent again.
+      for (int g = 0; g < 2; g++) begin
+        client_request sent[$];
+        for (int r = 0; r < 2; r++)
+          foreach (env.read_tiles[r][i])
+            if (i / (2 * MARK_LINES) == g)
+              sent.push_back(clients[(i / 2 + r) % CLIENTS].push(OP_UPDATE, env.read_tiles[r][i].tile,
+                                                                  stored_meta(env.read_tiles[r][i])));
+        for (int round = 0; sent.size() > 0; round++) begin
+          client_request busy[$];
+          wait_quiet(20000);
+          if (round == 20)
+            fail($sformatf("raw marks: %0d UPDATEs of read tiles still answered BUSY after 20 rounds", sent.size()));
+          foreach (sent[i])
+            if (sent[i].observed_status == ST_BUSY)
+              busy.push_back(clients[sent[i].client].push(OP_UPDATE, sent[i].tile, sent[i].data));
+          sent = busy;
+        end
+      end
+      for (int w = 0; w < 2; w++)
+        foreach (env.write_tiles[w][i])
+          writers[w].in.queue.push_back(env.new_tile(env.write_tiles[w][i], env.tile_length(), 0));
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        foreach (env.read_tiles[r][i]) begin
+          stream_tile t;
+          t = env.read_tiles[r][i];
+          if (model.value(t.tile) != stored_meta(t) || meta_mode(model.value(t.tile)) == MODE_RAW ||
+              model.line_resident(t.tile[31:1]) != (i >= 2 * MARK_LINES))
+            fail($sformatf("raw marks: tile %08h is not stored in its compressed mode, or its line is %0s",
+                           t.tile, model.line_resident(t.tile[31:1]) ? "cached" : "not cached"));
+        end
+      for (int r = 0; r < 2; r++)
+        failed[r] = readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3];
+
+      // Same traffic as the normal windows
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      lead_in = 1000;
+      void'($value$plusargs("lead_in=%d", lead_in));
+      wait_cycles(lead_in);
+
+      window = 1000;
+      void'($value$plusargs("window=%d", window));
+      lowest_lookups = -1;
+      lowest_sectors = -1;
+      lowest_read = -1;
+      lowest_write = -1;
+      for (int n = 0; n < MARK_WINDOWS; n++) begin
+        for (int r = 0; r < 2; r++) begin
+          started[r] = env.read_next[r];
+          fills[r] = read_line_fills(r);
+        end
+        measure_window(n + 1, window, lowest_lookups, lowest_sectors);
+        for (int i = 0; i < 4; i++) begin
+          if (i < 2 && (lowest_write < 0 || env.window_sectors[i] < lowest_write))
+            lowest_write = env.window_sectors[i];
+          if (i >= 2 && (lowest_read < 0 || env.window_sectors[i] < lowest_read))
+            lowest_read = env.window_sectors[i];
+        end
+        for (int r = 0; r < 2; r++) begin
+          window_fills[n][r] = read_line_fills(r) - fills[r];
+          if (env.read_next[r] < started[r])
+            model.error($sformatf("fabric_read%0d came round to its first line again in raw-mark window %0d", r, n + 1));
+        end
+        $display("  L2 reads of the read streams' lines %0d %0d", window_fills[n][0], window_fills[n][1]);
+      end
+      $display("FIGURE raw_marks_lookups_per_cycle %s", ratio(lowest_lookups, window));
+      $display("FIGURE raw_marks_read_sectors_per_cycle %s", ratio(lowest_read, window));
+      $display("FIGURE raw_marks_write_sectors_per_cycle %s", ratio(lowest_write, window));
+      for (int n = 0; n < MARK_WINDOWS; n++)
+        for (int r = 0; r < 2; r++)
+          if (window_fills[n][r] == 0)
+            model.error($sformatf("raw marks: no L2 read of fabric_read%0d's lines in window %0d, so the case was not built",
+                                  r, n + 1));
+
+      // Every tile read was marked RAW with its raw copy's CRC, every other
+      // tile keeps its compressed mode, and lookups see them all
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      stop_traffic();
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        if (readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] != failed[r])
+          model.error($sformatf("raw marks: %0d raw reads on decompressor%0d did not pass, so the case was not built",
+                                readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] - failed[r], r));
+      for (int r = 0; r < 2; r++) begin
+        int marked;
+        marked = 0;
+        foreach (env.read_tiles[r][i]) begin
+          stream_tile t;
+          t = env.read_tiles[r][i];
+          if (model.value(t.tile) == raw_meta(t.crc()))
+            marked++;
+          else if (i < env.read_next[r] || model.value(t.tile) != stored_meta(t))
+            model.error($sformatf("raw marks: tile %08h of fabric_read%0d was %0s marked RAW", t.tile, r,
+                                  i < env.read_next[r] ? "read and not" : "not read and"));
+        end
+        $display("raw marks: %0d tiles of fabric_read%0d marked RAW", marked, r);
+        if (marked != env.read_next[r])
+          model.error($sformatf("raw marks: %0d tiles of fabric_read%0d marked RAW, %0d read", marked, r,
+                                env.read_next[r]));
+      end
+      for (int w = 0; w < 2; w++)
+        foreach (env.write_tiles[w][i])
+          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
+      for (int r = 0; r < 2; r++)
+        foreach (env.read_tiles[r][i])
+          void'(clients[(r + i) % CLIENTS].push(OP_LOOKUP, env.read_tiles[r][i].tile, '0));
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
+    // The stored metadata of a read tile of +raw_marks: its own mode, which
+    // new_tile draws from the compressed modes 0 to 14, four sectors and a
+    // CRC that its raw copy does not give
+    function meta_t stored_meta(stream_tile t);
+      return make_meta(t.mode, 4'd4, t.clear_index, ~t.crc());
+    endfunction
+
     task run_workload();
       bit aligned_writes;
       int step_group;
@@ -801,6 +966,10 @@ package metadata_tests_pkg;
       end
       if ($test$plusargs("raw_misses")) begin
         measure_raw_misses();
+        return;
+      end
+      if ($test$plusargs("raw_marks")) begin
+        measure_raw_marks();
         return;
       end
       plan_stream_tiles(8);
