@@ -630,14 +630,18 @@ package metadata_tests_pkg;
     localparam int RAW_PAIRS = 256;
     localparam int RAW_WINDOWS = 2;
 
+    // L2 reads of a read stream's lines, each line counted once although
+    // both of its tiles may be in the stream
     function int read_line_fills(int stream);
       int reads;
+      bit counted[line_t];
       reads = 0;
       foreach (env.read_tiles[stream][i]) begin
         line_t line;
         line = env.read_tiles[stream][i].tile[31:1];
-        if (l2.line_reads.exists(line))
+        if (!counted.exists(line) && l2.line_reads.exists(line))
           reads += l2.line_reads[line];
+        counted[line] = 1;
       end
       return reads;
     endfunction
