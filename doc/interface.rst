@@ -491,9 +491,16 @@ with RAW. A later raw read of the tile that finds the update's mode marks
 the tile again.
 
 Raw verifies take check slots as other verifies do, so a stream of raw
-tiles keeps the rate of other tiles of eight sectors, misses included. A
-raw verify that marks keeps its slot until its mark-raw leaves the retry
-controller.
+tiles that do not mark keeps the rate of other tiles of eight sectors,
+misses included. A raw verify that marks keeps its slot until its mark-raw
+leaves the retry controller, and each tile that marks adds a mark-raw at its
+bank, so raw tiles that all mark do not keep one sector a cycle behind
+misses. With both read streams carrying such tiles, every line missing,
+beside four clients at 4.00 lookups a cycle and both write streams, the
+read streams measured 0.88 to 1.00 sectors a cycle and the write streams
+0.76 to 0.92 in their lowest window of 1,000 cycles (run 74,
+``+test=workload +raw_marks`` on ``+seed`` 1 to 8, :doc:`verification`, Raw
+reads that all mark).
 
 A tile that has fallen back once keeps its RAW metadata, and every later raw
 read of it is checked against the stored CRC. A record for a tile removes its

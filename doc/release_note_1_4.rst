@@ -30,14 +30,21 @@ Mark-raw and records         unchanged at the ports: a record whose done comes
                              after the status is never replaced
 Raw verifies a stream        held by check slots as other verifies are (at
 (row 35)                     most two between send and verdict)
-Raw tiles behind misses      1.00 sectors a cycle (0.42 to 0.45)
+Raw tiles behind misses      1.00 sectors a cycle (0.42 to 0.45), for raw
+                             tiles that do not mark
+Raw tiles that all mark,     0.88 to 1.00 sectors a cycle on the read streams,
+behind misses                0.76 to 0.92 on the write streams, lowest windows
+                             (not measured on release 1.3)
 Statuses, dones, record      unchanged
 order, bounds
 ============================ ====================================================
 
 A raw verify that marks keeps its check slot until its mark-raw leaves the
-retry controller, so a stream of raw reads that all mark, each behind a slow
-miss, has fewer slots for the reads behind it than other tiles would.
+retry controller, so raw reads that all mark do not keep one sector a cycle
+behind misses. With both read streams carrying them and every line missing,
+the read streams measured 0.88 to 1.00 sectors a cycle and the write streams
+0.76 to 0.92 in their lowest window, with 4.00 lookups a cycle (run 74 on
+this release's RTL, :doc:`verification`, Raw reads that all mark).
 
 The parent's view
 -----------------

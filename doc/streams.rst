@@ -208,7 +208,8 @@ seen. That start came before the verify, so its cancel is not needed, and
 the next raw read of the tile marks it again.
 
 A raw verify that does not mark frees its slot at its result like any other
-verify, so raw tiles take check slots as other tiles do, misses included. A
+verify, so such raw tiles take check slots as other tiles do, misses
+included. A
 marking verify keeps its slot and guard past its verdict, which leaves with
 the slot number on ``verify{r}_slot``. Each ring entry keeps the slot it was
 sent under, and the verdict reads it at the head, because the ring can come
@@ -218,7 +219,11 @@ bit of that slot on ``slot_cancel{r}`` while the mark-raw waits, and
 releases the slot a cycle after the mark-raw leaves its queue. The slot is
 free from the next edge, and its guard is cleared when the slot is sent
 again. A run of mark verdicts that waits for the mark-raw queue can hold all
-eight slots, and the stream's sends then wait for a release.
+eight slots, and the stream's sends then wait for a release. With both read
+streams carrying raw tiles that all mark and every line missing, this held
+the read streams to 0.88 to 1.00 sectors a cycle in their lowest window,
+and the banks' extra work held the write streams to 0.76 to 0.92 (run 74,
+:doc:`verification`, Raw reads that all mark).
 
 Retry controller
 ----------------

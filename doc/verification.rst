@@ -230,7 +230,10 @@ about 25 s together.
        ends with lookups of the recorded tiles. With ``+raw_misses`` both
        read streams instead carry raw copies whose verifies miss on every
        other line, with the same 4.00 and 1.00 checks in two windows (see
-       Raw reads behind misses).
+       Raw reads behind misses). With ``+raw_marks`` they carry raw copies
+       of tiles stored in compressed modes, so that every verify marks,
+       behind misses on every line, and four windows print the rates
+       without holding them (see Raw reads that all mark).
      - 1, 2, 5, 15, 16
      - 1.7 s
    * - ``+test=one_bank``
@@ -1991,9 +1994,80 @@ reads on each stream did not pass). The run covers one pattern, one raw
 tile a line and every other line missing, on both read streams at once. It
 takes 1.0 s.
 
+Raw reads that all mark
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A raw verify that marks keeps its check slot until its mark-raw leaves the
+retry controller (:doc:`streams`, Verify queue), so :doc:`interface` gives
+one sector a cycle to raw tiles that do not mark only. ``+test=workload
++raw_marks`` measures raw tiles that all mark, behind misses, and ``make
+raw-marks`` runs it on ``+seed`` 1 to 8 with the build of ``make
+check-mark-raw`` and prints the lowest window of each seed. After the
+workload's warm-up each read stream gets 170 lines and then 170 lines of the
+same banks and sets with other tags, and reads both tiles of every line as
+eight-sector raw copies. Every tile is stored by a client UPDATE in its own
+compressed mode (0 to 14), with four sectors and a CRC that its raw copy
+does not give, the first group first, so that the second group evicts it and
+every line misses when it is read: the first tile of a line misses, the
+second joins its miss, and every verify marks. No tile is read twice. Each
+write stream writes the tiles of 32 lines, all cached and dirty, so that it
+always has a tile whose record is done; the bench's compressor writes a tile
+again only after its done, and with the eight lines of the other windows
+the slower dones left the write streams without a tile to write, so the run
+would have measured the bench. The clients and the L2 (6 to 16 cycles) are
+as in the normal windows. Four windows of 1,000 cycles follow a lead-in of
+1,000.
+
+The run prints ``raw_marks_lookups_per_cycle``,
+``raw_marks_read_sectors_per_cycle`` and
+``raw_marks_write_sectors_per_cycle``, the lowest window, and holds no rate.
+It fails when a tile is not stored in its compressed mode or its line is
+cached or not cached against the plan before the windows, when a window saw
+no L2 read of a read stream's lines, when a read stream came round to its
+first line again, when a raw read did not pass, when a tile that was read
+is not RAW with its raw copy's CRC or one that was not read is, or when the
+lookups of every tile at the end disagree with the model. Each of these
+checks was seen to fail once on a scratch copy: the second group stored
+first (a line cached), tiles stored RAW, 40 lines a group (the streams came
+round in the first window), the second group in other sets with the
+residency test off (no L2 read in the window), and reads that are not raw
+(627 reads did not pass and no tile was marked).
+
+Run 74 (``make raw-marks`` on e554459, record 023), lowest window of each
+seed:
+
+====== ======= ============== ===============
+Seed   Lookups Read sectors   Write sectors
+====== ======= ============== ===============
+1      4.00    1.00           0.89
+2      4.00    0.99           0.85
+3      4.00    0.93           0.83
+4      4.00    0.96           0.83
+5      4.00    0.94           0.87
+6      4.00    0.88           0.82
+7      4.00    1.00           0.92
+8      4.00    0.96           0.76
+====== ======= ============== ===============
+
+Every sector that a stream lost in a window was a cycle in which the unit
+held it with ``ready`` low; no stream was ever without a tile to send. A
+write stream with its output ready is held only by a full record queue
+(:doc:`interface`, Streams), so sixteen records of a stream
+waited for their banks. The read streams lost 0 to 120 sectors a window
+and the write streams 0 to 239. Each window saw 55 to 66 L2 reads of a read
+stream's lines, one for each line, and 609 to 627 tiles of each read stream
+were marked RAW in a run. The clients kept 4.00 lookups a cycle in every
+window. A scratch build, not committed, with a counter bound into the retry
+controller found its two-entry mark-raw queue full in 3,206 to 3,545 cycles
+of the runs of ``+seed`` 3, 6 and 8, whose lead-in and windows, the only
+cycles with raw reads, last about 5,000; each marking verdict waits there
+for room and keeps its check slot. The run covers one pattern: every tile
+marks and every line misses, on both read streams at once. Each run takes
+about 4.5 s, and ``make raw-marks`` 47 s with its build on eight threads.
+
 The bench, its model and ``tb/metadata_unit_tb.sv`` support eight banks
-only, so neither run was tried at ``BANKS`` = 4, although both pick their
-banks and lines modulo ``BANKS`` as the other runs do.
+only, so none of these runs was tried at ``BANKS`` = 4, although all pick
+their banks and lines modulo ``BANKS`` as the other runs do.
 
 Run time
 ~~~~~~~~

@@ -81,6 +81,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 71  Function checks, f92a617  sign-off       n/a      n/a       n/a     n/a        n/a   n/a            n/a
 72  Landing checks, f92a617   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 73  Landing checks, f980985   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
+74  Raw marks, e554459        bench          n/a      n/a       n/a     n/a        n/a   n/a            n/a
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -158,7 +159,11 @@ design's own bench. Run 72 is ``.ci/run`` on a fresh clone of f92a617 with
 an empty home and four threads, which passed in 21 minutes with the same
 layout. Run 73 is ``.ci/run`` on a fresh clone of f980985, whose bench checks the
 kept UPDATE in one task, with an empty home and eight threads; it passed in
-20 minutes with the same layout and mutants at 100% and 100%.
+20 minutes with the same layout and mutants at 100% and 100%. Run 74 is
+``make raw-marks`` on e554459, the rates of raw tiles that all mark behind
+misses on release 1.4's RTL (record 023): lowest windows of 0.88 to 1.00
+sectors a cycle on the read streams and 0.76 to 0.92 on the write streams,
+with 4.00 lookups, on ``+seed`` 1 to 8.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 63 (commit 9e7a6fb) over its cells, with the power grid left out. It is drawn by
