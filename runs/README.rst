@@ -82,6 +82,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 72  Landing checks, f92a617   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 73  Landing checks, f980985   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 74  Raw marks, e554459        bench          n/a      n/a       n/a     n/a        n/a   n/a            n/a
+75  Landing checks, 4c0e04c   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -163,7 +164,11 @@ kept UPDATE in one task, with an empty home and eight threads; it passed in
 ``make raw-marks`` on e554459, the rates of raw tiles that all mark behind
 misses on release 1.4's RTL (record 023): lowest windows of 0.88 to 1.00
 sectors a cycle on the read streams and 0.76 to 0.92 on the write streams,
-with 4.00 lookups, on ``+seed`` 1 to 8.
+with 4.00 lookups, on ``+seed`` 1 to 8. Run 75 is ``.ci/run`` on a fresh
+clone of 4c0e04c, which documents those rates, with an empty home and four
+threads; it passed in 25 minutes with the same layout to the ECO as run 63,
+mutants at 100% and 100% and coverage at 99.8% and 99.4% by the design's
+own bench.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 63 (commit 9e7a6fb) over its cells, with the power grid left out. It is drawn by
