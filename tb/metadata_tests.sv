@@ -620,16 +620,6 @@ package metadata_tests_pkg;
       check_registers();
     endtask
 
-    // Windows in which both read streams carry raw copies and every other
-    // line they read misses (+raw_misses). A read stream reads the even tile
-    // of each line, and each of its lines is followed by a line of the same
-    // bank and set, which misses and evicts it. Every tile is stored as RAW
-    // with its raw copy's CRC, so each verify passes and no mark-raw is
-    // made. RAW_PAIRS pairs of 16 sectors outlast the lead-in and both
-    // windows at full rate.
-    localparam int RAW_PAIRS = 256;
-    localparam int RAW_WINDOWS = 2;
-
     // L2 reads of a read stream's lines, each line counted once although
     // both of its tiles may be in the stream
     function int read_line_fills(int stream);
@@ -646,16 +636,115 @@ package metadata_tests_pkg;
       return reads;
     endfunction
 
-    task measure_raw_misses();
-      int window;
+    function int failed_reads(int stream);
+      return readers[stream].codes[1] + readers[stream].codes[2] + readers[stream].codes[3];
+    endfunction
+
+    // The raw-read runs (+raw_misses, +raw_marks) share what follows.
+    // UPDATEs of read tiles: one answered BUSY had no effect and is sent
+    // again.
+    task update_read_tiles(string what, client_request sent[$]);
+      for (int round = 0; sent.size() > 0; round++) begin
+        client_request busy[$];
+        wait_quiet(20000);
+        if (round == 20)
+          fail($sformatf("%s: %0d UPDATEs of read tiles still answered BUSY after 20 rounds", what, sent.size()));
+        foreach (sent[i])
+          if (sent[i].observed_status == ST_BUSY)
+            busy.push_back(clients[sent[i].client].push(OP_UPDATE, sent[i].tile, sent[i].data));
+        sent = busy;
+      end
+    endtask
+
+    // Lead-in and windows with the traffic of the normal windows. Each
+    // window's sectors go to raw_sectors. A window fails when a read stream
+    // came round to its first line again in it, or when it saw no L2 read of
+    // a read stream's lines, so that the case was not built.
+    localparam int RAW_MOST_WINDOWS = 4;
+    longint raw_sectors[RAW_MOST_WINDOWS][4];
+
+    task raw_windows(string what, string window_name, int windows, output int window, output longint lowest_lookups);
       int lead_in;
       int started[2];
       int fills[2];
-      int failed[2];
-      longint sectors[RAW_WINDOWS][4];
-      int window_fills[RAW_WINDOWS][2];
-      longint lowest_lookups;
+      int window_fills[RAW_MOST_WINDOWS][2];
       longint lowest_sectors;
+      if (windows > RAW_MOST_WINDOWS)
+        fail($sformatf("%s: %0d windows, more than the %0d that raw_sectors holds", what, windows, RAW_MOST_WINDOWS));
+      for (int c = 0; c < CLIENTS; c++)
+        traffic(c, 25, 0, 0, 0);
+      env.feed_writers = 1;
+      env.feed_readers = 1;
+      lead_in = 1000;
+      void'($value$plusargs("lead_in=%d", lead_in));
+      wait_cycles(lead_in);
+
+      window = 1000;
+      void'($value$plusargs("window=%d", window));
+      lowest_lookups = -1;
+      lowest_sectors = -1;
+      for (int n = 0; n < windows; n++) begin
+        for (int r = 0; r < 2; r++) begin
+          started[r] = env.read_next[r];
+          fills[r] = read_line_fills(r);
+        end
+        measure_window(n + 1, window, lowest_lookups, lowest_sectors);
+        for (int i = 0; i < 4; i++)
+          raw_sectors[n][i] = env.window_sectors[i];
+        for (int r = 0; r < 2; r++) begin
+          window_fills[n][r] = read_line_fills(r) - fills[r];
+          if (env.read_next[r] < started[r])
+            model.error($sformatf("fabric_read%0d came round to its first line again in %s window %0d", r,
+                                  window_name, n + 1));
+        end
+        $display("  L2 reads of the read streams' lines %0d %0d", window_fills[n][0], window_fills[n][1]);
+      end
+      for (int n = 0; n < windows; n++)
+        for (int r = 0; r < 2; r++)
+          if (window_fills[n][r] == 0)
+            model.error($sformatf("%s: no L2 read of fabric_read%0d's lines in window %0d, so the case was not built",
+                                  what, r, n + 1));
+    endtask
+
+    // The streams stop, and every raw read since failed counted its codes
+    // must have passed
+    task stop_raw_reads(string what, int failed[2]);
+      env.feed_writers = 0;
+      env.feed_readers = 0;
+      stop_traffic();
+      wait_quiet(20000);
+      for (int r = 0; r < 2; r++)
+        if (failed_reads(r) != failed[r])
+          model.error($sformatf("%s: %0d raw reads on decompressor%0d did not pass, so the case was not built",
+                                what, failed_reads(r) - failed[r], r));
+    endtask
+
+    // Lookups of every stream tile, which the model checks
+    task lookup_stream_tiles();
+      for (int w = 0; w < 2; w++)
+        foreach (env.write_tiles[w][i])
+          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
+      for (int r = 0; r < 2; r++)
+        foreach (env.read_tiles[r][i])
+          void'(clients[(r + i) % CLIENTS].push(OP_LOOKUP, env.read_tiles[r][i].tile, '0));
+      wait_quiet(20000);
+      check_registers();
+    endtask
+
+    // Windows in which both read streams carry raw copies and every other
+    // line they read misses (+raw_misses). A read stream reads the even tile
+    // of each line, and each of its lines is followed by a line of the same
+    // bank and set, which misses and evicts it. Every tile is stored as RAW
+    // with its raw copy's CRC, so each verify passes and no mark-raw is
+    // made. RAW_PAIRS pairs of 16 sectors outlast the lead-in and both
+    // windows at full rate.
+    localparam int RAW_PAIRS = 256;
+    localparam int RAW_WINDOWS = 2;
+
+    task measure_raw_misses();
+      int window;
+      int failed[2];
+      longint lowest_lookups;
       longint lowest_read;
       string names[4] = '{"compressor0", "compressor1", "fabric_read0", "fabric_read1"};
       plan_write_tiles(8);
@@ -671,8 +760,7 @@ package metadata_tests_pkg;
           end
       end
 
-      // Second lines stored first, so that the first lines evict them. An
-      // UPDATE answered BUSY had no effect and is sent again.
+      // Second lines stored first, so that the first lines evict them
       for (int v = 1; v >= 0; v--) begin
         client_request sent[$];
         for (int r = 0; r < 2; r++)
@@ -680,16 +768,7 @@ package metadata_tests_pkg;
             if (i % 2 == v)
               sent.push_back(clients[(i / 2 + r) % CLIENTS].push(OP_UPDATE, env.read_tiles[r][i].tile,
                                                                   raw_meta(env.read_tiles[r][i].crc())));
-        for (int round = 0; sent.size() > 0; round++) begin
-          client_request busy[$];
-          wait_quiet(20000);
-          if (round == 20)
-            fail($sformatf("raw misses: %0d UPDATEs of read tiles still answered BUSY after 20 rounds", sent.size()));
-          foreach (sent[i])
-            if (sent[i].observed_status == ST_BUSY)
-              busy.push_back(clients[sent[i].client].push(OP_UPDATE, sent[i].tile, sent[i].data));
-          sent = busy;
-        end
+        update_read_tiles("raw misses", sent);
       end
       for (int w = 0; w < 2; w++)
         foreach (env.write_tiles[w][i])
@@ -704,46 +783,16 @@ package metadata_tests_pkg;
                            t.tile, model.line_resident(t.tile[31:1]) ? "cached" : "not cached"));
         end
       for (int r = 0; r < 2; r++)
-        failed[r] = readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3];
+        failed[r] = failed_reads(r);
 
-      // Same traffic as the normal windows
-      for (int c = 0; c < CLIENTS; c++)
-        traffic(c, 25, 0, 0, 0);
-      env.feed_writers = 1;
-      env.feed_readers = 1;
-      lead_in = 1000;
-      void'($value$plusargs("lead_in=%d", lead_in));
-      wait_cycles(lead_in);
-
-      window = 1000;
-      void'($value$plusargs("window=%d", window));
-      lowest_lookups = -1;
-      lowest_sectors = -1;
+      raw_windows("raw misses", "raw-miss", RAW_WINDOWS, window, lowest_lookups);
       lowest_read = -1;
-      for (int n = 0; n < RAW_WINDOWS; n++) begin
-        for (int r = 0; r < 2; r++) begin
-          started[r] = env.read_next[r];
-          fills[r] = read_line_fills(r);
-        end
-        measure_window(n + 1, window, lowest_lookups, lowest_sectors);
-        for (int i = 0; i < 4; i++)
-          sectors[n][i] = env.window_sectors[i];
-        for (int r = 0; r < 2; r++) begin
-          window_fills[n][r] = read_line_fills(r) - fills[r];
-          if (lowest_read < 0 || sectors[n][2 + r] < lowest_read)
-            lowest_read = sectors[n][2 + r];
-          if (env.read_next[r] < started[r])
-            model.error($sformatf("fabric_read%0d came round to its first line again in raw-miss window %0d", r, n + 1));
-        end
-        $display("  L2 reads of the read streams' lines %0d %0d", window_fills[n][0], window_fills[n][1]);
-      end
-      $display("FIGURE raw_misses_lookups_per_cycle %s", ratio(lowest_lookups, window));
-      $display("FIGURE raw_misses_sectors_per_cycle %s", ratio(lowest_read, window));
       for (int n = 0; n < RAW_WINDOWS; n++)
         for (int r = 0; r < 2; r++)
-          if (window_fills[n][r] == 0)
-            model.error($sformatf("raw misses: no L2 read of fabric_read%0d's lines in window %0d, so the case was not built",
-                                  r, n + 1));
+          if (lowest_read < 0 || raw_sectors[n][2 + r] < lowest_read)
+            lowest_read = raw_sectors[n][2 + r];
+      $display("FIGURE raw_misses_lookups_per_cycle %s", ratio(lowest_lookups, window));
+      $display("FIGURE raw_misses_sectors_per_cycle %s", ratio(lowest_read, window));
       // The fills of the streams' misses take cycles of the clients' banks,
       // so the lookup rate is printed here and held to 4.00 by the plain
       // workload only
@@ -751,27 +800,13 @@ package metadata_tests_pkg;
         $display("raw misses: lookup rate %s a cycle in the lowest window", ratio(lowest_lookups, window));
       for (int n = 0; n < RAW_WINDOWS; n++)
         for (int i = 0; i < 4; i++)
-          if (sectors[n][i] < window)
+          if (raw_sectors[n][i] < window)
             model.error($sformatf("raw misses: %s took %0d sectors in window %0d of %0d cycles, below 1.00 a cycle",
-                                  names[i], sectors[n][i], n + 1, window));
+                                  names[i], raw_sectors[n][i], n + 1, window));
 
       // Every verify passed, and lookups see the records and the RAW tiles
-      env.feed_writers = 0;
-      env.feed_readers = 0;
-      stop_traffic();
-      wait_quiet(20000);
-      for (int r = 0; r < 2; r++)
-        if (readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] != failed[r])
-          model.error($sformatf("raw misses: %0d raw reads on decompressor%0d did not pass, so the case was not built",
-                                readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] - failed[r], r));
-      for (int w = 0; w < 2; w++)
-        foreach (env.write_tiles[w][i])
-          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
-      for (int r = 0; r < 2; r++)
-        foreach (env.read_tiles[r][i])
-          void'(clients[(r + i) % CLIENTS].push(OP_LOOKUP, env.read_tiles[r][i].tile, '0));
-      wait_quiet(20000);
-      check_registers();
+      stop_raw_reads("raw misses", failed);
+      lookup_stream_tiles();
     endtask
 
     // Windows in which both read streams carry raw copies of tiles stored in
@@ -793,13 +828,8 @@ package metadata_tests_pkg;
 
     task measure_raw_marks();
       int window;
-      int lead_in;
-      int started[2];
-      int fills[2];
       int failed[2];
-      int window_fills[MARK_WINDOWS][2];
       longint lowest_lookups;
-      longint lowest_sectors;
       longint lowest_read;
       longint lowest_write;
       plan_write_tiles(MARK_WRITE_LINES);
@@ -816,8 +846,7 @@ package metadata_tests_pkg;
       end
 
       // Stored in the modes of compressed tiles, the first group first, so
-      // that the second evicts it. An UPDATE answered BUSY had no effect and
-      // is sent again.
+      // that the second evicts it
       for (int g = 0; g < 2; g++) begin
         client_request sent[$];
         for (int r = 0; r < 2; r++)
@@ -825,16 +854,7 @@ package metadata_tests_pkg;
             if (i / (2 * MARK_LINES) == g)
               sent.push_back(clients[(i / 2 + r) % CLIENTS].push(OP_UPDATE, env.read_tiles[r][i].tile,
                                                                   stored_meta(env.read_tiles[r][i])));
-        for (int round = 0; sent.size() > 0; round++) begin
-          client_request busy[$];
-          wait_quiet(20000);
-          if (round == 20)
-            fail($sformatf("raw marks: %0d UPDATEs of read tiles still answered BUSY after 20 rounds", sent.size()));
-          foreach (sent[i])
-            if (sent[i].observed_status == ST_BUSY)
-              busy.push_back(clients[sent[i].client].push(OP_UPDATE, sent[i].tile, sent[i].data));
-          sent = busy;
-        end
+        update_read_tiles("raw marks", sent);
       end
       for (int w = 0; w < 2; w++)
         foreach (env.write_tiles[w][i])
@@ -850,61 +870,26 @@ package metadata_tests_pkg;
                            t.tile, model.line_resident(t.tile[31:1]) ? "cached" : "not cached"));
         end
       for (int r = 0; r < 2; r++)
-        failed[r] = readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3];
+        failed[r] = failed_reads(r);
 
-      // Same traffic as the normal windows
-      for (int c = 0; c < CLIENTS; c++)
-        traffic(c, 25, 0, 0, 0);
-      env.feed_writers = 1;
-      env.feed_readers = 1;
-      lead_in = 1000;
-      void'($value$plusargs("lead_in=%d", lead_in));
-      wait_cycles(lead_in);
-
-      window = 1000;
-      void'($value$plusargs("window=%d", window));
-      lowest_lookups = -1;
-      lowest_sectors = -1;
+      raw_windows("raw marks", "raw-mark", MARK_WINDOWS, window, lowest_lookups);
       lowest_read = -1;
       lowest_write = -1;
-      for (int n = 0; n < MARK_WINDOWS; n++) begin
-        for (int r = 0; r < 2; r++) begin
-          started[r] = env.read_next[r];
-          fills[r] = read_line_fills(r);
-        end
-        measure_window(n + 1, window, lowest_lookups, lowest_sectors);
+      for (int n = 0; n < MARK_WINDOWS; n++)
         for (int i = 0; i < 4; i++) begin
-          if (i < 2 && (lowest_write < 0 || env.window_sectors[i] < lowest_write))
-            lowest_write = env.window_sectors[i];
-          if (i >= 2 && (lowest_read < 0 || env.window_sectors[i] < lowest_read))
-            lowest_read = env.window_sectors[i];
+          if (i < 2 && (lowest_write < 0 || raw_sectors[n][i] < lowest_write))
+            lowest_write = raw_sectors[n][i];
+          if (i >= 2 && (lowest_read < 0 || raw_sectors[n][i] < lowest_read))
+            lowest_read = raw_sectors[n][i];
         end
-        for (int r = 0; r < 2; r++) begin
-          window_fills[n][r] = read_line_fills(r) - fills[r];
-          if (env.read_next[r] < started[r])
-            model.error($sformatf("fabric_read%0d came round to its first line again in raw-mark window %0d", r, n + 1));
-        end
-        $display("  L2 reads of the read streams' lines %0d %0d", window_fills[n][0], window_fills[n][1]);
-      end
       $display("FIGURE raw_marks_lookups_per_cycle %s", ratio(lowest_lookups, window));
       $display("FIGURE raw_marks_read_sectors_per_cycle %s", ratio(lowest_read, window));
       $display("FIGURE raw_marks_write_sectors_per_cycle %s", ratio(lowest_write, window));
-      for (int n = 0; n < MARK_WINDOWS; n++)
-        for (int r = 0; r < 2; r++)
-          if (window_fills[n][r] == 0)
-            model.error($sformatf("raw marks: no L2 read of fabric_read%0d's lines in window %0d, so the case was not built",
-                                  r, n + 1));
 
-      // Every tile read was marked RAW with its raw copy's CRC, every other
-      // tile keeps its compressed mode, and lookups see them all
-      env.feed_writers = 0;
-      env.feed_readers = 0;
-      stop_traffic();
-      wait_quiet(20000);
-      for (int r = 0; r < 2; r++)
-        if (readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] != failed[r])
-          model.error($sformatf("raw marks: %0d raw reads on decompressor%0d did not pass, so the case was not built",
-                                readers[r].codes[1] + readers[r].codes[2] + readers[r].codes[3] - failed[r], r));
+      // Every raw read passed, every tile read was marked RAW with its raw
+      // copy's CRC, every other tile keeps its compressed mode, and lookups
+      // see them all
+      stop_raw_reads("raw marks", failed);
       for (int r = 0; r < 2; r++) begin
         int marked;
         marked = 0;
@@ -922,14 +907,7 @@ package metadata_tests_pkg;
           model.error($sformatf("raw marks: %0d tiles of fabric_read%0d marked RAW, %0d read", marked, r,
                                 env.read_next[r]));
       end
-      for (int w = 0; w < 2; w++)
-        foreach (env.write_tiles[w][i])
-          void'(clients[(w + i) % CLIENTS].push(OP_LOOKUP, env.write_tiles[w][i], '0));
-      for (int r = 0; r < 2; r++)
-        foreach (env.read_tiles[r][i])
-          void'(clients[(r + i) % CLIENTS].push(OP_LOOKUP, env.read_tiles[r][i].tile, '0));
-      wait_quiet(20000);
-      check_registers();
+      lookup_stream_tiles();
     endtask
 
     // The stored metadata of a read tile of +raw_marks: its own mode, which
