@@ -219,11 +219,10 @@ bit of that slot on ``slot_cancel{r}`` while the mark-raw waits, and
 releases the slot a cycle after the mark-raw leaves its queue. The slot is
 free from the next edge, and its guard is cleared when the slot is sent
 again. A run of mark verdicts that waits for the mark-raw queue can hold all
-eight slots, and the stream's sends then wait for a release. With both read
-streams carrying raw tiles that all mark and every line missing, this held
-the read streams to 0.88 to 1.00 sectors a cycle in their lowest window,
-and the banks' extra work held the write streams to 0.76 to 0.92 (run 74,
-:doc:`verification`, Raw reads that all mark).
+eight slots, and the stream's sends then wait for a release. Raw tiles that
+all mark therefore do not keep one sector a cycle behind misses, and the
+banks' extra work holds the write streams as well; :doc:`interface` (Read
+streams and retry) gives run 74's figures.
 
 Retry controller
 ----------------
