@@ -83,6 +83,7 @@ No. Run                       Stage reached  WNS      TNS (ns)  Hold    Overflow
 73  Landing checks, f980985   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 74  Raw marks, e554459        bench          n/a      n/a       n/a     n/a        n/a   n/a            n/a
 75  Landing checks, 4c0e04c   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
+76  Landing checks, af25d88   ECO            +20.8    0         +8.0    118 tracks 0     27,084 cells   154,525
 === ========================= ============== ======== ========= ======= ========== ===== ============== ========
 
 Run 1 and 2 areas include the 24 macros (13,759 um2); the layout areas are
@@ -168,7 +169,12 @@ with 4.00 lookups, on ``+seed`` 1 to 8. Run 75 is ``.ci/run`` on a fresh
 clone of 4c0e04c, which documents those rates, with an empty home and four
 threads; it passed in 25 minutes with the same layout to the ECO as run 63,
 mutants at 100% and 100% and coverage at 99.8% and 99.4% by the design's
-own bench.
+own bench. Run 76 is ``.ci/run`` on a fresh clone of af25d88, whose bench
+shares the UPDATE resend, windows, end checks and lookups of the two
+raw-read runs, with an empty home and four threads; it passed in 25 minutes
+with the same layout and the same mutants and coverage. That bench printed
+the same logs as e554459 for ``+raw_marks`` on ``+seed`` 1 to 8 and
+``+raw_misses`` on ``+seed`` 1 to 3, so run 74's figures stand for it.
 
 ``layout-routes.png`` shows the signal and clock wires of the final layout of
 run 63 (commit 9e7a6fb) over its cells, with the power grid left out. It is drawn by
